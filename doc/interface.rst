@@ -253,9 +253,10 @@ instruction in IR.
 
 Nothing else stalls the sequencer. A store never stalls it.
 
-A stopped channel executes nothing. A channel starts at a given address:
-the address is fetched in the cycle after the start is taken, and the
-instruction executes two cycles after the start is taken.
+A stopped channel executes nothing. When a start is taken at a clock edge,
+the SRAM latches the start address at that edge, and the first instruction
+executes in the cycle that begins at the next edge. On a stop the clock
+generator stops, and ``enc_en_o`` and ``enc_data_o`` keep their values.
 
 Channel state
 ~~~~~~~~~~~~~
@@ -422,7 +423,7 @@ asynchronous protocols.
    * - 1
      - the sample tick is asserted
    * - 2
-     - the generator makes a launch edge
+     - the cycle begins at a launch edge
    * - 3
      - the generator is idle
    * - 4
@@ -530,10 +531,12 @@ Clock generator
    instruction. Each carry then makes the next edge. After 2N edges the
    output is back at its idle level and the generator is idle. A stop
    returns the output to the idle level at once. ``LINECFG.IDLE`` gives the
-   idle level. For a start with CMD = 3, the leading edge is made at the end
-   of the first cycle in which the received bit is 0 after having been 1.
-   Programs keep ``RATE`` at most 0x5556, so that a half period is at least
-   three cycles; 16 Mbit/s is ``RATE`` = 0x4189.
+   idle level, and ``enc_clk_o`` shows it whenever the generator is idle.
+   For a start with CMD = 3, the generator is armed, and the leading edge is
+   made at the end of the first cycle in which the received bit is 0 after
+   having been 1. Programs keep ``RATE`` at most 0x5556, so that a half
+   period is at least three cycles, and leave at least three cycles between
+   a stop and the next start. 16 Mbit/s is ``RATE`` = 0x4189.
 
 Sample edges and the sample tick
    The sample edge is the leading edge when ``LINECFG.SEDGE`` = 0 and the
@@ -603,7 +606,7 @@ A start comes from a ``start_i`` pulse or from a ring write to ``CTRL``.
 - Timing of a trigger start: when the top samples a rising edge of
   ``trig_i[k]`` at clock edge E0, ``TRIG_TS[k]`` takes the value of
   ``tbase_i`` sampled at E0, the start is taken at E3, and the first
-  instruction executes in the cycle that begins at E5, unless the start is
+  instruction executes in the cycle that begins at E4, unless the start is
   held.
 - A start is held while a ring access to the channel's instruction memory
   is in progress, and taken in the cycle after the access has left the
@@ -632,12 +635,14 @@ Store and commit
    region has room for the word (and for the header word if the frame is not
    open yet), counting words of frames not yet sent and words still queued.
    Otherwise the store is dropped, ``OVERFLOW`` is set and the open frame is
-   marked bad. A commit is always queued (one queue place is held for it),
-   consumes the next ``SEQ`` value, and closes the frame. When the commit
-   is served, a good frame's header is written and the frame becomes
-   visible to the packer; a bad frame is discarded by rewinding the
-   region's write pointer to the frame's header word. A discarded frame
-   shows as a gap in the sequence numbers. A good commit with IMM[8] = 1
+   marked bad. A commit consumes the next ``SEQ`` value. It is accepted when
+   the queue has room and the region has room for the header word, and then
+   closes the frame. When it is served, a good frame's header is written and
+   the frame becomes visible to the packer, and a bad frame is discarded by
+   rewinding the region's write pointer to the frame's header word. A
+   commit that is not accepted sets ``OVERFLOW`` and marks the open frame
+   bad, so the next commit discards it together with the words stored
+   after it. A discarded frame shows as a gap in the sequence numbers. A good commit with IMM[8] = 1
    puts ``POS`` as it stood in the commit's execute cycle on ``pos_*``.
 
 Burst limit
