@@ -1,0 +1,108 @@
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set clk_period 50.0
+  set ring_period 50.0
+} else {
+  set clk_period 8.0
+  set ring_period 25.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -setup 0.75 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk ring_clk}]
+}
+
+# modes
+# func holds the scan controls low, shift holds them high; scan capture is not a timed mode
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_fanout 8 [current_design]
+
+# port electrical
+# The timing views are written without drivers, because the clock port's driver
+# would otherwise be counted into every arc of the model.
+if {!([info exists ::timing_model] && $::timing_model)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set on_clk [at_mean_arrival clk]
+set on_ring [at_mean_arrival ring_clk]
+
+# north edge, to and from the top's strip
+set north_inputs [get_ports {part_id* start_i* tbase_i* res_ready_i}]
+set north_outputs [get_ports {res_data_o* res_valid_o res_last_o pos_valid_o pos_chan_o* pos_data_o* irq_o*}]
+set_input_delay {*}$on_clk -max 5.0 $north_inputs
+set_input_delay {*}$on_clk -min 0.0 $north_inputs
+set_output_delay {*}$on_clk -max 5.0 $north_outputs
+set_output_delay {*}$on_clk -min 0.0 $north_outputs
+
+# south edge, encoders
+# enc_clk_o comes from a register in the line unit and is timed as data against clk
+set encoder_outputs [get_ports {enc_clk_o* enc_en_o* enc_data_o*}]
+set_output_delay {*}$on_clk -max 4.8 $encoder_outputs
+set_output_delay {*}$on_clk -min 0.0 $encoder_outputs
+
+# enc_data_i has no clock and is sampled by a two-stage synchronizer.
+# The input delay on clk only gives the port a launch; the bound replaces the setup
+# check and keeps the pin-to-stage-1 delay well inside one cycle.
+set_input_delay {*}$on_clk 0.0 [get_ports enc_data_i*]
+set_max_delay 3.5 -from [get_ports enc_data_i*] -ignore_clock_latency
+set_false_path -hold -from [get_ports enc_data_i*]
+
+# ring, west in and east out
+set_input_delay {*}$on_ring -max 13.0 [get_ports ring_in_*]
+set_input_delay {*}$on_ring -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$on_ring -max 13.0 [get_ports ring_out_*]
+set_output_delay {*}$on_ring -min 0.0 [get_ports ring_out_*]
+
+# resets
+# Both resets assert asynchronously and are released through a synchronizer,
+# so only a bound on their arrival is kept.
+set_input_delay {*}$on_clk 0.0 [get_ports rst_n]
+set_input_delay {*}$on_ring 0.0 [get_ports ring_rst_n]
+set_max_delay 8.0 -from [get_ports {rst_n ring_rst_n}] -ignore_clock_latency
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# crossings
+# clk and ring_clk are asynchronous and every crossing has handshake state on both sides;
+# the bound of one clk period keeps the handshake latency as designed
+set_max_delay 8.0 -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 8.0 -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# scan chains, 0 to 6 on clk and 7 on ring_clk
+# The budgets are 40% of the period, so the chains are timed in func as well.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$on_clk -max [expr {0.4 * $clk_period}] $clk_scan_in
+set_input_delay {*}$on_clk -min 0.0 $clk_scan_in
+set_output_delay {*}$on_clk -max [expr {0.4 * $clk_period}] $clk_scan_out
+set_output_delay {*}$on_clk -min 0.0 $clk_scan_out
+set_input_delay {*}$on_ring -max [expr {0.4 * $ring_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$on_ring -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$on_ring -max [expr {0.4 * $ring_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$on_ring -min 0.0 [get_ports {scan_out[7]}]
