@@ -1,0 +1,9 @@
+# commands of the team's tool set; the Makefile names only these variables
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+LAYOUT_VERSION = laypnr -version
+SYNTHESIS_VERSION = gatesyn --version
+
+# the open tools
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
