@@ -11,6 +11,8 @@ RTL_FILES ?= rtl/enc_pkg.sv $(filter-out rtl/enc_pkg.sv,$(sort $(wildcard rtl/*.
 LIBERTY := $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib))
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 
+.SECONDARY:
+
 .PHONY: cells check-cells synth-part synth-top place-part place-top place abstract-part \
 	clock-part clock-top eco-part eco-top check-floorplan clean-flow
 
@@ -55,7 +57,7 @@ $(FLOW_BUILD)/%/2_grid.odb: $(FLOW_BUILD)/%/1_floorplan.odb flow/%/grid.tcl
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/2_grid.odb flow/%/place.tcl
 	STAGE=place $(STAGE_RUN) flow/run_stage.tcl > $(@D)/3_place.log 2>&1 \
 		|| (tail -30 $(@D)/3_place.log; exit 1)
-	$(VIEWER) flow/lib/picture.tcl > $(@D)/3_place_picture.log 2>&1 \
+	STAGE=3_place BLOCK=$* BUILD_DIR=$(abspath $(FLOW_BUILD)/$*) $(VIEWER) flow/lib/picture.tcl > $(@D)/3_place_picture.log 2>&1 \
 		|| (tail -10 $(@D)/3_place_picture.log; exit 1)
 
 $(FLOW_BUILD)/%/4_clock.odb: $(FLOW_BUILD)/%/3_place.odb flow/%/clock.tcl

@@ -1,0 +1,74 @@
+source $flow_dir/lib/scan.tcl
+
+# outline
+set core_width [expr {$core_sites * 0.48}]
+set core_height [expr {$core_rows * 3.78}]
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_width [expr {$core_right + $core_margin_x}]
+set die_height [expr {$core_top + $core_margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $flow_dir/lib/tracks.tcl
+
+# instruction memories
+# Channels 0 and 1 take the west column turned R90 and channels 2 and 3 the east
+# column turned R270, so that every macro's pins face the logic in the middle.
+set imems [instances_of $imem_master]
+if {[llength $imems] != 4} {
+  error "expected 4 instruction memories, found [llength $imems]"
+}
+set imem_width [expr {[[[lindex $imems 0] getMaster] getHeight] / 1000.0}]
+set imem_height [expr {[[[lindex $imems 0] getMaster] getWidth] / 1000.0}]
+set east_column [expr {$core_right - $imem_width}]
+set upper_row [expr {$core_bottom + $imem_height + $imem_gap}]
+set imem_places [list \
+  [list $core_left $core_bottom R90] \
+  [list $core_left $upper_row R90] \
+  [list $east_column $core_bottom R270] \
+  [list $east_column $upper_row R270]]
+foreach inst $imems place $imem_places {
+  lassign $place x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+set column_top [expr {$upper_row + $imem_height}]
+
+# frame buffer on the north edge, pins facing south
+set fbuf [lindex [instances_of $fbuf_master] 0]
+set fbuf_width [expr {[[$fbuf getMaster] getWidth] / 1000.0}]
+set fbuf_height [expr {[[$fbuf getMaster] getHeight] / 1000.0}]
+set fbuf_left [expr {floor(($core_right - $fbuf_width) / 0.48) * 0.48}]
+set fbuf_bottom [expr {floor(($core_top - $fbuf_height) / 0.005) * 0.005}]
+place_macro -macro_name [$fbuf getName] -location [list $fbuf_left $fbuf_bottom] -orientation R0 -exact
+
+# keep-outs
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# pins
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+set north [port_names {clk rst_n ring_clk ring_rst_n scan_en scan_mode part_id* start_i* tbase_i*
+  res_* pos_* irq_o*}]
+set_io_pin_constraint -pin_names $north -region top:20-[expr {$fbuf_left - 20}]
+set_io_pin_constraint -pin_names [port_names {ring_in_* scan_in*}] \
+  -region left:[expr {$column_top + $macro_halo_y}]-[expr {$die_height - 20}]
+set_io_pin_constraint -pin_names [port_names {ring_out_* scan_out*}] \
+  -region right:[expr {$column_top + $macro_halo_y}]-[expr {$fbuf_bottom - $macro_halo_y}]
+
+# encoder pins under their channels, west to east
+set south_left [expr {$core_left + $imem_width + $macro_halo_x}]
+set south_right [expr {$east_column - $macro_halo_x}]
+set south_step [expr {($south_right - $south_left) / 4.0}]
+for {set channel 0} {$channel < 4} {incr channel} {
+  set left [expr {$south_left + $channel * $south_step}]
+  set pins [port_names [list enc_clk_o\[$channel\] enc_en_o\[$channel\] enc_data_o\[$channel\] enc_data_i\[$channel\]]]
+  set_io_pin_constraint -pin_names $pins -region bottom:$left-[expr {$left + $south_step - 10}]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
+
+# scan flops, before the grid
+swap_scan_flops scan_en

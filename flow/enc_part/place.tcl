@@ -1,0 +1,17 @@
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# ports and electrical limits
+buffer_ports
+repair_design
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing place

@@ -1,0 +1,70 @@
+source $flow_dir/lib/scan.tcl
+
+# outline
+set partitions [instances_of $partition_master]
+if {[llength $partitions] != 4} {
+  error "expected 4 partitions, found [llength $partitions]"
+}
+set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / 1000.0}]
+set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / 1000.0}]
+set die_width [expr {4 * $partition_width + 3 * $channel_width + 2 * $edge_margin}]
+set die_width [expr {ceil($die_width / 0.48) * 0.48}]
+set strip_bottom [expr {$edge_margin + $partition_height}]
+set die_height [expr {ceil(($strip_bottom + $strip_height) / 3.78) * 3.78}]
+set core_left [expr {ceil($core_margin / 0.48) * 0.48}]
+set core_bottom [expr {ceil($core_margin / 3.78) * 3.78}]
+set core_right [expr {$die_width - $core_left}]
+set core_top [expr {$die_height - $core_bottom}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $flow_dir/lib/tracks.tcl
+
+# partitions, west to east
+set partition_left [expr {($die_width - 4 * $partition_width - 3 * $channel_width) / 2.0}]
+set partition_left [expr {floor($partition_left / 0.48) * 0.48}]
+set partition_places {}
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $partition_left $edge_margin] -orientation R0 -exact
+  lappend partition_places $partition_left
+  set partition_left [expr {$partition_left + $partition_width + $channel_width}]
+}
+
+# keep-outs
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# encoder pins straight under the partition pins they serve
+set channels [expr {[llength [get_ports enc_clk_o*]] / 4}]
+foreach inst $partitions {
+  set master [$inst getMaster]
+  set partition [lsearch $partitions $inst]
+  foreach mterm [$master getMTerms] {
+    set pin [$mterm getName]
+    if {![regexp {^(enc_[a-z_]+)\[(\d+)\]$} $pin -> bus channel]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0 + [lindex $partition_places $partition]}]
+    set port "$bus\[[expr {$partition * $channels + $channel}]\]"
+    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0.5] -force_to_die_boundary
+  }
+}
+
+# triggers and time base reach the strip through the middle channel
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+set middle [expr {[lindex $partition_places 2] - $channel_width / 2.0}]
+set_io_pin_constraint -pin_names [port_names {trig_i* tbase_i*}] \
+  -region bottom:[expr {$middle - 60}]-[expr {$middle + 60}]
+
+# north edge: ring in at the west end, ring out at the east end
+set_io_pin_constraint -pin_names [port_names ring_in_*] -region top:40-400
+set_io_pin_constraint -pin_names [port_names ring_out_*] \
+  -region top:[expr {$die_width - 400}]-[expr {$die_width - 40}]
+set_io_pin_constraint -pin_names [port_names {clk rst_n ring_clk ring_rst_n scan_* res_* irq_o*}] \
+  -region top:[expr {$die_width / 2 - 700}]-[expr {$die_width / 2 + 700}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
+
+# scan flops, before the grid
+swap_scan_flops scan_en

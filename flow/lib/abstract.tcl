@@ -1,0 +1,24 @@
+# One corner a session, because a session with several corners loaded writes the
+# slow clock-to-output into the fast view.
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/flow.tcl
+source $flow_dir/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(THREADS)
+set corner $::env(CORNER)
+set abstract $build_dir/abstract
+file mkdir $abstract
+
+load_stage place
+read_timing $corner
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The views are written without port drivers, since the clock port's driver would
+# otherwise be counted into every arc of the model.
+set ::timing_model 1
+read_constraints
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $abstract/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract/$design.lef
+}

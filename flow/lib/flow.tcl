@@ -1,0 +1,106 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set build_dir $::env(BUILD_DIR)
+set stage_order {floorplan grid place clock eco}
+set stage_files {floorplan 1_floorplan grid 2_grid place 3_place clock 4_clock eco 5_eco}
+
+array set corner_suffix {
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m40C
+}
+array set macro_suffix {
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m55C
+}
+
+# views of the kit, and of the partition at the top
+proc read_layouts {} {
+  global kit design macro_masters
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach master $macro_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+  if {$design eq "enc_top"} {
+    read_lef [partition_abstract]/enc_part.lef
+  }
+}
+
+proc read_timing {corner} {
+  global kit design corner_suffix macro_suffix macro_masters
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+  foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$macro_suffix($corner).lib
+  }
+  if {$design eq "enc_top"} {
+    read_liberty [partition_abstract]/enc_part_$corner.lib
+  }
+}
+
+proc partition_abstract {} {
+  return [file normalize $::build_dir/../enc_part/abstract]
+}
+
+proc read_cell_list {} {
+  set handle [open $::env(CELL_LIST)/dont_use.txt]
+  set cells [split [string trim [read $handle]] \n]
+  close $handle
+  return $cells
+}
+
+proc read_constraints {} {
+  global project_root design
+  set ::SIGNOFF_MODE func
+  read_sdc $project_root/constraints/$design.sdc
+}
+
+proc stage_path {stage} {
+  global build_dir stage_files
+  return $build_dir/[dict get $stage_files $stage]
+}
+
+proc load_stage {stage} {
+  read_db [stage_path $stage].odb
+}
+
+proc previous_stage {stage} {
+  global stage_order
+  return [lindex $stage_order [expr {[lsearch $stage_order $stage] - 1}]]
+}
+
+proc save_stage {stage} {
+  set path [stage_path $stage]
+  write_db $path.odb
+  write_def $path.def
+  write_verilog $path.v
+}
+
+# instances of a master, in the order of their names
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc report_stage_timing {stage} {
+  set path [stage_path $stage]
+  report_checks -path_delay max -group_path_count 5 -format end > ${path}_setup.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> ${path}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end > ${path}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${path}_electrical.rpt
+  set handle [open ${path}_summary.rpt w]
+  puts $handle "stage $stage"
+  puts $handle "wns_clk [format %.3f [sta::worst_slack_cmd max]]"
+  puts $handle "tns [format %.3f [sta::total_negative_slack_cmd max]]"
+  puts $handle "hold_wns [format %.3f [sta::worst_slack_cmd min]]"
+  close $handle
+  report_wns
+  report_tns
+  report_design_area
+}

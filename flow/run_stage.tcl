@@ -1,0 +1,20 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/lib/flow.tcl
+source $flow_dir/$::env(BLOCK)/setup.tcl
+set stage $::env(STAGE)
+set_thread_count $::env(THREADS)
+
+if {$stage eq "floorplan"} {
+  read_layouts
+  read_timing slow
+  read_verilog $build_dir/synth.v
+  link_design $design
+} else {
+  load_stage [previous_stage $stage]
+  read_timing slow
+}
+read_constraints
+set_dont_use [read_cell_list]
+
+source $flow_dir/$::env(BLOCK)/$stage.tcl
+save_stage $stage
