@@ -1,0 +1,207 @@
+Design review
+=============
+
+The design plan was reviewed before design work began, against the
+requirements alone. The review worked concrete cases through the plan in
+three directions: ordinary operation (O), limits, errors and mode changes
+(L), and budgets (B). Each finding below is a case that fails under the plan
+as it then stood, and the plan and the interface specification were changed
+to fix it. A finding is serious when it breaks function or a target, and
+minor when it costs margin that the fix restores.
+
+.. list-table:: Findings of the review
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - O1
+     - serious
+     - A wait at address A cannot stay in IR, because IR takes A+1 at the
+       next edge and the program runs past the wait. A jump-to-self loop
+       polls only every other cycle, so a bit landing in the discarded slot
+       is seen a cycle late, and the six-cycle bound fails for about half of
+       all cable lengths.
+     - The next-address mux has a hold leg, and IR keeps a waiting
+       instruction. Waiting for the sample tick and branching on the bit is
+       one instruction.
+     - Testbench: waits of 1 to 20 cycles, and pin-to-branch latency with
+       the cable delay swept over its range.
+   * - O2, B3
+     - serious
+     - The latency chain used all six edges and assumed that the first edge
+       captures the pin change. A change 0.3 ns before that edge, or a
+       metastable first stage, is taken one edge late and the branch ends on
+       the seventh edge.
+     - No separate sample register. Synchronizer stage 2 is the received
+       bit, qualified by a sample tick registered a cycle ahead. The chain
+       is five edges, and the sixth absorbs a late capture.
+     - Testbench: pin-to-branch latency with the input phase swept across a
+       whole clock cycle, figure ``bench_pin_to_branch_cycles``, goal at most
+       6.
+   * - O3
+     - serious
+     - The match lookahead was right only in the cycle after a shift. In a
+       loop of receives followed by a dispatch, the dispatch looked up
+       ``RX`` shifted one bit too far (0x2C looked up as 0x58 or 0x59).
+     - Results are registered for ``RX`` as it stands and one bit ahead for
+       each value of the bit, with a flag for a shift at the last edge.
+     - Testbench: dispatch at each distance from the last shift, and
+       receive-and-dispatch, against the model.
+   * - O4, L3
+     - serious
+     - With two-entry store queues served one word a cycle, four channels
+       started by one trigger and storing in lockstep lose their third
+       store. A commit that bypasses the queue lets the packer read words
+       not yet written.
+     - Four-entry queues, the commit queued behind its words, and a burst
+       limit for programs (Interface specification, section Store queue,
+       frame buffer and frames).
+     - Testbench: four and sixteen channels started together, each storing
+       at the burst limit, with no loss.
+   * - L4
+     - serious
+     - A dropped store lets a short or shifted frame commit as good, and a
+       channel stopped mid-frame puts stale words ahead of its next frame.
+     - A dropped store marks the frame bad. A bad commit, or a stop with a
+       frame open, rewinds the write pointer to the last commit, and the
+       loss shows as a gap in the sequence numbers.
+     - Testbench: ``res_ready_i`` held low until a region fills, and a stop
+       mid-frame, both against the model.
+   * - L5
+     - serious
+     - With ``res_ready_i`` held low, snapshots taken from the passing result
+       stream hold positions 200 us to 2 ms old, and a program's interrupt
+       fires before its frame reaches the DMA.
+     - Positions go to the top on ``pos_*`` at commit, independent of
+       ``res_ready_i``. A frame interrupt is set when the frame's last beat
+       is accepted on the top's result port.
+     - Testbench: snapshot and interrupt timing with ``res_ready_i``
+       stalled.
+   * - L1
+     - serious
+     - ``rst_n`` alone during a ring request cleared the node's pending
+       state, so no response came and the ring hung. A packet sent in the
+       first ring cycle after ``ring_rst_n`` rose met a node still in reset
+       and was lost.
+     - Only ``ring_rst_n`` clears a pending request, and a node that sees
+       ``rst_n`` asserted answers with an error response. Nodes accept
+       packets from the third ``ring_clk`` edge after release, and the
+       master waits (see S3 for the margin added later).
+     - Testbench: each reset alone in mid-transfer at each cycle of the
+       handshake, both together, at minimum length from a random state, and
+       an access in the first allowed cycle after each reset.
+   * - L2, O5
+     - serious
+     - A broadcast write was either taken by ``u_part0`` alone, or passed on
+       and answered five times, with the top node adding an error response
+       for an unclaimed request.
+     - A broadcast passes each partition after its writes are done, marked
+       if a channel refused, and the top node sends one response. A failed
+       broadcast may have written some partitions and must be repeated.
+     - Testbench: broadcast with all channels stopped, and with one channel
+       running.
+   * - B1
+     - serious
+     - The rotated instruction SRAMs' Metal4 supply pins run east to west,
+       parallel to the horizontal Metal5 straps, so the planned straps cross
+       none of them.
+     - Vertical TopMetal1 straps over the rotated SRAMs, joined to their
+       Metal4 pins through via stacks. Metal5 straps only over the upright
+       frame buffer.
+     - Partition sign-off: power grid and static IR drop, and a picture of
+       the macro grid.
+   * - B2
+     - serious
+     - The top at 4,230 x 1,560 um is 2.7:1, and a 150 um strip holds the
+       top's 25,000 cells at 69% to 88%.
+     - Partly accepted. The strip height is set after trial synthesis for
+       at most 66%, and the outline reserves 180 um for it. The shape stays
+       2.7:1, because three to one at the partitions' height needs more than
+       7 mm2 (Design plan, section Top outline).
+     - Top floorplan: utilization check on the strip, and the die area at
+       RTL freeze.
+   * - B4
+     - minor
+     - About 230 functional SRAM inputs per partition are 0.4 ns short of
+       the SRAMs' 0.85 to 0.97 ns hold at the slow corner. A delay cell
+       after the next-address mux would leave the branch path about 50 ps.
+     - One delay cell per input, about 3,700 um2 per partition (0.7% of
+       cell area), on the short legs ahead of the next-address mux.
+     - Hold-buffer area check, and slow-corner setup of the branch path
+       after hold repair.
+   * - L6
+     - minor
+     - The cable-delay count left out the loop's own latency, so 1 us
+       measures 128 cycles or more and a 7-bit count wraps.
+     - The delay covers 1 us plus the output register and the synchronizer,
+       128 cycles, in 8 bits.
+     - Testbench: cable delay of 0 and of 1 us.
+   * - L7
+     - minor
+     - An asynchronous reset asserted within the SRAM's address hold window
+       during a write can corrupt another word.
+     - The registers that drive SRAM pins have no asynchronous reset.
+     - Testbench: reset asserted during program writes, then the memory
+       read back.
+
+A second reading of the plan, with the interface specification in hand,
+found four more cases. Their rules are stated in the interface
+specification, in the sections named.
+
+.. list-table:: Findings of the second reading
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - serious
+     - A channel is stopped while its store queue still holds words and a
+       commit. The rewind of the write pointer happened too early, so the
+       leftover words and the commit published a truncated frame as good,
+       or began the next frame with stale words.
+     - A stop passes through the store queue behind all earlier entries.
+       The sequencer stops issuing at once, an open frame is rewound only
+       when the stop is served, and the channel takes no start until then
+       (section Store queue, frame buffer and frames).
+     - Testbench: four channels storing in lockstep, a stop with words and a
+       commit queued, against the model.
+   * - S2
+     - serious
+     - A trigger start of a stopped channel met a granted ring access to
+       that channel's single-port instruction SRAM in the same cycle. The
+       first instruction was wrong or the program's first word was
+       overwritten, with a normal response.
+     - A start that arrives during a ring access to the channel's
+       instruction memory is held until the access has left the SRAM pins.
+       A ring access that arrives while a start is pending, or while the
+       channel runs or is stopping, gets an error response and is not
+       performed (section Starts and triggers).
+     - Testbench: a start pulse in each cycle around a ring write and a
+       ring read of the program.
+   * - S3
+     - serious
+     - The first ring packet after ``ring_rst_n`` rises could be lost when a
+       node's reset synchronizer captures the release one edge late, and
+       the master then waited for ever.
+     - The master holds ``ring_in_valid`` low until the fourth ``ring_clk``
+       edge after ``ring_rst_n`` rises, one edge beyond the third edge from
+       which nodes accept packets (section Clocks, resets and modes).
+     - Testbench: first packet at the fourth edge, with the release swept
+       over a ``ring_clk`` cycle.
+   * - S4
+     - minor
+     - A trigger between the two reads of a 48-bit snapshot position tore
+       the value.
+     - Each snapshot copy increments ``SNAP_SEQ``. Software reads it before
+       and after the position words and repeats the read if it changed
+       (section Top units).
+     - Testbench: a trigger between the two halves, with ``SNAP_SEQ`` seen
+       to change.

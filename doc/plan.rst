@@ -1,0 +1,684 @@
+Design plan
+===========
+
+Zilinar-ENC is the serial absolute-encoder interface engine of a servo-drive
+MCU. It serves sixteen encoder channels, a motor-side and a load-side encoder
+for each of eight axes, and runs BiSS-C, EnDat 2.2, SSI and asynchronous
+protocols at up to 16 Mbit/s from microcode. The engine is closed on IHP
+SG13G2 at a core clock of 125 MHz with the product's restricted cell list.
+
+It is built as four identical hardened partitions of four channels each,
+placed side by side along the south edge, and a top level that holds the
+shared logic in a strip to the north of them. What is seen at the ports and
+in the registers is given in the interface specification. This document
+gives the block structure, the floorplan, the power and clock plans and the
+budgets that the structure rests on.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Macros
+   * - ``enc_part``
+     - ``u_part0`` to ``u_part3``, west to east
+     - ``CHANNELS`` channels, frame buffer, store queues, packer, ring node
+     - 4 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 1 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - ``enc_top``
+     - 1
+     - trigger, snapshot, result merge and interrupt units, top ring node
+     - the four partitions
+
+``CHANNELS`` in the package ``enc_pkg`` is the number of channels in a
+partition. Its planned value is 4, and values from 2 to 4 are accepted. The
+first synthesis confirms it: the value kept is the one whose partition cell
+count lies nearest the estimate of 25,000. No instance overrides it. The
+engine serves 4 x ``CHANNELS`` channels, and the figures below are for
+``CHANNELS`` = 4.
+
+Each level is signed off separately. The partition is hardened once and
+placed four times, with ``part_id`` tied at the top to give each copy its
+ring node number.
+
+Channel
+-------
+
+A channel (``enc_channel``) contains the sequencer ``enc_seq``, the line unit
+``enc_line``, the CRC unit ``enc_crc`` and the match table ``enc_match``.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer has a fetch stage and an execute stage, in the
+fetch-increment-execute pattern of the textbook machines (SIM1 to SIM5
+Programming Card, section The Instruction Cycle). The instruction SRAM
+latches the fetch address at the clock edge, and its output is loaded into
+the instruction register IR with no logic in between, because the macro's
+clock-to-output takes most of the cycle (section Budgets). The instruction in
+IR executes.
+
+The next fetch address is chosen from four legs:
+
+- the branch target, when a jump, skip or dispatch in IR is taken;
+- the last fetch address, while a wait in IR waits (IR keeps its
+  instruction);
+- the start address, when a stopped channel starts;
+- otherwise the last fetch address plus one.
+
+A taken branch discards the instruction already fetched, so it costs one
+cycle. Nothing else stalls the sequencer. Because "wait for the sample tick,
+then branch on the bit" is a single instruction, a bit can decide a branch
+in the cycle in which it arrives.
+
+Branch path
+~~~~~~~~~~~
+
+The branch path runs from IR and the condition registers through the
+condition select, the match select and the next-address mux to the SRAM's
+``A_ADDR`` pins, in one cycle. Every condition is a register output. The
+received bit is the second synchronizer stage itself, so no logic lies
+between the pin's synchronizer and the condition select.
+
+The path is built from two-input cells and ``sg13g2_mux2_1``, since the cell
+list has no four-input gate or ``mux4``. The 16-way condition select is four
+levels of 2:1 muxes, followed by the inversion, the jump or skip decision,
+the next-address mux and the fanout to eight address pins. The planned depth
+is about 12 levels (estimate) against the budget of 20.
+
+Line unit
+~~~~~~~~~
+
+The line unit contains the two-stage synchronizer ``enc_sync`` on
+``enc_data_i``, the clock generator that drives ``enc_clk_o``, the sample
+delay line and the three output registers. It samples at the core clock
+(8 ns). There is no separate sample register. A sample tick, registered one
+cycle ahead, marks the cycle in which the second synchronizer stage holds
+the bit at the sample point, and the sequencer, ``RX`` and the CRC all take
+the bit from that stage in that cycle.
+
+The sample point is placed up to 128 cycles after the clock edge that
+launched the bit. The loop consists of 1 us of cable delay (125 cycles), the
+output register and the two synchronizer stages, so 125 + 3 = 128 cycles
+must be reachable, which needs an 8-bit delay. The delay line holds one bit
+per cycle of that span (128 registers), so edges already in it still give
+ticks after the generator stops.
+
+At 16 Mbit/s a bit lasts 62.5 ns, or 7.8 cycles. The pin-to-branch bound of
+six cycles therefore lets a program act on one bit before the next arrives,
+and the input path cannot be made deeper.
+
+CRC unit
+~~~~~~~~
+
+The CRC unit is bit-serial, with programmable polynomial, width (1 to 32),
+initial value and final XOR. It updates once per received or transmitted
+bit, so it has at least seven cycles per bit at the highest line rate.
+
+Match table
+~~~~~~~~~~~
+
+The table has 16 entries of an enable, a 16-bit value and an 8-bit target,
+and one 16-bit mask, compared with ``RX[15:0]``. The lowest hitting entry
+gives the target.
+
+The compare does not fit in the branch cycle, so it is done a cycle ahead.
+Each cycle the table registers three results (first-hit target and hit
+flag): one for ``RX`` as it stands, and one for ``RX`` shifted by one more
+bit for each value of that bit. A fourth register records that ``RX`` was
+shifted at the last edge. A dispatch in the cycle after a shift selects the
+one-bit-ahead result by the bit that was shifted in. A receive-and-dispatch
+selects it by the bit arriving now. In the branch cycle only 2:1 selects and
+the target mux remain. Two shifts in consecutive cycles would need a
+two-bit-ahead result, which cannot occur because sample ticks are at least
+six cycles apart.
+
+Partition
+---------
+
+Besides its channels, ``enc_part`` contains the frame buffer with its store
+queues and port A arbiter, the result packer, the ring node and a clock gate
+for each channel. The SRAMs sit behind ``enc_sram_sp256x32`` and
+``enc_sram_tp512x32``, with ``A_DLY`` and ``B_DLY`` tied to 1, the write
+masks tied and the BIST ports tied off.
+
+Frame buffer and store queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A of the 512 x 32 frame buffer writes and port B reads. Channel c owns
+words 128c to 128c+127 as a circular buffer of frames. Each channel has a
+four-entry store queue, and the port A arbiter serves the queues round
+robin, one entry a cycle. A store does not stall the sequencer.
+
+Port A sustains one word a cycle, which is one store every fourth cycle for
+each of four channels. The queues absorb the bursts of four channels started
+by the same trigger. The burst limit for programs, which makes this lossless,
+is given in the interface specification (section Store queue, frame buffer
+and frames).
+
+A frame commit enters the queue behind the frame's words, so the packer does
+not see a frame whose words are not yet written. A stop also enters the queue
+behind all earlier entries. The sequencer stops issuing at once, but an open
+frame is rewound only when the stop is served, and the channel takes no
+new start until then. Otherwise the words still queued and a queued commit would
+publish a truncated frame as good or begin the next frame with stale words.
+
+A store that finds the queue or the region full is dropped, sets the
+channel's sticky overflow flag and marks the open frame bad. A bad commit
+rewinds the write pointer to the frame's header word, so the frame shows as
+a gap in the sequence numbers.
+
+Result packer
+~~~~~~~~~~~~~
+
+The packer reads committed frames on port B, one channel at a time, round
+robin by frame, and sends a header beat and the payload, two words a beat,
+on ``res_*``. Port B data is registered at the macro's pins with no logic
+before the register. The packer reads only committed frames, so port A does not
+write a word that the packer is reading. A ring read of the frame buffer
+also uses port B, and waits one cycle when port A writes the same address,
+because the macro has no collision handling.
+
+Instruction memory access
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring writes and reads a channel's instruction SRAM only while the
+channel is stopped, through the same single port that the sequencer fetches
+from. A start that arrives while a ring access to that SRAM is in flight is
+held until the access has left the SRAM pins. A ring access that arrives
+while a start is pending, or while the channel runs or is stopping, is
+answered with an error response and not performed. This keeps a start and an access from
+meeting on the SRAM pins in one cycle. The start delay that results is given
+in the interface specification (section Starts and triggers).
+
+The registers that drive any SRAM pin have no asynchronous reset, so a reset
+asserted during a write cannot move an address or enable inside the macro's
+hold window. SRAM contents survive both resets.
+
+Ring node and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node has its ring side on ``ring_clk`` and its core side on ``clk``,
+joined by a handshake with state on both sides. Each channel's registers are
+clocked through ``enc_clock_gate`` (``sg13g2_slgcp_1``), enabled while the
+channel runs, starts or stops and while the ring accesses it, and forced on
+by ``scan_en``. The instruction SRAM clocks, store queues, packer and ring node
+are not gated.
+
+Top
+---
+
+``enc_top`` contains the top ring node and four units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Trigger unit
+     - registers ``trig_i`` and detects rising edges, captures ``tbase_i``
+       into each trigger's time stamp, sends ``start_i`` pulses to the
+       channels that select the trigger, and sends a registered copy of
+       ``tbase_i`` to each partition
+   * - Snapshot unit
+     - keeps the last position of each channel from ``pos_*`` and copies all
+       of them at once, with a time stamp, on a selected trigger or a ring
+       write
+   * - Result merge
+     - takes frames from the four partitions round robin by frame
+       (``res_last_o``), through a two-beat skid buffer on each input, and
+       drives ``res_*`` from registers
+   * - Interrupt unit
+     - keeps a sticky status bit and an enable per channel and drives
+       ``irq_o`` from registers
+
+Positions travel on ``pos_*`` at commit time and do not wait for
+``res_ready_i``, so snapshots stay current while the DMA stalls. A frame
+interrupt is set only when the frame's last beat is accepted on the top's
+result port, so the data is with the DMA when software sees it.
+
+Each snapshot copy increments a snapshot sequence number. A 48-bit position
+is read in two ring accesses, and a trigger between them would tear the
+value, so software reads the sequence number before and after the position
+words and repeats the read when it has changed.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` with one register per node, in the order
+``ring_in_*`` (north edge, west end), ``u_part0`` to ``u_part3`` (west in,
+east out), the top node, ``ring_out_*`` (north edge, east end). Address bits
+15 to 13 select the node: 0 the top, 1 to 4 the partitions, 7 a broadcast
+write. Packets not addressed to a node pass it unchanged.
+
+The addressed node takes the request off the ring, performs it in the
+``clk`` domain through the handshake and sends the response in the first
+free slot. The ring carries one transaction at a time. A request that
+reaches a busy node is returned as an error response, and the top node
+answers a request that no node has claimed. A broadcast passes every
+partition, each holding it until its writes are done and marking it if a
+channel refused, and the top node turns the returned packet into one
+response.
+
+Only ``ring_rst_n`` clears a node's pending request. While a node sees
+``rst_n`` asserted it answers pending and new requests with an error
+response, so the master does not wait for a response that cannot come. Nodes
+accept packets from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+The master holds ``ring_in_valid`` low until the fourth edge, which covers a
+node synchronizer that captures the release one edge late.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup / hold uncertainty
+     - Logic
+   * - ``clk``
+     - 8.0 ns
+     - 50 ns
+     - 0.25 / 0.05 ns
+     - everything but the ring side of the ring nodes
+   * - ``ring_clk``
+     - 25.0 ns
+     - 50 ns
+     - 0.75 / 0.05 ns
+     - ring side of the ring nodes
+
+The clocks are asynchronous to each other in both modes, and ``enc_data_i``
+is asynchronous to both. The modes are ``func`` and ``shift`` (``scan_mode``
+and ``scan_en`` both 1). Setup is closed at the slow corner (1.08 V, 125 C)
+and hold at the slow and fast corners, with 5% OCV.
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both assert asynchronously and are released through
+``enc_reset_sync`` in each level, which ``scan_mode`` bypasses. Each reset is
+also synchronized into the other domain, and the state of a crossing is
+cleared on both sides while either reset is active. No port or crossing
+accepts a transfer until both of its sides are out of reset.
+
+The minimum length of a reset follows from the other domain's synchronizer.
+A two-stage synchronizer needs three edges to pass a reset when the first
+capture is late, and one more edge clears the handshake state behind it,
+which gives 4 ``ring_clk`` cycles. The same four edges on the ``ring_clk``
+side are 100 ns in ``func``, which 16 ``clk`` cycles (128 ns) cover with
+margin, so a reset of the ``clk`` domain alone is seen on the ring side. The rule and
+its values per mode are stated in the interface specification (section
+Clocks, resets and modes).
+
+Scan
+----
+
+Each partition has eight chains, and the top has eight in its logic.
+Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. No chain changes
+clock, because the cell list has no latch for a lockup stage. At the top,
+chain k runs from ``scan_in[k]`` through the top's chain k and ``u_part0``
+to ``u_part3`` to ``scan_out[k]``. A partition stitches its chains west to
+east by placement, keeps consecutive flops on one clock leaf to avoid hold
+repair, and never ends a chain on a synchronizer's first stage.
+
+The chain lengths follow from the register estimate in section Area. A
+partition has about 5,670 flops on ``clk`` and 160 on ``ring_clk``, the top
+about 2,940 and 160. A ``clk`` chain through the whole engine is then about
+2,940 / 7 + 4 x 5,670 / 7 = 420 + 3,240 = 3,660 flops, which takes 183 us
+to load at 20 MHz (estimate). Chain 7 is about 5 x 160 = 800 flops.
+
+Area
+----
+
+The macro areas come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Per partition (um2)
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 49,488
+     - 4 x 49,488 = 197,954
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 150,650
+     - 150,650
+
+A partition's macros cover 348,604 um2.
+
+The outline was first sized for the requirements' estimate of 25,000 cells
+in 551,000 um2 (about 4,500 scan flops). At 66% utilization, counted as
+standard cells and macros over the core, that needs
+
+   (348,604 + 551,000) / 0.66 = 1,363,000 um2
+
+which is 1,024 x 1,331 um at 1.3 times as tall as wide. The planned core is
+2,116 sites by 349 rows, 1,015.68 x 1,319.22 um (1,339,900 um2), inside a
+die of 1,026.24 x 1,334.34 um that leaves 5.28 um and 7.56 um at the edges
+for the pins. Over this core the cell budget, clock tree and repair
+included, is
+
+   0.66 x 1,339,900 - 348,604 = 535,700 um2.
+
+The register count estimated from the state in the interface specification
+is higher than first assumed. All flops are scan flops
+(``sg13g2_sdfrbpq_1``, 63.5 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops (estimate)
+   * - Sequencer: IR, fetch address and PC, ``R0`` to ``R3``, ``TIMER``, flags
+     - 140
+   * - ``RX`` and ``TX``
+     - 96
+   * - CRC unit: CRC, polynomial, initial value, final XOR, width
+     - 135
+   * - Line unit: rate, phase and edge count, delay, delay line, outputs, synchronizer
+     - 195
+   * - Match table: 16 x 25 bits, mask, three lookahead results
+     - 444
+   * - Time stamp, position, sequence number, frame pointers
+     - 126
+   * - Channel total
+     - 1,136
+   * - Store queues (4 x 4 x 34 bits and pointers)
+     - 570
+   * - Packer, position holding and ``pos_*`` register
+     - 420
+   * - Ring node (160 on ``ring_clk``), input registers, interrupts
+     - 300
+   * - Partition total, 4 x 1,136 + 1,290
+     - 5,834
+
+With the other 19,166 cells at an average of 10 um2 (a two-input NAND is
+7.3 um2, a ``mux2`` 18.1 um2), the partition's cells come to
+
+   5,834 x 63.5 + 19,166 x 10 = 562,100 um2 (estimate),
+
+5% over the budget, which would put the planned core at 68%. Trial
+synthesis settles the figure. If it holds, the units over their share are
+redesigned first (registers written only over the ring are the largest
+item), and the outline is grown only after that. With the strip at 66%, the
+7 mm2 limit allows a partition die of up to about 1,062 x 1,381 um, or
+599,000 um2 of cells. ``CHANNELS`` = 3 is the last step.
+
+The top's registers are estimated the same way: snapshot unit 1,590 (two
+copies of 16 x 48 bits), trigger unit 400 (8 x 32-bit time stamps), result
+merge 600 (4 x 2 x 66-bit skid buffers and the output register), position
+input registers 200, ring node 260 (160 on ``ring_clk``) and interrupts 50,
+about 3,100 in all. With the other 21,900 cells at 10 um2, the top's cells
+cover
+
+   3,100 x 63.5 + 21,900 x 10 = 415,900 um2 (estimate).
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Placement
+     - Orientation
+   * - Instruction SRAMs of channels 0 and 1
+     - stacked on the west edge from the south, 10 um apart
+     - R90, pins east
+   * - Instruction SRAMs of channels 2 and 3
+     - stacked on the east edge from the south, under the frame buffer
+     - R270, pins west
+   * - Frame buffer
+     - north-east corner
+     - R0, pins south
+   * - Packer and store queues
+     - south of the frame buffer's pins
+     -
+   * - Channels 0 and 1, 2 and 3
+     - between the columns, each beside its SRAM's pin edge
+     -
+
+The macros' signal pins lie on one long edge (the south edge in the LEF
+view), so R90 turns them east and R270 west, toward the logic in the centre.
+A column is 2 x 416.64 + 10 = 843.28 um tall. The east column fits under the
+frame buffer, since 1,319.22 - 219.77 = 1,099.45 um of core is left below
+it. With 20 um keep-outs beside the columns, the logic between them is
+1,015.68 - 2 x 118.78 - 2 x 20 = 738 um wide.
+
+Each channel's branch path stays beside its SRAM's pin edge and crosses no
+macro. The address pins lie near the middle of that edge, so IR and the
+next-address mux are placed there. The channel's synchronizer is placed next
+to its sequencer rather than at the pin, because the pin-to-stage-1 wire is
+asynchronous and costs no cycle, while stage 2 feeds the branch path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - north, west of the frame buffer
+     - clocks, resets, scan controls, ``part_id``, ``start_i``, ``tbase_i``, ``res_*``, ``pos_*``, ``irq_o``
+     - 166
+   * - south, under their channels
+     - ``enc_*``
+     - 16
+   * - west, above the column
+     - ``ring_in_*``, ``scan_in``
+     - 59
+   * - east, between the column and the frame buffer
+     - ``ring_out_*``, ``scan_out``
+     - 59
+
+The north pins share the 335 um west of the frame buffer, about 1.8 um
+apart. The partition routes on Metal1 to Metal5 and TopMetal1.
+
+Top outline
+~~~~~~~~~~~
+
+The partitions stand 30 um from the south, west and east edges, with plain
+30 um channels between them and between them and the strip. The width is
+
+   30 + 4 x 1,026.24 + 3 x 30 + 30 = 4,255 um
+
+and the strip is 4,195 um wide. At 66% the top's cells need a strip of
+415,900 / (0.66 x 4,195) = 150 um, 40 rows or 151.2 um (estimate). The
+planned outline is 4,255 x 1,575 um, which leaves
+
+   1,575 - 30 - 1,334.34 - 30 = 180 um
+
+for the strip, enough for 0.66 x 180 x 4,195 = 498,000 um2 of the top's
+cells, 20% over the estimate. The strip height, and the outline with it, is
+fixed after trial synthesis at no more than 66%. The outline covers
+6.70 mm2 of the 7 mm2 allowed.
+
+The shape is 4,255 / 1,575 = 2.7:1 rather than three to one. The width is
+set by the four partitions and the height by one partition plus the strip.
+Three to one at a height of 1,575 um would need 4,725 x 1,575 um =
+7.44 mm2. The largest three-to-one outline within 7 mm2 is 4,583 x 1,528 um,
+which leaves 1,528 - 30 - 1,334 - 30 = 134 um of strip. The top's cells
+would stand at 415,900 / (134 x 4,523) = 69% there, even spread over the
+full width, which is over the limit. The 7 mm2 limit therefore sets the
+shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Signals
+     - Vertical tracks (Metal2, Metal4 at 0.48 um)
+   * - west edge to ``u_part0``
+     - 30 um
+     - ``ring_in_*``, scan, 59
+     - 124
+   * - ``u_part3`` to east edge
+     - 30 um
+     - ``ring_out_*``, scan, 59
+     - 124
+   * - between ``u_part1`` and ``u_part2``
+     - 30 um
+     - ``trig_i``, ``tbase_i``, 40
+     - 124
+   * - between neighbouring partitions
+     - 30 um
+     - ring and scan, 59, crossing east to west
+     -
+   * - partitions to strip
+     - 30 um
+     - partition north pins, 4 x 166
+     -
+
+Over the partitions the top has only TopMetal2, which carries power, so
+all signals of the top run in the channels and the strip. The vertical
+channels use under half of their tracks.
+
+Power grid
+----------
+
+Static IR drop is limited to 3% per rail for the whole engine. The drops of
+the two levels add, because a partition's supply pins sit at the voltage of
+the top's grid above them, so the limit is shared out as 2.0% inside a
+partition and 1.0% at the top (2.0 + 1.0 = 3.0). The partition takes the
+larger share because its current reaches the cells through thin Metal1 rails
+(0.135 ohm/sq) and its grid carries the SRAM currents, while the top's share
+covers only thick TopMetal2 (0.0145 ohm/sq) over short runs to the partition
+pins.
+
+In a partition, the cells' Metal1 rails join vertical TopMetal1 straps
+through via stacks, and the TopMetal1 straps are the partition's supply
+pins. The rotated instruction SRAMs' Metal4 supply pins run east to west,
+parallel to Metal5, so they are joined from the TopMetal1 straps above them
+through via stacks. The frame buffer's upright Metal4 pins are crossed by
+horizontal Metal5 straps, which are tied to TopMetal1.
+
+At the top, horizontal TopMetal2 straps cross the partitions' TopMetal1 pins
+and the strip's grid, and the top's supply pins are on TopMetal2. TopMetal2
+lines wider than 5 um keep 5 um from a neighbour that runs beside them for
+over 50 um (the kit's TM2.bR), in straps and rings alike.
+
+Clock plan
+----------
+
+The top's ``clk`` tree starts at the north-edge pin and drives the four
+partitions' clock pins and the strip's registers, balanced to the
+partitions' insertion delay so that registers on both sides of a partition
+port see the same arrival. ``ring_clk`` has a separate tree in each level.
+
+In a partition the tree drives the channel clock gates, the SRAM clock pins
+and the other registers. The frame buffer's clock pin must not arrive later
+than its port B capture registers, because a late SRAM clock comes straight
+off the 0.6 ns of slack on that read path. Each instruction SRAM's clock is
+balanced to its IR and to the registers of its branch path, since skew
+either way is taken from the read path or the branch path. A synchronizer
+and its scan neighbours share a clock leaf.
+
+Budgets
+-------
+
+The budgets are at the slow corner. Access times are the kit's Liberty
+values at a load of about 5 fF.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Access
+     - OCV 5%
+     - Uncertainty
+     - Setup and wire (estimate)
+     - Total of 8.0 ns
+   * - instruction SRAM to IR
+     - 5.2
+     - 0.26
+     - 0.25
+     - 0.4
+     - 6.1, slack 1.9
+   * - frame buffer port B to its capture register
+     - 6.6
+     - 0.33
+     - 0.25
+     - 0.2
+     - 7.4, slack 0.6
+
+IR spreads along the SRAM's data pins, which costs wire. The port B capture
+register sits at the pins, and no logic may be added before it.
+
+Branch path
+~~~~~~~~~~~
+
+From IR or synchronizer stage 2 to ``A_ADDR``:
+
+   8.0 - 0.25 (uncertainty) - 0.45 (IR clock to output) - 0.12 (``A_ADDR``
+   setup) - 0.35 (5% OCV) = 6.8 ns
+
+for logic and wire. At about 0.3 ns a level at the slow corner (estimate),
+20 levels take 6.0 ns and leave 0.8 ns for wire. No hold cell may be placed
+after the next-address mux.
+
+Pin to branch
+~~~~~~~~~~~~~
+
+The bound is six cycles, counted in clock edges from the pin change to the
+edge that ends the first instruction of the branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E1
+     - synchronizer stage 1 takes the pin change
+   * - E2
+     - synchronizer stage 2 holds it, which is the received bit
+   * - E3
+     - the SRAM latches the branch target chosen by the instruction in IR
+       from stage 2 and the match results
+   * - E4
+     - IR holds the first instruction of the branch
+   * - E5
+     - that instruction's results, such as an output register, are written
+   * - E6
+     - margin for a change inside stage 1's setup window or a metastable
+       stage 1, which is captured one edge late
+
+The nominal chain is five edges, and a late capture makes six. No stage may
+be added between the pin and E5. A write to an encoder output by the first
+instruction of the branch shows at the port at E5, and the testbench
+measures the bound there with the input's phase swept across a whole clock
+cycle.
+
+Hold on SRAM inputs
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs need 0.85 to 0.97 ns of address hold at the slow corner and about
+0.35 ns at the fast corner. A flop and a mux deliver about 0.45 ns at slow,
+so each functional SRAM input needs about 0.4 ns more, plus the 0.05 ns hold
+uncertainty. The longest delay cell left in the list,
+``sg13g2_dlygate4sd3_1`` (16.33 um2), gives 0.54 to 0.66 ns at slow and
+0.24 to 0.29 ns at fast for small loads, so one per input is enough at both
+corners.
+
+A partition has 4 x (8 + 32 + 3) + (9 + 32 + 2) + (9 + 2) = 226 functional
+SRAM inputs (address, data and enables, with write masks and BIST tied).
+One delay cell each is 226 x 16.33 = 3,690 um2, or 0.69% of the
+535,700 um2 cell budget. The 2% limit is 10,710 um2 (about 650 delay cells),
+which leaves about 7,000 um2 for synchronizer and scan paths.
+
+On ``A_ADDR`` the delay goes on the short data legs ahead of the next-address
+mux (branch target, incremented and held address), whose maximum delay is
+small. The select leg through the condition select is long in both minimum
+and maximum and gets none.
