@@ -90,8 +90,8 @@ domain sees the reset.
 
 After ``rst_n`` rises, ``trig_i`` and ``res_ready_i`` are acted on from the
 third ``clk`` edge. After ``ring_rst_n`` rises, the ring master must hold
-``ring_in_valid`` low until the fourth ``ring_clk`` edge. The master sends one request at a time
-and waits for its response.
+``ring_in_valid`` low until the fourth ``ring_clk`` edge. The master sends
+one request at a time and waits for its response.
 
 Scan
 ----

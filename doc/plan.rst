@@ -63,14 +63,15 @@ IR executes.
 
 The next fetch address is chosen from four legs:
 
-- the branch target, when a jump, skip or dispatch in IR is taken;
+- the branch target, when a jump or dispatch in IR is taken;
 - the last fetch address, while a wait in IR waits (IR keeps its
   instruction);
 - the start address, when a stopped channel starts;
 - otherwise the last fetch address plus one.
 
-A taken branch discards the instruction already fetched, so it costs one
-cycle. Nothing else stalls the sequencer. Because "wait for the sample tick,
+A taken jump or skip discards the instruction already fetched, so it costs
+one cycle. A skip leaves the address increment as it is. Nothing else
+stalls the sequencer. Because "wait for the sample tick,
 then branch on the bit" is a single instruction, a bit can decide a branch
 in the cycle in which it arrives.
 
@@ -116,7 +117,7 @@ CRC unit
 
 The CRC unit is bit-serial, with programmable polynomial, width (1 to 32),
 initial value and final XOR. It updates once per received or transmitted
-bit, so it has at least seven cycles per bit at the highest line rate.
+bit, and sample ticks are at least six cycles apart.
 
 Match table
 ~~~~~~~~~~~
@@ -160,11 +161,12 @@ is given in the interface specification (section Store queue, frame buffer
 and frames).
 
 A frame commit enters the queue behind the frame's words, so the packer does
-not see a frame whose words are not yet written. A stop also enters the queue
-behind all earlier entries. The sequencer stops issuing at once, but an open
-frame is rewound only when the stop is served, and the channel takes no
-new start until then. Otherwise the words still queued and a queued commit would
-publish a truncated frame as good or begin the next frame with stale words.
+not see a frame whose words are not yet written. A stop also enters the
+queue behind all earlier entries. The sequencer stops issuing at once, but
+an open frame is rewound only when the stop is served, and the channel takes
+no new start until then. Otherwise the words still queued and a queued
+commit would publish a truncated frame as good or begin the next frame with
+stale words.
 
 A store that finds the queue or the region full is dropped, sets the
 channel's sticky overflow flag and marks the open frame bad. A bad commit
@@ -177,8 +179,8 @@ Result packer
 The packer reads committed frames on port B, one channel at a time, round
 robin by frame, and sends a header beat and the payload, two words a beat,
 on ``res_*``. Port B data is registered at the macro's pins with no logic
-before the register. The packer reads only committed frames, so port A does not
-write a word that the packer is reading. A ring read of the frame buffer
+before the register. The packer reads only committed frames, so port A does
+not write a word that the packer is reading. A ring read of the frame buffer
 also uses port B, and waits one cycle when port A writes the same address,
 because the macro has no collision handling.
 
@@ -190,9 +192,10 @@ channel is stopped, through the same single port that the sequencer fetches
 from. A start that arrives while a ring access to that SRAM is in flight is
 held until the access has left the SRAM pins. A ring access that arrives
 while a start is pending, or while the channel runs or is stopping, is
-answered with an error response and not performed. This keeps a start and an access from
-meeting on the SRAM pins in one cycle. The start delay that results is given
-in the interface specification (section Starts and triggers).
+answered with an error response and not performed. This keeps a start and an
+access from meeting on the SRAM pins in one cycle. The start delay that
+results is given in the interface specification (section Starts and
+triggers).
 
 The registers that drive any SRAM pin have no asynchronous reset, so a reset
 asserted during a write cannot move an address or enable inside the macro's
@@ -201,12 +204,12 @@ hold window. SRAM contents survive both resets.
 Ring node and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring node has its ring side on ``ring_clk`` and its core side on ``clk``,
-joined by a handshake with state on both sides. Each channel's registers are
-clocked through ``enc_clock_gate`` (``sg13g2_slgcp_1``), enabled while the
-channel runs, starts or stops and while the ring accesses it, and forced on
-by ``scan_en``. The instruction SRAM clocks, store queues, packer and ring node
-are not gated.
+The ring node has its ring side on ``ring_clk`` and its core side on
+``clk``, joined by a handshake with state on both sides. Each channel's
+registers are clocked through ``enc_clock_gate`` (``sg13g2_slgcp_1``),
+enabled while the channel runs, starts or stops and while the ring accesses
+it, and forced on by ``scan_en``. The instruction SRAM clocks, store queues,
+packer and ring node are not gated.
 
 Top
 ---
@@ -309,9 +312,9 @@ A two-stage synchronizer needs three edges to pass a reset when the first
 capture is late, and one more edge clears the handshake state behind it,
 which gives 4 ``ring_clk`` cycles. The same four edges on the ``ring_clk``
 side are 100 ns in ``func``, which 16 ``clk`` cycles (128 ns) cover with
-margin, so a reset of the ``clk`` domain alone is seen on the ring side. The rule and
-its values per mode are stated in the interface specification (section
-Clocks, resets and modes).
+margin, so a reset of the ``clk`` domain alone is seen on the ring side. The
+rule and its values per mode are stated in the interface specification
+(section Clocks, resets and modes).
 
 Scan
 ----
@@ -489,23 +492,25 @@ Top outline
 The partitions stand 30 um from the south, west and east edges, with plain
 30 um channels between them and between them and the strip. The width is
 
-   30 + 4 x 1,026.24 + 3 x 30 + 30 = 4,255 um
+   30 + 4 x 1,026.24 + 3 x 30 + 30 = 4,254.96 um
 
-and the strip is 4,195 um wide. At 66% the top's cells need a strip of
-415,900 / (0.66 x 4,195) = 150 um, 40 rows or 151.2 um (estimate). The
-planned outline is 4,255 x 1,575 um, which leaves
+rounded up to the site grid as 4,255.2 um. The strip is 4,195 um wide, and
+at 66% the top's cells need a strip of 415,900 / (0.66 x 4,195) = 150 um,
+40 rows or 151.2 um (estimate). The planned outline reserves 180 um for the
+strip, so its height is
 
-   1,575 - 30 - 1,334.34 - 30 = 180 um
+   30 + 1,334.34 + 30 + 180 = 1,574.34 um
 
-for the strip, enough for 0.66 x 180 x 4,195 = 498,000 um2 of the top's
-cells, 20% over the estimate. The strip height, and the outline with it, is
-fixed after trial synthesis at no more than 66%. The outline covers
-6.70 mm2 of the 7 mm2 allowed.
+rounded up to whole rows as 1,576.26 um. A 180 um strip holds
+0.66 x 180 x 4,195 = 498,000 um2 of the top's cells, 20% over the
+estimate. The strip height, and the outline with it, is
+fixed after trial synthesis at no more than 66%. The outline of
+4,255.2 x 1,576.26 um covers 6.71 mm2 of the 7 mm2 allowed.
 
-The shape is 4,255 / 1,575 = 2.7:1 rather than three to one. The width is
+The shape is 4,255 / 1,576 = 2.7:1 rather than three to one. The width is
 set by the four partitions and the height by one partition plus the strip.
-Three to one at a height of 1,575 um would need 4,725 x 1,575 um =
-7.44 mm2. The largest three-to-one outline within 7 mm2 is 4,583 x 1,528 um,
+Three to one at a height of 1,576 um would need 4,728 x 1,576 um =
+7.45 mm2. The largest three-to-one outline within 7 mm2 is 4,583 x 1,528 um,
 which leaves 1,528 - 30 - 1,334 - 30 = 134 um of strip. The top's cells
 would stand at 415,900 / (134 x 4,523) = 69% there, even spread over the
 full width, which is over the limit. The 7 mm2 limit therefore sets the
@@ -563,9 +568,10 @@ through via stacks. The frame buffer's upright Metal4 pins are crossed by
 horizontal Metal5 straps, which are tied to TopMetal1.
 
 At the top, horizontal TopMetal2 straps cross the partitions' TopMetal1 pins
-and the strip's grid, and the top's supply pins are on TopMetal2. TopMetal2
-lines wider than 5 um keep 5 um from a neighbour that runs beside them for
-over 50 um (the kit's TM2.bR), in straps and rings alike.
+and the strip's TopMetal1 straps, and they are the top's supply pins. A
+TopMetal2 line wider than 5 um must keep 5 um from a neighbour that runs
+beside it for over 50 um (the kit's TM2.bR), in straps and rings alike. The
+straps are kept at 4 um wide, so the rule does not arise between them.
 
 Clock plan
 ----------
@@ -682,3 +688,4 @@ On ``A_ADDR`` the delay goes on the short data legs ahead of the next-address
 mux (branch target, incremented and held address), whose maximum delay is
 small. The select leg through the condition select is long in both minimum
 and maximum and gets none.
+
