@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 THREADS ?= 8
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 BUILD := build
 CELLS := $(BUILD)/cells
 FLOW_BUILD := $(BUILD)/flow
@@ -57,7 +58,7 @@ $(FLOW_BUILD)/%/2_grid.odb: $(FLOW_BUILD)/%/1_floorplan.odb flow/%/grid.tcl
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/2_grid.odb flow/%/place.tcl
 	STAGE=place $(STAGE_RUN) flow/run_stage.tcl > $(@D)/3_place.log 2>&1 \
 		|| (tail -30 $(@D)/3_place.log; exit 1)
-	STAGE=3_place BLOCK=$* BUILD_DIR=$(abspath $(FLOW_BUILD)/$*) $(VIEWER) flow/lib/picture.tcl > $(@D)/3_place_picture.log 2>&1 \
+	STAGE=3_place BLOCK=$* BUILD_DIR=$(abspath $(FLOW_BUILD)/$*) $(OPENROAD) flow/lib/picture.tcl > $(@D)/3_place_picture.log 2>&1 \
 		|| (tail -10 $(@D)/3_place_picture.log; exit 1)
 
 $(FLOW_BUILD)/%/4_clock.odb: $(FLOW_BUILD)/%/3_place.odb flow/%/clock.tcl
@@ -90,8 +91,11 @@ eco-top: $(TOP)/5_eco.odb
 
 # floorplan and scan targets
 check-floorplan:
-	$(VIEWER) scripts/checks/check_floorplan.tcl enc_part $(PART)/3_place.def
-	$(VIEWER) scripts/checks/check_floorplan.tcl enc_top $(TOP)/3_place.def
+	BLOCK=enc_part LAYOUT=$(PART)/3_place.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
+		> $(PART)/check_floorplan.log 2>&1; status=$$?; grep -E "^(pass|FAIL|note)" $(PART)/check_floorplan.log; \
+	BLOCK=enc_top LAYOUT=$(TOP)/3_place.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
+		> $(TOP)/check_floorplan.log 2>&1 || status=1; grep -E "^(pass|FAIL|note)" $(TOP)/check_floorplan.log; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/enc_part $(FLOW_BUILD)/enc_top

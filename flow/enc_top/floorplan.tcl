@@ -9,7 +9,7 @@ set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / 1000.
 set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / 1000.0}]
 set die_width [expr {4 * $partition_width + 3 * $channel_width + 2 * $edge_margin}]
 set die_width [expr {ceil($die_width / 0.48) * 0.48}]
-set strip_bottom [expr {$edge_margin + $partition_height}]
+set strip_bottom [expr {$edge_margin + $partition_height + $channel_width}]
 set die_height [expr {ceil(($strip_bottom + $strip_height) / 3.78) * 3.78}]
 set core_left [expr {ceil($core_margin / 0.48) * 0.48}]
 set core_bottom [expr {ceil($core_margin / 3.78) * 3.78}]
@@ -31,7 +31,21 @@ foreach inst $partitions {
 }
 
 # keep-outs
+# The channels beside and above the partitions stay plain, so only the strip and
+# the band under the partitions, which holds the encoder port buffers, keep rows.
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set plain [list [list 0 [expr {$edge_margin - $partition_halo}] $die_width $strip_bottom]]
+foreach box $plain {
+  lassign $box x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] >= round($y1 * $dbu) && [$bounds yMax] <= round($y2 * $dbu)} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
 
 # encoder pins straight under the partition pins they serve
 set channels [expr {[llength [get_ports enc_clk_o*]] / 4}]

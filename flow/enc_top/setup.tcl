@@ -2,11 +2,10 @@ set design enc_top
 set macro_masters {}
 set partition_master enc_part
 
-# outline: partitions 30 um above the south edge with 30 um channels, the top's
-# logic in a strip along the north edge
+# outline
 set edge_margin 30.0
 set channel_width 30.0
-set strip_height 210.0
+set strip_height 180.0
 set core_margin 4.8
 
 # keep-out around each partition
@@ -30,3 +29,6 @@ set pin_layer_vertical Metal2
 # placement
 set target_utilization 66.0
 set place_density 0.70
+
+# scan chains: 0 to 6 on clk, 7 on ring_clk
+set scan_chains 8

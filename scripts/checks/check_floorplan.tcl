@@ -1,0 +1,331 @@
+# usage: BLOCK=enc_part|enc_top LAYOUT=placed.def openroad -no_init -exit check_floorplan.tcl
+# Holds a placed layout and the flow's settings to the floorplan and scan targets.
+
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set failures 0
+
+proc result {ok item text} {
+  global failures
+  if {$ok} {
+    puts "pass  $item: $text"
+  } else {
+    puts "FAIL  $item: $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# inputs
+if {[catch {
+  set block_name $::env(BLOCK)
+  set layout $::env(LAYOUT)
+  source $root/flow/$block_name/setup.tcl
+  set handle [open $root/signoff/$block_name.limits.toml]
+  set limits [read $handle]
+  close $handle
+  if {![regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> spec_top_layer]} {
+    error "no top_layer in signoff/$block_name.limits.toml"
+  }
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+  if {$block_name eq "enc_top"} {
+    read_lef [file dirname $layout]/../enc_part/abstract/enc_part.lef
+  }
+  read_def $layout
+} message]} {
+  puts "FAIL  inputs: $message"
+  exit 2
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+
+# cells and macros
+set macros {}
+set cell_area 0.0
+set flops 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set name [$master getName]
+  if {[regexp {^sg13g2_s?df} $name]} {
+    incr flops
+    if {[string match sg13g2_sdf* $name]} {
+      lappend scan_flops $inst
+    }
+  }
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    result 0 placed "[$inst getName] is not placed"
+  }
+}
+
+# utilization, standard cells and macros over the core
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+if {$block_name eq "enc_part"} {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  result [expr {$utilization <= $target_utilization}] utilization \
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), target %.1f%% when routed" \
+      $utilization $cell_area $macro_area $target_utilization]
+} else {
+  # the top's own cells over the rows left to them
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  set utilization [expr {100.0 * $cell_area / $row_area}]
+  result [expr {$utilization <= $target_utilization}] utilization \
+    [format "%.1f%% of the top's rows (cells %.0f um2, rows %.0f um2), target %.1f%% when routed" \
+      $utilization $cell_area $row_area $target_utilization]
+  set outline [expr {$die_width * $die_height / 1.0e6}]
+  result [expr {$outline <= 7.0}] outline [format "%.0f x %.0f um, %.2f mm2 of 7.00" $die_width $die_height $outline]
+}
+
+# keep-outs: no cell within a macro's halo
+if {$block_name eq "enc_part"} {
+  set halo_x $macro_halo_x
+  set halo_y $macro_halo_y
+} else {
+  set halo_x $partition_halo
+  set halo_y $partition_halo
+}
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x1 [expr {[microns [$box xMin]] - $halo_x}]
+  set y1 [expr {[microns [$box yMin]] - $halo_y}]
+  set x2 [expr {[microns [$box xMax]] + $halo_x}]
+  set y2 [expr {[microns [$box yMax]] + $halo_y}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[microns [$cell xMax]] > $x1 && [microns [$cell xMin]] < $x2 &&
+        [microns [$cell yMax]] > $y1 && [microns [$cell yMin]] < $y2} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "      [$inst getName] lies within the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+result [expr {$intruders == 0}] keep-outs \
+  "$intruders cells within $halo_x x $halo_y um of [llength $macros] macros"
+
+# pin sides
+proc pin_edge {bterm} {
+  global die_width die_height
+  set box [$bterm getBBox]
+  set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+  set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+  set distances [list [list north [expr {$die_height - $y}]] [list south $y] \
+    [list west $x] [list east [expr {$die_width - $x}]]]
+  return [list [lindex [lsort -real -index 1 $distances] 0 0] $x $y]
+}
+
+if {$block_name eq "enc_part"} {
+  set sides {
+    {enc_*} south
+    {ring_in_* scan_in*} west
+    {ring_out_* scan_out*} east
+    {*} north
+  }
+} else {
+  set sides {
+    {enc_* trig_i* tbase_i*} south
+    {*} north
+  }
+}
+set misplaced 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pins
+  lassign [pin_edge $bterm] edge x y
+  foreach {patterns side} $sides {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      break
+    }
+  }
+  if {$edge ne $side} {
+    incr misplaced
+    puts "      $name is on the $edge edge, expected $side"
+  }
+}
+result [expr {$misplaced == 0 && $pins > 0}] "pin sides" "$misplaced of $pins signal pins off their edge"
+
+# macro places and orientations
+if {$block_name eq "enc_part"} {
+  set imems {}
+  set fbufs {}
+  foreach inst $macros {
+    switch -- [[$inst getMaster] getName] \
+      $imem_master { lappend imems [list [$inst getName] $inst] } \
+      $fbuf_master { lappend fbufs $inst }
+  }
+  set imems [lmap pair [lsort -dictionary -index 0 $imems] {lindex $pair 1}]
+  result [expr {[llength $imems] == 4 && [llength $fbufs] == 1}] macros \
+    "[llength $imems] instruction SRAMs and [llength $fbufs] frame buffer"
+  set core_left [microns [$core xMin]]
+  set core_right [microns [$core xMax]]
+  set core_top [microns [$core yMax]]
+  foreach inst $imems expected {R90 R90 R270 R270} side {west west east east} {
+    if {$inst eq ""} {
+      continue
+    }
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    if {$side eq "west"} {
+      set flush [expr {abs([microns [$box xMin]] - $core_left) < 0.01}]
+    } else {
+      set flush [expr {abs([microns [$box xMax]] - $core_right) < 0.01}]
+    }
+    result [expr {$orient eq $expected && $flush}] orientation \
+      "[$inst getName] is $orient on the [expr {$flush ? $side : {wrong}}] edge, expected $expected on the $side edge"
+  }
+  foreach inst $fbufs {
+    set box [$inst getBBox]
+    set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+    set ok [expr {[$inst getOrient] eq "R0" && abs([microns [$box yMax]] - $core_top) < 0.01
+                  && $centre > $die_width / 2.0}]
+    result $ok orientation "[$inst getName] is [$inst getOrient] at x [format %.1f $centre], expected R0 on the north edge east of the centre"
+  }
+} else {
+  set places {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend places [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [$inst getOrient] [$inst getName]]
+  }
+  set places [lsort -real -index 0 $places]
+  result [expr {[llength $places] == 4}] macros "[llength $places] partitions"
+  set previous ""
+  foreach place $places {
+    lassign $place x1 x2 y1 orient name
+    set ok [expr {$orient eq "R0" && abs($y1 - $edge_margin) < 0.01}]
+    if {$previous ne ""} {
+      set gap [expr {$x1 - $previous}]
+      set ok [expr {$ok && $gap <= $channel_width + 0.01}]
+      set beside "from its west neighbour"
+    } else {
+      set gap $x1
+      set beside "from the west edge"
+    }
+    result $ok partitions [format "%s is %s, %.2f um above the south edge, %.2f um %s" $name $orient $y1 $gap $beside]
+    set previous $x2
+  }
+}
+
+# routing layers
+set layers [[ord::get_db_tech] getLayers]
+set routing {}
+foreach layer $layers {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing [$layer getName]
+  }
+}
+set top_setting [lindex [split $signal_layers -] 1]
+result [expr {$top_setting eq $spec_top_layer}] "routing layers" \
+  "signals route up to $top_setting, the specification allows $spec_top_layer"
+set allowed [lrange $routing 0 [lsearch $routing $spec_top_layer]]
+set high 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni $allowed && [[$shape getTechLayer] getType] eq "ROUTING"} {
+      incr high
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $allowed} {
+        incr high
+      }
+    }
+  }
+}
+result [expr {$high == 0}] "routing layers" "$high signal or pin shapes above $spec_top_layer"
+
+# scan
+result [expr {$flops > 0 && [llength $scan_flops] == $flops}] "scan flops" \
+  "[llength $scan_flops] of $flops flops are scan flops"
+# a chain counts where its scan_in reaches a scan flop's SCD, through buffers only
+proc reaches_scan_input {net depth} {
+  if {$net eq "NULL" || $depth > 20} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_buf_* $master] &&
+        [reaches_scan_input [[$inst findITerm X] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [reaches_scan_input [$bterm getNet] 0]} {
+    incr chains
+  }
+}
+if {$chains == 0} {
+  puts "note  scan chains: not stitched yet, so the $scan_chains chains are not counted"
+} else {
+  result [expr {$chains == $scan_chains}] "scan chains" "$chains chains entered from scan_in, expected $scan_chains"
+}
+
+if {$failures > 0} {
+  puts "FAIL  $block_name floorplan: $failures checks failed"
+  exit 1
+}
+puts "PASS  $block_name floorplan"
+exit 0
