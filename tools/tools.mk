@@ -4,6 +4,3 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 LAYOUT_VERSION = laypnr -version
 SYNTHESIS_VERSION = gatesyn --version
-
-# the open tools
-VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
