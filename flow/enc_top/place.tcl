@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 # ports and electrical limits
 buffer_ports
-repair_design
+repair_design -case_ports
 
 # legal placement
 detailed_placement
