@@ -1,0 +1,109 @@
+module enc_match
+  import enc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // ring access, entry as {EN, TARGET, VALUE}
+  input  logic        write,
+  input  logic [3:0]  index,
+  input  logic [24:0] wdata,
+  output logic [24:0] rdata,
+
+  input  logic [15:0] mask,
+
+  // receive shift register
+  input  logic [15:0] rx,
+  input  logic        rx_shift,
+  input  logic        rx_bit,
+  input  logic        use_arriving,
+
+  output logic        hit,
+  output logic [7:0]  target
+);
+
+  logic [MATCH_ENTRIES-1:0]       enable;
+  logic [MATCH_ENTRIES-1:0][15:0] value;
+  logic [MATCH_ENTRIES-1:0][7:0]  dest;
+  logic [MATCH_ENTRIES-1:0]       hits_now;
+  logic [MATCH_ENTRIES-1:0]       hits_zero;
+  logic [MATCH_ENTRIES-1:0]       hits_one;
+  logic [8:0]                     first_now;
+  logic [8:0]                     first_zero;
+  logic [8:0]                     first_one;
+  logic [8:0]                     result_now;
+  logic [8:0]                     result_zero;
+  logic [8:0]                     result_one;
+  logic                           shifted;
+  logic                           ahead;
+  logic                           next_bit;
+
+  // entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= '0;
+      value <= '0;
+      dest <= '0;
+    end else if (write) begin
+      enable[index] <= wdata[24];
+      dest[index] <= wdata[23:16];
+      value[index] <= wdata[15:0];
+    end
+  end
+
+  assign rdata = {enable[index], dest[index], value[index]};
+
+  // compare rx as it is and one bit further on, for each value of the new bit
+  always_comb begin
+    for (int i = 0; i < MATCH_ENTRIES; i++) begin
+      logic upper;
+      hits_now[i] = enable[i] & ~|((rx ^ value[i]) & mask);
+      upper = enable[i] & ~|((rx[14:0] ^ value[i][15:1]) & mask[15:1]);
+      hits_zero[i] = upper & ~(mask[0] & value[i][0]);
+      hits_one[i] = upper & ~(mask[0] & ~value[i][0]);
+    end
+  end
+
+  // the lowest hitting entry wins, found by a tree of pairs
+  function automatic logic [8:0] first_hit(
+    input logic [MATCH_ENTRIES-1:0]      hits,
+    input logic [MATCH_ENTRIES-1:0][7:0] targets
+  );
+    logic [MATCH_ENTRIES-1:0][8:0] node;
+    for (int i = 0; i < MATCH_ENTRIES; i++) begin
+      node[i] = {hits[i], targets[i]};
+    end
+    for (int span = 1; span < MATCH_ENTRIES; span = span * 2) begin
+      for (int i = 0; i < MATCH_ENTRIES; i = i + 2 * span) begin
+        node[i] = node[i][8] ? node[i] : node[i + span];
+      end
+    end
+    return node[0];
+  endfunction
+
+  assign first_now = first_hit(hits_now, dest);
+  assign first_zero = first_hit(hits_zero, dest);
+  assign first_one = first_hit(hits_one, dest);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_now <= '0;
+      result_zero <= '0;
+      result_one <= '0;
+      shifted <= 1'b0;
+    end else begin
+      result_now <= first_now;
+      result_zero <= first_zero;
+      result_one <= first_one;
+      shifted <= rx_shift;
+    end
+  end
+
+  // after a shift the bit shifted in picks the look-ahead result, and a
+  // receive-and-dispatch picks it by the bit arriving now
+  assign ahead = use_arriving | shifted;
+  assign next_bit = use_arriving ? rx_bit : rx[0];
+  assign hit = ahead ? (next_bit ? result_one[8] : result_zero[8]) : result_now[8];
+  assign target = ahead ? (next_bit ? result_one[7:0] : result_zero[7:0]) : result_now[7:0];
+
+endmodule

@@ -1,0 +1,363 @@
+module enc_seq
+  import enc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // instruction memory
+  input  logic [31:0]      instr,
+  output logic [7:0]       fetch_addr,
+
+  // starts and stops
+  input  logic             load_valid,
+  input  logic [7:0]       load_addr,
+  input  logic             start_now,
+  input  logic             ring_stop,
+  input  logic             stop_push,
+  input  logic             start,
+  output logic             running,
+  output logic             stop_now,
+  output logic [7:0]       pc,
+  output logic [31:0]      ir,
+
+  // conditions
+  input  logic             rx_bit,
+  input  logic             rx_changed,
+  input  logic             tick,
+  input  logic             launch,
+  input  logic             gen_idle,
+  input  logic             crc_ok,
+  input  logic             match_hit,
+  input  logic [7:0]       match_target,
+  input  logic             overflow,
+  input  logic             frame_open,
+
+  // controls to the other units
+  output logic             line_exec,
+  output logic             set_exec,
+  output logic             tx_shift,
+  output logic             tx_bit,
+  output logic             rx_shift,
+  output logic             use_arriving,
+  output logic             crc_init,
+  output logic             crc_update,
+  output logic             crc_bit,
+  output logic             crc_check,
+  input  logic [31:0]      check_value,
+  input  logic [31:0]      tbase,
+
+  // state
+  output logic [3:0][15:0] r,
+  output logic [63:0]      rx,
+  output logic [31:0]      ts,
+  output logic [47:0]      pos,
+  output logic             trig,
+  output logic             irq,
+
+  // store queue
+  output logic             push_valid,
+  output logic [1:0]       push_kind,
+  output logic [31:0]      push_data,
+  output logic [47:0]      push_pos
+);
+
+  logic        ir_valid;
+  logic        fetch_valid;
+  logic [7:0]  last_addr;
+  logic [3:0]  opcode;
+  logic [3:0]  field;
+  logic [15:0] imm;
+  logic [2:0]  event_code;
+  logic [2:0]  wait_branch;
+  logic [1:0]  reg_index;
+  logic        exec_ctl;
+  logic        exec_wait;
+  logic        exec_br;
+  logic        exec_djnz;
+  logic        exec_disp;
+  logic        exec_ldi;
+  logic        exec_addi;
+  logic        exec_store;
+  logic        do_irq;
+  logic        do_stamp;
+  logic        do_pos;
+  logic        do_commit;
+  logic        do_rxclr;
+  logic        wait_event;
+  logic        wait_end;
+  logic        hold;
+  logic        wait_cond;
+  logic        br_cond;
+  logic        jump;
+  logic        skip_taken;
+  logic        flush;
+  logic        use_match;
+  logic        stop_any;
+  logic [7:0]  next_addr;
+  logic [7:0]  short_addr;
+  logic [7:0]  jump_target;
+  logic [3:0]  r_zero;
+  logic [3:0]  r_one;
+  logic [15:0] r_current;
+  logic [15:0] r_sum;
+  logic [15:0] r_value;
+  logic [3:0]  r_write;
+  logic [15:0] timer;
+  logic        timer_zero;
+  logic        timer_load;
+  logic [15:0] timer_next;
+  logic [31:0] tx;
+  logic [47:0] pos_keep;
+  logic        store_push;
+  logic [31:0] store_value;
+
+  // fields
+  assign opcode = ir[31:28];
+  assign field = ir[27:24];
+  assign imm = ir[15:0];
+  assign event_code = ir[27:25];
+  assign wait_branch = ir[21:19];
+  assign reg_index = ir[25:24];
+
+  // decode
+  assign exec_ctl = ir_valid & (opcode == OP_CTL);
+  assign line_exec = ir_valid & (opcode == OP_LINE);
+  assign exec_wait = ir_valid & (opcode == OP_WAIT);
+  assign exec_br = ir_valid & (opcode == OP_BR);
+  assign exec_djnz = ir_valid & (opcode == OP_DJNZ);
+  assign exec_disp = ir_valid & (opcode == OP_DISP);
+  assign exec_ldi = ir_valid & (opcode == OP_LDI);
+  assign exec_addi = ir_valid & (opcode == OP_ADDI);
+  assign set_exec = ir_valid & (opcode == OP_SET);
+  assign exec_store = ir_valid & (opcode == OP_STORE);
+
+  assign stop_now = exec_ctl & (field == FN_STOP);
+  assign do_irq = exec_ctl & (field == FN_IRQ);
+  assign do_stamp = exec_ctl & (field == FN_STAMP);
+  assign do_pos = exec_ctl & (field == FN_POS);
+  assign do_commit = exec_ctl & (field == FN_COMMIT);
+  assign crc_init = exec_ctl & (field == FN_CRCINIT);
+  assign crc_check = exec_ctl & (field == FN_CRCCHK);
+  assign do_rxclr = exec_ctl & (field == FN_RXCLR);
+
+  // wait events
+  always_comb begin
+    case (event_code)
+      EVT_NONE: wait_event = 1'b1;
+      EVT_TICK: wait_event = tick;
+      EVT_LAUNCH: wait_event = launch;
+      EVT_IDLE: wait_event = gen_idle;
+      EVT_CHANGE: wait_event = rx_changed;
+      EVT_TRIG: wait_event = trig;
+      EVT_TIMER: wait_event = timer_zero;
+      default: wait_event = tick | timer_zero;
+    endcase
+  end
+
+  assign wait_end = exec_wait & wait_event;
+  assign hold = exec_wait & ~wait_event;
+
+  always_comb begin
+    case (wait_branch)
+      WBR_ALWAYS: wait_cond = 1'b1;
+      WBR_ONE: wait_cond = rx_bit;
+      WBR_ZERO: wait_cond = ~rx_bit;
+      WBR_DISPATCH: wait_cond = match_hit;
+      WBR_TIMER: wait_cond = timer_zero;
+      default: wait_cond = 1'b0;
+    endcase
+  end
+
+  // branch conditions, all register outputs but the match select
+  always_comb begin
+    case (field)
+      COND_ALWAYS: br_cond = 1'b1;
+      COND_RX: br_cond = rx_bit;
+      COND_TICK: br_cond = tick;
+      COND_CRC_OK: br_cond = crc_ok;
+      COND_HIT: br_cond = match_hit;
+      COND_IDLE: br_cond = gen_idle;
+      COND_TRIG: br_cond = trig;
+      COND_TIMER: br_cond = timer_zero;
+      COND_R0: br_cond = r_zero[0];
+      COND_R1: br_cond = r_zero[1];
+      COND_R2: br_cond = r_zero[2];
+      COND_R3: br_cond = r_zero[3];
+      COND_OVERFLOW: br_cond = overflow;
+      COND_OPEN: br_cond = frame_open;
+      default: br_cond = 1'b0;
+    endcase
+  end
+
+  // taken jumps and skips
+  assign jump = (exec_br & (br_cond ^ ir[23]) & ~ir[22])
+              | (exec_djnz & ~r_one[reg_index])
+              | (exec_disp & (match_hit | ir[23]))
+              | (wait_end & wait_cond);
+  assign skip_taken = exec_br & (br_cond ^ ir[23]) & ir[22];
+  assign flush = jump | skip_taken;
+  assign use_match = match_hit & ((opcode == OP_DISP) | ((opcode == OP_WAIT) & (wait_branch == WBR_DISPATCH)));
+  assign use_arriving = (opcode == OP_WAIT) & ir[24];
+
+  // next fetch address; the jump select stays last, ahead of the pins
+  assign next_addr = hold ? last_addr : (last_addr + 8'd1);
+  assign short_addr = load_valid ? load_addr : next_addr;
+  assign jump_target = use_match ? match_target : ir[7:0];
+  assign fetch_addr = jump ? jump_target : short_addr;
+
+  // ir and the fetch address have no reset, as they drive the memory pins;
+  // ir_valid is 0 whenever the ring writes, so a reset cannot move a write
+  always_ff @(posedge clk) begin
+    last_addr <= fetch_addr;
+    if (!hold) begin
+      ir <= instr;
+    end
+  end
+
+  // fetch state
+  assign stop_any = stop_now | ring_stop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      fetch_valid <= 1'b0;
+      ir_valid <= 1'b0;
+      pc <= '0;
+    end else begin
+      running <= start_now | (running & ~stop_any);
+      fetch_valid <= start_now | (running & ~stop_any);
+      ir_valid <= ~stop_any & (hold | (fetch_valid & ~flush));
+      if (fetch_valid & ~hold) begin
+        pc <= last_addr;
+      end
+    end
+  end
+
+  // r0 to r3 with their zero and one flags for the branch conditions
+  assign r_current = r[reg_index];
+  assign r_sum = r_current + (exec_djnz ? 16'hFFFF : imm);
+  assign r_value = exec_ldi ? imm : r_sum;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      r_write[n] = (reg_index == 2'(n)) & ((exec_ldi & (ir[27:26] == 2'b00)) | exec_addi | exec_djnz);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r <= '0;
+      r_zero <= '1;
+      r_one <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (r_write[n]) begin
+          r[n] <= r_value;
+          r_zero[n] <= (r_value == 16'd0);
+          r_one[n] <= (r_value == 16'd1);
+        end
+      end
+    end
+  end
+
+  // timer
+  assign timer_load = exec_ldi & (field == DEST_TIMER);
+  assign timer_next = timer_load ? imm : (timer_zero ? timer : (timer - 16'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= '0;
+      timer_zero <= 1'b1;
+    end else begin
+      timer <= timer_next;
+      timer_zero <= (timer_next == 16'd0);
+    end
+  end
+
+  // shifts at the end of a wait
+  assign rx_shift = wait_end & ir[24];
+  assign tx_shift = wait_end & ir[22];
+  assign tx_bit = tx[31];
+  assign crc_update = wait_end & ir[23];
+  assign crc_bit = ir[24] ? rx_bit : tx[31];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx <= '0;
+    end else if (exec_ldi & (field == DEST_TX_HIGH)) begin
+      tx <= {imm, 16'd0};
+    end else if (exec_ldi & (field == DEST_TX_LOW)) begin
+      tx[15:0] <= imm;
+    end else if (tx_shift) begin
+      tx <= {tx[30:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx <= '0;
+    end else if (do_rxclr) begin
+      rx <= '0;
+    end else if (rx_shift) begin
+      rx <= {rx[62:0], rx_bit};
+    end
+  end
+
+  // time stamp and position
+  always_comb begin
+    for (int i = 0; i < 48; i++) begin
+      pos_keep[i] = (imm[5:0] == 6'd0) | (imm[5:0] > 6'(i));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts <= '0;
+      pos <= '0;
+    end else begin
+      if (do_stamp) begin
+        ts <= tbase;
+      end
+      if (do_pos) begin
+        pos <= rx[47:0] & pos_keep;
+      end
+    end
+  end
+
+  // a trigger that comes as a wait for it ends is kept
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig <= 1'b0;
+      irq <= 1'b0;
+    end else begin
+      trig <= (start & running) | (trig & ~(wait_end & (event_code == EVT_TRIG)));
+      irq <= do_irq;
+    end
+  end
+
+  // store queue
+  always_comb begin
+    store_push = exec_store;
+    case (field)
+      SRC_RX_LOW: store_value = rx[31:0];
+      SRC_RX_HIGH: store_value = rx[63:32];
+      SRC_TS: store_value = ts;
+      SRC_POS_LOW: store_value = pos[31:0];
+      SRC_POS_HIGH: store_value = {16'd0, pos[47:32]};
+      SRC_CHECK: store_value = check_value;
+      SRC_R1_R0: store_value = {r[1], r[0]};
+      SRC_R3_R2: store_value = {r[3], r[2]};
+      SRC_IMM: store_value = {16'd0, imm};
+      default: begin
+        store_value = '0;
+        store_push = 1'b0;
+      end
+    endcase
+  end
+
+  assign push_valid = store_push | do_commit | stop_now | stop_push;
+  assign push_kind = (stop_now | stop_push) ? PUSH_STOP : (do_commit ? PUSH_COMMIT : PUSH_STORE);
+  assign push_data = do_commit ? {23'd0, imm[8:0]} : store_value;
+  assign push_pos = pos;
+
+endmodule
