@@ -24,8 +24,8 @@ $(CELLS)/allowed.txt $(CELLS)/dont_use.txt &: scripts/cells/make_cell_list.tcl $
 	tclsh scripts/cells/make_cell_list.tcl $(CELLS)
 
 check-cells: $(CELLS)/allowed.txt
-	@netlists="$(wildcard $(PART)/synth.v $(PART)/*.def)"; \
-	top="$(wildcard $(TOP)/synth.v $(TOP)/*.def)"; \
+	@netlists="$(wildcard $(PART)/*.v $(PART)/*.def)"; \
+	top="$(wildcard $(TOP)/*.v $(TOP)/*.def)"; \
 	if [ -z "$$netlists$$top" ]; then echo "FAIL no netlist or layout written yet"; exit 1; fi; \
 	status=0; \
 	if [ -n "$$netlists" ]; then tclsh scripts/cells/check_cells.tcl $(CELLS)/allowed.txt $$netlists || status=1; fi; \

@@ -88,6 +88,22 @@ proc instances_of {master_name} {
   return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
+# worst setup slack of each path group, from the end-point report
+proc group_slacks {} {
+  with_output_to_variable text {report_checks -path_delay max -group_path_count 1 -format end}
+  set slacks [dict create]
+  set group ""
+  foreach line [split $text \n] {
+    if {[regexp {group (.+)$} $line -> name]} {
+      set group $name
+    } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+      dict set slacks $group $slack
+      set group ""
+    }
+  }
+  return $slacks
+}
+
 proc report_stage_timing {stage} {
   set path [stage_path $stage]
   report_checks -path_delay max -group_path_count 5 -format end > ${path}_setup.rpt
@@ -96,9 +112,15 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${path}_electrical.rpt
   set handle [open ${path}_summary.rpt w]
   puts $handle "stage $stage"
-  puts $handle "wns_clk [format %.3f [sta::worst_slack_cmd max]]"
+  dict for {group slack} [group_slacks] {
+    puts $handle "slack [string map {{ } _} $group] $slack"
+  }
+  puts $handle "wns [format %.3f [sta::worst_slack_cmd max]]"
   puts $handle "tns [format %.3f [sta::total_negative_slack_cmd max]]"
   puts $handle "hold_wns [format %.3f [sta::worst_slack_cmd min]]"
+  with_output_to_variable area {report_design_area}
+  puts $handle [string trim $area]
+  puts $handle "instances [llength [[ord::get_db_block] getInsts]]"
   close $handle
   report_wns
   report_tns
