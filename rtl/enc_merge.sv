@@ -59,7 +59,7 @@ module enc_merge
     end
   end
 
-  // in_ready is a register, so a beat offered while it is 1 must always find a free slot
+  // in_ready looks at the slots after this edge, because a beat can arrive in any cycle in which it is 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;

@@ -46,7 +46,7 @@ module enc_snapshot
   end
 
   // copy on the selected trigger or a ring request
-  // last_pos is read before this edge's update, so a position arriving now is left out
+  // the copy takes last_pos before this edge's update and leaves out a position arriving now
   assign copy = snap_now | (snap_ctrl[3] & trig_event[snap_ctrl[2:0]]);
 
   always_ff @(posedge clk or negedge rst_n) begin

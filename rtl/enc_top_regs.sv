@@ -65,8 +65,8 @@ module enc_top_regs
   // decode
   assign in_misc = (core_addr[12:3] == 10'h000) & (core_addr[2:0] != 3'h7);
   assign in_trig_ts = core_addr[12:3] == 10'h002;
-  assign in_start_sel = core_addr[12:4] == 9'h002;
-  assign in_snap_pos = core_addr[12:5] == 8'h02;
+  assign in_start_sel = (core_addr[12:4] == 9'h002) & (32'(core_addr[3:0]) < ALL_CHANNELS);
+  assign in_snap_pos = (core_addr[12:5] == 8'h02) & (32'(core_addr[4:1]) < ALL_CHANNELS);
   assign mapped = in_misc | in_trig_ts | in_start_sel | in_snap_pos;
   assign read_only = in_trig_ts
                    | in_snap_pos
@@ -74,7 +74,7 @@ module enc_top_regs
                    | (in_misc & (core_addr[2:0] == ADDR_SNAP_SEQ))
                    | (in_misc & (core_addr[2:0] == ADDR_SNAP_TS));
 
-  // the address is held until done, so the decode is registered every cycle
+  // the address is held until done and the decode is registered in every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= 1'b0;

@@ -24,7 +24,7 @@ module enc_trigger
   logic [ALL_CHANNELS-1:0] start_pulse;
 
   // input registers
-  // trig_last resets to 1, so a trigger held high across reset is not an edge
+  // trig_last resets to 1 to keep a trigger held high across reset from counting as an edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_sample <= '0;
