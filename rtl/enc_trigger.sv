@@ -24,10 +24,10 @@ module enc_trigger
   logic [ALL_CHANNELS-1:0] start_pulse;
 
   // input registers
-  // trig_last resets to 1 to keep a trigger held high across reset from counting as an edge
+  // both reset to 1 to keep a trigger held high across reset from counting as an edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trig_sample <= '0;
+      trig_sample <= '1;
       trig_last <= '1;
       tbase_sample <= '0;
     end else begin
