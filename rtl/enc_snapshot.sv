@@ -4,7 +4,7 @@ module enc_snapshot
   input  logic                               clk,
   input  logic                               rst_n,
 
-  input  logic [7:0]                         trig_event,
+  input  logic [7:0]                         trig_rising,
   input  logic [31:0]                        tbase,
   input  logic [3:0]                         snap_ctrl,
   input  logic                               snap_now,
@@ -20,6 +20,7 @@ module enc_snapshot
 
   logic [ALL_CHANNELS-1:0][47:0] last_pos;
   logic [ALL_CHANNELS-1:0] pos_load;
+  logic copy_next;
   logic copy;
 
   // last position of every channel
@@ -46,9 +47,18 @@ module enc_snapshot
   end
 
   // copy on the selected trigger or a ring request
-  // the copy takes last_pos before this edge's update and leaves out a position arriving now
-  assign copy = snap_now | (snap_ctrl[3] & trig_event[snap_ctrl[2:0]]);
+  // the decision is registered with the trigger sample, so the copy lands with TRIG_TS
+  assign copy_next = snap_now | (snap_ctrl[3] & trig_rising[snap_ctrl[2:0]]);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy <= 1'b0;
+    end else begin
+      copy <= copy_next;
+    end
+  end
+
+  // the copy takes last_pos before this edge's update and leaves out a position arriving now
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_pos <= '0;

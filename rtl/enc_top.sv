@@ -60,7 +60,7 @@ module enc_top
   logic [ALL_CHANNELS-1:0] part_irq;
 
   // top units
-  logic [7:0] trig_event;
+  logic [7:0] trig_rising;
   logic [31:0] tbase;
   logic [7:0][31:0] trig_ts;
   logic [ALL_CHANNELS-1:0] start;
@@ -296,31 +296,31 @@ module enc_top
 
   // top units
   enc_trigger u_trigger (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .trig_i     (trig_i),
-    .tbase_i    (tbase_i),
-    .start_sel  (start_sel),
-    .start_now  (start_now),
-    .trig_event (trig_event),
-    .tbase_o    (tbase),
-    .trig_ts    (trig_ts),
-    .start_o    (start)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .trig_i      (trig_i),
+    .tbase_i     (tbase_i),
+    .start_sel   (start_sel),
+    .start_now   (start_now),
+    .trig_rising (trig_rising),
+    .tbase_o     (tbase),
+    .trig_ts     (trig_ts),
+    .start_o     (start)
   );
 
   enc_snapshot u_snapshot (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .trig_event (trig_event),
-    .tbase      (tbase),
-    .snap_ctrl  (snap_ctrl),
-    .snap_now   (snap_now),
-    .pos_valid  (part_pos_valid),
-    .pos_chan   (part_pos_chan),
-    .pos_data   (part_pos_data),
-    .snap_pos   (snap_pos),
-    .snap_ts    (snap_ts),
-    .snap_seq   (snap_seq)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .trig_rising (trig_rising),
+    .tbase       (tbase),
+    .snap_ctrl   (snap_ctrl),
+    .snap_now    (snap_now),
+    .pos_valid   (part_pos_valid),
+    .pos_chan    (part_pos_chan),
+    .pos_data    (part_pos_data),
+    .snap_pos    (snap_pos),
+    .snap_ts     (snap_ts),
+    .snap_seq    (snap_seq)
   );
 
   enc_merge u_merge (

@@ -10,7 +10,7 @@ module enc_trigger
   input  logic [ALL_CHANNELS-1:0][3:0]       start_sel,
   input  logic [ALL_CHANNELS-1:0]            start_now,
 
-  output logic [7:0]                         trig_event,
+  output logic [7:0]                         trig_rising,
   output logic [31:0]                        tbase_o,
   output logic [7:0][31:0]                   trig_ts,
   output logic [ALL_CHANNELS-1:0]            start_o
@@ -19,25 +19,27 @@ module enc_trigger
   localparam int TRIGGERS = 8;
 
   logic [TRIGGERS-1:0] trig_sample;
-  logic [TRIGGERS-1:0] trig_last;
+  logic [TRIGGERS-1:0] trig_event;
   logic [31:0] tbase_sample;
   logic [ALL_CHANNELS-1:0] start_pulse;
 
   // input registers
-  // both reset to 1 to keep a trigger held high across reset from counting as an edge
+  // the edge is found ahead of its register, which lets the snapshot unit register its copy decision too
+  assign trig_rising = trig_i & ~trig_sample;
+
+  // trig_sample resets to 1 to keep a trigger held high across reset from counting as an edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_sample <= '1;
-      trig_last <= '1;
+      trig_event <= '0;
       tbase_sample <= '0;
     end else begin
       trig_sample <= trig_i;
-      trig_last <= trig_sample;
+      trig_event <= trig_rising;
       tbase_sample <= tbase_i;
     end
   end
 
-  assign trig_event = trig_sample & ~trig_last;
   assign tbase_o = tbase_sample;
 
   // time stamps
