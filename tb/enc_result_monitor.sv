@@ -1,0 +1,173 @@
+module enc_result_monitor
+  import enc_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [63:0] data,
+  input  logic        valid,
+  input  logic        last,
+  output logic        ready
+);
+
+  // ready policy: 0 always ready, 1 random, 2 held low
+  int ready_mode = 0;
+  int ready_percent = 70;
+
+  int errors = 0;
+  string first_error = "";
+  time first_error_time = 0;
+
+  frame_t frames[CHANNELS][$];
+  int frame_count[CHANNELS];
+  int gap_count[CHANNELS];
+  int next_seq[CHANNELS];
+  bit seen_channel[CHANNELS];
+  longint beats = 0;
+  longint cycle = 0;
+  longint last_beat_cycle[CHANNELS];
+
+  logic        held_valid;
+  logic [63:0] held_data;
+  logic        held_last;
+  bit          in_frame;
+  int          words_left;
+  frame_t      current;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (first_error == "") begin
+      first_error = text;
+      first_error_time = $time;
+    end
+    $display("%0t ERROR result: %s", $time, text);
+  endfunction
+
+  function automatic void clear_channels();
+    foreach (frames[c]) begin
+      frames[c].delete();
+      frame_count[c] = 0;
+      gap_count[c] = 0;
+      next_seq[c] = 0;
+      seen_channel[c] = 1'b0;
+      last_beat_cycle[c] = -1;
+    end
+  endfunction
+
+  // sequence numbers restart at 0 after rst_n
+  function automatic void restart_sequences();
+    foreach (next_seq[c]) begin
+      next_seq[c] = 0;
+      seen_channel[c] = 1'b0;
+    end
+  endfunction
+
+  initial begin
+    ready = 1'b0;
+    held_valid = 1'b0;
+    in_frame = 1'b0;
+    clear_channels();
+  end
+
+  always @(negedge rst_n) begin
+    held_valid <= 1'b0;
+    in_frame <= 1'b0;
+    restart_sequences();
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      if (valid !== 1'b0)
+        fail("res_valid_o is not 0 during rst_n");
+      held_valid <= 1'b0;
+      in_frame <= 1'b0;
+    end else begin
+      if (valid !== 1'b0 && valid !== 1'b1)
+        fail("res_valid_o is unknown");
+      if (held_valid && !(valid === 1'b1 && data === held_data && last === held_last))
+        fail($sformatf("beat changed before it was taken: valid %b data %h last %b, held %h last %b",
+                       valid, data, last, held_data, held_last));
+      held_valid <= valid && !ready;
+      held_data <= data;
+      held_last <= last;
+      if (valid === 1'b1 && ready)
+        take(data, last);
+    end
+  end
+
+  // ready changes after the edge
+  always @(posedge clk) begin
+    case (ready_mode)
+      0: ready <= 1'b1;
+      1: ready <= ($urandom_range(99) < ready_percent);
+      default: ready <= 1'b0;
+    endcase
+  end
+
+  function automatic void take(input logic [63:0] beat, input logic is_last);
+    beats++;
+    if (!in_frame) begin
+      current = new();
+      current.channel = int'(beat[35:32]);
+      current.seq = int'(beat[31:16]);
+      current.status = int'(beat[15:8]);
+      current.length = int'(beat[7:0]);
+      if (beat[63:36] != 28'd0)
+        fail($sformatf("header beat %h has bits above the channel set", beat));
+      words_left = current.length;
+      if ((current.length == 0) != is_last)
+        fail($sformatf("header of channel %0d seq %0d length %0d has res_last_o %b", current.channel,
+                       current.seq, current.length, is_last));
+      if (current.length == 0)
+        finish_frame();
+      else
+        in_frame = 1'b1;
+    end else begin
+      current.words.push_back(beat[31:0]);
+      words_left--;
+      if (words_left > 0) begin
+        current.words.push_back(beat[63:32]);
+        words_left--;
+      end else if (beat[63:32] != 32'd0)
+        fail($sformatf("odd last word of channel %0d seq %0d has %h above it", current.channel,
+                       current.seq, beat[63:32]));
+      if ((words_left == 0) != is_last)
+        fail($sformatf("channel %0d seq %0d: res_last_o %b with %0d words left", current.channel,
+                       current.seq, is_last, words_left));
+      if (is_last || words_left == 0) begin
+        in_frame = 1'b0;
+        finish_frame();
+      end
+    end
+  endfunction
+
+  function automatic void finish_frame();
+    int c;
+    c = current.channel;
+    current.done_at = $time;
+    current.done_cycle = cycle;
+    if (seen_channel[c] && current.seq != (next_seq[c] & 16'hffff)) begin
+      if (((current.seq - next_seq[c]) & 16'hffff) > 16'h8000)
+        fail($sformatf("channel %0d: sequence number went back from %0d to %0d", c, next_seq[c] - 1,
+                       current.seq));
+      gap_count[c]++;
+    end else if (!seen_channel[c] && current.seq != 0)
+      gap_count[c]++;
+    seen_channel[c] = 1'b1;
+    next_seq[c] = (current.seq + 1) & 16'hffff;
+    frame_count[c]++;
+    last_beat_cycle[c] = cycle;
+    frames[c].push_back(current);
+  endfunction
+
+  task automatic wait_frames(input int channel, input int count, input int timeout_cycles, output bit ok);
+    int waited;
+    waited = 0;
+    while (frames[channel].size() < count && waited < timeout_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    ok = frames[channel].size() >= count;
+  endtask
+
+endmodule

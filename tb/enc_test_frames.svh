@@ -1,0 +1,3 @@
+  task automatic test_frames();
+    fail("test frames not written");
+  endtask

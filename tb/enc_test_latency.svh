@@ -1,0 +1,3 @@
+  task automatic test_latency();
+    fail("test latency not written");
+  endtask

@@ -1,0 +1,3 @@
+  task automatic test_resets();
+    fail("test resets not written");
+  endtask

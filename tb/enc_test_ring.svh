@@ -1,0 +1,3 @@
+  task automatic test_ring();
+    fail("test ring not written");
+  endtask

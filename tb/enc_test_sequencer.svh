@@ -1,0 +1,3 @@
+  task automatic test_sequencer();
+    fail("test sequencer not written");
+  endtask

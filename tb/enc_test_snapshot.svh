@@ -1,0 +1,3 @@
+  task automatic test_snapshot();
+    fail("test snapshot not written");
+  endtask

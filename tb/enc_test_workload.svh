@@ -1,0 +1,3 @@
+  task automatic test_workload();
+    fail("test workload not written");
+  endtask

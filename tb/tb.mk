@@ -1,0 +1,51 @@
+TB_BUILD := $(BUILD)/tb
+TB_THREADS ?= 4
+TB_PERIOD_NS := 8
+
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+TB_FILES := tb/enc_tb_pkg.sv tb/enc_tb_config.sv tb/enc_ring_master.sv tb/enc_result_monitor.sv \
+	tb/enc_encoder.sv tb/enc_tb.sv
+TB_INCLUDES := $(wildcard tb/*.svh)
+TB_CELLS := tb/sg13g2_slgcp_1.sv
+
+# the runs of the bench, as sign-off names them
+TB_RUNS := test=smoke test=ring test=resets test=sequencer test=latency test=frames test=snapshot \
+	test=workload
+
+.PHONY: bench bench-build bench-four-state
+
+bench-build: $(TB_BUILD)/obj/bench
+
+$(TB_BUILD)/obj/bench: $(RTL_FILES) $(TB_FILES) $(TB_INCLUDES) $(TB_CELLS)
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique \
+		-j $(TB_THREADS) --top-module enc_tb -Itb -Irtl --Mdir $(TB_BUILD)/obj -o bench \
+		$(RTL_FILES) $(SRAM_MODELS) $(TB_CELLS) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
+		|| (grep -m 20 "%Error" $(TB_BUILD)/build.log; exit 1)
+
+# every run, four at a time; a run passes only when its last line is BENCH PASS
+bench: $(TB_BUILD)/obj/bench
+	@rm -f $(TB_BUILD)/*.run.log
+	@printf '%s\n' $(TB_RUNS) | xargs -P $(TB_THREADS) -I{} sh -c \
+		'args=$$(echo "{}" | sed "s/^/+/; s/,/ +/g"); \
+		$(TB_BUILD)/obj/bench $$args +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/{}.run.log 2>&1; true'
+	@status=0; for run in $(TB_RUNS); do \
+		log=$(TB_BUILD)/$$run.run.log; verdict=$$(tail -n 1 $$log); \
+		grep -h "^FIGURE" $$log | sed "s/^/$$run: /"; \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "$$run: PASS"; \
+		else echo "$$run: FAIL ($$(tail -n 2 $$log | head -n 1))"; status=1; fi; \
+	done; exit $$status
+
+# short run from a random start in four states: no control output may be unknown after reset
+TB_SEED ?= 7
+
+bench-four-state: $(RTL_FILES) $(TB_FILES) $(TB_INCLUDES) $(TB_CELLS)
+	@mkdir -p $(TB_BUILD)/four_state
+	$(SIMULATE_FOUR_STATE) -DFUNCTIONAL -Itb -Irtl --top enc_tb $(call FOUR_STATE_RANDOM_START,$(TB_SEED),enc_top) \
+		$(RTL_FILES) $(SRAM_MODELS) $(TB_CELLS) $(TB_FILES) +test=smoke +period_ns=$(TB_PERIOD_NS) \
+		> $(TB_BUILD)/four_state/run.log 2>&1; \
+	status=$$?; tail -n 3 $(TB_BUILD)/four_state/run.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(TB_BUILD)/four_state/run.log)" = "BENCH PASS" ]
