@@ -47,7 +47,7 @@ module enc_snapshot
   end
 
   // copy on the selected trigger or a ring request
-  // the decision is registered with the trigger sample, so the copy lands with TRIG_TS
+  // the decision is registered with the trigger sample and the copy lands with TRIG_TS
   assign copy_next = snap_now | (snap_ctrl[3] & trig_rising[snap_ctrl[2:0]]);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -24,7 +24,7 @@ module enc_trigger
   logic [ALL_CHANNELS-1:0] start_pulse;
 
   // input registers
-  // the edge is found ahead of its register, which lets the snapshot unit register its copy decision too
+  // the edge is also given out ahead of its register for the snapshot unit to register its copy decision
   assign trig_rising = trig_i & ~trig_sample;
 
   // trig_sample resets to 1 to keep a trigger held high across reset from counting as an edge
