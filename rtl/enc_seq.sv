@@ -227,7 +227,7 @@ module enc_seq
       running <= start_now | (running & ~stop_any);
       fetch_valid <= start_now | (running & ~stop_any);
       ir_valid <= ~stop_any & (hold | (fetch_valid & ~flush));
-      if (fetch_valid & ~hold) begin
+      if (fetch_valid & ~hold & ~flush & ~stop_any) begin
         pc <= last_addr;
       end
     end
