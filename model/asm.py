@@ -236,7 +236,7 @@ class Assembler:
                     if name not in WAIT_BRANCH:
                         self.fail(line, f"unknown wait branch '{name}'")
                     branch = WAIT_BRANCH[name]
-                    if branch:
+                    if branch and name != "disp":
                         if not rest:
                             self.fail(line, "branch needs a target")
                         word |= self.target(rest.pop(0), line)
@@ -380,6 +380,17 @@ def check_rules(image, by_address, fail):
                     fail(line_of(target), "dispatch in the cycle after rxclr sees RX before the clear "
                                           "(mark it with .allow rxclr-dispatch)")
 
+    # two RX shifts in consecutive cycles defeat the match look-ahead
+    for address in executable:
+        d = decode(image[address])
+        if d["op"] == OP_WAIT and d["rxb"]:
+            for target, cycles in successors(image[address], address):
+                s = decode(image[target])
+                both_ticks = d["evt"] == EVENTS["tick"] and s.get("evt") == EVENTS["tick"]
+                if cycles == 1 and s["op"] == OP_WAIT and s["rxb"] and not both_ticks:
+                    fail(line_of(target), "this shift can follow the shift at address "
+                                          f"{address} in the next cycle")
+
     # clock generator: stop to next start
     for address in executable:
         d = decode(image[address])
@@ -405,28 +416,46 @@ def check_rules(image, by_address, fail):
 
 def walk(image, start, horizon):
     """Every execution path from start, as (cycle, address) lists, up to horizon cycles.
-    The timer is followed from an LDI TIMER so that a timer wait gets its true length."""
+    Known register and timer values are followed from LDI along the path, so that
+    counted loops and timer waits get their true length, and sample ticks are
+    kept at least six cycles apart."""
     results = []
-    stack = [([(0, start)], None)]
+    stack = [([(0, start)], None, (None,) * 4, None)]
     while stack:
-        path, timer = stack.pop()
+        path, timer, regs, last_tick = stack.pop()
         cycle, address = path[-1]
         d = decode(image[address])
-        if d["op"] == OP_LDI and d["dest"] == 4:
-            timer_at = (cycle + 1, d["imm"])
-        else:
-            timer_at = timer
+        op = d["op"]
+
+        # the cycle in which this instruction completes
+        done = cycle
+        if op == OP_WAIT and d["evt"] in (EVENTS["timer"], EVENTS["tickortimer"]) and timer is not None:
+            set_cycle, value = timer
+            if d["evt"] == EVENTS["timer"]:
+                done = cycle + max(0, value - (cycle - set_cycle))
+        if op == OP_WAIT and d["evt"] == EVENTS["tick"] and last_tick is not None:
+            done = max(cycle, last_tick + 6)
+        tick = done if op == OP_WAIT and d["evt"] == EVENTS["tick"] else last_tick
+
+        # register effects
+        new_regs = list(regs)
+        taken_only = None
+        if op == OP_LDI and d["dest"] < 4:
+            new_regs[d["dest"]] = d["imm"]
+        elif op == OP_ADDI and regs[d["reg"]] is not None:
+            new_regs[d["reg"]] = (regs[d["reg"]] + d["imm"]) & 0xFFFF
+        elif op == OP_DJNZ and regs[d["reg"]] is not None:
+            new_regs[d["reg"]] = (regs[d["reg"]] - 1) & 0xFFFF
+            taken_only = new_regs[d["reg"]] != 0
+        new_timer = (done + 1, d["imm"]) if op == OP_LDI and d["dest"] == 4 else timer
+
         extended = False
         for target, cost in successors(image[address], address):
-            extra = 0
-            if d["op"] == OP_WAIT and d["evt"] == EVENTS["timer"] and timer is not None:
-                set_cycle, value = timer
-                remaining = max(0, value - (cycle - set_cycle))
-                extra = remaining
-            next_timer = timer_at
-            arrive = cycle + cost + extra
+            if taken_only is not None and (cost == 2) != taken_only:
+                continue
+            arrive = done + cost
             if arrive <= horizon:
-                stack.append((path + [(arrive, target)], next_timer))
+                stack.append((path + [(arrive, target)], new_timer, tuple(new_regs), tick))
                 extended = True
         if not extended:
             results.append(path)

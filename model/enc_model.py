@@ -131,6 +131,7 @@ class Channel:
         self.trace = []
         self.stamps = []
         self.sent = 0
+        self.last_shift = None
         self.first_cycle = 0
 
     def setting(self, name, value):
@@ -315,6 +316,9 @@ class Channel:
                     if d["crcb"] and not d["rxb"]:
                         self.crc = crc_step(self.crc, txbit, self.settings["poly"], width)
                 if d["rxb"]:
+                    if self.last_shift == cycle - 1:
+                        raise ModelError(f"channel {self.number}: RX shifted in consecutive cycles ({cycle})")
+                    self.last_shift = cycle
                     self.rx = ((self.rx << 1) | rxbit) & M64
                     if d["crcb"]:
                         self.crc = crc_step(self.crc, rxbit, self.settings["poly"], width)
@@ -711,7 +715,8 @@ class System:
             encoder = self.encoders[c]
             cable = self.cables[c]
             if encoder is None:
-                out = channel.data_out if self.pins.get(c) == "loopback" else 1
+                mode = self.pins.get(c)
+                out = channel.data_out if mode == "loopback" else 0 if mode == "low" else 1
             else:
                 seen = n - cable.out
                 clk = self.history_value(c, "clk", seen, h["clk"][0])

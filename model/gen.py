@@ -49,13 +49,66 @@ def workload(programs, frames=8, period=1000, first=200):
     return system
 
 
+def directed(programs, name, channels, setup, cycles, triggers=(), ready=None, stops=(), starts=None):
+    system = System()
+    for c in channels:
+        channel = system.channels[c]
+        channel.memory = list(programs[name][0])
+        setup(system, c)
+    for cycle, bit in triggers:
+        system.trigger(cycle, bit)
+    for cycle, c in stops:
+        system.stops.setdefault(cycle, []).append(c)
+    for cycle, c in starts or []:
+        system.starts.setdefault(cycle, []).append((("run", 0), c))
+    if ready:
+        system.ready = ready
+    system.run(cycles)
+    return system
+
+
+def auto_start(system, c):
+    system.channels[c].setting("linecfg", 4)
+    system.start_sel[c] = 0x8
+
+
+def ring_start(system, c):
+    system.starts.setdefault(10, []).append((("run", 0), c))
+
+
+def ring_start_triggered(system, c):
+    ring_start(system, c)
+    system.start_sel[c] = 0x8
+
+
+def loopback(system, c):
+    ring_start(system, c)
+    system.pins[c] = "loopback"
+    system.channels[c].match[:3] = [(1, 0x0001, 0xF0), (1, 0x0002, 0xF4), (1, 0x0003, 0xF8)]
+
+
+def scenarios(programs):
+    """Directed scenarios: name, system."""
+    yield "waits", directed(programs, "waits", [0], auto_start, 1500, triggers=[(100, 0)])
+    yield "dispatch", directed(programs, "dispatch", [0], loopback, 1500)
+    yield "burst", directed(programs, "burst", range(16), auto_start, 600, triggers=[(100, 0)])
+    yield "overflow", directed(programs, "overflow", [6], ring_start_triggered, 6000,
+                               ready=lambda n: n >= 3010, triggers=[(5010, 0)])
+    yield "stop", directed(programs, "stop", [9], lambda system, c: None, 800,
+                           starts=[(10, 9), (410, 9)], stops=[(210, 9), (610, 9)])
+
+
 def frame_records(system):
     lines = []
     events = sorted(system.trig_events)
     for channel in system.channels:
         for frame in channel.frames:
-            index = max(i for i, (t, _) in enumerate(events) if t <= frame.commit_cycle)
-            t = events[index][0]
+            before = [i for i, (t, _) in enumerate(events) if t <= frame.commit_cycle]
+            if not frame.stamps or not before:
+                index, t = 0xFF, 0
+            else:
+                index = before[-1]
+                t = events[index][0]
             mask = 0
             words = []
             for i, word in enumerate(frame.words):
@@ -98,9 +151,10 @@ def main():
         print(f"error: {error}", file=sys.stderr)
         return 1
 
-    system = workload(programs)
-    write(os.path.join(args.expected, "workload.exp"), frame_records(system),
-          ["frame CH SEQ STATUS LEN TRIG CYCLES STAMPS W0 W1 ..."])
+    comment = ["frame CH SEQ STATUS LEN TRIG CYCLES STAMPS W0 W1 ..."]
+    write(os.path.join(args.expected, "workload.exp"), frame_records(workload(programs)), comment)
+    for name, system in scenarios(programs):
+        write(os.path.join(args.expected, name + ".exp"), frame_records(system), comment)
     return 0
 
 

@@ -1,0 +1,4 @@
+; expect: dispatch in the cycle after rxclr
+        rxclr
+        disp
+        stop

@@ -1,0 +1,4 @@
+; expect: in the next cycle
+        wait tick rx
+        wait now rx
+        stop
