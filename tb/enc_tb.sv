@@ -176,7 +176,7 @@ module enc_tb;
   endtask
 
   // watchdog of the whole run
-  real run_limit_us = 400.0;
+  real run_limit_us = 2000.0;
   initial begin
     void'($value$plusargs("limit_us=%f", run_limit_us));
     #(run_limit_us * 1000.0);

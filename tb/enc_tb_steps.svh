@@ -132,9 +132,16 @@
   // stable. The trigger is sampled 1 at the next rising edge (E0), and the
   // stamp returned is the time base that E0 samples.
   task automatic pulse_trigger(input int k, output logic [31:0] stamp, input int length = 4);
+    longint trigger_edge;
+    pulse_trigger_at(k, stamp, trigger_edge, length);
+  endtask
+
+  task automatic pulse_trigger_at(input int k, output logic [31:0] stamp, output longint trigger_edge,
+                                  input int length = 4);
     @(negedge clk);
     trig[k] = 1'b1;
     stamp = tbase;
+    trigger_edge = edge_count + 1;
     repeat (length)
       @(negedge clk);
     trig[k] = 1'b0;
