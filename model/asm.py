@@ -372,6 +372,12 @@ def check_rules(image, by_address, fail):
             if target not in executable:
                 fail(line_of(address), f"control reaches address {target}, which holds no instruction")
 
+        # a dispatch right after SET MATCH_MASK has no defined result
+        if d["op"] == OP_SET and d["cfg"] == SETTINGS["mask"]:
+            for target, cycles in successors(image[address], address):
+                if cycles == 1 and is_dispatch(image[target]):
+                    fail(line_of(target), "dispatch in the cycle after set mask")
+
         # dispatch right after RXCLR sees the old RX
         if d["op"] == OP_CTL and d["func"] == CTL["rxclr"]:
             for target, cycles in successors(image[address], address):

@@ -220,6 +220,21 @@ def check_latency(programs):
     return failures
 
 
+def check_stop_by_instruction(programs):
+    """The program's own STOP after a trigger must leave the frames of a ring stop."""
+    def setup(system, c):
+        system.start_sel[c] = 0x8
+    system = gen.directed(programs, "stop", [9], setup, 800, starts=[(10, 9), (410, 9)],
+                          triggers=[(200, 0), (600, 0)])
+    expected = parse_expected(os.path.join(CASES, "model/stop.exp"))[9]
+    got = [dict(seq=f.seq, status=f.status, words=f.words) for f in system.channels[9].frames]
+    want = [dict(seq=f["seq"], status=f["status"], words=f["words"]) for f in expected]
+    failures = [] if got == want else [f"frames {got}, expected {want}"]
+    if system.channels[9].seq != 4:
+        failures.append(f"SEQ {system.channels[9].seq} after two stops, expected 4")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="checks of the assembler, the reference model and its data")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/model"))
@@ -239,6 +254,7 @@ def main():
     checks.append(("workload frames", lambda: check_workload(args.workload)))
     checks.append(("cable margin", lambda: check_cable_margin(state["programs"])))
     checks.append(("pin to branch", lambda: check_latency(state["programs"])))
+    checks.append(("stop by instruction", lambda: check_stop_by_instruction(state["programs"])))
 
     failed = 0
     for name, check in checks:
