@@ -35,6 +35,7 @@ module enc_match
   logic [8:0]                     result_zero;
   logic [8:0]                     result_one;
   logic                           shifted;
+  logic                           shifted_bit;
   logic                           ahead;
   logic                           next_bit;
 
@@ -91,18 +92,21 @@ module enc_match
       result_zero <= '0;
       result_one <= '0;
       shifted <= 1'b0;
+      shifted_bit <= 1'b0;
     end else begin
       result_now <= first_now;
       result_zero <= first_zero;
       result_one <= first_one;
       shifted <= rx_shift;
+      shifted_bit <= rx_bit;
     end
   end
 
   // after a shift the bit shifted in picks the look-ahead result, and a
-  // receive-and-dispatch picks it by the bit arriving now
+  // receive-and-dispatch picks it by the bit arriving now; shifted_bit is a
+  // copy of rx[0] after a shift that keeps the compare fan-out off this path
   assign ahead = use_arriving | shifted;
-  assign next_bit = use_arriving ? rx_bit : rx[0];
+  assign next_bit = use_arriving ? rx_bit : shifted_bit;
   assign hit = ahead ? (next_bit ? result_one[8] : result_zero[8]) : result_now[8];
   assign target = ahead ? (next_bit ? result_one[7:0] : result_zero[7:0]) : result_now[7:0];
 
