@@ -49,7 +49,6 @@ def field(value, low, width):
 
 
 def decode(word):
-    """Split a 32-bit word into a dict of named fields for the model and listings."""
     op = (word >> 28) & 0xF
     bits = lambda low, width: (word >> low) & ((1 << width) - 1)
     d = {"op": op, "target": bits(0, 8), "imm": bits(0, 16)}
@@ -330,8 +329,7 @@ class Assembler:
 
 
 def successors(word, address):
-    """(next address, cycles until it executes) for every way out of one execution.
-    A wait is counted at its shortest, one cycle."""
+    # (next address, cycles until it executes); a wait counts at its shortest, one cycle
     d = decode(word)
     op, nxt = d["op"], (address + 1) % WORDS
     if op == OP_CTL and d["func"] == CTL["stop"]:
@@ -421,10 +419,8 @@ def check_rules(image, by_address, fail):
 
 
 def walk(image, start, horizon):
-    """Every execution path from start, as (cycle, address) lists, up to horizon cycles.
-    Known register and timer values are followed from LDI along the path, so that
-    counted loops and timer waits get their true length, and sample ticks are
-    kept at least six cycles apart."""
+    # register and timer values loaded on the path are followed, so counted loops and
+    # timer waits get their true length; sample ticks are at least six cycles apart
     results = []
     stack = [([(0, start)], None, (None,) * 4, None)]
     while stack:

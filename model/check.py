@@ -17,7 +17,7 @@ CASES = os.path.join(ROOT, "tests/cases")
 
 
 def division_crc(bits, poly, width, init, xor):
-    """Remainder of (M(x) x^W + I(x) x^n) mod G(x), by long division on integers."""
+    # remainder of (M(x) x^W + I(x) x^n) mod G(x), independent of the bit-serial form
     n = len(bits)
     message = 0
     for bit in bits:
@@ -69,7 +69,6 @@ def check_bad_programs():
 
 
 def check_generated(work):
-    """The committed images and expected files must match a fresh generation."""
     failures = []
     images = os.path.join(work, "ucode")
     expected = os.path.join(work, "expected")
@@ -114,7 +113,6 @@ def reverse(value, width):
 
 
 def check_workload(path, frames_per_channel=8):
-    """Frames decoded independently of the model's encoders."""
     failures = []
     frames = parse_expected(path)
     for c in range(16):
@@ -167,7 +165,7 @@ def check_workload(path, frames_per_channel=8):
 
 
 def check_cable_margin(programs):
-    """One cycle more or less of cable, with DELAY unchanged, must give the same payloads."""
+    # one cycle more or less of cable, with DELAY unchanged, must not change a payload
     failures = []
     reference = gen.workload(programs, frames=2)
     for change in (-1, 1):
@@ -194,7 +192,6 @@ def check_cable_margin(programs):
 
 
 def check_latency(programs):
-    """A one at the pin right after a rising edge of enc_clk_o shows on enc_data_o five edges later."""
     failures = []
     for rising in (3, 4, 5, 6, 7, 8, 9, 10):
         system = System(channels=4)
@@ -221,7 +218,6 @@ def check_latency(programs):
 
 
 def check_stop_by_instruction(programs):
-    """The program's own STOP after a trigger must leave the frames of a ring stop."""
     def setup(system, c):
         system.start_sel[c] = 0x8
     system = gen.directed(programs, "stop", [9], setup, 800, starts=[(10, 9), (410, 9)],

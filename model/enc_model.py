@@ -12,8 +12,9 @@ CHANNELS = 4
 PARTITIONS = 4
 
 
+# a program or scenario left what the specification defines
 class ModelError(Exception):
-    """A program or scenario left the behaviour that the specification defines."""
+    pass
 
 
 def mask(width):
@@ -61,7 +62,6 @@ class Frame:
         return ((self.seq & M16) << 16) | ((self.status & 0xFF) << 8) | (len(self.words) & 0xFF)
 
     def beats(self):
-        """The frame on the result stream: (data, last) per beat."""
         beats = [((self.channel & 0xF) << 32 | self.header(), not self.words)]
         for k in range(0, len(self.words), 2):
             low = self.words[k]
@@ -140,7 +140,6 @@ class Channel:
             self.clk_out = value & 1
 
     def start(self, address, cycle):
-        """A start taken at clock edge cycle; the first instruction executes in the next cycle."""
         if self.running:
             raise ModelError(f"channel {self.number}: start while running")
         self.running = True
@@ -181,7 +180,6 @@ class Channel:
             self.gen_running = False
 
     def step(self, cycle, pin, tbase, system):
-        """One cycle. pin is enc_data_i in this cycle; returns nothing, updates outputs for the next cycle."""
         rxbit = self.sync[1]
         previous = self.previous_bit
         tick = cycle in self.ticks
@@ -446,7 +444,6 @@ class Channel:
             self.frame_bad = True
 
     def stop(self, cycle, system=None):
-        """Stop at the edge that ends this cycle: no further instruction executes."""
         self.running = False
         self.stopping = True
         self.gen_running = False
@@ -484,7 +481,6 @@ class Channel:
 
 
 class SyncEncoder:
-    """BiSS-C, EnDat 2.2 or SSI at the far end of the cable."""
 
     LATENCY = 2
     TIMEOUT = 20
@@ -628,7 +624,6 @@ def make_encoder(protocol, channel):
 
 
 class Cable:
-    """Round trip of whole cycles, split as floor(Tc/2) out and the rest back."""
 
     def __init__(self, round_trip):
         self.out = round_trip // 2
@@ -636,7 +631,6 @@ class Cable:
 
 
 class System:
-    """Sixteen channels, their encoders, the frame buffers' write side, packers and the merge."""
 
     def __init__(self, channels=16):
         self.channels = [Channel(c) for c in range(channels)]
@@ -698,7 +692,7 @@ class System:
                     pass
                 elif channel.settings["linecfg"] & 4:
                     channel.start(0, n)
-            else:
+            elif not channel.stopping:
                 channel.start(kind[1], n)
 
         # a ring stop at edge n: nothing executes from cycle n on
@@ -741,7 +735,7 @@ class System:
         self.cycle += 1
 
     def result_stream(self, n):
-        """Frames leave one beat a cycle while res_ready_i is 1; timing is not modelled."""
+        # one beat a cycle while ready; the latency of packer and merge is not modelled
         if not self.ready(n):
             return
         parts = len(self.channels) // CHANNELS
@@ -782,7 +776,7 @@ def ring_packet(kind, address, data=0):
 
 
 def channel_address(part, local, space, offset):
-    """space 0 instruction memory, 1 registers, 2 match entries."""
+    # space 0 instruction memory, 1 registers, 2 match entries
     return ((part + 1) << 13) | (local << 11) | (space << 8) | (offset & 0xFF)
 
 

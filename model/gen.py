@@ -88,7 +88,6 @@ def loopback(system, c):
 
 
 def scenarios(programs):
-    """Directed scenarios: name, system."""
     yield "waits", directed(programs, "waits", [0], auto_start, 1500, triggers=[(100, 0)])
     yield "dispatch", directed(programs, "dispatch", [0], loopback, 1500)
     yield "burst", directed(programs, "burst", range(16), auto_start, 600, triggers=[(100, 0)])
