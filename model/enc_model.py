@@ -128,6 +128,7 @@ class Channel:
         self.positions = []
         self.irqs = []
         self.entries = []
+        self.pushes = []
         self.trace = []
         self.stamps = []
         self.sent = 0
@@ -413,6 +414,7 @@ class Channel:
     # store queue and region
     def push_store(self, cycle, value, stamp=False):
         self.entries.append(cycle)
+        self.pushes.append((cycle, 0, value, stamp))
         need = 1 if self.frame_open else 2
         if len(self.queue) < QUEUE_ENTRIES and self.used + need <= REGION_WORDS:
             self.used += need
@@ -425,6 +427,7 @@ class Channel:
 
     def push_commit(self, cycle, status, send_position):
         self.entries.append(cycle)
+        self.pushes.append((cycle, 1, status | send_position << 8, False))
         seq = self.seq
         self.seq = (self.seq + 1) & M16
         need = 0 if self.frame_open else 1
@@ -450,6 +453,7 @@ class Channel:
         self.gen_armed = False
         self.gen_stopped_at = cycle
         self.queue.append({"kind": "stop", "cycle": cycle})
+        self.pushes.append((cycle, 2, 0, False))
 
     def serve(self, cycle):
         entry = self.queue.pop(0)
