@@ -239,7 +239,9 @@ module enc_encoder
             quiet++;
             if (quiet == QUIET_END) begin
               busy = 1'b0;
-              schedule(n + 1, 1'b1);
+              out = 1'b1;
+              for (longint m = n; m <= outputs_done; m++)
+                out_history[m % DEPTH] = 1'b1;
             end
           end
         end
@@ -283,6 +285,18 @@ module enc_encoder
   endfunction
 
   // values of the cycle that this edge ends, then the input for the cycle it begins
+  // loopback: enc_data_i follows enc_data_o in the same cycle
+  always @(line_tx or mode[CHANNEL]) begin
+    automatic logic value = line_tx === 1'b0 ? 1'b0 : 1'b1;
+    if (mode[CHANNEL] == MODE_LOOPBACK)
+      fork
+        begin
+          #(phase_ns[CHANNEL]);
+          line_rx = value;
+        end
+      join_none
+  end
+
   int generation_seen = 0;
 
   always @(posedge clk) begin
@@ -313,7 +327,8 @@ module enc_encoder
       step_output(outputs_done);
     end
     value = sampled + 1 - delay_out() >= 0 ? out_history[(sampled + 1 - delay_out()) % DEPTH] : 1'b1;
-    fork
+    if (mode[CHANNEL] != MODE_LOOPBACK)
+      fork
       begin
         #(phase_ns[CHANNEL]);
         line_rx = value;

@@ -242,6 +242,7 @@ module enc_tb;
   endfunction
 
   `include "enc_tb_steps.svh"
+  `include "enc_tb_expect.svh"
   `include "enc_test_smoke.svh"
   `include "enc_test_ring.svh"
   `include "enc_test_resets.svh"

@@ -8,6 +8,7 @@ package enc_tb_config;
   localparam int MODE_ASYNC = 4;
   localparam int MODE_PATTERN = 5;
   localparam int MODE_TOGGLE = 6;
+  localparam int MODE_LOOPBACK = 7;
 
   // set by the bench, read by each channel's encoder model
   int  mode[16];
