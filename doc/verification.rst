@@ -89,7 +89,7 @@ an optional comment after ``;``. Numbers are decimal, ``0x`` hexadecimal or
      - ``WAIT``; EVENT is ``now``, ``tick``, ``launch``, ``idle``, ``change``,
        ``trig``, ``timer`` or ``tickortimer`` (EVT 0 to 7); COND is
        ``never``, ``always``, ``bit1``, ``bit0``, ``disp`` or ``timer``
-       (BR 0 to 5)
+       (BR 0 to 5), and ``br=disp`` takes no target
    * - ``br [not] COND TARGET``, ``skip [not] COND``, ``jmp TARGET``
      - ``BR``; COND is ``always``, ``bit1``, ``tick``, ``crcok``, ``hit``,
        ``idle``, ``trig``, ``timer``, ``r0z`` to ``r3z``, ``ovf`` or
@@ -119,9 +119,14 @@ The assembler rejects a program that breaks a rule of the specification:
   ``.allow rxclr-dispatch``.
 - A clock start (``start`` or ``fall``) less than four cycles after a
   ``halt``.
+- A dispatch in the cycle after ``set mask``.
+- Two ``rx`` waits that can end in consecutive cycles, unless both wait for
+  the sample tick.
 - More than four stores and commits in any 16 consecutive cycles on any path
-  through the program. A wait is counted at its shortest, one cycle, except a
-  ``wait timer`` reached from ``ldi timer``, which is counted at its length.
+  through the program. A wait is counted at its shortest, one cycle, with
+  three exceptions that follow values loaded on the path: a ``wait timer``
+  after ``ldi timer`` lasts its count, a ``djnz`` loop after ``ldi`` runs its
+  count, and two sample ticks are at least six cycles apart.
 - A branch to an address that holds no instruction.
 
 Cycle conventions
