@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import filecmp
 import glob
 import os
 import sys

@@ -7,7 +7,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import asm
-import enc_model
 from enc_model import System, make_encoder, Cable
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
