@@ -67,7 +67,7 @@ module enc_part_ring
   assign broadcast = request && ring_in_addr[15:13] == NODE_BROADCAST && ring_in_kind == KIND_WRITE;
   assign take = claim || broadcast;
 
-  assign cdc_req = busy && !issued && cdc_idle;
+  assign cdc_req = busy && !issued && !answered && cdc_idle;
 
   // ring node
   // A broadcast leaves in the first empty slot after its writes, still a

@@ -49,7 +49,7 @@ module enc_top_ring
   assign claim = request && ring_in_addr[15:13] == NODE_TOP;
   assign broadcast = request && ring_in_addr[15:13] == NODE_BROADCAST && ring_in_kind == KIND_WRITE;
 
-  assign cdc_req = busy && !issued && cdc_idle;
+  assign cdc_req = busy && !issued && !answered && cdc_idle;
 
   // Every request that reaches this node unclaimed is answered in its own
   // slot. A broadcast write that got here was written by every partition.
