@@ -91,7 +91,7 @@ module enc_tb;
     .ready(res_ready)
   );
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : line
+  for (genvar c = 0; c < CHANNELS; c++) begin : cable
     enc_encoder #(.CHANNEL(c)) model (
       .clk(clk),
       .line_clk(enc_clk[c]),
