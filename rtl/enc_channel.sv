@@ -158,8 +158,8 @@ module enc_channel
 
   assign program_accept = program_req & ~busy;
 
-  // starts: a start_i pulse that finds a program access in progress is held
-  // until the access has left the memory pins
+  // a start pulse that meets a program access is held until the access has
+  // left the memory pins
   assign start_request = start & ~running & ~stopping & ~stop_pending & ~start_held & line_config[LINECFG_AUTO];
   assign ring_run = ctrl_write & reg_wdata[CTRL_RUN] & ~reg_wdata[CTRL_STOP];
   assign ring_run_ok = ring_run & ~busy & ~start_request;
@@ -206,8 +206,8 @@ module enc_channel
     .rdata(instr)
   );
 
-  // answers: registers and the match table in one cycle, a program write in
-  // two and a program read in three, its data taken from ir
+  // answers come after one cycle, or two for a program write and three for a
+  // program read, whose data is taken from ir
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_phase <= 1'b0;

@@ -91,7 +91,7 @@ module enc_line
   assign gen_arm = line_exec & (command == CMD_ARM);
   assign gen_stop = halt | (line_exec & (command == CMD_STOP));
 
-  // n periods are 2n edges, the leading one made at the start; n = 0 means 256
+  // n periods are 2n edges including the leading one, and n = 0 means 256
   assign edge_count = {periods - 8'd1, 1'b1};
 
   // clock generator
@@ -177,9 +177,9 @@ module enc_line
   assign sample_edge = edge_made & sample_level;
   assign launch_edge = edge_made & ~sample_level;
 
-  // sample edges wait out the cable delay; a stopped channel empties the
-  // line, because its clock is gated and old edges would otherwise come
-  // out as ticks after the next start
+  // sample edges wait out the cable delay. A stopped channel empties the
+  // line, because its clock is gated and old edges would otherwise come out
+  // as ticks after the next start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_line <= '0;

@@ -103,8 +103,8 @@ module enc_match
   end
 
   // after a shift the bit shifted in picks the look-ahead result, and a
-  // receive-and-dispatch picks it by the bit arriving now; shifted_bit is a
-  // copy of rx[0] after a shift that keeps the compare fan-out off this path
+  // receive-and-dispatch picks it by the bit arriving now. shifted_bit copies
+  // rx[0] after a shift to keep the compare fan-out off the branch path.
   assign ahead = use_arriving | shifted;
   assign next_bit = use_arriving ? rx_bit : shifted_bit;
   assign hit = ahead ? (next_bit ? result_one[8] : result_zero[8]) : result_now[8];

@@ -199,14 +199,15 @@ module enc_seq
   assign use_match = match_hit & ((opcode == OP_DISP) | ((opcode == OP_WAIT) & (wait_branch == WBR_DISPATCH)));
   assign use_arriving = (opcode == OP_WAIT) & ir[24];
 
-  // next fetch address; the jump select stays last, ahead of the pins
+  // next fetch address, with the jump select last before the pins
   assign next_addr = hold ? last_addr : (last_addr + 8'd1);
   assign short_addr = load_valid ? load_addr : next_addr;
   assign jump_target = use_match ? match_target : ir[7:0];
   assign fetch_addr = jump ? jump_target : short_addr;
 
-  // ir and the fetch address have no reset, as they drive the memory pins;
-  // ir_valid is 0 whenever the ring writes, so a reset cannot move a write
+  // ir and the fetch address drive the memory pins and have no reset. A
+  // reset cannot move a ring write either, because ir_valid is 0 then. The
+  // hold select is the only logic between the memory output and ir.
   always_ff @(posedge clk) begin
     last_addr <= fetch_addr;
     if (!hold) begin
