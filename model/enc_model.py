@@ -383,6 +383,8 @@ class Channel:
             cfg, imm = d["cfg"], d["imm"]
             s = self.settings
             if cfg == 0:
+                if imm > asm.RATE_MAX:
+                    raise ModelError(f"channel {self.number}: RATE 0x{imm:04x} above 0x{asm.RATE_MAX:04x}")
                 s["rate"] = imm
             elif cfg == 1:
                 s["delay"] = imm & 0xFF
