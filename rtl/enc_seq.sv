@@ -279,7 +279,7 @@ module enc_seq
   assign rx_shift = wait_end & ir[24];
   assign tx_shift = wait_end & ir[22];
   assign tx_bit = tx[31];
-  assign crc_update = wait_end & ir[23];
+  assign crc_update = wait_end & ir[23] & (ir[24] | ir[22]);
   assign crc_bit = ir[24] ? rx_bit : tx[31];
 
   always_ff @(posedge clk or negedge rst_n) begin
