@@ -64,8 +64,10 @@ module enc_line
   logic [DELAY_STAGES-1:0] edge_line;
   logic [6:0]  tap;
 
-  // received bit
-  enc_sync u_sync (
+  // received bit, reset to the idle level of the data line
+  enc_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_sync (
     .clk(clk),
     .rst_n(rst_n),
     .async_in(enc_data_i),
@@ -74,7 +76,7 @@ module enc_line
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_last <= 1'b0;
+      rx_last <= 1'b1;
     end else begin
       rx_last <= rx_bit;
     end
