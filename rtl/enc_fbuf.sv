@@ -64,9 +64,13 @@ module enc_fbuf
   logic [CHANNELS-1:0][7:0]              frames;
 
   // arbiter
-  logic [CHAN_BITS-1:0]                  last_grant;
+  logic [CHANNELS-1:0]                   after_grant;
+  logic [CHANNELS-1:0]                   waiting;
+  logic [CHANNELS-1:0]                   candidates;
   logic [CHANNELS-1:0]                   grant;
   logic [CHAN_BITS-1:0]                  grant_chan;
+  logic [CHANNELS-1:0]                   head_bad;
+  logic [CHANNELS-1:0]                   pop;
 
   // positions waiting for pos_*
   logic [CHANNELS-1:0]                   pos_held;
@@ -87,6 +91,7 @@ module enc_fbuf
   logic [CHANNELS-1:0][OFFSET_BITS-1:0]  next_write_ptr;
   logic [CHANNELS-1:0]                   stop_served;
   logic [CHANNELS-1:0][7:0]              freed;
+  logic [CHANNELS-1:0][7:0]              occupancy_base;
 
   // push acceptance
   // A pop in the same cycle is not counted, which keeps the room check
@@ -143,32 +148,36 @@ module enc_fbuf
       endcase
 
       stop_served[c] = stopping[c] && count[c] == 3'd0;
+
+      // A discarded frame writes nothing, so its commit leaves without
+      // waiting for port A.
+      waiting[c] = count[c] != 3'd0 && head_kind[c] != ENTRY_BAD;
+      head_bad[c] = count[c] != 3'd0 && head_kind[c] == ENTRY_BAD;
     end
   end
 
-  // round robin over non-empty queues
+  // round robin, starting after the last grant
   always_comb begin
-    grant = '0;
+    candidates = (waiting & after_grant) != '0 ? waiting & after_grant : waiting;
+    grant = candidates & (~candidates + 1'b1);
     grant_chan = '0;
-    for (int step = 1; step <= CHANNELS; step++) begin
-      logic [CHAN_BITS-1:0] index;
-      index = last_grant + CHAN_BITS'(step);
-      if (grant == '0 && count[index] != 3'd0) begin
-        grant[index] = 1'b1;
-        grant_chan = index;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (grant[c]) begin
+        grant_chan = grant_chan | CHAN_BITS'(c);
       end
     end
+    pop = grant | head_bad;
   end
 
-  assign a_write_next = grant != '0 && head_kind[grant_chan] != ENTRY_BAD;
+  assign a_write_next = grant != '0;
   assign a_addr_next = {grant_chan, target[grant_chan]};
 
   // words given back: a discarded frame, or a frame the packer has read
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       freed[c] = '0;
-      if (grant[c] && head_kind[c] == ENTRY_BAD) begin
-        freed[c] = head_data[c][7:0] + 8'd1;
+      if (head_bad[c]) begin
+        freed[c] = head_data[c][7:0];
       end
       if (stop_served[c] && frame_open[c]) begin
         freed[c] = length[c] + 8'd1;
@@ -176,6 +185,7 @@ module enc_fbuf
       if (release_valid && release_chan == CHAN_BITS'(c)) begin
         freed[c] = freed[c] + release_words;
       end
+      occupancy_base[c] = occupancy[c] - freed[c];
     end
   end
 
@@ -205,21 +215,21 @@ module enc_fbuf
       header_ptr <= '0;
       written_open <= '0;
       frames <= '0;
-      last_grant <= '0;
+      after_grant <= '0;
     end else begin
       if (grant != '0) begin
-        last_grant <= grant_chan;
+        after_grant <= ~(grant | (grant - 1'b1));
       end
 
       for (int c = 0; c < CHANNELS; c++) begin
-        count[c] <= count[c] + 3'(accept[c]) - 3'(grant[c]);
-        occupancy[c] <= occupancy[c] + 8'(reserve[c]) - freed[c];
+        count[c] <= count[c] + 3'(accept[c]) - 3'(pop[c]);
+        occupancy[c] <= occupancy_base[c] + 8'(reserve[c]);
 
-        // push
+        // push, a discarded frame's commit carrying the words it frees
         if (accept[c]) begin
           write_index[c] <= write_index[c] + 1'b1;
           entry_kind[c][write_index[c]] <= is_store[c] ? ENTRY_STORE : bad[c] ? ENTRY_BAD : ENTRY_GOOD;
-          entry_data[c][write_index[c]] <= is_store[c] ? push_data[c] : {seq[c], push_data[c][7:0], length[c]};
+          entry_data[c][write_index[c]] <= is_store[c] ? push_data[c] : {seq[c], push_data[c][7:0], bad[c] ? length[c] + 8'd1 : length[c]};
         end
 
         if (is_store[c]) begin
@@ -253,7 +263,7 @@ module enc_fbuf
         end
 
         // service
-        if (grant[c]) begin
+        if (pop[c]) begin
           read_index[c] <= read_index[c] + 1'b1;
           write_ptr[c] <= next_write_ptr[c];
           written_open[c] <= head_kind[c] == ENTRY_STORE;
