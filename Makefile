@@ -91,7 +91,7 @@ eco-top: $(TOP)/5_eco.odb
 
 # floorplan and scan targets
 check-floorplan:
-	BLOCK=enc_part LAYOUT=$(PART)/3_place.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
+	@BLOCK=enc_part LAYOUT=$(PART)/3_place.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
 		> $(PART)/check_floorplan.log 2>&1; status=$$?; grep -E "^(pass|FAIL|note)" $(PART)/check_floorplan.log; \
 	BLOCK=enc_top LAYOUT=$(TOP)/3_place.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
 		> $(TOP)/check_floorplan.log 2>&1 || status=1; grep -E "^(pass|FAIL|note)" $(TOP)/check_floorplan.log; \

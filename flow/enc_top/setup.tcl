@@ -14,8 +14,8 @@ set partition_halo 4.8
 # power grid
 set rail_width 0.44
 set tm1_strap_width 4.0
-set tm1_strap_pitch 50.4
-set tm1_strap_offset 12.0
+set tm1_straps_per_partition 21
+set tm1_pair_spacing 4.0
 set tm2_strap_width 4.0
 set tm2_strap_pitch 60.0
 set tm2_strap_offset 10.0

@@ -115,9 +115,9 @@ proc report_stage_timing {stage} {
   dict for {group slack} [group_slacks] {
     puts $handle "slack [string map {{ } _} $group] $slack"
   }
-  puts $handle "wns [format %.3f [sta::worst_slack_cmd max]]"
-  puts $handle "tns [format %.3f [sta::total_negative_slack_cmd max]]"
-  puts $handle "hold_wns [format %.3f [sta::worst_slack_cmd min]]"
+  puts $handle "wns [format %.3f [worst_slack -max]]"
+  puts $handle "tns [format %.3f [total_negative_slack -max]]"
+  puts $handle "hold_wns [format %.3f [worst_slack -min]]"
   with_output_to_variable area {report_design_area}
   puts $handle [string trim $area]
   puts $handle "instances [llength [[ord::get_db_block] getInsts]]"
