@@ -99,14 +99,15 @@ module enc_packer
   end
 
   // Port B goes to a ring read unless port A writes that word at the same
-  // edge, because the macro has no collision handling.
+  // edge, because the macro has no collision handling. The packer stands
+  // back while a ring read waits, which keeps the compare off its state.
   assign collision = a_write_next && a_addr_next == ring_read_addr;
   assign ring_issue = ring_read_req && !ring_busy && !collision;
 
   assign in_flight = 3'(tag_valid[0] && !tag_ring[0]) + 3'(tag_valid[1] && !tag_ring[1])
                      + 3'(tag_valid[2] && !tag_ring[2]);
   assign in_flight_room = word_count + in_flight < 3'(DEPTH);
-  assign frame_issue = !ring_issue && in_flight_room
+  assign frame_issue = !(ring_read_req && !ring_busy) && in_flight_room
                        && (state == HEADER && !header_issued || state == PAYLOAD && remaining != 8'd0);
 
   // port B pins, no reset
