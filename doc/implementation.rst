@@ -318,16 +318,25 @@ Power grid
      - every row
      - the cells in the strip and the band
    * - top
-     - TopMetal1, vertical, outside the partitions
+     - TopMetal1, vertical, in the strip and the band
      - 4.0 um
-     - 50.4 um
+     - 50.30 um
      - rails by via stacks
+   * - top
+     - TopMetal1, a VDD and VSS pair in each channel, full height
+     - 4.0 um, 4.0 um apart
+     - 1,056.24 um
+     - rails, and the TopMetal2 straps to each other
    * - top
      - TopMetal2, horizontal, the top's supply pins
      - 4.0 um
      - 60.0 um
      - the top's TopMetal1 straps and the partitions' TopMetal1 pins
 
+The top's TopMetal1 pitch is the partition pitch over 21, so that every
+channel falls midway between two strip straps, about 4.5 um clear of its
+own pair. Without the channel pairs the TopMetal2 straps would be joined to
+each other only through the partitions' pins, which sign-off does not count.
 No TopMetal2 strap is wider than 5 um, so the wide-line spacing rule of
 TopMetal2 (5 um beside a line wider than 5 um over 50 um) is never reached.
 VDD and VSS straps of one pitch stand 26 um apart.
@@ -345,9 +354,11 @@ repair buffers ``scan_en`` although it is under case analysis.
 Placement
 ---------
 
-Placement is timing driven at a target density of 0.70. Port buffers are
-added after it, then electrical repair, legal placement and a local
-improvement. The stage ends with a slow-corner timing report in ``func``
+Placement is timing driven at a target density of 0.70, which the placer
+raises where the cells need more. Port buffers are added after it, then
+electrical repair with 30% slew and 20% capacitance margins, legal placement
+and a local improvement. Without the margins the top left a register
+driving 0.40 pF at a slew just inside the Liberty limit of 2.5 ns. The stage ends with a slow-corner timing report in ``func``
 mode, with 5% OCV and the specification's uncertainty, and a picture.
 
 Partition abstract
@@ -359,6 +370,14 @@ corner. Each view is written in a session of its own, with only that
 corner's libraries loaded, from the SDC without port drivers
 (``timing_model`` = 1). A view from a placed partition has ideal clocks, so
 figures at the top rest on an estimate until the partition is routed.
+
+Run time
+--------
+
+``make place`` from a clean build folder, with the cell list, synthesis of
+both levels and the partition's abstract, takes about 25 s on 8 threads:
+about 5 s of synthesis and 7 s of layout for the partition, 3 s for its
+abstract, and 3 s of synthesis and 5 s of layout for the top.
 
 Checks
 ------
