@@ -534,7 +534,7 @@ Clock generator
    idle level, and ``enc_clk_o`` shows it whenever the generator is idle.
    For a start with CMD = 3, the generator is armed, and the leading edge is
    made at the end of the first cycle in which the received bit is 0 after
-   having been 1. Programs keep ``RATE`` at most 0x5556, so that a half
+   having been 1. An armed generator is not idle. Programs keep ``RATE`` at most 0x5556, so that a half
    period is at least three cycles, and leave at least three cycles between
    a stop and the next start. 16 Mbit/s is ``RATE`` = 0x4189.
 

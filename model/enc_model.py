@@ -187,7 +187,7 @@ class Channel:
         launch = cycle in self.launches
         self.ticks.discard(cycle)
         self.launches.discard(cycle)
-        gen_idle = not self.gen_running
+        gen_idle = not (self.gen_running or self.gen_armed)
         timer_zero = self.timer == 0
         effects = {}
 
