@@ -23,13 +23,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # modes
-# func holds the scan controls low, shift holds them high; scan capture is not a timed mode
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_en]
+  # scan shift holds both scan controls high, and capture is not a timed mode
+  set_case_analysis 1 [get_ports {scan_mode scan_en}]
 } else {
-  set_case_analysis 0 [get_ports scan_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  # functional mode holds both scan controls low
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
 # variation
@@ -66,10 +65,11 @@ set_output_delay {*}$on_clk -max 4.8 $encoder_outputs
 set_output_delay {*}$on_clk -min 0.0 $encoder_outputs
 
 # enc_data_i has no clock and is sampled by a two-stage synchronizer.
-# The input delay on clk only gives the port a launch; the bound replaces the setup
-# check and keeps the pin-to-stage-1 delay well inside one cycle.
+# The input delay on clk only gives the port a launch.
 set_input_delay {*}$on_clk 0.0 [get_ports enc_data_i*]
+# the bound replaces the setup check and keeps the pin-to-stage-1 delay within half a cycle
 set_max_delay 3.5 -from [get_ports enc_data_i*] -ignore_clock_latency
+# no hold check on an asynchronous input
 set_false_path -hold -from [get_ports enc_data_i*]
 
 # ring, west in and east out
@@ -79,19 +79,21 @@ set_output_delay {*}$on_ring -max 13.0 [get_ports ring_out_*]
 set_output_delay {*}$on_ring -min 0.0 [get_ports ring_out_*]
 
 # resets
-# Both resets assert asynchronously and are released through a synchronizer,
-# so only a bound on their arrival is kept.
 set_input_delay {*}$on_clk 0.0 [get_ports rst_n]
 set_input_delay {*}$on_ring 0.0 [get_ports ring_rst_n]
+# the resets assert asynchronously and are released through a synchronizer, so only their arrival is bounded
 set_max_delay 8.0 -from [get_ports {rst_n ring_rst_n}] -ignore_clock_latency
+# no hold check on an asynchronous reset
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings
-# clk and ring_clk are asynchronous and every crossing has handshake state on both sides;
-# the bound of one clk period keeps the handshake latency as designed
+# clk to ring_clk is asynchronous and has handshake state on both sides, so only its latency is bounded
 set_max_delay 8.0 -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+# no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# ring_clk to clk is asynchronous and has handshake state on both sides, so only its latency is bounded
 set_max_delay 8.0 -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+# no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # scan chains, 0 to 6 on clk and 7 on ring_clk
