@@ -1,7 +1,7 @@
 Interface specification
 =======================
 
-Zilinar-ENC serves sixteen serial absolute encoders. Each channel runs a
+Zilinar-ENC serves twelve serial absolute encoders. Each channel runs a
 microcode program that drives the encoder's clock, enable and data lines,
 samples the returned data after the measured cable delay, checks its CRC and
 stores the result as a frame. Frames leave the engine on a 64-bit valid/ready
@@ -9,9 +9,11 @@ result stream. A register ring on its own clock loads programs and settings.
 
 This document specifies what is seen at the ports and in the registers. The
 block structure, floorplan and budgets are in the design plan. Values are for
-``CHANNELS`` = 4 channels per partition and four partitions. Channel numbers
-are global (0 to 15) at the top and local (0 to 3) in a partition; global
-channel = 4 x partition + local channel.
+``CHANNELS`` = 3 channels per partition and four partitions, the value set
+after the first synthesis (see the design plan, section Sizing). Channel
+numbers are global (0 to 11) at the top and local (0 to 2) in a partition.
+The global number is 3 x partition + local channel. Widths that depend on
+``CHANNELS`` are given for this value.
 
 Clocks, resets and modes
 ------------------------
@@ -137,7 +139,7 @@ from the mean clock arrival at the registers.
      - the DMA accepts the beat
    * - ``irq_o``
      - out
-     - 16
+     - 12
      - ``clk``
      - 3.2 ns
      - interrupt per channel, level
@@ -167,13 +169,13 @@ from the mean clock arrival at the registers.
      - time base
    * - ``enc_clk_o``, ``enc_en_o``, ``enc_data_o``
      - out
-     - 16 each
+     - 12 each
      - ``clk``
      - 4.4 ns
      - encoder clock, transceiver enable, transmit data
    * - ``enc_data_i``
      - in
-     - 16
+     - 12
      - asynchronous
      -
      - encoder receive data
@@ -185,7 +187,7 @@ Partition ports
 ---------------
 
 ``enc_part`` has the same encoder, ring and scan ports as the top, for its
-four channels, plus the ports below. Ring and scan enter on the west and leave
+three channels, plus the ports below. Ring and scan enter on the west and leave
 on the east.
 
 .. list-table::
@@ -201,7 +203,7 @@ on the east.
      - partition number, tied at the top (``u_part0`` is 0)
    * - ``start_i``
      - in
-     - 4
+     - 3
      - one-cycle start pulse per channel
    * - ``tbase_i``
      - in
@@ -217,7 +219,7 @@ on the east.
      - position of a good frame, sent at its commit
    * - ``irq_o``
      - out
-     - 4
+     - 3
      - one-cycle pulse per channel from the ``IRQ`` instruction
 
 Every partition input except ``part_id``, ``enc_data_i`` and the clocks,
@@ -620,8 +622,8 @@ Store queue, frame buffer and frames
 
 Each channel owns a region of 128 words of the partition's frame buffer
 (words 128c to 128c+127), used as a circular buffer of frames, and a store
-queue of four entries. Port A of the frame buffer serves the four queues
-round robin, one entry per cycle. Port B is read by the packer and by ring
+queue of four entries. Words 384 to 511 are not used. Port A of the frame
+buffer serves the three queues round robin, one entry per cycle. Port B is read by the packer and by ring
 reads.
 
 A frame begins with a header word that the commit writes, followed by the
@@ -647,8 +649,9 @@ Store and commit
 
 Burst limit
    A program may push at most four entries (stores and commits together)
-   into the store queue in any 16 consecutive cycles. Four channels started
-   by one trigger and storing in lockstep then lose nothing.
+   into the store queue in any 16 consecutive cycles. All channels of a
+   partition started by one trigger and storing in lockstep then lose
+   nothing.
 
 Stop
    A stop (``STOP`` instruction or ring ``CTRL.STOP``) ends execution at
@@ -710,7 +713,7 @@ Trigger unit
 Snapshot unit
    The unit keeps the last position of each channel from ``pos_*``. On the
    trigger named by ``SNAP_CTRL``, or a ring write of 1 to ``SNAP_CTRL[8]``,
-   it copies all sixteen positions into ``SNAP_POS`` at once, loads
+   it copies all twelve positions into ``SNAP_POS`` at once, loads
    ``SNAP_TS`` with the time base as for ``TRIG_TS`` and increments
    ``SNAP_SEQ``. A position arriving in the copy's cycle is not part of the
    copy. Software reads ``SNAP_SEQ`` before and after the position words and
@@ -819,7 +822,8 @@ Bits 12 to 0 of the address within a partition node:
      - read
 
 A match entry reads and writes as ``{7'b0, EN, TARGET[7:0], VALUE[15:0]}``.
-Any other address of a partition node is unmapped.
+Channel field cc = 3 and any other address of a partition node is unmapped.
+The broadcast writes channels 0 to 2 of every partition.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -935,11 +939,11 @@ Node 0, all resetting to 0 except ``ID``.
    * - 0x004
      - ``IRQ_STATUS``
      - read, write 1 to clear
-     - 15 to 0
+     - 11 to 0
    * - 0x005
      - ``IRQ_ENABLE``
      - read, write
-     - 15 to 0
+     - 11 to 0
    * - 0x006
      - ``START_NOW``
      - write
@@ -951,7 +955,7 @@ Node 0, all resetting to 0 except ``ID``.
    * - 0x020 + c
      - ``START_SEL[c]``
      - read, write
-     - 3 enable, 2 to 0 trigger, c = 0 to 15
+     - 3 enable, 2 to 0 trigger, c = 0 to 11
    * - 0x040 + 2c
      - ``SNAP_POS[c]`` low
      - read
@@ -987,7 +991,7 @@ Requests meeting on one resource
      - cannot meet, because the ring writes settings only while stopped
    * - a match-table write while the channel runs
      - performed; a dispatch within two cycles may see either entry
-   * - stores of four channels in one cycle
+   * - stores of all channels of a partition in one cycle
      - queued per channel and written round robin, none lost within the
        burst limit
    * - a stop with entries queued

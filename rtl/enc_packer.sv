@@ -65,6 +65,7 @@ module enc_packer
   logic [DEPTH-1:0]                     word_header;
   logic [DEPTH-1:0]                     word_last;
   logic [DEPTH-1:0][CHAN_BITS-1:0]      word_chan;
+  logic [3:0]                           global_chan;
   logic [1:0]                           word_head;
   logic [1:0]                           word_tail;
   logic [2:0]                           word_count;
@@ -215,6 +216,9 @@ module enc_packer
   assign second = word_head + 2'd1;
   assign push_word = tag_valid[2] && !tag_ring[2];
 
+  // channels are numbered densely across the partitions
+  assign global_chan = 4'(part_id) * 4'(CHANNELS) + 4'(word_chan[word_head]);
+
   always_comb begin
     beat_ready = 1'b0;
     beat_data = '0;
@@ -223,7 +227,7 @@ module enc_packer
     if (word_count != 3'd0) begin
       if (word_header[word_head]) begin
         beat_ready = 1'b1;
-        beat_data = {28'd0, part_id, word_chan[word_head], word_data[word_head]};
+        beat_data = {28'd0, global_chan, word_data[word_head]};
         beat_last = word_data[word_head][7:0] == 8'd0;
         pop_words = 2'd1;
       end else if (word_last[word_head]) begin

@@ -1,7 +1,7 @@
 package enc_pkg;
 
   // sizing
-  localparam int CHANNELS = 4;
+  localparam int CHANNELS = 3;
   localparam int PARTS = 4;
   localparam int CHAN_BITS = $clog2(CHANNELS);
   localparam int ALL_CHANNELS = CHANNELS * PARTS;
@@ -11,7 +11,7 @@ package enc_pkg;
   localparam int IMEM_ABITS = 8;
   localparam int FBUF_WORDS = 512;
   localparam int FBUF_ABITS = 9;
-  localparam int REGION_WORDS = FBUF_WORDS / CHANNELS;
+  localparam int REGION_WORDS = 128;
 
   // scan
   localparam int SCAN_CHAINS = 8;
