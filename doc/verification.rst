@@ -39,7 +39,7 @@ Test plan
      - ``latency``
      - 5 edges nominal, at most 6
    * - Four channels of a partition storing in lockstep at the burst limit
-     - ``burst`` on all sixteen channels
+     - ``burst`` on all twelve channels
      - ``burst.exp``, no overflow
    * - Region overflow, bad commit and rewind, sequence gaps
      - ``overflow``
@@ -267,7 +267,7 @@ program synchronizes to each start bit and needs no cable compensation.
 Positions and injected faults
 -----------------------------
 
-The encoder on channel c (0 to 15) counts its frames from 0, a frame being
+The encoder on channel c (0 to 11) counts its frames from 0, a frame being
 counted when it starts (a first falling edge, or a valid request). Frame f
 carries the position
 
@@ -359,9 +359,9 @@ turnaround), the cable and a few cycles of program overhead.
 Sustained workload
 ------------------
 
-All sixteen channels run at once. Channel c runs the program of protocol
+All twelve channels run at once. Channel c runs the program of protocol
 c mod 4 (0 ``biss``, 1 ``endat``, 2 ``ssi``, 3 ``async``) against an encoder
-of that protocol with a cable of Tc(c) = floor(123 x c / 15) cycles
+of that protocol with a cable of Tc(c) = floor(123 x c / 11) cycles
 (0 to 123). The testbench sets up the engine in this order:
 
 1. Release both resets, and write each channel's image into its instruction
@@ -414,7 +414,7 @@ says otherwise, ``res_ready_i`` is 1 and the other channels stay stopped.
    * - ``burst``
      - 0 to 15
      - ``LINECFG`` = 0x4 and ``START_SEL`` = 0x8 on every channel, one
-       trigger, so all sixteen store in lockstep at the burst limit
+       trigger, so all twelve store in lockstep at the burst limit
      - eight frames a channel, SEQ 0 to 7, and ``OVERFLOW`` = 0 in every
        channel
    * - ``overflow``

@@ -114,7 +114,7 @@ def reverse(value, width):
 def check_workload(path, frames_per_channel=8):
     failures = []
     frames = parse_expected(path)
-    for c in range(16):
+    for c in range(gen.ALL_CHANNELS):
         protocol = gen.PROTOCOLS[c % 4]
         got = frames.get(c, [])
         if [f["seq"] for f in got] != list(range(frames_per_channel)):
@@ -180,7 +180,7 @@ def check_cable_margin(programs):
         for f in range(2):
             system.trigger(200 + 1000 * f, 0)
         system.run(3200)
-        for c in range(16):
+        for c in range(gen.ALL_CHANNELS):
             if gen.cable_cycles(c) + change < 0:
                 continue
             a = [(f.seq, f.status, f.words[1:3]) for f in reference.channels[c].frames]

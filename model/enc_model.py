@@ -8,7 +8,9 @@ M64 = (1 << 64) - 1
 
 REGION_WORDS = 128
 QUEUE_ENTRIES = 4
-CHANNELS = 4
+CHANNELS = 3
+PARTS = 4
+ALL_CHANNELS = CHANNELS * PARTS
 PARTITIONS = 4
 
 
@@ -638,7 +640,7 @@ class Cable:
 
 class System:
 
-    def __init__(self, channels=16):
+    def __init__(self, channels=ALL_CHANNELS):
         self.channels = [Channel(c) for c in range(channels)]
         self.encoders = [None] * channels
         self.cables = [Cable(0)] * channels
