@@ -1,7 +1,7 @@
 package enc_tb_pkg;
 
-  localparam int CHANNELS = 16;
-  localparam int PART_CHANNELS = 4;
+  localparam int CHANNELS = 12;
+  localparam int PART_CHANNELS = 3;
 
   // ring packet kinds
   localparam logic [1:0] READ = 2'd0;
