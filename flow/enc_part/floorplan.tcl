@@ -15,26 +15,33 @@ initialize_floorplan -site CoreSite \
 source $flow_dir/lib/tracks.tcl
 
 # instruction memories
-# Channels 0 and 1 take the west column turned R90 and channels 2 and 3 the east
-# column turned R270, so that every macro's pins face the logic in the middle.
+# The first half of the channels takes the west column turned R90 and the rest
+# the east column turned R270, so that every macro's pins face the logic in the
+# middle.
 set imems [instances_of $imem_master]
-if {[llength $imems] != 4} {
-  error "expected 4 instruction memories, found [llength $imems]"
+set channels [llength $imems]
+if {$channels < 2 || $channels > 4} {
+  error "expected 2 to 4 instruction memories, found $channels"
 }
+set west_count [expr {($channels + 1) / 2}]
 set imem_width [expr {[[[lindex $imems 0] getMaster] getHeight] / 1000.0}]
 set imem_height [expr {[[[lindex $imems 0] getMaster] getWidth] / 1000.0}]
 set east_column [expr {$core_right - $imem_width}]
-set upper_row [expr {$core_bottom + $imem_height + $imem_gap}]
-set imem_places [list \
-  [list $core_left $core_bottom R90] \
-  [list $core_left $upper_row R90] \
-  [list $east_column $core_bottom R270] \
-  [list $east_column $upper_row R270]]
-foreach inst $imems place $imem_places {
-  lassign $place x y orientation
+foreach inst $imems {
+  set index [lsearch $imems $inst]
+  if {$index < $west_count} {
+    set x $core_left
+    set row $index
+    set orientation R90
+  } else {
+    set x $east_column
+    set row [expr {$index - $west_count}]
+    set orientation R270
+  }
+  set y [expr {$core_bottom + $row * ($imem_height + $imem_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
-set column_top [expr {$upper_row + $imem_height}]
+set column_top [expr {$core_bottom + $west_count * $imem_height + ($west_count - 1) * $imem_gap}]
 
 # frame buffer on the north edge, pins facing south
 set fbuf [lindex [instances_of $fbuf_master] 0]
@@ -62,8 +69,8 @@ set_io_pin_constraint -pin_names [port_names {ring_out_* scan_out*}] \
 # encoder pins under their channels, west to east
 set south_left [expr {$core_left + $imem_width + $macro_halo_x}]
 set south_right [expr {$east_column - $macro_halo_x}]
-set south_step [expr {($south_right - $south_left) / 4.0}]
-for {set channel 0} {$channel < 4} {incr channel} {
+set south_step [expr {($south_right - $south_left) / double($channels)}]
+for {set channel 0} {$channel < $channels} {incr channel} {
   set left [expr {$south_left + $channel * $south_step}]
   set pins [port_names [list enc_clk_o\[$channel\] enc_en_o\[$channel\] enc_data_o\[$channel\] enc_data_i\[$channel\]]]
   set_io_pin_constraint -pin_names $pins -region bottom:$left-[expr {$left + $south_step - 10}]

@@ -41,7 +41,7 @@ foreach box $plain {
   lassign $box x1 y1 x2 y2
   foreach row [$block getRows] {
     set bounds [$row getBBox]
-    if {[$bounds yMin] >= round($y1 * $dbu) && [$bounds yMax] <= round($y2 * $dbu)} {
+    if {[$bounds yMax] > round($y1 * $dbu) && [$bounds yMin] < round($y2 * $dbu)} {
       odb::dbRow_destroy $row
     }
   }

@@ -1,4 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set build_dir $::env(BUILD_DIR)
 set stage_order {floorplan grid place clock eco}
@@ -15,11 +16,12 @@ array set macro_suffix {
   fast fast_1p32V_m55C
 }
 
-# views of the kit, and of the partition at the top
+# The technology and cell views are the flow platform's, which sign-off reads too;
+# the SRAMs' come from the kit.
 proc read_layouts {} {
-  global kit design macro_masters
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  global kit platform design macro_masters
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
   foreach master $macro_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
   }
@@ -29,8 +31,8 @@ proc read_layouts {} {
 }
 
 proc read_timing {corner} {
-  global kit design corner_suffix macro_suffix macro_masters
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+  global kit platform design corner_suffix macro_suffix macro_masters
+  read_liberty $platform/lib/sg13g2_stdcell_$corner_suffix($corner).lib
   foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$macro_suffix($corner).lib
   }

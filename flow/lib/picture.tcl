@@ -1,7 +1,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build_dir $::env(BUILD_DIR)
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }

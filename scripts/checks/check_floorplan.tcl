@@ -30,8 +30,8 @@ if {[catch {
   if {![regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> spec_top_layer]} {
     error "no top_layer in signoff/$block_name.limits.toml"
   }
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
   foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_lef $kit/sg13g2_sram/lef/$master.lef
   }
@@ -197,14 +197,20 @@ if {$block_name eq "enc_part"} {
       $fbuf_master { lappend fbufs $inst }
   }
   set imems [lmap pair [lsort -dictionary -index 0 $imems] {lindex $pair 1}]
-  result [expr {[llength $imems] == 4 && [llength $fbufs] == 1}] macros \
-    "[llength $imems] instruction SRAMs and [llength $fbufs] frame buffer"
+  set channels [llength $imems]
+  result [expr {$channels >= 2 && $channels <= 4 && [llength $fbufs] == 1}] macros \
+    "$channels instruction SRAMs and [llength $fbufs] frame buffer"
+  set west_count [expr {($channels + 1) / 2}]
   set core_left [microns [$core xMin]]
   set core_right [microns [$core xMax]]
   set core_top [microns [$core yMax]]
-  foreach inst $imems expected {R90 R90 R270 R270} side {west west east east} {
-    if {$inst eq ""} {
-      continue
+  foreach inst $imems {
+    if {[lsearch $imems $inst] < $west_count} {
+      set expected R90
+      set side west
+    } else {
+      set expected R270
+      set side east
     }
     set orient [$inst getOrient]
     set box [$inst getBBox]
