@@ -2,6 +2,7 @@
 lassign $argv top output_dir sdc dont_use_list threads
 set sources [lrange $argv 5 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 set_thread_count $threads
@@ -10,14 +11,14 @@ set_thread_count $threads
 set handle [open $dont_use_list]
 set dont_use [split [string trim [read $handle]] \n]
 close $handle
-read_liberty -dont_use $dont_use $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -dont_use $dont_use $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if {$top ne "enc_top"} {
   foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   }
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
