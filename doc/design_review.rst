@@ -9,6 +9,10 @@ as it then stood, and the plan and the interface specification were changed
 to fix it. A finding is serious when it breaks function or a target, and
 minor when it costs margin that the fix restores.
 
+The review was made with four channels per partition, and its failing cases
+are stated for four. ``CHANNELS`` has been 3 since the first synthesis
+(Design plan, section Sizing), and the fixes and tests are given for three.
+
 .. list-table:: Findings of the review
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -60,8 +64,8 @@ minor when it costs margin that the fix restores.
      - Four-entry queues, the commit queued behind its words, and a burst
        limit for programs (Interface specification, section Store queue,
        frame buffer and frames).
-     - Testbench: four and sixteen channels started together, each storing
-       at the burst limit, with no loss.
+     - Testbench: the three channels of a partition and all twelve started
+       together, each storing at the burst limit, with no loss.
    * - L4
      - serious
      - A dropped store lets a short or shifted frame commit as good, and a
@@ -119,9 +123,10 @@ minor when it costs margin that the fix restores.
      - The top at 4,230 x 1,560 um is 2.7:1, and a 150 um strip holds the
        top's 25,000 cells at 69% to 88%.
      - Partly accepted. The strip height is set after trial synthesis for
-       at most 66%, and the outline reserves 180 um for it. The shape stays
-       2.7:1, because three to one at the partitions' height needs more than
-       7 mm2 (Design plan, section Top outline).
+       at most 66%. With the top's logic at about 10,000 cells the outline
+       reserves 110 um for it. The shape is 2.8:1, because three to one at
+       the partitions' height needs more than 7 mm2 (Design plan, section
+       Top outline).
      - Top floorplan: utilization check on the strip, and the die area at
        RTL freeze.
    * - B4
@@ -129,7 +134,7 @@ minor when it costs margin that the fix restores.
      - About 230 functional SRAM inputs per partition are 0.4 ns short of
        the SRAMs' 0.85 to 0.97 ns hold at the slow corner. A delay cell
        after the next-address mux would leave the branch path about 50 ps.
-     - One delay cell per input, about 3,700 um2 per partition (0.7% of
+     - One delay cell per input, about 3,000 um2 per partition (0.5% of
        cell area), on the short legs ahead of the next-address mux.
      - Hold-buffer area check, and slow-corner setup of the branch path
        after hold repair.
@@ -171,8 +176,8 @@ specification, in the sections named.
        The sequencer stops issuing at once, an open frame is rewound only
        when the stop is served, and the channel takes no start until then
        (section Store queue, frame buffer and frames).
-     - Testbench: four channels storing in lockstep, a stop with words and a
-       commit queued, against the model.
+     - Testbench: the channels of a partition storing in lockstep, a stop
+       with words and a commit queued, against the model.
    * - S2
      - serious
      - A trigger start of a stopped channel met a granted ring access to

@@ -2,11 +2,13 @@ Integration notes
 =================
 
 Zilinar-ENC is delivered as one hard macro, ``enc_top``, that contains four
-copies of the hardened partition ``enc_part``. The MCU places it with its
-south edge toward the encoder I/O mux and its north edge toward the DMA,
-the interrupt controller and the ring master. Ports, registers and the reset
-rules are given in the interface specification. Structure, floorplan and
-budgets are given in the design plan.
+copies of the hardened partition ``enc_part``. Its twelve encoder channels,
+three in each partition, serve six axes with a motor-side and a load-side
+encoder each, or eight axes of which four have a load-side encoder. The MCU
+places it with its south edge toward the encoder I/O mux and its north edge
+toward the DMA, the interrupt controller and the ring master. Ports,
+registers and the reset rules are given in the interface specification.
+Structure, floorplan and budgets are given in the design plan.
 
 Hand-over
 ---------
@@ -49,9 +51,10 @@ Assembly
 The partition is hardened once and placed four times, as ``u_part0`` to
 ``u_part3`` from west to east, all in the same orientation so that the ring
 and the scan chains run west to east through them. Each copy gets its ring
-node number from ``part_id``, tied to 0 to 3 at the top. Global channel c is
-local channel c mod 4 of partition c / 4, and its encoder pins lie on the
-south edge under that partition.
+node number from ``part_id``, tied to 0 to 3 at the top. Global channel c
+(0 to 11) is local channel c mod 3 of partition c / 3, rounded down, and its
+encoder pins lie on the south edge under that partition. The encoder ports
+and ``irq_o`` are 12 bits wide, one bit for each global channel.
 
 Timing across the two levels is checked flat as well as per level. The
 engine uses every layer up to TopMetal2 over its whole outline, so the MCU

@@ -2,12 +2,14 @@ Design plan
 ===========
 
 Zilinar-ENC is the serial absolute-encoder interface engine of a servo-drive
-MCU. It serves sixteen encoder channels, a motor-side and a load-side encoder
-for each of eight axes, and runs BiSS-C, EnDat 2.2, SSI and asynchronous
-protocols at up to 16 Mbit/s from microcode. The engine is closed on IHP
-SG13G2 at a core clock of 125 MHz with the product's restricted cell list.
+MCU. It serves twelve encoder channels, enough for six axes with a
+motor-side and a load-side encoder each, or for eight axes of which four
+also have a load-side encoder. It runs BiSS-C, EnDat 2.2, SSI and
+asynchronous protocols at up to 16 Mbit/s from microcode. The engine is
+closed on IHP SG13G2 at a core clock of 125 MHz with the product's
+restricted cell list.
 
-It is built as four identical hardened partitions of four channels each,
+It is built as four identical hardened partitions of three channels each,
 placed side by side along the south edge, and a top level that holds the
 shared logic in a strip to the north of them. What is seen at the ports and
 in the registers is given in the interface specification. This document
@@ -27,18 +29,19 @@ Levels
    * - ``enc_part``
      - ``u_part0`` to ``u_part3``, west to east
      - ``CHANNELS`` channels, frame buffer, store queues, packer, ring node
-     - 4 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 1 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 3 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 1 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
    * - ``enc_top``
      - 1
      - trigger, snapshot, result merge and interrupt units, top ring node
      - the four partitions
 
 ``CHANNELS`` in the package ``enc_pkg`` is the number of channels in a
-partition. Its planned value is 4, and values from 2 to 4 are accepted. The
-first synthesis confirms it: the value kept is the one whose partition cell
-count lies nearest the estimate of 25,000. No instance overrides it. The
-engine serves 4 x ``CHANNELS`` channels, and the figures below are for
-``CHANNELS`` = 4.
+partition. It was planned as 4, with values from 2 to 4 accepted, and is 3
+since the first synthesis (section Sizing). No instance overrides it. The
+engine serves 4 x ``CHANNELS`` = 12 channels, and the figures below are for
+``CHANNELS`` = 3. A global channel number is 3 x partition + local channel,
+so the engine's encoder ports and ``irq_o`` are 12 bits wide, three bits for
+each partition.
 
 Each level is signed off separately. The partition is hardened once and
 placed four times, with ``part_id`` tied at the top to give each copy its
@@ -150,15 +153,16 @@ Frame buffer and store queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Port A of the 512 x 32 frame buffer writes and port B reads. Channel c owns
-words 128c to 128c+127 as a circular buffer of frames. Each channel has a
-four-entry store queue, and the port A arbiter serves the queues round
-robin, one entry a cycle. A store does not stall the sequencer.
+words 128c to 128c+127 as a circular buffer of frames, and words 384 to 511
+are not used. Each channel has a four-entry store queue, and the port A
+arbiter serves the queues round robin, one entry a cycle. A store does not
+stall the sequencer.
 
-Port A sustains one word a cycle, which is one store every fourth cycle for
-each of four channels. The queues absorb the bursts of four channels started
-by the same trigger. The burst limit for programs, which makes this lossless,
-is given in the interface specification (section Store queue, frame buffer
-and frames).
+Port A sustains one word a cycle, which is one store every third cycle for
+each of the three channels. The queues absorb the bursts of the channels
+started by the same trigger. The burst limit for programs, which makes this
+lossless, is given in the interface specification (section Store queue,
+frame buffer and frames).
 
 A frame commit enters the queue behind the frame's words, so the packer does
 not see a frame whose words are not yet written. A stop also enters the
@@ -327,11 +331,62 @@ to ``u_part3`` to ``scan_out[k]``. A partition stitches its chains west to
 east by placement, keeps consecutive flops on one clock leaf to avoid hold
 repair, and never ends a chain on a synchronizer's first stage.
 
-The chain lengths follow from the register estimate in section Area. A
-partition has about 5,670 flops on ``clk`` and 160 on ``ring_clk``, the top
-about 2,940 and 160. A ``clk`` chain through the whole engine is then about
-2,940 / 7 + 4 x 5,670 / 7 = 420 + 3,240 = 3,660 flops, which takes 183 us
-to load at 20 MHz (estimate). Chain 7 is about 5 x 160 = 800 flops.
+The chain lengths follow from the register counts of synthesis (section
+Sizing), with about 160 registers of each level on ``ring_clk``. A partition
+then has about 4,770 flops on ``clk`` and the top about 2,300. A ``clk``
+chain through the whole engine is about 2,300 / 7 + 4 x 4,770 / 7 = 330 +
+2,730 = 3,060 flops, which takes 153 us to load at 20 MHz (estimate). Chain
+7 is about 5 x 160 = 800 flops.
+
+Sizing
+------
+
+``CHANNELS`` was set after the first synthesis to the accepted value whose
+partition, counted without buffers, lies nearest the estimate of 25,000
+cells. The partition was synthesized by the flow at each accepted value,
+with the restricted cell list and the slow Liberty, before scan. The row for
+4 is taken from the run record First synthesis of the full RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHANNELS``
+     - Cells
+     - Without buffers
+     - Registers
+     - Cell area, macros excluded (um2)
+     - Without buffers, distance from 25,000
+   * - 4
+     - 38,772
+     - 35,873
+     - 6,341
+     - 613,623
+     - 10,873
+   * - 3
+     - 29,548
+     - 27,440
+     - 4,934
+     - 470,902
+     - 2,440
+   * - 2
+     - 20,565
+     - 19,136
+     - 3,524
+     - not recorded
+     - 5,864
+
+``CHANNELS`` is therefore 3. The partition with four channels would not
+have fitted in any case. Placed in the planned core, it stood at 80.6%
+against the 66% target (run record First placement of both levels), and
+four such partitions at 66% with the strip would need about 7.9 mm2 of the
+7 mm2 allowed. With three channels the partition fits at 66% within the
+limit (section Area). The top's own logic at ``CHANNELS`` = 3 is 9,956
+cells, of which 2,461 are registers, in 184,910 um2.
+
+The engine then serves twelve encoders instead of sixteen. That covers six
+axes with a motor-side and a load-side encoder each, or eight axes of which
+four have a load-side encoder. The requirements accept this, since they
+allow 2 to 4 channels per partition after trial synthesis.
 
 Area
 ----
@@ -348,30 +403,53 @@ The macro areas come from the kit's LEF views.
    * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
      - 49,488
-     - 4 x 49,488 = 197,954
+     - 3 x 49,488 = 148,465
    * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 685.49 x 219.77
      - 150,650
      - 150,650
 
-A partition's macros cover 348,604 um2.
+A partition's macros cover 299,116 um2.
 
-The outline was first sized for the requirements' estimate of 25,000 cells
-in 551,000 um2 (about 4,500 scan flops). At 66% utilization, counted as
-standard cells and macros over the core, that needs
+The cells are taken from synthesis at ``CHANNELS`` = 3 (section Sizing).
+Every register becomes a scan flop, which adds 14.5 um2 to each, and the
+clock tree and the timing and hold repair are taken as 15% more.
 
-   (348,604 + 551,000) / 0.66 = 1,363,000 um2
+.. list-table::
+   :header-rows: 1
 
-which is 1,024 x 1,331 um at 1.3 times as tall as wide. The planned core is
-2,116 sites by 349 rows, 1,015.68 x 1,319.22 um (1,339,900 um2), inside a
-die of 1,026.24 x 1,334.34 um that leaves 5.28 um and 7.56 um at the edges
+   * - Item
+     - Area (um2)
+   * - cells after synthesis
+     - 470,902
+   * - scan flops, 4,934 x 14.5
+     - 71,543
+   * - clock tree and repair, 15%
+     - 81,400
+   * - partition cells (estimate)
+     - 624,000
+
+At 66% utilization, counted as standard cells and macros over the core,
+that needs
+
+   (299,116 + 624,000) / 0.66 = 1,398,700 um2 (estimate)
+
+which is 1,037 x 1,348 um at 1.3 times as tall as wide. The core is
+2,167 sites by 357 rows, 1,040.16 x 1,349.46 um (1,403,654 um2), inside a
+die of 1,050.72 x 1,364.58 um that leaves 5.28 um and 7.56 um at the edges
 for the pins. Over this core the cell budget, clock tree and repair
 included, is
 
-   0.66 x 1,339,900 - 348,604 = 535,700 um2.
+   0.66 x 1,403,654 - 299,116 = 627,300 um2,
 
-The register count estimated from the state in the interface specification
-is higher than first assumed. All flops are scan flops
+so the estimate puts the core at 65.8%. The margin is small. A unit over its
+share is redesigned first (registers written only over the ring are the
+largest item), and the outline is grown only after that. With the strip of
+section Top outline, the 7 mm2 limit allows a partition die of up to about
+1,077 x 1,400 um, or 676,000 um2 of cells, 8% above the estimate.
+
+The registers per unit were estimated from the state in the interface
+specification before synthesis. All flops are scan flops
 (``sg13g2_sdfrbpq_1``, 63.5 um2).
 
 .. list-table::
@@ -393,35 +471,23 @@ is higher than first assumed. All flops are scan flops
      - 126
    * - Channel total
      - 1,136
-   * - Store queues (4 x 4 x 34 bits and pointers)
-     - 570
+   * - Store queues (3 x 4 x 34 bits and pointers)
+     - 430
    * - Packer, position holding and ``pos_*`` register
      - 420
    * - Ring node (160 on ``ring_clk``), input registers, interrupts
      - 300
-   * - Partition total, 4 x 1,136 + 1,290
-     - 5,834
+   * - Partition total, 3 x 1,136 + 1,150
+     - 4,558
 
-With the other 19,166 cells at an average of 10 um2 (a two-input NAND is
-7.3 um2, a ``mux2`` 18.1 um2), the partition's cells come to
+Synthesis gave 4,934 registers, 8% more than this estimate (at four
+channels it gave 6,341 against 5,834).
 
-   5,834 x 63.5 + 19,166 x 10 = 562,100 um2 (estimate),
+The top's cells are estimated the same way from its synthesis:
+184,910 um2, 2,461 x 14.5 = 35,685 um2 of scan flops and 15% for the tree
+and repair give
 
-5% over the budget, which would put the planned core at 68%. Trial
-synthesis settles the figure. If it holds, the units over their share are
-redesigned first (registers written only over the ring are the largest
-item), and the outline is grown only after that. With the strip at 66%, the
-7 mm2 limit allows a partition die of up to about 1,062 x 1,381 um, or
-599,000 um2 of cells. ``CHANNELS`` = 3 is the last step.
-
-The top's registers are estimated the same way: snapshot unit 1,590 (two
-copies of 16 x 48 bits), trigger unit 400 (8 x 32-bit time stamps), result
-merge 600 (4 x 2 x 66-bit skid buffers and the output register), position
-input registers 200, ring node 260 (160 on ``ring_clk``) and interrupts 50,
-about 3,100 in all. With the other 21,900 cells at 10 um2, the top's cells
-cover
-
-   3,100 x 63.5 + 21,900 x 10 = 415,900 um2 (estimate).
+   (184,910 + 35,685) x 1.15 = 254,000 um2 (estimate).
 
 Floorplan
 ---------
@@ -436,10 +502,10 @@ Partition
      - Placement
      - Orientation
    * - Instruction SRAMs of channels 0 and 1
-     - stacked on the west edge from the south, 10 um apart
+     - stacked on the west edge from the south, channel 0 lowest, 10 um apart
      - R90, pins east
-   * - Instruction SRAMs of channels 2 and 3
-     - stacked on the east edge from the south, under the frame buffer
+   * - Instruction SRAM of channel 2
+     - on the east edge at the south, under the frame buffer
      - R270, pins west
    * - Frame buffer
      - north-east corner
@@ -447,22 +513,27 @@ Partition
    * - Packer and store queues
      - south of the frame buffer's pins
      -
-   * - Channels 0 and 1, 2 and 3
+   * - Channels 0 and 1, channel 2
      - between the columns, each beside its SRAM's pin edge
      -
 
 The macros' signal pins lie on one long edge (the south edge in the LEF
 view), so R90 turns them east and R270 west, toward the logic in the centre.
-A column is 2 x 416.64 + 10 = 843.28 um tall. The east column fits under the
-frame buffer, since 1,319.22 - 219.77 = 1,099.45 um of core is left below
+The west column is 2 x 416.64 + 10 = 843.28 um tall, and the east column is
+one SRAM, 416.64 um tall. The east column fits under the frame buffer with
+room to spare, since 1,349.46 - 219.77 = 1,129.69 um of core is left below
 it. With 20 um keep-outs beside the columns, the logic between them is
-1,015.68 - 2 x 118.78 - 2 x 20 = 738 um wide.
+1,040.16 - 2 x 118.78 - 2 x 20 = 762.6 um wide.
 
 Each channel's branch path stays beside its SRAM's pin edge and crosses no
 macro. The address pins lie near the middle of that edge, so IR and the
 next-address mux are placed there. The channel's synchronizer is placed next
 to its sequencer rather than at the pin, because the pin-to-stage-1 wire is
-asynchronous and costs no cycle, while stage 2 feeds the branch path.
+asynchronous and costs no cycle, while stage 2 feeds the branch path. The
+encoder pins of channel c take the c-th third of the south edge between the
+columns. Channel 1 lies north of channel 0, so its encoder wires run past
+channel 0 to the middle third. Its outputs come from registers and its input
+is asynchronous, so the longer wires cost no cycle.
 
 .. list-table::
    :header-rows: 1
@@ -472,10 +543,10 @@ asynchronous and costs no cycle, while stage 2 feeds the branch path.
      - Count
    * - north, west of the frame buffer
      - clocks, resets, scan controls, ``part_id``, ``start_i``, ``tbase_i``, ``res_*``, ``pos_*``, ``irq_o``
-     - 166
+     - 164
    * - south, under their channels
      - ``enc_*``
-     - 16
+     - 12
    * - west, above the column
      - ``ring_in_*``, ``scan_in``
      - 59
@@ -483,7 +554,7 @@ asynchronous and costs no cycle, while stage 2 feeds the branch path.
      - ``ring_out_*``, ``scan_out``
      - 59
 
-The north pins share the 335 um west of the frame buffer, about 1.8 um
+The north pins share the 360 um west of the frame buffer, about 1.9 um
 apart. The partition routes on Metal1 to Metal5 and TopMetal1.
 
 Top outline
@@ -492,29 +563,30 @@ Top outline
 The partitions stand 30 um from the south, west and east edges, with plain
 30 um channels between them and between them and the strip. The width is
 
-   30 + 4 x 1,026.24 + 3 x 30 + 30 = 4,254.96 um
+   30 + 4 x 1,050.72 + 3 x 30 + 30 = 4,352.88 um
 
-rounded up to the site grid as 4,255.2 um. The strip is 4,195 um wide, and
-at 66% the top's cells need a strip of 415,900 / (0.66 x 4,195) = 150 um,
-40 rows or 151.2 um (estimate). The planned outline reserves 180 um for the
-strip, so its height is
+rounded up to the site grid as 4,353.12 um. The strip is 4,293 um wide, and
+at 66% the top's cells need a strip of 254,000 / (0.66 x 4,293) = 90 um,
+24 rows or 90.72 um (estimate). The outline reserves 110 um for the strip,
+so its height is
 
-   30 + 1,334.34 + 30 + 180 = 1,574.34 um
+   30 + 1,364.58 + 30 + 110 = 1,534.58 um
 
-rounded up to whole rows as 1,576.26 um. A 180 um strip holds
-0.66 x 180 x 4,195 = 498,000 um2 of the top's cells, 20% over the
-estimate. The strip height, and the outline with it, is
-fixed after trial synthesis at no more than 66%. The outline of
-4,255.2 x 1,576.26 um covers 6.71 mm2 of the 7 mm2 allowed.
+rounded up to whole rows as 1,534.68 um. A 110 um strip holds
+0.66 x 110 x 4,293 = 311,700 um2 of the top's cells, 23% over the
+estimate. It also carries the north-pin signals of the western partitions
+toward the top's units, about 250 of them past the middle, on about 260
+horizontal tracks in each of Metal3 and Metal5 (0.42 um pitch). The strip
+is lower than first planned (180 um) because the top's own logic is about
+10,000 cells rather than 25,000. The outline of 4,353.12 x 1,534.68 um
+covers 6.68 mm2 of the 7 mm2 allowed (estimate).
 
-The shape is 4,255 / 1,576 = 2.7:1 rather than three to one. The width is
-set by the four partitions and the height by one partition plus the strip.
-Three to one at a height of 1,576 um would need 4,728 x 1,576 um =
-7.45 mm2. The largest three-to-one outline within 7 mm2 is 4,583 x 1,528 um,
-which leaves 1,528 - 30 - 1,334 - 30 = 134 um of strip. The top's cells
-would stand at 415,900 / (134 x 4,523) = 69% there, even spread over the
-full width, which is over the limit. The 7 mm2 limit therefore sets the
-shape.
+The shape is 4,353 / 1,535 = 2.8:1. The width is set by the four partitions
+and the height by one partition plus the strip. Three to one at a height of
+1,535 um would need 4,604 x 1,535 um = 7.07 mm2. The largest three-to-one
+outline within 7 mm2 is 4,583 x 1,528 um, which leaves a strip of 103 um and
+230 um of width beyond the partitions that only the strip could use, at the
+full 7 mm2. The outline therefore follows the partitions and the strip.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +613,7 @@ shape.
      -
    * - partitions to strip
      - 30 um
-     - partition north pins, 4 x 166
+     - partition north pins, 4 x 164
      -
 
 Over the partitions the top has only TopMetal2, which carries power, so
@@ -678,11 +750,11 @@ uncertainty. The longest delay cell left in the list,
 0.24 to 0.29 ns at fast for small loads, so one per input is enough at both
 corners.
 
-A partition has 4 x (8 + 32 + 3) + (9 + 32 + 2) + (9 + 2) = 226 functional
+A partition has 3 x (8 + 32 + 3) + (9 + 32 + 2) + (9 + 2) = 183 functional
 SRAM inputs (address, data and enables, with write masks and BIST tied).
-One delay cell each is 226 x 16.33 = 3,690 um2, or 0.69% of the
-535,700 um2 cell budget. The 2% limit is 10,710 um2 (about 650 delay cells),
-which leaves about 7,000 um2 for synchronizer and scan paths.
+One delay cell each is 183 x 16.33 = 2,990 um2, or 0.48% of the
+627,300 um2 cell budget. The 2% limit is 12,550 um2 (about 770 delay cells),
+which leaves about 9,500 um2 for synchronizer and scan paths.
 
 On ``A_ADDR`` the delay goes on the short data legs ahead of the next-address
 mux (branch target, incremented and held address), whose maximum delay is
