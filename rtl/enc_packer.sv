@@ -34,11 +34,11 @@ module enc_packer
 );
 
   localparam int OFFSET_BITS = FBUF_ABITS - CHAN_BITS;
-  localparam int DEPTH = 4;
 
   typedef enum logic [1:0] {
     IDLE,
     HEADER,
+    LENGTH,
     PAYLOAD
   } state_t;
 
@@ -49,67 +49,67 @@ module enc_packer
   logic [OFFSET_BITS-1:0]               offset;
   logic [7:0]                           remaining;
   logic [7:0]                           frame_words;
-  logic                                 header_issued;
+  logic [CHANNELS-1:0]                  after_current;
+  logic [CHANNELS-1:0]                  candidates;
+  logic [CHANNELS-1:0]                  next_grant;
+  logic [CHAN_BITS-1:0]                 next_chan;
+
+  // one read at a time: pins, macro, data register
+  logic [2:0]                           flight;
+  logic [2:0]                           flight_ring;
+  logic [31:0]                          read_data;
   logic                                 ring_busy;
 
-  // read pipeline: pins, macro, data register
-  logic [2:0]                           tag_valid;
-  logic [2:0]                           tag_ring;
-  logic [2:0]                           tag_header;
-  logic [2:0]                           tag_last;
-  logic [2:0][CHAN_BITS-1:0]            tag_chan;
-  logic [31:0]                          read_data;
-
-  // word queue ahead of the beat register
-  logic [DEPTH-1:0][31:0]               word_data;
-  logic [DEPTH-1:0]                     word_header;
-  logic [DEPTH-1:0]                     word_last;
-  logic [DEPTH-1:0][CHAN_BITS-1:0]      word_chan;
+  // the frame word, kept aside so that ring reads can pass it
+  logic                                 held;
+  logic [31:0]                          held_word;
+  logic [31:0]                          word;
+  logic                                 word_header;
+  logic                                 word_last;
+  logic [CHAN_BITS-1:0]                 word_chan;
   logic [3:0]                           global_chan;
-  logic [1:0]                           word_head;
-  logic [1:0]                           word_tail;
-  logic [2:0]                           word_count;
+  logic                                 word_valid;
+  logic                                 word_arrives;
 
+  // even word waiting for its pair
+  logic                                 low_valid;
+  logic [31:0]                          low_word;
+
+  logic                                 port_free;
+  logic                                 frame_free;
   logic                                 collision;
   logic                                 ring_issue;
   logic                                 frame_issue;
-  logic                                 in_flight_room;
-  logic [2:0]                           in_flight;
-  logic [CHAN_BITS-1:0]                 next_chan;
-  logic                                 next_found;
-  logic                                 push_word;
-  logic [1:0]                           pop_words;
-  logic                                 beat_ready;
+  logic                                 out_free;
+  logic                                 to_low;
+  logic                                 to_beat;
   logic [63:0]                          beat_data;
   logic                                 beat_last;
-  logic                                 beat_load;
-  logic [1:0]                           second;
 
-  // round robin by frame
+  // round robin by frame, starting after the current channel
   always_comb begin
+    candidates = (frame_ready & after_current) != '0 ? frame_ready & after_current : frame_ready;
+    next_grant = candidates & (~candidates + 1'b1);
     next_chan = '0;
-    next_found = 1'b0;
-    for (int step = 1; step <= CHANNELS; step++) begin
-      logic [CHAN_BITS-1:0] index;
-      index = current + CHAN_BITS'(step);
-      if (!next_found && frame_ready[index]) begin
-        next_chan = index;
-        next_found = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (next_grant[c]) begin
+        next_chan = next_chan | CHAN_BITS'(c);
       end
     end
   end
+
+  // One read is out at a time. A frame read also waits until the last frame
+  // word has left, so the stream never holds more than one word.
+  assign port_free = flight == 3'd0;
+  assign frame_free = port_free && !held;
 
   // Port B goes to a ring read unless port A writes that word at the same
   // edge, because the macro has no collision handling. The packer stands
   // back while a ring read waits, which keeps the compare off its state.
   assign collision = a_write_next && a_addr_next == ring_read_addr;
-  assign ring_issue = ring_read_req && !ring_busy && !collision;
-
-  assign in_flight = 3'(tag_valid[0] && !tag_ring[0]) + 3'(tag_valid[1] && !tag_ring[1])
-                     + 3'(tag_valid[2] && !tag_ring[2]);
-  assign in_flight_room = word_count + in_flight < 3'(DEPTH);
-  assign frame_issue = !(ring_read_req && !ring_busy) && in_flight_room
-                       && (state == HEADER && !header_issued || state == PAYLOAD && remaining != 8'd0);
+  assign ring_issue = ring_read_req && !ring_busy && port_free && !collision;
+  assign frame_issue = !(ring_read_req && !ring_busy) && frame_free
+                       && (state == HEADER || state == PAYLOAD && remaining != 8'd0);
 
   // port B pins, no reset
   always_ff @(posedge clk) begin
@@ -126,36 +126,35 @@ module enc_packer
     end
   end
 
-  assign ring_read_done = tag_valid[2] && tag_ring[2];
+  assign ring_read_done = flight[2] && flight_ring[2];
   assign ring_read_data = read_data;
 
   // frame reader
+  assign word_arrives = flight[2] && !flight_ring[2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       read_ptr <= '0;
       current <= '0;
+      after_current <= '0;
       offset <= '0;
       remaining <= '0;
       frame_words <= '0;
-      header_issued <= 1'b0;
+      flight <= '0;
+      flight_ring <= '0;
       ring_busy <= 1'b0;
+      word_header <= 1'b0;
+      word_last <= 1'b0;
+      word_chan <= '0;
       release_valid <= 1'b0;
       release_chan <= '0;
       release_words <= '0;
-      tag_valid <= '0;
-      tag_ring <= '0;
-      tag_header <= '0;
-      tag_last <= '0;
-      tag_chan <= '0;
     end else begin
       release_valid <= 1'b0;
 
-      tag_valid <= {tag_valid[1:0], ring_issue || frame_issue};
-      tag_ring <= {tag_ring[1:0], ring_issue};
-      tag_header <= {tag_header[1:0], state == HEADER};
-      tag_last <= {tag_last[1:0], state == PAYLOAD && remaining == 8'd1};
-      tag_chan <= {tag_chan[1:0], current};
+      flight <= {flight[1:0], ring_issue || frame_issue};
+      flight_ring <= {flight_ring[1:0], ring_issue};
 
       if (ring_issue) begin
         ring_busy <= 1'b1;
@@ -163,22 +162,30 @@ module enc_packer
         ring_busy <= 1'b0;
       end
 
+      if (frame_issue) begin
+        word_header <= state == HEADER;
+        word_last <= state == PAYLOAD && remaining == 8'd1;
+        word_chan <= current;
+        offset <= offset + 1'b1;
+      end
+
       case (state)
         // the fbuf counts lag a release by one cycle
         IDLE: begin
-          if (next_found && !release_valid) begin
+          if (frame_ready != '0 && !release_valid) begin
             state <= HEADER;
             current <= next_chan;
+            after_current <= ~(next_grant | (next_grant - 1'b1));
             offset <= read_ptr[next_chan];
-            header_issued <= 1'b0;
           end
         end
         HEADER: begin
           if (frame_issue) begin
-            header_issued <= 1'b1;
-            offset <= offset + 1'b1;
+            state <= LENGTH;
           end
-          if (tag_valid[2] && tag_header[2] && !tag_ring[2]) begin
+        end
+        LENGTH: begin
+          if (word_arrives) begin
             remaining <= read_data[7:0];
             frame_words <= read_data[7:0] + 8'd1;
             if (read_data[7:0] == 8'd0) begin
@@ -195,7 +202,6 @@ module enc_packer
         PAYLOAD: begin
           if (frame_issue) begin
             remaining <= remaining - 8'd1;
-            offset <= offset + 1'b1;
             if (remaining == 8'd1) begin
               state <= IDLE;
               release_valid <= 1'b1;
@@ -212,67 +218,48 @@ module enc_packer
     end
   end
 
-  // beats from the word queue
-  assign second = word_head + 2'd1;
-  assign push_word = tag_valid[2] && !tag_ring[2];
-
+  // beats: an even payload word waits in low_word for its pair
   // channels are numbered densely across the partitions
-  assign global_chan = 4'(part_id) * 4'(CHANNELS) + 4'(word_chan[word_head]);
+  assign global_chan = 4'(part_id) * 4'(CHANNELS) + 4'(word_chan);
+  assign word_valid = word_arrives || held;
+  assign word = held ? held_word : read_data;
+  assign out_free = !res_valid_o || res_ready_i;
+  assign to_low = word_valid && !word_header && !word_last && !low_valid;
+  assign to_beat = word_valid && !to_low && out_free;
 
   always_comb begin
-    beat_ready = 1'b0;
-    beat_data = '0;
-    beat_last = 1'b0;
-    pop_words = 2'd0;
-    if (word_count != 3'd0) begin
-      if (word_header[word_head]) begin
-        beat_ready = 1'b1;
-        beat_data = {28'd0, global_chan, word_data[word_head]};
-        beat_last = word_data[word_head][7:0] == 8'd0;
-        pop_words = 2'd1;
-      end else if (word_last[word_head]) begin
-        beat_ready = 1'b1;
-        beat_data = {32'd0, word_data[word_head]};
-        beat_last = 1'b1;
-        pop_words = 2'd1;
-      end else if (word_count >= 3'd2) begin
-        beat_ready = 1'b1;
-        beat_data = {word_data[second], word_data[word_head]};
-        beat_last = word_last[second];
-        pop_words = 2'd2;
-      end
+    if (word_header) begin
+      beat_data = {28'd0, global_chan, word};
+      beat_last = word[7:0] == 8'd0;
+    end else begin
+      beat_data = {low_valid ? word : 32'd0, low_valid ? low_word : word};
+      beat_last = word_last;
     end
   end
 
-  assign beat_load = beat_ready && (!res_valid_o || res_ready_i);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_data <= '0;
-      word_header <= '0;
-      word_last <= '0;
-      word_chan <= '0;
-      word_head <= '0;
-      word_tail <= '0;
-      word_count <= '0;
+      held <= 1'b0;
+      held_word <= '0;
+      low_valid <= 1'b0;
+      low_word <= '0;
       res_data_o <= '0;
       res_valid_o <= 1'b0;
       res_last_o <= 1'b0;
     end else begin
-      if (push_word) begin
-        word_data[word_tail] <= read_data;
-        word_header[word_tail] <= tag_header[2];
-        word_last[word_tail] <= tag_last[2];
-        word_chan[word_tail] <= tag_chan[2];
-        word_tail <= word_tail + 2'd1;
+      held <= word_valid && !to_low && !to_beat;
+      if (word_arrives) begin
+        held_word <= read_data;
       end
 
-      if (beat_load) begin
-        word_head <= word_head + pop_words;
+      if (to_low) begin
+        low_valid <= 1'b1;
+        low_word <= word;
+      end else if (to_beat && !word_header) begin
+        low_valid <= 1'b0;
       end
-      word_count <= word_count + 3'(push_word) - (beat_load ? 3'(pop_words) : 3'd0);
 
-      if (beat_load) begin
+      if (to_beat) begin
         res_valid_o <= 1'b1;
         res_data_o <= beat_data;
         res_last_o <= beat_last;

@@ -159,6 +159,7 @@ module enc_part_ring
   // core side
   logic                 to_channels;
   logic                 space_valid;
+  logic                 channel_valid;
   logic                 part_info;
   logic                 fbuf_space;
   logic [CHANNELS-1:0]  targets;
@@ -173,7 +174,8 @@ module enc_part_ring
 
   // address decode, bit 13 marks a broadcast
   assign space_valid = core_addr[9:8] != 2'd3;
-  assign to_channels = (core_addr[13] || !core_addr[12]) && space_valid;
+  assign channel_valid = {1'b0, core_addr[11:10]} < 3'(CHANNELS);
+  assign to_channels = (core_addr[13] || !core_addr[12] && channel_valid) && space_valid;
   assign part_info = !core_addr[13] && core_addr[12:0] == 13'h1000 && !core_write;
   assign fbuf_space = !core_addr[13] && core_addr[12:9] == 4'b1001 && !core_write;
 
