@@ -22,9 +22,9 @@ module enc_fbuf
   output logic [FBUF_ABITS-1:0]          a_addr,
   output logic [31:0]                    a_wdata,
 
-  // the write that port A takes at the next edge
-  output logic                           a_write_next,
-  output logic [FBUF_ABITS-1:0]          a_addr_next,
+  // whether port A writes this word at the next edge
+  input  logic [FBUF_ABITS-1:0]          probe_addr,
+  output logic                           probe_hit,
 
   // committed frames and their release by the packer
   output logic [CHANNELS-1:0]            frame_ready,
@@ -69,8 +69,13 @@ module enc_fbuf
   logic [CHANNELS-1:0]                   candidates;
   logic [CHANNELS-1:0]                   grant;
   logic [CHAN_BITS-1:0]                  grant_chan;
+  logic [OFFSET_BITS-1:0]                grant_target;
+  logic [31:0]                           grant_data;
   logic [CHANNELS-1:0]                   head_bad;
   logic [CHANNELS-1:0]                   pop;
+  logic [CHANNELS-1:0]                   served_good;
+  logic                                  a_write_next;
+  logic [FBUF_ABITS-1:0]                 a_addr_next;
 
   // positions waiting for pos_*
   logic [CHANNELS-1:0]                   pos_held;
@@ -78,6 +83,7 @@ module enc_fbuf
   logic [CHANNELS-1:0]                   pos_new;
   logic [CHANNELS-1:0]                   pos_sent;
   logic [CHAN_BITS-1:0]                  pos_chan;
+  logic [47:0]                           pos_next;
 
   // per-channel decisions
   logic [CHANNELS-1:0]                   is_store;
@@ -161,16 +167,30 @@ module enc_fbuf
     candidates = (waiting & after_grant) != '0 ? waiting & after_grant : waiting;
     grant = candidates & (~candidates + 1'b1);
     grant_chan = '0;
+    grant_target = '0;
+    grant_data = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (grant[c]) begin
         grant_chan = grant_chan | CHAN_BITS'(c);
+        grant_target = grant_target | target[c];
+        grant_data = grant_data | head_data[c];
       end
     end
     pop = grant | head_bad;
   end
 
   assign a_write_next = grant != '0;
-  assign a_addr_next = {grant_chan, target[grant_chan]};
+  assign a_addr_next = {grant_chan, grant_target};
+
+  // each head is compared beside the arbiter, not behind it
+  always_comb begin
+    probe_hit = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (grant[c] && {CHAN_BITS'(c), target[c]} == probe_addr) begin
+        probe_hit = 1'b1;
+      end
+    end
+  end
 
   // words given back: a discarded frame, or a frame the packer has read
   always_comb begin
@@ -193,7 +213,7 @@ module enc_fbuf
   always_ff @(posedge clk) begin
     a_write <= a_write_next;
     a_addr <= a_addr_next;
-    a_wdata <= head_data[grant_chan];
+    a_wdata <= grant_data;
   end
 
   // queues and frame state
@@ -215,6 +235,7 @@ module enc_fbuf
       header_ptr <= '0;
       written_open <= '0;
       frames <= '0;
+      served_good <= '0;
       after_grant <= '0;
     end else begin
       if (grant != '0) begin
@@ -285,8 +306,9 @@ module enc_fbuf
           end
         end
 
-        frames[c] <= frames[c] + 8'(grant[c] && head_kind[c] == ENTRY_GOOD)
-                     - 8'(release_valid && release_chan == CHAN_BITS'(c));
+        // a frame is counted a cycle after its header goes to the pins
+        served_good[c] <= grant[c] && head_kind[c] == ENTRY_GOOD;
+        frames[c] <= frames[c] + 8'(served_good[c]) - 8'(release_valid && release_chan == CHAN_BITS'(c));
       end
     end
   end
@@ -301,11 +323,13 @@ module enc_fbuf
   always_comb begin
     pos_sent = '0;
     pos_chan = '0;
+    pos_next = '0;
     for (int c = CHANNELS - 1; c >= 0; c--) begin
       if (pos_held[c]) begin
         pos_sent = '0;
         pos_sent[c] = 1'b1;
         pos_chan = CHAN_BITS'(c);
+        pos_next = pos_hold[c];
       end
     end
   end
@@ -321,7 +345,7 @@ module enc_fbuf
       pos_valid_o <= pos_held != '0;
       if (pos_held != '0) begin
         pos_chan_o <= pos_chan;
-        pos_data_o <= pos_hold[pos_chan];
+        pos_data_o <= pos_next;
       end
 
       for (int c = 0; c < CHANNELS; c++) begin

@@ -11,9 +11,8 @@ module enc_packer
   output logic [CHAN_BITS-1:0]       release_chan,
   output logic [7:0]                 release_words,
 
-  // the write that port A takes at the next edge
-  input  logic                       a_write_next,
-  input  logic [FBUF_ABITS-1:0]      a_addr_next,
+  // port A writes the ring read's word at the next edge
+  input  logic                       probe_hit,
 
   // frame buffer port B, registered at the macro pins
   output logic                       b_read,
@@ -53,6 +52,7 @@ module enc_packer
   logic [CHANNELS-1:0]                  candidates;
   logic [CHANNELS-1:0]                  next_grant;
   logic [CHAN_BITS-1:0]                 next_chan;
+  logic [OFFSET_BITS-1:0]               next_offset;
 
   // one read at a time: pins, macro, data register
   logic [2:0]                           flight;
@@ -77,7 +77,7 @@ module enc_packer
 
   logic                                 port_free;
   logic                                 frame_free;
-  logic                                 collision;
+  logic                                 ring_waiting;
   logic                                 ring_issue;
   logic                                 frame_issue;
   logic                                 out_free;
@@ -91,9 +91,11 @@ module enc_packer
     candidates = (frame_ready & after_current) != '0 ? frame_ready & after_current : frame_ready;
     next_grant = candidates & (~candidates + 1'b1);
     next_chan = '0;
+    next_offset = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (next_grant[c]) begin
         next_chan = next_chan | CHAN_BITS'(c);
+        next_offset = next_offset | read_ptr[c];
       end
     end
   end
@@ -106,15 +108,15 @@ module enc_packer
   // Port B goes to a ring read unless port A writes that word at the same
   // edge, because the macro has no collision handling. The packer stands
   // back while a ring read waits, which keeps the compare off its state.
-  assign collision = a_write_next && a_addr_next == ring_read_addr;
-  assign ring_issue = ring_read_req && !ring_busy && port_free && !collision;
-  assign frame_issue = !(ring_read_req && !ring_busy) && frame_free
+  assign ring_waiting = ring_read_req && !ring_busy;
+  assign ring_issue = ring_waiting && port_free && !probe_hit;
+  assign frame_issue = !ring_waiting && frame_free
                        && (state == HEADER || state == PAYLOAD && remaining != 8'd0);
 
   // port B pins, no reset
   always_ff @(posedge clk) begin
     b_read <= ring_issue || frame_issue;
-    b_addr <= ring_issue ? ring_read_addr : {current, offset};
+    b_addr <= ring_waiting ? ring_read_addr : {current, offset};
   end
 
   // The macro data is registered with nothing ahead of the register.
@@ -176,7 +178,7 @@ module enc_packer
             state <= HEADER;
             current <= next_chan;
             after_current <= ~(next_grant | (next_grant - 1'b1));
-            offset <= read_ptr[next_chan];
+            offset <= next_offset;
           end
         end
         HEADER: begin
@@ -223,7 +225,10 @@ module enc_packer
   assign global_chan = 4'(part_id) * 4'(CHANNELS) + 4'(word_chan);
   assign word_valid = word_arrives || held;
   assign word = held ? held_word : read_data;
-  assign out_free = !res_valid_o || res_ready_i;
+  // A beat is loaded only into an empty output register, which keeps
+  // res_ready_i off the data enables. Beats are at least three cycles
+  // apart, so no throughput is lost.
+  assign out_free = !res_valid_o;
   assign to_low = word_valid && !word_header && !word_last && !low_valid;
   assign to_beat = word_valid && !to_low && out_free;
 

@@ -81,8 +81,7 @@ module enc_part
   logic                        a_write;
   logic [FBUF_ABITS-1:0]       a_addr;
   logic [31:0]                 a_wdata;
-  logic                        a_write_next;
-  logic [FBUF_ABITS-1:0]       a_addr_next;
+  logic                        probe_hit;
   logic                        b_read;
   logic [FBUF_ABITS-1:0]       b_addr;
   logic [31:0]                 b_rdata;
@@ -205,8 +204,8 @@ module enc_part
     .a_write(a_write),
     .a_addr(a_addr),
     .a_wdata(a_wdata),
-    .a_write_next(a_write_next),
-    .a_addr_next(a_addr_next),
+    .probe_addr(fbuf_read_addr),
+    .probe_hit(probe_hit),
     .frame_ready(frame_ready),
     .release_valid(release_valid),
     .release_chan(release_chan),
@@ -234,8 +233,7 @@ module enc_part
     .release_valid(release_valid),
     .release_chan(release_chan),
     .release_words(release_words),
-    .a_write_next(a_write_next),
-    .a_addr_next(a_addr_next),
+    .probe_hit(probe_hit),
     .b_read(b_read),
     .b_addr(b_addr),
     .b_rdata(b_rdata),
