@@ -99,3 +99,23 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/enc_part $(FLOW_BUILD)/enc_top
+
+# verification
+include model/model.mk
+include tb/tb.mk
+
+# sign-off, whole or in part; each run has a folder of its own
+SIGNOFF = signoff run -j $(THREADS)
+
+signoff-bench:
+	$(SIGNOFF) signoff/enc_part.toml --only lock,design,bench --out $(BUILD)/signoff/enc_part.bench
+	$(SIGNOFF) signoff/enc_top.toml --only lock,design,bench --out $(BUILD)/signoff/enc_top.bench
+
+signoff-early: place
+	$(SIGNOFF) signoff/enc_part.toml --early $(PART)/3_place.def --out $(BUILD)/signoff/enc_part.early
+	$(SIGNOFF) signoff/enc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/enc_top.early
+
+# the landing checks
+ci: model-check signoff-bench place check-cells check-floorplan signoff-early
+
+.PHONY: signoff-bench signoff-early ci
