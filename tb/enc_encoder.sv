@@ -286,8 +286,9 @@ module enc_encoder
 
   // values of the cycle that this edge ends, then the input for the cycle it begins
   // loopback: enc_data_i follows enc_data_o in the same cycle
-  always @(line_tx or mode[CHANNEL]) begin
-    automatic logic value = line_tx === 1'b0 ? 1'b0 : 1'b1;
+  always @(line_tx) begin
+    logic value;
+    value = line_tx === 1'b0 ? 1'b0 : 1'b1;
     if (mode[CHANNEL] == MODE_LOOPBACK)
       fork
         begin

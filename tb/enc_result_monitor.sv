@@ -12,19 +12,20 @@ module enc_result_monitor
   // ready policy: 0 always ready, 1 random, 2 held low
   int ready_mode = 0;
   int ready_percent = 70;
+  bit verbose = 1'b0;
 
   int errors = 0;
   string first_error = "";
   time first_error_time = 0;
 
-  frame_t frames[CHANNELS][$];
-  int frame_count[CHANNELS];
-  int gap_count[CHANNELS];
-  int next_seq[CHANNELS];
-  bit seen_channel[CHANNELS];
+  frame_t frames[SLOTS][$];
+  int frame_count[SLOTS];
+  int gap_count[SLOTS];
+  int next_seq[SLOTS];
+  bit seen_channel[SLOTS];
   longint beats = 0;
   longint cycle = 0;
-  longint last_beat_cycle[CHANNELS];
+  longint last_beat_cycle[SLOTS];
 
   logic        held_valid;
   logic [63:0] held_data;
@@ -53,6 +54,10 @@ module enc_result_monitor
     end
   endfunction
 
+  function automatic void forget(input int channel);
+    frames[channel].delete();
+  endfunction
+
   // sequence numbers restart at 0 after rst_n
   function automatic void restart_sequences();
     foreach (next_seq[c]) begin
@@ -62,6 +67,7 @@ module enc_result_monitor
   endfunction
 
   initial begin
+    verbose = $test$plusargs("verbose");
     ready = 1'b0;
     held_valid = 1'b0;
     in_frame = 1'b0;
@@ -114,6 +120,8 @@ module enc_result_monitor
       current.length = int'(beat[7:0]);
       if (beat[63:36] != 28'd0)
         fail($sformatf("header beat %h has bits above the channel set", beat));
+      if (current.channel >= CHANNELS)
+        fail($sformatf("header beat %h names channel %0d", beat, current.channel));
       words_left = current.length;
       if ((current.length == 0) != is_last)
         fail($sformatf("header of channel %0d seq %0d length %0d has res_last_o %b", current.channel,
@@ -158,6 +166,14 @@ module enc_result_monitor
     frame_count[c]++;
     last_beat_cycle[c] = cycle;
     frames[c].push_back(current);
+    if (verbose) begin
+      string text;
+      text = "";
+      foreach (current.words[i])
+        text = {text, $sformatf(" %h", current.words[i])};
+      $display("%0t frame ch %0d seq %0d status %h length %0d:%s", $time, c, current.seq, current.status,
+               current.length, text);
+    end
   endfunction
 
   task automatic wait_frames(input int channel, input int count, input int timeout_cycles, output bit ok);

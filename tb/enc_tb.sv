@@ -11,8 +11,8 @@ module enc_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   // ports
   logic        scan_en = 1'b0;
@@ -23,7 +23,7 @@ module enc_tb;
   logic        res_valid;
   logic        res_last;
   logic        res_ready;
-  logic [15:0] irq;
+  logic [CHANNELS-1:0] irq;
   logic        ring_in_valid;
   logic [1:0]  ring_in_kind;
   logic [15:0] ring_in_addr;
@@ -34,10 +34,10 @@ module enc_tb;
   logic [31:0] ring_out_data;
   logic [7:0]  trig = 8'd0;
   logic [31:0] tbase = 32'd0;
-  logic [15:0] enc_clk;
-  logic [15:0] enc_en;
-  logic [15:0] enc_data_out;
-  logic [15:0] enc_data_in;
+  logic [CHANNELS-1:0] enc_clk;
+  logic [CHANNELS-1:0] enc_en;
+  logic [CHANNELS-1:0] enc_data_out;
+  logic [CHANNELS-1:0] enc_data_in;
 
   enc_top dut (
     .clk(clk),
@@ -214,11 +214,11 @@ module enc_tb;
   end
 
   // port events, as the clock edge that made them
-  longint data_out_edges[CHANNELS][$];
-  longint clk_out_edges[CHANNELS][$];
-  longint en_out_edges[CHANNELS][$];
-  longint data_in_edges[CHANNELS][$];
-  longint irq_rise_edges[CHANNELS][$];
+  longint data_out_edges[SLOTS][$];
+  longint clk_out_edges[SLOTS][$];
+  longint en_out_edges[SLOTS][$];
+  longint data_in_edges[SLOTS][$];
+  longint irq_rise_edges[SLOTS][$];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : watch
     always @(enc_data_out[c])

@@ -10,7 +10,7 @@
     logic [31:0] words[$];
   endclass
 
-  expected_t expected[CHANNELS][$];
+  expected_t expected[SLOTS][$];
 
   function automatic void split_words(input string text, ref string fields[$]);
     string field;

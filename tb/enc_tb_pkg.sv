@@ -1,7 +1,13 @@
 package enc_tb_pkg;
 
-  localparam int CHANNELS = 12;
-  localparam int PART_CHANNELS = 3;
+  // the design's sizing
+  localparam int PART_CHANNELS = enc_pkg::CHANNELS;
+  localparam int CHANNELS = enc_pkg::ALL_CHANNELS;
+  localparam logic [15:0] ALL_MASK = 16'((1 << CHANNELS) - 1);
+
+  // Per-channel arrays of queues are sized to a power of two, because the
+  // release of Verilator in use (5.046) loses entries of arrays of other sizes.
+  localparam int SLOTS = 16;
 
   // ring packet kinds
   localparam logic [1:0] READ = 2'd0;

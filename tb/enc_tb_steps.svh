@@ -15,8 +15,13 @@
     repeat (count) @(posedge ring_clk);
   endtask
 
-  // both resets from power on, released a little apart and off the edges
+  // Both resets from power on, released a little apart and off the edges.
+  // They are first held high for a few cycles of each clock, so that every
+  // reset synchronizer leaves its random start and its output falls when the
+  // resets are asserted. A register behind a clock gate takes its reset from
+  // that falling edge alone in simulation.
   task automatic power_on();
+    #(3.0 * ring_period + 1.0);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(reset_ns() + 17.3);
@@ -46,6 +51,13 @@
     #(length_ns);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+  endtask
+
+  // Scenarios of the model start from reset, so rst_n is pulsed first. A ring
+  // request that meets the reset is refused, so the ring waits it out.
+  task automatic fresh_core();
+    core_reset(reset_ns());
+    ring_cycles(8);
   endtask
 
   // programs
@@ -154,14 +166,14 @@
     return int'(events[to] - events[from]);
   endfunction
 
-  task automatic wait_events(ref longint events[$], input int count, input int timeout_cycles, output bit ok);
+  task automatic wait_data_out(input int channel, input int count, input int timeout_cycles, output bit ok);
     int waited;
     waited = 0;
-    while (events.size() < count && waited < timeout_cycles) begin
+    while (data_out_edges[channel].size() < count && waited < timeout_cycles) begin
       @(posedge clk);
       waited++;
     end
-    ok = events.size() >= count;
+    ok = data_out_edges[channel].size() >= count;
   endtask
 
   // encoder models

@@ -39,7 +39,7 @@
     ring.read_expect(top_addr(TOP_SNAP_CTRL), 32'h0000_000f, "SNAP_CTRL");
     ring.write(top_addr(TOP_SNAP_CTRL), 32'h0);
     ring.write(top_addr(TOP_IRQ_ENABLE), 32'hffff_a5a5);
-    ring.read_expect(top_addr(TOP_IRQ_ENABLE), 32'h0000_a5a5, "IRQ_ENABLE");
+    ring.read_expect(top_addr(TOP_IRQ_ENABLE), 32'ha5a5 & 32'(ALL_MASK), "IRQ_ENABLE");
     ring.write(top_addr(TOP_IRQ_ENABLE), 32'h0);
     for (int c = 0; c < CHANNELS; c++)
       ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'hfff0 | 32'(c));
@@ -106,6 +106,10 @@
     ring.expect_error(READ, reg_addr(6, 8'hff), 32'd0, "channel register 0xff");
     ring.expect_error(READ, {3'd2, 1'b0, 2'd1, 2'b10, 8'h10}, 32'd0, "match entry 16");
     ring.expect_error(READ, {3'd3, 1'b0, 2'd2, 2'b11, 8'h00}, 32'd0, "channel space 3");
+    if (PART_CHANNELS < 4) begin
+      ring.expect_error(READ, {3'd2, 1'b0, 2'd3, 2'b01, REG_RATE}, 32'd0, "channel field 3");
+      ring.expect_error(WRITE, {3'd4, 1'b0, 2'd3, 2'b00, 8'h05}, 32'h1, "program of channel field 3");
+    end
     ring.expect_error(READ, {3'd1, 13'h1001}, 32'd0, "partition 0x1001");
     ring.expect_error(READ, {3'd4, 13'h1400}, 32'd0, "partition 0x1400");
     ring.expect_error(READ, {3'd2, 13'h1800}, 32'd0, "partition 0x1800");
@@ -185,8 +189,10 @@
     ring.send(READ, part_info_addr(3), 32'd0);
     ring.receive(part_info_addr(0), kind_first, data_first, dropped_first);
     ring.receive(part_info_addr(3), kind_second, data_second, dropped_second);
-    check(kind_first == RESPONSE && data_first == 32'h40, "PART_INFO of partition 0 beside another node");
-    check(kind_second == RESPONSE && data_second == 32'h43, "PART_INFO of partition 3 beside another node");
+    check(kind_first == RESPONSE && data_first == {24'd0, 4'(PART_CHANNELS), 4'd0},
+          "PART_INFO of partition 0 beside another node");
+    check(kind_second == RESPONSE && data_second == {24'd0, 4'(PART_CHANNELS), 4'd3},
+          "PART_INFO of partition 3 beside another node");
     ring.expect_quiet(20, "after the busy requests");
   endtask
 
@@ -200,7 +206,7 @@
     int transactions;
     int runner;
 
-    runner = 13;
+    runner = CHANNELS - 3;
     spin_program(words);
     load_program(runner, words);
     words = '{32'h0000_0001};
@@ -231,7 +237,7 @@
       #(reset_ns() - 12.5 + 0.3 + 2.5 * step);
       ring_reset(reset_ns());
       ring.read_expect(top_addr(TOP_ID), ID_VALUE, $sformatf("first packet after the ring reset, step %0d", step));
-      ring.read_expect(part_info_addr(3), 32'h43, "second packet after the ring reset");
+      ring.read_expect(part_info_addr(3), {24'd0, 4'(PART_CHANNELS), 4'd3}, "second packet after the ring reset");
     end
   endtask
 

@@ -1,3 +1,330 @@
+  // the model's directed scenarios on channel 0
+  task automatic sequencer_model_waits();
+    int length;
+    logic [31:0] stamps[$];
+    logic [31:0] stamp;
+    longint lost;
+
+    fresh_core();
+    load_expected("tests/cases/model/waits.exp");
+    results.forget(0);
+    load_image(0, "tests/cases/ucode/waits.hex", length);
+    set_reg(0, REG_LINECFG, 32'h4);
+    ring.write(top_addr(TOP_START_SEL), 32'h8);
+    pulse_trigger(0, stamp);
+    stamps.push_back(stamp);
+    cycles(1500);
+    lost = 0;
+    void'(compare_channel(0, stamps, "waits", lost));
+    wait_stopped(0);
+    ring.write(top_addr(TOP_START_SEL), 32'h0);
+    set_reg(0, REG_LINECFG, 32'h0);
+  endtask
+
+  task automatic sequencer_model_dispatch();
+    int length;
+    logic [31:0] stamps[$];
+    longint lost;
+
+    fresh_core();
+    load_expected("tests/cases/model/dispatch.exp");
+    results.forget(0);
+    load_image(0, "tests/cases/ucode/dispatch.hex", length);
+    for (int i = 0; i < 16; i++)
+      ring.write(match_addr(0, i), 32'h0);
+    ring.write(match_addr(0, 0), match_entry(1'b1, 8'hF0, 16'h0001));
+    ring.write(match_addr(0, 1), match_entry(1'b1, 8'hF4, 16'h0002));
+    ring.write(match_addr(0, 2), match_entry(1'b1, 8'hF8, 16'h0003));
+    encoder(0, MODE_LOOPBACK);
+    start_channel(0);
+    cycles(1500);
+    lost = 0;
+    void'(compare_channel(0, stamps, "dispatch", lost));
+    wait_stopped(0);
+    encoder(0, MODE_QUIET);
+  endtask
+
+  // TIMER waits of 1 to 21 cycles, measured between enc_data_o changes
+  task automatic sequencer_timer_waits();
+    logic [31:0] words[$];
+    bit ok;
+    for (int n = 0; n <= 20; n++) begin
+      words.push_back(data_out(n % 2 == 0));
+      words.push_back(ldi(D_TIMER, 16'(n)));
+      words.push_back(wait_for(EV_TIMER));
+    end
+    words.push_back(data_out(1'b0));
+    words.push_back(stop());
+    load_program(1, words);
+    clear_events(1);
+    start_channel(1);
+    wait_data_out(1, 22, 2000, ok);
+    for (int n = 0; n <= 20; n++)
+      check(distance(data_out_edges[1], n, n + 1) == n + 3,
+            $sformatf("timer wait of %0d cycles: enc_data_o changes %0d apart, expected %0d", n + 1,
+                      distance(data_out_edges[1], n, n + 1), n + 3));
+    wait_stopped(1);
+  endtask
+
+  // sample tick waits: from the leading edge at enc_clk_o to the change that follows the tick
+  task automatic sequencer_tick_waits();
+    logic [31:0] words[$];
+    int delays[$];
+    bit ok;
+    delays = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 127, 128, 200};
+    set_reg(2, REG_RATE, 32'h4000);
+    set_reg(2, REG_LINECFG, {16'd0, CFG_IDLE_HIGH});
+    // DELAY changes only once the last edge has left the delay line, because
+    // the specification does not say which delay an edge in flight takes
+    foreach (delays[i]) begin
+      words.push_back(ldi(D_TIMER, 16'd140));
+      words.push_back(wait_for(EV_TIMER));
+      words.push_back(set(CF_DELAY, 16'(delays[i])));
+      words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 1));
+      words.push_back(wait_for(EV_TICK));
+      words.push_back(data_out(i % 2 == 0));
+      words.push_back(wait_for(EV_IDLE));
+    end
+    words.push_back(stop());
+    load_program(2, words);
+    clear_events(2);
+    start_channel(2);
+    wait_data_out(2, delays.size(), 40000, ok);
+    check(clk_out_edges[2].size() == 2 * delays.size(),
+          $sformatf("tick waits: %0d clock edges for %0d periods", clk_out_edges[2].size(), delays.size()));
+    foreach (delays[i]) begin
+      int d;
+      int seen;
+      d = delays[i] == 0 ? 1 : delays[i] > 128 ? 128 : delays[i];
+      seen = i < data_out_edges[2].size() && 2 * i < clk_out_edges[2].size() ?
+             int'(data_out_edges[2][i] - clk_out_edges[2][2 * i]) : -1;
+      check(seen == d + 2, $sformatf("tick wait with DELAY %0d: %0d cycles from the clock edge to the write, expected %0d",
+                                     delays[i], seen, d + 2));
+      if (i + 1 < delays.size() && 2 * i + 1 < clk_out_edges[2].size())
+        check(clk_out_edges[2][2 * i + 1] - clk_out_edges[2][2 * i] == 4,
+              $sformatf("RATE 0x4000: half period of %0d cycles", clk_out_edges[2][2 * i + 1] - clk_out_edges[2][2 * i]));
+    end
+    wait_stopped(2);
+  endtask
+
+  // each construct between two enc_data_o changes, with its cost in cycles from the specification
+  task automatic sequencer_branch_costs();
+    logic [31:0] words[$];
+    int costs[$];
+    string names[$];
+    bit ok;
+    bit level;
+    int at;
+
+    for (int i = 0; i < 16; i++)
+      ring.write(match_addr(3, i), 32'h0);
+    level = 1'b1;
+    words.push_back(data_out(level));
+
+    // plain
+    words.push_back(nop());
+    costs.push_back(1);
+    names.push_back("nop");
+    // taken jump over one instruction that must not run
+    at = words.size() + 1;
+    words.push_back(data_out(!level));
+    words.push_back(jump(at + 2));
+    words.push_back(data_out(level));
+    costs.push_back(2);
+    names.push_back("taken jump");
+    level = !level;
+    // branch never taken
+    words.push_back(data_out(!level));
+    words.push_back(branch(4'd14, 0));
+    costs.push_back(1);
+    names.push_back("branch not taken");
+    level = !level;
+    // taken skip of one instruction that must not run
+    words.push_back(data_out(!level));
+    words.push_back(branch(C_ALWAYS, 0, 1'b0, 1'b1));
+    words.push_back(data_out(level));
+    costs.push_back(2);
+    names.push_back("taken skip");
+    level = !level;
+    // skip not taken, then the next instruction
+    words.push_back(data_out(!level));
+    words.push_back(branch(4'd15, 0, 1'b0, 1'b1));
+    words.push_back(nop());
+    costs.push_back(2);
+    names.push_back("skip not taken");
+    level = !level;
+    // negated never is always
+    at = words.size() + 1;
+    words.push_back(data_out(!level));
+    words.push_back(branch(4'd14, at + 2, 1'b1));
+    words.push_back(data_out(level));
+    costs.push_back(2);
+    names.push_back("negated branch");
+    level = !level;
+    // R0 is zero
+    at = words.size() + 2;
+    words.push_back(data_out(!level));
+    words.push_back(ldi(4'd0, 16'd0));
+    words.push_back(branch(C_R0_ZERO, at + 2));
+    words.push_back(data_out(level));
+    costs.push_back(3);
+    names.push_back("branch on R0 zero");
+    level = !level;
+    // counted loop: taken twice, then falls through
+    at = words.size() + 2;
+    words.push_back(data_out(!level));
+    words.push_back(ldi(4'd1, 16'd3));
+    words.push_back(djnz(1, at));
+    costs.push_back(6);
+    names.push_back("djnz loop of three");
+    level = !level;
+    // wait that ends at once and branches
+    at = words.size() + 1;
+    words.push_back(data_out(!level));
+    words.push_back(wait_for(EV_NOW, BR_ALWAYS, at + 2));
+    words.push_back(data_out(level));
+    costs.push_back(2);
+    names.push_back("wait with a taken branch");
+    level = !level;
+    // wait whose branch on TIMER zero is taken over an instruction that must not run
+    at = words.size() + 1;
+    words.push_back(data_out(!level));
+    words.push_back(wait_for(EV_NOW, BR_TIMER, at + 2));
+    words.push_back(data_out(level));
+    costs.push_back(2);
+    names.push_back("wait with a branch on TIMER zero");
+    level = !level;
+    // dispatch misses: with and without the miss jump
+    at = words.size() + 1;
+    words.push_back(data_out(!level));
+    words.push_back(dispatch(at + 2, 1'b1));
+    words.push_back(data_out(level));
+    costs.push_back(2);
+    names.push_back("dispatch miss with jump");
+    level = !level;
+    words.push_back(data_out(!level));
+    words.push_back(dispatch(0, 1'b0));
+    costs.push_back(1);
+    names.push_back("dispatch miss falling through");
+    level = !level;
+    words.push_back(data_out(!level));
+    words.push_back(stop());
+
+    load_program(3, words);
+    clear_events(3);
+    start_channel(3);
+    wait_data_out(3, costs.size() + 1, 2000, ok);
+    wait_stopped(3);
+    check(data_out_edges[3].size() == costs.size() + 1,
+          $sformatf("branch costs: enc_data_o changed %0d times, expected %0d (a discarded instruction ran)",
+                    data_out_edges[3].size(), costs.size() + 1));
+    foreach (costs[i])
+      check(distance(data_out_edges[3], i, i + 1) == costs[i] + 1,
+            $sformatf("%s: %0d cycles between writes, expected %0d", names[i],
+                      distance(data_out_edges[3], i, i + 1), costs[i] + 1));
+  endtask
+
+  // Dispatch on eight received bits (0x2C) at each distance from the last
+  // shift, one variant a channel. Entries for the value one bit short (0x16)
+  // and one bit too far (0x58, 0x59) catch a look-up on the wrong register.
+  task automatic sequencer_dispatch_received();
+    int cables[2];
+    int channels[$];
+    channels = '{1, 2, 3, 4, 5, 6, 7, 8};
+    cables = '{0, 123};
+
+    foreach (channels[v]) begin
+      int c;
+      logic [31:0] words[$];
+      c = channels[v];
+      words.push_back(ctl(FN_RXCLR));
+      words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 8));
+      if (v == 7) begin
+        // the whole byte in the loop, then the dispatch after the counter
+        words.push_back(ldi(4'd1, 16'd8));
+        words.push_back(wait_for(EV_TICK, BR_NEVER, 0, 1'b1));
+        words.push_back(djnz(1, 3));
+        words.push_back(dispatch());
+      end else begin
+        words.push_back(ldi(4'd1, 16'd7));
+        words.push_back(wait_for(EV_TICK, BR_NEVER, 0, 1'b1));
+        words.push_back(djnz(1, 3));
+        if (v == 0)
+          words.push_back(wait_for(EV_TICK, BR_DISPATCH, 0, 1'b1));
+        else begin
+          words.push_back(wait_for(EV_TICK, BR_NEVER, 0, 1'b1));
+          if (v == 5)
+            words.push_back(branch(C_MATCH, 40));
+          else if (v == 6) begin
+            words.push_back(nop());
+            words.push_back(branch(C_MATCH, 40));
+          end else begin
+            for (int k = 1; k < (v == 4 ? 6 : v); k++)
+              words.push_back(nop());
+            words.push_back(dispatch());
+          end
+        end
+      end
+      words.push_back(ldi(4'd0, 16'hEE));
+      words.push_back(jump(60));
+      while (words.size() < 40)
+        words.push_back(stop());
+      words.push_back(ldi(4'd0, 16'h0A));
+      words.push_back(jump(60));
+      words.push_back(ldi(4'd0, 16'h0B));
+      words.push_back(jump(60));
+      words.push_back(ldi(4'd0, 16'h0C));
+      words.push_back(jump(60));
+      words.push_back(ldi(4'd0, 16'h0D));
+      words.push_back(jump(60));
+      while (words.size() < 60)
+        words.push_back(stop());
+      words.push_back(store(S_R10));
+      words.push_back(commit(8'(v)));
+      words.push_back(wait_for(EV_IDLE));
+      words.push_back(stop());
+      load_program(c, words);
+      setup_line(c, 16'h2000, 5, CFG_IDLE_HIGH | CFG_SEDGE);
+      set_reg(c, REG_MATCH_MASK, 32'hFF);
+      for (int i = 0; i < 16; i++)
+        ring.write(match_addr(c, i), 32'h0);
+      // a branch on a hit takes its own target, so only the right value may hit there
+      ring.write(match_addr(c, 0), match_entry(1'b1, 40, 16'h002C));
+      if (v != 5 && v != 6) begin
+        ring.write(match_addr(c, 1), match_entry(1'b1, 42, 16'h0058));
+        ring.write(match_addr(c, 2), match_entry(1'b1, 44, 16'h0059));
+        ring.write(match_addr(c, 3), match_entry(1'b1, 46, 16'h0016));
+      end
+    end
+
+    foreach (cables[k]) begin
+      foreach (channels[v]) begin
+        pattern_encoder(channels[v], 64'h2C, 8, cables[k]);
+        set_reg(channels[v], REG_DELAY, 32'(cables[k] + 5));
+        results.forget(channels[v]);
+      end
+      foreach (channels[v])
+        start_channel(channels[v]);
+      cycles(300 + cables[k]);
+      foreach (channels[v]) begin
+        int c;
+        c = channels[v];
+        wait_stopped(c);
+        if (results.frames[c].size() != 1)
+          fail($sformatf("dispatch variant %0d, cable %0d: %0d frames", v, cables[k], results.frames[c].size()));
+        else
+          check(results.frames[c][0].words[0][15:0] == 16'h0A,
+                $sformatf("dispatch variant %0d, cable %0d: took the path of %h (0A is the hit on 0x2C)", v,
+                          cables[k], results.frames[c][0].words[0][15:0]));
+      end
+    end
+  endtask
+
   task automatic test_sequencer();
-    fail("test sequencer not written");
+    sequencer_model_waits();
+    sequencer_model_dispatch();
+    sequencer_timer_waits();
+    sequencer_tick_waits();
+    sequencer_branch_costs();
+    sequencer_dispatch_received();
   endtask

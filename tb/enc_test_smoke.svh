@@ -6,7 +6,7 @@
 
     ring.read_expect(top_addr(TOP_ID), ID_VALUE, "ID");
     for (int p = 0; p < 4; p++)
-      ring.read_expect(part_info_addr(p), {24'd0, 4'd4, 2'd0, 2'(p)}, "PART_INFO");
+      ring.read_expect(part_info_addr(p), {24'd0, 4'(PART_CHANNELS), 2'd0, 2'(p)}, "PART_INFO");
 
     program_words = '{
       data_out(1'b1),
@@ -19,16 +19,16 @@
       stop()
     };
     for (int p = 0; p < 4; p++) begin
-      load_program(4 * p + p, program_words);
-      start_channel(4 * p + p);
+      load_program(PART_CHANNELS * p + p % PART_CHANNELS, program_words);
+      start_channel(PART_CHANNELS * p + p % PART_CHANNELS);
     end
     for (int p = 0; p < 4; p++) begin
-      results.wait_frames(4 * p + p, 1, 2000, ok);
-      check(ok, $sformatf("no frame from channel %0d", 4 * p + p));
+      results.wait_frames(PART_CHANNELS * p + p % PART_CHANNELS, 1, 2000, ok);
+      check(ok, $sformatf("no frame from channel %0d", PART_CHANNELS * p + p % PART_CHANNELS));
     end
     for (int p = 0; p < 4; p++) begin
       int c;
-      c = 4 * p + p;
+      c = PART_CHANNELS * p + p % PART_CHANNELS;
       wait_stopped(c);
       if (results.frames[c].size() == 1) begin
         frame_t frame;

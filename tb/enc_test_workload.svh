@@ -12,10 +12,10 @@
   endtask
 
   function automatic int workload_cable(input int channel);
-    return 123 * channel / 15;
+    return 123 * channel / (CHANNELS - 1);
   endfunction
 
-  // sixteen channels at full line rate, against the model's frames
+  // every channel at full line rate, against the model's frames
   task automatic test_workload();
     string names[4];
     string expected_path;
@@ -69,5 +69,5 @@
     $display("FIGURE line_rate_pct %0d", good_channels * 100 / CHANNELS);
     $display("FIGURE cycles %0d", edge_count - start_cycle);
     check(lost == 0, $sformatf("workload: %0d cycles lost against the model", lost));
-    check(good_channels == CHANNELS, $sformatf("workload: %0d of 16 channels kept line rate", good_channels));
+    check(good_channels == CHANNELS, $sformatf("workload: %0d of %0d channels kept line rate", good_channels, CHANNELS));
   endtask
