@@ -254,6 +254,7 @@ module enc_tb;
 
   // run
   string test_name = "smoke";
+  bit verbose = $test$plusargs("verbose");
   initial begin
     void'($value$plusargs("test=%s", test_name));
     foreach (mode[c]) begin

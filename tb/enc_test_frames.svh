@@ -1,3 +1,243 @@
+  // the model's burst scenario: every channel started by one trigger, storing in lockstep
+  task automatic frames_model_burst();
+    int length;
+    logic [31:0] stamps[$];
+    logic [31:0] stamp;
+    logic [31:0] status;
+    longint lost;
+
+    fresh_core();
+    load_expected("tests/cases/model/burst.exp");
+    for (int c = 0; c < CHANNELS; c++) begin
+      results.forget(c);
+      load_image(c, "tests/cases/ucode/burst.hex", length);
+      set_reg(c, REG_LINECFG, 32'h4);
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h8);
+    end
+    pulse_trigger(0, stamp);
+    stamps.push_back(stamp);
+    cycles(600);
+    lost = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(compare_channel(c, stamps, "burst", lost));
+      get_reg(c, REG_STATUS, status);
+      check(!status[ST_OVERFLOW], $sformatf("burst: channel %0d overflowed at the burst limit", c));
+    end
+  endtask
+
+  task automatic frames_model_overflow();
+    int length;
+    logic [31:0] stamps[$];
+    logic [31:0] stamp;
+    logic [31:0] status;
+    longint lost;
+    longint start;
+
+    fresh_core();
+    load_expected("tests/cases/model/overflow.exp");
+    results.forget(6);
+    load_image(6, "tests/cases/ucode/overflow.hex", length);
+    ring.write(top_addr(TOP_START_SEL + 13'd6), 32'h8);
+    results.ready_mode = 2;
+    start_channel(6);
+    start = edge_count;
+    while (edge_count < start + 3000)
+      @(negedge clk);
+    get_reg(6, REG_STATUS, status);
+    check(status[ST_OVERFLOW], "overflow: OVERFLOW is not set after the region filled");
+    results.ready_mode = 0;
+    while (edge_count < start + 4990)
+      @(negedge clk);
+    pulse_trigger(0, stamp);
+    stamps.push_back(stamp);
+    while (edge_count < start + 6000)
+      @(negedge clk);
+    lost = 0;
+    void'(compare_channel(6, stamps, "overflow", lost));
+    check(results.gap_count[6] > 0, "overflow: no gap in the sequence numbers");
+
+    // OVERFLOW is sticky until written with 1
+    wait_stopped(6);
+    get_reg(6, REG_STATUS, status);
+    check(status[ST_OVERFLOW], "overflow: OVERFLOW cleared itself");
+    set_reg(6, REG_STATUS, 32'h2);
+    get_reg(6, REG_STATUS, status);
+    check(!status[ST_OVERFLOW], "overflow: writing 1 did not clear OVERFLOW");
+    results.ready_mode = 1;
+  endtask
+
+  task automatic frames_model_stop();
+    int length;
+    logic [31:0] stamps[$];
+    longint lost;
+    longint start;
+
+    fresh_core();
+    load_expected("tests/cases/model/stop.exp");
+    results.forget(9);
+    load_image(9, "tests/cases/ucode/stop.hex", length);
+    start_channel(9);
+    start = edge_count;
+    while (edge_count < start + 200)
+      @(negedge clk);
+    stop_channel(9);
+    while (edge_count < start + 400)
+      @(negedge clk);
+    start_channel(9);
+    while (edge_count < start + 600)
+      @(negedge clk);
+    stop_channel(9);
+    cycles(200);
+    lost = 0;
+    void'(compare_channel(9, stamps, "stop", lost));
+  endtask
+
+  // start timing: a trigger sampled at E0 runs the first instruction in the cycle of E4
+  task automatic frames_trigger_start();
+    logic [31:0] words[$];
+    logic [31:0] stamp;
+    logic [31:0] trig_ts;
+    bit ok;
+
+    fresh_core();
+    words = '{ctl(FN_STAMP), store(S_TS), commit(8'h5A), stop()};
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_LINECFG), 32'h4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      results.forget(c);
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'hD);
+    end
+    pulse_trigger(5, stamp);
+    cycles(100);
+    ring.read(top_addr(TOP_TRIG_TS + 13'd5), trig_ts);
+    check(trig_ts == stamp, $sformatf("TRIG_TS[5] is %h, the time base at E0 was %h", trig_ts, stamp));
+    for (int c = 0; c < CHANNELS; c++) begin
+      results.wait_frames(c, 1, 100, ok);
+      if (!ok)
+        fail($sformatf("trigger start: no frame from channel %0d", c));
+      else
+        check(results.frames[c][0].words[0] == stamp + 3,
+              $sformatf("trigger start: channel %0d stamped %h, E0 was %h (STAMP first, expected E0 + 3)", c,
+                        results.frames[c][0].words[0], stamp));
+    end
+  endtask
+
+  // Stores and a commit still queued when a STOP runs: the frame is published
+  // whole and the stop finds no open frame, so no SEQ value is spent. Stores
+  // with no commit are discarded by the stop, which spends one.
+  task automatic frames_stop_with_queue();
+    logic [31:0] closed[$];
+    logic [31:0] open[$];
+    logic [31:0] seq;
+    logic [31:0] stamp;
+    int channels;
+
+    fresh_core();
+    channels = PART_CHANNELS;
+    closed = '{store(S_IMM, 16'h0001), store(S_IMM, 16'h0002), store(S_IMM, 16'h0003), commit(8'h55), stop()};
+    open = '{store(S_IMM, 16'h0004), store(S_IMM, 16'h0005), stop()};
+    for (int c = 0; c < channels; c++) begin
+      results.forget(c);
+      set_reg(c, REG_LINECFG, 32'h4);
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h8);
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < channels; c++)
+        load_program(c, round == 1 ? open : closed);
+      pulse_trigger(0, stamp);
+      cycles(60);
+      wait_all_stopped(0, channels - 1);
+      for (int c = 0; c < channels; c++) begin
+        get_reg(c, REG_SEQ, seq);
+        check(seq == round + 1, $sformatf("stop with a queue, round %0d: channel %0d SEQ is %0d", round,
+                                                      c, seq));
+        check(results.frames[c].size() == (round == 0 ? 1 : round == 1 ? 1 : 2),
+              $sformatf("stop with a queue, round %0d: channel %0d published %0d frames", round, c,
+                        results.frames[c].size()));
+      end
+    end
+    for (int c = 0; c < channels; c++)
+      foreach (results.frames[c][i]) begin
+        frame_t frame;
+        frame = results.frames[c][i];
+        check(frame.length == 3 && frame.status == 8'h55 && frame.words[0] == 1 && frame.words[2] == 3,
+              $sformatf("stop with a queue: channel %0d published length %0d status %h", c, frame.length,
+                        frame.status));
+        check(frame.seq == (i == 0 ? 0 : 2), $sformatf("stop with a queue: channel %0d frame %0d has SEQ %0d", c, i,
+                                                        frame.seq));
+      end
+  endtask
+
+  // a ring stop at each cycle across a burst of three stores and a commit
+  task automatic frames_stop_sweep();
+    logic [31:0] words[$];
+    logic [31:0] seq;
+    logic [31:0] previous;
+    int channel;
+    int published;
+    int discarded;
+    int untouched;
+
+    fresh_core();
+    channel = 4;
+    words = '{
+      ldi(D_TIMER, 16'd50),
+      wait_for(EV_TIMER),
+      store(S_IMM, 16'h0011),
+      store(S_IMM, 16'h0022),
+      store(S_IMM, 16'h0033),
+      commit(8'h66),
+      ldi(D_TIMER, 16'd200),
+      wait_for(EV_TIMER),
+      stop()
+    };
+    load_program(channel, words);
+    results.forget(channel);
+    previous = 0;
+    published = 0;
+    discarded = 0;
+    untouched = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      int frames_before;
+      frames_before = results.frames[channel].size();
+      start_channel(channel);
+      cycles(offset);
+      ring.write(reg_addr(channel, REG_CTRL), 32'h2);
+      wait_stopped(channel);
+      cycles(40);
+      get_reg(channel, REG_SEQ, seq);
+      if (verbose)
+        $display("stop sweep, offset %0d: SEQ %0d, %0d frames", offset, seq, results.frames[channel].size());
+      if (results.frames[channel].size() > frames_before) begin
+        frame_t frame;
+        frame = results.frames[channel][results.frames[channel].size() - 1];
+        published++;
+        check(results.frames[channel].size() == frames_before + 1, "stop sweep: more than one frame");
+        check(frame.length == 3 && frame.words[0] == 32'h11 && frame.words[1] == 32'h22 && frame.words[2] == 32'h33,
+              $sformatf("stop sweep, offset %0d: a frame of length %0d was published", offset, frame.length));
+        check(frame.seq == previous && seq == previous + 1,
+              $sformatf("stop sweep, offset %0d: frame SEQ %0d and SEQ %0d after %0d", offset, frame.seq, seq, previous));
+      end else begin
+        if (seq == previous + 1)
+          discarded++;
+        else
+          untouched++;
+        check(seq == previous || seq == previous + 1,
+              $sformatf("stop sweep, offset %0d: SEQ went from %0d to %0d with no frame", offset, previous, seq));
+      end
+      previous = seq;
+    end
+    $display("stop sweep: %0d stops before the first store, %0d open frames discarded, %0d frames published",
+             untouched, discarded, published);
+    check(published > 0 && discarded > 0 && untouched > 0, "stop sweep did not reach every side of the burst");
+  endtask
+
   task automatic test_frames();
-    fail("test frames not written");
+    frames_trigger_start();
+    frames_model_burst();
+    frames_stop_with_queue();
+    frames_model_stop();
+    frames_stop_sweep();
+    frames_model_overflow();
   endtask
