@@ -60,15 +60,31 @@ proc verilog_masters {path} {
 
 # def: returns a dict of master name to instance count
 proc def_masters {path} {
-  set text [read_text $path]
-  if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND\s+COMPONENTS} $text -> declared body]} {
-    return -code error "no COMPONENTS section in $path"
+  if {[catch {open $path} handle]} {
+    return -code error "cannot open $path"
   }
   set counts [dict create]
+  set declared -1
   set found 0
-  foreach {- instance master} [regexp -all -inline {(?:^|\n)\s*-\s+(\S+)\s+(\S+)} $body] {
-    dict incr counts $master
-    incr found
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {!$inside} {
+      if {[regexp {^\s*COMPONENTS\s+(\d+)\s*;} $line -> declared]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    }
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> instance master]} {
+      dict incr counts $master
+      incr found
+    }
+  }
+  close $handle
+  if {$declared < 0} {
+    return -code error "no COMPONENTS section in $path"
   }
   if {$found != $declared} {
     return -code error "$path declares $declared components but $found were read"
