@@ -51,12 +51,14 @@ set on_clk [at_mean_arrival clk]
 set on_ring [at_mean_arrival ring_clk]
 
 # north edge, to and from the top's strip
-set north_inputs [get_ports {part_id* start_i* tbase_i* res_ready_i}]
+set north_inputs [get_ports {start_i* tbase_i* res_ready_i}]
 set north_outputs [get_ports {res_data_o* res_valid_o res_last_o pos_valid_o pos_chan_o* pos_data_o* irq_o*}]
 set_input_delay {*}$on_clk -max 5.0 $north_inputs
 set_input_delay {*}$on_clk -min 0.0 $north_inputs
 set_output_delay {*}$on_clk -max 5.0 $north_outputs
 set_output_delay {*}$on_clk -min 0.0 $north_outputs
+# part_id is tied at the top and never changes, so it takes no share of a period
+set_input_delay {*}$on_clk 0.0 [get_ports part_id*]
 
 # south edge, encoders
 # enc_clk_o comes from a register in the line unit and is timed as data against clk
