@@ -180,12 +180,17 @@ All budgets count from the mean clock arrival, with 0 as the least delay.
      - Input delay
      - Output delay
      - Partition's share
-   * - ``part_id``, ``start_i``, ``tbase_i``, ``res_ready_i``; ``res_*``,
-       ``pos_*``, ``irq_o``
+   * - ``start_i``, ``tbase_i``, ``res_ready_i``; ``res_*``, ``pos_*``,
+       ``irq_o``
      - north
      - 5.0 ns
      - 5.0 ns
      - 2.75 ns
+   * - ``part_id``
+     - north
+     - 0
+     -
+     - the whole period
    * - ``enc_clk_o``, ``enc_en_o``, ``enc_data_o``
      - south
      -
@@ -213,6 +218,9 @@ the strip's logic for all four partitions can lie up to about 2,100 um from
 of that length (about 1.3 ns, estimate) and 5% derate come to about 1.9 ns,
 so 5.0 ns leaves the top 3 ns of margin and the partition 8.0 - 5.0 - 0.25 =
 2.75 ns from its pin to its entry register. Outputs are the same in reverse.
+``part_id`` is tied at the top and never changes, so it gets no budget. With
+5.0 ns it had bounded the ring node's address match, in the ``ring_clk``
+domain, through the 8.0 ns crossing bound.
 
 South edge. The partitions stand 30 um above the south edge, and each
 encoder pin of the top lies straight under the partition pin that drives it.
@@ -242,9 +250,11 @@ Partition floorplan
 
 The core is 2,116 sites by 349 rows (1,015.68 x 1,319.22 um) inside margins
 of 5.28 and 7.56 um, which puts the die at 1,026.24 x 1,334.34 um and keeps
-the die's corner on the origin. The macros take 348,604 um2, so at the 66%
-target the routed partition holds 0.66 x 1,339,905 - 348,604 = 535,700 um2
-of standard cells.
+the die's corner on the origin. With ``CHANNELS`` = 3 the macros take
+299,116 um2, so at the 66% target the routed partition holds
+0.66 x 1,339,905 - 299,116 = 585,200 um2 of standard cells. The placed
+partition stands at 63.9%, which leaves about 2 points for the clock tree,
+hold repair and timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +262,10 @@ of standard cells.
    * - Macro
      - Place
      - Orientation
-   * - instruction SRAMs, channels 0 and 1
+   * - instruction SRAMs, the first half of the channels (0 and 1)
      - flush with the core's west edge, from the south, 10 um apart
      - R90, pins east
-   * - instruction SRAMs, channels 2 and 3
+   * - instruction SRAMs, the other channels (2, and 3 with four channels)
      - flush with the core's east edge, from the south, 10 um apart
      - R270, pins west
    * - frame buffer
@@ -263,13 +273,20 @@ of standard cells.
      - R0, pins south
 
 The floorplan finds the SRAMs by master name and orders them by instance
-name, which sorts by channel. Rows are cut 20 um beside and 10 um above and
+name, which sorts by channel. It takes 2 to 4 channels. Rows are cut 20 um beside and 10 um above and
 below each macro. The pins are placed by edge: the north pins west of the
-frame buffer, the encoder pins of channel c in the c-th quarter of the south
+frame buffer, the encoder pins of channel c in the c-th of equal stretches of the south
 edge between the columns, ``ring_in_*`` and ``scan_in`` on the west edge
 above the column, and ``ring_out_*`` and ``scan_out`` on the east edge
 between the column and the frame buffer. Signals route on Metal2 to
 TopMetal1, and Metal1 carries the rails and the cells' pins.
+
+Both levels read the flow platform's technology LEF, cell LEF and cell
+Liberty, which sign-off reads too, and the kit's SRAM views. The kit's own
+technology LEF names its via rules differently, and a DEF written with it
+cannot be read against the platform's. Tracks on Metal1 to Metal5 follow the
+cells' pin grid (0.48 um across, 0.42 um up), and the thick metals keep the
+LEF's pitch.
 
 Top floorplan
 -------------
@@ -375,9 +392,8 @@ Run time
 --------
 
 ``make place`` from a clean build folder, with the cell list, synthesis of
-both levels and the partition's abstract, takes about 25 s on 8 threads:
-about 5 s of synthesis and 7 s of layout for the partition, 3 s for its
-abstract, and 3 s of synthesis and 5 s of layout for the top.
+both levels and the partition's abstract, takes 20 to 25 s on 8 threads.
+``make check-cells`` takes 5 s for every netlist and DEF of both levels.
 
 Checks
 ------
