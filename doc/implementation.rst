@@ -273,13 +273,14 @@ hold repair and timing repair.
      - R0, pins south
 
 The floorplan finds the SRAMs by master name and orders them by instance
-name, which sorts by channel. It takes 2 to 4 channels. Rows are cut 20 um beside and 10 um above and
-below each macro. The pins are placed by edge: the north pins west of the
-frame buffer, the encoder pins of channel c in the c-th of equal stretches of the south
-edge between the columns, ``ring_in_*`` and ``scan_in`` on the west edge
-above the column, and ``ring_out_*`` and ``scan_out`` on the east edge
-between the column and the frame buffer. Signals route on Metal2 to
-TopMetal1, and Metal1 carries the rails and the cells' pins.
+name, which sorts by channel, and takes 2 to 4 channels. Rows are cut 20 um
+beside and 10 um above and below each macro. The pins are placed by edge:
+the north pins west of the frame buffer, the encoder pins of channel c in
+the c-th of equal stretches of the south edge between the columns,
+``ring_in_*`` and ``scan_in`` on the west edge above the column, and
+``ring_out_*`` and ``scan_out`` on the east edge between the column and the
+frame buffer. Signals route on Metal2 to TopMetal1, and Metal1 carries the
+rails and the cells' pins.
 
 Both levels read the flow platform's technology LEF, cell LEF and cell
 Liberty, which sign-off reads too, and the kit's SRAM views. The kit's own
