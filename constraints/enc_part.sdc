@@ -57,8 +57,9 @@ set_input_delay {*}$on_clk -max 5.0 $north_inputs
 set_input_delay {*}$on_clk -min 0.0 $north_inputs
 set_output_delay {*}$on_clk -max 5.0 $north_outputs
 set_output_delay {*}$on_clk -min 0.0 $north_outputs
-# part_id is tied at the top and never changes, so it takes no share of a period
-set_input_delay {*}$on_clk 0.0 [get_ports part_id*]
+# part_id is tied at the top and never changes, so it takes only a nominal budget
+set_input_delay {*}$on_clk -max 1.0 [get_ports part_id*]
+set_input_delay {*}$on_clk -min 0.0 [get_ports part_id*]
 
 # south edge, encoders
 # enc_clk_o comes from a register in the line unit and is timed as data against clk

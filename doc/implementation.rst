@@ -188,9 +188,9 @@ All budgets count from the mean clock arrival, with 0 as the least delay.
      - 2.75 ns
    * - ``part_id``
      - north
-     - 0
+     - 1.0 ns
      -
-     - the whole period
+     - 6.75 ns
    * - ``enc_clk_o``, ``enc_en_o``, ``enc_data_o``
      - south
      -
@@ -218,9 +218,9 @@ the strip's logic for all four partitions can lie up to about 2,100 um from
 of that length (about 1.3 ns, estimate) and 5% derate come to about 1.9 ns,
 so 5.0 ns leaves the top 3 ns of margin and the partition 8.0 - 5.0 - 0.25 =
 2.75 ns from its pin to its entry register. Outputs are the same in reverse.
-``part_id`` is tied at the top and never changes, so it gets no budget. With
-5.0 ns it had bounded the ring node's address match, in the ``ring_clk``
-domain, through the 8.0 ns crossing bound.
+``part_id`` is tied at the top and never changes, so it gets a nominal
+1.0 ns. With 5.0 ns it had used almost all of the 8.0 ns crossing bound on
+its way into the ring node's address match in the ``ring_clk`` domain.
 
 South edge. The partitions stand 30 um above the south edge, and each
 encoder pin of the top lies straight under the partition pin that drives it.

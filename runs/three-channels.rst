@@ -59,7 +59,9 @@ Sign-off's early run (lock, constrained, exceptions, sdc) passes
 ``constrained`` and ``exceptions`` on both levels. Its ``sdc`` check fails
 where the configuration gives no ``[[timing.port]]`` entry for a port
 delay the SDC sets: every partition port, and at the top the scan ports and
-all ports in the ``shift`` mode.
+all ports in the ``shift`` mode. With entries for the budgets of the
+implementation document, a trial configuration passed all four checks on
+both placed layouts (SIGNOFF PARTIAL).
 
 Not run: clock tree, routing, hold repair, equivalence. Figures across the
 partition's pins at the top rest on its placed abstract with ideal clocks,
