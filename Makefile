@@ -119,3 +119,6 @@ signoff-early: place
 ci: model-check signoff-bench place check-cells check-floorplan signoff-early
 
 .PHONY: signoff-bench signoff-early ci
+
+# equivalence with the RTL
+include tools/equiv.mk
