@@ -1,9 +1,13 @@
 include = "signoff/enc_top.limits.toml"
 design = "designs/enc_top.json"
 
+# the layout stage that sign-off reads; runs on an earlier stage name it with -D layout=STAGE
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/enc_top/synth.v"
-def = "build/flow/enc_top/final.def"
+def = "build/flow/enc_top/$layout.def"
 gds = "build/flow/enc_top/final.gds"
 
 [[mode]]
@@ -70,3 +74,61 @@ input_pct = [0, 40]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0, 40]
+
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["enc_data_i"]
+to = ["u_part*.enc_data_i"]
+reason = "encoder data comes from the cable with no relation to clk and goes straight to the partitions, whose own sign-off checks the line unit's two-stage synchronizer on each bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_cdc.request", "u_ring.u_cdc.acknowledge", "u_ring.u_cdc.core_alive", "u_ring.u_cdc.ring_alive"]
+reason = "the top node's four-phase handshake, and each side's out-of-reset flag, reach the other clock through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.pending_write", "u_ring.pending_addr", "u_ring.pending_data"]
+to = ["u_ring.u_cdc.core_write", "u_ring.u_cdc.core_addr", "u_ring.u_cdc.core_wdata"]
+reason = "the request fields stay still from the request until its acknowledge, and clk takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cdc.response_data", "u_ring.u_cdc.response_error"]
+to = ["u_ring.u_cdc.ring_rdata", "u_ring.u_cdc.ring_error"]
+reason = "the response stays still while the acknowledge is high, and ring_clk takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.scan_out"]
+to = ["scan_out"]
+reason = "the chains pass the partitions to the scan outputs, which only shift mode uses, and the partition's timing view gives scan_out no arc until its chains are stitched"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+reason = "the raw resets go straight to the partitions, whose own sign-off checks their reset synchronizers"
+
+# In shift mode scan_mode routes the raw resets past their synchronizers, so
+# that every flop is cleared from the port while the chains are loaded.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "scan_mode selects the reset ports themselves in shift mode, which the tester holds inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_reset_sync.stage*", "u_ring_reset_sync.stage*"]
+reason = "each reset is asserted asynchronously and released through the top's own two-stage reset synchronizer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the top's chains are stitched in the layout; the RTL passes scan_in straight to the partitions"
