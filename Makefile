@@ -122,3 +122,6 @@ ci: model-check signoff-bench place check-cells check-floorplan signoff-early
 
 # equivalence with the RTL
 include tools/equiv.mk
+
+# checks of the targets that sign-off does not measure
+include scripts/checks/checks.mk

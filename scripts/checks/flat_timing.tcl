@@ -1,0 +1,86 @@
+# usage: sta -no_init -exit flat_timing.tcl, with FLAT_TOP, FLAT_PART (whole sign-off runs' folders),
+# FLAT_CORNER (slow or fast), FLAT_MODE (func or shift), FLAT_PARTITIONS and FLAT_SDC in the environment
+set top_run $::env(FLAT_TOP)
+set part_run $::env(FLAT_PART)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set partitions $::env(FLAT_PARTITIONS)
+set label "$mode $corner"
+
+proc fail {text} {
+  puts "FAIL flat $::label: $text"
+  exit 1
+}
+
+# the routed netlists and their parasitics, from each level's whole sign-off run
+set found {}
+foreach run [list $top_run $part_run] {
+  set netlist $run/layout/final.v
+  set spefs [glob -nocomplain $run/parasitics/*${corner}*.spef]
+  if {![file exists $netlist]} {
+    fail "no routed netlist $netlist: run a whole sign-off of the level first"
+  }
+  if {[llength $spefs] != 1} {
+    fail "no single $corner parasitics file in $run/parasitics: run a whole sign-off of the level first"
+  }
+  lappend found $netlist [lindex $spefs 0]
+}
+lassign $found top_netlist top_spef part_netlist part_spef
+
+# libraries of the corner
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+if {$corner eq "slow"} {
+  set cells sg13g2_stdcell_slow_1p08V_125C
+  set macros slow_1p08V_125C
+} elseif {$corner eq "fast"} {
+  set cells sg13g2_stdcell_fast_1p32V_m40C
+  set macros fast_1p32V_m55C
+} else {
+  fail "unknown corner $corner"
+}
+read_liberty $platform/$cells.lib
+foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $sram/${macro}_$macros.lib
+}
+
+read_verilog $part_netlist
+read_verilog $top_netlist
+if {[catch {link_design enc_top} message]} {
+  fail "link: $message"
+}
+
+set ::SIGNOFF_MODE $mode
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+if {[catch {source $::env(FLAT_SDC)} message]} {
+  fail "constraints: $message"
+}
+
+# parasitics, each partition's under its instance
+if {[catch {read_spef $top_spef} message]} {
+  fail "parasitics of the top: $message"
+}
+for {set index 0} {$index < $partitions} {incr index} {
+  if {[catch {read_spef -path u_part$index $part_spef} message]} {
+    fail "parasitics of u_part$index: $message"
+  }
+}
+
+set status 0
+foreach {check limit} {setup max hold min} {
+  set slack [sta::worst_slack_cmd $limit]
+  if {$slack > 1e10 || $slack < -1e10} {
+    puts "FAIL flat $check $label: no path was timed"
+    set status 1
+    continue
+  }
+  set slack_ns [expr {$slack * 1e9}]
+  set verdict [expr {$slack_ns >= 0 ? "pass" : "FAIL"}]
+  if {$slack_ns < 0} {
+    set status 1
+  }
+  puts [format "%s flat %s %s: worst slack %.3f ns" $verdict $check $label $slack_ns]
+  report_checks -path_delay $limit -group_path_count 5 -format full_clock_expanded -digits 3
+}
+exit $status
