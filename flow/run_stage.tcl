@@ -6,13 +6,14 @@ set_thread_count $::env(THREADS)
 
 if {$stage eq "floorplan"} {
   read_layouts
-  read_timing slow
+  read_timing [stage_corners $stage]
   read_verilog $build_dir/synth.v
   link_design $design
 } else {
   load_stage [previous_stage $stage]
-  read_timing slow
+  read_timing [stage_corners $stage]
 }
+set ::clock_tree_built [tree_built $stage]
 read_constraints
 set_dont_use [read_cell_list]
 

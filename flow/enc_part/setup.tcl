@@ -4,8 +4,8 @@ set imem_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set fbuf_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # outline, in sites of 0.48 um and rows of 3.78 um
-set core_sites 2116
-set core_rows 349
+set core_sites 2108
+set core_rows 347
 set core_margin_x 5.28
 set core_margin_y 7.56
 
@@ -25,6 +25,7 @@ set fbuf_strap_pitch 21.0
 # routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
+set top_routing_layer TopMetal1
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -34,3 +35,16 @@ set place_density 0.70
 
 # scan chains: 0 to 6 on clk, 7 on ring_clk
 set scan_chains 8
+set scan_column_width 30.0
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# repair
+set setup_margin 0.05
+set hold_margin 0.02
+set sram_hold_margin 0.1
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -8,15 +8,17 @@ set corner $::env(CORNER)
 set abstract $build_dir/abstract
 file mkdir $abstract
 
-load_stage place
+load_stage final
 read_timing $corner
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # The views are written without port drivers, since the clock port's driver would
-# otherwise be counted into every arc of the model.
+# otherwise be counted into every arc of the model. The clocks are propagated, so
+# the views carry the routed tree's insertion delay.
 set ::timing_model 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$corner $abstract/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -2,8 +2,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set build_dir $::env(BUILD_DIR)
-set stage_order {floorplan grid place clock eco}
-set stage_files {floorplan 1_floorplan grid 2_grid place 3_place clock 4_clock eco 5_eco}
+set stage_order {floorplan grid place scan clock repair groute route eco final}
+set stage_files {
+  floorplan 1_floorplan grid 2_grid place 3_place scan 4_scan clock 5_clock
+  repair 6_repair groute 7_groute route 8_route eco 9_eco final final
+}
 
 array set corner_suffix {
   slow slow_1p08V_125C
@@ -30,15 +33,30 @@ proc read_layouts {} {
   }
 }
 
-proc read_timing {corner} {
+# One corner, or several under their own names; stages that repair hold read
+# the fast corner beside the slow one.
+proc read_timing {corners} {
   global kit platform design corner_suffix macro_suffix macro_masters
-  read_liberty $platform/lib/sg13g2_stdcell_$corner_suffix($corner).lib
-  foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$macro_suffix($corner).lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {$design eq "enc_top"} {
-    read_liberty [partition_abstract]/enc_part_$corner.lib
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene $platform/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+    foreach master $macro_masters {
+      read_liberty {*}$scene $kit/sg13g2_sram/lib/${master}_$macro_suffix($corner).lib
+    }
+    if {$design eq "enc_top"} {
+      read_liberty {*}$scene [partition_abstract]/enc_part_$corner.lib
+    }
   }
+}
+
+proc stage_corners {stage} {
+  if {$stage in {repair groute route eco final}} {
+    return {slow fast}
+  }
+  return slow
 }
 
 proc partition_abstract {} {
@@ -52,15 +70,40 @@ proc read_cell_list {} {
   return $cells
 }
 
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
   global project_root design
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE $mode
   read_sdc $project_root/constraints/$design.sdc
+}
+
+# the tree is built from the clock stage on, and port budgets then follow it
+proc tree_built {stage} {
+  global stage_order
+  return [expr {[lsearch $stage_order $stage] > [lsearch $stage_order clock]}]
+}
+
+# clock pins of the SRAMs, whose hold gets a margin of its own
+proc sram_clock_pins {} {
+  global macro_masters
+  set pins {}
+  foreach master $macro_masters {
+    foreach cell [get_cells -filter "ref_name == $master" *] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[string match *_CLK [get_property $pin lib_pin_name]]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
 }
 
 proc stage_path {stage} {
   global build_dir stage_files
-  return $build_dir/[dict get $stage_files $stage]
+  if {[dict exists $stage_files $stage]} {
+    return $build_dir/[dict get $stage_files $stage]
+  }
+  return $build_dir/$stage
 }
 
 proc load_stage {stage} {

@@ -275,10 +275,14 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {$layer ni $allowed && [[$shape getTechLayer] getType] eq "ROUTING"} {
-      incr high
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      if {[$layer getName] ni $allowed && [$layer getType] eq "ROUTING"} {
+        incr high
+      }
     }
   }
 }
@@ -296,37 +300,158 @@ result [expr {$high == 0}] "routing layers" "$high signal or pin shapes above $s
 # scan
 result [expr {$flops > 0 && [llength $scan_flops] == $flops}] "scan flops" \
   "[llength $scan_flops] of $flops flops are scan flops"
-# a chain counts where its scan_in reaches a scan flop's SCD, through buffers only
-proc reaches_scan_input {net depth} {
-  if {$net eq "NULL" || $depth > 20} {
-    return 0
+# The chains are traced from scan_in through SCD and Q, across buffers, inverters
+# and delay cells, to scan_out in a partition or to u_part0's scan_in at the top.
+proc scan_loads {net} {
+  set found {}
+  set front [list $net]
+  set seen 0
+  while {[llength $front] > 0 && $seen < 64} {
+    set next {}
+    foreach current $front {
+      incr seen
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+          lappend found [list block "[$inst getName]/$pin"]
+        } elseif {$pin eq "SCD" && [string match sg13g2_sdf* [$master getName]]} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_inv_* [$master getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front [lsearch -all -inline -not $next NULL]
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* $master]} {
-      return 1
-    }
-    if {[string match sg13g2_buf_* $master] &&
-        [reaches_scan_input [[$inst findITerm X] getNet] [expr {$depth + 1}]]} {
-      return 1
-    }
-  }
-  return 0
+  return $found
 }
-set chains 0
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]] && [reaches_scan_input [$bterm getNet] 0]} {
-    incr chains
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin {A CLK} {
+          set input [[$iterm getInst] findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set stitched 0
+set on_chains 0
+set traced [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  if {$net eq "NULL"} {
+    result 0 "scan chain $chain" "no scan_in\[$chain\]"
+    continue
+  }
+  set flops {}
+  set ending ""
+  set problem ""
+  while {$problem eq "" && $ending eq ""} {
+    set loads [scan_loads $net]
+    set next {}
+    foreach load $loads {
+      lassign $load kind item
+      if {$kind eq "flop"} {
+        lappend next $item
+      } elseif {$kind eq "port" && $item eq "scan_out\[$chain\]" && $block_name eq "enc_part"} {
+        set ending $item
+      } elseif {$kind eq "block" && [string match "*/scan_in\\\[$chain\\\]" [string map {\\ {}} $item]] && $block_name eq "enc_top"} {
+        set ending $item
+      } elseif {$kind eq "block" && [string match "*/scan_in\[$chain\]" [string map {\\ {}} $item]] && $block_name eq "enc_top"} {
+        set ending $item
+      } elseif {$kind eq "port" && [string match scan_out* $item]} {
+        set problem "reaches $item"
+      }
+    }
+    if {[llength $next] > 1} {
+      set problem "branches into [llength $next] scan inputs after [llength $flops] flops"
+    } elseif {[llength $next] == 1 && $ending eq ""} {
+      set flop [lindex $next 0]
+      if {[llength $flops] > 20000 || $flop in $flops} {
+        set problem "loops"
+      }
+      lappend flops $flop
+      set net [[$flop findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        set problem "stops at [$flop getName], whose output is open"
+      }
+    } elseif {$ending eq "" && $problem eq ""} {
+      set problem "stops after [llength $flops] flops"
+    }
+  }
+  if {[llength $flops] == 0 && $ending eq ""} {
+    continue
+  }
+  incr stitched
+  incr on_chains [llength $flops]
+  dict set traced $chain $flops
+  set expected [expr {$chain == $scan_chains - 1 ? "ring_clk" : "clk"}]
+  set clocks [lsort -unique [lmap flop $flops {clock_port $flop}]]
+  if {$problem eq "" && $clocks ne $expected && [llength $flops] > 0} {
+    set problem "runs on [join $clocks {, }], expected $expected alone"
+  }
+  if {$problem eq "" && [llength $flops] > 0 && [string match *stage1* [[lindex $flops end] getName]]} {
+    set problem "ends on the synchronizer stage [[lindex $flops end] getName]"
+  }
+  if {$problem eq ""} {
+    result 1 "scan chain $chain" "[llength $flops] flops on $expected, ends at $ending"
+  } else {
+    result 0 "scan chain $chain" $problem
   }
 }
-if {$chains == 0} {
+# the chain order written beside the layout, which the scan shift simulation reads
+set order_file [file join [file dirname $layout] scan_chains.tsv]
+if {$stitched > 0 && [file exists $order_file]} {
+  set handle [open $order_file]
+  gets $handle
+  set listed [dict create]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] chain clock position name
+    dict lappend listed $chain $name
+  }
+  close $handle
+  set differ 0
+  dict for {chain flops} $traced {
+    set names [lmap flop $flops {string map {\\ {}} [$flop getName]}]
+    if {![dict exists $listed $chain] || [dict get $listed $chain] ne $names} {
+      incr differ
+    }
+  }
+  result [expr {$differ == 0}] "scan order" "$differ chains differ from [file tail $order_file]"
+}
+if {$stitched == 0} {
   puts "note  scan chains: not stitched yet, so the $scan_chains chains are not counted"
 } else {
-  result [expr {$chains == $scan_chains}] "scan chains" "$chains chains entered from scan_in, expected $scan_chains"
+  result [expr {$on_chains == [llength $scan_flops]}] "scan chains" \
+    "$on_chains of [llength $scan_flops] scan flops lie on the $scan_chains chains"
 }
 
 if {$failures > 0} {
