@@ -15,7 +15,8 @@ FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 .SECONDARY:
 
 .PHONY: cells check-cells synth-part synth-top place-part place-top place abstract-part \
-	clock-part clock-top eco-part eco-top check-floorplan clean-flow
+	clock-part clock-top route-part route-top route final-part final-top gds final \
+	check-floorplan clean-flow
 
 # cell list
 cells: $(CELLS)/allowed.txt
@@ -48,29 +49,43 @@ STAGE_RUN = BLOCK=$* BUILD_DIR=$(abspath $(FLOW_BUILD)/$*) CELL_LIST=$(abspath $
 
 $(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl \
 		$(FLOW_LIBRARY) constraints/%.sdc
-	STAGE=floorplan $(STAGE_RUN) flow/run_stage.tcl > $(@D)/1_floorplan.log 2>&1 \
-		|| (tail -30 $(@D)/1_floorplan.log; exit 1)
+	$(call run_stage,floorplan,1_floorplan)
 
-$(FLOW_BUILD)/%/2_grid.odb: $(FLOW_BUILD)/%/1_floorplan.odb flow/%/grid.tcl
-	STAGE=grid $(STAGE_RUN) flow/run_stage.tcl > $(@D)/2_grid.log 2>&1 \
-		|| (tail -30 $(@D)/2_grid.log; exit 1)
+# Each later stage starts from the one before it, so that make restarts from the
+# first stage whose script changed.
+define layout_stage
+$$(FLOW_BUILD)/%/$(2).odb: $$(FLOW_BUILD)/%/$(3).odb flow/%/$(1).tcl
+	$$(call run_stage,$(1),$(2))
+endef
+$(eval $(call layout_stage,grid,2_grid,1_floorplan))
+$(eval $(call layout_stage,place,3_place,2_grid))
+$(eval $(call layout_stage,scan,4_scan,3_place))
+$(eval $(call layout_stage,clock,5_clock,4_scan))
+$(eval $(call layout_stage,repair,6_repair,5_clock))
+$(eval $(call layout_stage,groute,7_groute,6_repair))
+$(eval $(call layout_stage,route,8_route,7_groute))
+$(eval $(call layout_stage,eco,9_eco,8_route))
+$(eval $(call layout_stage,final,final,9_eco))
 
-$(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/2_grid.odb flow/%/place.tcl
-	STAGE=place $(STAGE_RUN) flow/run_stage.tcl > $(@D)/3_place.log 2>&1 \
-		|| (tail -30 $(@D)/3_place.log; exit 1)
-	STAGE=3_place BLOCK=$* BUILD_DIR=$(abspath $(FLOW_BUILD)/$*) $(OPENROAD) flow/lib/picture.tcl > $(@D)/3_place_picture.log 2>&1 \
+run_stage = STAGE=$(1) $(STAGE_RUN) flow/run_stage.tcl > $(@D)/$(2).log 2>&1 \
+		|| (tail -30 $(@D)/$(2).log; exit 1)
+
+# pictures of the placed and the routed layout
+$(FLOW_BUILD)/%/3_place.png: $(FLOW_BUILD)/%/3_place.odb flow/lib/picture.tcl
+	STAGE=3_place BLOCK=$* BUILD_DIR=$(abspath $(@D)) $(OPENROAD) flow/lib/picture.tcl > $(@D)/3_place_picture.log 2>&1 \
 		|| (tail -10 $(@D)/3_place_picture.log; exit 1)
 
-$(FLOW_BUILD)/%/4_clock.odb: $(FLOW_BUILD)/%/3_place.odb flow/%/clock.tcl
-	STAGE=clock $(STAGE_RUN) flow/run_stage.tcl > $(@D)/4_clock.log 2>&1 \
-		|| (tail -30 $(@D)/4_clock.log; exit 1)
+$(FLOW_BUILD)/%/final.png: $(FLOW_BUILD)/%/final.odb flow/lib/picture.tcl
+	STAGE=final BLOCK=$* BUILD_DIR=$(abspath $(@D)) $(OPENROAD) flow/lib/picture.tcl > $(@D)/final_picture.log 2>&1 \
+		|| (tail -10 $(@D)/final_picture.log; exit 1)
 
-$(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/4_clock.odb flow/%/eco.tcl
-	STAGE=eco $(STAGE_RUN) flow/run_stage.tcl > $(@D)/5_eco.log 2>&1 \
-		|| (tail -30 $(@D)/5_eco.log; exit 1)
+# GDS, the cells' and the SRAMs' layouts merged in
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb flow/lib/gds.py
+	BLOCK=$* BUILD_DIR=$(abspath $(@D)) klayout -zz -r flow/lib/gds.py > $(@D)/final_gds.log 2>&1 \
+		|| (tail -20 $(@D)/final_gds.log; exit 1)
 
 # the partition's abstract for the top, one corner a session
-$(PART)/abstract/enc_part.lef: $(PART)/3_place.odb flow/lib/abstract.tcl constraints/enc_part.sdc
+$(PART)/abstract/enc_part.lef: $(PART)/final.odb flow/lib/abstract.tcl constraints/enc_part.sdc
 	@mkdir -p $(@D)
 	for corner in slow typ fast; do \
 		CORNER=$$corner BLOCK=enc_part BUILD_DIR=$(abspath $(PART)) THREADS=$(THREADS) \
@@ -79,22 +94,35 @@ $(PART)/abstract/enc_part.lef: $(PART)/3_place.odb flow/lib/abstract.tcl constra
 	done
 
 $(TOP)/1_floorplan.odb: $(PART)/abstract/enc_part.lef
+$(TOP)/final.gds: $(PART)/final.gds
 
 abstract-part: $(PART)/abstract/enc_part.lef
-place-part: $(PART)/3_place.odb
-place-top: $(TOP)/3_place.odb
+place-part: $(PART)/3_place.odb $(PART)/3_place.png
+place-top: $(TOP)/3_place.odb $(TOP)/3_place.png
 place: place-part place-top
-clock-part: $(PART)/4_clock.odb
-clock-top: $(TOP)/4_clock.odb
-eco-part: $(PART)/5_eco.odb
-eco-top: $(TOP)/5_eco.odb
+clock-part: $(PART)/5_clock.odb
+clock-top: $(TOP)/5_clock.odb
+route-part: $(PART)/8_route.odb
+route-top: $(TOP)/8_route.odb
+route: route-part route-top
+final-part: $(PART)/final.odb $(PART)/final.png $(PART)/abstract/enc_part.lef
+final-top: $(TOP)/final.odb $(TOP)/final.png
+gds: $(PART)/final.gds $(TOP)/final.gds
+final: final-part final-top gds
 
 # floorplan and scan targets
-check-floorplan:
-	@BLOCK=enc_part LAYOUT=$(PART)/3_place.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
-		> $(PART)/check_floorplan.log 2>&1; status=$$?; grep -E "^(pass|FAIL|note)" $(PART)/check_floorplan.log; \
-	BLOCK=enc_top LAYOUT=$(TOP)/3_place.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
-		> $(TOP)/check_floorplan.log 2>&1 || status=1; grep -E "^(pass|FAIL|note)" $(TOP)/check_floorplan.log; \
+check-floorplan: $(PART)/8_route.odb $(TOP)/8_route.odb
+	@status=0; \
+	for level in enc_part enc_top; do \
+		BLOCK=$$level LAYOUT=$(FLOW_BUILD)/$$level/8_route.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
+			> $(FLOW_BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
+		grep -E "^(pass|FAIL|note)" $(FLOW_BUILD)/$$level/check_floorplan.log; \
+	done; \
+	for case in tests/cases/floorplan/enc_part_*.def; do \
+		if BLOCK=enc_part LAYOUT=$$case $(OPENROAD) scripts/checks/check_floorplan.tcl > $(FLOW_BUILD)/bad_floorplan.log 2>&1; then \
+			echo "FAIL  $$case passes the floorplan check"; status=1; \
+		else echo "pass  $$case fails the floorplan check"; fi; \
+	done; \
 	exit $$status
 
 clean-flow:
@@ -116,7 +144,7 @@ signoff-early: place
 	$(SIGNOFF) signoff/enc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/enc_top.early
 
 # the landing checks
-ci: model-check signoff-bench place check-cells check-floorplan signoff-early
+ci: model-check signoff-bench place route check-cells check-floorplan signoff-early
 
 .PHONY: signoff-bench signoff-early ci
 
