@@ -16,11 +16,16 @@ equiv-synth: $(PART)/synth.v $(TOP)/synth.v
 	$(EQUIV) enc_top $(TOP)/synth.v $(EQUIV_BUILD)/enc_top/synth || status=1; \
 	exit $$status
 
-# scan outputs are rewired by the layout, so they are left out on both sides
+# Scan outputs are rewired by the layout, so they are left out on both sides. At
+# the top the partitions' scan inputs are tied low on both sides, because the
+# stitched chains feed them from the top's own flops, which matters only with
+# scan_en high.
 equiv-layout:
 	@status=0; \
-	$(EQUIV) enc_part "$(call layout_netlist,enc_part)" $(EQUIV_BUILD)/enc_part/layout scan_out || status=1; \
-	$(EQUIV) enc_top "$(call layout_netlist,enc_top)" $(EQUIV_BUILD)/enc_top/layout scan_out || status=1; \
+	$(EQUIV) enc_part "$(call layout_netlist,enc_part)" $(EQUIV_BUILD)/enc_part/layout \
+		--remove-port scan_out || status=1; \
+	$(EQUIV) enc_top "$(call layout_netlist,enc_top)" $(EQUIV_BUILD)/enc_top/layout \
+		--remove-port scan_out --tie-pin enc_part.scan_in:8 || status=1; \
 	exit $$status
 
 # a netlist with one gate swapped must not pass

@@ -1,12 +1,21 @@
 #!/bin/bash
-# usage: tools/equiv.sh LEVEL NETLIST WORK_DIR [PORT_TO_REMOVE ...]
+# usage: tools/equiv.sh LEVEL NETLIST WORK_DIR [--remove-port PORT]... [--tie-pin MODULE.PIN:WIDTH]...
 # Proves NETLIST equal to the RTL of LEVEL. Exits 0 only on a proof.
 set -u
 level=$1
 netlist=$2
 work=$3
 shift 3
-removed=("$@")
+removed=()
+ties=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --remove-port) removed+=("$2") ;;
+    --tie-pin) ties+=("$2") ;;
+    *) echo "FAIL $level: unknown option $1"; exit 1 ;;
+  esac
+  shift 2
+done
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
@@ -47,11 +56,23 @@ gatesyn ref --top "$level" "${library_options[@]}" "${reference_options[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1 \
   || { tail -5 "$work/ref.log"; echo "FAIL $level: reference not written"; exit 1; }
 
-if [ ${#removed[@]} -gt 0 ]; then
-  python3 scripts/equiv/remove_ports.py "$netlist" "$level" "$work/in/net.v" "${removed[@]}" > /dev/null \
-    || { echo "FAIL $level: ports not removed from $netlist"; exit 1; }
-else
-  cp "$netlist" "$work/in/net.v"
+# both sides get the same ties, the netlist also loses the removed ports
+edits=(--top "$level")
+for port in "${removed[@]}"; do
+  edits+=(--remove-port "$port")
+done
+tie_edits=(--top "$level")
+for tie in "${ties[@]}"; do
+  edits+=(--tie-pin "$tie")
+  tie_edits+=(--tie-pin "$tie")
+done
+python3 scripts/equiv/edit_netlist.py "$netlist" "$work/in/net.v" "${edits[@]}" > "$work/edit.log" 2>&1 \
+  || { cat "$work/edit.log"; echo "FAIL $level: $netlist not prepared"; exit 1; }
+if [ ${#ties[@]} -gt 0 ]; then
+  mv "$work/in/ref.v" "$work/in/ref_untied.v"
+  python3 scripts/equiv/edit_netlist.py "$work/in/ref_untied.v" "$work/in/ref.v" "${tie_edits[@]}" >> "$work/edit.log" 2>&1 \
+    || { cat "$work/edit.log"; echo "FAIL $level: reference not prepared"; exit 1; }
+  rm "$work/in/ref_untied.v"
 fi
 
 hints=""
