@@ -1,0 +1,332 @@
+Sign-off
+========
+
+Both levels are signed off by the installed ``signoff`` command, each
+against its own configuration, and by a set of the project's own scripts
+that cover the targets the command does not measure. The partition is run
+first, because the top reads its GDS, abstract and sign-off result. The
+design is signed off when one whole run of each level says SIGNOFF PASS and
+every script below passes. Which tool runs each step is given in
+``tools/README.rst``.
+
+Running sign-off
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Limits
+     - Whole run
+   * - ``enc_part``
+     - ``signoff/enc_part.toml``
+     - ``signoff/enc_part.limits.toml``
+     - ``signoff run signoff/enc_part.toml --out build/signoff/enc_part``
+   * - ``enc_top``
+     - ``signoff/enc_top.toml``
+     - ``signoff/enc_top.limits.toml``
+     - ``signoff run signoff/enc_top.toml --out build/signoff/enc_top``
+
+The limits files are locked copies and are never edited here. The
+configurations add what follows the implementation: the files, the modes,
+the macros, the port budgets, the crossings and the scan that the layout
+inserts. Each whole run writes ``report.json`` into its folder, and the IR
+drop and flat timing scripts read those two folders, so a whole run must
+use exactly these folder names.
+
+``[files] def`` names ``build/flow/LEVEL/$layout.def``, with ``layout`` set
+to ``final`` under ``[vars]``. A partial run on an earlier stage names it
+on the command line, for example::
+
+   signoff run signoff/enc_part.toml --only crossings,structure,size \
+       -D layout=3_place --out build/signoff/enc_part.logic
+
+Partial runs use a folder of their own (``NAME.logic``, ``NAME.bench``,
+``NAME.early``) so that they never empty the whole run's folder.
+
+Crossings
+~~~~~~~~~
+
+Every asynchronous input and clock crossing has a ``[[crossing]]`` entry
+with its reason. The partition holds all synchronizers, and the top lists
+its own and passes the partition pins on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - Scheme
+     - Structure
+   * - partition
+     - ``enc_data_i``
+     - synchronizer
+     - ``enc_sync`` in the line unit, two stages
+   * - both
+     - ``u_ring.u_cdc.request``, ``acknowledge``, ``core_alive``,
+       ``ring_alive``
+     - synchronizer
+     - ``enc_sync`` in ``enc_ring_cdc``, four-phase handshake
+   * - both
+     - ``u_ring.pending_*`` to ``u_ring.u_cdc.core_*``
+     - qualified
+     - taken on the synchronized request
+   * - both
+     - ``u_ring.u_cdc.response_data``, ``response_error``
+     - qualified
+     - taken on the synchronized acknowledge
+   * - partition
+     - ``part_id``
+     - static
+     - tied at the top
+   * - both
+     - ``rst_n``, ``ring_rst_n`` in ``func``
+     - reset
+     - ``enc_reset_sync``, two stages
+   * - both
+     - ``rst_n``, ``ring_rst_n`` in ``shift``
+     - other
+     - ``scan_mode`` selects the port past the synchronizer
+   * - top
+     - ``enc_data_i``, ``rst_n``, ``ring_rst_n`` to ``u_part*``
+     - other
+     - synchronized inside the partition and judged there
+   * - top
+     - ``u_part*.scan_out`` to ``scan_out``
+     - other
+     - scan path, used only in shift mode
+
+The reset entries are split by mode because ``scan_mode`` routes the raw
+reset to every flop in shift mode, which the reset scheme would reject.
+The command searches only ``func`` for crossings, so the ``shift`` entries
+are taken on their reason. The ``u_part*.scan_out`` entry is needed while
+the partition's timing view gives ``scan_out`` no arc, and must be removed
+once the stitched partition's views are written and the crossing is gone.
+
+Scan
+~~~~
+
+The RTL declares the scan ports but leaves ``scan_in`` unread and ties
+``scan_out`` low. The layout swaps every flop for a scan flop and stitches
+the chains, so both configurations list the scan ports under
+``[[inserted]]`` with ``scan_en`` and ``scan_mode`` held at 0, and the
+netlist is compared with the RTL in functional mode only. The structure
+check needs no ``[[allow]]`` entry at either level.
+
+Equivalence
+-----------
+
+``make equiv`` proves each level's netlists equal to the RTL with the
+equivalence checker, and fails on anything but a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Edits on both sides
+   * - ``equiv-synth``
+     - ``build/flow/LEVEL/synth.v``
+     - none
+   * - ``equiv-layout``
+     - ``final.v``, or else the highest numbered stage's netlist
+     - ``scan_out`` removed; at the top, the partitions' ``scan_in``
+       tied low
+   * - ``equiv-bad``
+     - the partition's synthesized netlist with one NAND swapped for a NOR
+       (``tests/cases/checks/equiv_swapped_gate.sed``)
+     - must be found not equivalent
+
+The reference is written from the same RTL files as synthesis, with the
+SRAMs compared at their pins and, at the top, ``enc_part`` as a black box
+compared at its pins. Both clocks are listed and ``scan_en`` is held at 0.
+With two clocks the check of glitches on clocks and resets is off, so
+crossings are judged only by the sign-off crossing check. At the top an x
+of the RTL may take any value, because two reads of the register block's
+twelve-entry tables (``start_sel`` and ``snap_pos``) can pass the end. The
+partition's scan inputs are tied at the top because the stitched chains
+feed them from the top's own flops, which matters only while ``scan_en`` is
+high. Each proof runs in ``build/equiv/LEVEL/STAGE/`` with its inputs in
+``in/``, and its log is ``run.log`` there.
+
+The project's own checks
+------------------------
+
+Each script prints one line per item and a closing PASS or FAIL line, and
+exits with 1 on a miss. A script that cannot read its input, finds nothing
+to judge or ends without a result fails. ``make checks`` runs them all,
+then ``make checks-bad``, which runs each on its bad input in
+``tests/cases/checks/`` and fails if any of them passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Limit
+     - Bad input
+   * - ``check-hold``
+     - ``check_hold_cells.py``
+     - hold cells under 2% of cell area, per level
+     - ``hold_heavy.def``
+   * - ``check-channels``
+     - ``check_channels.py``
+     - channels between partitions at most 30 um and free of cells,
+       partitions at most 30 um from the south edge
+     - ``channels_wide.def``
+   * - ``check-tm2``
+     - ``check_tm2_spacing.py``
+     - 5 um between TopMetal2 shapes beside one wider than 5 um over a run
+       of more than 50 um
+     - ``tm2_close.def``
+   * - ``check-ir``
+     - ``check_ir_sum.py``
+     - both levels' static drop added, at most 3% per rail
+     - ``ir_high/``
+   * - ``check-scan``
+     - ``check_scan_shift.py``
+     - every chain of both levels shifts, with each flop where the chain
+       order puts it
+     - ``scan_broken/``
+   * - ``check-flat-timing``
+     - ``flat_timing.tcl``
+     - no negative setup or hold slack across the hierarchy, both modes at
+       the slow and fast corners
+     - ``flat_slow/``
+
+The scripts are in ``scripts/checks/``. The Python scripts read DEF and LEF
+through ``layout_files.py``, which takes ``final.def`` once it is written
+and otherwise the highest numbered stage's DEF.
+
+Hold cells
+~~~~~~~~~~
+
+A cell counts as a hold cell if repair named it ``hold`` and a number or if
+it is a delay cell (``sg13g2_dlygate*``), wherever it stands. Cell area is
+the LEF area of every standard cell in the DEF. Macros, the partitions at
+the top, fill, decap and tap cells are left out.
+
+Channels
+~~~~~~~~
+
+The partitions are found in the top's DEF by master name and sorted west to
+east, with their outlines from the partition's LEF. A channel is the gap
+between two neighbours over the height that both share, and any cell whose
+outline overlaps it fails the channel. Wires in a channel are not judged.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The script collects every TopMetal2 rectangle of the top's DEF: special
+wires (straps and rings), signal wires and pin shapes. Special wires end
+flush with their end points and signal wires extend by half their width. A
+shape is wide when its smaller side exceeds 5 um, and a pair fails when it
+faces a wide shape across less than 5 um for more than 50 um. Shapes are
+taken one by one, so two narrow straps that touch are not merged into a
+wide one, and via landings are left out, since none is 50 um long.
+
+IR drop
+~~~~~~~
+
+The script reads the item ``drop/NET`` of the ir check in each level's
+``report.json`` and adds the two levels' drops on each rail. It fails if a
+report, the figure ``ir_drop_pct`` or a rail's drop is missing at either
+level. The budget is 2.0% in the partition and 1.0% at the top, so each
+level's own ir check holds its share and this script holds the sum.
+
+Scan shift
+~~~~~~~~~~
+
+The layout writes the chain order to ``build/flow/LEVEL/scan_chains.tsv``
+(chain, clock, position, instance). For each level the script writes a
+testbench around the latest netlist, with the kit's cell and SRAM models,
+and runs it in the four-state simulator without timing. ``scan_mode`` and
+``scan_en`` are held high, the resets are held inactive, and both clocks
+run at 50 ns from one waveform. A random pattern 24 bits longer than the
+longest chain is shifted into every chain, each ``scan_out`` bit is compared
+once its chain is full, and at the end each flop must hold the bit that its
+position predicts. A chain that mixes clocks, a gap in the positions, a
+netlist older than the chain order or a missing order file fails. At the
+top each chain runs through the top's flops and then through ``u_part0`` to
+``u_part3``, so the partition's order is appended four times.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat_timing.tcl`` runs in OpenSTA, one session for each mode and corner.
+It reads the routed netlists (``layout/final.v``) and parasitics
+(``parasitics/*CORNER*.spef``) of both whole sign-off runs, links the top
+with the partition's netlist, reads each partition's parasitics under its
+instance (``read_spef -path``), and sources ``constraints/enc_top.sdc`` with
+the clock tree built. The slow corner reads the slow cell and SRAM Liberty
+and the fast corner the fast ones. It reports the worst setup and hold
+slack and the five worst paths of each group into
+``build/checks/flat/MODE.CORNER.log``. The partition's own exceptions are
+not read. Those between ``clk`` and ``ring_clk`` are also in the top's SDC.
+
+Current results
+---------------
+
+The results below were made by ``make equiv``, ``make checks`` and partial
+sign-off runs at commit ``eb6e122``. The partition had reached its final
+stage and the top its placement, with the partition's chains stitched and
+the top's not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - equivalence, partition
+     - ``synth.v``, ``final.v``
+     - proved
+   * - equivalence, top
+     - ``synth.v``, ``3_place.v``
+     - proved
+   * - equivalence, bad input
+     - swapped gate
+     - not equivalent, as required
+   * - sign-off ``size``, ``structure``, ``crossings``, partition
+     - ``final.def``
+     - pass, 9 of 9 crossing items, 29,243 synthesized cells
+   * - sign-off ``size``, ``structure``, ``crossings``, top
+     - ``3_place.def``
+     - pass, 10 of 10 crossing items, 9,938 synthesized cells
+   * - sign-off ``equiv``, ``rtl``, partition
+     - ``final.def``
+     - pass, 6 of 6 items each, with ``scan_en`` and ``scan_mode`` at 0
+   * - sign-off ``equiv``, ``rtl``, top
+     - ``3_place.def``
+     - pass, 6 of 6 items each, with ``scan_en`` and ``scan_mode`` at 0
+   * - hold cells
+     - partition ``final.def``; top ``3_place.def``
+     - 521 cells, 6,142 um2, 1.07% of 574,637 um2; top 0%
+   * - channels
+     - top ``3_place.def``
+     - three channels of 30.00 um with no cells, every partition 30.00 um
+       from the south edge
+   * - TopMetal2 spacing
+     - top ``3_place.def``
+     - pass, 53 shapes, widest 4.00 um
+   * - IR drop, both levels
+     - whole sign-off runs
+     - fails: no whole run has been made
+   * - scan shift
+     - partition ``final.v``
+     - pass, eight chains (668, 672 x 6 and 146 flops), no wrong, unknown
+       or misplaced bit
+   * - scan shift
+     - top
+     - fails: no chain is stitched at the top
+   * - flat timing
+     - whole sign-off runs
+     - fails: no routed netlist or parasitics from a whole run
+   * - bad inputs
+     - ``tests/cases/checks/``
+     - every script fails on its own
+
+The IR drop, top scan shift and flat timing failures are true misses. They
+stand until the top is stitched and routed and both levels have had a
+whole sign-off run.
