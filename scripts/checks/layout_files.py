@@ -197,6 +197,8 @@ class Def:
                             current = metals[0]
                         index += 1
                 continue
+            if word == "POLYGON" and index + 1 < count and words[index + 1] == layer:
+                raise CannotRun(f"a {layer} polygon of net {net} is not read")
             if word == "RECT" and special and index + 1 < count and words[index + 2] == "(":
                 rect_layer = words[index + 1]
                 values = [int(value) / self.units for value in words[index + 3:index + 5] + words[index + 7:index + 9]]
@@ -215,15 +217,18 @@ class Def:
             if not words or words[0] != "-":
                 continue
             net = words[words.index("NET") + 1] if "NET" in words else words[1]
-            place = None
-            for status in ("PLACED", "FIXED", "COVER"):
-                if status in words:
-                    at = words.index(status)
-                    place = (int(words[at + 2]) / self.units, int(words[at + 3]) / self.units, words[at + 5])
+            waiting = []
             for at, word in enumerate(words):
-                if word == "LAYER" and words[at + 1] == layer and place:
-                    values = [int(words[at + offset]) / self.units for offset in (3, 4, 7, 8)]
-                    found.append((net,) + oriented(values, place))
+                if word == "POLYGON" and words[at + 1] == layer:
+                    raise CannotRun(f"a {layer} polygon of pin {words[1]} is not read")
+                if word == "LAYER" and words[at + 1] == layer:
+                    waiting.append([int(words[at + offset]) / self.units for offset in (3, 4, 7, 8)])
+                elif word in ("PLACED", "FIXED", "COVER"):
+                    place = (int(words[at + 2]) / self.units, int(words[at + 3]) / self.units, words[at + 5])
+                    found += [(net,) + oriented(values, place) for values in waiting]
+                    waiting = []
+            if waiting:
+                raise CannotRun(f"pin {words[1]} has {layer} shapes but no place")
         return found
 
 
