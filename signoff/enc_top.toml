@@ -101,12 +101,6 @@ reason = "the response stays still while the acknowledge is high, and ring_clk t
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out"]
-to = ["scan_out"]
-reason = "the chains pass the partitions to the scan outputs, which only shift mode uses, and the partition's timing view gives scan_out no arc until its chains are stitched"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
 reason = "the raw resets go straight to the partitions, whose own sign-off checks their reset synchronizers"
