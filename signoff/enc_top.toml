@@ -121,8 +121,10 @@ to = ["u_reset_sync.stage*", "u_ring_reset_sync.stage*"]
 reason = "each reset is asserted asynchronously and released through the top's own two-stage reset synchronizer"
 
 # scan
+# The stitched chains feed each partition's scan_in from the top's own flops,
+# which only shift mode reads, so those pins are held on both sides.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops and the top's chains are stitched in the layout; the RTL passes scan_in straight to the partitions"
+reason = "flops become scan flops and the top's chains are stitched in the layout, through the partitions; the RTL passes scan_in straight to the partitions"
