@@ -92,17 +92,11 @@ its own and passes the partition pins on.
      - ``enc_data_i``, ``rst_n``, ``ring_rst_n`` to ``u_part*``
      - other
      - synchronized inside the partition and judged there
-   * - top
-     - ``u_part*.scan_out`` to ``scan_out``
-     - other
-     - scan path, used only in shift mode
 
 The reset entries are split by mode because ``scan_mode`` routes the raw
 reset to every flop in shift mode, which the reset scheme would reject.
 The command searches only ``func`` for crossings, so the ``shift`` entries
-are taken on their reason. The ``u_part*.scan_out`` entry is needed while
-the partition's timing view gives ``scan_out`` no arc, and must be removed
-once the stitched partition's views are written and the crossing is gone.
+are taken on their reason.
 
 Scan
 ~~~~
@@ -111,8 +105,12 @@ The RTL declares the scan ports but leaves ``scan_in`` unread and ties
 ``scan_out`` low. The layout swaps every flop for a scan flop and stitches
 the chains, so both configurations list the scan ports under
 ``[[inserted]]`` with ``scan_en`` and ``scan_mode`` held at 0, and the
-netlist is compared with the RTL in functional mode only. The structure
-check needs no ``[[allow]]`` entry at either level.
+netlist is compared with the RTL in functional mode only. At the top the
+stitched chains feed each partition's ``scan_in`` from the top's own flops,
+so those pins (``u_part*/scan_in*``) are held at 0 on both sides as well.
+They matter only with ``scan_en`` high, and the partition's own chains are
+judged by the scan shift script. The structure check needs no ``[[allow]]``
+entry at either level.
 
 Equivalence
 -----------
@@ -268,10 +266,12 @@ not read. Those between ``clk`` and ``ring_clk`` are also in the top's SDC.
 Current results
 ---------------
 
-The results below were made by ``make equiv``, ``make checks`` and partial
-sign-off runs at commit ``eb6e122``. The partition had reached its final
-stage and the top its placement, with the partition's chains stitched and
-the top's not.
+The results below were measured on the final layouts of both levels, built
+from the working tree at commit ``547226c`` and copied to
+``build/checks/snap/`` so that every check read the same files. The flow
+scripts of that working tree had changes not yet committed, so these
+figures must be measured again on the next committed flow. The partial
+sign-off runs read the copies through ``-D layout``.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ the top's not.
      - ``synth.v``, ``final.v``
      - proved
    * - equivalence, top
-     - ``synth.v``, ``3_place.v``
+     - ``synth.v``, ``final.v``
      - proved
    * - equivalence, bad input
      - swapped gate
@@ -292,41 +292,45 @@ the top's not.
      - ``final.def``
      - pass, 9 of 9 crossing items, 29,243 synthesized cells
    * - sign-off ``size``, ``structure``, ``crossings``, top
-     - ``3_place.def``
-     - pass, 10 of 10 crossing items, 9,938 synthesized cells
+     - ``final.def``
+     - pass, 9 of 9 crossing items, 9,938 synthesized cells
    * - sign-off ``equiv``, ``rtl``, partition
      - ``final.def``
-     - pass, 6 of 6 items each, with ``scan_en`` and ``scan_mode`` at 0
+     - pass, 6 of 6 items each
    * - sign-off ``equiv``, ``rtl``, top
-     - ``3_place.def``
-     - pass, 6 of 6 items each, with ``scan_en`` and ``scan_mode`` at 0
-   * - hold cells
-     - partition ``final.def``; top ``3_place.def``
-     - 521 cells, 6,142 um2, 1.07% of 574,637 um2; top 0%
+     - ``final.def``
+     - pass, 6 of 6 items each
+   * - hold cells, partition
+     - ``final.def``
+     - 521 cells, 6,142 um2, 1.07% of 574,637 um2
+   * - hold cells, top
+     - ``final.def``
+     - 103 cells, 1,009 um2, 0.40% of 249,609 um2
    * - channels
-     - top ``3_place.def``
+     - top ``final.def``
      - three channels of 30.00 um with no cells, every partition 30.00 um
        from the south edge
    * - TopMetal2 spacing
-     - top ``3_place.def``
-     - pass, 53 shapes, widest 4.00 um
+     - top ``final.def``
+     - pass, 70 shapes, widest 4.00 um
+   * - scan shift, partition
+     - ``final.v``
+     - pass, eight chains of 668, 672 (six) and 146 flops, no wrong,
+       unknown or misplaced bit
+   * - scan shift, top
+     - ``final.v`` with the partition's
+     - pass, eight chains of 3,006, 3,022 (five), 3,020 and 709 flops
+       through all four partitions, no wrong, unknown or misplaced bit
    * - IR drop, both levels
      - whole sign-off runs
-     - fails: no whole run has been made
-   * - scan shift
-     - partition ``final.v``
-     - pass, eight chains (668, 672 x 6 and 146 flops), no wrong, unknown
-       or misplaced bit
-   * - scan shift
-     - top
-     - fails: no chain is stitched at the top
+     - fails, because no whole run has been made
    * - flat timing
      - whole sign-off runs
-     - fails: no routed netlist or parasitics from a whole run
+     - fails, because no routed netlist or parasitics exist from a whole
+       run
    * - bad inputs
      - ``tests/cases/checks/``
      - every script fails on its own
 
-The IR drop, top scan shift and flat timing failures are true misses. They
-stand until the top is stitched and routed and both levels have had a
-whole sign-off run.
+The IR drop and flat timing failures are true misses. They stand until both
+levels have had a whole sign-off run.
