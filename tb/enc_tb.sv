@@ -219,6 +219,8 @@ module enc_tb;
   longint en_out_edges[SLOTS][$];
   longint data_in_edges[SLOTS][$];
   longint irq_rise_edges[SLOTS][$];
+  time irq_rise_times[SLOTS][$];
+  time irq_fall_times[SLOTS][$];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : watch
     always @(enc_data_out[c])
@@ -229,8 +231,12 @@ module enc_tb;
       en_out_edges[c].push_back(edge_count);
     always @(enc_data_in[c])
       data_in_edges[c].push_back(edge_count);
-    always @(posedge irq[c])
+    always @(posedge irq[c]) begin
       irq_rise_edges[c].push_back(edge_count);
+      irq_rise_times[c].push_back($time);
+    end
+    always @(negedge irq[c])
+      irq_fall_times[c].push_back($time);
   end
 
   function automatic void clear_events(input int channel);

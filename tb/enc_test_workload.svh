@@ -15,27 +15,14 @@
     return 123 * channel / (CHANNELS - 1);
   endfunction
 
-  // every channel at full line rate, against the model's frames
-  task automatic test_workload();
+  // the workload's set-up, steps 1 to 4 of the verification plan
+  task automatic setup_workload();
     string names[4];
-    string expected_path;
     int modes[4];
     int length;
-    logic [31:0] stamps[$];
-    logic [31:0] stamp;
-    longint first;
-    longint lost;
-    longint start_cycle;
-    int good_channels;
-    int matched;
 
     names = '{"biss", "endat", "ssi", "async"};
     modes = '{MODE_BISS, MODE_ENDAT, MODE_SSI, MODE_ASYNC};
-    expected_path = "tests/cases/model/workload.exp";
-    void'($value$plusargs("expected=%s", expected_path));
-    load_expected(expected_path);
-    results.ready_mode = 0;
-
     for (int c = 0; c < CHANNELS; c++) begin
       load_image(c, {"tests/cases/ucode/", names[c % 4], ".hex"}, length);
       encoder(c, modes[c % 4], workload_cable(c));
@@ -45,9 +32,27 @@
     for (int c = 0; c < CHANNELS; c++)
       ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h8);
     ring.write(top_addr(TOP_IRQ_ENABLE), 32'h0);
-    start_cycle = edge_count;
     for (int c = 0; c < CHANNELS; c++)
       start_channel(c);
+  endtask
+
+  // every channel at full line rate, against the model's frames
+  task automatic test_workload();
+    string expected_path;
+    logic [31:0] stamps[$];
+    logic [31:0] stamp;
+    longint first;
+    longint lost;
+    longint start_cycle;
+    int good_channels;
+    int matched;
+
+    expected_path = "tests/cases/model/workload.exp";
+    void'($value$plusargs("expected=%s", expected_path));
+    load_expected(expected_path);
+    results.ready_mode = 0;
+    setup_workload();
+    start_cycle = edge_count;
 
     first = edge_count + 100;
     for (int f = 0; f < 8; f++) begin
