@@ -33,10 +33,10 @@ bench: $(TB_BUILD)/obj/bench
 		'args=$$(echo "{}" | sed "s/^/+/; s/,/ +/g"); \
 		$(TB_BUILD)/obj/bench $$args +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/{}.run.log 2>&1; true'
 	@status=0; for run in $(TB_RUNS); do \
-		log=$(TB_BUILD)/$$run.run.log; verdict=$$(tail -n 1 $$log); \
+		log=$(TB_BUILD)/$$run.run.log; verdict=$$(grep -v "^- \|^FIGURE " $$log | tail -n 1); \
 		grep -h "^FIGURE" $$log | sed "s/^/$$run: /"; \
-		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "$$run: PASS"; \
-		else echo "$$run: FAIL ($$(tail -n 2 $$log | head -n 1))"; status=1; fi; \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal" $$log; then echo "$$run: PASS"; \
+		else echo "$$run: FAIL ($$(grep -v "^- \|^FIGURE " $$log | tail -n 2 | head -n 1))"; status=1; fi; \
 	done; exit $$status
 
 # short run from a random start in four states: no control output may be unknown after reset
