@@ -22,6 +22,9 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# SRAM clocks no later than their capture registers
+check_sram_clocks $macro_masters $cts_cluster_size
 report_clock_skew
 report_scan_leaves $build_dir/scan_chains.tsv
 report_stage_timing clock

@@ -3,7 +3,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # setup and limits behind the tree
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

@@ -26,6 +26,9 @@ set fbuf_strap_pitch 21.0
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
 set top_routing_layer TopMetal1
+# Metal2 is kept the emptiest because the cells' pins are reached through it, and
+# a crowded Metal2 slows the detailed router most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -43,6 +46,7 @@ set cts_max_skew 0.15
 
 # repair
 set setup_margin 0.05
+set max_wire_length 0
 set hold_margin 0.02
 set sram_hold_margin 0.1
 

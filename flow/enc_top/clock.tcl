@@ -1,2 +1,25 @@
-# The clock tree stage is not yet run: the tree is built once the RTL is frozen.
-error "clock tree synthesis is not yet part of the flow"
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/clock.tcl
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# trees for clk and ring_clk
+# The partitions' clock pins carry their insertion delay in their timing views,
+# so the tree delays the strip's registers to meet them.
+buffer_small_clocks {clk ring_clk} sg13g2_buf_4
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -apply_ndr none
+report_cts
+detailed_placement
+
+# chains again, now that the leaves are known
+restitch_scan_chains $build_dir/scan_chains.tsv $scan_column_width
+check_placement -verbose
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_scan_leaves $build_dir/scan_chains.tsv
+report_partition_clocks
+report_stage_timing clock

@@ -5,7 +5,7 @@ set partition_master enc_part
 # outline
 set edge_margin 30.0
 set channel_width 30.0
-set strip_height 180.0
+set strip_height 110.0
 set core_margin 4.8
 
 # keep-out around each partition
@@ -23,6 +23,10 @@ set tm2_strap_offset 10.0
 # routing
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal2-Metal5
+set top_routing_layer TopMetal2
+# The strip's cells are sparse, and its north edge carries the pins, so less of
+# Metal2 and Metal3 is held back than in a partition.
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4-TopMetal2 0.15}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -32,3 +36,22 @@ set place_density 0.70
 
 # scan chains: 0 to 6 on clk, 7 on ring_clk
 set scan_chains 8
+set scan_column_width 30.0
+
+# The top's chains end at u_part0's west edge, so they run from east to west.
+set scan_eastward 0
+set scan_sink_instance u_part0
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# repair
+set setup_margin 0.3
+# The strip's register read mux gathers bits from across the whole strip, and its
+# long wires read far slower routed than estimated, so they get repeaters by length.
+set max_wire_length 400
+set hold_margin 0.02
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -76,3 +76,95 @@ proc report_scan_leaves {order_file} {
   close $handle
   puts [format "scan: %d of %d neighbouring scan flops share a clock leaf (%.1f%%)" $shared $pairs [expr {100.0 * $shared / max($pairs, 1)}]]
 }
+
+# skew with the partitions' insertion delay, as their timing views give it
+proc report_partition_clocks {} {
+  report_clock_skew -include_internal_latency
+
+}
+
+# registers that take an SRAM's read data, through at most two cells
+proc sram_capture_clocks {inst} {
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  set pins {}
+  for {set depth 0} {$depth < 3 && [llength $pins] == 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+          lappend pins [string map {\\ {}} [$cell getName]]/CLK
+        } elseif {![[$cell getMaster] isBlock]} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return [lsort -unique $pins]
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# An SRAM clock pin must not arrive later than the registers that capture its
+# read data. One that does is moved one level up its tree, where the driver has
+# room for another load, and the comparison is printed for every macro.
+proc check_sram_clocks {masters fanout_limit} {
+  set late 0
+  foreach master $masters {
+    foreach inst [instances_of $master] {
+      set name [string map {\\ {}} [$inst getName]]
+      set captures [lmap pin [sram_capture_clocks $inst] {pin_arrival $pin}]
+      if {[llength $captures] == 0} {
+        continue
+      }
+      set earliest [tcl::mathfunc::min {*}$captures]
+      foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set arrival [pin_arrival $name/$pin]
+        if {$arrival > $earliest} {
+          set leaf [$iterm getNet]
+          set parent ""
+          foreach driver [$leaf getITerms] {
+            if {[$driver isOutputSignal]} {
+              set parent [[[$driver getInst] findITerm A] getNet]
+            }
+          }
+          if {$parent ne "" && [llength [$parent getITerms]] <= $fanout_limit} {
+            $iterm disconnect
+            $iterm connect $parent
+            estimate_parasitics -placement
+            set moved [pin_arrival $name/$pin]
+            puts [format "clock: %s/%s moved up its tree, %.3f to %.3f ns" $name $pin $arrival $moved]
+            set arrival $moved
+          }
+        }
+        set ok [expr {$arrival <= $earliest}]
+        if {!$ok} {
+          incr late
+        }
+        puts [format "clock: %s/%s at %.3f ns, its %d capture registers from %.3f ns%s" $name $pin \
+          $arrival [llength $captures] $earliest [expr {$ok ? "" : ", later"}]]
+      }
+    }
+  }
+  return $late
+}

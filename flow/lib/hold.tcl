@@ -91,3 +91,18 @@ proc report_hold_cells {} {
   puts [format "hold: %d cells, %.0f um2, %.2f%% of %.0f um2 of cells" $count $hold_area \
     [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 }
+
+# Setup is repaired in shift mode after func, since scan_mode takes the reset
+# past its synchronizer there and the reset's 8 ns bound then spans the whole
+# tree. The shift pass only touches failing paths and never sizes a cell down,
+# because its long period would otherwise give back the func mode's slack.
+proc repair_setup_both_modes {} {
+  global setup_margin
+  read_constraints func
+  estimate_parasitics $::parasitics_source
+  repair_timing -setup -setup_margin $setup_margin
+  read_constraints shift
+  estimate_parasitics $::parasitics_source
+  repair_timing -setup -few_cells -skip_size_down -skip_buffer_removal
+  read_constraints func
+}

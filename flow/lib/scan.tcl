@@ -94,9 +94,11 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# Orders flops west to east in columns, serpentine, with the flops of one clock
-# net kept together inside a column, so that neighbours in a chain share a leaf.
+# Orders flops west to east in columns (east to west where the chain's end lies
+# west), serpentine, with the flops of one clock net kept together inside a
+# column, so that neighbours in a chain share a leaf.
 proc chain_order {flops column_width} {
+  set eastward [expr {![info exists ::scan_eastward] || $::scan_eastward}]
   set columns [dict create]
   foreach inst $flops {
     lassign [inst_centre $inst] x y
@@ -104,7 +106,8 @@ proc chain_order {flops column_width} {
   }
   set order {}
   set upward 1
-  foreach column [lsort -integer [dict keys $columns]] {
+  set column_order [expr {$eastward ? "-increasing" : "-decreasing"}]
+  foreach column [lsort -integer $column_order [dict keys $columns]] {
     set leaves [dict create]
     foreach entry [dict get $columns $column] {
       dict lappend leaves [lindex $entry 2] $entry
@@ -234,6 +237,14 @@ proc stitch_between_ports {chain order} {
   connect_chain_end "scan_out\[$chain\]" $last
 }
 
+# the top's chain runs from its scan_in port into the first partition's chain
+proc stitch_into_partition {chain order} {
+  set sink [chain_sink $chain]
+  set start [$sink getNet]
+  $sink disconnect
+  $sink connect [stitch_chain $start $order]
+}
+
 # Splits the clk flops into bands from south to north, one chain each, and
 # puts every ring_clk flop on the last chain. Chains are then stitched west to
 # east and their order written for the scan shift simulation.
@@ -299,8 +310,13 @@ proc read_chain_order {order_file} {
   return $chains
 }
 
-# the pin that takes a partition chain's end: the input of scan_out's port buffer
+# The pin that takes a chain's end: in a partition the input of scan_out's port
+# buffer, at the top the scan_in pin of the first partition.
 proc chain_sink {chain} {
+  if {[info exists ::scan_sink_instance]} {
+    set inst [[ord::get_db_block] findInst $::scan_sink_instance]
+    return [$inst findITerm "scan_in\[$chain\]"]
+  }
   set port [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port getITerms] {
     if {[$iterm isOutputSignal]} {
