@@ -67,6 +67,30 @@ for {set index 0} {$index < $partitions} {incr index} {
   }
 }
 
+# every net that drives a load must carry parasitics, or the slack is an estimate
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $annotation -> count listed]} {
+  fail "no parasitic annotation report"
+}
+set missing {}
+foreach name $listed {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  # outputs that nothing reads, such as the frame buffer's port A data, need none
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    continue
+  }
+  lappend missing $name
+}
+puts "parasitics: $count unannotated drivers, [llength $missing] of them with loads"
+if {[llength $missing] > 0} {
+  fail "[llength $missing] drivers with loads have no parasitics: [lrange $missing 0 4]"
+}
+
 set status 0
 foreach {check limit} {setup max hold min} {
   set slack [sta::worst_slack_cmd $limit]
