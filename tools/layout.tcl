@@ -1,0 +1,35 @@
+# steps of the layout that use the place-and-route tool's own commands and options
+
+proc extract_routed {} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+}
+
+# repair on extracted wires, rerouting what a round touched
+proc repair_routed {setup_margin hold_margin} {
+  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -hold_args {-max_buffer_percent 2}
+}
+
+proc check_routed_drc {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# setup repair that changes only cells of failing paths and never makes one smaller
+proc repair_failing_setup {} {
+  repair_timing -setup -few_cells -skip_size_down -skip_buffer_removal
+}
+
+# Buffers nets of ports under case analysis as well, which repair_design leaves
+# alone otherwise (scan_en, scan_mode).
+proc repair_limits {args} {
+  repair_design -case_ports {*}$args
+}
+
+proc build_clock_trees {cluster_size max_skew} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none
+}
+
+proc rise_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
