@@ -334,3 +334,31 @@ sign-off runs read the copies through ``-D layout``.
 
 The IR drop and flat timing failures are true misses. They stand until both
 levels have had a whole sign-off run.
+
+The flat timing script was also tried on the same final layouts with
+parasitics that OpenROAD's extractor wrote from the final DEFs with the
+kit's extraction rules, in place of the sign-off runs' files. The slow
+corner figures below are therefore estimates, and the fast corner was read
+with the slow parasitics, so it only showed that the session runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+   * - ``func``
+     - +0.524 ns
+     - +0.185 ns
+   * - ``shift``
+     - -1.958 ns
+     - +0.185 ns
+
+The ``shift`` miss is the 8.0 ns bound on ``rst_n``, checked as recovery at
+the partitions' flops. In shift mode ``scan_mode`` sends the raw reset past
+the synchronizer to every flop, so the path runs from the top's port
+through the top's buffers (2.4 ns from the clock's mean arrival) and then
+through the partition's reset tree to ``u_part0``'s match table (5.5 ns).
+Each level meets its own bound, but the two shares add up to more than
+8.0 ns. Every other path had positive slack. 132 drivers had no parasitics,
+all of them outputs that nothing reads (the frame buffers' port A data).
