@@ -356,9 +356,9 @@ with the slow parasitics, so it only showed that the session runs.
 
 The ``shift`` miss is the 8.0 ns bound on ``rst_n``, checked as recovery at
 the partitions' flops. In shift mode ``scan_mode`` sends the raw reset past
-the synchronizer to every flop, so the path runs from the top's port
-through the top's buffers (2.4 ns from the clock's mean arrival) and then
-through the partition's reset tree to ``u_part0``'s match table (5.5 ns).
-Each level meets its own bound, but the two shares add up to more than
-8.0 ns. Every other path had positive slack. 132 drivers had no parasitics,
+the synchronizer to every flop. The input delay starts at the clock's mean
+arrival (2.3 ns), the top's buffers bring the reset to ``u_part0``'s pin at
+4.2 ns, and the partition's reset tree takes 5.5 ns more to the match
+table's flops, against 7.7 ns required. Each level meets its own bound, but
+the two shares add up to more than the period allows. Every other path had positive slack. 132 drivers had no parasitics,
 all of them outputs that nothing reads (the frame buffers' port A data).
