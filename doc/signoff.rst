@@ -360,5 +360,6 @@ the synchronizer to every flop. The input delay starts at the clock's mean
 arrival (2.3 ns), the top's buffers bring the reset to ``u_part0``'s pin at
 4.2 ns, and the partition's reset tree takes 5.5 ns more to the match
 table's flops, against 7.7 ns required. Each level meets its own bound, but
-the two shares add up to more than the 8.0 ns bound. Every other path had positive slack. 132 drivers had no parasitics,
-all of them outputs that nothing reads (the frame buffers' port A data).
+the two shares add up to more than the 8.0 ns bound. Every other path had
+positive slack. 132 drivers had no parasitics, all of them outputs that
+nothing reads (the frame buffers' port A data).
