@@ -6,6 +6,8 @@ Zilinar-ENC
 
    plan
    interface
+   verification
    implementation
+   signoff
    design_review
    integration
