@@ -10,7 +10,7 @@ TOP := $(FLOW_BUILD)/enc_top
 
 RTL_FILES ?= rtl/enc_pkg.sv $(filter-out rtl/enc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LIBERTY := $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib))
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) tools/layout.tcl
 
 .SECONDARY:
 
@@ -144,7 +144,7 @@ signoff-early: place
 	$(SIGNOFF) signoff/enc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/enc_top.early
 
 # the landing checks
-ci: model-check signoff-bench place route check-cells check-floorplan signoff-early
+ci: model-check signoff-bench place route equiv check-cells check-floorplan signoff-early
 
 .PHONY: signoff-bench signoff-early ci
 

@@ -10,8 +10,7 @@ detailed_placement
 # trees for clk and ring_clk
 # Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks.
 buffer_small_clocks {clk ring_clk} sg13g2_buf_4
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -apply_ndr none
+build_clock_trees $cts_cluster_size $cts_max_skew
 report_cts
 detailed_placement
 

@@ -6,7 +6,7 @@ source $flow_dir/lib/eco.tcl
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+check_routed_drc $build_dir/final_drc.rpt
 check_antennas -report_file $build_dir/final_antenna.rpt
 
 report_modes final

@@ -11,7 +11,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # scan_en tree and the new loads
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 30 -cap_margin 20
+repair_limits -slew_margin 30 -cap_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,8 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The partitions' clock pins carry their insertion delay in their timing views,
 # so the tree delays the strip's registers to meet them.
 buffer_small_clocks {clk ring_clk} sg13g2_buf_4
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -apply_ndr none
+build_clock_trees $cts_cluster_size $cts_max_skew
 report_cts
 detailed_placement
 

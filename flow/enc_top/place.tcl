@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 # ports and electrical limits
 buffer_ports
-repair_design -case_ports -slew_margin 30 -cap_margin 20
+repair_limits -slew_margin 30 -cap_margin 20
 
 # legal placement
 detailed_placement

@@ -4,5 +4,5 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/8_route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/8_route_antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_routed
 report_stage_timing route

@@ -7,7 +7,7 @@ stitch_scan_chains $scan_chains $scan_column_width $build_dir/scan_chains.tsv st
 
 # scan_en tree and the new loads
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 30 -cap_margin 20
+repair_limits -slew_margin 30 -cap_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -18,7 +18,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::timing_model 1
 set ::clock_tree_built 1
 read_constraints
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_routed
 
 write_timing_model -library_name ${design}_$corner $abstract/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -118,7 +118,7 @@ proc sram_capture_clocks {inst} {
 }
 
 proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
+  return [rise_arrival $name]
 }
 
 # An SRAM clock pin must not arrive later than the registers that capture its

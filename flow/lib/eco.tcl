@@ -2,8 +2,7 @@
 # SRAM margin and held mux nets as before routing; a round reroutes only what it
 # touched.
 proc routed_repair {} {
-  global hold_margin sram_hold_margin imem_master setup_margin
-  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  global hold_margin sram_hold_margin imem_master
   set held {}
   if {[info exists imem_master]} {
     set held [address_mux_nets $imem_master A_ADDR* 2]
@@ -16,9 +15,8 @@ proc routed_repair {} {
     if {[llength [sram_clock_pins]] > 0} {
       set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [sram_clock_pins]
     }
-    extract_parasitics -for_timing -ext_model_file $rules
-    repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin \
-      -extract_args [list -ext_model_file $rules] -hold_args {-max_buffer_percent 2}
+    extract_routed
+    repair_routed 0.0 $hold_margin
   }
   foreach net $held {
     $net setDoNotTouch 0
@@ -27,15 +25,14 @@ proc routed_repair {} {
   if {[llength [sram_clock_pins]] > 0} {
     unset_clock_uncertainty -hold [sram_clock_pins]
   }
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_routed
 }
 
 # worst slack of each mode, from a fresh extraction
 proc report_modes {stage} {
-  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   foreach mode {shift func} {
     read_constraints $mode
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_routed
     puts [format "timing %s: setup %.3f, hold %.3f" $mode [worst_slack -max] [worst_slack -min]]
     report_checks -path_delay min -group_path_count 5 -format end > [stage_path $stage]_hold_$mode.rpt
   }

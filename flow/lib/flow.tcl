@@ -2,6 +2,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set build_dir $::env(BUILD_DIR)
+source $project_root/tools/layout.tcl
 set stage_order {floorplan grid place scan clock repair groute route eco final}
 set stage_files {
   floorplan 1_floorplan grid 2_grid place 3_place scan 4_scan clock 5_clock

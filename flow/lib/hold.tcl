@@ -103,6 +103,6 @@ proc repair_setup_both_modes {} {
   repair_timing -setup -setup_margin $setup_margin
   read_constraints shift
   estimate_parasitics $::parasitics_source
-  repair_timing -setup -few_cells -skip_size_down -skip_buffer_removal
+  repair_failing_setup
   read_constraints func
 }
