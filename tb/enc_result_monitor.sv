@@ -80,14 +80,23 @@ module enc_result_monitor
     restart_sequences();
   end
 
+  // Nothing is judged before rst_n has acted once, because the design starts
+  // from a random state. During rst_n the output must already be 0 at the
+  // first edge after the assertion.
+  bit reset_done = 1'b0;
+  bit in_reset = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      if (valid !== 1'b0)
+      if (in_reset && valid !== 1'b0)
         fail("res_valid_o is not 0 during rst_n");
+      in_reset <= 1'b1;
+      reset_done <= 1'b1;
       held_valid <= 1'b0;
       in_frame <= 1'b0;
-    end else begin
+    end else if (reset_done) begin
+      in_reset <= 1'b0;
       if (valid !== 1'b0 && valid !== 1'b1)
         fail("res_valid_o is unknown");
       if (held_valid && !(valid === 1'b1 && data === held_data && last === held_last))

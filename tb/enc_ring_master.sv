@@ -66,15 +66,19 @@ module enc_ring_master
     end
   end
 
+  // nothing leaving the ring is judged before ring_rst_n has acted once
+  bit reset_done = 1'b0;
+
   // a packet in flight is lost with the reset
   always @(negedge ring_rst_n) begin
+    reset_done = 1'b1;
     in_valid = 1'b0;
     outstanding.delete();
   end
 
   // responses
   always @(posedge ring_clk) begin
-    if (ring_rst_n && out_valid) begin
+    if (ring_rst_n && reset_done && out_valid === 1'b1) begin
       int index;
       index = -1;
       foreach (outstanding[i])

@@ -247,6 +247,8 @@ module enc_tb;
     irq_rise_edges[channel].delete();
   endfunction
 
+  bit verbose = $test$plusargs("verbose");
+
   `include "enc_tb_steps.svh"
   `include "enc_tb_expect.svh"
   `include "enc_test_smoke.svh"
@@ -260,7 +262,6 @@ module enc_tb;
 
   // run
   string test_name = "smoke";
-  bit verbose = $test$plusargs("verbose");
   initial begin
     void'($value$plusargs("test=%s", test_name));
     foreach (mode[c]) begin

@@ -13,21 +13,19 @@
   expected_t expected[SLOTS][$];
 
   function automatic void split_words(input string text, ref string fields[$]);
-    string field;
+    int start;
     fields.delete();
-    field = "";
-    for (int i = 0; i < text.len(); i++) begin
-      byte character;
-      character = text[i];
-      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
-        if (field.len() > 0)
-          fields.push_back(field);
-        field = "";
-      end else
-        field = {field, string'(character)};
+    start = -1;
+    for (int i = 0; i <= text.len(); i++) begin
+      bit blank;
+      blank = i == text.len() || text[i] == 8'd32 || text[i] == 8'd9 || text[i] == 8'd10 || text[i] == 8'd13;
+      if (!blank && start < 0)
+        start = i;
+      else if (blank && start >= 0) begin
+        fields.push_back(text.substr(start, i - 1));
+        start = -1;
+      end
     end
-    if (field.len() > 0)
-      fields.push_back(field);
   endfunction
 
   // records: frame CH SEQ STATUS LEN TRIG CYCLES STAMPS W0 ...

@@ -21,7 +21,7 @@
   // resets are asserted. A register behind a clock gate takes its reset from
   // that falling edge alone in simulation.
   task automatic power_on();
-    #(3.0 * ring_period + 1.0);
+    #(3.0 * ring_period + 1.3);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(reset_ns() + 17.3);

@@ -158,7 +158,7 @@
       end
     end
     for (int c = 0; c < channels; c++)
-      foreach (results.frames[c][i]) begin
+      for (int i = 0; i < results.frames[c].size(); i++) begin
         frame_t frame;
         frame = results.frames[c][i];
         check(frame.length == 3 && frame.status == 8'h55 && frame.words[0] == 1 && frame.words[2] == 3,

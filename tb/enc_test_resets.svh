@@ -26,7 +26,7 @@
   // frames of the traffic carry their own SEQ in R0
   function automatic void check_traffic(input string what);
     for (int c = 0; c < CHANNELS; c++)
-      foreach (results.frames[c][i]) begin
+      for (int i = 0; i < results.frames[c].size(); i++) begin
         frame_t frame;
         frame = results.frames[c][i];
         if (frame.length != 2 || frame.status != 8'h33 || frame.words[0] != 32'hF00D ||

@@ -2,7 +2,7 @@
   function automatic logic [31:0] model_position(input int channel, input int frame);
     logic [31:0] position;
     position = 32'd0;
-    foreach (expected[channel][i])
+    for (int i = 0; i < expected[channel].size(); i++)
       if (i <= frame && expected[channel][i].status[0] && expected[channel][i].length >= 2)
         position = expected[channel][i].words[1];
     return position;
