@@ -15,9 +15,10 @@ proc check_routed_drc {report} {
   detailed_route -check_only -output_drc $report
 }
 
-# setup repair that changes only cells of failing paths and never makes one smaller
-proc repair_failing_setup {} {
-  repair_timing -setup -few_cells -skip_size_down -skip_buffer_removal
+# setup repair that changes only cells of failing paths, never makes one smaller
+# and moves none
+proc repair_failing_setup {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells -skip_size_down -skip_buffer_removal -skip_cell_moves
 }
 
 # Buffers nets of ports under case analysis as well, which repair_design leaves
