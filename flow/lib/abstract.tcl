@@ -24,3 +24,16 @@ write_timing_model -library_name ${design}_$corner $abstract/${design}_$corner.l
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract/$design.lef
 }
+
+# Sign-off's antenna check counts the gate area behind a pin on every layer,
+# whatever layer the view names, so the view names none and the top's router
+# then repairs the nets into the partition by the same reading.
+if {$corner eq "slow"} {
+  set handle [open $abstract/$design.lef]
+  set text [read $handle]
+  close $handle
+  regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;} $text {\1 ;} text
+  set handle [open $abstract/$design.lef w]
+  puts -nonewline $handle $text
+  close $handle
+}

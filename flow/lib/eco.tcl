@@ -2,7 +2,7 @@
 # SRAM margin and held mux nets as before routing; a round reroutes only what it
 # touched.
 proc routed_repair {} {
-  global hold_margin sram_hold_margin imem_master
+  global hold_margin sram_hold_margin imem_master routed_setup_margin
   set held {}
   if {[info exists imem_master]} {
     set held [address_mux_nets $imem_master A_ADDR* 2]
@@ -16,7 +16,7 @@ proc routed_repair {} {
       set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [sram_clock_pins]
     }
     extract_routed
-    repair_routed 0.0 $hold_margin
+    repair_routed $routed_setup_margin $hold_margin
   }
   foreach net $held {
     $net setDoNotTouch 0

@@ -60,7 +60,10 @@ proc repair_hold_both_modes {} {
       set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [sram_clock_pins]
     }
     estimate_parasitics $::parasitics_source
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -warn_on_max_buffer_count
+    # In shift mode every func path looks slow enough to give up, so no cell
+    # is made smaller there.
+    set sizing [expr {$mode eq "shift" ? "-skip_size_down" : ""}]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -warn_on_max_buffer_count {*}$sizing
   }
   foreach net $held {
     $net setDoNotTouch 0
@@ -103,6 +106,6 @@ proc repair_setup_both_modes {} {
   repair_timing -setup -setup_margin $setup_margin
   read_constraints shift
   estimate_parasitics $::parasitics_source
-  repair_failing_setup
+  repair_failing_setup $setup_margin
   read_constraints func
 }
