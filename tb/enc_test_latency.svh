@@ -8,8 +8,11 @@
     int cables[2];
     int worst;
     int cases;
+    int tick_offset;
 
     cables = '{0, 123};
+    tick_offset = 0;
+    void'($value$plusargs("tick_offset=%d", tick_offset));
     worst = 0;
     cases = 0;
     ring.write(broadcast_reg(REG_RATE), 32'h2000);
@@ -20,7 +23,7 @@
         encoder(c, MODE_TOGGLE, cables[k]);
         phase_ns[c] = 0.25 + 0.5 * c;
       end
-      ring.write(broadcast_reg(REG_DELAY), 32'(cables[k] + 4));
+      ring.write(broadcast_reg(REG_DELAY), 32'(cables[k] + 4 + tick_offset));
       cycles(4);
 
       for (int round = 0; round < 4; round++) begin

@@ -14,7 +14,7 @@ TB_CELLS := tb/sg13g2_slgcp_1.sv
 TB_RUNS := test=smoke test=ring test=resets test=sequencer test=latency test=frames test=snapshot \
 	test=workload
 
-.PHONY: bench bench-build bench-four-state
+.PHONY: bench bench-build bench-four-state bench-bad
 
 bench-build: $(TB_BUILD)/obj/bench
 
@@ -39,13 +39,36 @@ bench: $(TB_BUILD)/obj/bench
 		else echo "$$run: FAIL ($$(grep -v "^- \|^FIGURE " $$log | tail -n 2 | head -n 1))"; status=1; fi; \
 	done; exit $$status
 
-# short run from a random start in four states: no control output may be unknown after reset
+# Short runs in four states. The first starts the design from random values
+# in two states, the second from unknown values; after reset no control
+# output may be unknown.
 TB_SEED ?= 7
+TB_FOUR_STATE = $(SIMULATE_FOUR_STATE) -DFUNCTIONAL -Itb -Irtl --top enc_tb \
+	$(RTL_FILES) $(SRAM_MODELS) $(TB_CELLS) $(TB_FILES)
 
 bench-four-state: $(RTL_FILES) $(TB_FILES) $(TB_INCLUDES) $(TB_CELLS)
 	@mkdir -p $(TB_BUILD)/four_state
-	$(SIMULATE_FOUR_STATE) -DFUNCTIONAL -Itb -Irtl --top enc_tb $(call FOUR_STATE_RANDOM_START,$(TB_SEED),enc_top) \
-		$(RTL_FILES) $(SRAM_MODELS) $(TB_CELLS) $(TB_FILES) +test=smoke +period_ns=$(TB_PERIOD_NS) \
-		> $(TB_BUILD)/four_state/run.log 2>&1; \
-	status=$$?; tail -n 3 $(TB_BUILD)/four_state/run.log; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(TB_BUILD)/four_state/run.log)" = "BENCH PASS" ]
+	@status=0; \
+	$(TB_FOUR_STATE) $(call FOUR_STATE_RANDOM_START,$(TB_SEED),enc_top) +test=smoke +period_ns=$(TB_PERIOD_NS) \
+		> $(TB_BUILD)/four_state/random.log 2>&1; \
+	$(TB_FOUR_STATE) +test=smoke +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/four_state/unknown.log 2>&1; \
+	for run in random unknown; do \
+		log=$(TB_BUILD)/four_state/$$run.log; \
+		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "four-state $$run start: PASS"; \
+		else echo "four-state $$run start: FAIL ($$(tail -n 2 $$log | head -n 1))"; status=1; fi; \
+	done; exit $$status
+
+# the bench's own checks on inputs made to fail: each run must end in BENCH FAIL
+TB_BAD_CASES := $(wildcard tests/cases/tb/*.args)
+
+bench-bad: $(TB_BUILD)/obj/bench
+	@mkdir -p $(TB_BUILD)/bad
+	@status=0; for case in $(TB_BAD_CASES); do \
+		name=$$(basename $$case .args); log=$(TB_BUILD)/bad/$$name.log; \
+		case $$name in \
+			four_state_*) $(TB_FOUR_STATE) $$(cat $$case) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 ;; \
+			*) $(TB_BUILD)/obj/bench $$(cat $$case) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 ;; \
+		esac; \
+		if grep -q "^BENCH FAIL" $$log; then echo "$$name: caught ($$(grep -m 1 ERROR $$log | sed 's/^[0-9]* //'))"; \
+		else echo "$$name: NOT CAUGHT"; status=1; fi; \
+	done; [ -n "$(TB_BAD_CASES)" ] && exit $$status
