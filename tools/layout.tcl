@@ -4,11 +4,13 @@ proc extract_routed {} {
   extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 }
 
-# repair on extracted wires, rerouting what a round touched
+# Repair on extracted wires, rerouting what a round touched. Slew and load keep
+# 15% in hand, since sign-off extracts about 11% more capacitance.
 proc repair_routed {setup_margin hold_margin} {
   set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -hold_args {-max_buffer_percent 2}
+    -extract_args [list -ext_model_file $rules] -hold_args {-max_buffer_percent 2} \
+    -design_args {-slew_margin 15 -cap_margin 15}
 }
 
 proc check_routed_drc {report} {
