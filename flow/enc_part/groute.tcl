@@ -13,10 +13,10 @@ report_stage_timing 7_groute_before_repair
 # repair on global routes
 source $flow_dir/lib/hold.tcl
 set parasitics_source -global_routing
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 repair_setup_both_modes
 repair_hold_both_modes
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_groute_congestion.rpt
