@@ -36,3 +36,9 @@ proc build_clock_trees {cluster_size max_skew} {
 proc rise_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
+
+# Every port keeps a buffer of its own through later repairs, which sign-off
+# asks for at each port that switches.
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
