@@ -6,6 +6,7 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # ports and electrical limits
+keep_port_buffers
 buffer_ports
 repair_limits -slew_margin 30 -cap_margin 20
 
