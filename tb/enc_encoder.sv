@@ -284,7 +284,6 @@ module enc_encoder
     last_md = md;
   endfunction
 
-  // values of the cycle that this edge ends, then the input for the cycle it begins
   // loopback: enc_data_i follows enc_data_o in the same cycle
   always @(line_tx) begin
     logic value;
@@ -300,6 +299,8 @@ module enc_encoder
 
   int generation_seen = 0;
 
+  // a new set-up starts the model idle, then each edge records the cycle it
+  // ends and drives the input of the cycle it begins
   always @(posedge clk) begin
     logic value;
     if (generation[CHANNEL] != generation_seen) begin

@@ -80,7 +80,7 @@ module enc_result_monitor
     restart_sequences();
   end
 
-  // Nothing is judged before rst_n has acted once, because the design starts
+  // nothing is judged before rst_n has acted once, because the design starts
   // from a random state. During rst_n the output must already be 0 at the
   // first edge after the assertion.
   bit reset_done = 1'b0;

@@ -52,7 +52,7 @@ module enc_ring_master
     in_data = 32'd0;
   end
 
-  // Edges since release, counted at the edge itself. Packets are driven at the
+  // edges since release, counted at the edge itself. Packets are driven at the
   // falling edge, where the count is stable.
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n)
@@ -116,7 +116,7 @@ module enc_ring_master
     in_valid = 1'b0;
   endtask
 
-  // waits for the response to addr; dropped is set when the ring reset took the request
+  // waits for the response to addr, and sets dropped when the ring reset took the request
   task automatic receive(input logic [15:0] addr, output logic [1:0] kind, output logic [31:0] data,
                          output bit dropped);
     int waited;

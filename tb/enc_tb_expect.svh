@@ -76,7 +76,7 @@
       fail($sformatf("%s holds no frames", path));
   endtask
 
-  // compares one channel's frames with the model's; returns the frames that matched
+  // compares one channel's frames with the model's and returns the number that matched
   function automatic int compare_channel(input int channel, input logic [31:0] trigger_stamps[$],
                                          input string scenario, ref longint lost);
     int matched;

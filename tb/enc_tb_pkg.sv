@@ -5,7 +5,7 @@ package enc_tb_pkg;
   localparam int CHANNELS = enc_pkg::ALL_CHANNELS;
   localparam logic [15:0] ALL_MASK = 16'((1 << CHANNELS) - 1);
 
-  // Per-channel arrays of queues are sized to a power of two, because the
+  // per-channel arrays of queues are sized to a power of two, because the
   // release of Verilator in use (5.046) loses entries of arrays of other sizes.
   localparam int SLOTS = 16;
 

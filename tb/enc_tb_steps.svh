@@ -15,7 +15,7 @@
     repeat (count) @(posedge ring_clk);
   endtask
 
-  // Both resets from power on, released a little apart and off the edges.
+  // both resets from power on, released a little apart and off the edges.
   // They are first held high for a few cycles of each clock, so that every
   // reset synchronizer leaves its random start and its output falls when the
   // resets are asserted. A register behind a clock gate takes its reset from
@@ -56,7 +56,7 @@
     ring_rst_n = 1'b1;
   endtask
 
-  // Scenarios of the model start from reset, so rst_n is pulsed first. A ring
+  // scenarios of the model start from reset, so rst_n is pulsed first. A ring
   // request that meets the reset is refused, so the ring waits it out.
   task automatic fresh_core();
     core_reset(reset_ns());
@@ -143,7 +143,7 @@
     set_reg(channel, REG_LINECFG, {16'd0, linecfg});
   endtask
 
-  // Inputs are driven at the falling edge, where the values of the cycle are
+  // inputs are driven at the falling edge, where the values of the cycle are
   // stable. The trigger is sampled 1 at the next rising edge (E0), and the
   // stamp returned is the time base that E0 samples.
   task automatic pulse_trigger(input int k, output logic [31:0] stamp, input int length = 4);

@@ -122,7 +122,7 @@
     end
   endtask
 
-  // Stores and a commit still queued when a STOP runs: the frame is published
+  // stores and a commit still queued when a STOP runs: the frame is published
   // whole and the stop finds no open frame, so no SEQ value is spent. Stores
   // with no commit are discarded by the stop, which spends one.
   task automatic frames_stop_with_queue();

@@ -1,4 +1,4 @@
-  // Pin to branch: each channel's encoder answers the leading edge with a new
+  // pin to branch: each channel's encoder answers the leading edge with a new
   // bit, landing at its own phase in the clock cycle (0.25 to 7.75 ns in
   // 0.5 ns steps). DELAY puts the tick in the cycle that begins when the bit
   // reaches the second synchronizer stage, which is the nominal case. The

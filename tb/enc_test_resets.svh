@@ -76,7 +76,7 @@
     ring.read_expect(top_addr(TOP_SNAP_SEQ), 32'd0, {what, ": SNAP_SEQ after rst_n"});
   endtask
 
-  // Ring requests back to back while a reset comes and goes. A request that
+  // ring requests back to back while a reset comes and goes. A request that
   // reaches its node while the node sees rst_n must be refused.
   bit ring_busy_loop = 1'b0;
   int ring_refused_in_reset = 0;
@@ -227,9 +227,9 @@
     check_core_cleared("both resets");
   endtask
 
-  // Triggers in the first cycles after rst_n. Whether the reset state of the
+  // triggers in the first cycles after rst_n. Whether the reset state of the
   // trigger register counts as 0 is not specified, so a trigger sampled 1 at
-  // the third edge is only reported; one sampled 0 at the third edge and 1 at
+  // the third edge is only reported. One sampled 0 at the third edge and 1 at
   // the fourth must be taken.
   task automatic resets_first_trigger();
     logic [31:0] stamp;
@@ -259,9 +259,9 @@
     end
   endtask
 
-  // Each reset asserted at each cycle across a ring write of a setting. With
-  // rst_n the node must answer; with ring_rst_n it may drop the request but
-  // must not answer it later; the next request must be served.
+  // each reset asserted at each cycle across a ring write of a setting. With
+  // rst_n the node must answer. With ring_rst_n it may drop the request but
+  // must not answer it later. The next request must be served.
   task automatic resets_across_handshake();
     string names[3];
     names = '{"rst_n", "ring_rst_n", "both resets"};
@@ -318,7 +318,7 @@
     end
   endtask
 
-  // A reset during program writes: only the word being written may be lost.
+  // a reset during program writes: only the word being written may be lost.
   int word_in_flight = -1;
   int words_sent = 0;
 

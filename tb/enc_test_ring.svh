@@ -252,9 +252,9 @@
     $display("ring: %0d transactions, %0d error responses", ring.transactions, ring.error_responses);
   endtask
 
-  // A start pulse in each cycle around a program write and a program read of
+  // a start pulse in each cycle around a program write and a program read of
   // the same channel. The access either finds the channel started and is
-  // refused, or completes while the start is held; word 0 runs first.
+  // refused, or completes while the start is held. Word 0 runs first.
   task automatic start_around_access();
     logic [31:0] words[$];
     logic [31:0] stored;

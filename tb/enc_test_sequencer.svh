@@ -224,7 +224,7 @@
                       distance(data_out_edges[3], i, i + 1), costs[i] + 1));
   endtask
 
-  // Dispatch on eight received bits (0x2C) at each distance from the last
+  // dispatch on eight received bits (0x2C) at each distance from the last
   // shift, one variant a channel. Entries for the value one bit short (0x16)
   // and one bit too far (0x58, 0x59) catch a look-up on the wrong register.
   task automatic sequencer_dispatch_received();

@@ -21,7 +21,7 @@
     end
   endtask
 
-  // Positions reach the snapshot unit while the result stream is stalled, and
+  // positions reach the snapshot unit while the result stream is stalled, and
   // no frame interrupt is set before the frame's last beat is taken.
   task automatic snapshot_stalled();
     logic [31:0] stamp;
@@ -131,7 +131,7 @@
     ring.read_expect(top_addr(TOP_IRQ_STATUS), 32'd0, "IRQ_STATUS after its clear");
   endtask
 
-  // An IRQ set swept across a ring clear of the same bit. Each try starts at
+  // an IRQ set swept across a ring clear of the same bit. Each try starts at
   // the same phase of both clocks, so only the set moves. Where the set falls
   // in the clear's cycle the set wins and irq_o never falls.
   task automatic snapshot_irq_race();

@@ -1,4 +1,4 @@
-  // a trigger raised in cycle n for length cycles; returns the time base of cycle n
+  // a trigger raised in cycle n for length cycles, giving back the time base of cycle n
   task automatic raise_trigger(input int k, input longint cycle, input int length, output logic [31:0] stamp);
     while (edge_count < cycle)
       @(negedge clk);

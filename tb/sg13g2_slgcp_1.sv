@@ -1,4 +1,4 @@
-// behaviour of the kit's clock gate for the bench's own builds; sign-off takes it from Liberty
+// the kit's clock gate for the bench's own builds (sign-off makes its model from Liberty)
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic GATE,
