@@ -3,11 +3,14 @@ Implementation
 
 Each level of Zilinar-ENC is built from its RTL by make, in the same steps:
 synthesis to a gate netlist, a floorplan with the scan flops swapped in, the
-power grid, placement, and later the clock tree, routing and ECOs. Every
-layout stage saves a database and a DEF, and make starts again from the
-first stage whose script, settings or input changed. The partition is built
-first, and its abstract (LEF and Liberty views) is the partition that the top
-places four times. Which tool runs each step is given in ``tools/README.rst``.
+power grid, placement, scan stitching, the clock tree, timing and hold
+repair, global and detailed routing, an ECO on the routed database, and fill.
+Every layout stage saves a database, a DEF and a netlist, and make starts
+again from the first stage whose script or input changed. A change in
+``flow/lib/`` or a level's settings starts that level from its floorplan. The
+partition is built first, and its abstract (LEF and Liberty views) from the
+routed partition is the block that the top places four times. Which tool runs
+each step is given in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -22,21 +25,74 @@ places four times. Which tool runs each step is given in ``tools/README.rst``.
      - ``build/flow/LEVEL/1_floorplan``, ``2_grid`` and ``3_place``, each as
        ``.odb``, ``.def`` and ``.v``, with timing reports and a picture of
        the placement
+   * - ``make clock-part``, ``make clock-top``
+     - the stages up to ``5_clock``, with ``scan_chains.tsv``
+   * - ``make route-part``, ``make route-top``, ``make route``
+     - the stages up to ``8_route``, the detailed routes
+   * - ``make final-part``, ``make final-top``
+     - ``9_eco`` and ``final`` (``.odb``, ``.def``, ``.v``) with a picture,
+       and for the partition its abstract
    * - ``make abstract-part``
      - ``build/flow/enc_part/abstract/``: ``enc_part.lef`` and
        ``enc_part_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``make gds``
+     - ``build/flow/LEVEL/final.gds`` for both levels
+   * - ``make final``
+     - everything above, both levels
    * - ``make check-cells``
      - every netlist and DEF written so far, at both levels, against the list
    * - ``make check-floorplan``
-     - both placed DEFs against the floorplan and scan targets
-   * - ``make clock-part``, ``make eco-part`` and the top's
-     - not yet run: these stages stop with a message
+     - both routed DEFs against the floorplan and scan targets, and the bad
+       cases in ``tests/cases/floorplan/``
 
 The flow's Tcl files are in ``flow/``. ``flow/lib/`` holds what both levels
-share (reading views, saving stages, tracks, the scan swap, the abstract and
-the picture), and ``flow/enc_part/`` and ``flow/enc_top/`` hold each level's
-settings (``setup.tcl``) and its ``floorplan``, ``grid``, ``place``,
-``clock`` and ``eco`` stages. Runs use 8 threads unless ``THREADS`` is set.
+share (reading views, saving stages, tracks, scan, clock, hold, antenna and
+ECO procedures, the abstract, the picture and the GDS merge), and
+``flow/enc_part/`` and ``flow/enc_top/`` hold each level's settings
+(``setup.tcl``) and a script for each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Work
+   * - ``floorplan``
+     - ``1_floorplan``
+     - outline, macros, pins, scan flop swap
+   * - ``grid``
+     - ``2_grid``
+     - power grid
+   * - ``place``
+     - ``3_place``
+     - global placement, port buffers, electrical repair, legal placement
+   * - ``scan``
+     - ``4_scan``
+     - chains stitched by placement, ``scan_en`` tree
+   * - ``clock``
+     - ``5_clock``
+     - clock gates placed, trees for ``clk`` and ``ring_clk``, chains
+       reordered by leaf, SRAM clock check
+   * - ``repair``
+     - ``6_repair``
+     - SDC read with the tree built, setup repair, hold repair at both
+       corners in both modes, legal placement
+   * - ``groute``
+     - ``7_groute``
+     - diodes at the partitions' pins (top), global route, repair on global
+       routes, antenna repair
+   * - ``route``
+     - ``8_route``
+     - detailed route, antenna check, extraction
+   * - ``eco``
+     - ``9_eco``
+     - setup and hold repair on extracted wires, rerouting what changed
+   * - ``final``
+     - ``final``
+     - fill cells, DRC and antenna checks, timing of both modes
+
+The stages from ``repair`` on read the slow and the fast corner. Runs use 8
+threads unless ``THREADS`` is set.
 
 Cell list
 ---------
@@ -248,13 +304,20 @@ as macros, and the top with ``enc_part`` as a black box.
 Partition floorplan
 -------------------
 
-The core is 2,116 sites by 349 rows (1,015.68 x 1,319.22 um) inside margins
-of 5.28 and 7.56 um, which puts the die at 1,026.24 x 1,334.34 um and keeps
-the die's corner on the origin. With ``CHANNELS`` = 3 the macros take
-299,116 um2, so at the 66% target the routed partition holds
-0.66 x 1,339,905 - 299,116 = 585,200 um2 of standard cells. The placed
-partition stands at 63.9%, which leaves about 2 points for the clock tree,
-hold repair and timing repair.
+The outline is set from the routed partition. A first routed run on the
+outline of the first placement (2,116 sites by 349 rows) gave 574,800 um2 of
+standard cells, fill excluded, besides the macros' 299,116 um2. At the 66%
+target that needs
+
+   (574,800 + 299,116) / 0.66 = 1,324,100 um2
+
+of core, or 1,009 x 1,312 um at 1.3 times as tall as wide. The core is 2,108
+sites by 347 rows (1,011.84 x 1,311.66 um, 1,327,190 um2), which keeps about
+2,000 um2 for the ECO, inside margins of 5.28 and 7.56 um. The die is
+1,022.40 x 1,326.78 um, with its corner on the origin. The routed partition
+stands at 65.9%. Of the 18,900 um2 that it gains after placement, the clock
+trees take about 13,000 and hold repair 6,300, while timing repair gives some
+back.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +358,9 @@ Top floorplan
 The top places the four partitions by master name and orders them by
 instance name, ``u_part0`` to ``u_part3`` from west to east, 30 um above the
 south edge with 30 um channels between them and along the west and east
-edges. A 30 um channel separates them from the strip, which is 180 um tall.
-This gives a die of 4,255.20 x 1,576.26 um (6.71 mm2). Only the strip and
+edges. A 30 um channel separates them from the strip, which is 110 um tall
+as planned. This gives a die of 4,239.84 x 1,496.88 um (6.35 mm2), and the
+top's routed cells fill 53% of the rows. Only the strip and
 the band under the partitions keep rows: the band holds the buffers of the
 encoder ports, and the channels stay plain. Each encoder pin is placed
 straight under the partition pin that drives it. ``trig_i`` and ``tbase_i``
@@ -365,9 +429,52 @@ Scan
 After the floorplan and before the grid, every flop is swapped for its scan
 twin (``dfrbpq`` to ``sdfrbpq``, ``dfrbp`` to ``sdfrbp``) by database edits,
 keeping its name and nets. ``SCE`` is joined to ``scan_en``. Until the chains
-are stitched after the first placement, each flop's ``SCD`` takes its own
-``Q``. The clock gates come from the RTL and stay in the netlist. Placement
-repair buffers ``scan_en`` although it is under case analysis.
+are stitched after placement, each flop's ``SCD`` takes its own ``Q``. The
+clock gates come from the RTL and stay in the netlist. Placement repair
+buffers ``scan_en`` although it is under case analysis, and the scan stage
+repeats that repair once the chains add their loads.
+
+The scan stage finds each flop's clock by tracing its clock pin back to a
+port. The ``ring_clk`` flops form chain 7. The ``clk`` flops are sorted by
+height and cut into seven bands of equal count, and the band nearest the
+south edge takes the chain whose ``scan_in`` pin is lowest. Inside a band the
+flops are taken in columns 30 um wide, west to east, up one column and down
+the next, and inside a column the flops of one clock net are kept together.
+A chain whose last flop would be a synchronizer's first stage (``stage1``)
+ends on the flop before it instead. Every ``scan_in`` port gets a buffer,
+and the last flop drives the ``scan_out`` port buffer, whose tie cell is
+removed.
+
+Once the tree is built, each chain is ordered again over the same flops,
+now grouped by their leaf nets, keeping its start and end. In the routed
+partition 72% of neighbouring flops share a leaf (56% before the second
+ordering), and at the top 54%. Hold repair covers the rest.
+
+The top's chain k starts at ``scan_in[k]`` and ends at ``u_part0``'s
+``scan_in[k]`` pin, so its columns run from east to west, towards that pin.
+The partitions are chained in the RTL, so ``scan_in[k]`` passes the top's
+chain and ``u_part0`` to ``u_part3`` before ``scan_out[k]``.
+
+Each level writes its order to ``build/flow/LEVEL/scan_chains.tsv``, a
+tab-separated file with the columns ``chain``, ``clock``, ``position`` and
+``instance``, the first flop at position 0, from which the scan shift
+simulation loads and flushes each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains 0 to 6 (``clk``)
+     - Chain 7 (``ring_clk``)
+   * - ``enc_part``
+     - 668 or 672 flops
+     - 146 flops
+   * - ``enc_top``
+     - 332 or 334 flops
+     - 125 flops
+   * - whole chain k at the top
+     - 334 + 4 x 672 = 3,022 flops
+     - 125 + 4 x 146 = 709 flops
 
 Placement
 ---------
@@ -376,31 +483,191 @@ Placement is timing driven at a target density of 0.70, which the placer
 raises where the cells need more. Port buffers are added after it, then
 electrical repair with 30% slew and 20% capacitance margins, legal placement
 and a local improvement. Without the margins the top left a register
-driving 0.40 pF at a slew just inside the Liberty limit of 2.5 ns. The stage ends with a slow-corner timing report in ``func``
-mode, with 5% OCV and the specification's uncertainty, and a picture.
+driving 0.40 pF at a slew just inside the Liberty limit of 2.5 ns. Every
+port keeps its buffer through the later repairs, because sign-off asks for a
+buffer at every port that switches, and a repair on global routes had
+removed the one of ``tbase_i[31]``. The stage ends with a slow-corner timing
+report in ``func`` mode, with 5% OCV and the specification's uncertainty, and
+a picture.
+
+Clock trees
+-----------
+
+Each channel's clock gate is first moved to the middle of the registers it
+drives. The trees of ``clk`` and ``ring_clk`` are then built with leaves of
+at most 8 sinks, which Liberty's fanout limit of 8 requires, and a skew
+limit of 0.15 ns. A clock with ten sinks or fewer gets a buffer at its root
+first, because the tree builder may leave such a clock without a tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sinks
+     - Buffers
+     - Latency (ns, estimate)
+   * - ``enc_part``
+     - ``clk``
+     - 4,705
+     - 768
+     - 1.40 to 1.50
+   * - ``enc_part``
+     - ``ring_clk``
+     - 146
+     - 23
+     - 0.57 to 0.58
+   * - ``enc_top``
+     - ``clk``
+     - 2,340, four of them partition pins
+     - 396
+     - 0.83 at the partitions' pins, up to 2.31 at the strip's registers
+   * - ``enc_top``
+     - ``ring_clk``
+     - 129
+     - 38
+     - 0.73 to 1.21
+
+An SRAM's clock pin must not arrive later than the registers that take its
+read data (found through at most two cells from the data pins). The clock
+stage compares the arrivals, and moves a late SRAM clock pin one level up its
+tree where that level has room. In the routed partition every SRAM clock pin
+arrives 20 to 60 ps before its earliest capture register, so none is moved.
+
+At the top the partitions' clock pins carry the insertion delay that their
+views give (about 1.2 ns for ``clk``), and the tree delays the strip's
+registers to meet it.
+
+Timing and hold repair
+----------------------
+
+After the tree the SDC is read again with ``clock_tree_built`` = 1, so that
+the clocks are propagated and the port budgets follow the tree. Setup is
+repaired in ``func`` mode with a margin (0.05 ns in the partition, 0.3 ns at
+the top), then in ``shift`` mode on failing paths alone, without making or
+moving a cell that would cost ``func`` its slack. Hold is repaired at the
+slow and the fast corner, in both modes, with 0.02 ns of margin, using the
+delay cell ``sg13g2_dlygate4sd3_1`` and buffers.
+
+The SRAMs' inputs get 0.1 ns more hold margin than the rest. The repair runs
+with the hold uncertainty of the SRAMs' clock pins raised by that much, and
+the SDC's value is restored after it.
+
+On the instruction SRAMs' ``A_ADDR`` pins the delay must go on the short legs
+ahead of the next-address mux, not after it on the branch path. While hold is
+repaired, the nets from each ``A_ADDR`` pin back through the last two levels
+of logic (buffers and inverters do not count) are held unchanged, so that the
+repair puts its cells on the mux's inputs. Without this, every ``A_ADDR``
+pin of the first routed run had a buffer or delay cell straight in front of
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold cells
+     - Area (um2)
+     - Share of cell area
+   * - ``enc_part``
+     - 538
+     - 6,254
+     - 1.09%
+   * - ``enc_top``
+     - 83
+     - 815
+     - 0.31%
+
+Routing
+-------
+
+Global routing holds back capacity for the detailed router: 65% of Metal2,
+50% of Metal3 and 15% above in the partition, and 50%, 30% and 15% at the
+top, whose strip is sparse. The stage repairs setup, hold and the electrical
+limits (30% slew and 20% capacitance margins) on the global routes. At the top, long wires also get repeaters every 400 um, because the
+strip's register read mux and the time base run across the whole strip. The
+global router reports no edge over its tracks, only over the reduced
+capacity (partition: 140 edges, top: 900).
+
+At the top a diode (``sg13g2_antennanp``) is placed beside every partition
+input and beside every gate that a partition drives, before global routing,
+because the partitions' gates are known to the top only through their LEF.
+``repair_antennas`` then repairs what global routing leaves with a 10%
+margin, and the detailed router repairs the rest with bridges.
+
+Detailed routing ends with no violation at both levels.
+
+ECO and fill
+------------
+
+The ``eco`` stage repairs setup and hold on extracted wires, in both modes,
+with the same SRAM margin and held mux nets, and reroutes only what it
+changed. It aims at a setup margin of 0.3 ns in the partition and 0.7 ns at
+the top, and keeps 15% of the slew and capacitance limits in hand, because
+sign-off's slow corner extracts about 11% more resistance and capacitance
+than the flow's rules. On the long wires from the strip to ``u_part0`` this
+cost 0.56 ns, and on the partition's ring read mux 0.6 ns.
+
+The ``final`` stage fills the rows with ``sg13g2_fill_1`` to ``fill_8`` only,
+since the kit's decap cells break Metal1 spacing, joins their supply pins,
+and checks placement, DRC and antennas once more.
+
+The GDS is merged by ``flow/lib/gds.py`` in KLayout. It reads the final DEF
+with the technology LEF, the cell LEF and the SRAMs' LEFs given by full path,
+and fills every cell from the platform's cell GDS and the kit's SRAM GDS. At
+the top the partition's ``final.gds`` is read first. The script fails if a
+placed cell is left without a layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``enc_part``
+     - ``enc_top``
+   * - database
+     - ``build/flow/enc_part/final.odb``
+     - ``build/flow/enc_top/final.odb``
+   * - DEF
+     - ``build/flow/enc_part/final.def``
+     - ``build/flow/enc_top/final.def``
+   * - netlist
+     - ``build/flow/enc_part/final.v``
+     - ``build/flow/enc_top/final.v``
+   * - GDS
+     - ``build/flow/enc_part/final.gds``
+     - ``build/flow/enc_top/final.gds``
+   * - scan order
+     - ``build/flow/enc_part/scan_chains.tsv``
+     - ``build/flow/enc_top/scan_chains.tsv``
 
 Partition abstract
 ------------------
 
-The top reads the partition as ``enc_part.lef`` (written from the placed
-partition, every used layer blocked but its pins) and one Liberty view per
-corner. Each view is written in a session of its own, with only that
-corner's libraries loaded, from the SDC without port drivers
-(``timing_model`` = 1). A view from a placed partition has ideal clocks, so
-figures at the top rest on an estimate until the partition is routed.
+The top reads the partition as ``enc_part.lef`` (written from the final
+routed partition, every used layer blocked but its pins) and one Liberty view
+per corner. Each view is written in a session of its own, with only that
+corner's libraries loaded and the routed wires extracted, from the SDC
+without port drivers (``timing_model`` = 1) and with the tree built, so the
+views carry the partition's clock insertion delay. The LEF's gate area
+behind each input names no layer, because sign-off's antenna check counts it
+on every layer. With the layer named, the top's router left two nets into
+``u_part0`` over the ratio limit on Metal4.
 
 Run time
 --------
 
-``make place`` from a clean build folder, with the cell list, synthesis of
-both levels and the partition's abstract, takes 20 to 25 s on 8 threads.
-``make check-cells`` takes 5 s for every netlist and DEF of both levels.
+``make final`` from a clean build folder, with the cell list, synthesis of
+both levels, every layout stage, the abstract and both GDS files, takes
+about 1 min 45 s on 8 threads. ``make route``, which CI runs, stops before
+the ECO and takes about 1 min 20 s, since the top needs the final partition's
+abstract. Placement stages take 2 to 6 s each, detailed routing 5 s and the
+ECO 6 to 7 s at each level. ``make check-cells`` takes 5 s for every netlist
+and DEF of both levels.
 
 Checks
 ------
 
-``scripts/checks/check_floorplan.tcl`` reads a placed DEF and the level's
-``setup.tcl`` and checks:
+``scripts/checks/check_floorplan.tcl`` reads a placed or routed DEF and the
+level's ``setup.tcl`` and checks:
 
 - utilization, cells and macros over the core for the partition and the
   top's cells over its rows, against the 66% target, with the figure printed;
@@ -409,7 +676,15 @@ Checks
 - the SRAMs' places and orientations, and the partitions' places and
   channels;
 - the routing layers against the specification's top layer;
-- every flop a scan flop, and eight chains from ``scan_in`` once stitched.
+- every flop a scan flop;
+- once stitched, each chain traced from ``scan_in[k]`` through ``SCD`` and
+  ``Q``, across buffers, inverters and delay cells, to ``scan_out[k]`` (at
+  the top to ``u_part0``'s ``scan_in[k]``), on one clock, not ending on a
+  synchronizer's first stage, every scan flop on a chain, and the order equal
+  to ``scan_chains.tsv`` beside the DEF.
 
 It exits with 1 on a failure and 2 when it cannot read its inputs.
-``tests/cases/floorplan/enc_part_misplaced.def`` fails it.
+``tests/cases/floorplan/enc_part_misplaced.def`` and
+``enc_part_bad_chain.def`` (a chain that changes clock, ends on a
+synchronizer's first stage and leaves a flop out) fail it, and
+``make check-floorplan`` runs both.

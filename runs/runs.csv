@@ -5,3 +5,35 @@ first-placement,enc_part,placement,33ec03f,43310,,6341,731798,80.6,0.513,0.000,-
 first-placement,enc_top,placement,33ec03f,13648,,2885,273042,33.3,1.234,0.000,0.295,0.099,,5,first-placement.rst
 three-channels,enc_part,placement,6693e8d,32978,27092,4846,556997,63.9,0.335,0.000,-0.639,0.098,,6,three-channels.rst
 three-channels,enc_top,placement,6693e8d,11736,9012,2461,233684,29.1,0.180,0.000,0.297,0.100,,5,three-channels.rst
+routed,enc_part,placement,6693e8d,32874,,4846,556106,64.4,0.518,0.000,-0.639,0.099,,5,routed.rst
+routed,enc_part,scan,6693e8d,32973,,4846,556910,64.5,0.518,0.000,-0.655,,,1,routed.rst
+routed,enc_part,clock tree,6693e8d,33764,,4846,569953,65.5,0.514,0.000,-0.626,,,5,routed.rst
+routed,enc_part,repair,6693e8d,33796,,4846,572615,65.7,0.514,0.000,0.028,,,6,routed.rst
+routed,enc_part,global route,6693e8d,34088,,4846,574711,65.8,0.528,0.000,0.038,0,,8,routed.rst
+routed,enc_part,detailed route,6693e8d,34088,,4846,574711,65.8,0.526,0.000,0.065,0,0,5,routed.rst
+routed,enc_part,eco,6693e8d,34100,,4846,574802,65.8,0.526,0.000,0.076,0,0,7,routed.rst
+routed,enc_part,final,6693e8d,34100,,4846,574802,65.8,0.526,0.000,0.076,0,0,3,routed.rst
+routed,enc_top,placement,6693e8d,12000,,2461,236319,47.7,0.273,0.000,0.286,0.099,,2,routed.rst
+routed,enc_top,scan,6693e8d,12154,,2461,237703,48.0,0.142,0.000,0.289,,,1,routed.rst
+routed,enc_top,clock tree,6693e8d,12559,,2461,243780,49.2,-0.841,-3.392,0.044,,,1,routed.rst
+routed,enc_top,repair,6693e8d,12594,,2461,241992,48.8,1.010,0.000,0.048,,,6,routed.rst
+routed,enc_top,global route,6693e8d,15886,,2461,263802,53.2,0.254,0.000,0.120,0,,8,routed.rst
+routed,enc_top,detailed route,6693e8d,15891,,2461,263829,53.2,-0.635,-5.970,0.128,0,0,5,routed.rst
+routed,enc_top,eco,6693e8d,15894,,2461,263905,53.2,0.095,0.000,0.125,0,0,6,routed.rst
+routed,enc_top,final,6693e8d,15894,,2461,263905,53.2,0.095,0.000,0.125,0,0,2,routed.rst
+signoff-margins,enc_part,placement,6693e8d,32874,,4846,556106,64.4,0.518,0.000,-0.639,0.099,,5,signoff-margins.rst
+signoff-margins,enc_part,scan,6693e8d,32973,,4846,556910,64.5,0.518,0.000,-0.655,,,1,signoff-margins.rst
+signoff-margins,enc_part,clock tree,6693e8d,33764,,4846,569953,65.5,0.514,0.000,-0.626,,,7,signoff-margins.rst
+signoff-margins,enc_part,repair,6693e8d,33792,,4846,572632,65.7,0.514,0.000,0.028,,,6,signoff-margins.rst
+signoff-margins,enc_part,global route,6693e8d,34101,,4846,574909,65.9,0.528,0.000,0.021,0,,8,signoff-margins.rst
+signoff-margins,enc_part,detailed route,6693e8d,34101,,4846,574909,65.9,0.525,0.000,0.029,0,0,4,signoff-margins.rst
+signoff-margins,enc_part,eco,6693e8d,34115,,4846,575005,65.9,0.525,0.000,0.075,0,0,10,signoff-margins.rst
+signoff-margins,enc_part,final,6693e8d,34115,,4846,575005,65.9,0.525,0.000,0.075,0,0,4,signoff-margins.rst
+signoff-margins,enc_top,placement,6693e8d,12011,,2461,236061,47.6,-0.795,-0.795,0.301,0.100,,3,signoff-margins.rst
+signoff-margins,enc_top,scan,6693e8d,12101,,2461,236832,47.8,-0.003,-0.003,0.301,,,0,signoff-margins.rst
+signoff-margins,enc_top,clock tree,6693e8d,12535,,2461,243359,49.1,-0.356,-3.635,0.117,,,2,signoff-margins.rst
+signoff-margins,enc_top,repair,6693e8d,12715,,2461,243444,49.1,1.469,0.000,0.059,,,6,signoff-margins.rst
+signoff-margins,enc_top,global route,6693e8d,15847,,2461,264625,53.4,0.952,0.000,0.112,0,,9,signoff-margins.rst
+signoff-margins,enc_top,detailed route,6693e8d,15851,,2461,264647,53.4,0.025,0.000,0.109,0,0,5,signoff-margins.rst
+signoff-margins,enc_top,eco,6693e8d,15855,,2461,264761,53.4,0.719,0.000,0.107,0,0,8,signoff-margins.rst
+signoff-margins,enc_top,final,6693e8d,15855,,2461,264761,53.4,0.719,0.000,0.107,0,0,2,signoff-margins.rst
