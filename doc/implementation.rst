@@ -583,10 +583,11 @@ Routing
 Global routing holds back capacity for the detailed router: 65% of Metal2,
 50% of Metal3 and 15% above in the partition, and 50%, 30% and 15% at the
 top, whose strip is sparse. The stage repairs setup, hold and the electrical
-limits (30% slew and 20% capacitance margins) on the global routes. At the top, long wires also get repeaters every 400 um, because the
-strip's register read mux and the time base run across the whole strip. The
-global router reports no edge over its tracks, only over the reduced
-capacity (partition: 140 edges, top: 900).
+limits (30% slew and 20% capacitance margins) on the global routes. At the
+top, long wires also get repeaters every 400 um, because the strip's
+register read mux and the time base run across the whole strip. The global
+router reports no edge over its tracks, only over the reduced capacity
+(partition: 140 edges, top: 900).
 
 At the top a diode (``sg13g2_antennanp``) is placed beside every partition
 input and beside every gate that a partition drives, before global routing,
@@ -655,13 +656,13 @@ on every layer. With the layer named, the top's router left two nets into
 Run time
 --------
 
-``make final`` from a clean build folder, with the cell list, synthesis of
-both levels, every layout stage, the abstract and both GDS files, takes
-about 1 min 45 s on 8 threads. ``make route``, which CI runs, stops before
-the ECO and takes about 1 min 20 s, since the top needs the final partition's
-abstract. Placement stages take 2 to 6 s each, detailed routing 5 s and the
-ECO 6 to 7 s at each level. ``make check-cells`` takes 5 s for every netlist
-and DEF of both levels.
+``make route``, which CI runs, takes 1 min 16 s on 8 threads from a clean
+build folder, with the cell list and synthesis of both levels. It takes the
+partition to its final database and abstract, since the top is placed with
+them, and the top to its detailed routes. ``make final`` then adds 34 s for
+the top's ECO and fill and both GDS files. Each layout stage takes 1 to 10 s,
+detailed routing 4 to 5 s at each level. ``make check-cells`` takes 5 s for
+every netlist and DEF of both levels.
 
 Checks
 ------
