@@ -241,6 +241,19 @@ package enc_tb_pkg;
     return {OP_STORE, source, 8'd0, imm};
   endfunction
 
+  // one bit into a CRC of width bits, MSB first
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic data, input int width,
+                                           input logic [31:0] poly);
+    logic [31:0] mask;
+    logic feedback;
+    mask = width == 32 ? 32'hffffffff : (32'd1 << width) - 32'd1;
+    feedback = crc[width - 1] ^ data;
+    crc = (crc << 1) & mask;
+    if (feedback)
+      crc = crc ^ (poly & mask);
+    return crc;
+  endfunction
+
   // a match entry as the ring sees it
   function automatic logic [31:0] match_entry(input bit enable, input int target, input logic [15:0] value);
     return {7'd0, enable, 8'(target), value};

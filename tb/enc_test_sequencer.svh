@@ -320,6 +320,99 @@
     end
   endtask
 
+  // Forty received bits, the first thirty-two through the CRC, then every
+  // store source. One channel gets a good check value and one a bad one.
+  task automatic sequencer_datapath();
+    logic [31:0] words[$];
+    logic [39:0] received[2];
+    logic [31:0] crc[2];
+    int channels[2];
+    channels = '{CHANNELS - 3, CHANNELS - 2};
+
+    words = '{
+      ctl(FN_CRCINIT),
+      ctl(FN_RXCLR),
+      line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 40),
+      ldi(4'd0, 16'd32),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1, 1'b1),
+      djnz(0, 4),
+      ldi(4'd0, 16'd8),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1),
+      djnz(0, 7),
+      ctl(FN_POS, 16'd36),
+      ctl(FN_CRCCHK),
+      ldi(4'd1, 16'd0),
+      branch(C_CRC_OK, 0, 1'b1, 1'b1),
+      ldi(4'd1, 16'd1),
+      ldi(4'd2, 16'h1234),
+      ldi(4'd3, 16'hBEEF),
+      addi(2, 16'hFFFF),
+      store(S_RX_LOW),
+      store(S_RX_HIGH),
+      store(S_POS_LOW),
+      store(S_POS_HIGH),
+      ldi(D_TIMER, 16'd12),
+      wait_for(EV_TIMER),
+      store(S_CRC),
+      store(S_R32),
+      store(S_R10),
+      store(S_IMM, 16'hCAFE),
+      ldi(D_TIMER, 16'd12),
+      wait_for(EV_TIMER),
+      commit(8'h77),
+      wait_for(EV_IDLE),
+      stop()
+    };
+
+    foreach (channels[k]) begin
+      logic [31:0] data;
+      logic [31:0] value;
+      data = 32'hC3A5_1E69 ^ (32'(k) << 12);
+      value = 32'h5A;
+      for (int i = 31; i >= 0; i--)
+        value = crc_step(value, data[i], 8, 32'h07);
+      crc[k] = value ^ 32'hFF;
+      received[k] = {data, crc[k][7:0] ^ 8'(k)};
+      load_program(channels[k], words);
+      setup_line(channels[k], 16'h2000, 5, CFG_IDLE_HIGH | CFG_SEDGE);
+      set_reg(channels[k], REG_CRC_POLY, 32'h07);
+      set_reg(channels[k], REG_CRC_INIT, 32'h5A);
+      set_reg(channels[k], REG_CRC_XOR, 32'hFF);
+      set_reg(channels[k], REG_CRC_WIDTH, 32'd8);
+      pattern_encoder(channels[k], 64'(received[k]), 40);
+      results.forget(channels[k]);
+    end
+    foreach (channels[k])
+      start_channel(channels[k]);
+    cycles(800);
+
+    foreach (channels[k]) begin
+      int c;
+      logic [31:0] status;
+      logic [31:0] want[$];
+      c = channels[k];
+      wait_stopped(c);
+      get_reg(c, REG_STATUS, status);
+      check(status[ST_CRC_OK] == (k == 0), $sformatf("datapath: channel %0d CRC_OK is %b", c, status[ST_CRC_OK]));
+      ring.read_expect(reg_addr(c, REG_RX_LOW), received[k][31:0], "datapath: RX low");
+      ring.read_expect(reg_addr(c, REG_RX_HIGH), {24'd0, received[k][39:32]}, "datapath: RX high");
+      ring.read_expect(reg_addr(c, REG_POS_LOW), received[k][31:0], "datapath: POS low");
+      ring.read_expect(reg_addr(c, REG_POS_HIGH), {28'd0, received[k][35:32]}, "datapath: POS high");
+      ring.read_expect(reg_addr(c, REG_CRC), crc[k] ^ 32'hFF, "datapath: CRC");
+      want = '{received[k][31:0], {24'd0, received[k][39:32]}, received[k][31:0], {28'd0, received[k][35:32]},
+               crc[k], 32'hBEEF_1233, k == 0 ? 32'h0001_0000 : 32'h0, 32'hCAFE};
+      if (results.frames[c].size() != 1)
+        fail($sformatf("datapath: channel %0d delivered %0d frames", c, results.frames[c].size()));
+      else if (results.frames[c][0].length != want.size() || results.frames[c][0].status != 8'h77)
+        fail($sformatf("datapath: channel %0d frame of length %0d status %h", c, results.frames[c][0].length,
+                       results.frames[c][0].status));
+      else
+        foreach (want[i])
+          check(results.frames[c][0].words[i] == want[i], $sformatf("datapath: channel %0d word %0d is %h, expected %h",
+                                                                   c, i, results.frames[c][0].words[i], want[i]));
+    end
+  endtask
+
   task automatic test_sequencer();
     sequencer_model_waits();
     sequencer_model_dispatch();
@@ -327,4 +420,5 @@
     sequencer_tick_waits();
     sequencer_branch_costs();
     sequencer_dispatch_received();
+    sequencer_datapath();
   endtask
