@@ -233,7 +233,56 @@
     check(published > 0 && discarded > 0 && untouched > 0, "stop sweep did not reach every side of the burst");
   endtask
 
+  // a frame of no words, the open-frame condition, and a frame read back over the ring
+  task automatic frames_small();
+    logic [31:0] words[$];
+    logic [31:0] stored[$];
+    int channel;
+    bit ok;
+
+    fresh_core();
+    channel = 1;
+    words = '{
+      branch(C_OPEN, 4),
+      store(S_IMM, 16'h00A1),
+      branch(C_OPEN, 5),
+      store(S_IMM, 16'h0BAD),
+      stop(),
+      commit(8'h21),
+      commit(8'h12),
+      store(S_IMM, 16'h0011),
+      store(S_IMM, 16'h0022),
+      store(S_IMM, 16'h0033),
+      commit(8'h44),
+      stop()
+    };
+    load_program(channel, words);
+    results.forget(channel);
+    results.ready_mode = 2;
+    start_channel(channel);
+    wait_stopped(channel);
+
+    // the region holds headers and words in order from its first word
+    stored = '{32'h0000_2101, 32'h0000_00A1, 32'h0001_1200, 32'h0002_4403, 32'h11, 32'h22, 32'h33};
+    foreach (stored[i])
+      ring.read_expect(fbuf_addr(channel / PART_CHANNELS, 128 * (channel % PART_CHANNELS) + i), stored[i],
+                       $sformatf("frame buffer word %0d of channel %0d", i, channel));
+    results.ready_mode = 1;
+    results.wait_frames(channel, 3, 200, ok);
+    if (!ok)
+      fail($sformatf("small frames: channel %0d delivered %0d of 3 frames", channel, results.frames[channel].size()));
+    else begin
+      check(results.frames[channel][0].status == 8'h21 && results.frames[channel][0].length == 1 &&
+            results.frames[channel][0].words[0] == 32'hA1, "small frames: the frame opened by a store");
+      check(results.frames[channel][1].status == 8'h12 && results.frames[channel][1].length == 0 &&
+            results.frames[channel][1].seq == 1, "small frames: the frame of no words");
+      check(results.frames[channel][2].status == 8'h44 && results.frames[channel][2].length == 3 &&
+            results.frames[channel][2].seq == 2, "small frames: the frame after the empty one");
+    end
+  endtask
+
   task automatic test_frames();
+    frames_small();
     frames_trigger_start();
     frames_model_burst();
     frames_stop_with_queue();

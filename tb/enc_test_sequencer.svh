@@ -413,6 +413,55 @@
     end
   endtask
 
+  // TX shifted out one bit a launch edge, and SET of every setting from a program
+  task automatic sequencer_transmit();
+    logic [31:0] words[$];
+    logic [31:0] sent;
+    int channel;
+    channel = CHANNELS - 4;
+    words = '{
+      set(CF_RATE, 16'h2000),
+      set(CF_DELAY, 16'd3),
+      set(CF_LINECFG, {13'd0, 3'b001}),
+      set(4'd3, 16'h1357),
+      set(4'd4, 16'h2468),
+      set(4'd5, 16'h0A0B),
+      set(4'd6, 16'h0C0D),
+      set(4'd7, 16'h1111),
+      set(4'd8, 16'h2222),
+      set(4'd9, 16'd31),
+      set(CF_MATCH_MASK, 16'h00F0),
+      ldi(D_TX_HIGH, 16'hA5C3),
+      ldi(D_TX_LOW, 16'h0FF0),
+      ldi(4'd0, 16'd32),
+      line(1'b1, 1'b1, 1'b1, 1'b0, G_START, 32),
+      wait_for(EV_LAUNCH, BR_NEVER, 0, 1'b0, 1'b0, 1'b1),
+      djnz(0, 15),
+      wait_for(EV_IDLE),
+      stop()
+    };
+    load_program(channel, words);
+    fork
+      start_channel(channel);
+      for (int k = 0; k < 32; k++) begin
+        @(posedge enc_clk[channel]);
+        @(posedge clk);
+        @(negedge clk);
+        sent[31 - k] = enc_data_out[channel];
+      end
+    join
+    check(sent == 32'hA5C3_0FF0, $sformatf("transmit: enc_data_o carried %h after the launch edges", sent));
+    wait_stopped(channel);
+    ring.read_expect(reg_addr(channel, REG_RATE), 32'h2000, "SET RATE");
+    ring.read_expect(reg_addr(channel, REG_DELAY), 32'h3, "SET DELAY");
+    ring.read_expect(reg_addr(channel, REG_LINECFG), 32'h1, "SET LINECFG");
+    ring.read_expect(reg_addr(channel, REG_CRC_POLY), 32'h2468_1357, "SET CRC_POLY");
+    ring.read_expect(reg_addr(channel, REG_CRC_INIT), 32'h0C0D_0A0B, "SET CRC_INIT");
+    ring.read_expect(reg_addr(channel, REG_CRC_XOR), 32'h2222_1111, "SET CRC_XOR");
+    ring.read_expect(reg_addr(channel, REG_CRC_WIDTH), 32'd31, "SET CRC_WIDTH");
+    ring.read_expect(reg_addr(channel, REG_MATCH_MASK), 32'h00F0, "SET MATCH_MASK");
+  endtask
+
   task automatic test_sequencer();
     sequencer_model_waits();
     sequencer_model_dispatch();
@@ -421,4 +470,5 @@
     sequencer_branch_costs();
     sequencer_dispatch_received();
     sequencer_datapath();
+    sequencer_transmit();
   endtask
