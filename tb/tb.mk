@@ -10,9 +10,10 @@ TB_FILES := tb/enc_tb_pkg.sv tb/enc_tb_config.sv tb/enc_ring_master.sv tb/enc_re
 TB_INCLUDES := $(wildcard tb/*.svh)
 TB_CELLS := tb/sg13g2_slgcp_1.sv
 
-# the runs of the bench, as sign-off names them
-TB_RUNS := test=smoke test=ring test=resets test=sequencer test=latency test=frames test=snapshot \
-	test=workload
+# The runs of the bench, as sign-off names them. The second resets run starts
+# the design's registers and memories from random values.
+TB_RUNS := test=smoke test=ring test=resets test=resets,verilator+rand+reset+2,verilator+seed+5 \
+	test=sequencer test=latency test=frames test=snapshot test=workload
 
 .PHONY: bench bench-build bench-four-state bench-bad
 
@@ -39,9 +40,9 @@ bench: $(TB_BUILD)/obj/bench
 		else echo "$$run: FAIL ($$(grep -v "^- \|^FIGURE " $$log | tail -n 2 | head -n 1))"; status=1; fi; \
 	done; exit $$status
 
-# Short runs in four states. The first starts the design from random values
-# in two states, the second from unknown values; after reset no control
-# output may be unknown.
+# Short runs in four states. The first and the resets run start the design
+# from random values in two states, the second from unknown values. After
+# reset no control output may be unknown.
 TB_SEED ?= 7
 TB_FOUR_STATE = $(SIMULATE_FOUR_STATE) -DFUNCTIONAL -Itb -Irtl --top enc_tb \
 	$(RTL_FILES) $(SRAM_MODELS) $(TB_CELLS) $(TB_FILES)
@@ -50,12 +51,14 @@ bench-four-state: $(RTL_FILES) $(TB_FILES) $(TB_INCLUDES) $(TB_CELLS)
 	@mkdir -p $(TB_BUILD)/four_state
 	@status=0; \
 	$(TB_FOUR_STATE) $(call FOUR_STATE_RANDOM_START,$(TB_SEED),enc_top) +test=smoke +period_ns=$(TB_PERIOD_NS) \
-		> $(TB_BUILD)/four_state/random.log 2>&1; \
-	$(TB_FOUR_STATE) +test=smoke +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/four_state/unknown.log 2>&1; \
-	for run in random unknown; do \
+		> $(TB_BUILD)/four_state/smoke_random.log 2>&1; \
+	$(TB_FOUR_STATE) +test=smoke +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/four_state/smoke_unknown.log 2>&1; \
+	$(TB_FOUR_STATE) $(call FOUR_STATE_RANDOM_START,$(TB_SEED),enc_top) +test=resets +period_ns=$(TB_PERIOD_NS) \
+		> $(TB_BUILD)/four_state/resets_random.log 2>&1; \
+	for run in smoke_random smoke_unknown resets_random; do \
 		log=$(TB_BUILD)/four_state/$$run.log; \
-		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "four-state $$run start: PASS"; \
-		else echo "four-state $$run start: FAIL ($$(tail -n 2 $$log | head -n 1))"; status=1; fi; \
+		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "four-state $$run: PASS"; \
+		else echo "four-state $$run: FAIL ($$(tail -n 2 $$log | head -n 1))"; status=1; fi; \
 	done; exit $$status
 
 # the bench's own checks on inputs made to fail: each run must end in BENCH FAIL
