@@ -37,3 +37,5 @@ signoff-margins,enc_top,global route,6693e8d,15847,,2461,264625,53.4,0.952,0.000
 signoff-margins,enc_top,detailed route,6693e8d,15851,,2461,264647,53.4,0.025,0.000,0.109,0,0,5,signoff-margins.rst
 signoff-margins,enc_top,eco,6693e8d,15855,,2461,264761,53.4,0.719,0.000,0.107,0,0,8,signoff-margins.rst
 signoff-margins,enc_top,final,6693e8d,15855,,2461,264761,53.4,0.719,0.000,0.107,0,0,2,signoff-margins.rst
+leaf-order,enc_part,final,6693e8d,34005,,4846,574107,65.8,0.467,0.000,0.050,0,0,35,leaf-order.rst
+leaf-order,enc_top,final,6693e8d,15992,,2461,268437,54.2,0.457,0.000,0.115,0,0,40,leaf-order.rst
