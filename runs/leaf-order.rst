@@ -32,7 +32,7 @@ its own from the same RTL (6693e8d) and settings, and was not adopted.
      - +1.34
    * - top ``func`` setup after the repair stage (ns)
      - +1.47
-     - +1.42
+     - not recorded
      - -0.37
    * - top ``func`` setup, final (ns)
      - +0.72
