@@ -549,6 +549,12 @@ moving a cell that would cost ``func`` its slack. Hold is repaired at the
 slow and the fast corner, in both modes, with 0.02 ns of margin, using the
 delay cell ``sg13g2_dlygate4sd3_1`` and buffers.
 
+In ``shift`` mode ``scan_mode`` takes ``rst_n`` past the reset synchronizer
+to every reset pin, and the 8 ns bound starts at the mean clock arrival. At
+the top this leaves about 5.7 ns for a reset net that spans the 4.2 mm strip,
+which the routed top meets with 0.9 ns to spare in the flow's timing. The
+margin has moved by over 1 ns between runs with small changes elsewhere.
+
 The SRAMs' inputs get 0.1 ns more hold margin than the rest. The repair runs
 with the hold uncertainty of the SRAMs' clock pins raised by that much, and
 the SDC's value is restored after it.
