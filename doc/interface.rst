@@ -636,6 +636,8 @@ Store and commit
    their execute cycle. A store is accepted when the queue has room and the
    region has room for the word (and for the header word if the frame is not
    open yet), counting words of frames not yet sent and words still queued.
+   A frame's words count until its last beat has been transferred on the
+   partition's ``res_*`` port.
    Otherwise the store is dropped, ``OVERFLOW`` is set and the open frame is
    marked bad. A commit consumes the next ``SEQ`` value. It is accepted when
    the queue has room and the region has room for the header word, and then

@@ -34,11 +34,12 @@ module enc_packer
 
   localparam int OFFSET_BITS = FBUF_ABITS - CHAN_BITS;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     HEADER,
     LENGTH,
-    PAYLOAD
+    PAYLOAD,
+    DRAIN
   } state_t;
 
   // frame reader
@@ -191,10 +192,7 @@ module enc_packer
             remaining <= read_data[7:0];
             frame_words <= read_data[7:0] + 8'd1;
             if (read_data[7:0] == 8'd0) begin
-              state <= IDLE;
-              release_valid <= 1'b1;
-              release_chan <= current;
-              release_words <= 8'd1;
+              state <= DRAIN;
               read_ptr[current] <= offset;
             end else begin
               state <= PAYLOAD;
@@ -205,12 +203,19 @@ module enc_packer
           if (frame_issue) begin
             remaining <= remaining - 8'd1;
             if (remaining == 8'd1) begin
-              state <= IDLE;
-              release_valid <= 1'b1;
-              release_chan <= current;
-              release_words <= frame_words;
+              state <= DRAIN;
               read_ptr[current] <= offset + 1'b1;
             end
+          end
+        end
+        // The region's words stay counted until the frame's last beat has
+        // left the partition, so a stalled stream holds back new stores.
+        DRAIN: begin
+          if (res_valid_o && res_ready_i && res_last_o) begin
+            state <= IDLE;
+            release_valid <= 1'b1;
+            release_chan <= current;
+            release_words <= frame_words;
           end
         end
         default: begin
