@@ -81,8 +81,16 @@ set_output_delay {*}$on_ring -min 0.0 [get_ports ring_out_*]
 # resets
 set_input_delay {*}$on_clk 0.0 [get_ports rst_n]
 set_input_delay {*}$on_ring 0.0 [get_ports ring_rst_n]
+# In shift mode scan_mode bypasses the reset synchronizers and the raw
+# reset reaches every flop of both levels at the 50 ns test clock, so its
+# bound is 40% of that period there.
+if {$mode eq "shift"} {
+  set reset_bound 20.0
+} else {
+  set reset_bound 8.0
+}
 # the resets assert asynchronously and are released through a synchronizer in each level, so only their arrival is bounded
-set_max_delay 8.0 -from [get_ports {rst_n ring_rst_n}] -ignore_clock_latency
+set_max_delay $reset_bound -from [get_ports {rst_n ring_rst_n}] -ignore_clock_latency
 # no hold check on an asynchronous reset
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
