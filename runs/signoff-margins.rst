@@ -103,6 +103,11 @@ Results
      - +0.095
      - +0.719
 
+DRC (the kit's deck with the extra rules, density not checked) and LVS were
+then run on the final GDS of each level and passed. At the top the partitions
+are black boxes there, checked in the partition's own run. The kit's antenna
+deck in its stricter form was not run.
+
 The top's timing rests on the partition's Liberty views, so paths inside a
 partition are not in its figures (estimate). Not run here: lock, the bench,
-equivalence, structure, crossings, power, IR drop, DRC and LVS.
+equivalence, structure, crossings, power and IR drop.
