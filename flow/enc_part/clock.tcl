@@ -16,6 +16,7 @@ detailed_placement
 
 # chains again, now that the leaves are known
 restitch_scan_chains $build_dir/scan_chains.tsv $scan_column_width
+fix_clock_sinks
 check_placement -verbose
 
 set ::clock_tree_built 1

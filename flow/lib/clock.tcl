@@ -168,3 +168,18 @@ proc check_sram_clocks {masters fanout_limit} {
   }
   return $late
 }
+
+# Registers, clock gates and the tree's buffers are fixed once the tree is
+# built, because later repairs move a register towards a far port and leave its
+# leaf net hundreds of microns long.
+proc fix_clock_sinks {} {
+  set fixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(s?df|s?lgcp)} $master] || [string match clkbuf_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  puts "clock: $fixed registers, clock gates and clock buffers fixed in place"
+}

@@ -103,7 +103,7 @@ proc repair_setup_both_modes {} {
   global setup_margin
   read_constraints func
   estimate_parasitics $::parasitics_source
-  repair_setup_in_place $setup_margin
+  repair_timing -setup -setup_margin $setup_margin
   read_constraints shift
   estimate_parasitics $::parasitics_source
   repair_failing_setup $setup_margin
