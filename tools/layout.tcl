@@ -42,10 +42,3 @@ proc rise_arrival {pin_name} {
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
-
-# Setup repair that leaves every cell where it stands. Behind the clock tree a
-# register moved towards its loads stretches its leaf net, and the clock slew
-# at its pin grows with it.
-proc repair_setup_in_place {margin} {
-  repair_timing -setup -setup_margin $margin -skip_cell_moves
-}
