@@ -304,14 +304,24 @@ module enc_encoder
   always @(posedge clk) begin
     logic value;
     if (generation[CHANNEL] != generation_seen) begin
+      longint index;
       generation_seen = generation[CHANNEL];
       change_at.delete();
       change_value.delete();
       busy = 1'b0;
       out = 1'b1;
       toggle_level = 1'b1;
-      for (longint n = outputs_done + 1; n <= outputs_done + DEPTH / 2; n++)
+      last_md = 1'b1;
+      // a new cable may be shorter, so the model restarts from this edge
+      inputs_done = sampled + delay_in();
+      index = inputs_done - delay_in();
+      last_clk = index >= 0 ? clk_history[index % DEPTH] : 1'b1;
+      for (longint n = outputs_done + 1; n <= sampled + DEPTH / 2; n++)
         out_history[n % DEPTH] = 1'b1;
+      for (longint n = sampled - DEPTH / 2 + 1; n <= sampled; n++)
+        if (n >= 0)
+          out_history[n % DEPTH] = 1'b1;
+      outputs_done = inputs_done;
     end
     sampled++;
     clk_history[sampled % DEPTH] = line_clk === 1'b0 ? 1'b0 : 1'b1;

@@ -171,8 +171,49 @@
     check(kept == 1, $sformatf("an IRQ set in the cycle of its clear: %0d tries kept the bit, expected exactly 1", kept));
   endtask
 
+  // every channel started by one trigger commits its position in the same
+  // cycle, so each partition sends three positions in turn
+  task automatic snapshot_lockstep();
+    logic [31:0] words[$];
+    logic [31:0] stamp;
+    logic [31:0] value;
+    words = '{
+      ctl(FN_RXCLR),
+      line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 16),
+      ldi(4'd0, 16'd16),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1),
+      djnz(0, 3),
+      ctl(FN_POS),
+      commit(8'h05, 1'b1),
+      stop()
+    };
+    for (int c = 0; c < CHANNELS; c++)
+      stop_channel(c);
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_RATE), 32'h2000);
+    ring.write(broadcast_reg(REG_DELAY), 32'd5);
+    ring.write(broadcast_reg(REG_LINECFG), {16'd0, CFG_AUTO | CFG_IDLE_HIGH | CFG_SEDGE});
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'hB);
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        pattern_encoder(c, 64'(16'h1000 * round + 16'h0A51 * (c + 1)), 16);
+      pulse_trigger(3, stamp);
+      cycles(400);
+      ring.write(top_addr(TOP_SNAP_CTRL), 32'h100);
+      for (int c = 0; c < CHANNELS; c++) begin
+        ring.read(top_addr(TOP_SNAP_POS + 13'(2 * c)), value);
+        check(value == 32'(16'(16'h1000 * round + 16'h0A51 * (c + 1))),
+              $sformatf("positions committed together, round %0d: SNAP_POS[%0d] is %h", round, c, value));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
+  endtask
+
   task automatic test_snapshot();
     snapshot_stalled();
     snapshot_irq_instruction();
     snapshot_irq_race();
+    snapshot_lockstep();
   endtask
