@@ -123,12 +123,12 @@
     ring.expect_error(WRITE, part_info_addr(2), 32'd0, "write PART_INFO");
     ring.expect_error(WRITE, fbuf_addr(1, 37), 32'h1234, "write the frame buffer");
     for (int r = REG_R0; r <= REG_SEQ; r++)
-      ring.expect_error(WRITE, reg_addr(9, 8'(r)), 32'h1, $sformatf("write channel register %h", r));
+      ring.expect_error(WRITE, reg_addr(CHANNELS - 3, 8'(r)), 32'h1, $sformatf("write channel register %h", r));
     ring.read_expect(top_addr(TOP_ID), ID_VALUE, "ID after a refused write");
     ring.read_expect(top_addr(TOP_SNAP_SEQ), 32'd0, "SNAP_SEQ after a refused write");
     ring.read_expect(top_addr(TOP_TRIG_TS + 13'd3), 32'd0, "TRIG_TS[3] after a refused write");
-    ring.read_expect(reg_addr(9, REG_R0), 32'd0, "R0 after a refused write");
-    ring.read_expect(reg_addr(9, REG_SEQ), 32'd0, "SEQ after a refused write");
+    ring.read_expect(reg_addr(CHANNELS - 3, REG_R0), 32'd0, "R0 after a refused write");
+    ring.read_expect(reg_addr(CHANNELS - 3, REG_SEQ), 32'd0, "SEQ after a refused write");
 
     // a running channel: program and settings refused, CTRL, STATUS and the match table served
     spin_program(words);
@@ -206,7 +206,7 @@
     int transactions;
     int runner;
 
-    runner = CHANNELS - 3;
+    runner = CHANNELS - 1;
     spin_program(words);
     load_program(runner, words);
     words = '{32'h0000_0001};

@@ -230,7 +230,8 @@
   task automatic sequencer_dispatch_received();
     int cables[2];
     int channels[$];
-    channels = '{1, 2, 3, 4, 5, 6, 7, 8};
+    for (int v = 0; v < 8; v++)
+      channels.push_back((v + 1) % CHANNELS);
     cables = '{0, 123};
 
     foreach (channels[v]) begin
