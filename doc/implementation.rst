@@ -203,10 +203,11 @@ Exceptions
      - asynchronous, sampled by a two-stage synchronizer; the bound keeps the
        pin-to-stage-1 delay within half a cycle
    * - ``rst_n``, ``ring_rst_n``
-     - input delay 0 on their own clock, ``set_max_delay`` 8.0 ns, no hold
-       check
+     - input delay 0 on their own clock, ``set_max_delay`` 8.0 ns in
+       ``func`` and 20 ns (40% of the period) in ``shift``, no hold check
      - asserted asynchronously, released through a reset synchronizer in each
-       level
+       level; in ``shift`` mode ``scan_mode`` bypasses the synchronizers and
+       the raw reset reaches every flop of both levels
    * - ``clk`` to ``ring_clk`` and back
      - ``set_max_delay`` 8.0 ns with ``-ignore_clock_latency``, no hold check
      - asynchronous clocks, every crossing has handshake state on both sides
@@ -304,20 +305,20 @@ as macros, and the top with ``enc_part`` as a black box.
 Partition floorplan
 -------------------
 
-The outline is set from the routed partition. A first routed run on the
-outline of the first placement (2,116 sites by 349 rows) gave 574,800 um2 of
-standard cells, fill excluded, besides the macros' 299,116 um2. At the 66%
-target that needs
+The outline is set from the routed partition. The routed partition holds
+576,700 um2 of standard cells, fill excluded, besides the macros' 299,116
+um2. At the 66% target that needs
 
-   (574,800 + 299,116) / 0.66 = 1,324,100 um2
+   (576,700 + 299,116) / 0.66 = 1,327,000 um2
 
-of core, or 1,009 x 1,312 um at 1.3 times as tall as wide. The core is 2,108
-sites by 347 rows (1,011.84 x 1,311.66 um, 1,327,190 um2), which keeps about
-2,000 um2 for the ECO, inside margins of 5.28 and 7.56 um. The die is
-1,022.40 x 1,326.78 um, with its corner on the origin. The routed partition
-stands at 65.9%. Of the 18,900 um2 that it gains after placement, the clock
-trees take about 13,000 and hold repair 6,300, while timing repair gives some
-back.
+of core, or 1,010 x 1,313 um at 1.3 times as tall as wide. The core is 2,116
+sites by 347 rows (1,015.68 x 1,311.66 um, 1,332,226 um2), which keeps about
+3,500 um2 for later RTL changes and the ECO, inside margins of 5.28 and
+7.56 um. A core of 2,108 sites left the partition at 66.02% after a change
+of the packer. The die is 1,026.24 x 1,326.78 um, with its corner on the
+origin. The routed partition stands at 65.7%. Of the 19,100 um2 that it gains
+after placement, the clock trees take about 14,000 and hold repair 6,000,
+while timing repair gives some back.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +360,8 @@ The top places the four partitions by master name and orders them by
 instance name, ``u_part0`` to ``u_part3`` from west to east, 30 um above the
 south edge with 30 um channels between them and along the west and east
 edges. A 30 um channel separates them from the strip, which is 110 um tall
-as planned. This gives a die of 4,239.84 x 1,496.88 um (6.35 mm2), and the
-top's routed cells fill 53% of the rows. Only the strip and
+as planned. This gives a die of 4,255.20 x 1,496.88 um (6.37 mm2), and the
+top's routed cells fill 54% of the rows. Only the strip and
 the band under the partitions keep rows: the band holds the buffers of the
 encoder ports, and the channels stay plain. Each encoder pin is placed
 straight under the partition pin that drives it. ``trig_i`` and ``tbase_i``
@@ -447,8 +448,8 @@ removed.
 
 Once the tree is built, each chain is ordered again over the same flops,
 now grouped by their leaf nets, keeping its start and end. In the routed
-partition 72% of neighbouring flops share a leaf (56% before the second
-ordering), and at the top 54%. Hold repair covers the rest.
+partition 70% of neighbouring flops share a leaf (56% before the second
+ordering), and at the top 44%. Hold repair covers the rest.
 
 The top's chain k starts at ``scan_in[k]`` and ends at ``u_part0``'s
 ``scan_in[k]`` pin, so its columns run from east to west, towards that pin.
@@ -510,29 +511,34 @@ first, because the tree builder may leave such a clock without a tree.
    * - ``enc_part``
      - ``clk``
      - 4,705
-     - 768
-     - 1.40 to 1.50
+     - 834
+     - 1.52 to 1.61
    * - ``enc_part``
      - ``ring_clk``
      - 146
-     - 23
-     - 0.57 to 0.58
+     - 25
+     - 0.56 to 0.57
    * - ``enc_top``
      - ``clk``
      - 2,340, four of them partition pins
-     - 396
-     - 0.83 at the partitions' pins, up to 2.31 at the strip's registers
+     - 629
+     - 0.60 at the partitions' pins, up to 2.24 at the strip's registers
    * - ``enc_top``
      - ``ring_clk``
      - 129
-     - 38
-     - 0.73 to 1.21
+     - 29
+     - 0.73 to 1.18
 
 An SRAM's clock pin must not arrive later than the registers that take its
 read data (found through at most two cells from the data pins). The clock
 stage compares the arrivals, and moves a late SRAM clock pin one level up its
 tree where that level has room. In the routed partition every SRAM clock pin
-arrives 20 to 60 ps before its earliest capture register, so none is moved.
+arrives 35 to 60 ps before its earliest capture register, so none is moved.
+
+Registers, clock gates and the tree's buffers are then fixed in place. Later
+electrical repair had otherwise moved a register of the top 1.4 mm towards
+the port that feeds it, which left its leaf net at 0.2 pF and 410 ps of clock
+slew at the typical corner, against sign-off's 150 ps.
 
 At the top the partitions' clock pins carry the insertion delay that their
 views give (about 1.2 ns for ``clk``), and the tree delays the strip's
@@ -550,10 +556,10 @@ slow and the fast corner, in both modes, with 0.02 ns of margin, using the
 delay cell ``sg13g2_dlygate4sd3_1`` and buffers.
 
 In ``shift`` mode ``scan_mode`` takes ``rst_n`` past the reset synchronizer
-to every reset pin, and the 8 ns bound starts at the mean clock arrival. At
-the top this leaves about 5.7 ns for a reset net that spans the 4.2 mm strip,
-which the routed top meets with 0.9 ns to spare in the flow's timing. The
-margin has moved by over 1 ns between runs with small changes elsewhere.
+to every reset pin, and the bound starts at the mean clock arrival. Under the
+former 8 ns bound this left the top about 5.7 ns for a reset net that spans
+the 4.2 mm strip, and its margin moved by over 1 ns between runs with small
+changes elsewhere. The 20 ns bound of the shift mode removes that hazard.
 
 The SRAMs' inputs get 0.1 ns more hold margin than the rest. The repair runs
 with the hold uncertainty of the SRAMs' clock pins raised by that much, and
@@ -575,13 +581,13 @@ it.
      - Area (um2)
      - Share of cell area
    * - ``enc_part``
-     - 538
-     - 6,254
-     - 1.09%
+     - 500
+     - 6,000
+     - 1.04%
    * - ``enc_top``
-     - 83
-     - 815
-     - 0.31%
+     - 200
+     - 1,854
+     - 0.69%
 
 Routing
 -------

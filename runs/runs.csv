@@ -39,3 +39,19 @@ signoff-margins,enc_top,eco,6693e8d,15855,,2461,264761,53.4,0.719,0.000,0.107,0,
 signoff-margins,enc_top,final,6693e8d,15855,,2461,264761,53.4,0.719,0.000,0.107,0,0,2,signoff-margins.rst
 leaf-order,enc_part,final,6693e8d,34005,,4846,574107,65.8,0.467,0.000,0.050,0,0,35,leaf-order.rst
 leaf-order,enc_top,final,6693e8d,15992,,2461,268437,54.2,0.457,0.000,0.115,0,0,40,leaf-order.rst
+fixed-sinks,enc_part,placement,c6a70ca,33031,,4847,557574,64.3,0.518,0.000,-0.639,0.099,,4,fixed-sinks.rst
+fixed-sinks,enc_part,scan,c6a70ca,33107,,4847,558200,64.4,0.518,0.000,-0.655,,,0,fixed-sinks.rst
+fixed-sinks,enc_part,clock tree,c6a70ca,33966,,4847,572171,65.4,0.448,0.000,-0.699,,,8,fixed-sinks.rst
+fixed-sinks,enc_part,repair,c6a70ca,33916,,4847,574212,65.6,0.448,0.000,0.005,,,5,fixed-sinks.rst
+fixed-sinks,enc_part,global route,c6a70ca,34252,,4847,576661,65.7,0.445,0.000,0.076,0,,7,fixed-sinks.rst
+fixed-sinks,enc_part,detailed route,c6a70ca,34252,,4847,576661,65.7,0.436,0.000,0.077,0,0,4,fixed-sinks.rst
+fixed-sinks,enc_part,eco,c6a70ca,34252,,4847,576661,65.7,0.436,0.000,0.065,0,0,7,fixed-sinks.rst
+fixed-sinks,enc_part,final,c6a70ca,34252,,4847,576661,65.7,0.436,0.000,0.065,0,0,2,fixed-sinks.rst
+fixed-sinks,enc_top,placement,c6a70ca,11946,,2461,235946,47.4,0.501,0.000,0.290,0.099,,2,fixed-sinks.rst
+fixed-sinks,enc_top,scan,c6a70ca,12060,,2461,236968,47.6,0.091,0.000,0.289,,,0,fixed-sinks.rst
+fixed-sinks,enc_top,clock tree,c6a70ca,12718,,2461,243674,49.0,-0.646,-7.318,-0.057,,,1,fixed-sinks.rst
+fixed-sinks,enc_top,repair,c6a70ca,13131,,2461,245746,49.4,1.596,0.000,0.057,,,3,fixed-sinks.rst
+fixed-sinks,enc_top,global route,c6a70ca,16363,,2461,267537,53.8,0.076,0.000,0.113,0,,8,fixed-sinks.rst
+fixed-sinks,enc_top,detailed route,c6a70ca,16372,,2461,267586,53.8,-0.349,-0.349,0.095,0,0,10,fixed-sinks.rst
+fixed-sinks,enc_top,eco,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,6,fixed-sinks.rst
+fixed-sinks,enc_top,final,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,1,fixed-sinks.rst
