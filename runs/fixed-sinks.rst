@@ -27,27 +27,39 @@ top grew to 4,255.20 x 1,496.88 um (6.37 mm2).
    :header-rows: 1
 
    * - Sign-off figure
-     - Before
-     - After
-   * - ``enc_top`` clock slew, typical (ps)
-     - 410 (10 pins over 150)
+     - Registers free, 2,108 sites
+     - Fixed, 2,108 sites
+     - Fixed, 2,116 sites
+   * - ``enc_top`` clock slew, typical
+     - 410 ps, 10 pins over 150
      - pass
+     - pass
+   * - ``enc_top`` port registers from their mean
+     - pass
+     - 0.54 ns, 15 over 0.5
+     - 0.22 ns
    * - ``enc_top`` setup slack, slow (ns)
      - +0.108
+     - +0.369
      - +0.028
    * - ``enc_top`` hold slack (ns)
      - +0.090
+     - +0.117
      - +0.118
    * - ``enc_part`` setup slack, slow (ns)
      - +0.416
+     - +0.414
      - +0.091
    * - ``enc_part`` hold slack (ns)
      - +0.083
+     - +0.061
      - +0.062
    * - ``enc_part`` routed utilization
+     - 65.9%
      - 66.02%
      - 65.7%
    * - hold cells, ``enc_part`` / ``enc_top``
+     - 1.02% / 1.96%
      - 1.02% / 1.94%
      - 1.04% / 0.69%
 
@@ -60,10 +72,9 @@ base from the strip to ``u_part0``, about 2 mm:
 
 One register a bit drives all four partitions, so the wire to the farthest
 is long. The partition's worst setup path runs from the packer's in-flight
-count to the ring node's read data (+0.091 ns). In the intermediate run with
-fixed sinks on 2,108 sites the top's registers on ports stood up to 0.54 ns
-from their mean clock arrival, against 0.5 ns, which the wider run passed
-with 0.22 ns. Both margins move by tenths of a nanosecond from run to run.
+count to the ring node's read data (+0.091 ns). The port registers' spread
+and both setup margins move by tenths of a nanosecond from run to run, as the
+middle column shows.
 
 DRC and LVS were run on the layout of the run before this one, and passed.
 
