@@ -146,7 +146,15 @@ signoff-early: place
 # the landing checks
 ci: model-check signoff-bench place route equiv check-cells check-floorplan signoff-early
 
-.PHONY: signoff-bench signoff-early ci
+# the whole sign-off of both levels, the partition first, then the own checks
+signoff: final
+	@status=0; \
+	$(SIGNOFF) signoff/enc_part.toml --out $(BUILD)/signoff/enc_part || status=1; \
+	$(SIGNOFF) signoff/enc_top.toml --out $(BUILD)/signoff/enc_top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-bench signoff-early ci signoff
 
 # equivalence with the RTL
 include tools/equiv.mk
