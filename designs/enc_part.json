@@ -86,6 +86,7 @@
    "+test=smoke",
    "+test=ring",
    "+test=resets",
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
    "+test=sequencer",
    "+test=latency",
    "+test=frames",
