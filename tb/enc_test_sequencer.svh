@@ -463,6 +463,127 @@
     ring.read_expect(reg_addr(channel, REG_MATCH_MASK), 32'h00F0, "SET MATCH_MASK");
   endtask
 
+  // Every channel runs one program from one trigger, with its own data, CRC
+  // width, POS width and match table, so that each channel's own datapath is
+  // checked. Stamps must agree across channels, which run in lockstep.
+  task automatic sequencer_every_channel();
+    logic [31:0] words[$];
+    logic [39:0] received[SLOTS];
+    logic [31:0] crc[SLOTS];
+    logic [31:0] mask[SLOTS];
+    logic [31:0] stamp;
+    int width[SLOTS];
+    int pos_width[SLOTS];
+    bit ok;
+
+    fresh_core();
+    words = '{
+      ctl(FN_CRCINIT),
+      ctl(FN_RXCLR),
+      line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 40),
+      ldi(4'd0, 16'd32),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1, 1'b1),
+      djnz(0, 4),
+      ldi(4'd0, 16'd8),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1),
+      djnz(0, 7),
+      ctl(FN_POS, 16'd40),
+      ctl(FN_CRCCHK),
+      dispatch(40, 1'b1),
+      wait_for(EV_IDLE),
+      ctl(FN_STAMP),
+      store(S_TS),
+      store(S_RX_LOW),
+      store(S_RX_HIGH),
+      store(S_POS_LOW),
+      ldi(D_TIMER, 16'hB5),
+      wait_for(EV_TIMER),
+      ctl(FN_STAMP),
+      store(S_TS),
+      store(S_POS_HIGH),
+      store(S_CRC),
+      ldi(D_TIMER, 16'd12),
+      wait_for(EV_TIMER),
+      store(S_R10),
+      commit(8'h78),
+      stop()
+    };
+    while (words.size() < 40)
+      words.push_back(stop());
+    words.push_back(ldi(4'd1, 16'hEE));
+    words.push_back(jump(12));
+    for (int i = 0; i < 16; i++) begin
+      words.push_back(ldi(4'd1, 16'(i)));
+      words.push_back(jump(12));
+    end
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_RATE), 32'h2000);
+    ring.write(broadcast_reg(REG_DELAY), 32'd5);
+    ring.write(broadcast_reg(REG_LINECFG), {16'd0, CFG_AUTO | CFG_IDLE_HIGH | CFG_SEDGE});
+    ring.write(broadcast_reg(REG_MATCH_MASK), 32'hFFFF);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] init;
+      width[c] = 32 - 2 * c;
+      pos_width[c] = 33 + c % 8;
+      mask[c] = width[c] == 32 ? 32'hFFFF_FFFF : (32'd1 << width[c]) - 32'd1;
+      data = 32'hC3A5_1E69 ^ (32'h0101_0101 * 32'(c + 1));
+      init = 32'hFFFF_FFFF & mask[c];
+      value = init;
+      for (int i = 31; i >= 0; i--)
+        value = crc_step(value, data[i], width[c], 32'h04C1_1DB7);
+      crc[c] = value;
+      received[c] = {data, 8'h3C ^ 8'(c)};
+      words = '{ctl(FN_POS, 16'(pos_width[c]))};
+      load_program(c, words, 9);
+      set_reg(c, REG_CRC_WIDTH, 32'(width[c] % 32));
+      set_reg(c, REG_CRC_POLY, 32'h04C1_1DB7);
+      set_reg(c, REG_CRC_INIT, 32'hFFFF_FFFF);
+      set_reg(c, REG_CRC_XOR, 32'h5A5A_5A5A);
+      // only the last entry is enabled, and every entry holds the received value
+      for (int i = 0; i < 16; i++)
+        ring.write(match_addr(c, i), match_entry(i == 15, 42 + 2 * i, received[c][15:0]));
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'hC);
+      pattern_encoder(c, 64'(received[c]), 40);
+      results.forget(c);
+    end
+    pulse_trigger(4, stamp);
+    cycles(1200);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] status;
+      logic [47:0] position;
+      logic [31:0] want[$];
+      frame_t frame;
+      bit crc_ok;
+      results.wait_frames(c, 1, 100, ok);
+      get_reg(c, REG_STATUS, status);
+      crc_ok = ((crc[c] ^ 32'h5A5A_5A5A) & mask[c]) == (32'(received[c]) & mask[c]);
+      check(status[ST_CRC_OK] == crc_ok, $sformatf("every channel: channel %0d CRC_OK %b, expected %b", c,
+                                                   status[ST_CRC_OK], crc_ok));
+      ring.read_expect(reg_addr(c, REG_CRC), crc[c], $sformatf("every channel: channel %0d CRC", c));
+      if (!ok || results.frames[c][0].length != 8) begin
+        fail($sformatf("every channel: channel %0d delivered no frame of eight words", c));
+        continue;
+      end
+      frame = results.frames[c][0];
+      position = 48'(received[c]) & ((48'd1 << pos_width[c]) - 48'd1);
+      want = '{frame.words[0], received[c][31:0], {24'd0, received[c][39:32]}, position[31:0],
+               frame.words[0] + 32'd188, {16'd0, position[47:32]}, (crc[c] ^ 32'h5A5A_5A5A) & mask[c],
+               32'h000F_0000};
+      foreach (want[i])
+        check(frame.words[i] == want[i], $sformatf("every channel: channel %0d word %0d is %h, expected %h", c, i,
+                                                   frame.words[i], want[i]));
+      check(frame.words[0] == results.frames[0][0].words[0],
+            $sformatf("every channel: channel %0d stamped %h, channel 0 %h", c, frame.words[0],
+                      results.frames[0][0].words[0]));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
+  endtask
+
   task automatic test_sequencer();
     sequencer_model_waits();
     sequencer_model_dispatch();
@@ -472,4 +593,5 @@
     sequencer_dispatch_received();
     sequencer_datapath();
     sequencer_transmit();
+    sequencer_every_channel();
   endtask
