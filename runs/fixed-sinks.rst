@@ -76,5 +76,8 @@ count to the ring node's read data (+0.091 ns). The port registers' spread
 and both setup margins move by tenths of a nanosecond from run to run, as the
 middle column shows.
 
-DRC and LVS were run on the layout of the run before this one, and passed.
+DRC (the kit's deck with the extra rules, density not checked) and LVS pass
+on the final GDS of both levels of this run, the partitions black boxes at
+the top. Not run here: lock, the bench, equivalence, structure, crossings,
+power, IR drop and the kit's stricter antenna deck.
 
