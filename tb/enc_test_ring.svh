@@ -184,6 +184,16 @@
     ring.read_expect(top_addr(TOP_START_SEL + 13'd4), 32'h0, "the refused top request was not performed");
     ring.write(top_addr(TOP_IRQ_ENABLE), 32'h0);
 
+    // a broadcast right behind a request to the first partition finds it busy and is refused
+    set_reg(0, REG_RATE, 32'h0400);
+    ring.send(WRITE, reg_addr(0, REG_DELAY), 32'h11);
+    ring.send(WRITE, broadcast_reg(REG_RATE), 32'h0777);
+    ring.receive(reg_addr(0, REG_DELAY), kind_first, data_first, dropped_first);
+    ring.receive(broadcast_reg(REG_RATE), kind_second, data_second, dropped_second);
+    check(kind_first == RESPONSE, $sformatf("request ahead of a broadcast answered with kind %0d", kind_first));
+    check(kind_second == ERROR, $sformatf("broadcast through a busy partition answered with kind %0d", kind_second));
+    ring.read_expect(reg_addr(0, REG_RATE), 32'h0400, "RATE of a busy partition's channel after a refused broadcast");
+
     // requests for different nodes are served side by side
     ring.send(READ, part_info_addr(0), 32'd0);
     ring.send(READ, part_info_addr(3), 32'd0);
