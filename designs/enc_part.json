@@ -91,7 +91,8 @@
    "+test=latency",
    "+test=frames",
    "+test=snapshot",
-   "+test=workload"
+   "+test=workload",
+   "+test=control"
   ],
   "instance": "dut.u_part0"
  },

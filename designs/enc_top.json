@@ -76,7 +76,8 @@
    "+test=latency",
    "+test=frames",
    "+test=snapshot",
-   "+test=workload"
+   "+test=workload",
+   "+test=control"
   ]
  },
  "spec": "doc/interface.rst",

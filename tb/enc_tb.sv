@@ -257,6 +257,7 @@ module enc_tb;
   `include "enc_test_frames.svh"
   `include "enc_test_snapshot.svh"
   `include "enc_test_workload.svh"
+  `include "enc_test_control.svh"
 
   // run
   string test_name = "smoke";
@@ -283,6 +284,7 @@ module enc_tb;
       "frames": test_frames();
       "snapshot": test_snapshot();
       "workload": test_workload();
+      "control": test_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,569 @@
+  // a skip over a marker store: the marker is stored only when the condition is not as expected
+  function automatic void expect_condition(ref logic [31:0] words[$], input logic [3:0] cond, input bit want,
+                                           input logic [15:0] marker);
+    words.push_back(branch(cond, 0, !want, 1'b1));
+    words.push_back(store(S_IMM, marker));
+  endfunction
+
+  task automatic start_all_and_wait(input int timeout_cycles, input int frames = 1);
+    bit ok;
+    start_now(ALL_MASK);
+    for (int c = 0; c < CHANNELS; c++) begin
+      results.wait_frames(c, frames, timeout_cycles, ok);
+      check(ok, $sformatf("channel %0d delivered %0d of %0d frames", c, results.frames[c].size(), frames));
+    end
+  endtask
+
+  task automatic fresh_channels(input logic [15:0] linecfg);
+    fresh_core();
+    for (int c = 0; c < CHANNELS; c++) begin
+      results.forget(c);
+      encoder(c, MODE_QUIET);
+    end
+    ring.write(broadcast_reg(REG_LINECFG), {16'd0, linecfg});
+  endtask
+
+  // TIMER bits, the zero and one flags of R0 to R3, and a long TIMER wait.
+  // A frame of three words means every condition held.
+  localparam logic [15:0] DONE = 16'h0D0E;
+  localparam logic [15:0] WRONG_JUMP = 16'h0BAD;
+
+  task automatic control_conditions();
+    logic [31:0] words[$];
+    int bad;
+    int at;
+
+    fresh_channels(CFG_AUTO);
+    bad = 250;
+
+    // each TIMER bit loads and counts
+    for (int k = 0; k < 16; k++) begin
+      words.push_back(ldi(D_TIMER, 16'(1 << k)));
+      expect_condition(words, C_TIMER, 1'b0, 16'h0100 + 16'(k));
+    end
+    words.push_back(ldi(D_TIMER, 16'd0));
+    expect_condition(words, C_TIMER, 1'b1, 16'h0110);
+
+    // zero flags of each register
+    for (int n = 0; n < 4; n++) begin
+      words.push_back(ldi(4'(n), 16'd0));
+      expect_condition(words, C_R0_ZERO + 4'(n), 1'b1, 16'h0200 + 16'(n << 4));
+      words.push_back(ldi(4'(n), 16'h8000));
+      expect_condition(words, C_R0_ZERO + 4'(n), 1'b0, 16'h0201 + 16'(n << 4));
+      words.push_back(ldi(4'(n), 16'd1));
+      expect_condition(words, C_R0_ZERO + 4'(n), 1'b0, 16'h0202 + 16'(n << 4));
+    end
+    for (int j = 0; j < 16; j++) begin
+      words.push_back(ldi(4'd2, 16'(1 << j)));
+      expect_condition(words, C_R0_ZERO + 4'd2, 1'b0, 16'h0240 + 16'(j));
+    end
+
+    // each register keeps its own flag
+    words.push_back(ldi(4'd0, 16'd0));
+    words.push_back(ldi(4'd1, 16'd7));
+    words.push_back(ldi(4'd2, 16'd0));
+    words.push_back(ldi(4'd3, 16'd9));
+    for (int n = 0; n < 4; n++)
+      expect_condition(words, C_R0_ZERO + 4'(n), n % 2 == 0, 16'h0280 + 16'(n));
+    words.push_back(ldi(4'd0, 16'd3));
+    words.push_back(ldi(4'd1, 16'd0));
+    words.push_back(ldi(4'd2, 16'd3));
+    words.push_back(ldi(4'd3, 16'd0));
+    for (int n = 0; n < 4; n++)
+      expect_condition(words, C_R0_ZERO + 4'(n), n % 2 == 1, 16'h0284 + 16'(n));
+
+    // ADDI through zero and back
+    words.push_back(ldi(4'd2, 16'd5));
+    words.push_back(addi(2, 16'hFFFB));
+    expect_condition(words, C_R0_ZERO + 4'd2, 1'b1, 16'h0290);
+    words.push_back(addi(2, 16'hFFFF));
+    expect_condition(words, C_R0_ZERO + 4'd2, 1'b0, 16'h0291);
+    words.push_back(addi(2, 16'd1));
+    expect_condition(words, C_R0_ZERO + 4'd2, 1'b1, 16'h0292);
+
+    // DJNZ on each register: from 2 taken, from 1 not, from 0 wraps and is taken
+    for (int n = 0; n < 4; n++) begin
+      words.push_back(ldi(4'(n), 16'd2));
+      at = words.size();
+      words.push_back(djnz(n, at + 2));
+      words.push_back(store(S_IMM, 16'h0300 + 16'(n << 4)));
+      words.push_back(djnz(n, bad));
+      expect_condition(words, C_R0_ZERO + 4'(n), 1'b1, 16'h0301 + 16'(n << 4));
+      at = words.size();
+      words.push_back(djnz(n, at + 2));
+      words.push_back(store(S_IMM, 16'h0302 + 16'(n << 4)));
+      expect_condition(words, C_R0_ZERO + 4'(n), 1'b0, 16'h0303 + 16'(n << 4));
+    end
+
+    // a wait that counts TIMER down through every bit
+    words.push_back(ctl(FN_STAMP));
+    words.push_back(store(S_TS));
+    words.push_back(ldi(D_TIMER, 16'h8000));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(ctl(FN_STAMP));
+    words.push_back(store(S_TS));
+    words.push_back(store(S_IMM, DONE));
+    words.push_back(commit(8'hC0));
+    words.push_back(stop());
+    if (words.size() > bad)
+      fail($sformatf("conditions program of %0d words runs into its error handler", words.size()));
+    while (words.size() < bad)
+      words.push_back(stop());
+    words.push_back(store(S_IMM, WRONG_JUMP));
+    words.push_back(commit(8'hC1));
+    words.push_back(stop());
+    load_broadcast(words);
+
+    start_all_and_wait(33500);
+    for (int c = 0; c < CHANNELS; c++) begin
+      frame_t frame;
+      string found;
+      if (results.frames[c].size() == 0)
+        continue;
+      frame = results.frames[c][0];
+      found = "";
+      foreach (frame.words[i])
+        found = {found, $sformatf(" %h", frame.words[i])};
+      if (frame.status != 8'hC0 || frame.length != 3 || frame.words[2] != 32'(DONE))
+        fail($sformatf("conditions: channel %0d frame status %h with words%s (markers name the failed checks)", c,
+                       frame.status, found));
+      else
+        check(frame.words[1] - frame.words[0] == 32'h8004,
+              $sformatf("conditions: channel %0d TIMER wait of 0x8000 took %0d cycles between stamps, expected %0d",
+                        c, frame.words[1] - frame.words[0], 32'h8004));
+    end
+  endtask
+
+  // PC in STATUS after a STOP, during a wait, and after a ring stop of that wait.
+  // Each channel uses an address and its complement, so every PC bit is seen both ways.
+  task automatic control_pc();
+    logic [31:0] status;
+    logic [7:0] address[SLOTS];
+
+    fresh_channels(16'd0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      address[c] = 8'h5A ^ 8'(c * 37);
+      ring.write(imem_addr(c, address[c]), stop());
+      ring.write(imem_addr(c, ~address[c]), wait_for(EV_TRIG));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      start_channel(c, address[c]);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_stopped(c);
+      get_reg(c, REG_STATUS, status);
+      check(status[15:8] == address[c], $sformatf("PC: channel %0d stopped by STOP at %h shows PC %h", c, address[c],
+                                                  status[15:8]));
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      start_channel(c, ~address[c]);
+    cycles(10);
+    for (int c = 0; c < CHANNELS; c++) begin
+      get_reg(c, REG_STATUS, status);
+      check(status[ST_RUNNING] && status[15:8] == ~address[c],
+            $sformatf("PC: channel %0d waiting at %h shows STATUS %h", c, ~address[c], status));
+      stop_channel(c);
+      get_reg(c, REG_STATUS, status);
+      check(status[15:8] == ~address[c], $sformatf("PC: channel %0d stopped by the ring at %h shows PC %h", c,
+                                                   ~address[c], status[15:8]));
+    end
+  endtask
+
+  // CRC of 32 transmitted bits at every width, against the check value, CRC_OK and the CRC register.
+  // Variants per width: a random CRC_XOR, one that differs from the CRC only at and above the
+  // width, and one that differs in a single bit below it.
+  task automatic control_crc_widths();
+    logic [31:0] words[$];
+    logic [31:0] data[SLOTS];
+    logic [31:0] poly[SLOTS];
+    logic [31:0] init[SLOTS];
+    logic [31:0] crc[SLOTS];
+    logic [31:0] mask[SLOTS];
+    int width[SLOTS];
+
+    fresh_channels(CFG_AUTO);
+    words = '{
+      ctl(FN_CRCINIT),
+      ldi(D_TX_HIGH, 16'h0000),
+      ldi(D_TX_LOW, 16'h0000),
+      ctl(FN_RXCLR),
+      ldi(4'd0, 16'd32),
+      wait_for(EV_NOW, BR_NEVER, 0, 1'b0, 1'b1, 1'b1),
+      djnz(0, 5),
+      ctl(FN_CRCCHK),
+      store(S_CRC),
+      commit(8'hCC),
+      stop()
+    };
+    load_broadcast(words);
+
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [31:0] value;
+        // round 2 gives width 32 both as 0 and as 32
+        width[c] = round < 2 ? 1 + c + 12 * round : c < 7 ? 25 + c : c == 7 ? 0 : c < 11 ? c - 7 : 32;
+        mask[c] = width[c] == 0 || width[c] == 32 ? 32'hFFFF_FFFF : (32'd1 << width[c]) - 32'd1;
+        data[c] = 32'hC3A5_1E69 ^ (32'h0102_0408 * 32'(c + 3 * round + 1));
+        poly[c] = 32'h04C1_1DB7 ^ (32'h1111_1111 * 32'(c % 4)) ^ 32'(round << 8);
+        init[c] = 32'hFFFF_FFFF ^ (32'h0F0F_0F0F << (c % 3));
+        value = init[c] & mask[c];
+        for (int i = 31; i >= 0; i--)
+          value = crc_step(value, data[c][i], width[c] == 0 ? 32 : width[c], poly[c]);
+        crc[c] = value;
+        ring.write(imem_addr(c, 1), ldi(D_TX_HIGH, data[c][31:16]));
+        ring.write(imem_addr(c, 2), ldi(D_TX_LOW, data[c][15:0]));
+        set_reg(c, REG_CRC_WIDTH, 32'(width[c]));
+        set_reg(c, REG_CRC_POLY, poly[c]);
+        set_reg(c, REG_CRC_INIT, init[c]);
+      end
+
+      for (int variant = 0; variant < 3; variant++) begin
+        logic [31:0] xor_value[SLOTS];
+        for (int c = 0; c < CHANNELS; c++) begin
+          int bit_index;
+          bit_index = (c * 7 + round * 5) % (width[c] == 0 ? 32 : width[c]);
+          xor_value[c] = variant == 0 ? 32'h6A09_E667 ^ (32'h9E37_79B9 * 32'(c + 1)) :
+                         variant == 1 ? crc[c] ^ (32'hBB67_AE85 & ~mask[c]) : crc[c] ^ (32'd1 << bit_index);
+          set_reg(c, REG_CRC_XOR, xor_value[c]);
+          results.forget(c);
+        end
+        start_all_and_wait(300);
+        for (int c = 0; c < CHANNELS; c++) begin
+          logic [31:0] status;
+          logic [31:0] check_value;
+          wait_stopped(c);
+          check_value = (crc[c] ^ xor_value[c]) & mask[c];
+          get_reg(c, REG_STATUS, status);
+          check(status[ST_CRC_OK] == (check_value == 32'd0),
+                $sformatf("CRC width %0d, variant %0d: channel %0d CRC_OK %b for check value %h", width[c], variant, c,
+                          status[ST_CRC_OK], check_value));
+          if (variant == 0)
+            ring.read_expect(reg_addr(c, REG_CRC), crc[c], $sformatf("CRC width %0d: channel %0d CRC", width[c], c));
+          if (results.frames[c].size() == 1 && results.frames[c][0].length == 1)
+            check(results.frames[c][0].words[0] == check_value,
+                  $sformatf("CRC width %0d, variant %0d: channel %0d stored check value %h, expected %h", width[c],
+                            variant, c, results.frames[c][0].words[0], check_value));
+          else
+            fail($sformatf("CRC width %0d: channel %0d delivered no frame of one word", width[c], c));
+        end
+      end
+    end
+  endtask
+
+  // POS of 64 received ones at widths 0 to 59, five widths a channel
+  task automatic control_pos_widths();
+    logic [31:0] words[$];
+
+    fresh_channels(CFG_AUTO);
+    words = '{
+      ctl(FN_RXCLR),
+      ldi(4'd0, 16'd64),
+      wait_for(EV_NOW, BR_NEVER, 0, 1'b1),
+      djnz(0, 2)
+    };
+    for (int i = 0; i < 5; i++) begin
+      words.push_back(ctl(FN_POS, 16'd0));
+      words.push_back(store(S_POS_LOW));
+      words.push_back(store(S_POS_HIGH));
+      words.push_back(ldi(D_TIMER, 16'd10));
+      words.push_back(wait_for(EV_TIMER));
+    end
+    words.push_back(commit(8'h90));
+    words.push_back(stop());
+    load_broadcast(words);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 5; i++)
+        ring.write(imem_addr(c, 4 + 5 * i), ctl(FN_POS, 16'(c + 12 * i)));
+
+    start_all_and_wait(600);
+    for (int c = 0; c < CHANNELS; c++) begin
+      frame_t frame;
+      if (results.frames[c].size() != 1 || results.frames[c][0].length != 10) begin
+        fail($sformatf("POS widths: channel %0d delivered no frame of ten words", c));
+        continue;
+      end
+      frame = results.frames[c][0];
+      for (int i = 0; i < 5; i++) begin
+        int w;
+        logic [47:0] want;
+        w = c + 12 * i;
+        want = w == 0 || w >= 48 ? 48'hFFFF_FFFF_FFFF : (48'd1 << w) - 48'd1;
+        check(frame.words[2 * i] == want[31:0] && frame.words[2 * i + 1] == {16'd0, want[47:32]},
+              $sformatf("POS width %0d: channel %0d stored %h_%h, expected %h", w, c, frame.words[2 * i + 1],
+                        frame.words[2 * i], want));
+      end
+    end
+  endtask
+
+  // With MATCH_MASK = 0 every enabled entry hits, so a dispatch names the lowest
+  // enabled entry. The entries are disabled one by one from entry 0. Each run
+  // dispatches without a shift, and right after a shift of a 1 and of a 0.
+  task automatic control_match_enables();
+    logic [31:0] words[$];
+    int forms[3];
+
+    fresh_channels(CFG_AUTO);
+    forms = '{16'hA, 16'hB, 16'hC};
+    words = '{
+      ldi(4'd2, 16'd3),
+      ldi(4'd3, 16'd2),
+      ldi(4'd1, 16'hA),
+      dispatch(),
+      ldi(4'd0, 16'hEE),
+      jump(60),
+      ldi(4'd1, 16'hB),
+      data_out(1'b1),
+      nop(),
+      nop(),
+      nop(),
+      wait_for(EV_NOW, BR_NEVER, 0, 1'b1),
+      dispatch(),
+      ldi(4'd0, 16'hEE),
+      jump(60),
+      ldi(4'd1, 16'hC),
+      data_out(1'b0),
+      nop(),
+      nop(),
+      nop(),
+      wait_for(EV_NOW, BR_NEVER, 0, 1'b1),
+      dispatch(),
+      ldi(4'd0, 16'hEE),
+      jump(60)
+    };
+    while (words.size() < 60)
+      words.push_back(stop());
+    words.push_back(store(S_R10));
+    words.push_back(ldi(D_TIMER, 16'd12));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(djnz(2, 66));
+    words.push_back(commit(8'h3E));
+    words.push_back(stop());
+    words.push_back(djnz(3, 6));
+    words.push_back(jump(15));
+    while (words.size() < 100)
+      words.push_back(stop());
+    for (int i = 0; i < 16; i++) begin
+      words.push_back(ldi(4'd0, 16'(i)));
+      words.push_back(jump(60));
+    end
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_MATCH_MASK), 32'h0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      encoder(c, MODE_LOOPBACK);
+      for (int i = 0; i < 16; i++)
+        ring.write(match_addr(c, i), match_entry(1'b1, 100 + 2 * i, 16'h1234 ^ 16'(i * 4097 + c)));
+    end
+
+    for (int lowest = 0; lowest <= 16; lowest++) begin
+      if (lowest > 0)
+        for (int c = 0; c < CHANNELS; c++)
+          ring.write(match_addr(c, lowest - 1), match_entry(1'b0, 100 + 2 * (lowest - 1),
+                                                            16'h1234 ^ 16'((lowest - 1) * 4097 + c)));
+      for (int c = 0; c < CHANNELS; c++)
+        results.forget(c);
+      start_all_and_wait(300);
+      for (int c = 0; c < CHANNELS; c++) begin
+        frame_t frame;
+        if (results.frames[c].size() != 1 || results.frames[c][0].length != 3) begin
+          fail($sformatf("match enables, entries %0d to 15 enabled: channel %0d delivered no frame of three words",
+                         lowest, c));
+          continue;
+        end
+        frame = results.frames[c][0];
+        foreach (forms[f])
+          check(frame.words[f] == {16'(forms[f]), lowest < 16 ? 16'(lowest) : 16'hEE},
+                $sformatf("match enables, entries %0d to 15 enabled: channel %0d dispatch %h took the path of %h",
+                          lowest, c, forms[f], frame.words[f]));
+      end
+      wait_all_stopped(0, CHANNELS - 1);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      encoder(c, MODE_QUIET);
+  endtask
+
+  // Generator idle as the program sees it, and enc_clk_o at the idle level
+  // whenever the generator is idle, on even channels idling high.
+  task automatic control_generator_idle();
+    logic [31:0] words[$];
+    logic [15:0] idle_high;
+
+    fresh_channels(CFG_AUTO);
+    idle_high = 16'h0;
+    for (int c = 0; c < CHANNELS; c += 2)
+      idle_high[c] = 1'b1;
+    words.delete();
+    expect_condition(words, C_IDLE, 1'b1, 16'h0501);
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 2));
+    expect_condition(words, C_IDLE, 1'b0, 16'h0502);
+    words.push_back(wait_for(EV_IDLE));
+    expect_condition(words, C_IDLE, 1'b1, 16'h0503);
+    words.push_back(ldi(D_TIMER, 16'd4));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_ON_FALL, 1));
+    words.push_back(nop());
+    expect_condition(words, C_IDLE, 1'b0, 16'h0504);
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_STOP));
+    expect_condition(words, C_IDLE, 1'b1, 16'h0505);
+    words.push_back(ldi(D_TIMER, 16'd4));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 1));
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_STOP));
+    expect_condition(words, C_IDLE, 1'b1, 16'h0506);
+    words.push_back(store(S_IMM, DONE));
+    words.push_back(commit(8'h1D));
+    words.push_back(stop());
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_RATE), 32'h2000);
+    for (int c = 0; c < CHANNELS; c++)
+      set_reg(c, REG_LINECFG, {16'd0, CFG_AUTO | (idle_high[c] ? CFG_IDLE_HIGH : 16'h0)});
+    cycles(4);
+    check(enc_clk === idle_high[CHANNELS-1:0], $sformatf("generator idle: enc_clk_o is %h on stopped channels, idle levels %h",
+                                                         enc_clk, idle_high[CHANNELS-1:0]));
+    for (int c = 0; c < CHANNELS; c++)
+      clear_events(c);
+
+    start_all_and_wait(400);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (results.frames[c].size() == 1)
+        check(results.frames[c][0].length == 1 && results.frames[c][0].words[0] == 32'(DONE),
+              $sformatf("generator idle: channel %0d frame of length %0d, first word %h (markers name the failed checks)",
+                        c, results.frames[c][0].length, results.frames[c][0].words[0]));
+      check(clk_out_edges[c].size() == 6,
+            $sformatf("generator idle: enc_clk_o[%0d] changed %0d times, expected 6", c, clk_out_edges[c].size()));
+    end
+    wait_all_stopped(0, CHANNELS - 1);
+    check(enc_clk === idle_high[CHANNELS-1:0], $sformatf("generator idle: enc_clk_o is %h after the program, idle levels %h",
+                                                         enc_clk, idle_high[CHANNELS-1:0]));
+  endtask
+
+  // a ring stop in the middle of a clock period returns enc_clk_o to the idle
+  // level, and the idle level written right after the stop shows at the port
+  task automatic control_stopped_clock();
+    logic [31:0] words[$];
+    logic [31:0] status;
+
+    fresh_channels(CFG_AUTO);
+    words = '{line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 0), wait_for(EV_IDLE), stop()};
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_RATE), 32'h0010);
+    start_now(ALL_MASK);
+    cycles(100);
+    check(enc_clk === ALL_MASK[CHANNELS-1:0], $sformatf("stopped clock: enc_clk_o is %h in the first half period", enc_clk));
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring.write(reg_addr(c, REG_CTRL), 32'h2);
+      check(enc_clk[c] === 1'b0, $sformatf("stopped clock: enc_clk_o[%0d] is %b after a ring stop", c, enc_clk[c]));
+      ring.write(reg_addr(c, REG_LINECFG), {16'd0, CFG_AUTO | CFG_IDLE_HIGH});
+      cycles(3);
+      check(enc_clk[c] === 1'b1, $sformatf("stopped clock: enc_clk_o[%0d] is %b after the stop and an idle level of 1", c,
+                                          enc_clk[c]));
+      ring.write(reg_addr(c, REG_LINECFG), {16'd0, CFG_AUTO});
+      cycles(3);
+      check(enc_clk[c] === 1'b0, $sformatf("stopped clock: enc_clk_o[%0d] is %b after an idle level of 0", c, enc_clk[c]));
+      get_reg(c, REG_STATUS, status);
+      check(status[ST_RUNNING] == 1'b0, $sformatf("stopped clock: channel %0d STATUS %h", c, status));
+    end
+  endtask
+
+  // Every channel commits three frames while the stream is held, then the
+  // stream is released. Once all are committed, each partition must send its
+  // frames round robin over its channels and the merge must take them round
+  // robin over the partitions, each skipping only those with nothing left.
+  task automatic control_round_robin();
+    logic [31:0] words[$];
+    frame_t order[$];
+    int left_channel[SLOTS];
+    int left_part[4];
+    int last_channel[4];
+    int last_part;
+    int index[SLOTS];
+
+    fresh_channels(CFG_AUTO);
+    words = '{
+      ldi(4'd0, 16'd3),
+      store(S_R10),
+      store(S_IMM, 16'h2222),
+      store(S_IMM, 16'h3333),
+      commit(8'h44),
+      ldi(D_TIMER, 16'd13),
+      wait_for(EV_TIMER),
+      djnz(0, 1),
+      stop()
+    };
+    load_broadcast(words);
+    results.ready_mode = 2;
+    start_now(ALL_MASK);
+    cycles(200);
+    wait_all_stopped(0, CHANNELS - 1);
+    results.ready_mode = 0;
+    cycles(1000);
+
+    // all frames in the order of their last beats
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(results.frames[c].size() == 3, $sformatf("round robin: channel %0d delivered %0d frames", c,
+                                                     results.frames[c].size()));
+      index[c] = 0;
+    end
+    forever begin
+      int next;
+      next = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (index[c] < results.frames[c].size() &&
+            (next < 0 || results.frames[c][index[c]].done_cycle < results.frames[next][index[next]].done_cycle))
+          next = c;
+      if (next < 0)
+        break;
+      order.push_back(results.frames[next][index[next]]);
+      index[next]++;
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      left_channel[c] = results.frames[c].size();
+    for (int p = 0; p < 4; p++) begin
+      left_part[p] = 0;
+      last_channel[p] = -1;
+      for (int l = 0; l < PART_CHANNELS; l++)
+        left_part[p] += left_channel[PART_CHANNELS * p + l];
+    end
+    last_part = -1;
+    foreach (order[i]) begin
+      int c;
+      int p;
+      c = order[i].channel;
+      p = c / PART_CHANNELS;
+      if (last_part >= 0) begin
+        int want;
+        want = -1;
+        for (int step = 1; step <= 4 && want < 0; step++)
+          if (left_part[(last_part + step) % 4] > 0)
+            want = (last_part + step) % 4;
+        check(p == want, $sformatf("round robin: frame %0d of the stream came from partition %0d after partition %0d, expected %0d",
+                                   i, p, last_part, want));
+      end
+      if (last_channel[p] >= 0) begin
+        int want;
+        want = -1;
+        for (int step = 1; step <= PART_CHANNELS && want < 0; step++)
+          if (left_channel[PART_CHANNELS * p + (last_channel[p] + step) % PART_CHANNELS] > 0)
+            want = (last_channel[p] + step) % PART_CHANNELS;
+        check(c % PART_CHANNELS == want,
+              $sformatf("round robin: partition %0d sent channel %0d after channel %0d, expected channel %0d", p,
+                        c % PART_CHANNELS, last_channel[p], want));
+      end
+      left_channel[c]--;
+      left_part[p]--;
+      last_part = p;
+      last_channel[p] = c % PART_CHANNELS;
+    end
+    results.ready_mode = 1;
+  endtask
+
+  task automatic test_control();
+    control_conditions();
+    control_pc();
+    control_crc_widths();
+    control_pos_widths();
+    control_match_enables();
+    control_generator_idle();
+    control_stopped_clock();
+    control_round_robin();
+  endtask
