@@ -92,7 +92,7 @@
    "+test=frames",
    "+test=snapshot",
    "+test=workload",
-   "+test=control"
+   "+test=control +limit_us=4000"
   ],
   "instance": "dut.u_part0"
  },

@@ -77,7 +77,7 @@
    "+test=frames",
    "+test=snapshot",
    "+test=workload",
-   "+test=control"
+   "+test=control +limit_us=4000"
   ]
  },
  "spec": "doc/interface.rst",

@@ -464,11 +464,13 @@
     end
   endtask
 
-  // Every channel commits three frames while the stream is held, then the
-  // stream is released. Once all are committed, each partition must send its
-  // frames round robin over its channels and the merge must take them round
-  // robin over the partitions, each skipping only those with nothing left.
-  task automatic control_round_robin();
+  // The channels of the given partitions commit three frames each while the
+  // stream is held, then the stream is released. Once all are committed, each
+  // partition must send its frames round robin over its channels and the merge
+  // must take them round robin over the partitions, each skipping only those
+  // with nothing left.
+  task automatic control_round_robin(input logic [3:0] parts);
+    logic [15:0] started;
     logic [31:0] words[$];
     frame_t order[$];
     int left_channel[SLOTS];
@@ -490,8 +492,11 @@
       stop()
     };
     load_broadcast(words);
+    started = 16'd0;
+    for (int c = 0; c < CHANNELS; c++)
+      started[c] = parts[c / PART_CHANNELS];
     results.ready_mode = 2;
-    start_now(ALL_MASK);
+    start_now(started);
     cycles(200);
     wait_all_stopped(0, CHANNELS - 1);
     results.ready_mode = 0;
@@ -499,8 +504,16 @@
 
     // all frames in the order of their last beats
     for (int c = 0; c < CHANNELS; c++) begin
-      check(results.frames[c].size() == 3, $sformatf("round robin: channel %0d delivered %0d frames", c,
-                                                     results.frames[c].size()));
+      check(results.frames[c].size() == (started[c] ? 3 : 0),
+            $sformatf("round robin, partitions %b: channel %0d delivered %0d frames", parts, c, results.frames[c].size()));
+      foreach (results.frames[c][i]) begin
+        frame_t frame;
+        frame = results.frames[c][i];
+        check(frame.seq == i && frame.status == 8'h44 && frame.length == 3 && frame.words[0] == 32'(3 - i) &&
+              frame.words[1] == 32'h2222 && frame.words[2] == 32'h3333,
+              $sformatf("round robin, partitions %b: channel %0d frame %0d has SEQ %0d status %h length %0d", parts, c, i,
+                        frame.seq, frame.status, frame.length));
+      end
       index[c] = 0;
     end
     forever begin
@@ -536,8 +549,8 @@
         for (int step = 1; step <= 4 && want < 0; step++)
           if (left_part[(last_part + step) % 4] > 0)
             want = (last_part + step) % 4;
-        check(p == want, $sformatf("round robin: frame %0d of the stream came from partition %0d after partition %0d, expected %0d",
-                                   i, p, last_part, want));
+        check(p == want, $sformatf("round robin, partitions %b: frame %0d came from partition %0d after partition %0d, expected %0d",
+                                   parts, i, p, last_part, want));
       end
       if (last_channel[p] >= 0) begin
         int want;
@@ -557,13 +570,137 @@
     results.ready_mode = 1;
   endtask
 
+  // match entries read back right after each write, with every bit changing
+  // from one write to the next, so that a write lands only in its own entry
+  task automatic control_match_readback();
+    logic [24:0] pattern;
+    fresh_channels(16'd0);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int step = 0; step < 16; step++) begin
+        int entry;
+        logic [24:0] value;
+        entry = (step + 1) % 16;
+        pattern = 25'h0A5_5AC3 ^ 25'(c * 25'h01_2345);
+        value = step % 2 == 0 ? pattern : ~pattern;
+        ring.write(match_addr(c, entry), {7'd0, value});
+        ring.read_expect(match_addr(c, entry), {7'd0, value}, $sformatf("channel %0d match entry %0d", c, entry));
+      end
+  endtask
+
+  // SET CRC_WIDTH from the program: twelve transmitted bits at each width
+  // 1 to 32 and 0, once with a dense and once with a sparse polynomial
+  task automatic control_crc_sweep();
+    logic [31:0] words[$];
+    int widths[$];
+
+    fresh_channels(CFG_AUTO);
+    for (int w = 1; w <= 32; w++)
+      widths.push_back(w);
+    widths.push_back(0);
+    words.push_back(ctl(FN_RXCLR));
+    foreach (widths[i]) begin
+      words.push_back(set(4'd9, 16'(widths[i])));
+      words.push_back(ctl(FN_CRCINIT));
+      words.push_back(ldi(D_TX_HIGH, 16'hB5C3 ^ 16'(widths[i] * 16'h1357)));
+      words.push_back(ldi(4'd0, 16'd12));
+      words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b0, 1'b1, 1'b1));
+      words.push_back(djnz(0, words.size() - 1));
+      words.push_back(store(S_CRC));
+    end
+    words.push_back(commit(8'hC5));
+    words.push_back(stop());
+    load_broadcast(words);
+
+    for (int dense = 0; dense < 2; dense++) begin
+      logic [31:0] poly[SLOTS];
+      logic [31:0] init[SLOTS];
+      logic [31:0] xor_value[SLOTS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        poly[c] = dense ? ~(32'd1 << ((3 * c) % 32)) : 32'h04C1_1DB7 ^ (32'h1111_1111 * 32'(c % 4));
+        init[c] = 32'h8F1B_C3D5 ^ (32'h0101_0101 * 32'(c + dense));
+        xor_value[c] = 32'h6A09_E667 ^ (32'h9E37_79B9 * 32'(c + 1 + dense));
+        set_reg(c, REG_CRC_POLY, poly[c]);
+        set_reg(c, REG_CRC_INIT, init[c]);
+        set_reg(c, REG_CRC_XOR, xor_value[c]);
+        results.forget(c);
+      end
+      start_all_and_wait(1500);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (results.frames[c].size() != 1 || results.frames[c][0].length != widths.size()) begin
+          fail($sformatf("CRC sweep: channel %0d delivered no frame of %0d words", c, widths.size()));
+          continue;
+        end
+        foreach (widths[i]) begin
+          int w;
+          logic [31:0] mask;
+          logic [31:0] value;
+          logic [15:0] data;
+          w = widths[i] == 0 ? 32 : widths[i];
+          mask = w == 32 ? 32'hFFFF_FFFF : (32'd1 << w) - 32'd1;
+          data = 16'hB5C3 ^ 16'(widths[i] * 16'h1357);
+          value = init[c] & mask;
+          for (int b = 15; b >= 4; b--)
+            value = crc_step(value, data[b], w, poly[c]);
+          check(results.frames[c][0].words[i] == ((value ^ xor_value[c]) & mask),
+                $sformatf("CRC sweep, %s polynomial, width %0d: channel %0d stored %h, expected %h",
+                          dense ? "dense" : "sparse", widths[i], c, results.frames[c][0].words[i],
+                          (value ^ xor_value[c]) & mask));
+        end
+      end
+    end
+  endtask
+
+  // A read of one partition sent at each distance behind a broadcast. Whichever
+  // reaches that partition first makes the other one wait or be refused, but
+  // at most one of the two can be refused.
+  task automatic control_broadcast_behind();
+    logic [31:0] value;
+    int refused[2];
+
+    fresh_channels(16'd0);
+    refused = '{0, 0};
+    for (int p = 0; p < 4; p++)
+      for (int gap = 0; gap < 64; gap += 2) begin
+        logic [1:0] broadcast_kind;
+        logic [1:0] read_kind;
+        logic [31:0] data;
+        bit dropped;
+        ring.send(WRITE, broadcast_reg(REG_RATE), 32'h0100 + 32'(gap));
+        ring_cycles(gap);
+        ring.send(READ, part_info_addr(p), 32'd0);
+        ring.receive(broadcast_reg(REG_RATE), broadcast_kind, data, dropped);
+        ring.receive(part_info_addr(p), read_kind, data, dropped);
+        check(!(broadcast_kind == ERROR && read_kind == ERROR),
+              $sformatf("broadcast with a read of partition %0d %0d ring cycles behind: both refused", p, gap));
+        if (read_kind == RESPONSE)
+          check(data == {24'd0, 4'(PART_CHANNELS), 2'd0, 2'(p)},
+                $sformatf("broadcast with a read of partition %0d behind: PART_INFO %h", p, data));
+        if (broadcast_kind == ERROR)
+          refused[0]++;
+        if (read_kind == ERROR)
+          refused[1]++;
+        if (broadcast_kind == RESPONSE)
+          ring.read_expect(reg_addr(PART_CHANNELS * p, REG_RATE), 32'h0100 + 32'(gap),
+                           $sformatf("RATE of channel %0d after a broadcast answered with a response", PART_CHANNELS * p));
+        ring.expect_quiet(4, "after a broadcast with a read behind it");
+      end
+    $display("broadcasts with a read behind: %0d broadcasts and %0d reads refused", refused[0], refused[1]);
+  endtask
+
   task automatic test_control();
     control_conditions();
     control_pc();
     control_crc_widths();
+    control_crc_sweep();
     control_pos_widths();
     control_match_enables();
+    control_match_readback();
     control_generator_idle();
     control_stopped_clock();
-    control_round_robin();
+    control_round_robin(4'b1111);
+    for (int p = 0; p < 4; p++)
+      control_round_robin(4'b0011 << p | 4'b0011 >> (4 - p));
+    control_round_robin(4'b0101);
+    control_round_robin(4'b1010);
+    control_broadcast_behind();
   endtask

@@ -13,7 +13,8 @@ TB_CELLS := tb/sg13g2_slgcp_1.sv
 # The runs of the bench, as sign-off names them. The second resets run starts
 # the design's registers and memories from random values.
 TB_RUNS := test=smoke test=ring test=resets test=resets,verilator+rand+reset+2,verilator+seed+5 \
-	test=sequencer test=latency test=frames test=snapshot test=workload test=control
+	test=sequencer test=latency test=frames test=snapshot test=workload \
+	test=control,limit_us=4000
 
 .PHONY: bench bench-build bench-four-state bench-bad
 
