@@ -255,7 +255,8 @@ instruction in IR.
 
 Nothing else stalls the sequencer. A store never stalls it.
 
-A stopped channel executes nothing. When a start is taken at a clock edge,
+A stopped channel executes nothing, and its registers, ``TIMER`` and the
+receive synchronizer included, hold their values. When a start is taken at a clock edge,
 the SRAM latches the start address at that edge, and the first instruction
 executes in the cycle that begins at the next edge. On a stop the clock
 generator stops, and ``enc_en_o`` and ``enc_data_o`` keep their values.

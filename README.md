@@ -35,7 +35,9 @@ both levels, and flat timing across the hierarchy (setup +0.089 ns and hold
 
 Still open:
 
-- The mutant checks of both levels, which need more directed tests.
+- The partition's mutant check (21 of 30 caught at `8980ea0`). The top's
+  mutant check passed once the bench's control run was added (`41ec9b1`),
+  and that run has not been scored at the partition level yet.
 - The top's DRC in the release run had not ended when this README was
   written. The DRC of the same flow on the previous layout
   (`runs/fixed-sinks.rst`) was clean.
@@ -74,7 +76,7 @@ the row names another run.
 | Flat timing across the hierarchy (`make checks`) | slack at least 0 | not applicable | setup +0.089 ns, hold +0.042 ns |
 | Scan shift through every chain (`make checks`) | every bit in place | 8 chains pass | 8 chains through all four partitions pass |
 | Coverage of the RTL by the bench | 90% of lines and branches | 99.8% lines, 99.0% branches | 99.8% lines, 99.2% branches |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 70%, 95% | 60%, 55% (run `lead_fn` at `8980ea0`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 70%, 95% | 87% (26 of 30), 80% (16 of 20) (run `mutants_b` at `41ec9b1`) |
 | Sign-off verdict | SIGNOFF PASS | open: mutants | open: mutants, and the partition's verdict |
 
 Partition IR drop is read with the supply fed at every TopMetal1 pin of the
