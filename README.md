@@ -77,7 +77,7 @@ the row names another run.
 | Scan shift through every chain (`make checks`) | every bit in place | 8 chains pass | 8 chains through all four partitions pass |
 | Coverage of the RTL by the bench | 90% of lines and branches | 99.8% lines, 99.0% branches | 99.8% lines, 99.2% branches |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 70%, 95% | 87% (26 of 30), 80% (16 of 20) (run `mutants_b` at `41ec9b1`) |
-| Sign-off verdict | SIGNOFF PASS | open: mutants | open: mutants, and the partition's verdict |
+| Sign-off verdict | SIGNOFF PASS | open: mutants | open: levels, with the partition |
 
 Partition IR drop is read with the supply fed at every TopMetal1 pin of the
 partition, as the sign-off command takes a block's pins. The top's figure
