@@ -259,8 +259,11 @@ module enc_tb;
   `include "enc_test_workload.svh"
   `include "enc_test_control.svh"
 
-  // run
+  // run. Each test has an initial block of its own, so that the simulator
+  // builds each as a routine of its own rather than one routine holding every
+  // test, which is slow to compile.
   string test_name = "smoke";
+  bit setup_done = 1'b0;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     foreach (mode[c]) begin
@@ -276,18 +279,92 @@ module enc_tb;
     results.ready_mode = 1;
     power_on();
     case (test_name)
-      "smoke": test_smoke();
-      "ring": test_ring();
-      "resets": test_resets();
-      "sequencer": test_sequencer();
-      "latency": test_latency();
-      "frames": test_frames();
-      "snapshot": test_snapshot();
-      "workload": test_workload();
-      "control": test_control();
-      default: fail($sformatf("unknown test %s", test_name));
+      "smoke",
+      "ring",
+      "resets",
+      "sequencer",
+      "latency",
+      "frames",
+      "snapshot",
+      "workload",
+      "control": setup_done = 1'b1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "smoke") begin
+      test_smoke();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ring") begin
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "sequencer") begin
+      test_sequencer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "frames") begin
+      test_frames();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "snapshot") begin
+      test_snapshot();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "control") begin
+      test_control();
+      finish_run();
+    end
   end
 
 endmodule
