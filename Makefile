@@ -1,6 +1,9 @@
 include tools/tools.mk
 
 THREADS ?= 8
+
+# the default goal builds both levels to GDS and writes their hand-off views
+all: final handoff
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 BUILD := build
 CELLS := $(BUILD)/cells
@@ -14,7 +17,7 @@ FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) tools/layout.tcl
 
 .SECONDARY:
 
-.PHONY: cells check-cells synth-part synth-top place-part place-top place abstract-part \
+.PHONY: all handoff cells check-cells synth-part synth-top place-part place-top place abstract-part \
 	clock-part clock-top route-part route-top route final-part final-top gds final \
 	check-floorplan clean-flow
 
@@ -93,6 +96,36 @@ $(PART)/abstract/enc_part.lef: $(PART)/final.odb flow/lib/abstract.tcl constrain
 		|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
 	done
 
+# the top's own abstract, for the integration
+$(TOP)/abstract/enc_top.lef: $(TOP)/final.odb flow/lib/abstract.tcl constraints/enc_top.sdc
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+		CORNER=$$corner BLOCK=enc_top BUILD_DIR=$(abspath $(TOP)) THREADS=$(THREADS) \
+		$(LAYOUT) flow/lib/abstract.tcl > $(@D)/$$corner.log 2>&1 \
+		|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+# Hand-off views of each level: routed netlist, DEF, parasitics, constraints of
+# each mode, abstract, a timing view per corner, GDS, and their checksums.
+HANDOFF := $(BUILD)/handoff
+define handoff_views
+$$(HANDOFF)/$(1)/SHA256SUMS: $$(FLOW_BUILD)/$(1)/final.odb $$(FLOW_BUILD)/$(1)/final.gds \
+		$$(FLOW_BUILD)/$(1)/abstract/$(1).lef flow/lib/handoff.tcl constraints/$(1).sdc
+	@rm -rf $$(@D); mkdir -p $$(@D)
+	for mode in func shift; do \
+		MODE=$$$$mode BLOCK=$(1) BUILD_DIR=$$(abspath $$(FLOW_BUILD)/$(1)) HANDOFF_DIR=$$(abspath $$(@D)) \
+		THREADS=$$(THREADS) $$(LAYOUT) flow/lib/handoff.tcl > $$(@D)/$$$$mode.log 2>&1 \
+		|| { tail -30 $$(@D)/$$$$mode.log; exit 1; }; \
+	done
+	cp $$(FLOW_BUILD)/$(1)/abstract/$(1).lef $$(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $$(@D)/
+	cp $$(FLOW_BUILD)/$(1)/final.gds $$(@D)/$(1).gds
+	cd $$(@D) && sha256sum $(1).* $(1)_*.lib > SHA256SUMS && cat SHA256SUMS
+endef
+$(eval $(call handoff_views,enc_part))
+$(eval $(call handoff_views,enc_top))
+
+handoff: $(HANDOFF)/enc_part/SHA256SUMS $(HANDOFF)/enc_top/SHA256SUMS
+
 $(TOP)/1_floorplan.odb: $(PART)/abstract/enc_part.lef
 $(TOP)/final.gds: $(PART)/final.gds
 
@@ -147,7 +180,7 @@ signoff-early: place
 ci: model-check signoff-bench place route equiv check-cells check-floorplan signoff-early
 
 # the whole sign-off of both levels, the partition first, then the own checks
-signoff: final
+signoff: final handoff
 	@status=0; \
 	$(SIGNOFF) signoff/enc_part.toml --out $(BUILD)/signoff/enc_part || status=1; \
 	$(SIGNOFF) signoff/enc_top.toml --out $(BUILD)/signoff/enc_top || status=1; \

@@ -5,12 +5,22 @@ PART_LEF := $(PART)/abstract/enc_part.lef
 CHECK_CASES := tests/cases/checks
 FLAT_RUNS := func:slow func:fast shift:slow shift:fast
 
-.PHONY: checks checks-bad check-hold check-channels check-tm2 check-ir check-scan check-flat-timing
+.PHONY: checks checks-bad check-routed check-hold check-channels check-tm2 check-ir check-scan check-flat-timing
 
 checks:
-	@$(MAKE) --no-print-directory -k check-hold check-channels check-tm2 check-ir check-scan \
+	@$(MAKE) --no-print-directory -k check-routed check-hold check-channels check-tm2 check-ir check-scan \
 		check-flat-timing checks-bad; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "CHECKS PASS"; else echo "CHECKS FAIL"; fi; exit $$status
+
+# the routed stage of each level: no router DRC violation and no negative slack
+# that the pending list does not name
+ROUTED_STAGE ?= final
+check-routed:
+	@status=0; for level in enc_part enc_top; do \
+		python3 scripts/checks/check_routed.py --level $$level --pending signoff/pending \
+			--drc $(FLOW_BUILD)/$$level/$(ROUTED_STAGE)_drc.rpt \
+			--summary $(FLOW_BUILD)/$$level/$(ROUTED_STAGE)_summary.rpt || status=1; \
+	done; exit $$status
 
 check-hold:
 	python3 scripts/checks/check_hold_cells.py $(PART) $(TOP) --lef $(PART_LEF)
@@ -50,6 +60,9 @@ checks-bad:
 		echo "FAIL $$name passed its bad input"; status=1; \
 		else echo "pass $$name fails its bad input: $$(grep -m1 '^FAIL' $(CHECKS_BUILD)/bad.$$name.log)"; fi; }; \
 	mkdir -p $(CHECKS_BUILD); \
+	check routed python3 scripts/checks/check_routed.py --level enc_part \
+		--drc $(CHECK_CASES)/routed_bad/final_drc.rpt --summary $(CHECK_CASES)/routed_bad/final_summary.rpt \
+		--pending $(CHECK_CASES)/routed_bad/pending; \
 	check hold python3 scripts/checks/check_hold_cells.py $(CHECK_CASES)/hold_heavy.def; \
 	check channels python3 scripts/checks/check_channels.py $(CHECK_CASES)/channels_wide.def \
 		--lef $(CHECK_CASES)/channels_part.lef; \
