@@ -168,16 +168,27 @@ include tb/tb.mk
 # sign-off, whole or in part; each run has a folder of its own
 SIGNOFF = signoff run -j $(THREADS)
 
-signoff-bench:
-	$(SIGNOFF) signoff/enc_part.toml --only lock,design,bench --out $(BUILD)/signoff/enc_part.bench
-	$(SIGNOFF) signoff/enc_top.toml --only lock,design,bench --out $(BUILD)/signoff/enc_top.bench
+# the logic checks of each level: lock, design, bench on RTL, coverage and mutants
+SIGNOFF_LOGIC := lock,design,bench,mutants,coverage
+signoff-logic-%:
+	$(SIGNOFF) signoff/$*.toml --only $(SIGNOFF_LOGIC) --out $(BUILD)/signoff/$*.logic
+signoff-logic: signoff-logic-enc_part signoff-logic-enc_top
 
 signoff-early: place
 	$(SIGNOFF) signoff/enc_part.toml --early $(PART)/3_place.def --out $(BUILD)/signoff/enc_part.early
 	$(SIGNOFF) signoff/enc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/enc_top.early
 
-# the landing checks
-ci: model-check signoff-bench place route equiv check-cells check-floorplan signoff-early
+# The landing checks, in three lanes: the logic checks of each level, and the
+# flow to the final database of both levels with the checks that read it.
+ci: model-check
+	@$(MAKE) --no-print-directory -j3 -Oline ci-logic-enc_part ci-logic-enc_top ci-layout
+
+ci-logic-%:
+	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
+
+ci-layout:
+	@$(MAKE) --no-print-directory -j1 final-part final-top check-routed equiv check-cells check-floorplan \
+		signoff-early THREADS=6
 
 # the whole sign-off of both levels, the partition first, then the own checks
 signoff: final handoff
@@ -187,7 +198,7 @@ signoff: final handoff
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-bench signoff-early ci signoff
+.PHONY: signoff-logic signoff-early ci ci-layout signoff
 
 # equivalence with the RTL
 include tools/equiv.mk

@@ -39,6 +39,9 @@ each step is given in ``tools/README.rst``.
      - ``build/flow/LEVEL/final.gds`` for both levels
    * - ``make final``
      - everything above, both levels
+   * - ``make handoff``, ``make`` (the default goal)
+     - ``build/handoff/LEVEL/``: the hand-off views of both levels, listed
+       under Hand-off views
    * - ``make check-cells``
      - every netlist and DEF written so far, at both levels, against the list
    * - ``make check-floorplan``
@@ -664,6 +667,46 @@ views carry the partition's clock insertion delay. The LEF's gate area
 behind each input names no layer, because sign-off's antenna check counts it
 on every layer. With the layer named, the top's router left two nets into
 ``u_part0`` over the ratio limit on Metal4.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that the integration reads for each level
+into ``build/handoff/LEVEL/``, with a ``SHA256SUMS`` file that lists them.
+The constraints and the parasitics are written in one session a mode, from
+the final database with the slow corner loaded, and the timing views in one
+session a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.v``
+     - routed netlist, with the scan chains stitched
+   * - ``LEVEL.def``
+     - final placement and routing
+   * - ``LEVEL.spef``
+     - parasitics extracted from the routed wires with the kit's extraction
+       rules, which have a single corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's constraints as applied in each mode, with the clocks
+       propagated
+   * - ``LEVEL.lef``
+     - abstract, every used layer blocked except the pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views, written without port drivers from the routed and
+       extracted level
+   * - ``LEVEL.gds``
+     - layout with the cells and SRAMs merged in
+   * - ``LEVEL.func_slow_setup.rpt``
+     - worst setup slack of each path group in ``func`` at the slow corner,
+       as the flow reads it
+
+The timing views leave out the exceptions that name ``-through`` or ``-to``
+points, which makes them slightly pessimistic. Metal fill is not added at
+either level. It is left to the chip's fill step, and the kit's density rules
+are therefore not run.
 
 Run time
 --------
