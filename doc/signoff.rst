@@ -263,6 +263,13 @@ slack and the five worst paths of each group into
 ``build/checks/flat/MODE.CORNER.log``. The partition's own exceptions are
 not read. Those between ``clk`` and ``ring_clk`` are also in the top's SDC.
 
+In ``func`` mode it also prints each clock's arrival at every register and
+SRAM clock pin, for the top's own logic and for each partition: the number of
+pins and the earliest and latest arrival, which give the insertion delay and
+the spread of arrivals across the hierarchy. The spread is not the skew
+between a launching and a capturing register, which the slack already
+includes, so it has no limit.
+
 Current results
 ---------------
 

@@ -48,6 +48,7 @@ check-flat-timing:
 		> $(CHECKS_BUILD)/flat/$$mode.$$corner.log 2>&1; true' sh {}
 	@status=0; for run in $(FLAT_RUNS); do \
 		log=$(CHECKS_BUILD)/flat/$$(echo $$run | tr : .).log; \
+		grep -E "^clock " $$log || true; \
 		if ! grep -E "^(pass|FAIL) flat" $$log; then echo "FAIL flat $$run: no result, see $$log"; status=1; fi; \
 		if grep -q "^FAIL flat" $$log; then status=1; fi; \
 	done; \

@@ -91,6 +91,35 @@ if {[llength $missing] > 0} {
   fail "[llength $missing] drivers with loads have no parasitics: [lrange $missing 0 4]"
 }
 
+# Clock arrival at every register and SRAM clock pin, by level: the insertion
+# delay and the spread of arrivals across the hierarchy. This is a spread, not
+# the skew between launching and capturing pairs.
+if {$mode eq "func"} {
+  foreach clock {clk ring_clk} {
+    set groups [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set level top
+      regexp {^(u_part[0-9]+)/} [get_full_name $pin] -> level
+      dict lappend groups $level [get_property $pin arrival_max_rise]
+    }
+    if {[dict size $groups] == 0} {
+      fail "no clock pin on $clock"
+    }
+    set every {}
+    foreach level [lsort [dict keys $groups]] {
+      set arrivals [lsort -real [dict get $groups $level]]
+      lappend every {*}$arrivals
+      puts [format "clock %s %s %s: %d pins, insertion %.3f to %.3f ns, spread %.3f ns" \
+        $clock $corner $level [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
+    set every [lsort -real $every]
+    puts [format "clock %s %s all: %d pins, insertion %.3f to %.3f ns, spread %.3f ns" \
+      $clock $corner [llength $every] [lindex $every 0] [lindex $every end] \
+      [expr {[lindex $every end] - [lindex $every 0]}]]
+  }
+}
+
 set status 0
 foreach {check limit} {setup max hold min} {
   set slack [sta::worst_slack_cmd $limit]
