@@ -573,7 +573,9 @@ Match table
 
 Each of the 16 entries holds an enable, a 16-bit value and an 8-bit target.
 Entry i hits when it is enabled and ``(RX[15:0] ^ VALUE_i) & MATCH_MASK`` is
-0. The lowest hitting entry gives the target.
+0. The lowest hitting entry gives the target. The entries are registers, so
+``rst_n`` clears them (disabled, value and target 0) together with
+``MATCH_MASK``, unlike the program SRAM.
 
 Results are computed a cycle ahead. A dispatch (``DISP``, ``BR`` COND 4, or
 ``WAIT`` with BR = 4) uses ``RX`` as it stands in its execute cycle, also in

@@ -53,6 +53,21 @@ Test plan
    * - Ring transactions, error responses, broadcast, resets of each domain
      - ring and reset runs
      - the interface specification
+   * - Match compare on every bit of every entry under a full mask, one
+       open mask bit, disabled entries and the lowest hit, in each dispatch
+       form right after the shift and later
+     - control run, loopback on every channel
+     - the match rule
+   * - Match entries after ``rst_n``
+     - control run, entries left enabled before the reset
+     - every entry reads disabled and a dispatch misses
+   * - Settings written by the ring and by ``SET`` in both orders
+     - control run
+     - each write lands in its own setting only
+   * - ``SEQ`` over twelve runs that stop with an open frame, by ``STOP`` and
+       by the ring, on every channel
+     - control run
+     - frame SEQ and the ``SEQ`` register, one number per discarded frame
 
 Program images
 --------------

@@ -100,6 +100,10 @@ package enc_tb_pkg;
     return {3'd7, 3'd0, 2'b01, register};
   endfunction
 
+  function automatic logic [15:0] broadcast_match(input int entry);
+    return {3'd7, 3'd0, 2'b10, 4'd0, 4'(entry)};
+  endfunction
+
   // instruction fields
   localparam logic [3:0] OP_CTL = 4'd0;
   localparam logic [3:0] OP_LINE = 4'd1;

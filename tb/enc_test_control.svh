@@ -687,6 +687,299 @@
     $display("broadcasts with a read behind: %0d broadcasts and %0d reads refused", refused[0], refused[1]);
   endtask
 
+  task automatic start_all_at(input int address);
+    ring.write(broadcast_reg(REG_CTRL), {16'd0, 8'(address), 8'h01});
+  endtask
+
+  // Each program form shifts a 16-bit word into RX through the loopback, the
+  // last bit by the form itself, and dispatches on it. The frame word is
+  // {form, outcome}: the entry that hit, 0xEE for a miss, 0xE1 for a miss
+  // jump and 0xFF for a taken BR on the match condition.
+  localparam int MATCH_FORM_BASE[4] = '{0, 24, 48, 72};
+  localparam int MATCH_COMMON = 100;
+  localparam int MATCH_MISS = 104;
+  localparam int MATCH_HANDLERS = 110;
+
+  function automatic void match_form(ref logic [31:0] words[$], input int form);
+    int base;
+    base = MATCH_FORM_BASE[form];
+    while (words.size() < base)
+      words.push_back(stop());
+
+    // first 15 bits
+    words.push_back(ctl(FN_RXCLR));
+    words.push_back(ldi(D_TX_HIGH, 16'd0));
+    words.push_back(ldi(4'd3, 16'd15));
+    words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b0, 1'b0, 1'b1));
+    words.push_back(nop());
+    words.push_back(nop());
+    words.push_back(nop());
+    words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b1));
+    words.push_back(djnz(3, base + 3));
+
+    // last bit and the dispatch
+    words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b0, 1'b0, 1'b1));
+    words.push_back(ldi(4'd1, 16'(form)));
+    words.push_back(ldi(4'd0, 16'hFF));
+    words.push_back(nop());
+    case (form)
+      0: begin
+        words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b1));
+        words.push_back(dispatch());
+      end
+      1: words.push_back(wait_for(EV_NOW, BR_DISPATCH, 0, 1'b1));
+      2: begin
+        words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b1));
+        words.push_back(nop());
+        words.push_back(nop());
+        words.push_back(nop());
+        words.push_back(dispatch(MATCH_MISS, 1'b1));
+      end
+      default: begin
+        words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b1));
+        words.push_back(branch(C_MATCH, MATCH_COMMON));
+      end
+    endcase
+    words.push_back(ldi(4'd0, 16'hEE));
+    words.push_back(jump(MATCH_COMMON));
+  endfunction
+
+  task automatic load_match_forms();
+    logic [31:0] words[$];
+    for (int form = 0; form < 4; form++)
+      match_form(words, form);
+    while (words.size() < MATCH_COMMON)
+      words.push_back(stop());
+    words.push_back(store(S_R10));
+    words.push_back(commit(8'h4D));
+    words.push_back(stop());
+    while (words.size() < MATCH_MISS)
+      words.push_back(stop());
+    words.push_back(ldi(4'd0, 16'hE1));
+    words.push_back(jump(MATCH_COMMON));
+    while (words.size() < MATCH_HANDLERS)
+      words.push_back(stop());
+    for (int i = 0; i < 16; i++) begin
+      words.push_back(ldi(4'd0, 16'(i)));
+      words.push_back(jump(MATCH_COMMON));
+    end
+    load_broadcast(words);
+  endtask
+
+  function automatic logic [15:0] match_outcome(input int form, input int entry);
+    if (entry >= 0)
+      return form == 3 ? 16'hFF : 16'(entry);
+    return form == 2 ? 16'hE1 : 16'hEE;
+  endfunction
+
+  // runs every form once on all channels and checks each frame against the
+  // expected entry (-1 for a miss)
+  task automatic run_match_forms(input int entry, input string what);
+    for (int form = 0; form < 4; form++) begin
+      logic [31:0] want;
+      bit ok;
+      for (int c = 0; c < CHANNELS; c++)
+        results.forget(c);
+      start_all_at(MATCH_FORM_BASE[form]);
+      want = {16'(form), match_outcome(form, entry)};
+      for (int c = 0; c < CHANNELS; c++) begin
+        results.wait_frames(c, 1, 600, ok);
+        if (!ok || results.frames[c][0].length != 1)
+          fail($sformatf("%s, form %0d: channel %0d delivered no frame of one word", what, form, c));
+        else
+          check(results.frames[c][0].words[0] == want,
+                $sformatf("%s, form %0d: channel %0d gave %h, expected %h", what, form, c,
+                          results.frames[c][0].words[0], want));
+      end
+      // the stop follows the commit and is served within 20 cycles
+      cycles(25);
+    end
+  endtask
+
+  // Entries that differ from the received word in one bit each (entry j in
+  // bit j) must all miss under a full mask, so that every compare bit of
+  // every entry is needed. Some settings add an exact entry, open one mask
+  // bit or disable entries, and the lowest hitting entry must win.
+  task automatic control_match_values();
+    logic [15:0] received[7];
+    logic [15:0] masks[7];
+    int exact[7];
+    logic [15:0] disabled[7];
+
+    fresh_channels(16'd0);
+    for (int c = 0; c < CHANNELS; c++)
+      encoder(c, MODE_LOOPBACK);
+    load_match_forms();
+
+    received = '{16'hC3A5, 16'h5A3C, 16'hC3A5, 16'h96E1, 16'h2B7E, 16'hE14B, 16'h7D92};
+    masks = '{16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hF7FF, 16'hFFFE, 16'h00FF, 16'hFFFF};
+    exact = '{-1, -1, 15, 13, -1, -1, 9};
+    disabled = '{16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0100, 16'h0010};
+
+    foreach (received[round]) begin
+      logic [15:0] values[16];
+      int entry;
+      for (int i = 0; i < 16; i++) begin
+        values[i] = i == exact[round] ? received[round] : received[round] ^ (16'd1 << i);
+        if (round == 6 && i == 4)
+          values[i] = received[round];
+        ring.write(broadcast_match(i), match_entry(!disabled[round][i], MATCH_HANDLERS + 2 * i, values[i]));
+      end
+      ring.write(broadcast_reg(REG_MATCH_MASK), {16'd0, masks[round]});
+      for (int form = 0; form < 4; form++)
+        ring.write(broadcast_imem(MATCH_FORM_BASE[form] + 1), ldi(D_TX_HIGH, received[round]));
+      entry = -1;
+      for (int i = 15; i >= 0; i--)
+        if (!disabled[round][i] && ((received[round] ^ values[i]) & masks[round]) == 16'd0)
+          entry = i;
+      run_match_forms(entry, $sformatf("match values, word %h mask %h", received[round], masks[round]));
+    end
+  endtask
+
+  // entries left enabled by the last step must not hit after rst_n, and
+  // every entry reads back disabled
+  task automatic control_match_reset();
+    logic [31:0] value;
+    fresh_core();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 16; i++) begin
+        ring.read(match_addr(c, i), value);
+        check(value[24] == 1'b0, $sformatf("match entry %0d of channel %0d reads %h after rst_n", i, c, value));
+      end
+    for (int c = 0; c < CHANNELS; c++)
+      results.forget(c);
+    run_match_forms(-1, "match after rst_n");
+    for (int c = 0; c < CHANNELS; c++)
+      encoder(c, MODE_QUIET);
+  endtask
+
+  // Every setting is written from the ring and then by SET, each in both
+  // orders, and all are read back after each pass. The low three bits of the
+  // values differ between settings, so a write that also lands in another
+  // setting shows in that one.
+  localparam logic [7:0] SETTINGS[8] = '{REG_RATE, REG_DELAY, REG_LINECFG, REG_CRC_POLY, REG_CRC_INIT,
+                                         REG_CRC_XOR, REG_CRC_WIDTH, REG_MATCH_MASK};
+  localparam logic [31:0] SETTING_BITS[8] = '{32'hFFFF, 32'hFF, 32'h7, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                              32'hFFFF_FFFF, 32'h3F, 32'hFFFF};
+
+  function automatic logic [31:0] setting_value(input int index, input int pass);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * 32'(index + 8 * pass + 1);
+    value[2:0] = 3'(index);
+    return value & SETTING_BITS[index];
+  endfunction
+
+  task automatic check_settings(input int pass, input string what);
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (SETTINGS[k])
+        ring.read_expect(reg_addr(c, SETTINGS[k]), setting_value(k, pass),
+                         $sformatf("%s: channel %0d setting %h", what, c, SETTINGS[k]));
+  endtask
+
+  task automatic control_settings_readback();
+    logic [31:0] words[$];
+
+    fresh_channels(16'd0);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < 8; step++) begin
+        int k;
+        k = pass == 0 ? step : 7 - step;
+        ring.write(broadcast_reg(SETTINGS[k]), setting_value(k, pass));
+      end
+      check_settings(pass, $sformatf("ring writes of every setting, %s order", pass == 0 ? "forward" : "reverse"));
+    end
+
+    for (int pass = 2; pass < 4; pass++) begin
+      logic [31:0] sets[$];
+      sets.delete();
+      sets.push_back(set(CF_RATE, setting_value(0, pass)));
+      sets.push_back(set(CF_DELAY, setting_value(1, pass)));
+      sets.push_back(set(CF_LINECFG, setting_value(2, pass)));
+      sets.push_back(set(4'd3, setting_value(3, pass)));
+      sets.push_back(set(4'd4, 16'(setting_value(3, pass) >> 16)));
+      sets.push_back(set(4'd5, setting_value(4, pass)));
+      sets.push_back(set(4'd6, 16'(setting_value(4, pass) >> 16)));
+      sets.push_back(set(4'd7, setting_value(5, pass)));
+      sets.push_back(set(4'd8, 16'(setting_value(5, pass) >> 16)));
+      sets.push_back(set(4'd9, setting_value(6, pass)));
+      sets.push_back(set(CF_MATCH_MASK, setting_value(7, pass)));
+      words.delete();
+      if (pass == 2)
+        words = sets;
+      else
+        for (int i = sets.size() - 1; i >= 0; i--)
+          words.push_back(sets[i]);
+      words.push_back(stop());
+      load_broadcast(words);
+      start_all_at(0);
+      wait_all_stopped(0, CHANNELS - 1);
+      check_settings(pass, $sformatf("SET of every setting, %s order", pass == 2 ? "forward" : "reverse"));
+    end
+  endtask
+
+  // SEQ across stops that discard an open frame. A run commits a frame and
+  // stops with one more word stored, by STOP or by the ring, or only stores
+  // and stops. Every stop of an open frame takes a number, so the runs step
+  // SEQ through 2, 2 and 1 and each stop lands on a new value.
+  task automatic control_seq_stops();
+    logic [31:0] words[$];
+    int next_seq;
+
+    fresh_channels(16'd0);
+    words = '{
+      store(S_IMM, 16'h5E00),
+      commit(8'h5E),
+      store(S_IMM, 16'hDEAD),
+      stop()
+    };
+    while (words.size() < 8)
+      words.push_back(stop());
+    words.push_back(store(S_IMM, 16'h5E01));
+    words.push_back(commit(8'h5F));
+    words.push_back(store(S_IMM, 16'hDEAD));
+    words.push_back(wait_for(EV_TRIG));
+    while (words.size() < 16)
+      words.push_back(stop());
+    words.push_back(store(S_IMM, 16'hDEAD));
+    words.push_back(stop());
+    load_broadcast(words);
+
+    next_seq = 0;
+    for (int run = 0; run < 12; run++) begin
+      int kind;
+      kind = run % 3;
+      for (int c = 0; c < CHANNELS; c++)
+        results.forget(c);
+      start_all_at(8 * kind);
+      if (kind == 1) begin
+        cycles(20);
+        ring.write(broadcast_reg(REG_CTRL), 32'h2);
+      end
+      wait_all_stopped(0, CHANNELS - 1);
+      if (kind < 2) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          bit ok;
+          results.wait_frames(c, 1, 400, ok);
+          if (!ok)
+            fail($sformatf("SEQ over stops, run %0d: channel %0d delivered no frame", run, c));
+          else
+            check(results.frames[c][0].seq == next_seq && results.frames[c][0].length == 1 &&
+                  results.frames[c][0].words[0] == 32'h5E00 + 32'(kind),
+                  $sformatf("SEQ over stops, run %0d: channel %0d frame SEQ %0d length %0d, expected SEQ %0d", run, c,
+                            results.frames[c][0].seq, results.frames[c][0].length, next_seq));
+        end
+        next_seq += 2;
+      end else
+        next_seq += 1;
+      cycles(20);
+      for (int c = 0; c < CHANNELS; c++) begin
+        check(results.frames[c].size() == (kind < 2 ? 1 : 0),
+              $sformatf("SEQ over stops, run %0d: channel %0d delivered %0d frames", run, c, results.frames[c].size()));
+        ring.read_expect(reg_addr(c, REG_SEQ), 32'(next_seq), $sformatf("SEQ over stops, run %0d: channel %0d SEQ", run, c));
+      end
+    end
+  endtask
+
   task automatic test_control();
     control_conditions();
     control_pc();
@@ -695,6 +988,10 @@
     control_pos_widths();
     control_match_enables();
     control_match_readback();
+    control_match_values();
+    control_match_reset();
+    control_settings_readback();
+    control_seq_stops();
     control_generator_idle();
     control_stopped_clock();
     control_round_robin(4'b1111);
