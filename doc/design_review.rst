@@ -210,3 +210,37 @@ specification, in the sections named.
        (section Top units).
      - Testbench: a trigger between the two halves, with ``SNAP_SEQ`` seen
        to change.
+
+The mutant check of the sign-off command left two changes to the partition
+that no test of specified behaviour can see. Each was traced through the RTL
+to every port.
+
+.. list-table:: Cases found by the mutant check
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Case
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - minor
+     - When ``ring_rst_n`` clears a ring node as its core side takes a
+       request, the core side sees the cleared request and reads program
+       word 0 of channel 0. The data is dropped, and a start of channel 0 in
+       that cycle is held for up to 3 ``clk`` cycles. With the node's
+       broadcast flag left unreset (a surviving mutant) the same read goes
+       to all three channels.
+     - None. The read changes no state and the hold is inside a reset of
+       the ring. The behaviour is stated in the interface specification
+       (section Clocks, resets and modes).
+     - Mutant check of the partition: survivor, no test possible at a port.
+   * - M2
+     - minor
+     - An instruction SRAM held enabled in idle cycles (a surviving mutant)
+       reads in cycles where the channel is neither running nor loading.
+     - None. Every start loads the start address before the first
+       instruction and a ring read takes its own data, so only power
+       changes.
+     - Mutant check of the partition: survivor, no test possible at a port.

@@ -59,9 +59,14 @@ Minimum reset length
 
 ``ring_rst_n`` alone
    Ring registers are cleared, so a packet on the ring is lost, and a node's
-   pending request is dropped without a response. The core side of each
-   ring-to-core handshake is cleared too. Channels keep running and frames
-   keep flowing.
+   pending request is dropped without a response. A request that the core
+   side had already taken may still be performed, so software reads back
+   what it wrote before the reset. The core side of each ring-to-core
+   handshake is cleared too. Channels keep running and frames keep flowing.
+   When the reset meets a request as the core side takes it, the core side
+   reads program word 0 of the node's channel 0 and drops the data, and a
+   start of that channel in the same cycle is held for up to 3 ``clk``
+   cycles.
 
 Accepting transfers after reset
    The ``clk`` domain is out of reset from the second ``clk`` edge after
