@@ -260,8 +260,13 @@ instruction in IR.
 
 Nothing else stalls the sequencer. A store never stalls it.
 
-A stopped channel executes nothing, and its registers, ``TIMER`` and the
-receive synchronizer included, hold their values. When a start is taken at a clock edge,
+A stopped channel executes nothing. Its clock is gated off at most 3 cycles
+after the stop is served, and from then on its registers, ``TIMER`` and the
+receive synchronizer included, hold their values. Until then ``TIMER`` counts
+down and the synchronizer samples. A ring access to a stopped channel clocks
+it for the access and up to 3 cycles after, and ``TIMER`` and the
+synchronizer run in those cycles too, so a program loads ``TIMER`` before it
+waits on it. When a start is taken at a clock edge,
 the SRAM latches the start address at that edge, and the first instruction
 executes in the cycle that begins at the next edge. On a stop the clock
 generator stops, and ``enc_en_o`` and ``enc_data_o`` keep their values.

@@ -68,6 +68,12 @@ Test plan
        by the ring, on every channel
      - control run
      - frame SEQ and the ``SEQ`` register, one number per discarded frame
+   * - ``TIMER`` held while a channel is stopped, with no ring access to it
+       for three times the count
+     - control run, ``TIMER`` = 600 before a ``STOP``, then a start by
+       ``START_NOW`` and a wait on ``TIMER``
+     - 599 cycles between the stamps, less at most 24 for the stop and the
+       clock cycles after it
 
 Program images
 --------------

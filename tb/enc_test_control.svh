@@ -980,6 +980,46 @@
     end
   endtask
 
+  // TIMER held over a long stop
+  // No ring access may reach the channels during the pause, because each one
+  // clocks the channel and lets TIMER count. The slack covers the stop (at
+  // most 20 cycles) and the clock that runs on after it, 6 cycles in all here.
+  localparam int HELD_TIMER = 600;
+  localparam int HELD_SLACK = 24;
+
+  task automatic control_stopped_timer();
+    logic [31:0] words[$];
+    int waited;
+
+    fresh_channels(CFG_AUTO);
+    words = '{
+      branch(C_R0_ZERO, 8),
+      ctl(FN_STAMP),
+      store(S_TS),
+      wait_for(EV_TIMER),
+      ctl(FN_STAMP),
+      store(S_TS),
+      commit(8'h71),
+      stop(),
+      ldi(4'd0, 16'd1),
+      ldi(D_TIMER, 16'(HELD_TIMER)),
+      stop()
+    };
+    load_broadcast(words);
+    start_now(ALL_MASK);
+    cycles(3 * HELD_TIMER);
+
+    start_all_and_wait(2 * HELD_TIMER);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (results.frames[c].size() != 1)
+        continue;
+      waited = int'(results.frames[c][0].words[1] - results.frames[c][0].words[0]);
+      check(results.frames[c][0].length == 2 && waited <= HELD_TIMER - 1 && waited >= HELD_TIMER - 1 - HELD_SLACK,
+            $sformatf("stopped TIMER: channel %0d waited %0d cycles after a restart, expected %0d less at most %0d",
+                      c, waited, HELD_TIMER - 1, HELD_SLACK));
+    end
+  endtask
+
   task automatic test_control();
     control_conditions();
     control_pc();
@@ -994,6 +1034,7 @@
     control_seq_stops();
     control_generator_idle();
     control_stopped_clock();
+    control_stopped_timer();
     control_round_robin(4'b1111);
     for (int p = 0; p < 4; p++)
       control_round_robin(4'b0011 << p | 4'b0011 >> (4 - p));
