@@ -212,8 +212,8 @@ specification, in the sections named.
        to change.
 
 The mutant check of the sign-off command left two changes to the partition
-that no test of specified behaviour can see. Each was traced through the RTL
-to every port.
+and four at the top that no test of specified behaviour can see. Each was
+traced through the RTL to every port.
 
 .. list-table:: Cases found by the mutant check
    :header-rows: 1
@@ -244,3 +244,36 @@ to every port.
        instruction and a ring read takes its own data, so only power
        changes.
      - Mutant check of the partition: survivor, no test possible at a port.
+   * - M3
+     - minor
+     - The result merge grants partition 0 at one step of its round robin
+       when no partition has a beat waiting (a surviving mutant of its pick
+       logic).
+     - None. Nothing is taken while no beat waits, so only ``res_data_o``
+       and ``res_last_o`` change while ``res_valid_o`` is 0, where the
+       specification leaves them free.
+     - Mutant check of the top: survivor. The control run checks the merge's
+       order between partitions.
+   * - M4
+     - minor
+     - A packer's count of payload words left is not reset (a surviving
+       mutant).
+     - None. After either reset the packer starts idle, and the count is
+       loaded from the frame's length before any payload beat reads it.
+     - Mutant check of the top: survivor.
+   * - M5
+     - minor
+     - A packer loads its current frame in every idle cycle (a surviving
+       mutant).
+     - None. The frame is loaded again on the step from idle to the header,
+       and in idle it reaches only the frame buffer's address while no read
+       is made.
+     - Mutant check of the top: survivor.
+   * - M6
+     - minor
+     - A program write over the ring to a channel is treated as a read in
+       the channel (a surviving mutant). The write completes one ``clk``
+       cycle later and its response is unchanged.
+     - None. The specification gives no ring response latency, and a write
+       response carries no data.
+     - Mutant check of the top: survivor.

@@ -42,8 +42,9 @@ on the command line, for example::
    signoff run signoff/enc_part.toml --only crossings,structure,size \
        -D layout=3_place --out build/signoff/enc_part.logic
 
-Partial runs use a folder of their own (``NAME.logic``, ``NAME.bench``,
-``NAME.early``) so that they never empty the whole run's folder.
+Partial runs use a folder of their own (``NAME.logic`` for the logic checks
+that CI runs, ``NAME.early`` for the early runs) so that they never empty
+the whole run's folder.
 
 Crossings
 ~~~~~~~~~
@@ -164,6 +165,12 @@ then ``make checks-bad``, which runs each on its bad input in
      - Script
      - Limit
      - Bad input
+   * - ``check-routed``
+     - ``check_routed.py``
+     - no router DRC violation and no negative setup or hold slack in the
+       flow's routed stage of either level (``final``, or ``ROUTED_STAGE``),
+       unless ``signoff/pending`` lists the level's ``slack`` or ``drc`` check
+     - ``routed_bad/``
    * - ``check-hold``
      - ``check_hold_cells.py``
      - hold cells under 2% of cell area, per level
@@ -192,6 +199,11 @@ then ``make checks-bad``, which runs each on its bad input in
      - no negative setup or hold slack across the hierarchy, both modes at
        the slow and fast corners
      - ``flat_slow/``
+
+The SDC sets no slew limit on clock paths, so the clock-pin slew
+measurement that such a limit calls for is not written. The sign-off
+command's ``clocks`` check reads the clock slew at every register at the
+typical corner against its own limit of 150 ps.
 
 The scripts are in ``scripts/checks/``. The Python scripts read DEF and LEF
 through ``layout_files.py``, which takes ``final.def`` once it is written
