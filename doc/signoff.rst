@@ -194,6 +194,11 @@ then ``make checks-bad``, which runs each on its bad input in
      - every chain of both levels shifts, with each flop where the chain
        order puts it
      - ``scan_broken/``
+   * - ``bench-four-state``
+     - ``tb/tb.mk``, with the simulator in four states
+     - no control output unknown after reset, from random and from unknown
+       register values (smoke and resets runs)
+     - ``tests/cases/tb/four_state_*.args`` (``make bench-bad``)
    * - ``check-flat-timing``
      - ``flat_timing.tcl``
      - no negative setup or hold slack across the hierarchy, both modes at
@@ -285,100 +290,61 @@ includes, so it has no limit.
 Current results
 ---------------
 
-The results below were measured on the final layouts of both levels, built
-from the working tree at commit ``547226c`` and copied to
-``build/checks/snap/`` so that every check read the same files. The flow
-scripts of that working tree had changes not yet committed, so these
-figures must be measured again on the next committed flow. The partial
-sign-off runs read the copies through ``-D layout``.
+The results below come from the release run ``release-3`` (a clean clone of
+commit ``2735a95``, ``make``, the whole sign-off of both levels, then
+``make checks``), recorded in ``runs/release-3.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Input
      - Result
-   * - equivalence, partition
-     - ``synth.v``, ``final.v``
-     - proved
-   * - equivalence, top
-     - ``synth.v``, ``final.v``
-     - proved
-   * - equivalence, bad input
-     - swapped gate
-     - not equivalent, as required
-   * - sign-off ``size``, ``structure``, ``crossings``, partition
-     - ``final.def``
-     - pass, 9 of 9 crossing items, 29,243 synthesized cells
-   * - sign-off ``size``, ``structure``, ``crossings``, top
-     - ``final.def``
-     - pass, 9 of 9 crossing items, 9,938 synthesized cells
-   * - sign-off ``equiv``, ``rtl``, partition
-     - ``final.def``
-     - pass, 6 of 6 items each
-   * - sign-off ``equiv``, ``rtl``, top
-     - ``final.def``
-     - pass, 6 of 6 items each
-   * - hold cells, partition
-     - ``final.def``
-     - 521 cells, 6,142 um2, 1.07% of 574,637 um2
-   * - hold cells, top
-     - ``final.def``
-     - 103 cells, 1,009 um2, 0.40% of 249,609 um2
+   * - routed stages
+     - no router DRC violation at either level; flow slack at the final
+       stage +0.436 ns setup and +0.065 ns hold in the partition, +0.716 ns
+       and +0.117 ns at the top
+   * - hold cells
+     - 500 cells, 6,000 um2, 1.04% of the partition's cell area; 200 cells,
+       1,854 um2, 0.69% at the top
    * - channels
-     - top ``final.def``
      - three channels of 30.00 um with no cells, every partition 30.00 um
        from the south edge
    * - TopMetal2 spacing
-     - top ``final.def``
-     - pass, 70 shapes, widest 4.00 um
-   * - scan shift, partition
-     - ``final.v``
-     - pass, eight chains of 668, 672 (six) and 146 flops, no wrong,
-       unknown or misplaced bit
-   * - scan shift, top
-     - ``final.v`` with the partition's
-     - pass, eight chains of 3,006, 3,022 (five), 3,020 and 709 flops
-       through all four partitions, no wrong, unknown or misplaced bit
+     - pass, 86 shapes, widest 4.00 um
    * - IR drop, both levels
-     - whole sign-off runs
-     - fails, because no whole run has been made
-   * - flat timing
-     - whole sign-off runs
-     - fails, because no routed netlist or parasitics exist from a whole
-       run
+     - VDD 0.021% + 0.038% = 0.058%, VSS 0.033% + 0.036% = 0.069%
+   * - scan shift
+     - every chain of both levels, no wrong, unknown or misplaced bit; the
+       top's eight chains run through all four partitions (3,010 to 3,022
+       flops on ``clk``, 709 on ``ring_clk``)
+   * - four-state runs
+     - smoke from random and from unknown values, resets from random values
+   * - flat timing, setup
+     - ``func`` +0.089 ns slow, +2.711 ns fast; ``shift`` +0.800 ns slow,
+       +2.718 ns fast
+   * - flat timing, hold
+     - +0.042 ns slow and +0.097 ns fast in both modes
    * - bad inputs
-     - ``tests/cases/checks/``
      - every script fails on its own
 
-The IR drop and flat timing failures are true misses. They stand until both
-levels have had a whole sign-off run.
-
-The flat timing script was also tried on the same final layouts with
-parasitics that OpenROAD's extractor wrote from the final DEFs with the
-kit's extraction rules, in place of the sign-off runs' files. The slow
-corner figures below are therefore estimates, and the fast corner was read
-with the slow parasitics, so it only showed that the session runs.
+Flat timing read the clock arrivals below at the slow corner. The top's own
+registers take ``clk`` 0.3 to 0.6 ns after the partitions' registers, which
+is why the time base path from the strip to the partitions is the top's
+worst setup path (+0.028 ns in the top's own run). The tree builder reaches
+the partitions' clock pins early and balances the strip to the latency that
+the partitions' timing views give, while the strip is 4.2 mm wide. Delaying
+the partitions' clock pins by buffers after the tree would move that slack
+from the paths out of the partitions to the paths into them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Setup, slow
-     - Hold, slow
-   * - ``func``
-     - +0.524 ns
-     - +0.185 ns
-   * - ``shift``
-     - -1.958 ns
-     - +0.185 ns
-
-The ``shift`` miss is the 8.0 ns bound on ``rst_n``, checked as recovery at
-the partitions' flops. In shift mode ``scan_mode`` sends the raw reset past
-the synchronizer to every flop. The input delay starts at the clock's mean
-arrival (2.3 ns), the top's buffers bring the reset to ``u_part0``'s pin at
-4.2 ns, and the partition's reset tree takes 5.5 ns more to the match
-table's flops, against 7.7 ns required. Each level meets its own bound, but
-the two shares add up to more than the 8.0 ns bound. Every other path had
-positive slack. 132 drivers had no parasitics, all of them outputs that
-nothing reads (the frame buffers' port A data).
+   * - Clock, slow corner
+     - Top registers
+     - Partition registers
+   * - ``clk``
+     - 2.792 to 3.110 ns (2,336 pins)
+     - 2.325 to 2.520 ns (4,706 pins each)
+   * - ``ring_clk``
+     - 1.520 to 1.539 ns (125 pins)
+     - 1.495 to 1.579 ns (146 pins each)

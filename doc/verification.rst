@@ -587,3 +587,20 @@ with fewer than two stamps.
 Frames of one channel arrive in SEQ order, and the testbench matches each
 received frame with the next expected frame of its channel. The order of
 frames of different channels on the result stream is not compared.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over all
+ten runs and draws mutants of each level, which the ten runs must catch
+(85% of 30 drawn anywhere, 70% of 20 drawn in control logic). CI runs both
+checks at both levels. A surviving mutant gets a directed test of the
+behaviour that it breaks. A survivor that changes nothing which the
+interface specification defines at a port is traced through the RTL and
+entered in the design review (cases M1 to M6) instead.
+
+In the release run the lines and branches not covered were the empty
+``default`` arms of ``enc_channel.sv`` for unused register addresses and
+unused ``SET`` codes, the packer's wait in its header state (in these runs the header
+left in its first cycle), and the reset synchronizer's scan bypass,
+which the functional runs never select.

@@ -55,3 +55,5 @@ fixed-sinks,enc_top,global route,c6a70ca,16363,,2461,267537,53.8,0.076,0.000,0.1
 fixed-sinks,enc_top,detailed route,c6a70ca,16372,,2461,267586,53.8,-0.349,-0.349,0.095,0,0,10,fixed-sinks.rst
 fixed-sinks,enc_top,eco,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,6,fixed-sinks.rst
 fixed-sinks,enc_top,final,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,1,fixed-sinks.rst
+release-3,enc_part,final,c6a70ca,34252,,4847,576661,65.7,0.436,0.000,0.065,0,0,2,release-3.rst
+release-3,enc_top,final,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,1,release-3.rst

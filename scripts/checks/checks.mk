@@ -9,7 +9,7 @@ FLAT_RUNS := func:slow func:fast shift:slow shift:fast
 
 checks:
 	@$(MAKE) --no-print-directory -k check-routed check-hold check-channels check-tm2 check-ir check-scan \
-		check-flat-timing checks-bad; status=$$?; \
+		check-flat-timing bench-four-state checks-bad; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "CHECKS PASS"; else echo "CHECKS FAIL"; fi; exit $$status
 
 # the routed stage of each level: no router DRC violation and no negative slack
