@@ -190,11 +190,14 @@ ci-layout:
 	@$(MAKE) --no-print-directory -j1 final-part final-top check-routed equiv check-cells check-floorplan \
 		signoff-early THREADS=6
 
-# the whole sign-off of both levels, the partition first, then the own checks
+# The whole sign-off of both levels, the partition first, then the own checks.
+# Each of the top's DRC processes can take 11 GB, so its run uses fewer cores
+# to stay inside the machine's 47 GB.
+TOP_SIGNOFF_JOBS ?= 4
 signoff: final handoff
 	@status=0; \
 	$(SIGNOFF) signoff/enc_part.toml --out $(BUILD)/signoff/enc_part || status=1; \
-	$(SIGNOFF) signoff/enc_top.toml --out $(BUILD)/signoff/enc_top || status=1; \
+	signoff run -j $(TOP_SIGNOFF_JOBS) signoff/enc_top.toml --out $(BUILD)/signoff/enc_top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -28,7 +28,7 @@ enc_top,exceptions,10
 enc_top,hold_slack_ns,0.117925
 enc_top,max_delays_ns,32
 enc_top,period_ns,8
-enc_top,power_mw,17.4276
+enc_top,power_mw,86.1102
 enc_top,setup_slack_ns,0.02756
 enc_top,synth_cells,9938
 enc_top,timed_endpoints,15946
