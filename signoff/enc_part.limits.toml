@@ -32,3 +32,8 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.75]
+
+# partition outline at 66% utilization of cells and macros, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 1400000

@@ -87,3 +87,8 @@ max = 0
 [[goal]]
 figure = "bench_pin_to_branch_cycles"
 max = 6
+
+# whole outline within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
