@@ -1,16 +1,23 @@
 # steps of the layout that use the place-and-route tool's own commands and options
 
-proc extract_routed {} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+proc extract_routed {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# Repair on extracted wires, rerouting what a round touched. Slew and load keep
-# 15% in hand, since sign-off extracts about 11% more capacitance.
-proc repair_routed {setup_margin hold_margin} {
-  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -hold_args {-max_buffer_percent 2} \
-    -design_args {-slew_margin 15 -cap_margin 15}
+proc extract_to_spef {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+}
+
+# Repair on extracted wires, rerouting what a round touched. The tool extracts
+# one set of rules for every corner, so setup is repaired on the slow corner's
+# and hold on the fast corner's.
+proc repair_routed {setup_margin hold_margin slow_rules fast_rules limit_margin} {
+  repair_routed_timing -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $slow_rules] \
+    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]
+  repair_routed_timing -hold_margin $hold_margin -skip_design \
+    -extract_args [list -ext_model_file $fast_rules] -hold_args {-max_buffer_percent 2}
 }
 
 proc check_routed_drc {report} {
