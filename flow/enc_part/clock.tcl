@@ -1,6 +1,6 @@
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/clock.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock gates beside their registers

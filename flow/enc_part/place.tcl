@@ -1,4 +1,4 @@
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement

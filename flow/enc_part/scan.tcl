@@ -1,5 +1,5 @@
 source $flow_dir/lib/scan.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # chains, stitched by placement

@@ -48,9 +48,8 @@ set cts_max_skew 0.15
 set setup_margin 0.05
 set max_wire_length 0
 set hold_margin 0.02
-# Sign-off extracts about 11% more resistance and capacitance at the slow corner
-# than the flow's rules, which cost up to 0.6 ns on a path.
-set routed_setup_margin 0.3
+set routed_setup_margin 0.15
+set routed_limit_margin 5
 set sram_hold_margin 0.1
 
 # fill

@@ -1,4 +1,4 @@
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_wire_rc
 source $flow_dir/lib/hold.tcl
 source $flow_dir/lib/eco.tcl
 

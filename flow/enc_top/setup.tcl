@@ -52,9 +52,8 @@ set setup_margin 0.3
 # long wires read far slower routed than estimated, so they get repeaters by length.
 set max_wire_length 400
 set hold_margin 0.02
-# Sign-off extracts about 11% more resistance and capacitance at the slow corner
-# than the flow's rules, which cost up to 0.7 ns on the wires to the partitions.
-set routed_setup_margin 0.7
+set routed_setup_margin 0.15
+set routed_limit_margin 5
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

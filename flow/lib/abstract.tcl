@@ -10,7 +10,7 @@ file mkdir $abstract
 
 load_stage final
 read_timing $corner
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_wire_rc
 
 # The views are written without port drivers, since the clock port's driver would
 # otherwise be counted into every arc of the model. The clocks are propagated, so
@@ -18,7 +18,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::timing_model 1
 set ::clock_tree_built 1
 read_constraints
-extract_routed
+extract_corners
 
 write_timing_model -library_name ${design}_$corner $abstract/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -2,7 +2,7 @@
 # SRAM margin and held mux nets as before routing; a round reroutes only what it
 # touched.
 proc routed_repair {} {
-  global hold_margin sram_hold_margin imem_master routed_setup_margin
+  global hold_margin sram_hold_margin imem_master routed_setup_margin routed_limit_margin
   set held {}
   if {[info exists imem_master]} {
     set held [address_mux_nets $imem_master A_ADDR* 2]
@@ -15,8 +15,8 @@ proc routed_repair {} {
     if {[llength [sram_clock_pins]] > 0} {
       set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [sram_clock_pins]
     }
-    extract_routed
-    repair_routed $routed_setup_margin $hold_margin
+    extract_corners
+    repair_routed $routed_setup_margin $hold_margin [corner_rules slow] [corner_rules fast] $routed_limit_margin
   }
   foreach net $held {
     $net setDoNotTouch 0
@@ -25,14 +25,14 @@ proc routed_repair {} {
   if {[llength [sram_clock_pins]] > 0} {
     unset_clock_uncertainty -hold [sram_clock_pins]
   }
-  extract_routed
+  extract_corners
 }
 
 # worst slack of each mode, from a fresh extraction
 proc report_modes {stage} {
   foreach mode {shift func} {
     read_constraints $mode
-    extract_routed
+    extract_corners
     puts [format "timing %s: setup %.3f, hold %.3f" $mode [worst_slack -max] [worst_slack -min]]
     report_checks -path_delay min -group_path_count 5 -format end > [stage_path $stage]_hold_$mode.rpt
   }

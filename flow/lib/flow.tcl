@@ -20,6 +20,92 @@ array set macro_suffix {
   fast fast_1p32V_m55C
 }
 
+# Wire parasitics of each corner are read as sign-off reads them: the kit's
+# nominal extraction rules with capacitance scaled by the spread of its max and
+# min rule sets, and the cut resistances that the technology LEF states.
+set nominal_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set corner_capacitance {
+  slow 1.12
+  typ 1.0
+  fast 0.88
+}
+
+# run-time copy of the rules with the corner's capacitance
+proc corner_rules {corner} {
+  global nominal_rules corner_capacitance build_dir
+  set path $build_dir/rc/$corner.rules
+  if {[info exists ::rules_written($corner)]} {
+    return $path
+  }
+  set ::rules_written($corner) 1
+  file mkdir $build_dir/rc
+  set scale $corner_capacitance($corner)
+  set source [open $nominal_rules]
+  set copy [open $path.tmp w]
+  set table ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+      puts $copy $line
+      continue
+    }
+    # rows of distance, coupling, ground and resistance; RESOVER rows hold no capacitance
+    set fields [regexp -all -inline {\S+} $line]
+    if {$table ne "RESOVER" && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+      lassign $fields distance coupling ground resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$ground * $scale}] $resistance]
+    }
+    puts $copy $line
+  }
+  close $source
+  close $copy
+  file rename -force $path.tmp $path
+  return $path
+}
+
+# cut resistance in ohms from the technology LEF, which the platform's wire
+# values set ten times lower
+proc lef_cut_resistances {} {
+  global platform
+  set handle [open $platform/lef/sg13g2_tech.lef]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach {- name body} [regexp -all -inline {\n\s*LAYER\s+(\w+)\s*\n(.*?)\n\s*END\s+\1} $text] {
+    if {[regexp {\n\s*TYPE\s+CUT\s*;} $body] && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+      dict set found $name $ohms
+    }
+  }
+  return $found
+}
+
+# Estimates before routing foretell the slow corner's extraction.
+proc read_wire_rc {} {
+  global platform
+  source $platform/setRC.tcl
+  dict for {layer ohms} [lef_cut_resistances] {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  set_extraction_rules_file -flow [corner_rules slow]
+}
+
+# Each loaded corner is extracted with its own rules. Routed repair extracts
+# the slow corner's alone, so its fast-corner hold reads a little optimistic
+# and the hold margin covers that.
+proc extract_corners {} {
+  global build_dir timing_corners
+  foreach corner $timing_corners {
+    set spef $build_dir/rc/$corner.spef
+    extract_to_spef [corner_rules $corner] $spef
+    if {[llength $timing_corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+}
+
 # The technology and cell views are the flow platform's, which sign-off reads too;
 # the SRAMs' come from the kit.
 proc read_layouts {} {
@@ -38,6 +124,7 @@ proc read_layouts {} {
 # the fast corner beside the slow one.
 proc read_timing {corners} {
   global kit platform design corner_suffix macro_suffix macro_masters
+  set ::timing_corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }

@@ -12,15 +12,17 @@ file mkdir $out
 
 load_stage final
 read_timing slow
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_wire_rc
 set ::clock_tree_built 1
 read_constraints $mode
 write_sdc -no_timestamp $out/$design.$mode.sdc
 
 if {$mode eq "func"} {
-  # the kit has one set of extraction rules, so one SPEF serves every corner
-  extract_routed
-  write_spef $out/$design.spef
+  # parasitics of each corner, extracted as sign-off extracts them
+  foreach corner {slow typ fast} {
+    extract_to_spef [corner_rules $corner] $out/$design.$corner.spef
+  }
+  extract_corners
   write_verilog $out/$design.v
   write_def $out/$design.def
   report_checks -path_delay max -group_path_count 1 -format end > $out/$design.func_slow_setup.rpt

@@ -14,6 +14,9 @@ proc address_mux_nets {master pin_pattern levels} {
       while {[llength $front] > 0 && $depth < $levels} {
         set next {}
         foreach net $front {
+          if {[register_driven $net]} {
+            continue
+          }
           lappend nets $net
           foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} {
@@ -42,6 +45,17 @@ proc address_mux_nets {master pin_pattern levels} {
     }
   }
   return [lsort -unique $nets]
+}
+
+# A leg that starts at a register holds no logic of the branch path, so it
+# stays free for hold delay.
+proc register_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc repair_hold_both_modes {} {
