@@ -19,7 +19,7 @@ FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) tools/layout.tcl
 
 .PHONY: all handoff cells check-cells synth-part synth-top place-part place-top place abstract-part \
 	clock-part clock-top route-part route-top route final-part final-top gds final \
-	check-floorplan clean-flow
+	check-floorplan pin-order clean-flow
 
 # cell list
 cells: $(CELLS)/allowed.txt
@@ -126,7 +126,7 @@ $(eval $(call handoff_views,enc_top))
 
 handoff: $(HANDOFF)/enc_part/SHA256SUMS $(HANDOFF)/enc_top/SHA256SUMS
 
-$(TOP)/1_floorplan.odb: $(PART)/abstract/enc_part.lef
+$(TOP)/1_floorplan.odb: $(PART)/abstract/enc_part.lef flow/enc_top/pin_order.tsv
 $(TOP)/final.gds: $(PART)/final.gds
 
 abstract-part: $(PART)/abstract/enc_part.lef
@@ -143,7 +143,14 @@ final-top: $(TOP)/final.odb $(TOP)/final.png
 gds: $(PART)/final.gds $(TOP)/final.gds
 final: final-part final-top gds
 
-# floorplan and scan targets
+# the top's pin order, from the rules in its script and the top's floorplan
+pin-order: $(TOP)/1_floorplan.odb
+	FLOORPLAN=$(TOP)/1_floorplan.def PARTITION_ABSTRACT=$(PART)/abstract/enc_part.lef \
+		$(OPENROAD) flow/enc_top/make_pin_order.tcl > $(TOP)/pin_order.log 2>&1 \
+		|| (tail -20 $(TOP)/pin_order.log; exit 1)
+	@tail -1 $(TOP)/pin_order.log
+
+# floorplan and scan targets; a bad case may bring its own pin order beside it
 check-floorplan: $(PART)/8_route.odb $(TOP)/8_route.odb
 	@status=0; \
 	for level in enc_part enc_top; do \
@@ -151,8 +158,12 @@ check-floorplan: $(PART)/8_route.odb $(TOP)/8_route.odb
 			> $(FLOW_BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
 		grep -E "^(pass|FAIL|note)" $(FLOW_BUILD)/$$level/check_floorplan.log; \
 	done; \
-	for case in tests/cases/floorplan/enc_part_*.def; do \
-		if BLOCK=enc_part LAYOUT=$$case $(OPENROAD) scripts/checks/check_floorplan.tcl > $(FLOW_BUILD)/bad_floorplan.log 2>&1; then \
+	for case in tests/cases/floorplan/*.def; do \
+		level=$$(basename $$case | cut -d_ -f1-2); \
+		order=$${case%.def}.tsv; \
+		[ -f $$order ] || order=""; \
+		if BLOCK=$$level LAYOUT=$$case PIN_ORDER=$$order PARTITION_ABSTRACT=$(PART)/abstract/enc_part.lef \
+			$(OPENROAD) scripts/checks/check_floorplan.tcl > $(FLOW_BUILD)/bad_floorplan.log 2>&1; then \
 			echo "FAIL  $$case passes the floorplan check"; status=1; \
 		else echo "pass  $$case fails the floorplan check"; fi; \
 	done; \

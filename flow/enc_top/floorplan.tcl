@@ -23,10 +23,8 @@ source $flow_dir/lib/tracks.tcl
 # partitions, west to east
 set partition_left [expr {($die_width - 4 * $partition_width - 3 * $channel_width) / 2.0}]
 set partition_left [expr {floor($partition_left / 0.48) * 0.48}]
-set partition_places {}
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $partition_left $edge_margin] -orientation R0 -exact
-  lappend partition_places $partition_left
   set partition_left [expr {$partition_left + $partition_width + $channel_width}]
 }
 
@@ -47,38 +45,29 @@ foreach box $plain {
   }
 }
 
-# encoder pins straight under the partition pins they serve
-set channels [expr {[llength [get_ports enc_clk_o*]] / 4}]
-foreach inst $partitions {
-  set master [$inst getMaster]
-  set partition [lsearch $partitions $inst]
-  foreach mterm [$master getMTerms] {
-    set pin [$mterm getName]
-    if {![regexp {^(enc_[a-z_]+)\[(\d+)\]$} $pin -> bus channel]} {
-      continue
-    }
-    set box [$mterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0 + [lindex $partition_places $partition]}]
-    set port "$bus\[[expr {$partition * $channels + $channel}]\]"
-    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0.5] -force_to_die_boundary
+# pins from the pin order
+source $flow_dir/lib/pin_order.tcl
+set pin_order [read_pin_order $flow_dir/enc_top/pin_order.tsv]
+set ports [lmap port [get_ports *] {get_full_name $port}]
+set listed [lmap row $pin_order {lindex $row 0}]
+set unlisted [lmap port $ports {if {$port in $listed} continue; set port}]
+if {[llength $unlisted] > 0} {
+  error "pin_order.tsv lacks [llength $unlisted] ports of $design: [join [lsort -dictionary $unlisted] {, }]"
+}
+set unknown [lmap port $listed {if {$port in $ports} continue; set port}]
+if {[llength $unknown] > 0} {
+  error "pin_order.tsv names [llength $unknown] ports that $design does not have: [join [lsort -dictionary $unknown] {, }]"
+}
+foreach row $pin_order {
+  lassign $row port edge order layer offset
+  switch -- $edge {
+    north { set location [list $offset $die_height] }
+    south { set location [list $offset 0] }
+    west { set location [list 0 $offset] }
+    east { set location [list $die_width $offset] }
   }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
 }
-
-# triggers and time base reach the strip through the middle channel
-proc port_names {patterns} {
-  return [lmap port [get_ports $patterns] {get_full_name $port}]
-}
-set middle [expr {[lindex $partition_places 2] - $channel_width / 2.0}]
-set_io_pin_constraint -pin_names [port_names {trig_i* tbase_i*}] \
-  -region bottom:[expr {$middle - 60}]-[expr {$middle + 60}]
-
-# north edge: ring in at the west end, ring out at the east end
-set_io_pin_constraint -pin_names [port_names ring_in_*] -region top:40-400
-set_io_pin_constraint -pin_names [port_names ring_out_*] \
-  -region top:[expr {$die_width - 400}]-[expr {$die_width - 40}]
-set_io_pin_constraint -pin_names [port_names {clk rst_n ring_clk ring_rst_n scan_* res_* irq_o*}] \
-  -region top:[expr {$die_width / 2 - 700}]-[expr {$die_width / 2 + 700}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
 
 # scan flops, before the grid
 swap_scan_flops scan_en

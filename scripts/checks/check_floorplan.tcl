@@ -1,4 +1,4 @@
-# usage: BLOCK=enc_part|enc_top LAYOUT=placed.def openroad -no_init -exit check_floorplan.tcl
+# usage: BLOCK=enc_part|enc_top LAYOUT=placed.def [PIN_ORDER=pins.tsv] [PARTITION_ABSTRACT=enc_part.lef] openroad -no_init -exit check_floorplan.tcl
 # Holds a placed layout and the flow's settings to the floorplan and scan targets.
 
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
@@ -36,7 +36,11 @@ if {[catch {
     read_lef $kit/sg13g2_sram/lef/$master.lef
   }
   if {$block_name eq "enc_top"} {
-    read_lef [file dirname $layout]/../enc_part/abstract/enc_part.lef
+    set abstract [file dirname $layout]/../enc_part/abstract/enc_part.lef
+    if {[info exists ::env(PARTITION_ABSTRACT)] && $::env(PARTITION_ABSTRACT) ne ""} {
+      set abstract $::env(PARTITION_ABSTRACT)
+    }
+    read_lef $abstract
   }
   read_def $layout
 } message]} {
@@ -186,6 +190,98 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {$misplaced == 0 && $pins > 0}] "pin sides" "$misplaced of $pins signal pins off their edge"
+
+# pin order: every port on the edge, layer and offset that the file gives
+if {$block_name eq "enc_top"} {
+  source $root/flow/lib/pin_order.tcl
+  set order_file $root/flow/enc_top/pin_order.tsv
+  if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} {
+    set order_file $::env(PIN_ORDER)
+  }
+  set order_name [file tail $order_file]
+  if {[catch {read_pin_order $order_file} pin_order]} {
+    result 0 "pin order" $pin_order
+  } else {
+    set tolerance 0.005
+    set problems {}
+    set off 0
+    set absent 0
+    set listed {}
+    foreach row $pin_order {
+      lassign $row port edge order layer offset
+      lappend listed $port
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        incr absent
+        lappend problems "$port is in $order_name but not in the layout"
+        continue
+      }
+      lassign [pin_edge $bterm] actual_edge x y
+      set actual_offset [expr {$actual_edge in {north south} ? $x : $y}]
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set actual_layer [[$box getTechLayer] getName]
+      if {$actual_edge ne $edge || $actual_layer ne $layer || abs($actual_offset - $offset) > $tolerance} {
+        incr off
+        lappend problems [format "%s is on the %s edge in %s at %.3f um, the file has the %s edge in %s at %.3f um" \
+          $port $actual_edge $actual_layer $actual_offset $edge $layer $offset]
+      }
+    }
+    set unlisted 0
+    foreach bterm [$block getBTerms] {
+      if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+        incr unlisted
+        lappend problems "[$bterm getName] is in the layout but not in $order_name"
+      }
+    }
+    foreach problem [lrange $problems 0 9] {
+      result 0 "pin order" $problem
+    }
+    result [expr {[llength $problems] == 0}] "pin order" \
+      "$off of [llength $pin_order] ports of $order_name off their place by more than $tolerance um, $absent missing from the layout, $unlisted missing from the file"
+  }
+
+  # The file is made from the partition abstract, so encoder pins that moved in
+  # the partition since are caught here. Half a track is allowed, because
+  # u_part1 and u_part3 stand half a track off the top's grid.
+  set partitions {}
+  foreach inst $macros {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+  set partitions [lmap pair [lsort -integer -index 0 $partitions] {lindex $pair 1}]
+  set encoder_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(enc_[a-z_]+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+      lappend encoder_ports [list $bterm $bus $bit]
+    }
+  }
+  set channels 0
+  if {[llength $partitions] > 0} {
+    set channels [llength [lsearch -all -regexp [lmap mterm [[[lindex $partitions 0] getMaster] getMTerms] {$mterm getName}] {^enc_clk_o\[}]]
+  }
+  set apart 0
+  foreach entry $encoder_ports {
+    lassign $entry bterm bus bit
+    if {$channels == 0 || [llength $partitions] != 4} {
+      incr apart
+      continue
+    }
+    set inst [lindex $partitions [expr {$bit / $channels}]]
+    set mterm [[$inst getMaster] findMTerm "$bus\[[expr {$bit % $channels}]\]"]
+    if {$mterm eq "NULL"} {
+      incr apart
+      continue
+    }
+    set box [$mterm getBBox]
+    set served [microns [expr {[lindex [$inst getLocation] 0] + ([$box xMin] + [$box xMax]) / 2}]]
+    set x [lindex [pin_edge $bterm] 1]
+    if {abs($x - $served) > 0.245} {
+      incr apart
+      puts "      [$bterm getName] lies [format %.3f [expr {$x - $served}]] um from [$inst getName]/[$mterm getName]"
+    }
+  }
+  result [expr {[llength $encoder_ports] > 0 && $apart == 0}] "encoder pins" \
+    "$apart of [llength $encoder_ports] off the partition pins they serve"
+}
 
 # macro places and orientations
 if {$block_name eq "enc_part"} {
