@@ -366,11 +366,13 @@ edges. A 30 um channel separates them from the strip, which is 110 um tall
 as planned. This gives a die of 4,255.20 x 1,496.88 um (6.37 mm2), and the
 top's routed cells fill 54% of the rows. Only the strip and
 the band under the partitions keep rows: the band holds the buffers of the
-encoder ports, and the channels stay plain. Each encoder pin is placed
-straight under the partition pin that drives it. ``trig_i`` and ``tbase_i``
-enter within 60 um of the middle channel, ``ring_in_*`` at the west end and
-``ring_out_*`` at the east end of the north edge, and the other north pins in
-the middle 1,400 um of it. Signals route on Metal2 to TopMetal2.
+encoder ports, and the channels stay plain. The pins are placed from the
+top's pin order, which the integration notes give (section Pin order). Each
+encoder pin lies straight under the partition pin that drives it, and
+``trig_i`` and ``tbase_i`` are centred on the middle channel. ``ring_in_*``
+is at the west end and ``ring_out_*`` at the east end of the north edge, and
+the other north pins are in the middle 1,400 um of it. Signals route on
+Metal2 to TopMetal2.
 
 Power grid
 ----------

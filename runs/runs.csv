@@ -57,3 +57,4 @@ fixed-sinks,enc_top,eco,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,6,
 fixed-sinks,enc_top,final,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,1,fixed-sinks.rst
 release-3,enc_part,final,c6a70ca,34252,,4847,576661,65.7,0.436,0.000,0.065,0,0,2,release-3.rst
 release-3,enc_top,final,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,1,release-3.rst
+pin-order,enc_top,final,c6a70ca,16404,,2461,267406,53.8,0.729,0.000,0.104,0,0,1,pin-order.rst
