@@ -110,7 +110,8 @@ $(TOP)/abstract/enc_top.lef: $(TOP)/final.odb flow/lib/abstract.tcl constraints/
 HANDOFF := $(BUILD)/handoff
 define handoff_views
 $$(HANDOFF)/$(1)/SHA256SUMS: $$(FLOW_BUILD)/$(1)/final.odb $$(FLOW_BUILD)/$(1)/final.gds \
-		$$(FLOW_BUILD)/$(1)/abstract/$(1).lef flow/lib/handoff.tcl constraints/$(1).sdc
+		$$(FLOW_BUILD)/$(1)/abstract/$(1).lef flow/lib/handoff.tcl constraints/$(1).sdc \
+		$$(CELLS)/allowed.txt flow/enc_top/pin_order.tsv
 	@rm -rf $$(@D); mkdir -p $$(@D)
 	for mode in func shift; do \
 		MODE=$$$$mode BLOCK=$(1) BUILD_DIR=$$(abspath $$(FLOW_BUILD)/$(1)) HANDOFF_DIR=$$(abspath $$(@D)) \
@@ -119,7 +120,9 @@ $$(HANDOFF)/$(1)/SHA256SUMS: $$(FLOW_BUILD)/$(1)/final.odb $$(FLOW_BUILD)/$(1)/f
 	done
 	cp $$(FLOW_BUILD)/$(1)/abstract/$(1).lef $$(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $$(@D)/
 	cp $$(FLOW_BUILD)/$(1)/final.gds $$(@D)/$(1).gds
-	cd $$(@D) && sha256sum $(1).* $(1)_*.lib > SHA256SUMS && cat SHA256SUMS
+	cp $$(CELLS)/allowed.txt $$(CELLS)/dont_use.txt scripts/cells/make_cell_list.tcl scripts/cells/check_cells.tcl $$(@D)/
+	$$(if $$(filter enc_top,$(1)),cp flow/enc_top/pin_order.tsv $$(@D)/$(1)_pin_order.tsv)
+	cd $$(@D) && sha256sum $$$$(ls | grep -v -e '^SHA256SUMS$$$$' -e '\.log$$$$') > SHA256SUMS && cat SHA256SUMS
 endef
 $(eval $(call handoff_views,enc_part))
 $(eval $(call handoff_views,enc_top))
