@@ -19,7 +19,7 @@ FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) tools/layout.tcl
 
 .PHONY: all handoff cells check-cells synth-part synth-top place-part place-top place abstract-part \
 	clock-part clock-top route-part route-top route final-part final-top gds final \
-	check-floorplan clean-flow
+	check-floorplan clean-flow density
 
 # cell list
 cells: $(CELLS)/allowed.txt
@@ -142,6 +142,20 @@ final-part: $(PART)/final.odb $(PART)/final.png $(PART)/abstract/enc_part.lef
 final-top: $(TOP)/final.odb $(TOP)/final.png
 gds: $(PART)/final.gds $(TOP)/final.gds
 final: final-part final-top gds
+
+# Metal density of both levels for the chip's fill plan. It is a measurement,
+# not a check against the kit's density rules, since fill is left to the chip.
+DENSITY_BAD := tests/cases/checks/density_cut.gds
+density: $(PART)/final.gds $(TOP)/final.gds
+	@mkdir -p $(BUILD)/checks
+	@{ echo "build of commit $$(git describe --always --dirty)"; echo; \
+		$${PYTHON_EXE:-python3} scripts/checks/metal_density.py --threads $(THREADS) $^; } > $(BUILD)/checks/density.txt; \
+	status=$$?; cat $(BUILD)/checks/density.txt; \
+	if $${PYTHON_EXE:-python3} scripts/checks/metal_density.py $(DENSITY_BAD) > $(BUILD)/checks/density_bad.log 2>&1 \
+		|| ! grep -q '^FAIL' $(BUILD)/checks/density_bad.log; then \
+		echo "FAIL $(DENSITY_BAD) is not refused, see $(BUILD)/checks/density_bad.log"; status=1; \
+	else echo "pass $(DENSITY_BAD) is refused: $$(grep -m1 '^FAIL' $(BUILD)/checks/density_bad.log)"; fi; \
+	exit $$status
 
 # floorplan and scan targets
 check-floorplan: $(PART)/8_route.odb $(TOP)/8_route.odb

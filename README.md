@@ -106,6 +106,7 @@ Building
 | `make place`, `make route`, `make final` | the layout of both levels to placement, routing, or GDS |
 | `make bench` | every testbench run in the simulator |
 | `make equiv` | both levels' netlists proved equal to the RTL |
+| `make density` | metal density of each layer on both levels' GDS, over the whole die and in the kit's 800 um windows, written to `build/checks/density.txt` (about a minute on 3 threads), as a measurement for the fill plan of the chip rather than a rule check |
 | `make checks` | the project's own checks (routed stages, hold cells, channels, TopMetal2 spacing, IR drop of both levels, scan shift, flat timing with the clock arrivals, four-state runs), each seen to fail on its bad input |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, then the sign-off command and `make checks` |
 
