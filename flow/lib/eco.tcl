@@ -12,10 +12,10 @@ proc routed_repair {} {
   }
   foreach mode {func shift} {
     read_constraints $mode
+    extract_corners
     if {[llength [sram_clock_pins]] > 0} {
       set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [sram_clock_pins]
     }
-    extract_corners
     repair_routed $routed_setup_margin $hold_margin [corner_rules slow] [corner_rules fast] $routed_limit_margin
   }
   foreach net $held {

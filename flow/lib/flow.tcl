@@ -90,9 +90,9 @@ proc read_wire_rc {} {
   set_extraction_rules_file -flow [corner_rules slow]
 }
 
-# Each loaded corner is extracted with its own rules. Routed repair extracts
-# the slow corner's alone, so its fast-corner hold reads a little optimistic
-# and the hold margin covers that.
+# Each loaded corner is extracted with its own rules. The constraints are then
+# read again, as sign-off reads them after the parasitics, because the port
+# budgets count from the mean clock arrival that the wires give.
 proc extract_corners {} {
   global build_dir timing_corners
   foreach corner $timing_corners {
@@ -103,6 +103,9 @@ proc extract_corners {} {
     } else {
       read_spef $spef
     }
+  }
+  if {[info exists ::SIGNOFF_MODE]} {
+    read_constraints $::SIGNOFF_MODE
   }
 }
 
