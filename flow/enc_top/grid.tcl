@@ -23,7 +23,9 @@ set first_channel [expr {([$first xMax] + [$second xMin]) / 2000.0}]
 # midway between two strip straps and takes a VDD and VSS pair of its own, which
 # joins the TopMetal2 straps without passing through a partition's pins. The
 # TopMetal2 straps stay at most 5 um wide, so the wide-line spacing rule of
-# TopMetal2 never applies between them.
+# TopMetal2 never applies between them. They run out to the die's west and
+# east edges, where the MCU's grid meets them on the same layer, since no
+# layer lies above TopMetal2.
 set tm1_pitch [expr {round(100.0 * $partition_pitch / $tm1_straps_per_partition) / 100.0}]
 set tm1_first [expr {$first_channel - 0.75 * $tm1_pitch}]
 set tm1_first [expr {$tm1_first - floor(($tm1_first - $core_left) / $tm1_pitch) * $tm1_pitch}]
@@ -34,7 +36,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_p
   -offset [on_grid [expr {$tm1_first - $core_left}]]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_pair_spacing \
   -pitch $partition_pitch -offset [on_grid [expr {$west_channel - $core_left - ($pair_width - $tm1_strap_width) / 2.0}]]
-add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset $tm2_strap_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset $tm2_strap_offset \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
