@@ -23,7 +23,10 @@ set parasitics_source -global_routing
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 repair_setup_both_modes
 repair_hold_both_modes
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
+# Only the limits that the hold cells broke: with the wire length again, this
+# pass put single-drive repeaters back on paths that setup repair had just
+# sized, and a top run ended at -2.97 ns.
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_groute_congestion.rpt
