@@ -20,6 +20,7 @@ repair_hold_both_modes
 # pass put single-drive repeaters back on paths that setup repair had just
 # sized, and a top run ended at -2.97 ns.
 repair_design -slew_margin 30 -cap_margin 20
+buffer_bare_ports sg13g2_buf_4
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_groute_congestion.rpt

@@ -67,14 +67,23 @@ proc corner_rules {corner} {
 proc lef_cut_resistances {} {
   global platform
   set handle [open $platform/lef/sg13g2_tech.lef]
-  set text [read $handle]
-  close $handle
   set found {}
-  foreach {- name body} [regexp -all -inline {\n\s*LAYER\s+(\w+)\s*\n(.*?)\n\s*END\s+\1} $text] {
-    if {[regexp {\n\s*TYPE\s+CUT\s*;} $body] && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
-      dict set found $name $ohms
+  set layer ""
+  set cut 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\w+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
     }
   }
+  close $handle
   return $found
 }
 
@@ -261,4 +270,29 @@ proc report_stage_timing {stage} {
   report_wns
   report_tns
   report_design_area
+}
+
+# An input port whose net reaches logic other than buffers gets a buffer of its
+# own, because sign-off asks for one at every port that switches. Setup repair
+# behind the tree can take apart the buffers that placement gave a port.
+proc buffer_bare_ports {buffer} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^sg13g2_(buf_|inv_|antenna)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+      insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_$name -net_name port_${name}_buffered
+      puts "ports: [$bterm getName] gets a buffer of its own"
+    }
+  }
 }
