@@ -13,7 +13,7 @@ TOP := $(FLOW_BUILD)/enc_top
 
 RTL_FILES ?= rtl/enc_pkg.sv $(filter-out rtl/enc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LIBERTY := $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib))
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) tools/layout.tcl
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/run_stage.tcl tools/layout.tcl
 
 .SECONDARY:
 
@@ -221,15 +221,24 @@ ci-layout:
 # The whole sign-off of both levels, the partition first, then the own checks.
 # Each of the top's DRC processes can take 11 GB, so its run uses fewer cores
 # to stay inside the machine's 47 GB.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs; make release
+# applies the release bars instead, which compare the figures with that file.
 TOP_SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: final handoff
 	@status=0; \
-	$(SIGNOFF) signoff/enc_part.toml --out $(BUILD)/signoff/enc_part || status=1; \
-	signoff run -j $(TOP_SIGNOFF_JOBS) signoff/enc_top.toml --out $(BUILD)/signoff/enc_top || status=1; \
+	$(SIGNOFF) signoff/enc_part.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_part || status=1; \
+	signoff run -j $(TOP_SIGNOFF_JOBS) signoff/enc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-logic signoff-early ci ci-layout signoff
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory density || status=1; \
+	exit $$status
+
+.PHONY: signoff-logic signoff-early ci ci-layout signoff release
 
 # equivalence with the RTL
 include tools/equiv.mk
