@@ -97,6 +97,33 @@ ECO procedures, the abstract, the picture and the GDS merge), and
 The stages from ``repair`` on read the slow and the fast corner. Runs use 8
 threads unless ``THREADS`` is set.
 
+Wire parasitics
+---------------
+
+Every stage reads the wires as sign-off extracts them. Sign-off extracts
+each corner from the final layout with the kit's nominal pattern rules and
+the cut resistances of the technology LEF (20 ohm for Via1 to Via4, 4 ohm
+for TopVia1, 2.2 ohm for TopVia2), then scales the capacitance by 1.12 at
+the slow corner and 0.88 at the fast, the spread of the kit's max and min
+rule sets. The flow writes a copy of the rules with each corner's
+capacitance into ``build/flow/LEVEL/rc/`` and sets the LEF's cut
+resistances after the platform's RC script, which sets them ten times
+lower. Estimates before routing foretell the slow corner's extraction.
+After routing each loaded corner is extracted with its own rules into a
+SPEF file that is read for that corner alone, and the constraints are read
+again afterwards, as sign-off reads them, because the port budgets count
+from the mean clock arrival that the wires give.
+
+With nominal wires at every corner the flow had read the routed partition
++0.35 ns and the top +0.69 ns above sign-off at the slow corner, and set
+routed margins of 0.3 ns and 0.7 ns to cover it. The capacitance scale
+accounts for most of that and the cut resistance for the rest (the
+extraction record in ``runs/``). With each corner modelled, the flow's
+final reading lies within 25 ps of sign-off's on the partition in both
+modes and at the top in ``shift`` mode and on hold. At the top in ``func``
+mode one register read path reads 66 ps worse in the flow than in
+sign-off, because the two extraction engines differ on its long nets.
+
 Cell list
 ---------
 
@@ -486,7 +513,13 @@ Placement
 ---------
 
 Placement is timing driven at a target density of 0.70, which the placer
-raises where the cells need more. Port buffers are added after it, then
+raises where the cells need more. At the top every cell is placed in the
+strip during global placement, and the band under the partitions is left
+to the port buffers added after it. Left free, the placer had put the time
+base's input registers beside their ports under the middle channel, 1.3 mm
+from the strip, so that their outputs climbed the channel before reaching
+each partition and their clock leaf arrived 0.2 ns after the strip's
+median. Port buffers are added after it, then
 electrical repair with 30% slew and 20% capacitance margins, legal placement
 and a local improvement. Without the margins the top left a register
 driving 0.40 pF at a slew just inside the Liberty limit of 2.5 ns. Every
@@ -546,8 +579,14 @@ the port that feeds it, which left its leaf net at 0.2 pF and 410 ps of clock
 slew at the typical corner, against sign-off's 150 ps.
 
 At the top the partitions' clock pins carry the insertion delay that their
-views give (about 1.2 ns for ``clk``), and the tree delays the strip's
-registers to meet it.
+views give (about 1.57 ns for ``clk`` at the slow corner), and the tree
+balances the strip's registers against it. With the platform's wire values
+and nominal views, the tree builder had underestimated the strip's long
+clock wires by more than the partitions' own, and the strip's registers
+took ``clk`` 0.3 to 0.6 ns after the partitions' registers in flat timing.
+With each corner's wires modelled, flat timing puts every register and SRAM
+clock pin of both levels within 0.19 ns of each other at the slow corner
+and 0.09 ns at the fast (the closure record in ``runs/``).
 
 Timing and hold repair
 ----------------------
@@ -557,8 +596,11 @@ the clocks are propagated and the port budgets follow the tree. Setup is
 repaired in ``func`` mode with a margin (0.05 ns in the partition, 0.3 ns at
 the top), then in ``shift`` mode on failing paths alone, without making or
 moving a cell that would cost ``func`` its slack. Hold is repaired at the
-slow and the fast corner, in both modes, with 0.02 ns of margin, using the
-delay cell ``sg13g2_dlygate4sd3_1`` and buffers.
+slow and the fast corner, in both modes, with 0.06 ns of margin in the
+partition and 0.07 ns at the top, using the delay cell
+``sg13g2_dlygate4sd3_1`` and buffers. Flat timing across both levels is to
+keep 0.05 ns of hold, and the flow's fast corner had read up to 20 ps
+above sign-off's at the top.
 
 In ``shift`` mode ``scan_mode`` takes ``rst_n`` past the reset synchronizer
 to every reset pin, and the bound starts at the mean clock arrival. Under the
@@ -574,9 +616,12 @@ On the instruction SRAMs' ``A_ADDR`` pins the delay must go on the short legs
 ahead of the next-address mux, not after it on the branch path. While hold is
 repaired, the nets from each ``A_ADDR`` pin back through the last two levels
 of logic (buffers and inverters do not count) are held unchanged, so that the
-repair puts its cells on the mux's inputs. Without this, every ``A_ADDR``
-pin of the first routed run had a buffer or delay cell straight in front of
-it.
+repair puts its cells on the mux's inputs. A leg that starts at a register
+is left free, because it holds no logic of the branch path. The ring's
+address register of each channel drives the mux directly, and with its net
+held the repair could not mend a 30 ps hold miss at the fast corner.
+Without the held nets, every ``A_ADDR`` pin of the first routed run had a
+buffer or delay cell straight in front of it.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +645,14 @@ Routing
 Global routing holds back capacity for the detailed router: 65% of Metal2,
 50% of Metal3 and 15% above in the partition, and 50%, 30% and 15% at the
 top, whose strip is sparse. The stage repairs setup, hold and the electrical
-limits (30% slew and 20% capacitance margins) on the global routes. At the
+limits (30% slew and 20% capacitance margins) on the global routes. The
+electrical pass after hold repair mends only the limits, without the wire
+length rule, because with it the pass had put single-drive repeaters back
+on the top's register read mux after setup repair had sized it, and the
+stage ended at -2.97 ns. An input port whose net then reaches logic other
+than buffers gets a buffer of its own, since sign-off asks for one at every
+port that switches and setup repair behind the tree had left ``rst_n``
+with none. At the
 top, long wires also get repeaters every 400 um, because the strip's
 register read mux and the time base run across the whole strip. The global
 router reports no edge over its tracks, only over the reduced capacity
@@ -619,11 +671,12 @@ ECO and fill
 
 The ``eco`` stage repairs setup and hold on extracted wires, in both modes,
 with the same SRAM margin and held mux nets, and reroutes only what it
-changed. It aims at a setup margin of 0.3 ns in the partition and 0.7 ns at
-the top, and keeps 15% of the slew and capacitance limits in hand, because
-sign-off's slow corner extracts about 11% more resistance and capacitance
-than the flow's rules. On the long wires from the strip to ``u_part0`` this
-cost 0.56 ns, and on the partition's ring read mux 0.6 ns.
+changed. The repair tool extracts one set of rules for every corner in its
+rounds, so setup and the limits are repaired on the slow corner's rules
+and hold on the fast corner's, in two passes. It aims at 0.15 ns of setup
+slack, the 0.10 ns aimed at with 0.05 ns in hand, and keeps 5% of the slew
+and capacitance limits, because its rounds extract the nets far from a
+limit quickly, about 2% off.
 
 The ``final`` stage fills the rows with ``sg13g2_fill_1`` to ``fill_8`` only,
 since the kit's decap cells break Metal1 spacing, joins their supply pins,
@@ -663,7 +716,8 @@ Partition abstract
 The top reads the partition as ``enc_part.lef`` (written from the final
 routed partition, every used layer blocked but its pins) and one Liberty view
 per corner. Each view is written in a session of its own, with only that
-corner's libraries loaded and the routed wires extracted, from the SDC
+corner's libraries loaded and the routed wires extracted with that
+corner's rules, from the SDC
 without port drivers (``timing_model`` = 1) and with the tree built, so the
 views carry the partition's clock insertion delay. The LEF's gate area
 behind each input names no layer, because sign-off's antenna check counts it
@@ -677,7 +731,8 @@ Hand-off views
 into ``build/handoff/LEVEL/``, with a ``SHA256SUMS`` file that lists them.
 The constraints and the parasitics are written in one session a mode, from
 the final database with the slow corner loaded, and the timing views in one
-session a corner.
+session a corner. The folder also holds the cell list with its two scripts
+and, for the top, the pin order.
 
 .. list-table::
    :header-rows: 1
@@ -688,22 +743,30 @@ session a corner.
      - routed netlist, with the scan chains stitched
    * - ``LEVEL.def``
      - final placement and routing
-   * - ``LEVEL.spef``
-     - parasitics extracted from the routed wires with the kit's extraction
-       rules, which have a single corner
+   * - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - parasitics of each corner as sign-off extracts them: the kit's
+       nominal rules with capacitance scaled by 1.12 (slow, max RC), 1
+       (typical) and 0.88 (fast, min RC), and the LEF's cut resistances
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the level's constraints as applied in each mode, with the clocks
        propagated
    * - ``LEVEL.lef``
      - abstract, every used layer blocked except the pins
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing views, written without port drivers from the routed and
-       extracted level
+     - timing views, written without port drivers from the routed level
+       with that corner's parasitics
    * - ``LEVEL.gds``
      - layout with the cells and SRAMs merged in
    * - ``LEVEL.func_slow_setup.rpt``
      - worst setup slack of each path group in ``func`` at the slow corner,
        as the flow reads it
+   * - ``allowed.txt``, ``dont_use.txt``, ``make_cell_list.tcl``,
+       ``check_cells.tcl``
+     - the cell list as generated from the installed kit, and its two scripts
+   * - ``enc_top_pin_order.tsv``
+     - the top's pin order (top only)
+   * - ``SHA256SUMS``
+     - checksums of every file above
 
 The timing views leave out the exceptions that name ``-through`` or ``-to``
 points, which makes them slightly pessimistic. Metal fill is not added at

@@ -58,3 +58,19 @@ fixed-sinks,enc_top,final,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,
 release-3,enc_part,final,c6a70ca,34252,,4847,576661,65.7,0.436,0.000,0.065,0,0,2,release-3.rst
 release-3,enc_top,final,c6a70ca,16402,,2461,267978,53.9,0.716,0.000,0.117,0,0,1,release-3.rst
 pin-order,enc_top,final,c6a70ca,16404,,2461,267406,53.8,0.729,0.000,0.104,0,0,1,pin-order.rst
+closure,enc_part,placement,5faf635,33016,,4847,553557,,0.518,0.000,-0.651,,,,closure.rst
+closure,enc_part,scan,5faf635,33072,,4847,553998,,0.519,0.000,-0.664,,,,closure.rst
+closure,enc_part,clock tree,5faf635,33909,,4847,566301,,0.396,0.000,-0.724,,,,closure.rst
+closure,enc_part,repair,5faf635,33942,,4847,568624,,0.394,0.000,0.061,,,,closure.rst
+closure,enc_part,global route,5faf635,34169,,4847,570458,,0.362,0.000,0.089,,,,closure.rst
+closure,enc_part,detailed route,5faf635,34169,,4847,570458,,0.395,0.000,0.066,,0,,closure.rst
+closure,enc_part,eco,5faf635,34374,,4847,571950,,0.395,0.000,0.119,,0,,closure.rst
+closure,enc_part,final,5faf635,34374,,4847,571950,,0.395,0.000,0.119,,0,,closure.rst
+closure,enc_top,placement,5faf635,11973,,2461,236395,,0.878,0.000,0.412,,,,closure.rst
+closure,enc_top,scan,5faf635,12029,,2461,236977,,0.727,0.000,0.410,,,,closure.rst
+closure,enc_top,clock tree,5faf635,12731,,2461,245425,,0.541,0.000,0.229,,,,closure.rst
+closure,enc_top,repair,5faf635,13447,,2461,249473,,1.336,0.000,0.090,,,,closure.rst
+closure,enc_top,global route,5faf635,14677,,2461,258167,,1.029,0.000,0.112,,,,closure.rst
+closure,enc_top,detailed route,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rst
+closure,enc_top,eco,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rst
+closure,enc_top,final,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rst
