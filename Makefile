@@ -19,7 +19,7 @@ FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/run_stage.tcl tools/layout.tcl
 
 .PHONY: all handoff cells check-cells synth-part synth-top place-part place-top place abstract-part \
 	clock-part clock-top route-part route-top route final-part final-top gds final \
-	check-floorplan pin-order clean-flow density
+	check-floorplan pin-order clean-flow density pictures
 
 # cell list
 cells: $(CELLS)/allowed.txt
@@ -166,6 +166,13 @@ pin-order: $(TOP)/1_floorplan.odb
 		$(OPENROAD) flow/enc_top/make_pin_order.tcl > $(TOP)/pin_order.log 2>&1 \
 		|| (tail -20 $(TOP)/pin_order.log; exit 1)
 	@tail -1 $(TOP)/pin_order.log
+
+# the README's and the documents' pictures of the routed levels
+pictures: $(PART)/final.png $(TOP)/final.png
+	convert $(TOP)/final.png -resize 1000x -colors 256 -set comment "made by make pictures from $(TOP)/final.png" \
+		doc/images/enc_top_routed.png
+	convert $(PART)/final.png -resize 520x -colors 256 -set comment "made by make pictures from $(PART)/final.png" \
+		doc/images/enc_part_routed.png
 
 # floorplan and scan targets; a bad case may bring its own pin order beside it
 check-floorplan: $(PART)/8_route.odb $(TOP)/8_route.odb
