@@ -290,9 +290,10 @@ includes, so it has no limit.
 Current results
 ---------------
 
-The results below come from the release run ``release-3`` (a clean clone of
-commit ``2735a95``, ``make``, the whole sign-off of both levels, then
-``make checks``), recorded in ``runs/release-3.rst``.
+The results below come from the release run ``release-1.0`` (a clean clone
+of commit ``9e454ea`` and ``make release``: the build, the whole sign-off
+of both levels with the release bars, ``make checks`` and
+``make density``), recorded in ``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -301,18 +302,18 @@ commit ``2735a95``, ``make``, the whole sign-off of both levels, then
      - Result
    * - routed stages
      - no router DRC violation at either level; flow slack at the final
-       stage +0.436 ns setup and +0.065 ns hold in the partition, +0.716 ns
-       and +0.117 ns at the top
+       stage +0.395 ns setup and +0.119 ns hold in the partition, +0.778 ns
+       and +0.088 ns at the top
    * - hold cells
-     - 500 cells, 6,000 um2, 1.04% of the partition's cell area; 200 cells,
-       1,854 um2, 0.69% at the top
+     - 697 cells, 6,984 um2, 1.21% of the partition's cell area; 44 cells,
+       405 um2, 0.15% at the top
    * - channels
      - three channels of 30.00 um with no cells, every partition 30.00 um
        from the south edge
    * - TopMetal2 spacing
-     - pass, 86 shapes, widest 4.00 um
+     - pass, no pair closer than 5 um beside a line wider than 5 um
    * - IR drop, both levels
-     - VDD 0.021% + 0.038% = 0.058%, VSS 0.033% + 0.036% = 0.069%
+     - VDD 0.027% + 0.028% = 0.056%, VSS 0.022% + 0.037% = 0.059%
    * - scan shift
      - every chain of both levels, no wrong, unknown or misplaced bit; the
        top's eight chains run through all four partitions (3,010 to 3,022
@@ -320,31 +321,40 @@ commit ``2735a95``, ``make``, the whole sign-off of both levels, then
    * - four-state runs
      - smoke from random and from unknown values, resets from random values
    * - flat timing, setup
-     - ``func`` +0.089 ns slow, +2.711 ns fast; ``shift`` +0.800 ns slow,
-       +2.718 ns fast
+     - ``func`` +0.391 ns slow, +2.695 ns fast; ``shift`` +0.806 ns slow,
+       +2.695 ns fast
    * - flat timing, hold
-     - +0.042 ns slow and +0.097 ns fast in both modes
+     - +0.336 ns slow and +0.086 ns fast in both modes
    * - bad inputs
      - every script fails on its own
 
-Flat timing read the clock arrivals below at the slow corner. The top's own
-registers take ``clk`` 0.3 to 0.6 ns after the partitions' registers, which
-is why the time base path from the strip to the partitions is the top's
-worst setup path (+0.028 ns in the top's own run). The tree builder reaches
-the partitions' clock pins early and balances the strip to the latency that
-the partitions' timing views give, while the strip is 4.2 mm wide. Delaying
-the partitions' clock pins by buffers after the tree would move that slack
-from the paths out of the partitions to the paths into them.
+Flat timing read the clock arrivals below. The strip's registers and the
+partitions' registers now take ``clk`` within 0.19 ns of each other at the
+slow corner. The partitions' registers spread over 0.10 ns of their own,
+and the top's tree reaches the four partitions' clock pins 0.08 ns apart,
+so the whole spread stays above the tree's skew target of 0.15 ns at the
+slow corner (``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock, slow corner
+   * - Clock, corner
      - Top registers
      - Partition registers
-   * - ``clk``
-     - 2.792 to 3.110 ns (2,336 pins)
-     - 2.325 to 2.520 ns (4,706 pins each)
-   * - ``ring_clk``
-     - 1.520 to 1.539 ns (125 pins)
-     - 1.495 to 1.579 ns (146 pins each)
+     - Spread over both levels
+   * - ``clk``, slow
+     - 2.310 to 2.394 ns (2,336 pins)
+     - 2.313 to 2.502 ns (4,706 pins each)
+     - 0.192 ns
+   * - ``clk``, fast
+     - 0.936 to 0.983 ns
+     - 0.956 to 1.027 ns
+     - 0.091 ns
+   * - ``ring_clk``, slow
+     - 1.339 to 1.358 ns (125 pins)
+     - 1.339 to 1.378 ns (146 pins each)
+     - 0.039 ns
+   * - ``ring_clk``, fast
+     - 0.544 to 0.551 ns
+     - 0.549 to 0.574 ns
+     - 0.030 ns

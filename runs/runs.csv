@@ -74,3 +74,5 @@ closure,enc_top,global route,5faf635,14677,,2461,258167,,1.029,0.000,0.112,,,,cl
 closure,enc_top,detailed route,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rst
 closure,enc_top,eco,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rst
 closure,enc_top,final,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rst
+release-1.0,enc_part,final,9e454ea,34374,,4847,571950,,0.395,0.000,0.119,,0,,release-1.0.rst
+release-1.0,enc_top,final,9e454ea,14677,,2461,258167,,0.778,0.000,0.088,,0,,release-1.0.rst

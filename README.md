@@ -23,74 +23,86 @@ Test command: `make ci`
 Status
 ------
 
-Both levels are built from a clean checkout to GDS and hand-off views with
-`make`, and signed off by the sign-off command in the release run `release-3`
-(a clean clone of commit `2735a95`):
+Release 1.0 is commit `9e454ea`. A clean clone of it was built with
+`make release` (run `release-1.0`): both levels to GDS and hand-off views,
+the sign-off command with its release bars on the partition and then on the
+top, the project's own checks and the density measurement.
 
-- `enc_part`: SIGNOFF PASS in its whole run, 28 checks passed.
-- `enc_top`: SIGNOFF PASS in a whole run made after the partition's had
-  passed, 30 checks passed. The first top run of `release-3`, made beside the
-  partition's, passed its other 27 checks, but read LVS and the levels check
-  before the partition's run had ended, and its DRC was stopped by the
-  machine's out-of-memory handler. Both runs are given in
-  [runs/release-3.rst](runs/release-3.rst).
+- `enc_part`: SIGNOFF PASS, 29 checks passed.
+- `enc_top`: SIGNOFF PASS, 30 checks passed.
+- `make checks`: CHECKS PASS (routed stages, hold cells, channels,
+  TopMetal2 spacing, IR drop of both levels added, scan shift through every
+  chain, flat timing with the clock arrivals, four-state runs).
 
-`signoff/pending` is empty. The project's own checks (`make checks`) pass in
-the same run: the routed stages, hold cells, channel widths, TopMetal2
-spacing, the IR drop of both levels added, the scan shift through all eight
-chains of both levels, and flat timing across the hierarchy with the clock
-arrivals at every register. The four-state runs, in which no control output
-is unknown after reset, pass as well.
+`signoff/pending` is empty. The run is recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst). The sign-off command refuses
+`--record` together with `--release`, so the figures that the release
+compares with (`runs/signoff.csv`) were recorded by the whole runs of
+`closure` at commit `5faf635`, whose layouts are those of the release
+([runs/closure.rst](runs/closure.rst)).
 
 RTL freeze is declared on the RTL of commit `c6a70ca`, the last change to
 `rtl/`. A later RTL change needs a reason from a sign-off report, a review
-finding or a failing test, recorded in [runs/rtl-changes.rst](runs/rtl-changes.rst).
+finding or a failing test, recorded in
+[runs/rtl-changes.rst](runs/rtl-changes.rst). None was needed since.
+
+Hand-off views are in `build/handoff/enc_top/` and `build/handoff/enc_part/`
+after `make`: routed netlist, DEF, a SPEF and a Liberty view for each corner
+(slow with max RC, typical, fast with min RC, as sign-off extracts them),
+SDC of each mode, LEF, GDS, the cell list with its two scripts, the top's
+pin order and checksums. The [integration notes](doc/integration.rst)
+describe them.
 
 Known limits of the design, none of them a miss against a target:
 
-- The top's worst setup path, from the time base register in the strip to
-  the partitions' `tbase_i`, has +0.028 ns of slack at the slow corner, and
-  the partition's ring node read path +0.091 ns. The strip's registers take
-  `clk` 0.3 to 0.6 ns after the partitions' registers (flat timing, slow
-  corner), because the tree reaches the partitions' clock pins early.
-  Delaying those pins after the tree, or a register copy of the time base
-  for each partition, would give the path margin.
+- Flat timing spreads the arrivals of `clk` over 0.192 ns at the slow
+  corner across every register and SRAM of both levels, against the tree's
+  own skew target of 0.15 ns (0.091 ns at the fast corner, `ring_clk`
+  0.039 ns). The partitions' own registers spread over 0.10 ns and the
+  top's tree reaches their clock pins 0.08 ns apart.
+- The flow reads the top's worst `func` setup path 66 ps below sign-off,
+  because the two extraction engines differ on the long nets of the
+  register read mux. Elsewhere the two agree within 25 ps.
 - Positions are stored as the encoder sends them. EnDat and the asynchronous
   protocol send the least significant bit first and SSI sends Gray code, so
   `pos_*` and the snapshots hold raw values that software converts.
 - IR drop is computed with the supply fed at every pin of each level, not
   from package bumps, and the two levels' figures are added.
 - Metal fill is left to the chip, so the kit's density rules were not run.
+  Every metal layer lies below the kit's minimum density, and the measured
+  figures are in the integration notes.
 - Four mutants at the top and two in the partition survive the bench. Each
   was traced to every port and changes nothing that the specification
-  defines (Design review, cases M1 to M6, and
-  [runs/release-3.rst](runs/release-3.rst)).
+  defines (Design review, cases M1 to M6).
 
 Targets and results
 -------------------
 
-The figures come from the release run `release-3` (a clean clone of commit
-`2735a95`, `make` on 8 threads, the sign-off command at both levels, then
-`make checks`), recorded in [runs/release-3.rst](runs/release-3.rst), unless
-the row names another run.
+The figures come from the release run `release-1.0` (a clean clone of
+commit `9e454ea`, `make release` on 8 threads), recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst), unless the row names another
+run. Setup is at the slow corner (1.08 V, 125 C, max RC) and hold at the
+fast corner (1.32 V, -40 C, min RC), both with 5% OCV.
 
 | Target | Specification | Partition (`enc_part`) | Top (`enc_top`) |
 |---|---|---|---|
-| Setup at 125 MHz, slow corner, 5% OCV, 0.25 ns uncertainty | slack at least 0 | +0.091 ns | +0.028 ns |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.062 ns | +0.118 ns |
-| Ring clock 40 MHz, 0.75 ns uncertainty | slack at least 0 | met (slack items pass) | met |
-| Scan shift at 20 MHz | slack at least 0 | setup +1.213 ns, hold +0.062 ns | setup +0.995 ns, hold +0.118 ns |
-| Partition utilization | 66% | 65.7% | not applicable |
-| Whole outline | within 7 mm2 | 1,026.24 x 1,326.78 um | 4,255.20 x 1,496.88 um, 6.37 mm2 |
+| Setup at 125 MHz, 0.25 ns uncertainty | slack at least 0 | +0.391 ns | +0.844 ns |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.117 ns | +0.086 ns |
+| Ring clock at 40 MHz, 0.75 ns uncertainty | slack at least 0 | setup +8.714 ns, hold +0.125 ns | setup +7.260 ns, hold +0.149 ns |
+| Scan shift at 20 MHz (`shift` mode) | slack at least 0 | setup +1.221 ns, hold +0.117 ns | setup +1.516 ns, hold +0.086 ns |
+| Partition utilization | 66% | 65.6% | not applicable |
+| Whole outline | within 7 mm2 (goal at most 7,000,000 um2; partition at most 1,400,000 um2) | 1,026.24 x 1,326.78 um, 1,361,595 um2 | 4,255.20 x 1,496.88 um, 6,369,524 um2 |
 | Plain channels between partitions | at most 30 um | not applicable | 30.00 um (`make checks`) |
-| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.033% | 0.038%; both levels together 0.069% (VSS), 0.058% (VDD) |
-| Hold buffers | under 2% of cell area | 1.04% | 0.69% |
+| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.027% | 0.037%; both levels together 0.056% (VDD), 0.059% (VSS) |
+| Hold buffers | under 2% of cell area | 1.21% | 0.15% |
 | Pin to first branch instruction | at most 6 cycles | 5 cycles (bench) | 5 cycles (bench) |
 | Line rate, all channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles | 100%, 0 lost cycles |
 | Restricted cell list at every netlist | no cell outside the list | pass (`make check-cells`, CI) | pass |
 | DRC and LVS (kit decks, no waiver) | clean | clean | clean (the partitions read as the black boxes that their own run passed) |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved |
-| Flat timing across the hierarchy (`make checks`) | slack at least 0 | not applicable | setup +0.089 ns, hold +0.042 ns at the slow corner (both modes) |
+| Flat timing across the hierarchy (`make checks`) | slack at least 0 | not applicable | setup +0.391 ns slow, hold +0.086 ns fast (both modes) |
+| Spread of clock arrivals across both levels (flat timing) | within the tree's 0.15 ns skew target | not applicable | `clk` 0.192 ns slow (open), 0.091 ns fast; `ring_clk` 0.039 ns, 0.030 ns |
+| Flow slack against sign-off's (run `closure`) | within 25 ps | setup 4 ps (`func`), 19 ps (`shift`); hold 2 ps | setup 66 ps (`func`, flow lower), 22 ps (`shift`); hold 2 ps |
 | Scan shift through every chain (`make checks`) | every bit in place | 8 chains pass | 8 chains through all four partitions pass |
 | Coverage of the RTL by the bench | 90% of lines and branches | 99.8% lines, 99.0% branches | 99.8% lines, 99.2% branches |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), 100% (20 of 20) | 90% (27 of 30), 95% (19 of 20) |
@@ -108,7 +120,9 @@ Building
 | `make equiv` | both levels' netlists proved equal to the RTL |
 | `make density` | metal density of each layer on both levels' GDS, over the whole die and in the kit's 800 um windows, written to `build/checks/density.txt` (about a minute on 3 threads), as a measurement for the fill plan of the chip rather than a rule check |
 | `make checks` | the project's own checks (routed stages, hold cells, channels, TopMetal2 spacing, IR drop of both levels, scan shift, flat timing with the clock arrivals, four-state runs), each seen to fail on its bad input |
-| `make signoff` | both levels from a clean checkout to GDS and hand-off views, then the sign-off command and `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, then the sign-off command and `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | `make signoff` with the sign-off command's release bars, then `make density` |
+| `make pictures` | the pictures of the routed levels in `doc/images/`, from the final layouts |
 
 Tools
 -----
