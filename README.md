@@ -28,8 +28,8 @@ Release 1.0 is commit `9e454ea`. A clean clone of it was built with
 the sign-off command with its release bars on the partition and then on the
 top, the project's own checks and the density measurement.
 
-- `enc_part`: SIGNOFF PASS, 29 checks passed.
-- `enc_top`: SIGNOFF PASS, 30 checks passed.
+- `enc_part`: SIGNOFF PASS, 30 checks passed, the goals and the record among them.
+- `enc_top`: SIGNOFF PASS, 31 checks passed, the levels check among them.
 - `make checks`: CHECKS PASS (routed stages, hold cells, channels,
   TopMetal2 spacing, IR drop of both levels added, scan shift through every
   chain, flat timing with the clock arrivals, four-state runs).
