@@ -403,7 +403,9 @@ listed must be 0.
      - ``TS`` takes the time base (section Time stamps)
    * - 4
      - ``POS``
-     - ``POS`` takes ``RX[47:0]`` with bits IMM[5:0] and above cleared; IMM[5:0] = 0 keeps all 48
+     - ``POS`` takes the kept field of ``RX``: its low W bits, W = IMM[5:0] (48 when IMM[5:0] is 0 or above
+       48), with bits W and above cleared. From release 1.1, REV = IMM[6] reverses the field's bit order and
+       GRAY = IMM[7] decodes it from Gray code to binary (section Position format)
    * - 5
      - ``COMMIT``
      - push a commit with status IMM[7:0]; IMM[8] = 1 also sends ``POS`` on ``pos_*``
@@ -529,6 +531,56 @@ and high halves of ``CRC_POLY``; 5 and 6 of ``CRC_INIT``; 7 and 8 of
 ``POS[31:0]``; 4 ``POS[47:32]`` zero-extended; 5 ``CRC ^ CRC_XOR`` in the low
 ``CRC_WIDTH`` bits; 6 ``{R1, R0}``; 7 ``{R3, R2}``; 8 IMM zero-extended. A
 store takes the value as it stands in its execute cycle.
+
+Position format
+~~~~~~~~~~~~~~~
+
+Encoders send positions in different forms: BiSS-C sends binary with the
+most significant bit first, EnDat 2.2 and the asynchronous protocol send
+binary with the least significant bit first, and SSI sends Gray code with the
+most significant bit first. ``CTL POS`` turns each into a right-aligned binary
+integer in ``POS``. Release 1.0 has only the kept field; release 1.1 adds REV
+and GRAY. Both bits were unused in release 1.0, which ignores them, so a
+program that leaves both at 0 gets release 1.0's ``POS`` bit for bit in both
+releases. IMM[15:8] stay 0.
+
+Let W be the field width: W = IMM[5:0] for 1 to 48, and W = 48 when IMM[5:0]
+is 0 or 49 to 63. Let F[i] = ``RX[i]`` for 0 <= i < W. ``POS`` takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - REV (IMM[6])
+     - GRAY (IMM[7])
+     - ``POS[i]`` for 0 <= i < W
+   * - 0
+     - 0
+     - F[i] (release 1.0)
+   * - 1
+     - 0
+     - F[W-1-i]: the first bit received becomes bit 0
+   * - 0
+     - 1
+     - F[i] ^ F[i+1] ^ ... ^ F[W-1]: Gray code to binary, F[W-1] the most significant bit
+   * - 1
+     - 1
+     - G[i] ^ G[i+1] ^ ... ^ G[W-1], where G[i] = F[W-1-i]: reversed first, then decoded
+
+``POS[47:W]`` is 0 in every case. For W = 1 each option leaves F[0] as it is.
+For W = 48 the field is all of ``RX[47:0]``, and ``RX[63:48]`` is never read.
+The conversion happens in the execute cycle of ``CTL POS``, from ``RX`` as it
+stands in that cycle. One instruction executes per cycle, so no ``WAIT``
+shift or ``RXCLR`` changes ``RX`` in that cycle: ``POS`` sees ``RX`` as the
+instructions before it left it, as in release 1.0.
+``POS`` holds the converted value from the edge that ends ``CTL POS``, so a
+``STORE`` of ``POS``, a ``COMMIT`` with IMM[8] = 1 (which sends ``POS`` on
+``pos_*``), the ``POS`` registers of the ring, and the snapshot all see the
+binary position, including a ``COMMIT`` in the very next cycle.
+
+Assembler: ``pos W``, ``pos W rev``, ``pos W gray`` and ``pos W rev gray``.
+The release 1.1 microcode uses ``pos 25 rev`` for EnDat 2.2, ``pos 24 rev``
+for the asynchronous protocol and ``pos 25 gray`` for SSI; BiSS-C needs
+neither. Release 1.0's microcode stores the raw field.
 
 Line unit
 ~~~~~~~~~
