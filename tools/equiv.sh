@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: tools/equiv.sh LEVEL NETLIST WORK_DIR [--remove-port PORT]... [--tie-pin MODULE.PIN:WIDTH]...
-# Proves NETLIST equal to the RTL of LEVEL. Exits 0 only on a proof.
+# Proves NETLIST equal to the RTL of LEVEL (rtl/, or the files in EQUIV_RTL).
+# Exits 0 only on a proof.
 set -u
 level=$1
 netlist=$2
@@ -20,7 +21,11 @@ done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-rtl=(rtl/enc_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/enc_pkg.sv$' | sort))
+if [ -n "${EQUIV_RTL:-}" ]; then
+  read -r -a rtl <<< "$EQUIV_RTL"
+else
+  rtl=(rtl/enc_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/enc_pkg.sv$' | sort))
+fi
 
 if [ ! -s "$netlist" ]; then
   echo "FAIL $level: no netlist $netlist"
