@@ -109,23 +109,23 @@ $(TOP)/abstract/enc_top.lef: $(TOP)/final.odb flow/lib/abstract.tcl constraints/
 # each mode, abstract, a timing view per corner, GDS, and their checksums.
 HANDOFF := $(BUILD)/handoff
 define handoff_views
-$$(HANDOFF)/$(1)/SHA256SUMS: $$(FLOW_BUILD)/$(1)/final.odb $$(FLOW_BUILD)/$(1)/final.gds \
-		$$(FLOW_BUILD)/$(1)/abstract/$(1).lef flow/lib/handoff.tcl constraints/$(1).sdc \
+$(3)/$(1)/SHA256SUMS: $(2)/$(1)/final.odb $(2)/$(1)/final.gds \
+		$(2)/$(1)/abstract/$(1).lef flow/lib/handoff.tcl constraints/$(1).sdc \
 		$$(CELLS)/allowed.txt flow/enc_top/pin_order.tsv
 	@rm -rf $$(@D); mkdir -p $$(@D)
 	for mode in func shift; do \
-		MODE=$$$$mode BLOCK=$(1) BUILD_DIR=$$(abspath $$(FLOW_BUILD)/$(1)) HANDOFF_DIR=$$(abspath $$(@D)) \
+		MODE=$$$$mode BLOCK=$(1) BUILD_DIR=$$(abspath $(2)/$(1)) HANDOFF_DIR=$$(abspath $$(@D)) \
 		THREADS=$$(THREADS) $$(LAYOUT) flow/lib/handoff.tcl > $$(@D)/$$$$mode.log 2>&1 \
 		|| { tail -30 $$(@D)/$$$$mode.log; exit 1; }; \
 	done
-	cp $$(FLOW_BUILD)/$(1)/abstract/$(1).lef $$(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $$(@D)/
-	cp $$(FLOW_BUILD)/$(1)/final.gds $$(@D)/$(1).gds
+	cp $(2)/$(1)/abstract/$(1).lef $(2)/$(1)/abstract/$(1)_*.lib $$(@D)/
+	cp $(2)/$(1)/final.gds $$(@D)/$(1).gds
 	cp $$(CELLS)/allowed.txt $$(CELLS)/dont_use.txt scripts/cells/make_cell_list.tcl scripts/cells/check_cells.tcl $$(@D)/
 	$$(if $$(filter enc_top,$(1)),cp flow/enc_top/pin_order.tsv $$(@D)/$(1)_pin_order.tsv)
 	cd $$(@D) && sha256sum $$$$(ls | grep -v -e '^SHA256SUMS$$$$' -e '\.log$$$$') > SHA256SUMS && cat SHA256SUMS
 endef
-$(eval $(call handoff_views,enc_part))
-$(eval $(call handoff_views,enc_top))
+$(eval $(call handoff_views,enc_part,$(FLOW_BUILD),$(HANDOFF)))
+$(eval $(call handoff_views,enc_top,$(FLOW_BUILD),$(HANDOFF)))
 
 handoff: $(HANDOFF)/enc_part/SHA256SUMS $(HANDOFF)/enc_top/SHA256SUMS
 
@@ -252,3 +252,6 @@ include tools/equiv.mk
 
 # checks of the targets that sign-off does not measure
 include scripts/checks/checks.mk
+
+# release 1.1
+include eco/eco.mk

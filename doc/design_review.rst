@@ -277,3 +277,151 @@ traced through the RTL to every port.
      - None. The specification gives no ring response latency, and a write
        response carries no data.
      - Mutant check of the top: survivor.
+
+Release 1.1 change
+------------------
+
+The specification change for the position format (Interface specification,
+section Position format) and the plan of its engineering change were read
+against the requirements before the change was laid out. Each case below
+was worked through the three documents. The cases found correct as planned
+were widths 1 and 48, IMM[5:0] of 0 and above 48, both options at once, a
+``COMMIT`` or ``STORE`` of ``POS`` in the next cycle, the snapshot and the
+``pos_*`` ports, either reset mid-frame, a stopped channel, the microcode's
+choice of options, and pin-to-branch latency and line rate.
+
+.. list-table:: Findings on the release 1.1 change
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - serious
+     - The path from ``IR`` through the width decoding, the shifter and the
+       Gray decoding into ``POS`` was -0.84 ns at synthesis, and the change's
+       repair may size only its own cells.
+     - The prefix parity is formed from ``RX`` alone, beside the width
+       decoding, and the field's parity is taken from the shifter's bit 0.
+       Synthesis of the change bounds the paths into ``POS`` at 6 ns
+       (``constraints/enc_part_change.sdc``).
+     - Layout of the change and the sign-off run of ``enc_part_eco``
+       (setup slack at the slow corner).
+   * - E2
+     - serious
+     - New loads on released nets (``IR``, ``RX``) slow the released
+       taken-branch and match paths, and those nets may not be repaired.
+     - A released net that gains more than one load gets one buffer, placed
+       at its driver, for all of them. Released cells and nets are held
+       during the change's repair.
+     - Sign-off run of ``enc_part_eco``: worst slack of the released paths
+       against release 1.0.
+   * - E3
+     - serious
+     - Moving a register's data pin in a scan-stitched database could bypass
+       a scan multiplexer and drop the register from its chain.
+     - The scan flip-flops hold their multiplexer inside, so the data pin is
+       the functional input and the scan input stays wired. Registers are
+       never removed by the sweep of the old cones.
+     - Scan shift through every chain on the release 1.1 build
+       (``make eco-checks``), and equivalence in functional mode.
+   * - E4
+     - serious
+     - A release 1.0 program that set IMM[7:6] of ``CTL POS`` would read a
+       converted position in release 1.1.
+     - The specification states it. Release 1.0's assembler takes widths up
+       to 48 and cannot set those bits, and no released program does.
+     - Release 1.0's testbench run unchanged on the patched RTL
+       (``make eco-bench-release``), and the assembler's encodings in the
+       model check.
+   * - E5
+     - serious
+     - The plan named no reference model, microcode or testbench of release
+       1.1, so no check could see the options.
+     - The model, assembler, microcode and testbench changes are patches in
+       ``eco/`` beside the RTL's. Two runs were added, ``position`` and
+       ``protocols``, written from the specification by someone other than
+       the RTL's author.
+     - Testbench, coverage and mutants of ``enc_part_eco`` and
+       ``enc_top_eco``, and the model check of the patched model.
+   * - E6
+     - serious
+     - The outline is frozen, so the change's cells raise the partition's
+       utilization above the plan's 66%.
+     - None. The change adds cells to a fixed outline. The utilization of
+       the release 1.1 partition is stated in the README.
+     - Floorplan check on the release 1.1 build (``make eco-floorplan``).
+   * - E7
+     - minor
+     - A rebuilt start database that differs from the signed-off one would
+       make every frozen figure meaningless.
+     - The change's stages begin only when the release build's netlists and
+       DEFs have release 1.0's checksums (``eco/release-1.0.sha256``).
+     - ``make eco``, which also refuses a list with one checksum altered.
+   * - E8
+     - minor
+     - The frozen tables left out routing, and the goals had no figures.
+     - The top keeps its netlist, placement, base layers and every metal and
+       via layer. The partition keeps pins, pin order, outline and clock
+       tree, and its goals bound cells moved (0), cells added and nets
+       rerouted.
+     - The frozen check and goals of both sign-off runs.
+   * - E9
+     - minor
+     - A register that synthesis renamed, merged or copied would leave a
+       cone's leaf without a match in the routed database.
+     - Synthesis keeps every register by name, and the netlist comparison
+       fails on any register or leaf that the released netlist lacks.
+     - ``make eco`` (netlist comparison).
+   * - E10
+     - minor
+     - The order of fill and antenna repair in the change was unclear.
+     - Fill is removed in the first stage and laid again in the last. The
+       routed repair repairs antennas after each of its routes.
+     - Antenna check of the sign-off run.
+   * - E11
+     - minor
+     - With W larger than the bits shifted since ``RXCLR``, stale bits enter
+       the result silently.
+     - The specification states that the field is ``RX``'s low W bits as
+       they stand, and how a program fills it.
+     - Testbench ``position`` run, which fills ``RX`` with 64 known bits and
+       converts every width.
+   * - E12
+     - minor
+     - The outcome of a ring read of ``POS`` in the execute cycle of
+       ``CTL POS`` was not stated.
+     - Added to the table of requests meeting on one resource.
+     - Not tested. The read path is release 1.0's.
+   * - E13
+     - minor
+     - The plan's two estimates of the new path did not agree.
+     - The plan gives the synthesis figures of each form and the layout's
+       measured slack.
+     - Layout of the change.
+   * - E14
+     - minor
+     - The assembler's syntax for the options was incomplete.
+     - The specification gives the widths and the order of the options.
+     - Model check: every encoding, and ``pos 49`` refused.
+   * - E15
+     - minor
+     - Software cannot tell a release 1.0 engine from a release 1.1 one.
+     - None. No register may change, so the MCU's own revision tells them
+       apart.
+     - None.
+   * - E16
+     - minor
+     - The ``PART_INFO`` address had 12 digits, and the broadcast text
+       named four writes per partition.
+     - Both corrected in the specification.
+     - Reading of the specification.
+   * - E17
+     - minor
+     - The top's sign-off inputs for release 1.1 were not named.
+     - ``signoff/enc_top_eco.toml`` names the patched RTL, the changed
+       partition's views and its sign-off run.
+     - Sign-off run of ``enc_top_eco`` (levels check).

@@ -540,9 +540,11 @@ most significant bit first, EnDat 2.2 and the asynchronous protocol send
 binary with the least significant bit first, and SSI sends Gray code with the
 most significant bit first. ``CTL POS`` turns each into a right-aligned binary
 integer in ``POS``. Release 1.0 has only the kept field; release 1.1 adds REV
-and GRAY. Both bits were unused in release 1.0, which ignores them, so a
-program that leaves both at 0 gets release 1.0's ``POS`` bit for bit in both
-releases. IMM[15:8] stay 0.
+and GRAY. Release 1.0 ignores IMM[15:6] of ``CTL POS``, so a program that
+leaves IMM[7:6] at 0 gets release 1.0's ``POS`` bit for bit in both
+releases. A release 1.0 program that sets IMM[7:6] gets a converted position
+in release 1.1, which release 1.0's assembler cannot write, since it takes
+widths up to 48. IMM[15:8] must be 0, and both releases ignore them.
 
 Let W be the field width: W = IMM[5:0] for 1 to 48, and W = 48 when IMM[5:0]
 is 0 or 49 to 63. Let F[i] = ``RX[i]`` for 0 <= i < W. ``POS`` takes:
@@ -567,6 +569,9 @@ is 0 or 49 to 63. Let F[i] = ``RX[i]`` for 0 <= i < W. ``POS`` takes:
      - G[i] ^ G[i+1] ^ ... ^ G[W-1], where G[i] = F[W-1-i]: reversed first, then decoded
 
 ``POS[47:W]`` is 0 in every case. For W = 1 each option leaves F[0] as it is.
+The field is the low W bits of ``RX`` as they stand, so a program clears
+``RX`` with ``RXCLR``, or shifts past the bits that it does not keep, and
+then shifts exactly the W bits of the position before ``CTL POS``.
 For W = 48 the field is all of ``RX[47:0]``, and ``RX[63:48]`` is never read.
 The conversion happens in the execute cycle of ``CTL POS``, from ``RX`` as it
 stands in that cycle. One instruction executes per cycle, so no ``WAIT``
@@ -577,7 +582,9 @@ instructions before it left it, as in release 1.0.
 ``pos_*``), the ``POS`` registers of the ring, and the snapshot all see the
 binary position, including a ``COMMIT`` in the very next cycle.
 
-Assembler: ``pos W``, ``pos W rev``, ``pos W gray`` and ``pos W rev gray``.
+Assembler: ``pos W``, ``pos W rev``, ``pos W gray`` and ``pos W rev gray``,
+with W from 0 to 48 (0 and 48 both keep all 48 bits) and the options in
+either order.
 The release 1.1 microcode uses ``pos 25 rev`` for EnDat 2.2, ``pos 24 rev``
 for the asynchronous protocol and ``pos 25 gray`` for SSI; BiSS-C needs
 neither. Release 1.0's microcode stores the raw field.
@@ -849,7 +856,7 @@ Broadcast
    A write to node 7 writes the same word into every channel of every
    partition, at the channel address that bits 9 to 0 give (bits 12 to 10
    are ignored). Each partition takes the broadcast off the ring, performs
-   its four writes, then sends the packet on, as a write if all were
+   its three writes, then sends the packet on, as a write if all were
    performed or as an error response if any channel refused. A partition
    passes an error response on unchanged, so it writes nothing. The top node
    turns the returned packet into exactly one response: a response if it is
@@ -881,7 +888,7 @@ Bits 12 to 0 of the address within a partition node:
    * - ``0 cc 10 0000iiii``
      - match entry i of channel cc
      - read, write; also while running
-   * - ``1 000 0000 0000``
+   * - ``1 000 000000000``
      - ``PART_INFO``: ``part_id`` in bits 1 to 0, ``CHANNELS`` in bits 7 to 4
      - read
    * - ``1 001 wwwwwwwww``
@@ -1069,6 +1076,10 @@ Requests meeting on one resource
      - sent in turn, lowest channel first, one a cycle
    * - a snapshot copy and a new position in the same cycle
      - the copy takes the old position
+   * - a ring read of ``POS`` in the execute cycle of ``CTL POS``
+     - the read returns the value from before the ``CTL POS``; the low and
+       high halves are two reads, so a ``CTL POS`` between them can pair
+       halves of two positions
    * - an interrupt set and its clear in the same cycle
      - the set wins
 

@@ -1,6 +1,8 @@
 # the project's own checks of targets that sign-off does not measure
 
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks
+PART_RUN ?= $(BUILD)/signoff/enc_part
+TOP_RUN ?= $(BUILD)/signoff/enc_top
 PART_LEF := $(PART)/abstract/enc_part.lef
 CHECK_CASES := tests/cases/checks
 FLAT_RUNS := func:slow func:fast shift:slow shift:fast
@@ -32,7 +34,7 @@ check-tm2:
 	python3 scripts/checks/check_tm2_spacing.py $(TOP) --lef $(PART_LEF)
 
 check-ir:
-	python3 scripts/checks/check_ir_sum.py $(BUILD)/signoff/enc_part $(BUILD)/signoff/enc_top
+	python3 scripts/checks/check_ir_sum.py $(PART_RUN) $(TOP_RUN)
 
 check-scan:
 	python3 scripts/checks/check_scan_shift.py --simulator "$(SIMULATE_FOUR_STATE)" \
@@ -42,7 +44,7 @@ check-scan:
 check-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@printf '%s\n' $(FLAT_RUNS) | xargs -P 3 -I{} sh -c 'mode=$${1%%:*}; corner=$${1##*:}; \
-		FLAT_TOP=$(BUILD)/signoff/enc_top FLAT_PART=$(BUILD)/signoff/enc_part FLAT_PARTITIONS=4 \
+		FLAT_TOP=$(TOP_RUN) FLAT_PART=$(PART_RUN) FLAT_PARTITIONS=4 \
 		FLAT_SDC=constraints/enc_top.sdc \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit scripts/checks/flat_timing.tcl \
 		> $(CHECKS_BUILD)/flat/$$mode.$$corner.log 2>&1; true' sh {}
