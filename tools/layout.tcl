@@ -20,6 +20,11 @@ proc repair_routed {setup_margin hold_margin slow_rules fast_rules limit_margin}
     -extract_args [list -ext_model_file $fast_rules] -hold_args {-max_buffer_percent 2}
 }
 
+# inputs of a gate that carry one signal are timed one by one
+proc time_inputs_singly {} {
+  set_joint_inputs 0
+}
+
 proc check_routed_drc {report} {
   detailed_route -check_only -output_drc $report
 }
