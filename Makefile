@@ -13,7 +13,7 @@ TOP := $(FLOW_BUILD)/enc_top
 
 RTL_FILES ?= rtl/enc_pkg.sv $(filter-out rtl/enc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LIBERTY := $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib))
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/run_stage.tcl tools/layout.tcl
+FLOW_LIBRARY := $(filter-out flow/lib/change.tcl,$(wildcard flow/lib/*.tcl)) flow/run_stage.tcl tools/layout.tcl
 
 .SECONDARY:
 
@@ -87,23 +87,31 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb flow/lib/gds.py
 	BLOCK=$* BUILD_DIR=$(abspath $(@D)) klayout -zz -r flow/lib/gds.py > $(@D)/final_gds.log 2>&1 \
 		|| (tail -20 $(@D)/final_gds.log; exit 1)
 
-# the partition's abstract for the top, one corner a session
-$(PART)/abstract/enc_part.lef: $(PART)/final.odb flow/lib/abstract.tcl constraints/enc_part.sdc
+# each finished level's wires as sign-off extracts them, for its timing views
+$(FLOW_BUILD)/%/rc/openrcx.spef: $(FLOW_BUILD)/%/final.odb flow/lib/extract.tcl
 	@mkdir -p $(@D)
-	for corner in slow typ fast; do \
-		CORNER=$$corner BLOCK=enc_part BUILD_DIR=$(abspath $(PART)) THREADS=$(THREADS) \
-		$(LAYOUT) flow/lib/abstract.tcl > $(@D)/$$corner.log 2>&1 \
-		|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
-	done
+	BLOCK=$* BUILD_DIR=$(abspath $(FLOW_BUILD)/$*) THREADS=$(THREADS) $(OPENROAD) flow/lib/extract.tcl \
+		> $(FLOW_BUILD)/$*/extract.log 2>&1 || (tail -20 $(FLOW_BUILD)/$*/extract.log; exit 1)
+
+$(TOP)/rc/openrcx.spef: $(PART)/abstract/enc_part.lef
+
+# A level's abstract and the flow's timing views, which the top's layout reads,
+# then the views that ship, one corner a session.
+write_abstract = for views in flow handoff; do for corner in slow typ fast; do \
+		VIEWS=$$views CORNER=$$corner BLOCK=$(1) BUILD_DIR=$(abspath $(2)) THREADS=$(THREADS) \
+		$(LAYOUT) flow/lib/abstract.tcl > $(2)/abstract/$$views.$$corner.log 2>&1 \
+		|| { tail -30 $(2)/abstract/$$views.$$corner.log; exit 1; }; \
+	done; done
+
+# the partition's abstract for the top
+$(PART)/abstract/enc_part.lef: $(PART)/final.odb $(PART)/rc/openrcx.spef flow/lib/abstract.tcl constraints/enc_part.sdc
+	@mkdir -p $(@D)
+	$(call write_abstract,enc_part,$(PART))
 
 # the top's own abstract, for the integration
-$(TOP)/abstract/enc_top.lef: $(TOP)/final.odb flow/lib/abstract.tcl constraints/enc_top.sdc
+$(TOP)/abstract/enc_top.lef: $(TOP)/final.odb $(TOP)/rc/openrcx.spef flow/lib/abstract.tcl constraints/enc_top.sdc
 	@mkdir -p $(@D)
-	for corner in slow typ fast; do \
-		CORNER=$$corner BLOCK=enc_top BUILD_DIR=$(abspath $(TOP)) THREADS=$(THREADS) \
-		$(LAYOUT) flow/lib/abstract.tcl > $(@D)/$$corner.log 2>&1 \
-		|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
-	done
+	$(call write_abstract,enc_top,$(TOP))
 
 # Hand-off views of each level: routed netlist, DEF, parasitics, constraints of
 # each mode, abstract, a timing view per corner, GDS, and their checksums.
@@ -118,7 +126,7 @@ $(3)/$(1)/SHA256SUMS: $(2)/$(1)/final.odb $(2)/$(1)/final.gds \
 		THREADS=$$(THREADS) $$(LAYOUT) flow/lib/handoff.tcl > $$(@D)/$$$$mode.log 2>&1 \
 		|| { tail -30 $$(@D)/$$$$mode.log; exit 1; }; \
 	done
-	cp $(2)/$(1)/abstract/$(1).lef $(2)/$(1)/abstract/$(1)_*.lib $$(@D)/
+	cp $(2)/$(1)/abstract/$(1).lef $(2)/$(1)/abstract/views/$(1)_*.lib $$(@D)/
 	cp $(2)/$(1)/final.gds $$(@D)/$(1).gds
 	cp $$(CELLS)/allowed.txt $$(CELLS)/dont_use.txt scripts/cells/make_cell_list.tcl scripts/cells/check_cells.tcl $$(@D)/
 	$$(if $$(filter enc_top,$(1)),cp flow/enc_top/pin_order.tsv $$(@D)/$(1)_pin_order.tsv)
@@ -215,37 +223,54 @@ signoff-early: place
 
 # The landing checks, in three lanes: the logic checks of each level, and the
 # flow to the final database of both levels with the checks that read it.
-ci: model-check
+# Release 1.1 adds its model check, the release's bench on the patched RTL,
+# the sign-off command's logic checks of both changed levels, and the
+# change's layout stages with their checks.
+ci: model-check model-check-eco
 	@$(MAKE) --no-print-directory -j3 -Oline ci-logic-enc_part ci-logic-enc_top ci-layout
 
-ci-logic-%:
-	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
+ci-logic-enc_part:
+	@$(MAKE) --no-print-directory -j1 signoff-logic-enc_part signoff-eco-logic-enc_part eco-bench-release THREADS=4
+
+ci-logic-enc_top:
+	@$(MAKE) --no-print-directory -j1 signoff-logic-enc_top signoff-eco-logic-enc_top THREADS=4
 
 ci-layout:
 	@$(MAKE) --no-print-directory -j1 final-part final-top check-routed equiv check-cells check-floorplan \
-		signoff-early THREADS=6
+		signoff-early eco eco-floorplan eco-cells THREADS=6
 
-# The whole sign-off of both levels, the partition first, then the own checks.
-# Each of the top's DRC processes can take 11 GB, so its run uses fewer cores
-# to stay inside the machine's 47 GB.
+# The whole sign-off of what ships, release 1.1: both levels from a clean
+# checkout to GDS, the change on the released partition, the sign-off
+# command on the changed partition and then on the top around it, and the
+# own checks on that build. Each of the top's DRC processes can take 11 GB,
+# so its run uses fewer cores to stay inside the machine's 47 GB.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs; make release
 # applies the release bars instead, which compare the figures with that file.
 TOP_SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: final handoff
+signoff: final handoff eco
+	@status=0; \
+	$(SIGNOFF) signoff/enc_part_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_part_eco || status=1; \
+	signoff run -j $(TOP_SIGNOFF_JOBS) signoff/enc_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_top_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-floorplan || status=1; \
+	exit $$status
+
+# release 1.0's sign-off, from its own databases, which make still builds
+signoff-release-1.0: final handoff
 	@status=0; \
 	$(SIGNOFF) signoff/enc_part.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_part || status=1; \
 	signoff run -j $(TOP_SIGNOFF_JOBS) signoff/enc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_top || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory density || status=1; \
+	$(MAKE) --no-print-directory density FLOW_BUILD=$(ECO_FLOW) || status=1; \
 	exit $$status
 
-.PHONY: signoff-logic signoff-early ci ci-layout signoff release
+.PHONY: signoff-logic signoff-early ci ci-layout signoff signoff-release-1.0 release
 
 # equivalence with the RTL
 include tools/equiv.mk

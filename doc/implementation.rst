@@ -716,10 +716,21 @@ Partition abstract
 The top reads the partition as ``enc_part.lef`` (written from the final
 routed partition, every used layer blocked but its pins) and one Liberty view
 per corner. Each view is written in a session of its own, with only that
-corner's libraries loaded and the routed wires extracted with that
-corner's rules, from the SDC
+corner's libraries loaded, from the SDC
 without port drivers (``timing_model`` = 1) and with the tree built, so the
-views carry the partition's clock insertion delay. The LEF's gate area
+views carry the partition's clock insertion delay. Two sets are written.
+The flow's views take the router's extraction, and the top's layout reads
+them, so that the released top rebuilds bit for bit. The views that ship
+(``abstract/views/``) take the wires of sign-off's extraction:
+``flow/lib/extract.tcl`` runs OpenRCX on the final DEF with the technology
+LEF's cut resistances and writes a copy for each corner with the capacitance
+scaled, as sign-off does. The router's own extraction put the top's view up
+to 78 ps away from sign-off's timing at the ports. The views that ship time
+the inputs of a gate one by one, since sign-off's timer does not speed up a
+gate whose inputs switch together, and the top's view takes each clock's
+minimum period from the partition's view where that is longer, because the
+model counts only the paths it sees at the top. The hand-off SPEF files are
+the same OpenRCX extraction. The LEF's gate area
 behind each input names no layer, because sign-off's antenna check counts it
 on every layer. With the layer named, the top's router left two nets into
 ``u_part0`` over the ratio limit on Metal4.

@@ -11,3 +11,4 @@ Zilinar-ENC
    signoff
    design_review
    integration
+   eco

@@ -204,6 +204,13 @@ then ``make checks-bad``, which runs each on its bad input in
      - no negative setup or hold slack across the hierarchy, both modes at
        the slow and fast corners
      - ``flat_slow/``
+   * - ``check-views``
+     - ``scripts/timing/view_against_flat.tcl``
+     - the top's timing view within 35 ps of flat timing at every port, in
+       each clock's insertion and minimum period, at the slow and fast
+       corners
+     - ``view_shift_arc.tcl``, which delays the outputs of
+       ``ring_out_valid`` in a copy of the slow view by 50 ps
 
 The SDC sets no slew limit on clock paths, so the clock-pin slew
 measurement that such a limit calls for is not written. The sign-off
@@ -286,6 +293,33 @@ pins and the earliest and latest arrival, which give the insertion delay and
 the spread of arrivals across the hierarchy. The spread is not the skew
 between a launching and a capturing register, which the slack already
 includes, so it has no limit.
+
+Timing views
+~~~~~~~~~~~~
+
+``view_against_flat.tcl`` runs in OpenSTA, one session a corner. It times
+the top's Liberty view in a wrapper with the top's port names and then the
+flat design as ``flat_timing.tcl`` reads it (``FLAT_TOP`` and ``FLAT_PART``
+may also name hand-off folders, or the partition's abstract folder for its
+views). Both read ``constraints/enc_top.sdc`` in ``func`` mode as before the
+tree, so that every port delay counts from the clock edge at the port, with
+the clocks propagated, ``sg13g2_buf_4`` on every input and 20 fF on every
+output. The bounds on ``enc_data_i``, ``rst_n`` and ``ring_rst_n`` that
+ignore clock latency are taken off, and those ports are timed as plain
+setup checks, as the view states them.
+
+The script compares the setup and hold slack of every port with the SDC's
+derates on both sides, because the views' checks hold those derates and
+their delay arcs do not. It compares each clock's insertion delay, the
+driver included, without derates, and each clock's minimum period with the
+period less the worst slack between that clock's registers. Every port's
+figures are written to ``build/checks/views/ports_CORNER.tsv``.
+
+The tolerance is set by the ``ring_clk`` pins of both levels. Each reaches
+its first tree cell over a long port net (39 fF of wire at the top, a
+0.093 pF pin on the partition), which a view can state only as pin
+capacitance, so the ports of ``ring_clk`` read up to 29 ps off flat timing
+at the slow corner. Every other port reads within 7 ps.
 
 Current results
 ---------------

@@ -12,7 +12,7 @@ ECO_RTL = $(ECO_SRC)/rtl/enc_pkg.sv $(filter-out $(ECO_SRC)/rtl/enc_pkg.sv,$(sor
 ECO_RTL_NAMES = rtl/enc_pkg.sv $(filter-out rtl/enc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco eco-src eco-logic eco-bench eco-bench-release eco-equiv eco-checks eco-floorplan \
+.PHONY: eco eco-src eco-logic eco-bench eco-bench-release eco-equiv eco-checks eco-floorplan eco-cells model-check-eco \
 	signoff-eco-logic-enc_part signoff-eco-logic-enc_top
 
 eco: $(ECO_PART)/final.gds $(ECO_PART)/abstract/enc_part.lef $(ECO_TOP)/final.gds $(ECO_TOP)/abstract/enc_top.lef \
@@ -77,16 +77,24 @@ $(ECO_PART)/final.gds: $(ECO_PART)/final.odb flow/lib/gds.py
 	BLOCK=enc_part BUILD_DIR=$(abspath $(@D)) klayout -zz -r flow/lib/gds.py > $(@D)/final_gds.log 2>&1 \
 		|| (tail -20 $(@D)/final_gds.log; exit 1)
 
+# each level's wires as sign-off extracts them, for its timing views
+$(ECO_PART)/rc/openrcx.spef: $(ECO_PART)/final.odb flow/lib/extract.tcl
+	@mkdir -p $(@D)
+	BLOCK=enc_part BUILD_DIR=$(abspath $(ECO_PART)) THREADS=$(THREADS) $(OPENROAD) flow/lib/extract.tcl \
+		> $(ECO_PART)/extract.log 2>&1 || (tail -20 $(ECO_PART)/extract.log; exit 1)
+
+$(ECO_TOP)/rc/openrcx.spef: $(ECO_TOP)/final.def $(ECO_PART)/abstract/enc_part.lef flow/lib/extract.tcl
+	@mkdir -p $(@D)
+	BLOCK=enc_top BUILD_DIR=$(abspath $(ECO_TOP)) THREADS=$(THREADS) $(OPENROAD) flow/lib/extract.tcl \
+		> $(ECO_TOP)/extract.log 2>&1 || (tail -20 $(ECO_TOP)/extract.log; exit 1)
+
 # The top's database is the released one, so the partition's abstract must
 # be the released one too.
-$(ECO_PART)/abstract/enc_part.lef: $(ECO_PART)/final.odb $(PART)/abstract/enc_part.lef flow/lib/abstract.tcl \
+$(ECO_PART)/abstract/enc_part.lef: $(ECO_PART)/final.odb $(ECO_PART)/rc/openrcx.spef $(PART)/abstract/enc_part.lef \
+		flow/lib/abstract.tcl \
 		constraints/enc_part.sdc
 	@mkdir -p $(@D)
-	for corner in slow typ fast; do \
-		CORNER=$$corner BLOCK=enc_part BUILD_DIR=$(abspath $(ECO_PART)) THREADS=$(THREADS) \
-		$(LAYOUT) flow/lib/abstract.tcl > $(@D)/$$corner.log 2>&1 \
-		|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
-	done
+	$(call write_abstract,enc_part,$(ECO_PART))
 	@cmp -s $@ $(PART)/abstract/enc_part.lef || { echo "FAIL the changed partition's abstract differs from the release's"; exit 1; }
 
 # the top as released, merged with the changed partition
@@ -101,14 +109,11 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/abs
 	BLOCK=enc_top BUILD_DIR=$(abspath $(@D)) klayout -zz -r flow/lib/gds.py > $(@D)/final_gds.log 2>&1 \
 		|| (tail -20 $(@D)/final_gds.log; exit 1)
 
-$(ECO_TOP)/abstract/enc_top.lef: $(ECO_TOP)/final.def $(ECO_PART)/abstract/enc_part.lef flow/lib/abstract.tcl \
+$(ECO_TOP)/abstract/enc_top.lef: $(ECO_TOP)/final.def $(ECO_TOP)/rc/openrcx.spef $(ECO_PART)/abstract/enc_part.lef \
+		flow/lib/abstract.tcl \
 		constraints/enc_top.sdc
 	@mkdir -p $(@D)
-	for corner in slow typ fast; do \
-		CORNER=$$corner BLOCK=enc_top BUILD_DIR=$(abspath $(ECO_TOP)) THREADS=$(THREADS) \
-		$(LAYOUT) flow/lib/abstract.tcl > $(@D)/$$corner.log 2>&1 \
-		|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
-	done
+	$(call write_abstract,enc_top,$(ECO_TOP))
 
 $(eval $(call handoff_views,enc_part,$(ECO_FLOW),$(HANDOFF)/release-1.1))
 $(eval $(call handoff_views,enc_top,$(ECO_FLOW),$(HANDOFF)/release-1.1))
@@ -120,7 +125,7 @@ eco-bench-release: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory bench TB_BUILD=$(ECO_BUILD)/tb_release RTL_FILES="$(ECO_RTL)"
 
 eco-bench: $(ECO_SRC)/applied
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tb/tb.mk bench \
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/tb.mk bench bench-bad \
 		BUILD=$(abspath $(ECO_BUILD)) TB_BUILD=$(abspath $(ECO_BUILD))/tb RTL_FILES="$(ECO_RTL_NAMES)" \
 		PDK_ROOT=$(PDK_ROOT)
 
@@ -144,12 +149,16 @@ model-check-eco: $(ECO_SRC)/applied
 eco-checks:
 	@$(MAKE) --no-print-directory checks FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(BUILD)/checks/eco \
 		PART_RUN=$(BUILD)/signoff/enc_part_eco TOP_RUN=$(BUILD)/signoff/enc_top_eco \
-		RTL_FILES="$(ECO_RTL)" ROUTED_STAGE=final
+		VIEW_HANDOFF=$(HANDOFF)/release-1.1 RTL_FILES="$(ECO_RTL)" ROUTED_STAGE=final
+
+eco-cells: $(ECO_PART)/final.odb $(ECO_TOP)/final.def
+	@$(MAKE) --no-print-directory check-cells FLOW_BUILD=$(ECO_FLOW)
 
 eco-floorplan: $(ECO_PART)/final.odb $(ECO_TOP)/final.def
 	@status=0; \
 	for level in enc_part enc_top; do \
 		BLOCK=$$level LAYOUT=$(ECO_FLOW)/$$level/final.def PARTITION_ABSTRACT=$(ECO_PART)/abstract/enc_part.lef \
+			PENDING=signoff/pending OPEN_PREFIX=eco_floorplan:$$level \
 			$(OPENROAD) scripts/checks/check_floorplan.tcl > $(ECO_FLOW)/$$level/check_floorplan.log 2>&1 || status=1; \
-		grep -E "^(pass|FAIL|note)" $(ECO_FLOW)/$$level/check_floorplan.log; \
+		grep -E "^(pass|FAIL|open|note)" $(ECO_FLOW)/$$level/check_floorplan.log; \
 	done; exit $$status

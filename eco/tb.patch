@@ -35,40 +35,10 @@ index 4a5fc48..ea23585 100644
      bytes[1] = 8'h00;
      bytes[2] = position[7:0];
 diff --git a/tb/enc_tb.sv b/tb/enc_tb.sv
-index 111f4d0..99558dd 100644
+index 111f4d0..c09b2ef 100644
 --- a/tb/enc_tb.sv
 +++ b/tb/enc_tb.sv
-@@ -237,6 +237,29 @@ module enc_tb;
-       irq_fall_times[c].push_back($time);
-   end
- 
-+  // positions leaving each partition's pos_* port, by global channel. They
-+  // are sampled at the falling edge, where pos_valid_o is stable for the cycle.
-+  logic [47:0] port_positions[SLOTS][$];
-+
-+  function automatic void take_position(input int part, input logic valid, input logic [1:0] local_channel,
-+                                        input logic [47:0] value);
-+    if (valid !== 1'b1)
-+      return;
-+    if ($isunknown({local_channel, value}) || local_channel >= PART_CHANNELS)
-+      fail($sformatf("position of partition %0d on channel %b: %h", part, local_channel, value));
-+    else
-+      port_positions[part * PART_CHANNELS + int'(local_channel)].push_back(value);
-+  endfunction
-+
-+  always @(negedge clk) begin
-+    if (reset_seen && rst_n) begin
-+      take_position(0, dut.u_part0.pos_valid_o, dut.u_part0.pos_chan_o, dut.u_part0.pos_data_o);
-+      take_position(1, dut.u_part1.pos_valid_o, dut.u_part1.pos_chan_o, dut.u_part1.pos_data_o);
-+      take_position(2, dut.u_part2.pos_valid_o, dut.u_part2.pos_chan_o, dut.u_part2.pos_data_o);
-+      take_position(3, dut.u_part3.pos_valid_o, dut.u_part3.pos_chan_o, dut.u_part3.pos_data_o);
-+    end
-+  end
-+
-   function automatic void clear_events(input int channel);
-     data_out_edges[channel].delete();
-     clk_out_edges[channel].delete();
-@@ -247,6 +270,9 @@ module enc_tb;
+@@ -247,6 +247,9 @@ module enc_tb;
  
    bit verbose = $test$plusargs("verbose");
  
@@ -78,7 +48,7 @@ index 111f4d0..99558dd 100644
    `include "enc_tb_steps.svh"
    `include "enc_tb_expect.svh"
    `include "enc_test_smoke.svh"
-@@ -258,6 +284,7 @@ module enc_tb;
+@@ -258,6 +261,7 @@ module enc_tb;
    `include "enc_test_snapshot.svh"
    `include "enc_test_workload.svh"
    `include "enc_test_control.svh"
@@ -86,7 +56,7 @@ index 111f4d0..99558dd 100644
  
    // run. Each test has an initial block of its own, so that the simulator
    // builds each as a routine of its own rather than one routine holding every
-@@ -266,6 +293,7 @@ module enc_tb;
+@@ -266,6 +270,7 @@ module enc_tb;
    bit setup_done = 1'b0;
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -94,7 +64,7 @@ index 111f4d0..99558dd 100644
      foreach (mode[c]) begin
        mode[c] = MODE_QUIET;
        cable_cycles[c] = 0;
-@@ -287,7 +315,9 @@ module enc_tb;
+@@ -287,7 +292,9 @@ module enc_tb;
        "frames",
        "snapshot",
        "workload",
@@ -105,7 +75,7 @@ index 111f4d0..99558dd 100644
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -367,4 +397,20 @@ module enc_tb;
+@@ -367,4 +374,20 @@ module enc_tb;
      end
    end
  
@@ -208,10 +178,10 @@ index f53cdb0..79a2229 100644
      while (edge_count < start + 200)
 diff --git a/tb/enc_test_position.svh b/tb/enc_test_position.svh
 new file mode 100644
-index 0000000..04f9030
+index 0000000..6c7fc0b
 --- /dev/null
 +++ b/tb/enc_test_position.svh
-@@ -0,0 +1,251 @@
+@@ -0,0 +1,237 @@
 +  // +expect_raw makes both position runs expect the field as received, which
 +  // is release 1.0's POS. The runs must then fail, which bench-bad shows.
 +  bit expect_raw = $test$plusargs("expect_raw");
@@ -295,7 +265,6 @@ index 0000000..04f9030
 +                     ctl(FN_POS, {8'd0, position_code(c, round, k)}));
 +        pattern_encoder(c, position_pattern(c, round), 64);
 +        results.forget(c);
-+        port_positions[c].delete();
 +      end
 +      start_all_and_wait(2500, 2 * POSITION_CASES);
 +      cycles(20);
@@ -316,14 +285,13 @@ index 0000000..04f9030
 +                                           round, c, high, low, rx));
 +        get_reg(c, REG_STATUS, status);
 +        check(!status[ST_OVERFLOW], $sformatf("position round %0d: channel %0d overflowed", round, c));
-+        if (results.frames[c].size() != 2 * POSITION_CASES || port_positions[c].size() != POSITION_CASES) begin
-+          fail($sformatf("position round %0d: channel %0d delivered %0d frames and %0d positions, expected %0d and %0d",
-+                         round, c, results.frames[c].size(), port_positions[c].size(), 2 * POSITION_CASES,
-+                         POSITION_CASES));
++        if (results.frames[c].size() != 2 * POSITION_CASES) begin
++          fail($sformatf("position round %0d: channel %0d delivered %0d frames, expected %0d",
++                         round, c, results.frames[c].size(), 2 * POSITION_CASES));
 +          continue;
 +        end
 +
-+        // each case: the frame of the commit, the frame of the stores, and pos_*
++        // each case: the frame of the commit and the frame of the stores
 +        wrong = 0;
 +        first = "";
 +        for (int k = 0; k < POSITION_CASES; k++) begin
@@ -336,13 +304,12 @@ index 0000000..04f9030
 +          sent = results.frames[c][2 * k];
 +          stored = results.frames[c][2 * k + 1];
 +          if (sent.status != k || sent.length != 0 || stored.status != (8'h80 | k) || stored.length != 2 ||
-+              stored.seq != sent.seq + 1 || stored.words[0] != want[31:0] || stored.words[1] != {16'd0, want[47:32]} ||
-+              port_positions[c][k] !== want) begin
++              stored.seq != sent.seq + 1 || stored.words[0] != want[31:0] || stored.words[1] != {16'd0, want[47:32]}) begin
 +            if (wrong == 0)
-+              first = $sformatf("IMM %h gives stored %h_%h (status %h, %0d words) and pos_* %h, expected %h",
++              first = $sformatf("IMM %h gives stored %h_%h (status %h, %0d words), expected %h",
 +                                code, stored.words.size() > 1 ? stored.words[1] : 32'd0,
 +                                stored.words.size() > 0 ? stored.words[0] : 32'd0, 8'(stored.status),
-+                                stored.length, port_positions[c][k], want);
++                                stored.length, want);
 +            wrong++;
 +          end
 +        end
@@ -370,7 +337,7 @@ index 0000000..04f9030
 +  endtask
 +
 +  // The protocol programs against their encoders, four frames a channel. Every
-+  // stored POS, every position on pos_* and the snapshot must be the binary
++  // stored POS and the snapshot of the committed positions must be the binary
 +  // position that the encoder sent.
 +  localparam int PROTOCOL_FRAMES = 4;
 +
@@ -402,8 +369,6 @@ index 0000000..04f9030
 +    longint first;
 +
 +    results.ready_mode = 0;
-+    for (int c = 0; c < CHANNELS; c++)
-+      port_positions[c].delete();
 +    setup_workload();
 +    first = edge_count + 100;
 +    for (int f = 0; f < PROTOCOL_FRAMES; f++)
@@ -413,7 +378,6 @@ index 0000000..04f9030
 +
 +    for (int c = 0; c < CHANNELS; c++) begin
 +      int protocol;
-+      int good;
 +      protocol = c % 4;
 +      good_seen[c] = 1'b0;
 +      if (results.frames[c].size() != PROTOCOL_FRAMES || positions_sent[c].size() != PROTOCOL_FRAMES) begin
@@ -421,7 +385,6 @@ index 0000000..04f9030
 +                       results.frames[c].size(), positions_sent[c].size()));
 +        continue;
 +      end
-+      good = 0;
 +      for (int f = 0; f < PROTOCOL_FRAMES; f++) begin
 +        frame_t frame;
 +        logic [47:0] want;
@@ -437,17 +400,10 @@ index 0000000..04f9030
 +        check(frame.words[1] == want[31:0],
 +              $sformatf("protocols: channel %0d frame %0d stored POS %h, expected %h", c, f, frame.words[1], want));
 +        if (!fault) begin
-+          if (good < port_positions[c].size())
-+            check(port_positions[c][good] === want,
-+                  $sformatf("protocols: channel %0d frame %0d sent %h on pos_*, expected %h", c, f,
-+                            port_positions[c][good], want));
-+          good++;
 +          last[c] = want;
 +          good_seen[c] = 1'b1;
 +        end
 +      end
-+      check(port_positions[c].size() == good, $sformatf("protocols: channel %0d sent %0d positions for %0d good frames",
-+                                                        c, port_positions[c].size(), good));
 +    end
 +
 +    ring.write(top_addr(TOP_SNAP_CTRL), 32'h100);

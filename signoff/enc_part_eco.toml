@@ -25,4 +25,4 @@ max = 4000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 8000

@@ -11,7 +11,7 @@ gds = "build/eco/flow/enc_top/final.gds"
 name = "enc_part"
 lef = "build/eco/flow/enc_part/abstract/enc_part.lef"
 gds = "build/eco/flow/enc_part/final.gds"
-lib = { slow = "build/eco/flow/enc_part/abstract/enc_part_slow.lib", typical = "build/eco/flow/enc_part/abstract/enc_part_typ.lib", fast = "build/eco/flow/enc_part/abstract/enc_part_fast.lib" }
+lib = { slow = "build/eco/flow/enc_part/abstract/views/enc_part_slow.lib", typical = "build/eco/flow/enc_part/abstract/views/enc_part_typ.lib", fast = "build/eco/flow/enc_part/abstract/views/enc_part_fast.lib" }
 report = "build/signoff/enc_part_eco/report.json"
 
 [frozen]

@@ -326,8 +326,9 @@ proc nets_of {cells} {
 
 # Released cells are held in place and size, and released nets keep their
 # buffering, so that repair works only on the new cells and the nets that
-# they drive. Returns what was held.
-proc hold_released {prefix} {
+# they drive. A released net that the change's loads took over the fanout
+# limit is left free, so that repair can split it. Returns what was held.
+proc hold_released {prefix {max_fanout 8}} {
   set block [ord::get_db_block]
   set held_cells {}
   foreach inst [$block getInsts] {
@@ -346,10 +347,23 @@ proc hold_released {prefix} {
       continue
     }
     set free 0
+    set loads 0
+    set new_loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match $prefix* [[$iterm getInst] getName]]} {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal] && [string match $prefix* $name]} {
         set free 1
       }
+      if {[is_load $iterm]} {
+        incr loads
+        if {[string match $prefix* $name]} {
+          incr new_loads
+        }
+      }
+    }
+    if {$loads > $max_fanout && $new_loads > 0} {
+      puts "change: [$net getName] has $loads loads, $new_loads of them new, and is left to repair"
+      set free 1
     }
     if {!$free} {
       $net setDoNotTouch 1

@@ -147,7 +147,11 @@ proc read_timing {corners} {
       read_liberty {*}$scene $kit/sg13g2_sram/lib/${master}_$macro_suffix($corner).lib
     }
     if {$design eq "enc_top"} {
-      read_liberty {*}$scene [partition_abstract]/enc_part_$corner.lib
+      set views [partition_abstract]
+      if {[info exists ::partition_views]} {
+        set views $views/$::partition_views
+      }
+      read_liberty {*}$scene $views/enc_part_$corner.lib
     }
   }
 }

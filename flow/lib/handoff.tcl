@@ -18,9 +18,10 @@ read_constraints $mode
 write_sdc -no_timestamp $out/$design.$mode.sdc
 
 if {$mode eq "func"} {
-  # parasitics of each corner, extracted as sign-off extracts them
+  # parasitics of each corner, those of sign-off's extraction that the
+  # timing views were written from
   foreach corner {slow typ fast} {
-    extract_to_spef [corner_rules $corner] $out/$design.$corner.spef
+    file copy -force $build_dir/rc/openrcx_$corner.spef $out/$design.$corner.spef
   }
   extract_corners
   write_verilog $out/$design.v

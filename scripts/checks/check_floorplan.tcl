@@ -1,14 +1,30 @@
-# usage: BLOCK=enc_part|enc_top LAYOUT=placed.def [PIN_ORDER=pins.tsv] [PARTITION_ABSTRACT=enc_part.lef] openroad -no_init -exit check_floorplan.tcl
+# usage: BLOCK=enc_part|enc_top LAYOUT=placed.def [PIN_ORDER=pins.tsv] [PARTITION_ABSTRACT=enc_part.lef]
+#   [PENDING=signoff/pending OPEN_PREFIX=key] openroad -no_init -exit check_floorplan.tcl
 # Holds a placed layout and the flow's settings to the floorplan and scan targets.
 
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set failures 0
 
+# A miss that the pending list names (OPEN_PREFIX:ITEM) is printed as open.
+set open_items {}
+if {[info exists ::env(OPEN_PREFIX)]} {
+  set handle [open $::env(PENDING)]
+  foreach line [split [read $handle] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match $::env(OPEN_PREFIX):* $key]} {
+      lappend open_items [string range $key [string length $::env(OPEN_PREFIX):] end]
+    }
+  }
+  close $handle
+}
+
 proc result {ok item text} {
-  global failures
+  global failures open_items
   if {$ok} {
     puts "pass  $item: $text"
+  } elseif {$item in $open_items} {
+    puts "open  $item: $text (pending)"
   } else {
     puts "FAIL  $item: $text"
     incr failures

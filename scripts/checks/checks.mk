@@ -7,11 +7,12 @@ PART_LEF := $(PART)/abstract/enc_part.lef
 CHECK_CASES := tests/cases/checks
 FLAT_RUNS := func:slow func:fast shift:slow shift:fast
 
-.PHONY: checks checks-bad check-routed check-hold check-channels check-tm2 check-ir check-scan check-flat-timing
+.PHONY: checks checks-bad check-routed check-hold check-channels check-tm2 check-ir check-scan check-flat-timing \
+	check-views
 
 checks:
 	@$(MAKE) --no-print-directory -k check-routed check-hold check-channels check-tm2 check-ir check-scan \
-		check-flat-timing bench-four-state checks-bad; status=$$?; \
+		check-flat-timing check-views bench-four-state checks-bad; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "CHECKS PASS"; else echo "CHECKS FAIL"; fi; exit $$status
 
 # the routed stage of each level: no router DRC violation and no negative slack
@@ -56,6 +57,28 @@ check-flat-timing:
 	done; \
 	if [ $$status -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; exit $$status
 
+# The top's timing views against flat timing of both levels, one session a
+# corner. The ring_clk pins of both levels reach their first tree cell over a
+# long port net, which a view can state only as pin capacitance, so the ports
+# of ring_clk read up to 29 ps off flat timing at the slow corner and every
+# other port within 7 ps. The tolerance leaves 6 ps above that.
+VIEW_CORNERS := slow fast
+VIEW_TOLERANCE := 0.035
+VIEW_HANDOFF ?= $(HANDOFF)
+VIEW_RUN = VIEW_TOLERANCE=$(VIEW_TOLERANCE) FLAT_TOP=$(TOP_RUN) FLAT_PART=$(PART_RUN) \
+	FLAT_PARTITIONS=4 FLAT_SDC=constraints/enc_top.sdc sta -no_init -exit scripts/timing/view_against_flat.tcl
+
+check-views:
+	@mkdir -p $(CHECKS_BUILD)/views
+	@printf '%s\n' $(VIEW_CORNERS) | xargs -P 2 -I{} sh -c 'VIEW_CORNER=$$1 VIEW_LIBERTY=$(VIEW_HANDOFF)/enc_top/enc_top_$$1.lib \
+		VIEW_WORK=$(CHECKS_BUILD)/views $(VIEW_RUN) > $(CHECKS_BUILD)/views/$$1.log 2>&1; true' sh {}
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		log=$(CHECKS_BUILD)/views/$$corner.log; \
+		grep -E "^(pass|FAIL) view" $$log || { echo "FAIL view $$corner: no result, see $$log"; status=1; }; \
+		if grep -q "^FAIL view" $$log; then status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "VIEWS PASS"; else echo "VIEWS FAIL"; fi; exit $$status
+
 # every check must fail on its bad input
 checks-bad:
 	@status=0; \
@@ -77,4 +100,9 @@ checks-bad:
 	check flat sh -c 'FLAT_TOP=$(CHECK_CASES)/flat_slow/enc_top FLAT_PART=$(CHECK_CASES)/flat_slow/enc_part \
 		FLAT_SDC=$(CHECK_CASES)/flat_slow/enc_top.sdc FLAT_PARTITIONS=1 FLAT_MODE=func FLAT_CORNER=slow \
 		sta -no_init -exit scripts/checks/flat_timing.tcl'; \
+	mkdir -p $(CHECKS_BUILD)/views_bad; \
+	check views sh -c 'tclsh $(CHECK_CASES)/view_shift_arc.tcl $(VIEW_HANDOFF)/enc_top/enc_top_slow.lib \
+		$(CHECKS_BUILD)/views_bad/enc_top_slow.lib ring_out_valid 0.05 > /dev/null || exit 0; \
+		VIEW_CORNER=slow VIEW_LIBERTY=$(CHECKS_BUILD)/views_bad/enc_top_slow.lib VIEW_WORK=$(CHECKS_BUILD)/views_bad \
+		$(VIEW_RUN) | grep "^FAIL view .* ring_out setup" && exit 1; exit 0'; \
 	exit $$status

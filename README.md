@@ -119,7 +119,7 @@ Building
 | `make bench` | every testbench run in the simulator |
 | `make equiv` | both levels' netlists proved equal to the RTL |
 | `make density` | metal density of each layer on both levels' GDS, over the whole die and in the kit's 800 um windows, written to `build/checks/density.txt` (about a minute on 3 threads), as a measurement for the fill plan of the chip rather than a rule check |
-| `make checks` | the project's own checks (routed stages, hold cells, channels, TopMetal2 spacing, IR drop of both levels, scan shift, flat timing with the clock arrivals, four-state runs), each seen to fail on its bad input |
+| `make checks` | the project's own checks (routed stages, hold cells, channels, TopMetal2 spacing, IR drop of both levels, scan shift, flat timing with the clock arrivals, the top's timing views against flat timing, four-state runs), each seen to fail on its bad input |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, then the sign-off command and `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make density` |
 | `make pictures` | the pictures of the routed levels in `doc/images/`, from the final layouts |
