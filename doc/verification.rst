@@ -330,10 +330,12 @@ The commit sends ``POS`` on ``pos_*`` when the check passes. Its status byte
 holds the protocol in bits 7 to 4 (1 BiSS-C, 2 EnDat 2.2, 3 SSI,
 4 asynchronous), the check result in bit 0 (1 when good, and always 1 for
 SSI) and, in bit 1, a frame in which no start bit or no answer came; such a
-frame carries word 0 alone. The position is stored in transmission order, so
-an EnDat or asynchronous position (LSB first on the line) is stored with its
-bits reversed and an SSI position in Gray code, because no instruction
-reverses or decodes bits.
+frame carries word 0 alone. Release 1.0's programs store the position in
+transmission order, so an EnDat or asynchronous position (LSB first on the
+line) is stored with its bits reversed and an SSI position in Gray code.
+Release 1.1's programs convert it with ``pos 25 rev`` (EnDat 2.2),
+``pos 24 rev`` (asynchronous) and ``pos 25 gray`` (SSI), so that word 1 and
+``pos_*`` hold the binary position of every protocol.
 
 Every program ends its loop with a 13-cycle timer wait after the commit, which
 keeps the next frame's first store out of the burst of the last four entries.
@@ -588,11 +590,51 @@ Frames of one channel arrive in SEQ order, and the testbench matches each
 received frame with the next expected frame of its channel. The order of
 frames of different channels on the result stream is not compared.
 
+Release 1.1
+-----------
+
+Release 1.1's RTL, model, microcode and testbench are the patches in
+``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``,
+where it then writes the images and expected files afresh. Release 1.0's
+testbench runs unchanged on the patched RTL (``make eco-bench-release``),
+because a program that sets neither option gets release 1.0's results. The
+patched testbench reads its inputs from the folder that ``+cases=DIR``
+names and adds two runs, written from the interface specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scenario
+     - Reference
+   * - ``position``
+     - ``RX`` filled with 64 known bits by a pattern encoder, then
+       ``CTL POS`` with every IMM[7:0] (every width with each option and
+       both), the first in the cycle after the last shift, each followed in
+       the next cycle by a ``COMMIT`` with IMM[8] and then stores of ``POS``;
+       ``RX`` and ``POS`` read over the ring, and a snapshot
+     - the table of the specification, written out in the testbench
+   * - ``protocols``
+     - the workload's four protocols with the release 1.1 programs, four
+       frames a channel, with CRC faults
+     - the binary position that each encoder model sent, for every stored
+       ``POS`` and the snapshot of the committed positions
+   * - ``position_raw``, ``protocols_raw`` (bad cases)
+     - the same runs expecting the unconverted field
+     - must end in ``BENCH FAIL``
+
+The patched model check adds the conversion for all 256 values of
+IMM[7:0] over 89 values of ``RX``, against a formula written bit by bit from
+the specification, the vectors of ``tests/cases/model/position_vectors.txt``
+and every assembler encoding, and it must reject
+``bad_position_vectors.txt``, whose EnDat vector expects the raw field.
+
 Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage of the RTL over all
-ten runs and draws mutants of each level, which the ten runs must catch
+ten runs (twelve in release 1.1) and draws mutants of each level, which the
+runs must catch
 (85% of 30 drawn anywhere, 70% of 20 drawn in control logic). CI runs both
 checks at both levels. A surviving mutant gets a directed test of the
 behaviour that it breaks. A survivor that changes nothing which the

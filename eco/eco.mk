@@ -12,7 +12,7 @@ ECO_RTL = $(ECO_SRC)/rtl/enc_pkg.sv $(filter-out $(ECO_SRC)/rtl/enc_pkg.sv,$(sor
 ECO_RTL_NAMES = rtl/enc_pkg.sv $(filter-out rtl/enc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco eco-src eco-logic eco-bench eco-bench-release eco-equiv eco-checks eco-floorplan eco-cells model-check-eco \
+.PHONY: eco eco-src eco-logic eco-bench eco-bench-release eco-equiv eco-checks eco-floorplan eco-cells eco-picture model-check-eco \
 	signoff-eco-logic-enc_part signoff-eco-logic-enc_top
 
 eco: $(ECO_PART)/final.gds $(ECO_PART)/abstract/enc_part.lef $(ECO_TOP)/final.gds $(ECO_TOP)/abstract/enc_top.lef \
@@ -153,6 +153,13 @@ eco-checks:
 
 eco-cells: $(ECO_PART)/final.odb $(ECO_TOP)/final.def
 	@$(MAKE) --no-print-directory check-cells FLOW_BUILD=$(ECO_FLOW)
+
+# the change's cells over the partition's placement, for the documents
+SRAM_LEFS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+eco-picture: $(ECO_PART)/change_1_netlist.odb
+	python3 scripts/eco/change_picture.py $(ECO_PART)/change_1_netlist.def doc/images/enc_part_change.png \
+		--lef $(SRAM_LEFS)
 
 eco-floorplan: $(ECO_PART)/final.odb $(ECO_TOP)/final.def
 	@status=0; \
