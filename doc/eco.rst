@@ -127,9 +127,10 @@ timing and views take the ECO'd partition.
 Sign-off
 --------
 
-Each ECO'd level has a sign-off configuration of its own, ``enc_part_eco``
-and ``enc_top_eco``, which includes the same locked limits as release 1.0
-and compares the final layout with its start database:
+Each level of release 1.1 has a sign-off configuration of its own,
+``enc_part_eco`` and ``enc_top_eco``, which includes the same locked limits
+as release 1.0 and compares the final layout with release 1.0's under
+``[frozen]`` (Sign-off, section Running sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +139,16 @@ and compares the final layout with its start database:
      - Kept unchanged
      - Not kept, and why
    * - Partition
-     - pins, pin order, outline, clock tree, placement of every released
-       cell
-     - the netlist and its logic, because the function changes; fill, which
-       is removed and placed again around the new cells
+     - pins, pin order, outline, clock tree; every released cell in its
+       place (goal: cells moved 0)
+     - the netlist, because the function changes; placement as a whole,
+       because the change removes the old cones' cells and lays fill afresh
    * - Top
-     - netlist, ports, pins, pin order, outline, clock tree, placement
+     - netlist, placement, base layers, every metal and via layer, pins,
+       pin order, outline, clock tree
      - nothing
 
-The goals of the partition's configuration bound the frozen figures: no
-released cell moved, and cells added and nets rerouted within the estimate
-above with room for the repair buffers.
+Equivalence of the changed partition is proved against the resynthesized
+patched RTL and against the patched RTL, by the sign-off command and by
+``make eco-equiv``. The project's own checks run on the release 1.1 build
+(``make eco-checks``, ``make eco-floorplan``, ``make eco-cells``).

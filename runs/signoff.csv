@@ -16,6 +16,23 @@ enc_part,setup_slack_ns,0.39071
 enc_part,synth_cells,29249
 enc_part,timed_endpoints,29228
 enc_part,wire_length_um,2.0522e+06
+enc_part_eco,bench_cycles,8100
+enc_part_eco,bench_line_rate_pct,100
+enc_part_eco,bench_lost_cycles,0
+enc_part_eco,bench_pin_to_branch_cycles,5
+enc_part_eco,cell_area_um2,604785
+enc_part_eco,core_area_um2,1.33223e+06
+enc_part_eco,die_area_um2,1.36159e+06
+enc_part_eco,excepted_endpoints,9866
+enc_part_eco,exceptions,10
+enc_part_eco,hold_slack_ns,0.111414
+enc_part_eco,max_delays_ns,31.5
+enc_part_eco,period_ns,8
+enc_part_eco,power_mw,16.8408
+enc_part_eco,setup_slack_ns,0.278044
+enc_part_eco,synth_cells,31671
+enc_part_eco,timed_endpoints,29228
+enc_part_eco,wire_length_um,2.23435e+06
 enc_top,bench_cycles,8100
 enc_top,bench_line_rate_pct,100
 enc_top,bench_lost_cycles,0

@@ -17,5 +17,5 @@ report = "build/signoff/enc_part_eco/report.json"
 [frozen]
 start = "build/flow/enc_top/final.def"
 keep = ["netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "via"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the top is the released one, cell for cell and wire for wire"
