@@ -425,3 +425,45 @@ choice of options, and pin-to-branch latency and line rate.
      - ``signoff/enc_top_eco.toml`` names the patched RTL, the changed
        partition's views and its sign-off run.
      - Sign-off run of ``enc_top_eco`` (levels check).
+
+The mutant check of the release 1.1 partition drew three mutants in the
+changed sequencer's position logic: ``field == FN_POS`` stuck at 1 (caught
+by the ``protocols`` run), the width comparison of the kept field inverted
+(caught by ``position``), and, in a second draw made for this review
+(``--seed 2``), bit 1 of the reversed field inverted at the output select
+(caught by ``protocols``). Every mutant drawn in the new logic was caught.
+The second draw also left five survivors in logic that release 1.0 already
+had, which its own draw had not reached. They are listed here as open
+weaknesses of the testbench, to be answered by tests in a later release.
+
+.. list-table:: Survivors of the second draw in release 1.0's logic
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Case
+     - Fix, or reason for none
+     - Test or run
+   * - M7
+     - minor
+     - ``WAIT`` with EVT = 4 (the received bit changed) taken as the
+       default event, the sample tick or ``TIMER`` at 0 (a surviving mutant
+       of the event decoding).
+     - Open. Not yet traced; a run that waits on a changed bit while
+       neither the tick nor ``TIMER`` at 0 can end the wait would catch it.
+     - Mutant check of the partition, ``--seed 2``: survivor.
+   * - M8
+     - minor
+     - One bit of a frame-buffer region's occupancy stuck at 0 in the
+       check that accepts a store.
+     - Open. Not yet traced; the overflow run fills the region of one
+       channel only.
+     - Mutant check of the partition, ``--seed 2``: survivor.
+   * - M9
+     - minor
+     - The second stage of a receive synchronizer, a match table's result
+       register and the ring node's core-side write flag are not reset
+       (three surviving mutants).
+     - Open. Not yet traced to the ports.
+     - Mutant check of the partition, ``--seed 2``: survivors.

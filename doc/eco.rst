@@ -5,10 +5,11 @@ Release 1.1 converts positions to right-aligned binary integers inside each
 channel, so that the MCU's software reads every protocol's position in one
 form. The function is the ``REV`` and ``GRAY`` options of ``CTL POS``
 (Interface specification, section Position format). Release 1.0 stays as it
-was signed off: its RTL, reference model, microcode, testbench and layout
-scripts are unchanged, and ``make`` still builds its databases. Release 1.1
-is a functional ECO of the released partition, placed inside the unchanged
-top.
+was signed off: its RTL, reference model, microcode and testbench are
+unchanged, and ``make`` still builds its databases, whose netlists and DEFs
+keep release 1.0's checksums. Only the timing views and SPEF files that
+ship were corrected since (``runs/view-accuracy.rst``). Release 1.1 is a
+functional ECO of the released partition, placed inside the unchanged top.
 
 Logic
 -----

@@ -50,3 +50,20 @@ enc_top,setup_slack_ns,0.843741
 enc_top,synth_cells,9938
 enc_top,timed_endpoints,15946
 enc_top,wire_length_um,1.72183e+06
+enc_top_eco,bench_cycles,8100
+enc_top_eco,bench_line_rate_pct,100
+enc_top_eco,bench_lost_cycles,0
+enc_top_eco,bench_pin_to_branch_cycles,5
+enc_top_eco,cell_area_um2,265361
+enc_top_eco,core_area_um2,6.29096e+06
+enc_top_eco,die_area_um2,6.36952e+06
+enc_top_eco,excepted_endpoints,5346
+enc_top_eco,exceptions,10
+enc_top_eco,hold_slack_ns,0.086446
+enc_top_eco,max_delays_ns,32
+enc_top_eco,period_ns,8
+enc_top_eco,power_mw,85.3342
+enc_top_eco,setup_slack_ns,0.843741
+enc_top_eco,synth_cells,9938
+enc_top_eco,timed_endpoints,15946
+enc_top_eco,wire_length_um,1.72183e+06

@@ -42,9 +42,10 @@ Driver and derate make up the difference, less an error of the view itself
    * - flat, ``sg13g2_buf_4``, 5% derate, late arrival (the notes' figure)
      - 1.378 ns
 
-The notes should state the view's insertion with the MCU's own driver at the
-pin capacitance against flat timing with the same driver and no derate,
-because the MCU applies its derates to both sides of its tree alike:
+The integration notes now state the view's insertion with the MCU's own
+driver at the pin capacitance against flat timing with the same driver and
+no derate, because the MCU applies its derates to both sides of its tree
+alike:
 
 .. list-table:: Insertion with ``sg13g2_buf_4``, no derate, rise, early to late
    :header-rows: 1
@@ -135,12 +136,17 @@ Fix
 with the technology LEF's cut resistances and writes a copy for each corner
 with ``*C_UNIT`` scaled by 1.12, 1 and 0.88. Run on the release's DEF files
 it reproduced sign-off's SPEF files of both levels byte for byte, the
-header's date aside. ``flow/lib/abstract.tcl`` reads that file in place of its own
-extraction, reads the constraints again after it, sets the inputs of a gate
-to be timed one by one (``time_inputs_singly`` in ``tools/layout.tcl``),
-and raises each clock's minimum period in the top's view to the partition's
-view where that is longer. The Makefile runs the extraction before each
-level's abstract.
+header's date aside. ``flow/lib/abstract.tcl`` now writes two sets of views.
+The flow's views are written as before, because the top's layout reads the
+partition's and must rebuild release 1.0's top bit for bit: a first trial
+that changed them changed the top's netlist and DEF. The views that ship
+(``abstract/views/``) read the OpenRCX file in place of the router's
+extraction, read the constraints again after it, time the inputs of a gate
+one by one (``time_inputs_singly`` in ``tools/layout.tcl``), and in the
+top's view raise each clock's minimum period to the partition's view where
+that is longer. The Makefile runs the extraction before each level's
+abstract, the hand-off copies the views that ship, and its SPEF files are
+now the same OpenRCX extraction.
 
 The fourth cause is left in the views. It would go with a buffer at each
 ``ring_clk`` pin, which is a change to both layouts.
@@ -250,11 +256,19 @@ of the slow view whose ``ring_out_valid`` outputs are 50 ps late:
 On the fast view written with both corners loaded it fails on the minimum
 periods (+4.144 ns for ``clk``).
 
+Release 1.1
+-----------
+
+``make eco-checks`` ran the check on the release 1.1 build (the changed
+partition inside the released top), with the flat side from partial
+sign-off runs of both levels of that build. Both corners passed: every port
+of ``clk`` within 7 ps and the ports of ``ring_clk`` within 25 ps at the
+slow corner, the insertion of ``ring_clk`` 23 ps late in the view and that
+of ``clk`` within 3 ps. The figures of the release run are in
+``runs/release-1.1.rst``.
+
 Not run
 -------
 
-Only the views were rewritten. No layout stage, hand-off, sign-off or
-``make checks`` ran on the fixed flow, and the hand-off SPEF files are still
-the router's extraction. The partition's views were compared only through
-the top. The ``shift`` mode, pulse width checks and the fourth cause's
-layout fix were not tried.
+The partition's views were compared only through the top. The ``shift``
+mode, pulse width checks and the fourth cause's layout fix were not tried.
