@@ -157,9 +157,8 @@ final: final-part final-top gds
 # Metal density of both levels for the chip's fill plan. It is a measurement,
 # not a check against the kit's density rules, since fill is left to the chip.
 DENSITY_BAD := tests/cases/checks/density_cut.gds
-density: $(PART)/final.gds $(TOP)/final.gds
-	@mkdir -p $(BUILD)/checks
-	@{ echo "build of commit $$(git describe --always --dirty)"; echo; \
+measure_density = @mkdir -p $(BUILD)/checks; \
+	{ echo "build of commit $$(git describe --always --dirty)"; echo; \
 		$${PYTHON_EXE:-python3} scripts/checks/metal_density.py --threads $(THREADS) $^; } > $(BUILD)/checks/density.txt; \
 	status=$$?; cat $(BUILD)/checks/density.txt; \
 	if $${PYTHON_EXE:-python3} scripts/checks/metal_density.py $(DENSITY_BAD) > $(BUILD)/checks/density_bad.log 2>&1 \
@@ -168,19 +167,15 @@ density: $(PART)/final.gds $(TOP)/final.gds
 	else echo "pass $(DENSITY_BAD) is refused: $$(grep -m1 '^FAIL' $(BUILD)/checks/density_bad.log)"; fi; \
 	exit $$status
 
+density: $(PART)/final.gds $(TOP)/final.gds
+	$(measure_density)
+
 # the top's pin order, from the rules in its script and the top's floorplan
 pin-order: $(TOP)/1_floorplan.odb
 	FLOORPLAN=$(TOP)/1_floorplan.def PARTITION_ABSTRACT=$(PART)/abstract/enc_part.lef \
 		$(OPENROAD) flow/enc_top/make_pin_order.tcl > $(TOP)/pin_order.log 2>&1 \
 		|| (tail -20 $(TOP)/pin_order.log; exit 1)
 	@tail -1 $(TOP)/pin_order.log
-
-# the README's and the documents' pictures of the routed levels
-pictures: $(PART)/final.png $(TOP)/final.png
-	convert $(TOP)/final.png -resize 1000x -colors 256 -set comment "made by make pictures from $(TOP)/final.png" \
-		doc/images/enc_top_routed.png
-	convert $(PART)/final.png -resize 520x -colors 256 -set comment "made by make pictures from $(PART)/final.png" \
-		doc/images/enc_part_routed.png
 
 # floorplan and scan targets; a bad case may bring its own pin order beside it
 check-floorplan: $(PART)/8_route.odb $(TOP)/8_route.odb
@@ -267,7 +262,7 @@ signoff-release-1.0: final handoff
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory density FLOW_BUILD=$(ECO_FLOW) || status=1; \
+	$(MAKE) --no-print-directory eco-density || status=1; \
 	exit $$status
 
 .PHONY: signoff-logic signoff-early ci ci-layout signoff signoff-release-1.0 release

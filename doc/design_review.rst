@@ -433,10 +433,12 @@ by the ``protocols`` run), the width comparison of the kept field inverted
 (``--seed 2``), bit 1 of the reversed field inverted at the output select
 (caught by ``protocols``). Every mutant drawn in the new logic was caught.
 The second draw also left five survivors in logic that release 1.0 already
-had, which its own draw had not reached. They are listed here as open
-weaknesses of the testbench, to be answered by tests in a later release.
+had, which its own draw had not reached, and the sign-off draw of release
+1.1's partition, which moved with the changed sequencer's text, left one
+more beside M1 and M2. They are listed here as open weaknesses of the
+testbench, to be answered by tests in a later release.
 
-.. list-table:: Survivors of the second draw in release 1.0's logic
+.. list-table:: Survivors in release 1.0's logic, not yet traced
    :header-rows: 1
    :widths: 6 8 34 30 22
 
@@ -467,3 +469,9 @@ weaknesses of the testbench, to be answered by tests in a later release.
        (three surviving mutants).
      - Open. Not yet traced to the ports.
      - Mutant check of the partition, ``--seed 2``: survivors.
+   * - M10
+     - minor
+     - A match table's flag of a zero compare result is not reset (a
+       surviving mutant).
+     - Open. Not yet traced to the ports.
+     - Mutant check of the release 1.1 partition (sign-off draw): survivor.

@@ -122,6 +122,12 @@ The ECO is a layout stage of its own on the released routed partition
    routed partition. The abstract must equal release 1.0's, since the top's
    database was built around it.
 
+.. figure:: images/enc_part_change.png
+   :width: 60%
+
+   The change's cells (red) among the released partition's cells (grey)
+   and SRAMs (blue) after its placement, from ``make eco-picture``.
+
 The top's database stays as released. Its GDS merge, LVS, timing, flat
 timing and views take the ECO'd partition.
 

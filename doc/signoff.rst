@@ -350,10 +350,12 @@ at the slow corner. Every other port reads within 7 ps.
 Current results
 ---------------
 
-The results below come from the release run ``release-1.0`` (a clean clone
-of commit ``9e454ea`` and ``make release``: the build, the whole sign-off
-of both levels with the release bars, ``make checks`` and
-``make density``), recorded in ``runs/release-1.0.rst``.
+The results below come from the release run ``release-1.1`` (a clean clone
+of commit ``79359ed`` and ``make release``: the build of release 1.0 and of
+the change, the whole sign-off of both release 1.1 levels with the release
+bars, ``make eco-checks``, ``make eco-floorplan`` and ``make density``),
+recorded in ``runs/release-1.1.rst``. Release 1.0's are in
+``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +364,10 @@ of both levels with the release bars, ``make checks`` and
      - Result
    * - routed stages
      - no router DRC violation at either level; flow slack at the final
-       stage +0.395 ns setup and +0.119 ns hold in the partition, +0.778 ns
+       stage +0.192 ns setup and +0.112 ns hold in the partition, +0.778 ns
        and +0.088 ns at the top
    * - hold cells
-     - 697 cells, 6,984 um2, 1.21% of the partition's cell area; 44 cells,
+     - 697 cells, 6,984 um2, 1.15% of the partition's cell area; 44 cells,
        405 um2, 0.15% at the top
    * - channels
      - three channels of 30.00 um with no cells, every partition 30.00 um
@@ -373,27 +375,30 @@ of both levels with the release bars, ``make checks`` and
    * - TopMetal2 spacing
      - pass, no pair closer than 5 um beside a line wider than 5 um
    * - IR drop, both levels
-     - VDD 0.027% + 0.028% = 0.056%, VSS 0.022% + 0.037% = 0.059%
+     - VDD 0.027% + 0.028% = 0.055%, VSS 0.022% + 0.037% = 0.059%
    * - scan shift
-     - every chain of both levels, no wrong, unknown or misplaced bit; the
-       top's eight chains run through all four partitions (3,010 to 3,022
-       flops on ``clk``, 709 on ``ring_clk``)
+     - every chain of both levels, no wrong, unknown or misplaced bit
    * - four-state runs
      - smoke from random and from unknown values, resets from random values
    * - flat timing, setup
-     - ``func`` +0.391 ns slow, +2.695 ns fast; ``shift`` +0.806 ns slow,
-       +2.695 ns fast
+     - ``func`` +0.278 ns slow, +2.676 ns fast; ``shift`` +0.763 ns slow,
+       +2.676 ns fast
    * - flat timing, hold
-     - +0.336 ns slow and +0.086 ns fast in both modes
+     - +0.336 ns slow and +0.078 ns fast in both modes
+   * - timing views against flat timing
+     - both corners pass; ``clk`` ports within 7 ps, ``ring_clk`` ports
+       within 25 ps at the slow corner
+   * - floorplan and pin order
+     - every item passes but the partition's utilization, 67.8% against
+       66%, listed in ``signoff/pending``
    * - bad inputs
      - every script fails on its own
 
-Flat timing read the clock arrivals below. The strip's registers and the
-partitions' registers now take ``clk`` within 0.19 ns of each other at the
-slow corner. The partitions' registers spread over 0.10 ns of their own,
-and the top's tree reaches the four partitions' clock pins 0.08 ns apart,
-so the whole spread stays above the tree's skew target of 0.15 ns at the
-slow corner (``runs/closure.rst``).
+Flat timing read the clock arrivals below. The partitions' registers now
+spread over 0.153 ns of their own at the slow corner, against 0.10 ns in
+release 1.0, because the change's wires beside the partition's clock nets
+raised their capacitance (``runs/release-1.1.rst``), and the whole spread
+is 0.272 ns, above the tree's skew target of 0.15 ns.
 
 .. list-table::
    :header-rows: 1
@@ -404,12 +409,12 @@ slow corner (``runs/closure.rst``).
      - Spread over both levels
    * - ``clk``, slow
      - 2.310 to 2.394 ns (2,336 pins)
-     - 2.313 to 2.502 ns (4,706 pins each)
-     - 0.192 ns
+     - 2.344 to 2.582 ns (4,706 pins each)
+     - 0.272 ns
    * - ``clk``, fast
      - 0.936 to 0.983 ns
-     - 0.956 to 1.027 ns
-     - 0.091 ns
+     - 0.974 to 1.050 ns
+     - 0.113 ns
    * - ``ring_clk``, slow
      - 1.339 to 1.358 ns (125 pins)
      - 1.339 to 1.378 ns (146 pins each)

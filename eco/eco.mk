@@ -159,6 +159,21 @@ eco-checks:
 eco-cells: $(ECO_PART)/final.odb $(ECO_TOP)/final.def
 	@$(MAKE) --no-print-directory check-cells FLOW_BUILD=$(ECO_FLOW)
 
+$(ECO_FLOW)/%/final.png: $(ECO_FLOW)/%/final.def flow/lib/picture.tcl
+	STAGE=final BLOCK=$* BUILD_DIR=$(abspath $(@D)) $(OPENROAD) flow/lib/picture.tcl > $(@D)/final_picture.log 2>&1 \
+		|| (tail -10 $(@D)/final_picture.log; exit 1)
+
+# the README's and the documents' pictures of the routed levels of release 1.1
+pictures: $(ECO_PART)/final.png $(ECO_TOP)/final.png
+	convert $(ECO_TOP)/final.png -resize 1000x -colors 256 -set comment "made by make pictures from $(ECO_TOP)/final.png" \
+		doc/images/enc_top_routed.png
+	convert $(ECO_PART)/final.png -resize 520x -colors 256 -set comment "made by make pictures from $(ECO_PART)/final.png" \
+		doc/images/enc_part_routed.png
+
+# metal density of the release 1.1 build, for the chip's fill plan
+eco-density: $(ECO_PART)/final.gds $(ECO_TOP)/final.gds
+	$(measure_density)
+
 # the change's cells over the partition's placement, for the documents
 SRAM_LEFS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
