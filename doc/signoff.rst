@@ -351,7 +351,7 @@ Current results
 ---------------
 
 The results below come from the release run ``release-1.1`` (a clean clone
-of commit ``79359ed`` and ``make release``: the build of release 1.0 and of
+of commit ``a66ba35`` and ``make release``: the build of release 1.0 and of
 the change, the whole sign-off of both release 1.1 levels with the release
 bars, ``make eco-checks``, ``make eco-floorplan`` and ``make density``),
 recorded in ``runs/release-1.1.rst``. Release 1.0's are in

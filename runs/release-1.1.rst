@@ -11,13 +11,26 @@ SIGNOFF_FLAGS=--record`` on a clean clone of commit ``b7d89e0`` (run
 ``record-1.1``, 64 minutes): ``enc_part_eco`` and ``enc_top_eco`` SIGNOFF
 PASS, ``make eco-checks`` CHECKS PASS and the floorplan check passing but
 for the utilization, which ``signoff/pending`` lists. Commit ``79359ed``
-adds that record, and a clean clone of it, with the locked limits beside
-it, was built with ``make release THREADS=8`` (run ``release-1.1``). That
-builds release 1.0's databases and hand-off views, checks that their
-netlists and DEFs have release 1.0's checksums, applies the change, runs the
-sign-off command whole with ``--release`` on the changed partition (8 cores)
-and then on the top around it (4 cores), then the own checks and the
-floorplan check on that build and the density measurement.
+added that record.
+
+A clean clone of ``79359ed``, with the locked limits beside it, was built
+with ``make release THREADS=8`` (49 minutes). Both levels signed off with
+the release bars, and ``make eco-checks`` and the floorplan check passed as
+in the record run. The last step, the density measurement, then failed:
+it ran ``make density`` with ``FLOW_BUILD`` pointed at the release 1.1
+build, which also pointed the change's start at the changed netlist, and
+the netlist comparison refused two equal netlists. Commit ``a66ba35``
+gives the release 1.1 build a density target of its own
+(``make eco-density``), and otherwise changes documents, pictures and
+the make rule of the pictures.
+
+A clean clone of ``a66ba35``, with the locked limits beside it, was then
+built with ``make release THREADS=8`` (run ``release-1.1``, 51 minutes, exit 0). That builds
+release 1.0's databases and hand-off views, checks that their netlists and
+DEFs have release 1.0's checksums, applies the change, runs the sign-off
+command whole with ``--release`` on the changed partition (8 cores) and
+then on the top around it (4 cores), then the own checks and the floorplan
+check on that build and the density measurement.
 
 The change
 ----------
@@ -183,3 +196,62 @@ Report lines
 The lock check was not applicable in the record run, whose clone had no
 locked limits beside it; both configurations include the locked limits,
 which ``--only lock`` compared in the working checkout.
+
+``release-1.1``, the changed partition:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 170 s
+   PASS  lvs          11 of 11 items passed, 311 s
+   PASS  drc          3 of 3 items passed, 452 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  rtl          6 of 6 items passed, 492 s
+   PASS  slack        39 of 39 items passed, 526 s
+   PASS  mutants      2 of 2 items passed, 854 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS enc_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``release-1.1``, the top:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       20 of 20 items passed, 92 s
+   PASS  lvs          10 of 10 items passed, 564 s
+   PASS  slack        45 of 45 items passed, 780 s
+   PASS  drc          3 of 3 items passed, 810 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1617 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS enc_top_eco: 32 passed; not applicable: rebuilt, faults
+
+``release-1.1``, the own checks and the floorplan check on the release 1.1
+build gave the same lines as ``record-1.1``:
+
+.. code-block:: text
+
+   FLAT TIMING PASS
+   VIEWS PASS
+   CHECKS PASS
+   open  utilization: 67.8% of the core (cells 604785 um2, macros 299116 um2), target 66.0% when routed (pending)
+
+What was not run
+----------------
+
+- The kit's extra DRC rules in the release run, which the release bars
+  leave out above 10,000 cells. The ``record-1.1`` run of the same layouts
+  ran them and passed at both levels.
+- The kit's density rules, since metal fill is left to the chip;
+  ``make eco-density`` measured the release 1.1 GDS (integration notes,
+  section Metal density).
+- IR drop from package bumps. The drop was computed with the supply fed at
+  every pin of each level and the two levels' figures added.
+- Flat timing and the check of the views at the typical corner.
+- A fix of the clock arrivals that the change's wires moved. The clock
+  tree's cells and sinks are release 1.0's, as the frozen check holds, but
+  its wires now run beside new ones.

@@ -76,3 +76,11 @@ closure,enc_top,eco,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rs
 closure,enc_top,final,5faf635,14677,,2461,258167,,0.778,0.000,0.088,,0,,closure.rst
 release-1.0,enc_part,final,9e454ea,34374,,4847,571950,,0.395,0.000,0.119,,0,,release-1.0.rst
 release-1.0,enc_top,final,9e454ea,14677,,2461,258167,,0.778,0.000,0.088,,0,,release-1.0.rst
+record-1.1,enc_part,change global route,b7d89e0,37431,,4847,600929,,-0.004,-0.004,0.117,,,,release-1.1.rst
+record-1.1,enc_part,change detailed route,b7d89e0,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
+record-1.1,enc_part,final,b7d89e0,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
+record-1.1,enc_top,final,b7d89e0,14677,,2461,258167,,0.778,0.000,0.088,,0,,release-1.1.rst
+release-1.1,enc_part,change global route,a66ba35,37431,,4847,600929,,-0.004,-0.004,0.117,,,,release-1.1.rst
+release-1.1,enc_part,change detailed route,a66ba35,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
+release-1.1,enc_part,final,a66ba35,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
+release-1.1,enc_top,final,a66ba35,14677,,2461,258167,,0.778,0.000,0.088,,0,,release-1.1.rst

@@ -23,7 +23,7 @@ Test command: `make ci`
 Status
 ------
 
-Release 1.1 is commit `79359ed`, built with `make release` on a clean
+Release 1.1 is commit `a66ba35`, built with `make release` on a clean
 clone (run `release-1.1`). It adds the position format options of
 `CTL POS`, so that every protocol's program delivers positions as
 right-aligned binary integers, as a functional ECO of release 1.0's routed
@@ -100,7 +100,7 @@ Targets and results
 -------------------
 
 The figures come from the release run `release-1.1` (a clean clone of
-commit `79359ed`, `make release` on 8 threads), recorded in
+commit `a66ba35`, `make release` on 8 threads), recorded in
 [runs/release-1.1.rst](runs/release-1.1.rst), unless the row names another
 run. Setup is at the slow corner (1.08 V, 125 C, max RC) and hold at the
 fast corner (1.32 V, -40 C, min RC), both with 5% OCV.
