@@ -26,6 +26,7 @@ SETTINGS = {"rate": 0, "delay": 1, "linecfg": 2, "polylo": 3, "polyhi": 4,
             "initlo": 5, "inithi": 6, "xorlo": 7, "xorhi": 8, "width": 9, "mask": 10}
 SOURCES = {"rxlo": 0, "rxhi": 1, "ts": 2, "poslo": 3, "poshi": 4, "crc": 5,
            "r10": 6, "r32": 7, "imm": 8}
+POS_OPTIONS = {"rev": 0x40, "gray": 0x80}
 ALLOWANCES = {"rxclr-dispatch"}
 
 
@@ -178,9 +179,14 @@ class Assembler:
         if m in CTL:
             imm = 0
             if m == "pos":
-                imm = self.ranged(ops[0], 0, 48, line, "width") & 0x3F if ops else 0
-                if imm == 48:
-                    imm = 0
+                imm = self.ranged(ops[0], 0, 48, line, "width") % 48 if ops else 0
+                for option in ops[1:]:
+                    bit = POS_OPTIONS.get(option.lower())
+                    if bit is None:
+                        self.fail(line, f"unknown pos option '{option}'")
+                    if imm & bit:
+                        self.fail(line, f"pos option '{option}' given twice")
+                    imm |= bit
             elif m == "commit":
                 if not ops:
                     self.fail(line, "commit needs a status")

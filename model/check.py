@@ -2,6 +2,7 @@
 import argparse
 import glob
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -136,30 +137,91 @@ def check_workload(path, frames_per_channel=8):
             if frame["status"] != status:
                 failures.append(f"{where}: status {frame['status']:x}, expected {status:x}")
             if protocol == "biss":
-                stored, n_warning = words[1], 0 if f % 4 == 3 else 1
+                n_warning = 0 if f % 4 == 3 else 1
                 crc = division_crc(enc_model.to_bits(position, 26) + [1, n_warning], 0x03, 6, 0, 0x3F)
                 tail = ((position & 0xFFFFFF) << 8) | (1 << 7) | (n_warning << 6) | (crc ^ crc_error)
             elif protocol == "endat":
-                stored = reverse(words[1], 25)
                 data = [0, 0] + [(position >> i) & 1 for i in range(25)]
                 crc = division_crc(data, 0x0B, 5, 0x1F, 0x1F)
                 tail = (reverse(position, 25) << 5) | (crc ^ crc_error)
             elif protocol == "ssi":
-                stored, gray = words[1], words[1]
-                for shift in (1, 2, 4, 8, 16):
-                    stored ^= stored >> shift
-                tail = gray
+                tail = position ^ (position >> 1)
             else:
-                stored = reverse(words[1], 24)
                 wire = []
                 for byte in (0x02, 0x00, position & 0xFF, position >> 8 & 0xFF, position >> 16):
                     wire += [(byte >> i) & 1 for i in range(8)]
                 crc = division_crc(wire, 0x07, 8, 0, 0)
                 tail = (reverse(position, 24) << 8) | (crc ^ crc_error)
-            if stored != position:
-                failures.append(f"{where}: position {stored:x}, expected {position:x}")
+            if words[1] != position:
+                failures.append(f"{where}: position {words[1]:x}, expected {position:x}")
             if words[2] != tail & 0xFFFFFFFF:
                 failures.append(f"{where}: last RX word {words[2]:08x}, expected {tail & 0xFFFFFFFF:08x}")
+    return failures
+
+
+def spec_position(rx, imm):
+    width = imm & 0x3F
+    if width == 0 or width > 48:
+        width = 48
+    field = [(rx >> i) & 1 for i in range(width)]
+    if imm >> 6 & 1:
+        field = [field[width - 1 - i] for i in range(width)]
+    if imm >> 7 & 1:
+        bits = [sum(field[i:]) % 2 for i in range(width)]
+    else:
+        bits = field
+    return sum(bit << i for i, bit in enumerate(bits))
+
+
+def check_position_format(path):
+    failures = []
+    channel = enc_model.Channel(0)
+
+    def model_position(rx, imm):
+        channel.memory[0] = (asm.OP_CTL << 28) | (asm.CTL["pos"] << 24) | imm
+        channel.pc = 0
+        channel.rx = rx
+        channel.execute(0, 1, False, False, True, True, lambda n: 0, {}, None)
+        if channel.rx != rx:
+            failures.append(f"pos {imm:04x} changed RX {rx:016x}")
+        return channel.pos
+
+    # vectors of the file
+    for line in open(path):
+        if line.startswith("//") or not line.strip():
+            continue
+        name, rx, imm, expected = line.split()
+        rx, imm, expected = int(rx, 16), int(imm, 16), int(expected, 16)
+        model, formula = model_position(rx, imm), spec_position(rx, imm)
+        if model != expected or formula != expected:
+            failures.append(f"vector {name}: model {model:x}, formula {formula:x}, expected {expected:x}")
+
+    # every width and option on varied RX contents
+    generator = random.Random(25)
+    patterns = [(1 << 64) - 1] + [1 << bit for bit in range(64)] + [generator.getrandbits(64) for _ in range(24)]
+    for imm in range(256):
+        for rx in patterns:
+            model, formula = model_position(rx, imm), spec_position(rx, imm)
+            if model != formula:
+                failures.append(f"pos {imm:02x} of RX {rx:016x}: model {model:012x}, formula {formula:012x}")
+                break
+
+    # assembler encodings
+    for width in [None] + list(range(1, 49)):
+        for rev, gray in ((0, 0), (1, 0), (0, 1), (1, 1)):
+            if width is None and (rev or gray):
+                continue
+            text = "pos" + (f" {width}" if width else "") + (" rev" if rev else "") + (" gray" if gray else "")
+            expected = 0x04000000 | ((width or 0) % 48) | rev << 6 | gray << 7
+            word = asm.Assembler("position").assemble(text + "\nstop\n")[0]
+            if word != expected:
+                failures.append(f"'{text}' assembles to {word:08x}, expected {expected:08x}")
+    for text in ("pos 49", "pos 25 rev rev", "pos 25 gray gray", "pos 25 binary"):
+        try:
+            asm.Assembler("position").assemble(text + "\nstop\n")
+            failures.append(f"'{text}' assembled without error")
+        except asm.AsmError:
+            pass
     return failures
 
 
@@ -235,11 +297,13 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build/model"))
     parser.add_argument("--crc-vectors", default=os.path.join(CASES, "model/crc_vectors.txt"))
     parser.add_argument("--workload", default=os.path.join(CASES, "model/workload.exp"))
+    parser.add_argument("--position-vectors", default=os.path.join(CASES, "model/position_vectors.txt"))
     args = parser.parse_args()
 
     checks = []
     checks.append(("crc vectors", lambda: check_crc_vectors(args.crc_vectors)))
     checks.append(("program rules", check_bad_programs))
+    checks.append(("position format", lambda: check_position_format(args.position_vectors)))
     state = {}
 
     def generated():

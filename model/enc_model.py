@@ -3,12 +3,11 @@ from asm import decode, OP_CTL, OP_LINE, OP_WAIT, OP_BR, OP_DJNZ, OP_DISP, OP_LD
 
 M16 = 0xFFFF
 M32 = 0xFFFFFFFF
-M48 = (1 << 48) - 1
 M64 = (1 << 64) - 1
 
 REGION_WORDS = 128
 QUEUE_ENTRIES = 4
-CHANNELS = 3
+CHANNELS = 4
 PARTS = 4
 ALL_CHANNELS = CHANNELS * PARTS
 PARTITIONS = 4
@@ -44,6 +43,22 @@ def crc_bits(bits, poly, width, init=0, xor=0):
 
 def to_bits(value, width):
     return [(value >> (width - 1 - i)) & 1 for i in range(width)]
+
+
+# the kept field of RX, reversed (IMM[6]) and then decoded from Gray code (IMM[7])
+def position_value(rx, imm):
+    width = imm & 0x3F
+    if width == 0 or width > 48:
+        width = 48
+    value = rx & mask(width)
+    if imm & 0x40:
+        value = int(format(value, f"0{width}b")[::-1], 2)
+    if imm & 0x80:
+        shift = 1
+        while shift < width:
+            value ^= value >> shift
+            shift *= 2
+    return value
 
 
 def sext16(value):
@@ -285,8 +300,7 @@ class Channel:
                 self.ts = tbase(cycle - 2)
                 self.stamps.append(cycle)
             elif func == 4:
-                width = d["imm"] & 0x3F
-                self.pos = self.rx & (M48 if width == 0 else mask(width))
+                self.pos = position_value(self.rx, d["imm"])
             elif func == 5:
                 self.push_commit(cycle, d["imm"] & 0xFF, (d["imm"] >> 8) & 1)
             elif func == 6:

@@ -18,4 +18,8 @@ model-check:
 		--crc-vectors tests/cases/model/bad_crc_vectors.txt > $(MODEL_BUILD)/bad_crc.log 2>&1; then \
 		echo "FAIL model-check accepted tests/cases/model/bad_crc_vectors.txt"; exit 1; fi
 	@grep FAIL $(MODEL_BUILD)/bad_crc.log
-	@echo "PASS model-check, and both bad inputs rejected"
+	@if python3 model/check.py --work $(MODEL_BUILD)/check \
+		--position-vectors tests/cases/model/bad_position_vectors.txt > $(MODEL_BUILD)/bad_position.log 2>&1; then \
+		echo "FAIL model-check accepted tests/cases/model/bad_position_vectors.txt"; exit 1; fi
+	@grep "FAIL position format" $(MODEL_BUILD)/bad_position.log
+	@echo "PASS model-check, and every bad input rejected"

@@ -1,7 +1,7 @@
 package enc_pkg;
 
   // sizing
-  localparam int CHANNELS = 3;
+  localparam int CHANNELS = 4;
   localparam int PARTS = 4;
   localparam int CHAN_BITS = $clog2(CHANNELS);
   localparam int ALL_CHANNELS = CHANNELS * PARTS;

@@ -98,6 +98,7 @@ module enc_encoder
     case (mode[CHANNEL])
       MODE_BISS: begin
         position = position_of(frame_number, 26);
+        positions_sent[CHANNEL].push_back(48'(position));
         pre = 1'b1;
         frame_bits = 38;
         frame[0] = 1'b1;
@@ -119,6 +120,7 @@ module enc_encoder
       end
       MODE_ENDAT: begin
         position = position_of(frame_number, 25);
+        positions_sent[CHANNEL].push_back(48'(position));
         pre = 1'b0;
         frame_bits = 43;
         frame[10] = 1'b1;
@@ -137,6 +139,7 @@ module enc_encoder
       end
       MODE_SSI: begin
         position = position_of(frame_number, 25);
+        positions_sent[CHANNEL].push_back(48'(position));
         gray = position ^ (position >> 1);
         pre = 1'b1;
         frame_bits = 25;
@@ -166,6 +169,7 @@ module enc_encoder
     logic [31:0] crc;
     logic [7:0] reversed;
     position = position_of(frame_number, 24);
+    positions_sent[CHANNEL].push_back(48'(position));
     bytes[0] = 8'h02;
     bytes[1] = 8'h00;
     bytes[2] = position[7:0];

@@ -247,6 +247,9 @@ module enc_tb;
 
   bit verbose = $test$plusargs("verbose");
 
+  // test inputs, read from another folder with +cases=DIR
+  string cases_dir = "tests/cases";
+
   `include "enc_tb_steps.svh"
   `include "enc_tb_expect.svh"
   `include "enc_test_smoke.svh"
@@ -258,6 +261,7 @@ module enc_tb;
   `include "enc_test_snapshot.svh"
   `include "enc_test_workload.svh"
   `include "enc_test_control.svh"
+  `include "enc_test_position.svh"
 
   // run. Each test has an initial block of its own, so that the simulator
   // builds each as a routine of its own rather than one routine holding every
@@ -266,6 +270,7 @@ module enc_tb;
   bit setup_done = 1'b0;
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     foreach (mode[c]) begin
       mode[c] = MODE_QUIET;
       cable_cycles[c] = 0;
@@ -287,7 +292,9 @@ module enc_tb;
       "frames",
       "snapshot",
       "workload",
-      "control": setup_done = 1'b1;
+      "control",
+      "position",
+      "protocols": setup_done = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -363,6 +370,22 @@ module enc_tb;
     wait (setup_done);
     if (test_name == "control") begin
       test_control();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "position") begin
+      test_position();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "protocols") begin
+      test_protocols();
       finish_run();
     end
   end

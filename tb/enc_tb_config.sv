@@ -24,4 +24,7 @@ package enc_tb_config;
   int          frames_started[16];
   int          requests_refused[16];
 
+  // binary position of each frame a protocol model started, in order
+  logic [47:0] positions_sent[16][$];
+
 endpackage

@@ -84,6 +84,14 @@
   task automatic load_image(input int channel, input string path, output int length);
     logic [31:0] image[256];
     logic [31:0] words[$];
+    int file;
+    length = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(file);
     foreach (image[i])
       image[i] = 32'd0;
     $readmemh(path, image);
@@ -184,6 +192,7 @@
     mode[channel] = kind;
     cable_cycles[channel] = cable;
     frames_started[channel] = 0;
+    positions_sent[channel].delete();
     requests_refused[channel] = 0;
     generation[channel]++;
   endfunction

@@ -7,10 +7,10 @@
     longint lost;
 
     fresh_core();
-    load_expected("tests/cases/model/burst.exp");
+    load_expected({cases_dir, "/model/burst.exp"});
     for (int c = 0; c < CHANNELS; c++) begin
       results.forget(c);
-      load_image(c, "tests/cases/ucode/burst.hex", length);
+      load_image(c, {cases_dir, "/ucode/burst.hex"}, length);
       set_reg(c, REG_LINECFG, 32'h4);
       ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h8);
     end
@@ -34,9 +34,9 @@
     longint start;
 
     fresh_core();
-    load_expected("tests/cases/model/overflow.exp");
+    load_expected({cases_dir, "/model/overflow.exp"});
     results.forget(6);
-    load_image(6, "tests/cases/ucode/overflow.hex", length);
+    load_image(6, {cases_dir, "/ucode/overflow.hex"}, length);
     ring.write(top_addr(TOP_START_SEL + 13'd6), 32'h8);
     results.ready_mode = 2;
     start_channel(6);
@@ -73,9 +73,9 @@
     longint start;
 
     fresh_core();
-    load_expected("tests/cases/model/stop.exp");
+    load_expected({cases_dir, "/model/stop.exp"});
     results.forget(9);
-    load_image(9, "tests/cases/ucode/stop.hex", length);
+    load_image(9, {cases_dir, "/ucode/stop.hex"}, length);
     start_channel(9);
     start = edge_count;
     while (edge_count < start + 200)

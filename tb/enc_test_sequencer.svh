@@ -6,9 +6,9 @@
     longint lost;
 
     fresh_core();
-    load_expected("tests/cases/model/waits.exp");
+    load_expected({cases_dir, "/model/waits.exp"});
     results.forget(0);
-    load_image(0, "tests/cases/ucode/waits.hex", length);
+    load_image(0, {cases_dir, "/ucode/waits.hex"}, length);
     set_reg(0, REG_LINECFG, 32'h4);
     ring.write(top_addr(TOP_START_SEL), 32'h8);
     pulse_trigger(0, stamp);
@@ -27,9 +27,9 @@
     longint lost;
 
     fresh_core();
-    load_expected("tests/cases/model/dispatch.exp");
+    load_expected({cases_dir, "/model/dispatch.exp"});
     results.forget(0);
-    load_image(0, "tests/cases/ucode/dispatch.hex", length);
+    load_image(0, {cases_dir, "/ucode/dispatch.hex"}, length);
     for (int i = 0; i < 16; i++)
       ring.write(match_addr(0, i), 32'h0);
     ring.write(match_addr(0, 0), match_entry(1'b1, 8'hF0, 16'h0001));

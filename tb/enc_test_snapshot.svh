@@ -31,7 +31,7 @@
     longint first;
     time released;
 
-    load_expected("tests/cases/model/workload.exp");
+    load_expected({cases_dir, "/model/workload.exp"});
     results.ready_mode = 2;
     setup_workload();
     ring.write(top_addr(TOP_IRQ_ENABLE), 32'(ALL_MASK));

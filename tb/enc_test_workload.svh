@@ -24,7 +24,7 @@
     names = '{"biss", "endat", "ssi", "async"};
     modes = '{MODE_BISS, MODE_ENDAT, MODE_SSI, MODE_ASYNC};
     for (int c = 0; c < CHANNELS; c++) begin
-      load_image(c, {"tests/cases/ucode/", names[c % 4], ".hex"}, length);
+      load_image(c, {cases_dir, "/ucode/", names[c % 4], ".hex"}, length);
       encoder(c, modes[c % 4], workload_cable(c));
     end
     for (int c = 0; c < CHANNELS; c++)
@@ -47,7 +47,7 @@
     int good_channels;
     int matched;
 
-    expected_path = "tests/cases/model/workload.exp";
+    expected_path = {cases_dir, "/model/workload.exp"};
     void'($value$plusargs("expected=%s", expected_path));
     load_expected(expected_path);
     results.ready_mode = 0;

@@ -37,7 +37,7 @@ next:   line fall 9 virt
         jmp byte
 
 last:   line fall 9 virt
-        pos 24
+        pos 24 rev
         wait tick               ; start bit
         ldi r0 8
 check:  wait tick rx

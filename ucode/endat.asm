@@ -31,7 +31,7 @@ found:  crcinit
         ldi r0 27
 data:   wait tick rx crc        ; F1, F2, position
         djnz r0 data
-        pos 25
+        pos 25 rev
         ldi r0 5
 check:  wait tick rx
         djnz r0 check

@@ -1,4 +1,4 @@
-; SSI, 25-bit Gray or binary position, no check value, 16 Mbit/s
+; SSI, 25-bit position in Gray code, no check value, 16 Mbit/s
 
         set rate 0x4189
         set linecfg 3           ; clock idles high, sample on the rising edge
@@ -13,7 +13,7 @@ frame:  wait trig
         wait tick rx
 data:   wait tick rx
         djnz r0 data
-        pos 25
+        pos 25 gray
 
         store poslo
         store rxlo

@@ -1,0 +1,237 @@
+  // +expect_raw makes both position runs expect the field as received, which
+  // is release 1.0's POS. The runs must then fail, which bench-bad shows.
+  bit expect_raw = $test$plusargs("expect_raw");
+
+  // POS from RX by the table of the position format
+  function automatic logic [47:0] converted_position(input logic [63:0] rx, input logic [7:0] imm);
+    int width;
+    bit reverse;
+    bit gray;
+    logic [47:0] field;
+    logic [47:0] value;
+    width = imm[5:0] == 6'd0 || imm[5:0] > 6'd48 ? 48 : int'(imm[5:0]);
+    reverse = imm[6] && !expect_raw;
+    gray = imm[7] && !expect_raw;
+    field = '0;
+    for (int i = 0; i < width; i++)
+      field[i] = reverse ? rx[width - 1 - i] : rx[i];
+    value = '0;
+    for (int i = 0; i < width; i++) begin
+      value[i] = field[i];
+      if (gray)
+        for (int j = i + 1; j < width; j++)
+          value[i] = value[i] ^ field[j];
+    end
+    return value;
+  endfunction
+
+  // Every IMM[7:0] of CTL POS, twice over two rounds, on 64 received bits that
+  // differ per channel and round. The first case follows the last shift at
+  // once. Each case commits POS in the cycle after POS, then stores both halves
+  // in a frame of their own.
+  localparam int POSITION_CASES = 22;
+  localparam int POSITION_FIRST = 6;
+  localparam int POSITION_STRIDE = 7;
+
+  function automatic logic [63:0] position_pattern(input int channel, input int round);
+    logic [63:0] value;
+    value = 64'h9E37_79B9_7F4A_7C15 * 64'(2 * channel + round + 1);
+    value = value ^ (value >> 29);
+    value = value * 64'hBF58_476D_1CE4_E5B9;
+    return value ^ (value >> 32);
+  endfunction
+
+  function automatic logic [7:0] position_code(input int channel, input int round, input int index);
+    return 8'(POSITION_CASES * channel + index + 128 * round);
+  endfunction
+
+  task automatic test_position();
+    logic [31:0] words[$];
+
+    fresh_channels(CFG_AUTO | CFG_IDLE_HIGH | CFG_SEDGE);
+    words = '{
+      ctl(FN_RXCLR),
+      line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 64),
+      ldi(4'd0, 16'd63),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1),
+      djnz(0, 3),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1)
+    };
+    for (int k = 0; k < POSITION_CASES; k++) begin
+      words.push_back(ctl(FN_POS));
+      words.push_back(commit(8'(k), 1'b1));
+      words.push_back(store(S_POS_LOW));
+      words.push_back(store(S_POS_HIGH));
+      words.push_back(commit(8'h80 | 8'(k)));
+      words.push_back(ldi(D_TIMER, 16'd12));
+      words.push_back(wait_for(EV_TIMER));
+    end
+    words.push_back(stop());
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_RATE), 32'h2000);
+    ring.write(broadcast_reg(REG_DELAY), 32'd5);
+
+    for (int round = 0; round < 2; round++) begin
+      logic [47:0] last[SLOTS];
+
+      // codes and received bits of the round
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < POSITION_CASES; k++)
+          ring.write(imem_addr(c, POSITION_FIRST + POSITION_STRIDE * k),
+                     ctl(FN_POS, {8'd0, position_code(c, round, k)}));
+        pattern_encoder(c, position_pattern(c, round), 64);
+        results.forget(c);
+      end
+      start_all_and_wait(2500, 2 * POSITION_CASES);
+      cycles(20);
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [63:0] rx;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] status;
+        int wrong;
+        string first;
+
+        wait_stopped(c);
+        rx = position_pattern(c, round);
+        get_reg(c, REG_RX_LOW, low);
+        get_reg(c, REG_RX_HIGH, high);
+        check({high, low} == rx, $sformatf("position round %0d: channel %0d RX is %h_%h, the encoder sent %h",
+                                           round, c, high, low, rx));
+        get_reg(c, REG_STATUS, status);
+        check(!status[ST_OVERFLOW], $sformatf("position round %0d: channel %0d overflowed", round, c));
+        if (results.frames[c].size() != 2 * POSITION_CASES) begin
+          fail($sformatf("position round %0d: channel %0d delivered %0d frames, expected %0d",
+                         round, c, results.frames[c].size(), 2 * POSITION_CASES));
+          continue;
+        end
+
+        // each case: the frame of the commit and the frame of the stores
+        wrong = 0;
+        first = "";
+        for (int k = 0; k < POSITION_CASES; k++) begin
+          logic [7:0] code;
+          logic [47:0] want;
+          frame_t sent;
+          frame_t stored;
+          code = position_code(c, round, k);
+          want = converted_position(rx, code);
+          sent = results.frames[c][2 * k];
+          stored = results.frames[c][2 * k + 1];
+          if (sent.status != k || sent.length != 0 || stored.status != (8'h80 | k) || stored.length != 2 ||
+              stored.seq != sent.seq + 1 || stored.words[0] != want[31:0] || stored.words[1] != {16'd0, want[47:32]}) begin
+            if (wrong == 0)
+              first = $sformatf("IMM %h gives stored %h_%h (status %h, %0d words), expected %h",
+                                code, stored.words.size() > 1 ? stored.words[1] : 32'd0,
+                                stored.words.size() > 0 ? stored.words[0] : 32'd0, 8'(stored.status),
+                                stored.length, want);
+            wrong++;
+          end
+        end
+        check(wrong == 0, $sformatf("position round %0d: channel %0d RX %h, %0d of %0d cases wrong, first %s", round,
+                                    c, rx, wrong, POSITION_CASES, first));
+
+        // POS as the ring reads it, after the last case
+        last[c] = converted_position(rx, position_code(c, round, POSITION_CASES - 1));
+        get_reg(c, REG_POS_LOW, low);
+        get_reg(c, REG_POS_HIGH, high);
+        check(low == last[c][31:0] && high == {16'd0, last[c][47:32]},
+              $sformatf("position round %0d: channel %0d POS reads %h_%h, expected %h", round, c, high, low, last[c]));
+      end
+
+      ring.write(top_addr(TOP_SNAP_CTRL), 32'h100);
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        ring.read(top_addr(TOP_SNAP_POS + 13'(2 * c)), low);
+        ring.read(top_addr(TOP_SNAP_POS + 13'(2 * c + 1)), high);
+        check(low == last[c][31:0] && high == {16'd0, last[c][47:32]},
+              $sformatf("position round %0d: SNAP_POS[%0d] is %h_%h, expected %h", round, c, high, low, last[c]));
+      end
+    end
+  endtask
+
+  // The protocol programs against their encoders, four frames a channel. Every
+  // stored POS and the snapshot of the committed positions must be the binary
+  // position that the encoder sent.
+  localparam int PROTOCOL_FRAMES = 4;
+
+  // the field as it arrives, LSB first for EnDat 2.2 and asynchronous, Gray code for SSI
+  function automatic logic [47:0] received_field(input int protocol, input logic [47:0] position);
+    logic [47:0] field;
+    field = position;
+    case (protocol)
+      1: for (int i = 0; i < 25; i++)
+           field[i] = position[24 - i];
+      2: field = position ^ (position >> 1);
+      3: for (int i = 0; i < 24; i++)
+           field[i] = position[23 - i];
+      default: ;
+    endcase
+    return field;
+  endfunction
+
+  function automatic logic [47:0] protocol_position(input int channel, input int frame);
+    logic [47:0] position;
+    position = positions_sent[channel][frame];
+    return expect_raw ? received_field(channel % 4, position) : position;
+  endfunction
+
+  task automatic test_protocols();
+    logic [31:0] stamp;
+    logic [47:0] last[SLOTS];
+    bit good_seen[SLOTS];
+    longint first;
+
+    results.ready_mode = 0;
+    setup_workload();
+    first = edge_count + 100;
+    for (int f = 0; f < PROTOCOL_FRAMES; f++)
+      raise_trigger(0, first + 1000 * f, 4, stamp);
+    while (edge_count < first + 1000 * PROTOCOL_FRAMES + 500)
+      @(negedge clk);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      int protocol;
+      protocol = c % 4;
+      good_seen[c] = 1'b0;
+      if (results.frames[c].size() != PROTOCOL_FRAMES || positions_sent[c].size() != PROTOCOL_FRAMES) begin
+        fail($sformatf("protocols: channel %0d delivered %0d frames, its encoder sent %0d", c,
+                       results.frames[c].size(), positions_sent[c].size()));
+        continue;
+      end
+      for (int f = 0; f < PROTOCOL_FRAMES; f++) begin
+        frame_t frame;
+        logic [47:0] want;
+        bit fault;
+        frame = results.frames[c][f];
+        fault = protocol != 2 && (c + f) % 7 == 6;
+        want = protocol_position(c, f);
+        if (frame.length != 4 || frame.status != {4'(protocol + 1), 3'd0, !fault}) begin
+          fail($sformatf("protocols: channel %0d frame %0d has status %h and %0d words", c, f, 8'(frame.status),
+                         frame.length));
+          continue;
+        end
+        check(frame.words[1] == want[31:0],
+              $sformatf("protocols: channel %0d frame %0d stored POS %h, expected %h", c, f, frame.words[1], want));
+        if (!fault) begin
+          last[c] = want;
+          good_seen[c] = 1'b1;
+        end
+      end
+    end
+
+    ring.write(top_addr(TOP_SNAP_CTRL), 32'h100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      if (!good_seen[c])
+        continue;
+      ring.read(top_addr(TOP_SNAP_POS + 13'(2 * c)), low);
+      ring.read(top_addr(TOP_SNAP_POS + 13'(2 * c + 1)), high);
+      check(low == last[c][31:0] && high == {16'd0, last[c][47:32]},
+            $sformatf("protocols: SNAP_POS[%0d] is %h_%h, expected %h from the last good frame", c, high, low,
+                      last[c]));
+    end
+  endtask
