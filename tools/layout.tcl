@@ -54,13 +54,3 @@ proc rise_arrival {pin_name} {
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
-
-# Repair of a functional change with the released design held: the round
-# that first moves late nets onto faster layers would reroute released nets.
-proc repair_change {setup_margin hold_margin slow_rules fast_rules limit_margin} {
-  repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_layers \
-    -extract_args [list -ext_model_file $slow_rules] \
-    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]
-  repair_routed_timing -hold_margin $hold_margin -skip_design -skip_layers \
-    -extract_args [list -ext_model_file $fast_rules] -hold_args {-max_buffer_percent 2}
-}
