@@ -13,7 +13,7 @@ TOP := $(FLOW_BUILD)/enc_top
 
 RTL_FILES ?= rtl/enc_pkg.sv $(filter-out rtl/enc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LIBERTY := $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib))
-FLOW_LIBRARY := $(filter-out flow/lib/change.tcl,$(wildcard flow/lib/*.tcl)) flow/run_stage.tcl tools/layout.tcl
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/run_stage.tcl tools/layout.tcl
 
 .SECONDARY:
 
@@ -217,55 +217,52 @@ signoff-early: place
 	$(SIGNOFF) signoff/enc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/enc_top.early
 
 # The landing checks, in three lanes: the logic checks of each level, and the
-# flow to the final database of both levels with the checks that read it.
-# Release 1.1 adds its model check, the release's bench on the patched RTL,
-# the sign-off command's logic checks of both changed levels, and the
-# change's layout stages with their checks.
-ci: model-check model-check-eco
+# flow of both levels as far as release 2.0 goes, with the checks that read it.
+ci: model-check
 	@$(MAKE) --no-print-directory -j3 -Oline ci-logic-enc_part ci-logic-enc_top ci-layout
 
-ci-logic-enc_part:
-	@$(MAKE) --no-print-directory -j1 signoff-logic-enc_part signoff-eco-logic-enc_part eco-bench-release THREADS=4
-
-ci-logic-enc_top:
-	@$(MAKE) --no-print-directory -j1 signoff-logic-enc_top signoff-eco-logic-enc_top THREADS=4
+ci-logic-%:
+	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
 
 ci-layout:
-	@$(MAKE) --no-print-directory -j1 final-part final-top check-routed equiv check-cells check-floorplan \
-		signoff-early eco eco-floorplan eco-cells THREADS=6
+	@$(MAKE) --no-print-directory -j1 place check-cells signoff-early THREADS=6
 
-# The whole sign-off of what ships, release 1.1: both levels from a clean
-# checkout to GDS, the change on the released partition, the sign-off
-# command on the changed partition and then on the top around it, and the
-# own checks on that build. Each of the top's DRC processes can take 11 GB,
-# so its run uses fewer cores to stay inside the machine's 47 GB.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs; make release
-# applies the release bars instead, which compare the figures with that file.
+# The whole sign-off: both levels from a clean checkout to GDS, the sign-off
+# command on the partition and then on the top around it, and the own checks.
+# Each of the top's DRC processes can take 11 GB, so its run uses fewer cores
+# to stay inside the machine's 47 GB. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from these runs; make release applies the release bars
+# instead, which compare the figures with that file.
 TOP_SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: final handoff eco
-	@status=0; \
-	$(SIGNOFF) signoff/enc_part_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_part_eco || status=1; \
-	signoff run -j $(TOP_SIGNOFF_JOBS) signoff/enc_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_top_eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-floorplan || status=1; \
-	exit $$status
-
-# release 1.0's sign-off, from its own databases, which make still builds
-signoff-release-1.0: final handoff
+signoff: final handoff
 	@status=0; \
 	$(SIGNOFF) signoff/enc_part.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_part || status=1; \
 	signoff run -j $(TOP_SIGNOFF_JOBS) signoff/enc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/enc_top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory eco-density || status=1; \
+	$(MAKE) --no-print-directory density || status=1; \
 	exit $$status
 
-.PHONY: signoff-logic signoff-early ci ci-layout signoff signoff-release-1.0 release
+# Past releases, each from its own commit in a folder outside the checkout,
+# with their final netlists and DEFs held to the release checksums in runs/
+RELEASE_FOLDER ?= /var/cache/zilinar-release
+build-release-%:
+	scripts/release/build_release.sh $* $(RELEASE_FOLDER)-$*
+
+# pictures of the routed levels for the README and the documents
+pictures: $(PART)/final.png $(TOP)/final.png
+	convert $(TOP)/final.png -resize 1000x -colors 256 -set comment "made by make pictures from $(TOP)/final.png" \
+		doc/images/enc_top_routed.png
+	convert $(PART)/final.png -resize 520x -colors 256 -set comment "made by make pictures from $(PART)/final.png" \
+		doc/images/enc_part_routed.png
+
+.PHONY: signoff-logic signoff-early ci ci-layout signoff release pictures
 
 # equivalence with the RTL
 include tools/equiv.mk
@@ -273,5 +270,3 @@ include tools/equiv.mk
 # checks of the targets that sign-off does not measure
 include scripts/checks/checks.mk
 
-# release 1.1
-include eco/eco.mk

@@ -77,7 +77,9 @@
    "+test=frames",
    "+test=snapshot",
    "+test=workload",
-   "+test=control +limit_us=4000"
+   "+test=control +limit_us=4000",
+   "+test=position",
+   "+test=protocols"
   ]
  },
  "spec": "doc/interface.rst",

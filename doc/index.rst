@@ -11,4 +11,3 @@ Zilinar-ENC
    signoff
    design_review
    integration
-   eco

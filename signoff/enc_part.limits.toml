@@ -33,7 +33,7 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.75]
 
-# partition outline at 66% utilization of cells and macros, with the core margin
+# four partitions, three 30 um channels and the north strip within 7 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 1400000
+max = 1510000

@@ -8,11 +8,6 @@ from pathlib import Path
 
 STAGES = [("3_place", "placement"), ("4_scan", "scan"), ("5_clock", "clock tree"), ("6_repair", "repair"),
           ("7_groute", "global route"), ("8_route", "detailed route"), ("9_eco", "eco"), ("final", "final")]
-# the release 1.1 change: its stages on the partition, and the top as released
-CHANGE_STAGES = {"enc_part": [("change_1_netlist", "change global route"), ("change_2_route", "change detailed route"),
-                              ("final", "final")],
-                 "enc_top": [("final", "final")]}
-
 
 def fail(text):
     print(f"FAIL {text}")
@@ -60,19 +55,18 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--lef", type=Path, required=True, help="the platform's cell LEF")
-    parser.add_argument("--change", action="store_true", help="a build of the release 1.1 change (build/eco/flow)")
     args = parser.parse_args()
     areas = lef_areas(args.lef)
     if not areas:
         fail(f"no cell sizes in {args.lef}")
     for level in ("enc_part", "enc_top"):
         folder = args.build / level
-        for stage, label in (CHANGE_STAGES[level] if args.change else STAGES):
+        for stage, label in STAGES:
             timing = summary(folder / f"{stage}_summary.rpt")
             count, registers, area = cells(folder / f"{stage}.v", areas)
             drc = ""
             report = folder / f"{stage}_drc.rpt"
-            if stage in ("8_route", "9_eco", "final", "change_2_route"):
+            if stage in ("8_route", "9_eco", "final"):
                 if not report.exists():
                     fail(f"no router DRC report {report}")
                 drc = str(len(re.findall(r"violation", report.read_text(), re.I)))
