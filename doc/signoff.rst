@@ -27,32 +27,14 @@ Running sign-off
      - ``signoff/enc_top.toml``
      - ``signoff/enc_top.limits.toml``
      - ``signoff run signoff/enc_top.toml --out build/signoff/enc_top``
-   * - ``enc_part`` release 1.1
-     - ``signoff/enc_part_eco.toml``
-     - ``signoff/enc_part.limits.toml``
-     - ``signoff run signoff/enc_part_eco.toml --out build/signoff/enc_part_eco``
-   * - ``enc_top`` release 1.1
-     - ``signoff/enc_top_eco.toml``
-     - ``signoff/enc_top.limits.toml``
-     - ``signoff run signoff/enc_top_eco.toml --out build/signoff/enc_top_eco``
 
-Release 1.1 ships, and ``make signoff`` runs its two configurations, then
-the project's own checks on its build (``make eco-checks``) and the
-floorplan check (``make eco-floorplan``). ``make signoff-release-1.0`` still
-signs off release 1.0 from its own databases. Each level's configurations
-share ``signoff/LEVEL.common.toml`` (modes, macros, port budgets, crossings
-and scan) and differ in their files. The release 1.1 partition reads the
-patched RTL and bench of ``build/eco/src`` (``designs/enc_part_eco.json``),
-and the changed layout, and compares it with release 1.0's final DEF under
-``[frozen]``: pins, pin order, outline and clock tree must be unchanged, and
-its goals hold cells moved at 0, cells added within 4,000 and nets
-rerouted within 8,000 (Release 1.1 engineering change, section Estimate
-before layout). Placement as a whole is not kept, because the change
-removes the cells of the old cones and lays fill afresh. The release 1.1
-top reads the released top's DEF with the changed partition's GDS, LEF and
-views, and keeps its netlist, placement, base layers, every metal and via
-layer, pins, pin order, outline and clock tree unchanged against release
-1.0's top.
+``make signoff`` runs both configurations, the partition first, then the
+project's own checks (``make checks``) and the floorplan check
+(``make check-floorplan``). Each level's configuration shares
+``signoff/LEVEL.common.toml`` (modes, macros, port budgets, crossings and
+scan) with the level's own file, which names the files. Releases 1.0 and
+1.1 were signed off at their own commits, and release 1.1's change had
+configurations of its own there.
 
 The limits files are locked copies and are never edited here. The
 configurations add what follows the implementation: the files, the modes,
@@ -347,13 +329,15 @@ its first tree cell over a long port net (39 fF of wire at the top, a
 capacitance, so the ports of ``ring_clk`` read up to 29 ps off flat timing
 at the slow corner. Every other port reads within 7 ps.
 
-Current results
----------------
+Results of release 1.1
+----------------------
 
-The results below come from the release run ``release-1.1`` (a clean clone
-of commit ``a66ba35`` and ``make release``: the build of release 1.0 and of
-the change, the whole sign-off of both release 1.1 levels with the release
-bars, ``make eco-checks``, ``make eco-floorplan`` and ``make density``),
+Release 2.0 (sixteen channels) has not been signed off yet, and its trial
+figures are in the README and ``runs/``. The results below are release
+1.1's and come from the release run ``release-1.1`` (a clean clone of commit
+``a66ba35`` and ``make release`` there: the build of release 1.0 and of the
+change, the whole sign-off of both release 1.1 levels with the release
+bars, the own checks, the floorplan check and the density measurement),
 recorded in ``runs/release-1.1.rst``. Release 1.0's are in
 ``runs/release-1.0.rst``.
 

@@ -590,16 +590,13 @@ Frames of one channel arrive in SEQ order, and the testbench matches each
 received frame with the next expected frame of its channel. The order of
 frames of different channels on the result stream is not compared.
 
-Release 1.1
------------
+Position runs
+-------------
 
-Release 1.1's RTL, model, microcode and testbench are the patches in
-``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``,
-where it then writes the images and expected files afresh. Release 1.0's
-testbench runs unchanged on the patched RTL (``make eco-bench-release``),
-because a program that sets neither option gets release 1.0's results. The
-patched testbench reads its inputs from the folder that ``+cases=DIR``
-names and adds two runs, written from the interface specification:
+Release 1.1 added the position format options of ``CTL POS`` and two runs
+for them, written from the interface specification. Both are part of the
+testbench on the main line. A program that sets neither option gets release
+1.0's results, so the other runs were left as they were.
 
 .. list-table::
    :header-rows: 1
