@@ -1,7 +1,8 @@
 Interface specification
 =======================
 
-Zilinar-ENC serves twelve serial absolute encoders. Each channel runs a
+Zilinar-ENC serves sixteen serial absolute encoders, a motor-side and a
+load-side encoder for each of eight axes. Each channel runs a
 microcode program that drives the encoder's clock, enable and data lines,
 samples the returned data after the measured cable delay, checks its CRC and
 stores the result as a frame. Frames leave the engine on a 64-bit valid/ready
@@ -9,11 +10,12 @@ result stream. A register ring on its own clock loads programs and settings.
 
 This document specifies what is seen at the ports and in the registers. The
 block structure, floorplan and budgets are in the design plan. Values are for
-``CHANNELS`` = 3 channels per partition and four partitions, the value set
-after the first synthesis (see the design plan, section Sizing). Channel
-numbers are global (0 to 11) at the top and local (0 to 2) in a partition.
-The global number is 3 x partition + local channel. Widths that depend on
-``CHANNELS`` are given for this value.
+release 2.0, with ``CHANNELS`` = 4 channels per partition and four
+partitions. Channel numbers are global (0 to 15) at the top and local (0 to
+3) in a partition. The global number is 4 x partition + local channel, so
+``u_part1`` holds channels 4 to 7. Widths that depend on ``CHANNELS`` are
+given for this value. Releases 1.0 and 1.1 had three channels per partition,
+twelve in all.
 
 Clocks, resets and modes
 ------------------------
@@ -144,7 +146,7 @@ from the mean clock arrival at the registers.
      - the DMA accepts the beat
    * - ``irq_o``
      - out
-     - 12
+     - 16
      - ``clk``
      - 3.2 ns
      - interrupt per channel, level
@@ -174,16 +176,19 @@ from the mean clock arrival at the registers.
      - time base
    * - ``enc_clk_o``, ``enc_en_o``, ``enc_data_o``
      - out
-     - 12 each
+     - 16 each
      - ``clk``
      - 4.4 ns
      - encoder clock, transceiver enable, transmit data
    * - ``enc_data_i``
      - in
-     - 12
+     - 16
      - asynchronous
      -
      - encoder receive data
+
+Bit c of ``irq_o`` and of the four encoder ports belongs to global channel c,
+so bits 4p to 4p+3 connect to the partition ``u_part<p>``.
 
 Every output comes from a register. ``enc_clk_o`` is a register output timed
 as data against ``clk``.
@@ -191,9 +196,9 @@ as data against ``clk``.
 Partition ports
 ---------------
 
-``enc_part`` has the same encoder, ring and scan ports as the top, for its
-three channels, plus the ports below. Ring and scan enter on the west and leave
-on the east.
+``enc_part`` has the same encoder, ring and scan ports as the top, with the
+encoder ports four bits wide for its four channels, plus the ports below.
+Ring and scan enter on the west and leave on the east.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +213,7 @@ on the east.
      - partition number, tied at the top (``u_part0`` is 0)
    * - ``start_i``
      - in
-     - 3
+     - 4
      - one-cycle start pulse per channel
    * - ``tbase_i``
      - in
@@ -221,10 +226,10 @@ on the east.
    * - ``pos_valid_o``, ``pos_chan_o``, ``pos_data_o``
      - out
      - 1, 2, 48
-     - position of a good frame, sent at its commit
+     - position of a good frame, sent at its commit, with its local channel
    * - ``irq_o``
      - out
-     - 3
+     - 4
      - one-cycle pulse per channel from the ``IRQ`` instruction
 
 Every partition input except ``part_id``, ``enc_data_i`` and the clocks,
@@ -694,9 +699,9 @@ Store queue, frame buffer and frames
 
 Each channel owns a region of 128 words of the partition's frame buffer
 (words 128c to 128c+127), used as a circular buffer of frames, and a store
-queue of four entries. Words 384 to 511 are not used. Port A of the frame
-buffer serves the three queues round robin, one entry per cycle. Port B is read by the packer and by ring
-reads.
+queue of four entries. The four regions fill the 512 words, channel 3 taking
+words 384 to 511. Port A of the frame buffer serves the four queues round
+robin, one entry per cycle. Port B is read by the packer and by ring reads.
 
 A frame begins with a header word that the commit writes, followed by the
 words stored since the last commit. The first store of a frame (or a commit
@@ -742,10 +747,16 @@ Header word
 
 Result stream
    The packer takes committed frames one at a time, round robin over the
-   channels by frame, and sends a header beat and then the payload, two
-   words a beat, word 2k in bits 31 to 0 and word 2k+1 in bits 63 to 32. An
-   odd last word has 0 above it. ``res_last_o`` marks the frame's last beat
-   (the header beat when L = 0).
+   partition's four channels by frame. When the last beat of a frame has
+   been transferred on the partition's ``res_*`` port, it takes the next
+   frame from the first channel after the one just served, in the order 0,
+   1, 2, 3, 0, that has a committed frame. After ``rst_n`` the search starts
+   at channel 0. A channel's frames leave in ``SEQ`` order.
+
+   Each frame is a header beat followed by the payload, two words a beat,
+   word 2k in bits 31 to 0 and word 2k+1 in bits 63 to 32. An odd last word
+   has 0 above it. ``res_last_o`` marks the frame's last beat (the header
+   beat when L = 0).
 
    .. list-table::
       :header-rows: 1
@@ -787,7 +798,7 @@ Trigger unit
 Snapshot unit
    The unit keeps the last position of each channel from ``pos_*``. On the
    trigger named by ``SNAP_CTRL``, or a ring write of 1 to ``SNAP_CTRL[8]``,
-   it copies all twelve positions into ``SNAP_POS`` at once, loads
+   it copies all sixteen positions into ``SNAP_POS`` at once, loads
    ``SNAP_TS`` with the time base as for ``TRIG_TS`` and increments
    ``SNAP_SEQ``. A position arriving in the copy's cycle is not part of the
    copy. Software reads ``SNAP_SEQ`` before and after the position words and
@@ -795,15 +806,24 @@ Snapshot unit
    reads.
 
 Result merge
-   The merge takes frames from the four partitions round robin by frame,
-   through a two-beat skid buffer on each input, and drives ``res_*`` from
-   registers.
+   Each partition's result stream enters a two-beat skid buffer at the top.
+   The merge passes whole frames from the four buffers to ``res_*``, round
+   robin over the partitions by frame. When the last beat of a frame has
+   been transferred, it takes the next frame from the first partition after
+   the one just served, in the order 0, 1, 2, 3, 0, whose buffer holds a
+   beat. After ``rst_n`` the search starts at partition 0. From the header
+   beat to the last beat it takes beats of that partition only, and waits
+   while its buffer is empty, so the beats of a frame are consecutive on
+   ``res_*``. A partition whose buffer is full sees its ``res_ready_i`` at 0
+   until the merge takes one of its beats. ``res_*`` is driven from
+   registers and carries one beat a cycle while ``res_ready_i`` is 1.
 
 Interrupt unit
-   ``IRQ_STATUS[c]`` is set when the last beat of a frame of channel c is
-   transferred on the top's ``res_*`` port, or when the partition pulses
-   ``irq_o`` for c. Writing 1 to a bit clears it; a set in the same cycle
-   wins. ``irq_o[c]`` is ``IRQ_STATUS[c] & IRQ_ENABLE[c]``, from a register.
+   ``IRQ_STATUS[c]`` is set when the last beat of a frame of global channel
+   c is transferred on the top's ``res_*`` port, or when partition p pulses
+   its ``irq_o`` bit k, with c = 4p + k. Writing 1 to a bit clears it; a set
+   in the same cycle wins. ``irq_o[c]`` is ``IRQ_STATUS[c] & IRQ_ENABLE[c]``,
+   from a register.
 
 Register ring
 -------------
@@ -856,7 +876,7 @@ Broadcast
    A write to node 7 writes the same word into every channel of every
    partition, at the channel address that bits 9 to 0 give (bits 12 to 10
    are ignored). Each partition takes the broadcast off the ring, performs
-   its three writes, then sends the packet on, as a write if all were
+   its four writes, then sends the packet on, as a write if all were
    performed or as an error response if any channel refused. A partition
    passes an error response on unchanged, so it writes nothing. The top node
    turns the returned packet into exactly one response: a response if it is
@@ -870,6 +890,44 @@ Resets
 
 Address map
 ~~~~~~~~~~~
+
+Bits 15 to 13 of the address select the node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Addresses
+     - Target
+     - Global channels
+   * - 0
+     - 0x0000 to 0x1FFF
+     - the top (section Top registers)
+     -
+   * - 1
+     - 0x2000 to 0x3FFF
+     - ``u_part0``
+     - 0 to 3
+   * - 2
+     - 0x4000 to 0x5FFF
+     - ``u_part1``
+     - 4 to 7
+   * - 3
+     - 0x6000 to 0x7FFF
+     - ``u_part2``
+     - 8 to 11
+   * - 4
+     - 0x8000 to 0x9FFF
+     - ``u_part3``
+     - 12 to 15
+   * - 5, 6
+     - 0xA000 to 0xDFFF
+     - none, answered by the top node with an error response
+     -
+   * - 7
+     - 0xE000 to 0xFFFF
+     - broadcast write to every partition
+     - all
 
 Bits 12 to 0 of the address within a partition node:
 
@@ -896,8 +954,48 @@ Bits 12 to 0 of the address within a partition node:
      - read
 
 A match entry reads and writes as ``{7'b0, EN, TARGET[7:0], VALUE[15:0]}``.
-Channel field cc = 3 and any other address of a partition node is unmapped.
-The broadcast writes channels 0 to 2 of every partition.
+``PART_INFO`` reads 0x40 + ``part_id``. Every value of cc is a channel.
+Space 11 (``0 cc 11 rrrrrrrr``) and every address of a partition node that
+the table does not list are unmapped.
+
+With B = 0x2000 x node for the partition's node, a channel's words lie at
+these addresses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Local channel
+     - Instruction memory, words 0 to 255
+     - Registers 0x00 to 0x14
+     - Match entries 0 to 15
+     - Frame buffer region
+   * - 0
+     - B + 0x000 to B + 0x0FF
+     - B + 0x100 to B + 0x114
+     - B + 0x200 to B + 0x20F
+     - B + 0x1200 to B + 0x127F (words 0 to 127)
+   * - 1
+     - B + 0x400 to B + 0x4FF
+     - B + 0x500 to B + 0x514
+     - B + 0x600 to B + 0x60F
+     - B + 0x1280 to B + 0x12FF (words 128 to 255)
+   * - 2
+     - B + 0x800 to B + 0x8FF
+     - B + 0x900 to B + 0x914
+     - B + 0xA00 to B + 0xA0F
+     - B + 0x1300 to B + 0x137F (words 256 to 383)
+   * - 3
+     - B + 0xC00 to B + 0xCFF
+     - B + 0xD00 to B + 0xD14
+     - B + 0xE00 to B + 0xE0F
+     - B + 0x1380 to B + 0x13FF (words 384 to 511)
+
+``PART_INFO`` is at B + 0x1000. For example, ``DELAY`` of global channel 13
+(local channel 1 of ``u_part3``, node 4) is at 0x8000 + 0x500 + 0x03 =
+0x8503, and word 5 of that channel's frame buffer region is at 0x8000 +
+0x1280 + 5 = 0x9285. A broadcast ignores cc, so 0xE000 + a writes program
+word a, 0xE100 + r register r and 0xE200 + i match entry i of all sixteen
+channels.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -1013,15 +1111,15 @@ Node 0, all resetting to 0 except ``ID``.
    * - 0x004
      - ``IRQ_STATUS``
      - read, write 1 to clear
-     - 11 to 0
+     - 15 to 0, bit c for global channel c
    * - 0x005
      - ``IRQ_ENABLE``
      - read, write
-     - 11 to 0
+     - 15 to 0
    * - 0x006
      - ``START_NOW``
      - write
-     - bit c sends a ``start_i`` pulse to channel c; reads as 0
+     - bit c (15 to 0) sends a ``start_i`` pulse to channel c; reads as 0
    * - 0x010 + k
      - ``TRIG_TS[k]``
      - read
@@ -1029,11 +1127,11 @@ Node 0, all resetting to 0 except ``ID``.
    * - 0x020 + c
      - ``START_SEL[c]``
      - read, write
-     - 3 enable, 2 to 0 trigger, c = 0 to 11
+     - 3 enable, 2 to 0 trigger, c = 0 to 15 (0x020 to 0x02F)
    * - 0x040 + 2c
      - ``SNAP_POS[c]`` low
      - read
-     - 31 to 0
+     - 31 to 0, c = 0 to 15 (0x040 to 0x05F with the high words)
    * - 0x041 + 2c
      - ``SNAP_POS[c]`` high
      - read
@@ -1068,6 +1166,13 @@ Requests meeting on one resource
    * - stores of all channels of a partition in one cycle
      - queued per channel and written round robin, none lost within the
        burst limit
+   * - committed frames of several channels of a partition
+     - sent one frame at a time, from the first channel with a frame after
+       the one served last; the order between channels is free, each
+       channel's frames keep their ``SEQ`` order
+   * - frames of several partitions at the top
+     - sent whole, from the first partition with a beat waiting after the
+       one served last; the order between partitions is free
    * - a stop with entries queued
      - the entries are written first, then the stop rewinds an open frame
    * - port A write and a ring read of the same frame-buffer word

@@ -2,14 +2,13 @@ Design plan
 ===========
 
 Zilinar-ENC is the serial absolute-encoder interface engine of a servo-drive
-MCU. It serves twelve encoder channels, enough for six axes with a
-motor-side and a load-side encoder each, or for eight axes of which four
-also have a load-side encoder. It runs BiSS-C, EnDat 2.2, SSI and
+MCU. It serves sixteen encoder channels, a motor-side and a load-side
+encoder for each of eight axes. It runs BiSS-C, EnDat 2.2, SSI and
 asynchronous protocols at up to 16 Mbit/s from microcode. The engine is
 closed on IHP SG13G2 at a core clock of 125 MHz with the product's
 restricted cell list.
 
-It is built as four identical hardened partitions of three channels each,
+It is built as four identical hardened partitions of four channels each,
 placed side by side along the south edge, and a top level that holds the
 shared logic in a strip to the north of them. What is seen at the ports and
 in the registers is given in the interface specification. This document
@@ -29,19 +28,20 @@ Levels
    * - ``enc_part``
      - ``u_part0`` to ``u_part3``, west to east
      - ``CHANNELS`` channels, frame buffer, store queues, packer, ring node
-     - 3 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 1 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 1 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
    * - ``enc_top``
      - 1
      - trigger, snapshot, result merge and interrupt units, top ring node
      - the four partitions
 
 ``CHANNELS`` in the package ``enc_pkg`` is the number of channels in a
-partition. It was planned as 4, with values from 2 to 4 accepted, and is 3
-since the first synthesis (section Sizing). No instance overrides it. The
-engine serves 4 x ``CHANNELS`` = 12 channels, and the figures below are for
-``CHANNELS`` = 3. A global channel number is 3 x partition + local channel,
-so the engine's encoder ports and ``irq_o`` are 12 bits wide, three bits for
-each partition.
+partition, and no instance overrides it. Release 2.0 sets it to 4, so the
+engine serves 4 x ``CHANNELS`` = 16 channels and each partition holds five
+SRAMs, 20 in all. Releases 1.0 and 1.1 had ``CHANNELS`` = 3 (twelve
+channels) and are built from their own commits. A global channel number is
+4 x partition + local channel, so the engine's encoder ports and ``irq_o``
+are 16 bits wide, four bits for each partition. The figures below are for
+``CHANNELS`` = 4.
 
 Each level is signed off separately. The partition is hardened once and
 placed four times, with ``part_id`` tied at the top to give each copy its
@@ -153,16 +153,20 @@ Frame buffer and store queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Port A of the 512 x 32 frame buffer writes and port B reads. Channel c owns
-words 128c to 128c+127 as a circular buffer of frames, and words 384 to 511
-are not used. Each channel has a four-entry store queue, and the port A
+words 128c to 128c+127 as a circular buffer of frames, so the four regions
+fill the macro. Each channel has a four-entry store queue, and the port A
 arbiter serves the queues round robin, one entry a cycle. A store does not
 stall the sequencer.
 
-Port A sustains one word a cycle, which is one store every third cycle for
-each of the three channels. The queues absorb the bursts of the channels
+Port A sustains one word a cycle, which is one store every fourth cycle for
+each of the four channels. The queues absorb the bursts of the channels
 started by the same trigger. The burst limit for programs, which makes this
 lossless, is given in the interface specification (section Store queue,
-frame buffer and frames).
+frame buffer and frames). At four channels the limit takes all of port A.
+Four channels storing in lockstep at the limit push 16 entries in 16
+cycles, and the channel that the arbiter reaches last holds four entries, a
+full queue, when its first one is written. Nothing is lost, but the limit
+leaves no slack.
 
 A frame commit enters the queue behind the frame's words, so the packer does
 not see a frame whose words are not yet written. A stop also enters the
@@ -181,12 +185,114 @@ Result packer
 ~~~~~~~~~~~~~
 
 The packer reads committed frames on port B, one channel at a time, round
-robin by frame, and sends a header beat and the payload, two words a beat,
-on ``res_*``. Port B data is registered at the macro's pins with no logic
-before the register. The packer reads only committed frames, so port A does
-not write a word that the packer is reading. A ring read of the frame buffer
-also uses port B, and waits one cycle when port A writes the same address,
-because the macro has no collision handling.
+robin over the four channels by frame, and sends a header beat and the
+payload, two words a beat, on ``res_*``. Port B data is registered at the
+macro's pins with no logic before the register. The packer reads only
+committed frames, so port A does not write a word that the packer is
+reading. A ring read of the frame buffer also uses port B, and waits one
+cycle when port A writes the same address, because the macro has no
+collision handling.
+
+The packer keeps one port B read in flight. A read spends a cycle on the
+registered pins, a cycle in the macro and a cycle in the data register, and
+the next read is issued in the cycle after the word has been used, so reads
+are four cycles apart. A frame of L words is L + 1 reads (header word
+first), or 4L + 4 cycles. Releasing the frame after its last beat and
+choosing the next channel add 3 cycles, so a frame takes the packer 4L + 7
+cycles while its ``res_ready_i`` stays 1.
+
+Rate at sixteen channels
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each protocol program of the microcode stores four words a frame (the
+start time stamp, the position, the last ``RX`` word and the end time
+stamp) and then commits. A frame is therefore a header beat and two payload
+beats on ``res_*``, and five reads on port B. A frame whose encoder did not
+answer stores only its start time stamp, which gives two beats and two
+reads.
+
+The frame period is set by the line time at 16 Mbit/s (``RATE`` = 0x4189,
+7.8125 cycles a bit) and the program's own instructions around it. It is
+shortest with no cable delay and with a trigger already pending when the
+program returns to its ``wait trig``. The reference model gives these
+periods: with each program on one channel of a ``System`` in
+``model/enc_model.py``, no cable delay, ``DELAY`` at 5 (3 for the
+asynchronous program) and a rising edge on ``trig_i[0]`` every 8 cycles, the
+start stamps of consecutive frames lie the cycles below apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Line time of a frame
+     - Shortest period
+     - Beats
+     - Port B reads
+   * - BiSS-C
+     - 38 clock periods, 297 cycles
+     - 329 cycles (2.63 us)
+     - 3
+     - 5
+   * - EnDat 2.2
+     - 43 clock periods, 336 cycles
+     - 371 cycles (2.97 us)
+     - 3
+     - 5
+   * - SSI
+     - 25 clock periods, 195 cycles
+     - 226 cycles (1.81 us)
+     - 3
+     - 5
+   * - asynchronous (8 cycles a bit, 15.6 Mbit/s)
+     - 10-bit request, then the answer from 88 cycles after the request
+       began (the model's encoder), six 10-bit characters, 568 cycles
+     - 596 cycles (4.77 us)
+     - 3
+     - 5
+
+The worst case is all sixteen channels running SSI, with ``res_ready_i``
+held at 1. A channel then sends 125 MHz / 226 = 553,000 frames a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Needed
+     - Available
+     - Load
+   * - top's ``res_*``, one beat a cycle
+     - 16 x 3 = 48 beats in 226 cycles, 26.5 million beats/s
+     - 125 million beats/s
+     - 21%
+   * - a partition's port B, one read a cycle
+     - 4 x 5 = 20 reads in 226 cycles, 11.1 million reads/s
+     - 125 million reads/s
+     - 9%
+   * - a partition's packer, 4L + 7 = 23 cycles a frame
+     - 4 x 3 = 12 beats in 226 cycles, 6.6 million beats/s
+     - 3 beats in 23 cycles, 16.3 million beats/s
+     - 41%
+   * - the top's merge, fed by four packers
+     - 48 beats in 226 cycles, 26.5 million beats/s
+     - 4 x 16.3 = 65.2 million beats/s
+     - 41%
+
+The packer sets the limit. It spends 4 x 23 = 92 of every 226 cycles on
+its four channels, a margin of 226 / 92 = 2.46 at the worst case. The merge
+holds ``res_*`` for one partition from a frame's header beat to its last
+beat and so cannot run faster than the packers feed it, but it adds no
+limit of its own, because four packers deliver at most 12 beats in 23
+cycles, about half of what ``res_*`` carries. When one trigger starts all
+sixteen channels, their frames commit together. Port A writes a
+partition's 16 entries in 16 cycles and the packer sends its four frames in
+4 x 23 = 92 cycles, so the last frame leaves the top about 110 cycles after
+the commits, long before the next ones. A program of any other shape keeps
+up while the sum of (4L + 7) / period over a partition's four channels, with
+L its words a frame and the period in cycles, stays below 1.
+
+The testbench's sustained workload triggers every 1,000 cycles with the
+four protocols mixed, so it does not run this worst case. The figures
+above are derived from the RTL's cycle counts.
 
 Instruction memory access
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,12 +437,15 @@ to ``u_part3`` to ``scan_out[k]``. A partition stitches its chains west to
 east by placement, keeps consecutive flops on one clock leaf to avoid hold
 repair, and never ends a chain on a synchronizer's first stage.
 
-The chain lengths follow from the register counts of synthesis (section
-Sizing), with about 160 registers of each level on ``ring_clk``. A partition
-then has about 4,770 flops on ``clk`` and the top about 2,300. A ``clk``
-chain through the whole engine is about 2,300 / 7 + 4 x 4,770 / 7 = 330 +
-2,730 = 3,060 flops, which takes 153 us to load at 20 MHz (estimate). Chain
-7 is about 5 x 160 = 800 flops.
+The chain lengths follow from the register counts of synthesis, with about
+160 registers of each level on ``ring_clk``. The first synthesis at four
+channels gave 6,341 registers in a partition and 2,885 in the top (run
+record First synthesis of the full RTL), so a partition has about 6,180
+flops on ``clk`` and the top about 2,725. A ``clk`` chain through the whole
+engine is about 2,725 / 7 + 4 x 6,180 / 7 = 390 + 3,530 = 3,920 flops, which
+takes 196 us to load at 20 MHz (estimate). Chain 7 is about 5 x 160 = 800
+flops. Registers that the partition gives up in area recovery shorten the
+chains in proportion.
 
 Sizing
 ------
@@ -750,11 +859,12 @@ uncertainty. The longest delay cell left in the list,
 0.24 to 0.29 ns at fast for small loads, so one per input is enough at both
 corners.
 
-A partition has 3 x (8 + 32 + 3) + (9 + 32 + 2) + (9 + 2) = 183 functional
+A partition has 4 x (8 + 32 + 3) + (9 + 32 + 2) + (9 + 2) = 226 functional
 SRAM inputs (address, data and enables, with write masks and BIST tied).
-One delay cell each is 183 x 16.33 = 2,990 um2, or 0.48% of the
-627,300 um2 cell budget. The 2% limit is 12,550 um2 (about 770 delay cells),
-which leaves about 9,500 um2 for synchronizer and scan paths.
+One delay cell each is 226 x 16.33 = 3,690 um2, or 0.6% of a cell budget of
+about 620,000 um2 (section Area). The 2% limit is about 12,400 um2 (about
+760 delay cells), which leaves about 8,700 um2 for synchronizer and scan
+paths.
 
 On ``A_ADDR`` the delay goes on the short data legs ahead of the next-address
 mux (branch target, incremented and held address), whose maximum delay is

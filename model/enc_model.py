@@ -799,7 +799,7 @@ def ring_packet(kind, address, data=0):
 
 def channel_address(part, local, space, offset):
     # space 0 instruction memory, 1 registers, 2 match entries
-    return ((part + 1) << 13) | (local << 11) | (space << 8) | (offset & 0xFF)
+    return ((part + 1) << 13) | (local << 10) | (space << 8) | (offset & 0xFF)
 
 
 def frame_buffer_address(part, word):
