@@ -234,14 +234,12 @@
   endtask
 
   // a frame of no words, the open-frame condition, and a frame read back over the ring
-  task automatic frames_small();
+  task automatic frames_small(input int channel);
     logic [31:0] words[$];
     logic [31:0] stored[$];
-    int channel;
     bit ok;
 
     fresh_core();
-    channel = 1;
     words = '{
       branch(C_OPEN, 4),
       store(S_IMM, 16'h00A1),
@@ -282,7 +280,9 @@
   endtask
 
   task automatic test_frames();
-    frames_small();
+    // also the last local channel, whose region ends the frame buffer
+    frames_small(1);
+    frames_small(CHANNELS - 1);
     frames_trigger_start();
     frames_model_burst();
     frames_stop_with_queue();

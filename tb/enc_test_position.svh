@@ -33,6 +33,10 @@
   localparam int POSITION_FIRST = 6;
   localparam int POSITION_STRIDE = 7;
 
+  // A round takes 64 bits at 16 cycles, then every frame of a partition
+  // through its packer one at a time, at release 1.1's 11 cycles a frame.
+  localparam int POSITION_WAIT = 64 * 16 + 2 * POSITION_CASES * PART_CHANNELS * 11;
+
   function automatic logic [63:0] position_pattern(input int channel, input int round);
     logic [63:0] value;
     value = 64'h9E37_79B9_7F4A_7C15 * 64'(2 * channel + round + 1);
@@ -82,7 +86,7 @@
         pattern_encoder(c, position_pattern(c, round), 64);
         results.forget(c);
       end
-      start_all_and_wait(2500, 2 * POSITION_CASES);
+      start_all_and_wait(POSITION_WAIT, 2 * POSITION_CASES);
       cycles(20);
 
       for (int c = 0; c < CHANNELS; c++) begin

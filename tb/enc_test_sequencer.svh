@@ -441,14 +441,21 @@
       wait_for(EV_IDLE),
       stop()
     };
+    // The idle level starts low whatever ran on the channel before, so SET
+    // LINECFG raises enc_clk_o once before the start. That edge launches nothing.
+    set_reg(channel, REG_LINECFG, 32'h0);
     load_program(channel, words);
     fork
       start_channel(channel);
-      for (int k = 0; k < 32; k++) begin
+      begin
         @(posedge enc_clk[channel]);
-        @(posedge clk);
-        @(negedge clk);
-        sent[31 - k] = enc_data_out[channel];
+        check(enc_en[channel] === 1'b0, "transmit: enc_clk_o did not rise to the idle level of SET LINECFG before the start");
+        for (int k = 0; k < 32; k++) begin
+          @(posedge enc_clk[channel]);
+          @(posedge clk);
+          @(negedge clk);
+          sent[31 - k] = enc_data_out[channel];
+        end
       end
     join
     check(sent == 32'hA5C3_0FF0, $sformatf("transmit: enc_data_o carried %h after the launch edges", sent));

@@ -172,7 +172,7 @@
   endtask
 
   // every channel started by one trigger commits its position in the same
-  // cycle, so each partition sends three positions in turn
+  // cycle, so each partition sends the positions of all its channels in turn
   task automatic snapshot_lockstep();
     logic [31:0] words[$];
     logic [31:0] stamp;
