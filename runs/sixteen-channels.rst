@@ -1,0 +1,165 @@
+Bring-up at sixteen channels
+============================
+
+Release 1.1's RTL, model, microcode and testbench were merged from its
+patches into the main line, and ``CHANNELS`` was set to 4 in ``enc_pkg``
+and in the model (commit ``671e4af``). The testbench was then built as a
+new user would build it and run with ``make bench``. The design check and
+ten of the twelve runs passed, and two failed:
+
+.. code-block:: text
+
+   test=sequencer: FAIL (1 errors, first: transmit: enc_data_o carried 52e187f8 after the launch edges)
+   test=position: FAIL (2 errors, first: channel 0 delivered 34 of 44 frames)
+
+Both are faults of the testbench, and the RTL is unchanged. With a copy of
+the RTL at ``CHANNELS`` = 3 both runs pass, before and after the fix, so
+both come from the channel count and not from the merged position logic.
+
+Sequencer run
+-------------
+
+The transmit case runs on channel ``CHANNELS - 4``. With twelve channels
+that was channel 8, which an earlier case had left with its encoder clock
+idling high. With sixteen it is channel 12, which no earlier case touches,
+so its ``LINECFG`` is still 0 and ``enc_clk_o[12]`` idles low. The
+program's ``SET LINECFG`` with IDLE = 1 raises ``enc_clk_o[12]`` at edge
+90586, 11 cycles before the clock generator starts at edge 90597. The
+testbench took that rise as the first launch edge and collected 0xA5C30FF0
+shifted right by one bit, 0x52E187F8.
+
+The interface specification (Line unit, Clock generator) says that
+``enc_clk_o`` shows the idle level whenever the generator is idle, so the
+RTL is right. The case now writes ``LINECFG`` = 0 over the ring before the
+program is loaded, requires the first rise of the clock to come while
+``enc_en_o`` is still low, and compares the 32 launch edges after it as
+before. The case then behaves the same on any channel.
+
+Position run
+------------
+
+Every frame of both rounds arrived later with the right content, and no
+channel overflowed. A partition's packer sends one committed frame at a
+time (Interface specification, Result stream). A round gives a partition
+2 x 22 frames a channel, 132 with three channels and 176 with four, at
+about 10.7 cycles a frame with ``res_ready_i`` high 70% of the time.
+Channel 0's last frame came at cycle 2435 with twelve channels and at 2903
+with sixteen, against the testbench's own wait of 2500 cycles. The
+specification sets no delivery deadline, so the wait is now
+64 x 16 + 2 x 22 x ``PART_CHANNELS`` x 11 cycles: 2960 at four channels and
+2476 at three, where the 11 cycles a frame are release 1.1's own allowance,
+(2500 - 1024) / 132, rounded down.
+
+Testbench diff
+--------------
+
+The diff against release 1.1's testbench has seven hunks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Reason
+   * - ``tb/enc_test_sequencer.svh``
+     - idle level set to 0 before the transmit program, and the first
+       clock rise checked against ``enc_en_o``
+     - Line unit, Clock generator
+   * - ``tb/enc_test_position.svh`` (two hunks)
+     - ``POSITION_WAIT`` in place of 2500, scaled by the channels of a
+       partition
+     - Result stream (one frame at a time per partition)
+   * - ``tests/cases/tb/workload_flipped_bit.exp``
+     - rebuilt from the sixteen-channel ``workload.exp`` with the same
+       single bit flipped (channel 4, SEQ 3, word 1, bit 0)
+     - the old file held twelve-channel expectations, so the bad case
+       failed on 93 unrelated differences; it now fails on that word alone
+   * - ``tb/enc_test_frames.svh`` (two hunks)
+     - the small-frames case takes the channel as an argument and also
+       runs on channel 15
+     - Frame buffer (words 384 to 511 belong to local channel 3, which no
+       ring read had reached)
+   * - ``tb/enc_test_snapshot.svh``
+     - a comment no longer gives the number of positions a partition sends
+     - comment only
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+     - Time after (s)
+   * - ``smoke``
+     - pass
+     - pass
+     - 0.09
+   * - ``ring``
+     - pass
+     - pass
+     - 1.69
+   * - ``resets``, and from a random start
+     - pass
+     - pass
+     - 1.81, 2.14
+   * - ``sequencer``
+     - fail (transmit 52e187f8)
+     - pass
+     - 2.64
+   * - ``latency``
+     - pass, 5 cycles
+     - pass, 5 cycles
+     - 0.85
+   * - ``frames``
+     - pass
+     - pass
+     - 0.80
+   * - ``snapshot``
+     - pass
+     - pass
+     - 2.43
+   * - ``workload``
+     - pass, 0 lost cycles, line rate 100%
+     - pass, 0 lost cycles, line rate 100%
+     - 1.05
+   * - ``control``
+     - pass
+     - pass
+     - 8.47
+   * - ``position``
+     - fail (34 of 44 frames)
+     - pass
+     - 1.53
+   * - ``protocols``
+     - pass
+     - pass
+     - 0.92
+
+The twelve runs take 24.4 s one after another, against the 40 s budget.
+``make bench-bad`` catches every bad case, each for its intended reason
+after the change. The four-state runs (``make bench-four-state``: smoke from
+random and from unknown values, resets from random values) pass at sixteen
+channels on the RTL of ``671e4af``.
+
+Left as they are
+----------------
+
+- The CRC and position width cases of the control run step by 12 per
+  channel. At sixteen channels they still reach every width, with some
+  repeated.
+- The latency run's input phase sweep, 0.25 + 0.5c ns over the channels,
+  now covers 0.25 to 7.75 ns, the whole cycle.
+
+Weak or unchecked
+-----------------
+
+- The testbench takes the channel count from ``enc_pkg``, so a wrong
+  ``CHANNELS`` in the RTL would not show in it.
+- The position run's wait is a throughput check of the packers that the
+  specification does not state, with 57 cycles (2%) to spare at sixteen
+  channels.
+- The 33 snapshot reads between triggers 3,000 cycles apart were not timed,
+  though a trigger raised late fails the run.
