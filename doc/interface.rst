@@ -233,8 +233,10 @@ Ring and scan enter on the west and leave on the east.
      - one-cycle pulse per channel from the ``IRQ`` instruction
 
 Every partition input except ``part_id``, ``enc_data_i`` and the clocks,
-resets and scan ports is registered on entry, and every output comes from a
-register.
+resets and scan ports reaches a register in the cycle it is sampled.
+``ring_in_*`` and ``res_ready_i`` pass through their decoding and handshake
+logic on the way, and the others go straight to a register. Every output
+comes from a register.
 
 Channel
 -------
@@ -1177,6 +1179,9 @@ Requests meeting on one resource
      - the entries are written first, then the stop rewinds an open frame
    * - port A write and a ring read of the same frame-buffer word
      - the ring read waits one cycle
+   * - a ring read of the frame buffer while the packer's read is out
+     - the ring read waits until the packer's read has left the macro, at
+       most 3 cycles, and the packer starts no read while a ring read waits
    * - positions of several channels committed together
      - sent in turn, lowest channel first, one a cycle
    * - a snapshot copy and a new position in the same cycle
