@@ -1,5 +1,5 @@
-Rebuild of release 1.1 from its commit
-======================================
+Rebuilds of releases 1.0 and 1.1 from their commits
+===================================================
 
 Release 1.1's sources left the main line when release 2.0's development
 began, so release 1.1 is now built from its own commit. The rebuild was run
@@ -35,3 +35,17 @@ the release run's only in their ``*DATE`` line, and the GDS files in their
 time stamps. The Liberty views, LEF abstracts, SDC files, the pin order and
 the cell list have the release's checksums. The sign-off command was not
 run on this build.
+
+Release 1.0 was rebuilt the same way with ``make build-release-1.0``,
+which runs commit ``9e454ea``'s ``make final handoff`` on 8 threads and
+checks ``runs/release-1.0.sha256``:
+
+.. code-block:: text
+
+   release 1.0 at 9e454ea Closure run of both levels at 5faf635: SIGNOFF PASS
+   make final handoff: 2 minutes
+   build/flow/enc_part/final.def: OK
+   build/flow/enc_part/final.v: OK
+   build/flow/enc_top/final.def: OK
+   build/flow/enc_top/final.v: OK
+   PASS release 1.0 rebuilt with its release checksums
