@@ -1,0 +1,764 @@
+Area plan for sixteen channels
+==============================
+
+At sixteen channels a partition holds four 256 x 32 program memories and
+the 512 x 32 frame buffer beside the logic of four channels, the frame
+buffer control, the packer and the ring node. The outline is fixed by the
+locked goals (``signoff/enc_top.limits.toml`` and
+``signoff/enc_part.limits.toml``), a top die of at most 7,000,000 um2 and a
+partition die of at most 1,510,000 um2, and the partition closes at 66%
+utilization, counted as standard cells and macros over the core. The trial
+synthesis of the RTL at sixteen channels (run record
+``runs/trial-synthesis-16.rst``) puts the routed partition 25% above what
+that outline holds. The changes below bring it within the outline without
+cutting a function, the line rate of all sixteen channels at 16 Mbit/s, the
+one-cycle branch path or the bound of six cycles from pin to branch. The
+RTL is not changed here.
+
+Outline
+-------
+
+Top
+~~~
+
+The four partitions stand side by side 30 um above the south edge, with
+plain 30 um channels between them and 30 um margins at the west and east
+edges. The top's own logic fills a strip along the north edge above a
+30 um channel over the partitions. For partitions w wide and h tall the die
+is
+
+   W = 30 + 4w + 3 x 30 + 30 = 4w + 150, rounded up to the 0.48 um site,
+
+   H = 30 + h + 30 + strip, with the strip in whole 3.78 um rows.
+
+The strip is sized from the top's cells. Routed, they come to about
+311,075 um2 (run record, section Growth to the routed layout). The strip's
+rows span the core, 4.8 um inside each edge. At W = 4,472.16 um they are
+4,462.56 um long, and at 66% the cells need
+
+   311,075 / (0.66 x 3.78 x 4,462.56) = 27.9, so 28 rows (105.84 um).
+
+The first row lies 0.48 um above the channel, on the row grid, and the core
+ends 7.56 um below the north edge. At the height that results, 1,564.92 um,
+a top of three to one would need 4,695 um of width and 7.35 mm2. Three to
+one fits within 7 mm2 only with partitions 1.22 times as tall as wide
+(1,108.32 x 1,353.24 um, top 4,583.52 x 1,527.12 um), which leaves
+2,100 um2 less for the partition's cells. Over partition shapes from 1.15
+to 1.40 the cell budget stays between 620,700 and 623,700 um2, because the
+two goals set it and not the shape. The partition therefore keeps its shape
+of about 1.3, and the top comes out 2.86 times as wide as tall.
+
+Partition
+~~~~~~~~~
+
+The die is the core with 5.28 um at the west and east edges and 7.56 um at
+the south and north edges for the pins, as in release 1.0
+(``flow/enc_part/setup.tcl``), which keeps the die on the site and row
+grid. The largest core that meets both goals, with the partition between
+1.25 and 1.35 times as tall as wide and the top's cells at most 66% of the
+strip, is 2,229 sites by 364 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Goal (um2)
+   * - partition core, 2,229 sites by 364 rows
+     - 1,069.92
+     - 1,375.92
+     - 1,472,124
+     -
+   * - partition die, 1.287 times as tall as wide
+     - 1,080.48
+     - 1,391.04
+     - 1,502,991
+     - 1,510,000
+   * - top die, 2.86 times as wide as tall
+     - 4,472.16
+     - 1,564.92
+     - 6,998,573
+     - 7,000,000
+   * - strip, 28 rows
+     - 4,462.56
+     - 105.84
+     - 472,317
+     -
+
+The top's die is 1,427 um2 short of its goal, and one more row in the
+partition or the strip would break it. In the terms of the top's floorplan
+script the strip is 113.88 um from the channel over the partitions to the
+north edge. Release 1.0's 110 um would give it 27 rows, with the top's
+cells at 68.3%. A taller partition of 2,218 sites by 366 rows
+(1,075.20 x 1,398.60 um, 1.30) holds 517 um2 more of cells, but within the
+top's goal it leaves 28 strip rows with the top's cells at 66.2%.
+
+The macro areas come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Per partition (um2)
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 49,488
+     - 4 x 49,488 = 197,954
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 150,650
+     - 150,650
+
+At 66% the core holds
+
+   0.66 x 1,472,124 - 348,604 = 622,998 um2
+
+of standard cells after routing, scan flops, clock tree, repair, hold and
+tie cells included. The macros fit as the floorplan places them. Each
+column of two memories, turned R90 on the west edge and R270 on the east,
+is 2 x 416.64 + 10 = 843.28 um tall, and the frame buffer in the north-east
+corner leaves 1,375.92 - 843.28 - 219.77 = 312.87 um above the east
+column. Between the columns, with 20 um keep-outs, the logic has
+1,069.92 - 2 x 118.78 - 2 x 20 = 792.36 um of width. The 166 north pins
+share the 349 um west of the frame buffer, 2.1 um apart.
+
+Estimate and shares
+-------------------
+
+The routed partition is estimated as its synthesized area, plus 14.5 um2
+for each register that becomes a scan flop, plus 8.57% of the synthesized
+area for the clock tree, repair, hold and tie cells, which is what release
+1.0 added between its synthesis and its routed layout (run record). For the
+trial synthesis that is 781,221 um2, 158,223 um2 over the budget.
+
+Each unit's share of the budget is taken in proportion to its own estimate,
+79.75% of it, and every unit starts 25% over. The units are those of the run
+record, whose figures come from a synthesis with the modules kept, scaled
+to the flat total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, whole partition
+     - Registers
+     - Synthesized (um2)
+     - Routed estimate (um2)
+     - Share (um2)
+     - Gap (um2)
+   * - sequencers
+     - 1,272
+     - 145,765
+     - 175,256
+     - 139,761
+     - 35,495
+   * - line units
+     - 664
+     - 51,647
+     - 65,190
+     - 51,987
+     - 13,203
+   * - CRC units
+     - 132
+     - 23,944
+     - 27,672
+     - 22,068
+     - 5,604
+   * - match tables
+     - 1,716
+     - 204,224
+     - 244,584
+     - 195,047
+     - 49,537
+   * - channel registers
+     - 780
+     - 76,904
+     - 94,042
+     - 74,995
+     - 19,047
+   * - frame buffer control
+     - 1,105
+     - 94,442
+     - 117,622
+     - 93,800
+     - 23,822
+   * - packer
+     - 256
+     - 18,914
+     - 24,060
+     - 19,187
+     - 4,873
+   * - ring node
+     - 279
+     - 21,670
+     - 27,357
+     - 21,816
+     - 5,541
+   * - partition's own logic
+     - 52
+     - 4,354
+     - 5,438
+     - 4,337
+     - 1,101
+   * - partition
+     - 6,256
+     - 641,864
+     - 781,221
+     - 622,998
+     - 158,223
+
+The top's cells, 311,075 um2, fill its 28 strip rows to 65.9%, and the top
+has no gap. It gains a little from the change to the ring's crossing below,
+which its ring node shares.
+
+Recovery
+--------
+
+Most of the excess lies in registers that are written rarely and held in
+every other cycle, in copies of registers that another unit already holds,
+and in a match table that compares three times where one compare serves.
+A held register costs its flop and the multiplexer leg that keeps its
+value. Where a bank of such registers is loaded by one enable, the plan
+puts it behind a clock gate of its own (``enc_clock_gate``, on
+``sg13g2_slgcp_1``, 30.8 um2, forced on by ``scan_en`` like the channels'
+gates), and its registers load their data with no hold leg. The kit has no
+memory small enough for these banks (its smallest two-port memory,
+64 x 32, is 52,621 um2), the match table compares all its entries in every
+cycle, and the cell list has no latch, so the banks stay flops.
+
+Every change below was synthesized on a copy of the RTL, flat, with the
+flow's library, cell list, constraints and register rules, and with three
+seeds, because a seed moves the partition by up to 0.7% of its area and a
+path's slack by up to 0.9 ns. The changes were applied one after another in
+the order of the table in section Total, and each saving is the mean change
+in synthesized area times 1.0857 plus 14.5 um2 for each register removed.
+Only the change to the scan chains (T1) and the tie cells are arithmetic.
+
+Sequencer
+~~~~~~~~~
+
+Every register of the sequencer is state that the specification names or
+a condition that the branch path takes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers, one channel
+     - Bits
+     - Needed for
+   * - ``ir``
+     - 32
+     - IR
+   * - ``last_addr``, ``pc``
+     - 16
+     - the fetch address held in a wait, ``STATUS.PC``
+   * - ``running``, ``fetch_valid``, ``ir_valid``
+     - 3
+     - the fetch state
+   * - ``r[0]`` to ``r[3]``, ``r_zero``, ``r_one``
+     - 72
+     - ``R0`` to ``R3``, their zero conditions and ``DJNZ``
+   * - ``timer``, ``timer_zero``
+     - 17
+     - ``TIMER`` and its condition
+   * - ``tx``, ``rx``
+     - 96
+     - ``TX``, ``RX``
+   * - ``ts``, ``pos``
+     - 80
+     - ``TS``, ``POS``
+   * - ``trig``, ``irq``
+     - 2
+     - ``TRIG``, the ``IRQ`` pulse
+
+The multiplexers are the hold legs of ``ir``, ``r``, ``tx``, ``rx``,
+``ts`` and ``pos``, the nine-source ``STORE`` mux of 32 bits, and the
+position format logic (a 48-bit prefix parity, a 48-bit shifter and the
+Gray decode), which synthesizes to about 7,400 um2 a channel. The format
+logic finishes in the cycle of ``CTL POS``, and channels started by one
+trigger run ``CTL POS`` in the same cycle. Each channel therefore keeps its
+own.
+
+S1 puts ``ir``, each of ``r[0]`` to ``r[3]`` with its two flags, ``ts``,
+``pos``, ``rx`` and each half of ``tx`` behind a clock gate, ten gates a
+channel. ``ir`` then loads the memory's output with no logic in between.
+``timer`` keeps its multiplexer, since it changes in every cycle while it
+counts.
+
+Line unit
+~~~~~~~~~
+
+The line unit holds the synchronizer (2 bits), ``rx_last``, the generator's
+``active``, ``armed``, ``level`` and ``virtual_clock``, ``phase`` (16),
+``edges_left`` (9), ``gen_idle``, the three pin registers, ``tick``,
+``launch`` and the delay line ``edge_line`` (128). All are needed. The
+delay line keeps one bit for each cycle of the 128-cycle span, and a list of
+edge times would take more bits, because a program may restart the
+generator and make sample edges a cycle apart. Beside the 128-way tap, the
+line has an AND on every stage that empties it while the channel is
+stopped.
+
+L1 lets the line run and drops ticks of edges made before the start by an
+8-bit count of cycles since the start (``since_start`` and
+``was_running``, 9 registers). Such edges reach the tap within ``DELAY``
+cycles of the start, and edges of the new run do not. The ticks are
+therefore the same.
+
+CRC unit
+~~~~~~~~
+
+``crc`` (32) and ``crc_ok`` (1) are the specification's ``CRC`` and
+``CRC_OK``, and its logic is the width mask, the feedback select, the
+bit-serial update and the check. Its settings are counted with the channel
+registers. The unit keeps its 5,604 um2 over its share, which the match
+tables cover.
+
+Match table
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers, one channel
+     - Bits
+     - Needed for
+   * - ``enable``, ``dest``, ``value``
+     - 16 x 25
+     - the 16 entries (``EN``, ``TARGET``, ``VALUE``), cleared by ``rst_n``
+   * - ``result_now``, ``result_zero``, ``result_one``
+     - 3 x 9
+     - the first hit for ``RX`` as it stands and one bit ahead, each with
+       its 8-bit target
+   * - ``shifted``, ``shifted_bit``
+     - 2
+     - the choice after a shift
+
+The 400 entry bits are needed, and each has a hold leg that decodes the
+write and the entry number. Behind them lie a 25-bit 16-way read mux, two
+compare arrays (16 compares of 16 bits with ``RX``, and 16 of 15 bits one
+bit ahead) and three 16-way first-hit trees that carry the 8-bit target.
+
+M1 makes the entries a register file. Each entry gets a clock gate enabled
+by a ring write to its number, and its 25 bits load the ring's write data
+directly.
+
+M2 registers the number of the first hitting entry with its hit flag,
+5 bits, in place of the 9-bit hit and target, and reads the target with a
+16-way mux after the choice between the three results. The results shrink
+from 27 to 15 registers, and each of the three trees carries 5 bits in
+place of 9. A target that a ring write changes after the compare is read new,
+which the two cycles that the specification allows after a table write
+cover.
+
+M3 keeps one compare array, the one that looks a bit ahead. After a shift,
+``result_now`` takes the lookahead result that the shifted bit chose, which
+is the first hit for the new ``RX``. After ``RXCLR``, it takes the zero
+result of the cleared ``RX``, which that cycle's compare gives. In the
+first cycle after a table or mask write (by the ring or ``SET``) that does
+not directly follow a shift or an ``RXCLR``, the array compares
+``RX[15:1]`` in place of ``RX[14:0]`` and ``result_now`` takes the result
+for ``RX[0]``, while the lookahead results keep their last values. Two
+registers mark a pending write and the cycle after ``RXCLR``. A dispatch
+sees the old ``RX`` only in the cycle right after ``RXCLR``, and an old
+entry or mask only within two cycles of the write. For a ring write that is
+the specification's rule already. For ``SET`` of ``MATCH_MASK`` the
+specification gives no such window, and a dispatch right after a shift in
+the cycle after the ``SET`` would see the old mask. The rule for ring
+writes is therefore extended to ``SET``.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers, one channel
+     - Bits
+     - Needed for
+   * - ``rate``, ``delay``, ``line_config``
+     - 27
+     - ``RATE``, ``DELAY``, ``LINECFG``
+   * - ``crc_poly``, ``crc_init_value``, ``crc_xor``, ``crc_width``
+     - 102
+     - ``CRC_POLY``, ``CRC_INIT``, ``CRC_XOR``, ``CRC_WIDTH``
+   * - ``match_mask``
+     - 16
+     - ``MATCH_MASK``
+   * - ``ring_write``, ``ring_addr``, ``ring_wdata``
+     - 41
+     - not needed, copies of the ring node's ``core_write``,
+       ``core_addr[7:0]`` and ``core_wdata``, which hold until the access
+       is done
+   * - ``ring_access``, ``start_held``, ``stop_pending``
+     - 3
+     - the program access and starts and stops
+   * - ``access_phase``, ``access_read``, ``read_phase``, ``reg_done``,
+       ``reg_error``, ``overflow_clear``
+     - 6
+     - the answers to the ring
+
+The settings are written by the ring and by ``SET``, with a hold leg on
+each bit. The 20-source, 32-bit read mux is the readback that the
+specification asks for. A trial without any readback showed the channels'
+read muxes and the match tables' read muxes at about 35,400 um2 a
+partition, and none of it can go.
+
+C1 drives the program memories' pins from the ring node's own request
+registers (``core_write``, ``core_addr`` and ``core_wdata`` in
+``enc_ring_cdc``), which lose their asynchronous reset for that, and
+removes the copies in every channel, 164 registers a partition. The four
+memories then share one source for their address and data pins.
+
+C2 puts the settings in ten clock-gated banks (``RATE``, ``DELAY``, the two
+16-bit halves of ``CRC_POLY``, ``CRC_INIT`` and ``CRC_XOR``,
+``CRC_WIDTH`` and ``MATCH_MASK``). Each takes the ring's data when the
+channel is stopped and the immediate of ``SET`` otherwise. ``LINECFG``
+stays a plain register.
+
+Frame buffer control
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Needed for
+   * - ``entry_kind``, ``entry_data``
+     - 4 x 4 x 34
+     - the four-entry store queue of each channel
+   * - ``write_index``, ``read_index``, ``count``
+     - 4 x 7
+     - the queues
+   * - ``bad``, ``length``, ``occupancy``, ``overflow``, ``frame_open``,
+       ``stopping``
+     - 4 x 20
+     - the open frame and the region's room
+   * - ``seq``
+     - 4 x 16
+     - ``SEQ``
+   * - ``write_ptr``, ``header_ptr``, ``written_open``, ``frames``,
+       ``served_good``
+     - 4 x 24
+     - the regions and committed frames
+   * - ``pos_held``, ``pos_hold``
+     - 4 x 49
+     - a position waiting for ``pos_*``, as ``POS`` stood at the commit
+   * - ``after_grant``, ``a_write``, ``a_addr``, ``a_wdata``
+     - 46
+     - the port A arbiter and the memory's pins
+   * - ``pos_valid_o``, ``pos_chan_o``, ``pos_data_o``
+     - 51
+     - outputs from registers
+
+The queue depth is needed. Four channels storing in lockstep at the burst
+limit fill the last channel's queue before its first entry is written. The
+queue entries and ``pos_hold`` are held registers with a write and hold leg
+on each bit.
+
+F1 gives each queue entry (34 bits) and each ``pos_hold`` a clock gate,
+20 gates a partition.
+
+F2 removes ``pos_hold`` and sends each position from the channel's own
+``POS`` when its turn comes. The sender sends one position a cycle, lowest
+channel first, and under the burst limit the three other channels push at
+most 12 entries in 16 cycles. A position therefore leaves within 16 cycles
+of its commit. In place of the copy the specification then gives programs a
+rule, that no ``CTL POS`` runs in the 16 cycles after a ``COMMIT`` with
+IMM[8] = 1. In the microcode's programs the next ``CTL POS`` comes a whole
+frame after the ``COMMIT``, and the testbench passed with this change. The
+rule goes into the interface specification (section Store queue, frame
+buffer and frames), and the testbench is to check it.
+
+Packer
+~~~~~~
+
+The packer holds ``read_data`` (32, the capture register at port B's pins),
+``held_word`` (32, a frame word that a ring read has to pass),
+``low_word`` (32, the even payload word waiting for its pair), the output
+registers (66), port B's pins (10), ``read_ptr`` (4 x 7) and 56 bits of
+state. ``low_word`` is not needed. P1 writes the even word into the low half
+of ``res_data_o`` while ``res_valid_o`` is 0, and the odd word completes
+the beat. When the output still holds the previous beat, the even word
+waits in ``held_word``, as a frame word does now. With ``res_ready_i`` at 1
+a frame still takes the packer 4L + 7 cycles.
+
+Ring node
+~~~~~~~~~
+
+The node holds the ring's output register (51), the pending request (53),
+the crossing's ring side (40, ``ring_rdata`` among them), its core side
+(88) and the core side's answer (47, ``core_rdata`` among them). The
+crossing's ``response_data`` (32) copies ``core_rdata``, which does not
+change between the end of one request and the next. R1 removes it, and
+``ring_rdata`` takes ``core_rdata`` when the acknowledge arrives. A core
+reset in between clears ``core_rdata``, and the answer is then an error
+response with 0, as ``response_error`` resets to 1. The top's ring node uses
+the same crossing and loses its 32 registers too.
+
+Partition's own logic and the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition registers ``start_i`` (4) and ``tbase_i`` (32) on entry and
+holds the clock enables (12) and two reset synchronizers (4), all needed.
+In the top the trigger (``trig_ts``, 8 x 32, with 64 bits of inputs and
+starts), the snapshot (``last_pos`` and ``SNAP_POS``, 2 x 16 x 48, with
+``SNAP_TS`` and ``SNAP_SEQ``), the merge (two-beat skid buffers,
+4 x 2 x 65, and the output), the interrupts (32) and the registers
+(``START_SEL`` 16 x 4 among 131) hold what the specification names. The top
+changes only by R1, and its cells then fill 65.2% of the strip.
+
+Scan
+~~~~
+
+T1 leaves the match tables' entries, 1,600 flops a partition, out of the
+scan chains as plain ``sg13g2_dfrbpq_1``, which saves 14.5 um2 each. They
+are written and read back over the ring, which tests them, and their clock
+gates are forced on in shift, where they take the ring's write data. The
+compare logic behind them is reached through capture cycles that write
+entries from the ring node's registers, which are on the chains. The chains
+on ``clk`` get about 230 flops shorter each. The scan flop swap of the flow
+and the floorplan check, which now wants every flop a scan flop
+(implementation notes, section Checks), take a list of these cells.
+
+Timing
+~~~~~~
+
+The slack below is synthesis' estimate with ideal clocks, the mean of
+three seeds, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Trial synthesis
+     - M1 to L1
+     - With F2
+   * - branch path, ``ir`` to the program memory's ``A_ADDR``
+     - +2.60
+     - +2.22
+     - +2.21
+   * - match result to ``A_ADDR``
+     - +4.44
+     - +3.99
+     - +3.98
+   * - frame buffer port B to ``u_packer.read_data``
+     - +0.64
+     - +0.64
+     - +0.64
+   * - ring node read, into ``u_ring.core_rdata``
+     - +1.34
+     - +1.59
+     - +1.68
+   * - match compare, into the result registers
+     - +0.22
+     - +1.27
+     - +1.15
+
+The branch path's logic changes only on the target leg of M2, which adds a
+16-way mux ahead of the jump select and takes 0.45 ns of the 4.44 ns of
+slack on that leg. The path's estimate moved from +2.60 to +2.22 ns, within
+the spread of up to 0.9 ns between seeds. Its worst path in each draw was 17
+to 19 gates deep in the trial synthesis and 19 to 23 with the changes,
+against the plan's 20 levels, which the trial placement has to check. The
+frame buffer's read path keeps its capture register at the pins and is
+unchanged. The ring read stays within its spread between seeds, and M3's
+operand select costs the match compare part of what M2 gave it. No change
+touches the synchronizer, the condition select or the number of stages
+between pin and branch, and none stalls a sequencer. The testbench, run on
+the copy with M1 to L1 and again with F2, passed all twelve runs with
+5 cycles from pin to branch, 100% line rate and 0 lost cycles.
+
+The gated banks add 160 clock gates to a partition's tree. The
+estimate keeps the tree in proportion to the synthesized area, as release
+1.0 measured it, and the trial placement checks that too.
+
+Total
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit
+     - Registers
+     - Cells
+     - Saving, synthesized (um2)
+     - Saving, routed (um2)
+   * - M1 entries in a gated register file
+     - match tables
+     - 0
+     - -4,024
+     - 32,495
+     - 35,279
+   * - M2 hit number registered, target read after
+     - match tables
+     - -48
+     - -788
+     - 10,743
+     - 12,359
+   * - M3 one compare array
+     - match tables
+     - +8
+     - -1,846
+     - 21,750
+     - 23,497
+   * - C1 ring request registers drive the memory pins
+     - channel registers
+     - -164
+     - -28
+     - 7,009
+     - 9,987
+   * - C2 settings in gated banks
+     - channel registers
+     - 0
+     - -1,570
+     - 12,254
+     - 13,304
+   * - S1 sequencer banks gated
+     - sequencers
+     - 0
+     - -1,936
+     - 14,541
+     - 15,787
+   * - F1 queue entries and held positions gated
+     - frame buffer control
+     - 0
+     - -1,632
+     - 13,477
+     - 14,631
+   * - R1 one read data register in the crossing
+     - ring node
+     - -32
+     - -135
+     - 2,719
+     - 3,416
+   * - P1 beats paired in the output register
+     - packer
+     - -32
+     - -114
+     - 2,203
+     - 2,855
+   * - L1 delay line emptied by a count
+     - line units
+     - +36
+     - -442
+     - 2,599
+     - 2,300
+   * - F2 positions sent from ``POS``, with a rule for programs
+     - frame buffer control
+     - -192
+     - -45
+     - 8,184
+     - 11,669
+   * - T1 match entries off the scan chains
+     - match tables
+     - 1,600 without scan
+     - 0
+     - 0
+     - 23,200
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Saving (um2)
+     - Routed partition (um2)
+     - Against the budget of 622,998 um2
+   * - trial synthesis
+     -
+     - 781,221
+     - 158,223 over
+   * - M1 to L1, within the specification
+     - 133,415
+     - 647,806
+     - 24,808 over
+   * - F2, a rule for programs
+     - 11,669
+     - 636,137
+     - 13,139 over
+   * - T1, a rule for the scan chains
+     - 23,200
+     - 612,937
+     - 10,061 under
+
+The changes within the specification close 84% of the gap. F2 and T1 each
+change a rule, the first the programs' and the second the test's, and both
+are needed. With all of them the partition is estimated at 612,937 um2, a
+core at 65.3%, about 5,830 registers and 28,700 synthesized cells. Per unit
+the plan lands far from the proportional shares, because the match tables
+give most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (um2)
+     - Planned saving (um2)
+     - After (um2)
+     - Against the share (um2)
+   * - sequencers
+     - 175,256
+     - 15,787
+     - 159,469
+     - 19,708 over
+   * - line units
+     - 65,190
+     - 2,300
+     - 62,890
+     - 10,903 over
+   * - CRC units
+     - 27,672
+     - 0
+     - 27,672
+     - 5,604 over
+   * - match tables
+     - 244,584
+     - 94,335
+     - 150,249
+     - 44,798 under
+   * - channel registers
+     - 94,042
+     - 23,291
+     - 70,751
+     - 4,244 under
+   * - frame buffer control
+     - 117,622
+     - 26,300
+     - 91,322
+     - 2,478 under
+   * - packer
+     - 24,060
+     - 2,855
+     - 21,205
+     - 2,018 over
+   * - ring node
+     - 27,357
+     - 3,416
+     - 23,941
+     - 2,125 over
+   * - partition's own logic
+     - 5,438
+     - 0
+     - 5,438
+     - 1,101 over
+   * - partition
+     - 781,221
+     - 168,284
+     - 612,937
+     - 10,061 under
+
+The figures in the After column become the units' shares for the next
+step, and the 10,061 um2 left is the partition's margin.
+
+Two items are held back. Sharing the channel's read mux with the ``STORE``
+source mux (five of its nine sources are readable registers) saved
+4,928 um2 in synthesis, but it puts a select ahead of the ring read mux and
+cost that path 0.6 ns, and the ring read was the partition's thinnest path
+before release 1.0's closure. The layout gives each tied macro pin its own
+tie cell, 586 cells and 4,253 um2 in release 1.0 and about 700 at four
+channels. Shared tie cells would save about 5,000 um2, which the trial
+placement can show.
