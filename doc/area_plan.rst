@@ -8,8 +8,8 @@ locked goals (``signoff/enc_top.limits.toml`` and
 ``signoff/enc_part.limits.toml``), a top die of at most 7,000,000 um2 and a
 partition die of at most 1,510,000 um2, and the partition closes at 66%
 utilization, counted as standard cells and macros over the core. The trial
-synthesis of the RTL at sixteen channels (run record
-``runs/trial-synthesis-16.rst``) puts the routed partition 25% above what
+synthesis of the RTL at sixteen channels (run record Trial synthesis at
+sixteen channels) puts the routed partition 25% above what
 that outline holds. The changes below bring it within the outline without
 cutting a function, the line rate of all sixteen channels at 16 Mbit/s, the
 one-cycle branch path or the bound of six cycles from pin to branch. The

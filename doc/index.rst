@@ -5,6 +5,7 @@ Zilinar-ENC
    :maxdepth: 2
 
    plan
+   area_plan
    interface
    verification
    implementation

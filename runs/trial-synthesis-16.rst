@@ -287,8 +287,8 @@ at sixteen channels.
      - 622,998
      - 311,729 (28 rows of the strip)
 
-The budgets come from the outline derived in the area plan
-(``doc/area_plan.rst``). The partition is 158,223 um2 over its budget,
+The budgets come from the outline derived in the Area plan for
+sixteen channels, section Outline. The partition is 158,223 um2 over its budget,
 25.4%, and the top fits its strip at 65.9%. The routed partition would hold
 about 48,400 cells (release 1.0 grew from 29,253 to 34,374), close to the
 50,000 that the partition's sign-off configuration allows.
