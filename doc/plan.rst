@@ -450,153 +450,55 @@ chains in proportion.
 Sizing
 ------
 
-``CHANNELS`` was set after the first synthesis to the accepted value whose
-partition, counted without buffers, lies nearest the estimate of 25,000
-cells. The partition was synthesized by the flow at each accepted value,
-with the restricted cell list and the slow Liberty, before scan. The row for
-4 is taken from the run record First synthesis of the full RTL.
+``CHANNELS`` is 4 in release 2.0, which the MCU needs for eight axes with
+a motor-side and a load-side encoder each. Releases 1.0 and 1.1 had
+``CHANNELS`` = 3, the accepted value whose partition lay nearest the
+estimate of 25,000 cells at the first synthesis, because the partition with
+four channels placed at 80.6% of its core and four such partitions would
+have needed about 7.9 mm2. Release 2.0 keeps four channels within the same
+targets by recovering area, as the area plan sets out.
+
+The trial synthesis at four channels, with the restricted cell list and the
+slow Liberty, before scan, gave the figures below (run record Trial
+synthesis at sixteen channels).
 
 .. list-table::
    :header-rows: 1
 
-   * - ``CHANNELS``
+   * - Level
      - Cells
-     - Without buffers
      - Registers
      - Cell area, macros excluded (um2)
-     - Without buffers, distance from 25,000
-   * - 4
-     - 38,772
-     - 35,873
-     - 6,341
-     - 613,623
-     - 10,873
-   * - 3
-     - 29,548
-     - 27,440
-     - 4,934
-     - 470,902
-     - 2,440
-   * - 2
-     - 20,565
-     - 19,136
-     - 3,524
-     - not recorded
-     - 5,864
-
-``CHANNELS`` is therefore 3. The partition with four channels would not
-have fitted in any case. Placed in the planned core, it stood at 80.6%
-against the 66% target (run record First placement of both levels), and
-four such partitions at 66% with the strip would need about 7.9 mm2 of the
-7 mm2 allowed. With three channels the partition fits at 66% within the
-limit (section Area). The top's own logic at ``CHANNELS`` = 3 is 9,956
-cells, of which 2,461 are registers, in 184,910 um2.
-
-The engine then serves twelve encoders instead of sixteen. That covers six
-axes with a motor-side and a load-side encoder each, or eight axes of which
-four have a load-side encoder. The requirements accept this, since they
-allow 2 to 4 channels per partition after trial synthesis.
+   * - ``enc_part``
+     - 41,219
+     - 6,256
+     - 636,022
+   * - ``enc_top``
+     - 11,597
+     - 2,885
+     - 216,777
 
 Area
 ----
 
-The macro areas come from the kit's LEF views.
+A partition's five macros cover 348,604 um2 (four instruction SRAMs of
+49,488 um2 and the frame buffer of 150,650 um2, from the kit's LEF views).
+The locked goals hold the partition's die within 1,510,000 um2 and the
+top's within 7,000,000 um2. The Area plan for sixteen channels derives the
+outline from them (section Outline): a partition core of 2,229 sites by
+364 rows (1,069.92 x 1,375.92 um) in a die of 1,080.48 x 1,391.04 um, and
+a top of 4,472.16 x 1,564.92 um. At 66% utilization, counted as standard
+cells and macros over the core, the core holds
 
-.. list-table::
-   :header-rows: 1
+   0.66 x 1,472,124 - 348,604 = 622,998 um2
 
-   * - Macro
-     - Size (um)
-     - Area (um2)
-     - Per partition (um2)
-   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 416.64 x 118.78
-     - 49,488
-     - 3 x 49,488 = 148,465
-   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 685.49 x 219.77
-     - 150,650
-     - 150,650
-
-A partition's macros cover 299,116 um2.
-
-The cells are taken from synthesis at ``CHANNELS`` = 3 (section Sizing).
-Every register becomes a scan flop, which adds 14.5 um2 to each, and the
-clock tree and the timing and hold repair are taken as 15% more.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Area (um2)
-   * - cells after synthesis
-     - 470,902
-   * - scan flops, 4,934 x 14.5
-     - 71,543
-   * - clock tree and repair, 15%
-     - 81,400
-   * - partition cells (estimate)
-     - 624,000
-
-At 66% utilization, counted as standard cells and macros over the core,
-that needs
-
-   (299,116 + 624,000) / 0.66 = 1,398,700 um2 (estimate)
-
-which is 1,037 x 1,348 um at 1.3 times as tall as wide. The core is
-2,167 sites by 357 rows, 1,040.16 x 1,349.46 um (1,403,654 um2), inside a
-die of 1,050.72 x 1,364.58 um that leaves 5.28 um and 7.56 um at the edges
-for the pins. Over this core the cell budget, clock tree and repair
-included, is
-
-   0.66 x 1,403,654 - 299,116 = 627,300 um2,
-
-so the estimate puts the core at 65.8%. The margin is small. A unit over its
-share is redesigned first (registers written only over the ring are the
-largest item), and the outline is grown only after that. With the strip of
-section Top outline, the 7 mm2 limit allows a partition die of up to about
-1,077 x 1,400 um, or 676,000 um2 of cells, 8% above the estimate.
-
-The registers per unit were estimated from the state in the interface
-specification before synthesis. All flops are scan flops
-(``sg13g2_sdfrbpq_1``, 63.5 um2).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Flops (estimate)
-   * - Sequencer: IR, fetch address and PC, ``R0`` to ``R3``, ``TIMER``, flags
-     - 140
-   * - ``RX`` and ``TX``
-     - 96
-   * - CRC unit: CRC, polynomial, initial value, final XOR, width
-     - 135
-   * - Line unit: rate, phase and edge count, delay, delay line, outputs, synchronizer
-     - 195
-   * - Match table: 16 x 25 bits, mask, three lookahead results
-     - 444
-   * - Time stamp, position, sequence number, frame pointers
-     - 126
-   * - Channel total
-     - 1,136
-   * - Store queues (3 x 4 x 34 bits and pointers)
-     - 430
-   * - Packer, position holding and ``pos_*`` register
-     - 420
-   * - Ring node (160 on ``ring_clk``), input registers, interrupts
-     - 300
-   * - Partition total, 3 x 1,136 + 1,150
-     - 4,558
-
-Synthesis gave 4,934 registers, 8% more than this estimate (at four
-channels it gave 6,341 against 5,834).
-
-The top's cells are estimated the same way from its synthesis:
-184,910 um2, 2,461 x 14.5 = 35,685 um2 of scan flops and 15% for the tree
-and repair give
-
-   (184,910 + 35,685) x 1.15 = 254,000 um2 (estimate).
+of routed standard cells, scan flops, clock tree, repair, hold and tie
+cells included. Release 1.0 grew by 23.7% from synthesis to the routed
+partition (scan flops at 14.5 um2 a register, and 8.6% for the tree,
+repair and hold), so the RTL as it stands would route at about
+781,000 um2, 158,000 um2 (25%) over. The area plan states the gap per unit
+and the changes that close it without cutting a function, the line rate,
+the one-cycle branch path or the bound of six cycles from pin to branch.
 
 Floorplan
 ---------
