@@ -54,6 +54,11 @@ $(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/synth.v flow/%/setup.tcl flow/%
 		$(FLOW_LIBRARY) constraints/%.sdc
 	$(call run_stage,floorplan,1_floorplan)
 
+# the top's outline and partitions without pins, from which the pin order is made
+$(FLOW_BUILD)/%/outline.odb: $(FLOW_BUILD)/%/synth.v flow/%/setup.tcl flow/%/outline.tcl \
+		$(FLOW_LIBRARY) constraints/%.sdc
+	$(call run_stage,outline,outline)
+
 # Each later stage starts from the one before it, so that make restarts from the
 # first stage whose script changed.
 define layout_stage
@@ -137,7 +142,8 @@ $(eval $(call handoff_views,enc_top,$(FLOW_BUILD),$(HANDOFF)))
 
 handoff: $(HANDOFF)/enc_part/SHA256SUMS $(HANDOFF)/enc_top/SHA256SUMS
 
-$(TOP)/1_floorplan.odb: $(PART)/abstract/enc_part.lef flow/enc_top/pin_order.tsv
+$(TOP)/1_floorplan.odb: $(PART)/abstract/enc_part.lef flow/enc_top/outline.tcl flow/enc_top/pin_order.tsv
+$(TOP)/outline.odb: $(PART)/abstract/enc_part.lef
 $(TOP)/final.gds: $(PART)/final.gds
 
 abstract-part: $(PART)/abstract/enc_part.lef
@@ -170,29 +176,37 @@ measure_density = @mkdir -p $(BUILD)/checks; \
 density: $(PART)/final.gds $(TOP)/final.gds
 	$(measure_density)
 
-# the top's pin order, from the rules in its script and the top's floorplan
-pin-order: $(TOP)/1_floorplan.odb
-	FLOORPLAN=$(TOP)/1_floorplan.def PARTITION_ABSTRACT=$(PART)/abstract/enc_part.lef \
+# the top's pin order, from the rules in its script and the top's outline
+pin-order: $(TOP)/outline.odb
+	FLOORPLAN=$(TOP)/outline.def PARTITION_ABSTRACT=$(PART)/abstract/enc_part.lef \
 		$(OPENROAD) flow/enc_top/make_pin_order.tcl > $(TOP)/pin_order.log 2>&1 \
 		|| (tail -20 $(TOP)/pin_order.log; exit 1)
 	@tail -1 $(TOP)/pin_order.log
 
-# floorplan and scan targets; a bad case may bring its own pin order beside it
-check-floorplan: $(PART)/8_route.odb $(TOP)/8_route.odb
+# Floorplan and scan targets of both levels at a placed or routed stage, with
+# the open items of signoff/pending. Each bad case names on its first lines the
+# items that it must fail, and may bring its own pin order.
+FLOORPLAN_STAGE ?= 8_route
+check-floorplan: $(PART)/$(FLOORPLAN_STAGE).odb $(TOP)/$(FLOORPLAN_STAGE).odb $(PART)/abstract/enc_part.lef
 	@status=0; \
 	for level in enc_part enc_top; do \
-		BLOCK=$$level LAYOUT=$(FLOW_BUILD)/$$level/8_route.def $(OPENROAD) scripts/checks/check_floorplan.tcl \
-			> $(FLOW_BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
-		grep -E "^(pass|FAIL|note)" $(FLOW_BUILD)/$$level/check_floorplan.log; \
+		BLOCK=$$level LAYOUT=$(FLOW_BUILD)/$$level/$(FLOORPLAN_STAGE).def PENDING=signoff/pending \
+			$(OPENROAD) scripts/checks/check_floorplan.tcl > $(FLOW_BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
+		grep -E "^(pass|open|FAIL|note|PASS|OPEN)" $(FLOW_BUILD)/$$level/check_floorplan.log; \
 	done; \
+	mkdir -p $(FLOW_BUILD)/floorplan_cases; \
 	for case in tests/cases/floorplan/*.def; do \
 		level=$$(basename $$case | cut -d_ -f1-2); \
 		order=$${case%.def}.tsv; \
 		[ -f $$order ] || order=""; \
-		if BLOCK=$$level LAYOUT=$$case PIN_ORDER=$$order PARTITION_ABSTRACT=$(PART)/abstract/enc_part.lef \
-			$(OPENROAD) scripts/checks/check_floorplan.tcl > $(FLOW_BUILD)/bad_floorplan.log 2>&1; then \
-			echo "FAIL  $$case passes the floorplan check"; status=1; \
-		else echo "pass  $$case fails the floorplan check"; fi; \
+		log=$(FLOW_BUILD)/floorplan_cases/$$(basename $$case .def).log; \
+		BLOCK=$$level LAYOUT=$$case PIN_ORDER=$$order PENDING= PARTITION_ABSTRACT=$(PART)/abstract/enc_part.lef \
+			$(OPENROAD) scripts/checks/check_floorplan.tcl > $$log 2>&1 && { echo "FAIL  $$case passes the floorplan check"; status=1; continue; }; \
+		items=$$(sed -n 's/^# fails: //p' $$case); \
+		[ -n "$$items" ] || { echo "FAIL  $$case names no item that it fails"; status=1; continue; }; \
+		missed=$$(echo "$$items" | while read -r item; do grep -q "^FAIL  $$item:" $$log || echo "$$item"; done); \
+		if [ -n "$$missed" ]; then echo "FAIL  $$case does not fail on $$(echo $$missed)"; status=1; \
+		else echo "pass  $$case fails on $$(echo "$$items" | paste -sd, | sed 's/,/, /g')"; fi; \
 	done; \
 	exit $$status
 
@@ -224,8 +238,11 @@ ci: model-check
 ci-logic-%:
 	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
 
+# The layout lane holds both placed levels, with the partition routed for the
+# top's abstract, to the cell list, the early sign-off runs and the floorplan
+# check at the scan stage, where the chains are stitched.
 ci-layout:
-	@$(MAKE) --no-print-directory -j1 place check-cells signoff-early THREADS=6
+	@$(MAKE) --no-print-directory -j1 place check-cells signoff-early check-floorplan FLOORPLAN_STAGE=4_scan THREADS=6
 
 # The whole sign-off: both levels from a clean checkout to GDS, the sign-off
 # command on the partition and then on the top around it, and the own checks.

@@ -4,7 +4,7 @@ source $flow_dir/$::env(BLOCK)/setup.tcl
 set stage $::env(STAGE)
 set_thread_count $::env(THREADS)
 
-if {$stage eq "floorplan"} {
+if {$stage in {floorplan outline}} {
   read_layouts
   read_timing [stage_corners $stage]
   read_verilog $build_dir/synth.v

@@ -84,3 +84,21 @@ release-1.1,enc_part,change global route,a66ba35,37431,,4847,600929,,-0.004,-0.0
 release-1.1,enc_part,change detailed route,a66ba35,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
 release-1.1,enc_part,final,a66ba35,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
 release-1.1,enc_top,final,a66ba35,14677,,2461,258167,,0.778,0.000,0.088,,0,,release-1.1.rst
+trial-16,enc_part,synthesis,working tree,41219,38135,6256,636022,,,,,,,5,trial-placement-16.rst
+trial-16,enc_top,synthesis,working tree,11597,10515,2885,216777,,,,,,,1,trial-placement-16.rst
+trial-16,enc_part,placement,working tree,46037,,6256,750242,75.0,0.278,0.000,-0.653,0.099,,5,trial-placement-16.rst
+trial-16,enc_part,scan,working tree,46113,,6256,750840,75.0,0.309,0.000,-0.669,,,1,trial-placement-16.rst
+trial-16,enc_part,clock tree,working tree,47085,,6256,766457,76.1,0.252,0.000,-0.748,,,6,trial-placement-16.rst
+trial-16,enc_part,repair,working tree,47541,,6256,772243,76.5,0.248,0.000,0.061,,,9,trial-placement-16.rst
+trial-16,enc_part,global route,working tree,47713,,6256,773276,76.6,0.403,0.000,0.090,0,,10,trial-placement-16.rst
+trial-16,enc_part,detailed route,working tree,47713,,6256,773276,76.6,0.387,0.000,0.065,,0,7,trial-placement-16.rst
+trial-16,enc_part,eco,working tree,47942,,6256,774912,76.7,0.387,0.000,0.114,,0,23,trial-placement-16.rst
+trial-16,enc_part,final,working tree,47942,,6256,774912,76.7,0.387,0.000,0.114,,0,8,trial-placement-16.rst
+trial-16,enc_top,placement,working tree,13863,,2885,275003,53.0,-0.455,-0.840,0.411,0.099,,3,trial-placement-16.rst
+trial-16,enc_top,scan,working tree,13938,,2885,275803,53.1,-0.602,-1.539,0.407,,,1,trial-placement-16.rst
+trial-16,enc_top,clock tree,working tree,14442,,2885,284017,54.7,-0.657,-2.761,0.245,,,1,trial-placement-16.rst
+trial-16,enc_top,repair,working tree,15131,,2885,288348,55.5,1.111,0.000,0.090,,,5,trial-placement-16.rst
+trial-16,enc_top,global route,working tree,16844,,2885,300971,59.4,0.857,0.000,0.103,0,,7,trial-placement-16.rst
+trial-16,enc_top,detailed route,working tree,16844,,2885,300971,59.4,0.510,0.000,0.065,,0,4,trial-placement-16.rst
+trial-16,enc_top,eco,working tree,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,12,trial-placement-16.rst
+trial-16,enc_top,final,working tree,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,4,trial-placement-16.rst

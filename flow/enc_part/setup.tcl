@@ -4,8 +4,8 @@ set imem_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set fbuf_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # outline, in sites of 0.48 um and rows of 3.78 um
-set core_sites 2116
-set core_rows 347
+set core_sites 2218
+set core_rows 366
 set core_margin_x 5.28
 set core_margin_y 7.56
 
@@ -18,7 +18,11 @@ set imem_gap 10.0
 set rail_width 0.44
 set strap_width 4.0
 set strap_pitch 50.4
-set strap_offset 12.0
+# No strap may straddle an edge of the rotated SRAMs' Metal4 supply pins, which
+# end inside the macro, because a strap that covers a pin by less than a via
+# gets no via there (PDN-0110). From 25 um every strap keeps over 4 um clear of
+# those edges and inside the core.
+set strap_offset 25.0
 set fbuf_strap_width 2.0
 set fbuf_strap_pitch 21.0
 

@@ -1,49 +1,5 @@
 source $flow_dir/lib/scan.tcl
-
-# outline
-set partitions [instances_of $partition_master]
-if {[llength $partitions] != 4} {
-  error "expected 4 partitions, found [llength $partitions]"
-}
-set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / 1000.0}]
-set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / 1000.0}]
-set die_width [expr {4 * $partition_width + 3 * $channel_width + 2 * $edge_margin}]
-set die_width [expr {ceil($die_width / 0.48) * 0.48}]
-set strip_bottom [expr {$edge_margin + $partition_height + $channel_width}]
-set die_height [expr {ceil(($strip_bottom + $strip_height) / 3.78) * 3.78}]
-set core_left [expr {ceil($core_margin / 0.48) * 0.48}]
-set core_bottom [expr {ceil($core_margin / 3.78) * 3.78}]
-set core_right [expr {$die_width - $core_left}]
-set core_top [expr {$die_height - $core_bottom}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom $core_right $core_top]
-source $flow_dir/lib/tracks.tcl
-
-# partitions, west to east
-set partition_left [expr {($die_width - 4 * $partition_width - 3 * $channel_width) / 2.0}]
-set partition_left [expr {floor($partition_left / 0.48) * 0.48}]
-foreach inst $partitions {
-  place_macro -macro_name [$inst getName] -location [list $partition_left $edge_margin] -orientation R0 -exact
-  set partition_left [expr {$partition_left + $partition_width + $channel_width}]
-}
-
-# keep-outs
-# The channels beside and above the partitions stay plain, so only the strip and
-# the band under the partitions, which holds the encoder port buffers, keep rows.
-cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set plain [list [list 0 [expr {$edge_margin - $partition_halo}] $die_width $strip_bottom]]
-foreach box $plain {
-  lassign $box x1 y1 x2 y2
-  foreach row [$block getRows] {
-    set bounds [$row getBBox]
-    if {[$bounds yMax] > round($y1 * $dbu) && [$bounds yMin] < round($y2 * $dbu)} {
-      odb::dbRow_destroy $row
-    }
-  }
-}
+source $flow_dir/enc_top/outline.tcl
 
 # pins from the pin order
 source $flow_dir/lib/pin_order.tcl

@@ -4,7 +4,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Every cell is placed in the strip, and the band under the partitions is
 # left to the port buffers. Left free, the placer puts the time base's input
 # registers by their ports under the middle channel, and their outputs then
-# climb the channel before they reach each partition's north edge.
+# climb the channel before they reach each partition's north edge. A blockage
+# holds the placer out of everything below the strip, because a group would
+# leave out the buffers that the placer adds itself: those stayed piled up
+# (overflow 0.19, GPL-1010) and were moved up to 440 um into legal rows.
 set block [ord::get_db_block]
 set strip_bottom 0
 foreach inst [instances_of $partition_master] {
@@ -12,20 +15,12 @@ foreach inst [instances_of $partition_master] {
 }
 set strip_bottom [expr {$strip_bottom + round(($channel_width + $partition_halo) * [$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
-set strip [odb::dbRegion_create $block strip]
-odb::dbBox_create $strip [$core xMin] $strip_bottom [$core xMax] [$core yMax]
-set strip_group [odb::dbGroup_create $strip strip]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    $strip_group addInst $inst
-  }
-}
+set below_strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $strip_bottom]
 
 # global placement
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-odb::dbGroup_destroy $strip_group
-odb::dbRegion_destroy $strip
+odb::dbBlockage_destroy $below_strip
 
 # ports and electrical limits
 keep_port_buffers

@@ -219,11 +219,17 @@ proc previous_stage {stage} {
   return [lindex $stage_order [expr {[lsearch $stage_order $stage] - 1}]]
 }
 
+# From the scan stage on, each stage keeps a copy of the chain order that its
+# netlist holds, since the clock stage orders the chains again.
 proc save_stage {stage} {
+  global build_dir stage_order
   set path [stage_path $stage]
   write_db $path.odb
   write_def $path.def
   write_verilog $path.v
+  if {[lsearch $stage_order $stage] >= [lsearch $stage_order scan] && [file exists $build_dir/scan_chains.tsv]} {
+    file copy -force $build_dir/scan_chains.tsv ${path}_scan_chains.tsv
+  }
 }
 
 # instances of a master, in the order of their names

@@ -1,30 +1,44 @@
 # usage: BLOCK=enc_part|enc_top LAYOUT=placed.def [PIN_ORDER=pins.tsv] [PARTITION_ABSTRACT=enc_part.lef]
-#   [PENDING=signoff/pending OPEN_PREFIX=key] openroad -no_init -exit check_floorplan.tcl
-# Holds a placed layout and the flow's settings to the floorplan and scan targets.
+#   [PENDING=signoff/pending] openroad -no_init -exit check_floorplan.tcl
+# Holds a placed or routed layout and the flow's settings to the floorplan and scan targets.
 
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set block_name $::env(BLOCK)
 set failures 0
 
-# A miss that the pending list names (OPEN_PREFIX:ITEM) is printed as open.
-set open_items {}
-if {[info exists ::env(OPEN_PREFIX)]} {
-  set handle [open $::env(PENDING)]
+# A miss that the pending list names as floorplan-LEVEL-ITEM, with the item's
+# words joined by hyphens, is printed as open. PENDING= reads no list.
+set pending_file $root/signoff/pending
+if {[info exists ::env(PENDING)]} {
+  set pending_file $::env(PENDING)
+}
+set pending [dict create]
+if {$pending_file ne ""} {
+  set handle [open $pending_file]
   foreach line [split [read $handle] \n] {
     set key [lindex [split [string trim $line]] 0]
-    if {[string match $::env(OPEN_PREFIX):* $key]} {
-      lappend open_items [string range $key [string length $::env(OPEN_PREFIX):] end]
+    if {[string match floorplan-$block_name-* $key]} {
+      dict set pending $key [string trim [string range [string trim $line] [string length $key] end]]
     }
   }
   close $handle
 }
+set outcomes [dict create]
 
 proc result {ok item text} {
-  global failures open_items
+  global failures pending outcomes block_name
+  set key floorplan-$block_name-[string map {{ } -} $item]
   if {$ok} {
     puts "pass  $item: $text"
-  } elseif {$item in $open_items} {
-    puts "open  $item: $text (pending)"
+    if {![dict exists $outcomes $key]} {
+      dict set outcomes $key pass
+    }
+    return
+  }
+  dict set outcomes $key fail
+  if {[dict exists $pending $key]} {
+    puts "open  $item: $text (pending: [dict get $pending $key])"
   } else {
     puts "FAIL  $item: $text"
     incr failures
@@ -37,7 +51,6 @@ proc microns {value} {
 
 # inputs
 if {[catch {
-  set block_name $::env(BLOCK)
   set layout $::env(LAYOUT)
   source $root/flow/$block_name/setup.tcl
   set handle [open $root/signoff/$block_name.limits.toml]
@@ -48,8 +61,9 @@ if {[catch {
   }
   read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
   read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-  foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
+  # every SRAM of the kit, so that one the level may not hold is read and named
+  foreach sram [lsort [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*.lef]] {
+    read_lef $sram
   }
   if {$block_name eq "enc_top"} {
     set abstract [file dirname $layout]/../enc_part/abstract/enc_part.lef
@@ -107,8 +121,8 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 if {$block_name eq "enc_part"} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   result [expr {$utilization <= $target_utilization}] utilization \
-    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), target %.1f%% when routed" \
-      $utilization $cell_area $macro_area $target_utilization]
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2, cells alone %.1f%%), target %.1f%% when routed" \
+      $utilization $cell_area $macro_area [expr {100.0 * $cell_area / $core_area}] $target_utilization]
 } else {
   # the top's own cells over the rows left to them
   set row_area 0.0
@@ -299,6 +313,48 @@ if {$block_name eq "enc_top"} {
     "$apart of [llength $encoder_ports] off the partition pins they serve"
 }
 
+# macros: one instruction SRAM for each encoder channel and one frame buffer in
+# a partition, four partitions at the top, nothing else, inside the core and
+# clear of each other
+if {$block_name eq "enc_part"} {
+  set channels [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^enc_clk_o\[}]]
+  set expected [dict create $imem_master $channels $fbuf_master 1]
+} else {
+  set expected [dict create $partition_master 4]
+}
+set found [dict create]
+foreach inst $macros {
+  dict incr found [[$inst getMaster] getName]
+}
+set wrong {}
+foreach master [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+  set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+  set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+  if {$want != $have} {
+    lappend wrong "$have of $master where $want belong"
+  }
+}
+result [expr {[llength $wrong] == 0}] macros \
+  [expr {[llength $wrong] == 0 ? "[llength $macros] macros, as the level holds them" : [join $wrong {, }]}]
+set outside {}
+set overlaps {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+  foreach other [lrange $macros [expr {[lsearch $macros $inst] + 1}] end] {
+    set near [$other getBBox]
+    if {[$box xMax] > [$near xMin] && [$near xMax] > [$box xMin] && [$box yMax] > [$near yMin] && [$near yMax] > [$box yMin]} {
+      lappend overlaps "[$inst getName] and [$other getName]"
+    }
+  }
+}
+set problems [concat [lmap name $outside {string cat $name " lies beyond the core"}] \
+  [lmap pair $overlaps {string cat $pair " overlap"}]]
+result [expr {[llength $problems] == 0}] "macro places" \
+  [expr {[llength $problems] == 0 ? "[llength $macros] macros inside the core, none overlapping" : [join $problems {, }]}]
+
 # macro places and orientations
 if {$block_name eq "enc_part"} {
   set imems {}
@@ -309,10 +365,7 @@ if {$block_name eq "enc_part"} {
       $fbuf_master { lappend fbufs $inst }
   }
   set imems [lmap pair [lsort -dictionary -index 0 $imems] {lindex $pair 1}]
-  set channels [llength $imems]
-  result [expr {$channels >= 2 && $channels <= 4 && [llength $fbufs] == 1}] macros \
-    "$channels instruction SRAMs and [llength $fbufs] frame buffer"
-  set west_count [expr {($channels + 1) / 2}]
+  set west_count [expr {([llength $imems] + 1) / 2}]
   set core_left [microns [$core xMin]]
   set core_right [microns [$core xMax]]
   set core_top [microns [$core yMax]]
@@ -348,7 +401,6 @@ if {$block_name eq "enc_part"} {
     lappend places [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [$inst getOrient] [$inst getName]]
   }
   set places [lsort -real -index 0 $places]
-  result [expr {[llength $places] == 4}] macros "[llength $places] partitions"
   set previous ""
   foreach place $places {
     lassign $place x1 x2 y1 orient name
@@ -409,16 +461,114 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {$high == 0}] "routing layers" "$high signal or pin shapes above $spec_top_layer"
 
+# supplies
+# Every supply pin must be on its net, every row must have a rail of each net
+# along its edges, and every supply pin shape of a macro must take a via of the
+# grid from above.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        puts "      [$inst getName]/[[$iterm getMTerm] getName] is on no [string tolower $type] net"
+      }
+    }
+  }
+}
+result [expr {$unconnected == 0}] "supply pins" "$unconnected supply pins of cells and macros on no supply net"
+
+set rails [dict create]
+set vias [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set type [$net getSigType]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        dict lappend vias "[$net getName] [[$via getBottomLayer] getName]" [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } elseif {[[$shape getTechLayer] getName] eq "Metal1" && [$shape getDX] > [$shape getDY]} {
+        dict set rails "$type [expr {([$shape yMin] + [$shape yMax]) / 2}]" 1
+      }
+    }
+  }
+}
+set bare_rows 0
+set rows 0
+foreach row [$block getRows] {
+  incr rows
+  set box [$row getBBox]
+  set low [$box yMin]
+  set high [$box yMax]
+  if {!(([dict exists $rails "POWER $low"] && [dict exists $rails "GROUND $high"]) ||
+        ([dict exists $rails "GROUND $low"] && [dict exists $rails "POWER $high"]))} {
+    incr bare_rows
+    if {$bare_rows <= 5} {
+      puts "      row [$row getName] at [microns $low] um lacks a rail of each supply"
+    }
+  }
+}
+result [expr {$rows > 0 && $bare_rows == 0}] rails "$bare_rows of $rows rows without a power and a ground rail"
+
+set shapes 0
+set bare_shapes 0
+foreach inst $macros {
+  set bare 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      incr shapes
+      set key "[$net getName] [$layer getName]"
+      set reached 0
+      if {[dict exists $vias $key]} {
+        foreach cut [dict get $vias $key] {
+          lassign $cut x1 y1 x2 y2
+          if {$x1 < [$rect xMax] && $x2 > [$rect xMin] && $y1 < [$rect yMax] && $y2 > [$rect yMin]} {
+            set reached 1
+            break
+          }
+        }
+      }
+      if {!$reached} {
+        incr bare
+      }
+    }
+  }
+  if {$bare > 0} {
+    puts "      [$inst getName] has $bare supply pin shapes without a via"
+  }
+  incr bare_shapes $bare
+}
+result [expr {$bare_shapes == 0}] "macro supplies" \
+  "$bare_shapes of $shapes supply pin shapes of [llength $macros] macros without a via of the grid"
+
 # scan
 result [expr {$flops > 0 && [llength $scan_flops] == $flops}] "scan flops" \
   "[llength $scan_flops] of $flops flops are scan flops"
 # The chains are traced from scan_in through SCD and Q, across buffers, inverters
 # and delay cells, to scan_out in a partition or to u_part0's scan_in at the top.
+# A flop that drives a wide enable reaches its neighbour through the enable's
+# whole repeater tree (u_snapshot.copy at the top), so the search goes far.
 proc scan_loads {net} {
   set found {}
   set front [list $net]
   set seen 0
-  while {[llength $front] > 0 && $seen < 64} {
+  while {[llength $front] > 0 && $seen < 10000} {
     set next {}
     foreach current $front {
       incr seen
@@ -519,7 +669,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set problem "stops after [llength $flops] flops"
     }
   }
-  if {[llength $flops] == 0 && $ending eq ""} {
+  # Before stitching a partition's scan_in drives no flop, and the top's runs
+  # straight into u_part0, so a chain without flops is not stitched yet.
+  if {[llength $flops] == 0} {
     continue
   }
   incr stitched
@@ -539,8 +691,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     result 0 "scan chain $chain" $problem
   }
 }
-# the chain order written beside the layout, which the scan shift simulation reads
-set order_file [file join [file dirname $layout] scan_chains.tsv]
+# the chain order that the layout's stage wrote, which the scan shift simulation reads
+set order_file [file rootname $layout]_scan_chains.tsv
+if {![file exists $order_file]} {
+  set order_file [file join [file dirname $layout] scan_chains.tsv]
+}
 if {$stitched > 0 && [file exists $order_file]} {
   set handle [open $order_file]
   gets $handle
@@ -566,9 +721,25 @@ if {$stitched == 0} {
     "$on_chains of [llength $scan_flops] scan flops lie on the $scan_chains chains"
 }
 
+# rows of the pending list that no longer name a miss
+dict for {key reason} $pending {
+  if {![dict exists $outcomes $key]} {
+    puts "FAIL  pending: $key names no item of the check"
+    incr failures
+  } elseif {[dict get $outcomes $key] eq "pass"} {
+    puts "FAIL  pending: $key passes and its row must go"
+    incr failures
+  }
+}
+
+set open [llength [lsearch -all [dict values $outcomes] fail]]
 if {$failures > 0} {
   puts "FAIL  $block_name floorplan: $failures checks failed"
   exit 1
+}
+if {$open > 0} {
+  puts "OPEN  $block_name floorplan: $open items open in [file tail $pending_file]"
+  exit 0
 }
 puts "PASS  $block_name floorplan"
 exit 0

@@ -152,7 +152,9 @@ def main():
     for level, folder in (("enc_part", arguments.part), ("enc_top", arguments.top)):
         try:
             netlist = os.path.join(folder, arguments.stage + ".v") if arguments.stage else latest_layout(folder, ".v")
-            order = os.path.join(folder, "scan_chains.tsv")
+            order = os.path.splitext(netlist)[0] + "_scan_chains.tsv"
+            if not os.path.exists(order):
+                order = os.path.join(folder, "scan_chains.tsv")
             chains = read_chains(order)
             if os.path.getmtime(order) > os.path.getmtime(netlist) + 1:
                 raise CannotRun(f"{netlist} is older than the chain order {order}: the layout has to be run again")
