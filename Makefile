@@ -238,11 +238,13 @@ ci: model-check
 ci-logic-%:
 	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
 
-# The layout lane holds both placed levels, with the partition routed for the
-# top's abstract, to the cell list, the early sign-off runs and the floorplan
-# check at the scan stage, where the chains are stitched.
+# The layout lane takes both levels through detailed routing to their final
+# databases, then the routed-stage gate, equivalence of the last netlists, the
+# cell list, the floorplan check and the early sign-off runs on the placed
+# levels.
 ci-layout:
-	@$(MAKE) --no-print-directory -j1 place check-cells signoff-early check-floorplan FLOORPLAN_STAGE=4_scan THREADS=6
+	@$(MAKE) --no-print-directory -j1 final-part final-top check-routed equiv check-cells check-floorplan \
+		signoff-early THREADS=6
 
 # The whole sign-off: both levels from a clean checkout to GDS, the sign-off
 # command on the partition and then on the top around it, and the own checks.

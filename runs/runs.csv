@@ -84,21 +84,37 @@ release-1.1,enc_part,change global route,a66ba35,37431,,4847,600929,,-0.004,-0.0
 release-1.1,enc_part,change detailed route,a66ba35,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
 release-1.1,enc_part,final,a66ba35,37455,,4847,601352,,0.192,0.000,0.112,,0,,release-1.1.rst
 release-1.1,enc_top,final,a66ba35,14677,,2461,258167,,0.778,0.000,0.088,,0,,release-1.1.rst
-trial-16,enc_part,synthesis,working tree,41219,38135,6256,636022,,,,,,,5,trial-placement-16.rst
-trial-16,enc_top,synthesis,working tree,11597,10515,2885,216777,,,,,,,1,trial-placement-16.rst
-trial-16,enc_part,placement,working tree,46037,,6256,750242,75.0,0.278,0.000,-0.653,0.099,,5,trial-placement-16.rst
-trial-16,enc_part,scan,working tree,46113,,6256,750840,75.0,0.309,0.000,-0.669,,,1,trial-placement-16.rst
-trial-16,enc_part,clock tree,working tree,47085,,6256,766457,76.1,0.252,0.000,-0.748,,,6,trial-placement-16.rst
-trial-16,enc_part,repair,working tree,47541,,6256,772243,76.5,0.248,0.000,0.061,,,9,trial-placement-16.rst
-trial-16,enc_part,global route,working tree,47713,,6256,773276,76.6,0.403,0.000,0.090,0,,10,trial-placement-16.rst
-trial-16,enc_part,detailed route,working tree,47713,,6256,773276,76.6,0.387,0.000,0.065,,0,7,trial-placement-16.rst
-trial-16,enc_part,eco,working tree,47942,,6256,774912,76.7,0.387,0.000,0.114,,0,23,trial-placement-16.rst
-trial-16,enc_part,final,working tree,47942,,6256,774912,76.7,0.387,0.000,0.114,,0,8,trial-placement-16.rst
-trial-16,enc_top,placement,working tree,13863,,2885,275003,53.0,-0.455,-0.840,0.411,0.099,,3,trial-placement-16.rst
-trial-16,enc_top,scan,working tree,13938,,2885,275803,53.1,-0.602,-1.539,0.407,,,1,trial-placement-16.rst
-trial-16,enc_top,clock tree,working tree,14442,,2885,284017,54.7,-0.657,-2.761,0.245,,,1,trial-placement-16.rst
-trial-16,enc_top,repair,working tree,15131,,2885,288348,55.5,1.111,0.000,0.090,,,5,trial-placement-16.rst
-trial-16,enc_top,global route,working tree,16844,,2885,300971,59.4,0.857,0.000,0.103,0,,7,trial-placement-16.rst
-trial-16,enc_top,detailed route,working tree,16844,,2885,300971,59.4,0.510,0.000,0.065,,0,4,trial-placement-16.rst
-trial-16,enc_top,eco,working tree,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,12,trial-placement-16.rst
-trial-16,enc_top,final,working tree,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,4,trial-placement-16.rst
+trial-16,enc_part,synthesis,b3f4cd8,41219,38135,6256,636022,,,,,,,5,trial-placement-16.rst
+trial-16,enc_top,synthesis,b3f4cd8,11597,10515,2885,216777,,,,,,,1,trial-placement-16.rst
+trial-16,enc_part,placement,b3f4cd8,46037,,6256,750242,75.0,0.278,0.000,-0.653,0.099,,5,trial-placement-16.rst
+trial-16,enc_part,scan,b3f4cd8,46113,,6256,750840,75.0,0.309,0.000,-0.669,,,1,trial-placement-16.rst
+trial-16,enc_part,clock tree,b3f4cd8,47085,,6256,766457,76.1,0.252,0.000,-0.748,,,6,trial-placement-16.rst
+trial-16,enc_part,repair,b3f4cd8,47541,,6256,772243,76.5,0.248,0.000,0.061,,,9,trial-placement-16.rst
+trial-16,enc_part,global route,b3f4cd8,47713,,6256,773276,76.6,0.403,0.000,0.090,0,,10,trial-placement-16.rst
+trial-16,enc_part,detailed route,b3f4cd8,47713,,6256,773276,76.6,0.387,0.000,0.065,,0,7,trial-placement-16.rst
+trial-16,enc_part,eco,b3f4cd8,47942,,6256,774912,76.7,0.387,0.000,0.114,,0,23,trial-placement-16.rst
+trial-16,enc_part,final,b3f4cd8,47942,,6256,774912,76.7,0.387,0.000,0.114,,0,8,trial-placement-16.rst
+trial-16,enc_top,placement,b3f4cd8,13863,,2885,275003,53.0,-0.455,-0.840,0.411,0.099,,3,trial-placement-16.rst
+trial-16,enc_top,scan,b3f4cd8,13938,,2885,275803,53.1,-0.602,-1.539,0.407,,,1,trial-placement-16.rst
+trial-16,enc_top,clock tree,b3f4cd8,14442,,2885,284017,54.7,-0.657,-2.761,0.245,,,1,trial-placement-16.rst
+trial-16,enc_top,repair,b3f4cd8,15131,,2885,288348,55.5,1.111,0.000,0.090,,,5,trial-placement-16.rst
+trial-16,enc_top,global route,b3f4cd8,16844,,2885,300971,59.4,0.857,0.000,0.103,0,,7,trial-placement-16.rst
+trial-16,enc_top,detailed route,b3f4cd8,16844,,2885,300971,59.4,0.510,0.000,0.065,,0,4,trial-placement-16.rst
+trial-16,enc_top,eco,b3f4cd8,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,12,trial-placement-16.rst
+trial-16,enc_top,final,b3f4cd8,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,4,trial-placement-16.rst
+trial-16b,enc_part,placement,COMMIT,45845,,6256,748384,74.9,0.520,0.000,-0.651,,,,trial-placement-16.rst
+trial-16b,enc_part,scan,COMMIT,45902,,6256,748866,,0.520,0.000,-0.669,,,,trial-placement-16.rst
+trial-16b,enc_part,clock tree,COMMIT,47064,,6256,765140,,0.412,0.000,-0.710,,,,trial-placement-16.rst
+trial-16b,enc_part,repair,COMMIT,46916,,6256,766905,,0.407,0.000,0.062,,,,trial-placement-16.rst
+trial-16b,enc_part,global route,COMMIT,47797,,6256,773428,,0.363,0.000,0.090,0,,,trial-placement-16.rst
+trial-16b,enc_part,detailed route,COMMIT,47797,,6256,773428,,0.069,0.000,0.072,,0,,trial-placement-16.rst
+trial-16b,enc_part,eco,COMMIT,48042,,6256,775259,,0.304,0.000,0.120,,0,,trial-placement-16.rst
+trial-16b,enc_part,final,COMMIT,48042,,6256,775259,76.5,0.304,0.000,0.120,,0,,trial-placement-16.rst
+trial-16b,enc_top,placement,COMMIT,13803,,2885,274744,,0.012,0.000,0.414,,,,trial-placement-16.rst
+trial-16b,enc_top,scan,COMMIT,13884,,2885,275535,,-0.651,-5.627,0.411,,,,trial-placement-16.rst
+trial-16b,enc_top,clock tree,COMMIT,14387,,2885,283672,,-0.926,-7.594,0.223,,,,trial-placement-16.rst
+trial-16b,enc_top,repair,COMMIT,15269,,2885,288432,,1.133,0.000,0.071,,,,trial-placement-16.rst
+trial-16b,enc_top,global route,COMMIT,16919,,2885,300515,,0.809,0.000,0.126,0,,,trial-placement-16.rst
+trial-16b,enc_top,detailed route,COMMIT,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
+trial-16b,enc_top,eco,COMMIT,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
+trial-16b,enc_top,final,COMMIT,16919,,2885,300515,57.2,0.718,0.000,0.121,,0,,trial-placement-16.rst

@@ -420,3 +420,71 @@ The whole sign-off, IR drop, the kit's DRC and LVS, equivalence, flat
 timing across both levels, the hand-off views and the GDS were not run on
 these layouts. The top's figures across the partition pins come from the
 flow's views of the routed partition.
+
+Second run at the area plan's outline
+-------------------------------------
+
+The Area plan for sixteen channels derives the outline from both locked
+goals at once and finds that the strip needs 28 rows for the top's cells to
+stand at 66%, where the first run's 110 um strip gives 27 rows and about
+68%. With the first run's partition a 28-row strip takes the top past
+7 mm2, so the plan takes the partition core of 2,229 sites by 364 rows
+(1,069.92 x 1,375.92 um, die 1,080.48 x 1,391.04 um, 1.29 to 1) and a strip
+of 113.88 um. The flow now uses that outline (run ``trial-16b``, 8
+threads). The top's outline script rounded 1,564.92 / 3.78 up to 415 rows,
+because the quotient is 414.00000000000006 in floating point, which gave a
+die of 7.02 mm2 and failed the floorplan check. It now rounds the quotient
+to six places first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trial-16``
+     - ``trial-16b``
+   * - partition die
+     - 1,075.20 x 1,398.60 um, 1,503,775 um2
+     - 1,080.48 x 1,391.04 um, 1,502,991 um2
+   * - top die
+     - 4,451.04 x 1,568.70 um, 6,982,346 um2
+     - 4,472.16 x 1,564.92 um, 6,998,573 um2
+   * - strip rows
+     - 27
+     - 28
+   * - partition utilization, placed and routed
+     - 75.0%, 76.7%
+     - 74.9%, 76.5%
+   * - top, cells over all its rows
+     - 59.5%
+     - 57.2%
+   * - global route overflow
+     - 0, 0
+     - 0, 0
+   * - partition setup, global route and routed
+     - +0.403 ns, +0.387 ns
+     - +0.363 ns, +0.304 ns
+   * - partition hold, routed (flow)
+     - +0.114 ns
+     - +0.120 ns
+   * - top setup, global route and routed
+     - +0.857 ns, +0.510 ns
+     - +0.809 ns, +0.718 ns
+   * - top hold, routed (flow)
+     - +0.144 ns
+     - +0.121 ns
+   * - router DRC violations
+     - 0, 0
+     - 0, 0
+
+.. code-block:: text
+
+   enc_part  [INFO GRT-9010] 315 gcell edges exceed the adjusted capacity by 336 tracks; all have free tracks.
+   enc_top   [INFO GRT-9010] 558 gcell edges exceed the adjusted capacity by 1475 tracks; all have free tracks.
+
+The partition's TopMetal1 straps still keep clear of the rotated SRAMs'
+supply pin edges (no PDN-0110 warning). Both early runs end SIGNOFF PARTIAL
+with lock, constrained, exceptions and sdc passing. The scan shift passes
+through every chain of both routed levels (``make check-scan``, 3,910
+shifts at the top). Both synthesized netlists were proved equal to the RTL
+(``make equiv``), and so were both routed netlists. The floorplan check passes every item on both routed
+levels but the partition's utilization, which ``signoff/pending`` lists.

@@ -4,8 +4,8 @@ set imem_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set fbuf_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # outline, in sites of 0.48 um and rows of 3.78 um
-set core_sites 2218
-set core_rows 366
+set core_sites 2229
+set core_rows 364
 set core_margin_x 5.28
 set core_margin_y 7.56
 

@@ -6,9 +6,11 @@ if {[llength $partitions] != 4} {
 set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / 1000.0}]
 set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / 1000.0}]
 set die_width [expr {4 * $partition_width + 3 * $channel_width + 2 * $edge_margin}]
-set die_width [expr {ceil($die_width / 0.48) * 0.48}]
+# Sizes already on the grid stay there: the quotient is rounded first, since
+# 1,564.92 / 3.78 gives 414.00000000000006 in floating point.
+set die_width [expr {ceil(round($die_width / 0.48 * 1e6) / 1e6) * 0.48}]
 set strip_bottom [expr {$edge_margin + $partition_height + $channel_width}]
-set die_height [expr {ceil(($strip_bottom + $strip_height) / 3.78) * 3.78}]
+set die_height [expr {ceil(round(($strip_bottom + $strip_height) / 3.78 * 1e6) / 1e6) * 3.78}]
 set core_left [expr {ceil($core_margin / 0.48) * 0.48}]
 set core_bottom [expr {ceil($core_margin / 3.78) * 3.78}]
 set core_right [expr {$die_width - $core_left}]

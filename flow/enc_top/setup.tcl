@@ -5,7 +5,7 @@ set partition_master enc_part
 # outline
 set edge_margin 30.0
 set channel_width 30.0
-set strip_height 110.0
+set strip_height 113.88
 set core_margin 4.8
 
 # keep-out around each partition
