@@ -102,19 +102,19 @@ trial-16,enc_top,global route,b3f4cd8,16844,,2885,300971,59.4,0.857,0.000,0.103,
 trial-16,enc_top,detailed route,b3f4cd8,16844,,2885,300971,59.4,0.510,0.000,0.065,,0,4,trial-placement-16.rst
 trial-16,enc_top,eco,b3f4cd8,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,12,trial-placement-16.rst
 trial-16,enc_top,final,b3f4cd8,16916,,2885,301504,59.5,0.510,0.000,0.144,,0,4,trial-placement-16.rst
-trial-16b,enc_part,placement,COMMIT,45845,,6256,748384,74.9,0.520,0.000,-0.651,,,,trial-placement-16.rst
-trial-16b,enc_part,scan,COMMIT,45902,,6256,748866,,0.520,0.000,-0.669,,,,trial-placement-16.rst
-trial-16b,enc_part,clock tree,COMMIT,47064,,6256,765140,,0.412,0.000,-0.710,,,,trial-placement-16.rst
-trial-16b,enc_part,repair,COMMIT,46916,,6256,766905,,0.407,0.000,0.062,,,,trial-placement-16.rst
-trial-16b,enc_part,global route,COMMIT,47797,,6256,773428,,0.363,0.000,0.090,0,,,trial-placement-16.rst
-trial-16b,enc_part,detailed route,COMMIT,47797,,6256,773428,,0.069,0.000,0.072,,0,,trial-placement-16.rst
-trial-16b,enc_part,eco,COMMIT,48042,,6256,775259,,0.304,0.000,0.120,,0,,trial-placement-16.rst
-trial-16b,enc_part,final,COMMIT,48042,,6256,775259,76.5,0.304,0.000,0.120,,0,,trial-placement-16.rst
-trial-16b,enc_top,placement,COMMIT,13803,,2885,274744,,0.012,0.000,0.414,,,,trial-placement-16.rst
-trial-16b,enc_top,scan,COMMIT,13884,,2885,275535,,-0.651,-5.627,0.411,,,,trial-placement-16.rst
-trial-16b,enc_top,clock tree,COMMIT,14387,,2885,283672,,-0.926,-7.594,0.223,,,,trial-placement-16.rst
-trial-16b,enc_top,repair,COMMIT,15269,,2885,288432,,1.133,0.000,0.071,,,,trial-placement-16.rst
-trial-16b,enc_top,global route,COMMIT,16919,,2885,300515,,0.809,0.000,0.126,0,,,trial-placement-16.rst
-trial-16b,enc_top,detailed route,COMMIT,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
-trial-16b,enc_top,eco,COMMIT,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
-trial-16b,enc_top,final,COMMIT,16919,,2885,300515,57.2,0.718,0.000,0.121,,0,,trial-placement-16.rst
+trial-16b,enc_part,placement,3084c5b,45845,,6256,748384,74.9,0.520,0.000,-0.651,,,,trial-placement-16.rst
+trial-16b,enc_part,scan,3084c5b,45902,,6256,748866,,0.520,0.000,-0.669,,,,trial-placement-16.rst
+trial-16b,enc_part,clock tree,3084c5b,47064,,6256,765140,,0.412,0.000,-0.710,,,,trial-placement-16.rst
+trial-16b,enc_part,repair,3084c5b,46916,,6256,766905,,0.407,0.000,0.062,,,,trial-placement-16.rst
+trial-16b,enc_part,global route,3084c5b,47797,,6256,773428,,0.363,0.000,0.090,0,,,trial-placement-16.rst
+trial-16b,enc_part,detailed route,3084c5b,47797,,6256,773428,,0.069,0.000,0.072,,0,,trial-placement-16.rst
+trial-16b,enc_part,eco,3084c5b,48042,,6256,775259,,0.304,0.000,0.120,,0,,trial-placement-16.rst
+trial-16b,enc_part,final,3084c5b,48042,,6256,775259,76.5,0.304,0.000,0.120,,0,,trial-placement-16.rst
+trial-16b,enc_top,placement,3084c5b,13803,,2885,274744,,0.012,0.000,0.414,,,,trial-placement-16.rst
+trial-16b,enc_top,scan,3084c5b,13884,,2885,275535,,-0.651,-5.627,0.411,,,,trial-placement-16.rst
+trial-16b,enc_top,clock tree,3084c5b,14387,,2885,283672,,-0.926,-7.594,0.223,,,,trial-placement-16.rst
+trial-16b,enc_top,repair,3084c5b,15269,,2885,288432,,1.133,0.000,0.071,,,,trial-placement-16.rst
+trial-16b,enc_top,global route,3084c5b,16919,,2885,300515,,0.809,0.000,0.126,0,,,trial-placement-16.rst
+trial-16b,enc_top,detailed route,3084c5b,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
+trial-16b,enc_top,eco,3084c5b,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
+trial-16b,enc_top,final,3084c5b,16919,,2885,300515,57.2,0.718,0.000,0.121,,0,,trial-placement-16.rst
