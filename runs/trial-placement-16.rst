@@ -4,8 +4,7 @@ Trial placement with sixteen channels
 Both levels were built from the release 2.0 RTL (``CHANNELS`` = 4, not yet
 reduced in area) in the outline planned for sixteen channels.
 The run started from an empty build folder with ``make ci-layout`` and went
-on with ``make final-part final-top``, all on 6 threads, from the working
-tree (run ``trial-16``). The partition has to be routed before the top can
+on with ``make final-part final-top``, all on 6 threads, at commit ``b3f4cd8`` (run ``trial-16``). The partition has to be routed before the top can
 be placed, because the top reads the routed partition's abstract. It routed
 without a router DRC violation in 7 s, so the abstract is still written from
 the routed partition and both levels were taken to their final databases.
