@@ -515,8 +515,8 @@ Partition
    * - Instruction SRAMs of channels 0 and 1
      - stacked on the west edge from the south, channel 0 lowest, 10 um apart
      - R90, pins east
-   * - Instruction SRAM of channel 2
-     - on the east edge at the south, under the frame buffer
+   * - Instruction SRAMs of channels 2 and 3
+     - stacked on the east edge from the south, channel 2 lowest, 10 um apart
      - R270, pins west
    * - Frame buffer
      - north-east corner
@@ -524,27 +524,28 @@ Partition
    * - Packer and store queues
      - south of the frame buffer's pins
      -
-   * - Channels 0 and 1, channel 2
+   * - Channels 0 and 1, channels 2 and 3
      - between the columns, each beside its SRAM's pin edge
      -
 
 The macros' signal pins lie on one long edge (the south edge in the LEF
-view), so R90 turns them east and R270 west, toward the logic in the centre.
-The west column is 2 x 416.64 + 10 = 843.28 um tall, and the east column is
-one SRAM, 416.64 um tall. The east column fits under the frame buffer with
-room to spare, since 1,349.46 - 219.77 = 1,129.69 um of core is left below
-it. With 20 um keep-outs beside the columns, the logic between them is
-1,040.16 - 2 x 118.78 - 2 x 20 = 762.6 um wide.
+view), so R90 turns them east and R270 west, toward the logic in the
+centre. Each column is 2 x 416.64 + 10 = 843.28 um tall in a core of
+1,069.92 x 1,375.92 um, so the frame buffer in the north-east corner
+leaves 1,375.92 - 843.28 - 219.77 = 312.87 um above the east column. With
+20 um keep-outs beside the columns, the logic between them is
+1,069.92 - 2 x 118.78 - 2 x 20 = 792.36 um wide.
 
 Each channel's branch path stays beside its SRAM's pin edge and crosses no
 macro. The address pins lie near the middle of that edge, so IR and the
 next-address mux are placed there. The channel's synchronizer is placed next
 to its sequencer rather than at the pin, because the pin-to-stage-1 wire is
 asynchronous and costs no cycle, while stage 2 feeds the branch path. The
-encoder pins of channel c take the c-th third of the south edge between the
-columns. Channel 1 lies north of channel 0, so its encoder wires run past
-channel 0 to the middle third. Its outputs come from registers and its input
-is asynchronous, so the longer wires cost no cycle.
+encoder pins of channel c take the c-th quarter of the south edge between
+the columns. Channels 1 and 3 lie north of channels 0 and 2, so their
+encoder wires run past them to the inner quarters. Their outputs come from
+registers and their inputs are asynchronous, so the longer wires cost no
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -554,10 +555,10 @@ is asynchronous, so the longer wires cost no cycle.
      - Count
    * - north, west of the frame buffer
      - clocks, resets, scan controls, ``part_id``, ``start_i``, ``tbase_i``, ``res_*``, ``pos_*``, ``irq_o``
-     - 164
+     - 166
    * - south, under their channels
      - ``enc_*``
-     - 12
+     - 16
    * - west, above the column
      - ``ring_in_*``, ``scan_in``
      - 59
@@ -565,39 +566,23 @@ is asynchronous, so the longer wires cost no cycle.
      - ``ring_out_*``, ``scan_out``
      - 59
 
-The north pins share the 360 um west of the frame buffer, about 1.9 um
+The north pins share the 349 um west of the frame buffer, about 2.1 um
 apart. The partition routes on Metal1 to Metal5 and TopMetal1.
 
 Top outline
 ~~~~~~~~~~~
 
 The partitions stand 30 um from the south, west and east edges, with plain
-30 um channels between them and between them and the strip. The width is
-
-   30 + 4 x 1,050.72 + 3 x 30 + 30 = 4,352.88 um
-
-rounded up to the site grid as 4,353.12 um. The strip is 4,293 um wide, and
-at 66% the top's cells need a strip of 254,000 / (0.66 x 4,293) = 90 um,
-24 rows or 90.72 um (estimate). The outline reserves 110 um for the strip,
-so its height is
-
-   30 + 1,364.58 + 30 + 110 = 1,534.58 um
-
-rounded up to whole rows as 1,534.68 um. A 110 um strip holds
-0.66 x 110 x 4,293 = 311,700 um2 of the top's cells, 23% over the
-estimate. It also carries the north-pin signals of the western partitions
-toward the top's units, about 250 of them past the middle, on about 260
-horizontal tracks in each of Metal3 and Metal5 (0.42 um pitch). The strip
-is lower than first planned (180 um) because the top's own logic is about
-10,000 cells rather than 25,000. The outline of 4,353.12 x 1,534.68 um
-covers 6.68 mm2 of the 7 mm2 allowed (estimate).
-
-The shape is 4,353 / 1,535 = 2.8:1. The width is set by the four partitions
-and the height by one partition plus the strip. Three to one at a height of
-1,535 um would need 4,604 x 1,535 um = 7.07 mm2. The largest three-to-one
-outline within 7 mm2 is 4,583 x 1,528 um, which leaves a strip of 103 um and
-230 um of width beyond the partitions that only the strip could use, at the
-full 7 mm2. The outline therefore follows the partitions and the strip.
+30 um channels between them and between them and the strip. The Area plan
+for sixteen channels derives the outline from the two locked goals
+(section Outline): a die of 4,472.16 x 1,564.92 um (6,998,573 um2, 2.86 to
+1) with a strip of 28 rows, in which the top's routed cells, about
+311,000 um2 (estimate), stand at 66%. Three to one would need partitions
+1.22 times as tall as wide for the same area and would leave less room for
+the partition's cells, so the outline follows the partitions and the
+strip. The top's pin order (``flow/enc_top/pin_order.tsv``, made by
+``make pin-order`` from the outline and the partition's abstract) places
+207 pins on the north edge and 104 on the south.
 
 .. list-table::
    :header-rows: 1
@@ -605,31 +590,24 @@ full 7 mm2. The outline therefore follows the partitions and the strip.
    * - Channel
      - Width
      - Signals
-     - Vertical tracks (Metal2, Metal4 at 0.48 um)
    * - west edge to ``u_part0``
      - 30 um
      - ``ring_in_*``, scan, 59
-     - 124
    * - ``u_part3`` to east edge
      - 30 um
      - ``ring_out_*``, scan, 59
-     - 124
    * - between ``u_part1`` and ``u_part2``
      - 30 um
      - ``trig_i``, ``tbase_i``, 40
-     - 124
    * - between neighbouring partitions
      - 30 um
      - ring and scan, 59, crossing east to west
-     -
    * - partitions to strip
      - 30 um
-     - partition north pins, 4 x 164
-     -
+     - partition north pins, 4 x 166
 
 Over the partitions the top has only TopMetal2, which carries power, so
-all signals of the top run in the channels and the strip. The vertical
-channels use under half of their tracks.
+all signals of the top run in the channels and the strip.
 
 Power grid
 ----------
