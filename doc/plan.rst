@@ -542,10 +542,10 @@ next-address mux are placed there. The channel's synchronizer is placed next
 to its sequencer rather than at the pin, because the pin-to-stage-1 wire is
 asynchronous and costs no cycle, while stage 2 feeds the branch path. The
 encoder pins of channel c take the c-th quarter of the south edge between
-the columns. Channels 1 and 3 lie north of channels 0 and 2, so their
-encoder wires run past them to the inner quarters. Their outputs come from
-registers and their inputs are asynchronous, so the longer wires cost no
-cycle.
+the columns, counted from the west. Channels 1 and 3 stand beside the upper
+SRAMs, so their encoder wires run south past channels 0 and 2. Their
+outputs come from registers and their inputs are asynchronous, so the
+longer wires cost no cycle.
 
 .. list-table::
    :header-rows: 1
