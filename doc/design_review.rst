@@ -10,8 +10,9 @@ to fix it. A finding is serious when it breaks function or a target, and
 minor when it costs margin that the fix restores.
 
 The review was made with four channels per partition, and its failing cases
-are stated for four. ``CHANNELS`` has been 3 since the first synthesis
-(Design plan, section Sizing), and the fixes and tests are given for three.
+are stated for four. ``CHANNELS`` was 3 in releases 1.0 and 1.1, for which
+the fixes and tests were first given, and is 4 again in release 2.0, where
+every test named below runs with four channels a partition.
 
 .. list-table:: Findings of the review
    :header-rows: 1
