@@ -487,3 +487,37 @@ through every chain of both routed levels (``make check-scan``, 3,910
 shifts at the top). Both synthesized netlists were proved equal to the RTL
 (``make equiv``), and so were both routed netlists. The floorplan check passes every item on both routed
 levels but the partition's utilization, which ``signoff/pending`` lists.
+
+The sign-off command's timing checks were run on both routed levels of
+``trial-16b`` (``--only slack,clocks,electrical``, 4 cores each). Both pass
+all three:
+
+.. code-block:: text
+
+   enc_part  PASS  slack 39 of 39, clocks 16 of 16, electrical 19 of 19
+             figures: period_ns=8 setup_slack_ns=0.2599 hold_slack_ns=0.12006
+   enc_top   PASS  slack, clocks 16 of 16, electrical 19 of 19
+             figures: period_ns=8 setup_slack_ns=0.73037 hold_slack_ns=0.11906
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``enc_part``
+     - ``enc_top``
+   * - setup, ``func``, slow, sign-off against the flow
+     - +0.260 ns against +0.304 ns
+     - +0.730 ns against +0.718 ns
+   * - setup, ``shift``, slow (sign-off)
+     - +0.819 ns
+     - +1.380 ns
+   * - hold, fast (sign-off)
+     - +0.120 ns
+     - +0.119 ns
+   * - clock skew, latency, slew (sign-off)
+     - 0.093 ns, 1.620 ns, 75 ps
+     - 0.164 ns, 2.342 ns, 64 ps
+
+The flow reads the partition's worst setup path 44 ps above sign-off, more
+than the 25 ps aimed at, so the flow is optimistic there by that much. The
+top is timed by the partition's Liberty views, not flat.
