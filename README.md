@@ -65,15 +65,18 @@ Targets and results
 -------------------
 
 Release 2.0 at commit `3084c5b` (run `trial-16b`), unless the row names another run.
-The layout figures come from the flow's own timing of the routed trial
-layout (run `trial-16b`, [runs/trial-placement-16.rst](runs/trial-placement-16.rst)),
-not from sign-off. Setup is at the slow corner (1.08 V, 125 C) and hold at
+The layout figures come from the routed trial layout (run `trial-16b`,
+[runs/trial-placement-16.rst](runs/trial-placement-16.rst)): timing from
+the sign-off command's slack, clocks and electrical checks run alone on it,
+the rest from the project's own checks. No whole sign-off run has been made. Setup is at the slow corner (1.08 V, 125 C) and hold at
 the fast corner, with 5% OCV.
 
 | Target | Specification | Partition (`enc_part`) | Top (`enc_top`) |
 |---|---|---|---|
-| Setup at 125 MHz, 0.25 ns uncertainty | slack at least 0 | +0.304 ns (flow) | +0.718 ns (flow) |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.120 ns (flow) | +0.121 ns (flow) |
+| Setup at 125 MHz, 0.25 ns uncertainty | slack at least 0 | +0.260 ns (sign-off's slack check; flow +0.304 ns) | +0.730 ns (sign-off's slack check, partitions by their views; flow +0.718 ns) |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.120 ns (sign-off's slack check) | +0.119 ns (sign-off's slack check) |
+| Scan shift at 20 MHz (`shift` mode) | slack at least 0 | setup +0.819 ns | setup +1.380 ns |
+| Clocks and electrical limits | sign-off's clocks and electrical checks | pass; skew 0.093 ns | pass; skew 0.164 ns |
 | Partition utilization | 66% | 76.5% routed (open) | not applicable |
 | Whole outline | within 7 mm2 (goals: top at most 7,000,000 um2, partition at most 1,510,000 um2) | 1,080.48 x 1,391.04 um, 1,502,991 um2 | 4,472.16 x 1,564.92 um, 6,998,573 um2 |
 | Plain channels between partitions | at most 30 um | not applicable | 30.00 um (`make check-channels`) |
