@@ -10,10 +10,12 @@ partition die of at most 1,510,000 um2, and the partition closes at 66%
 utilization, counted as standard cells and macros over the core. The trial
 synthesis of the RTL at sixteen channels (run record Trial synthesis at
 sixteen channels) puts the routed partition 25% above what
-that outline holds. The changes below bring it within the outline without
-cutting a function, the line rate of all sixteen channels at 16 Mbit/s, the
-one-cycle branch path or the bound of six cycles from pin to branch. The
-RTL is not changed here.
+that outline holds. The changes planned below keep every function, the line
+rate of all sixteen channels at 16 Mbit/s, the one-cycle branch path and the
+bound of six cycles from pin to branch. They bring the routed partition to
+about 679,200 um2, still 9% over what the outline holds. The rest needs
+changes to the specification, a scan coverage result or a routed trial
+(section Further candidates). The RTL is not changed here.
 
 Outline
 -------
@@ -211,16 +213,14 @@ to the flat total.
      - 158,223
 
 The top's cells, 311,075 um2, fill its 28 strip rows to 65.9%, and the top
-has no gap. It gains a little from the change to the ring's crossing below,
-which its ring node shares.
+has no gap. No change below reaches it.
 
 Recovery
 --------
 
 Most of the excess lies in registers that are written rarely and held in
-every other cycle, in copies of registers that another unit already holds,
-and in a match table that compares three times where one compare serves.
-A held register costs its flop and the multiplexer leg that keeps its
+every other cycle, and in copies of registers that another unit already
+holds. A held register costs its flop and the multiplexer leg that keeps its
 value. Where a bank of such registers is loaded by one enable, the plan
 puts it behind a clock gate of its own (``enc_clock_gate``, on
 ``sg13g2_slgcp_1``, 30.8 um2, forced on by ``scan_en`` like the channels'
@@ -232,10 +232,30 @@ cycle, and the cell list has no latch, so the banks stay flops.
 Every change below was synthesized on a copy of the RTL, flat, with the
 flow's library, cell list, constraints and register rules, and with three
 seeds, because a seed moves the partition by up to 0.7% of its area and a
-path's slack by up to 0.9 ns. The changes were applied one after another in
+path's slack by up to 1.5 ns. The changes were applied one after another in
 the order of the table in section Total, and each saving is the mean change
-in synthesized area times 1.0857 plus 14.5 um2 for each register removed.
-Only the change to the scan chains (T1) and the tie cells are arithmetic.
+in synthesized area, credited as below. Only the scan chains (T1), the tie
+cells and the new gates' tree buffering are arithmetic.
+
+A saving does not take the whole growth of 8.57% with it. Of that growth,
+the clock tree takes 2.64%, timing repair and port buffers 3.48%, hold cells
+1.50% and tie cells 0.91% (run record, section Growth to the routed
+layout). Hold and tie cells sit at the SRAM inputs, synchronizers, scan
+paths and tied macro pins, and the tree serves every register that is left,
+so none of them shrinks with the logic. A change's routed saving is its
+synthesized saving plus 3.48%, plus 14.5 um2 of scan flop and 2.54 um2 of
+clock tree (release 1.0's 12,303 um2 over 4,847 registers) for each register
+that it removes. The routed trial layout at sixteen channels (run
+``trial-16b``) shows shares close to these, 2.56%, 3.66%, 1.29% and 0.80% of
+its synthesized area.
+
+New clock gates add tree buffering that the estimate does not hold. In the
+trial layout a leaf of the tree drives at most eight pins, and the tree has
+0.19 buffers for each sink at 14.0 um2 a buffer (1,162 buffers of
+16,273 um2 for 6,262 sinks). A bank of N registers behind a gate of its own
+then takes ceil(N / 8) leaves where the shared tree needed N / 8, and its
+gate is one more sink above them. For the 164 gates of the planned changes
+that comes to about 110 buffers, or 1,561 um2 (estimate).
 
 Sequencer
 ~~~~~~~~~
@@ -313,8 +333,7 @@ CRC unit
 ``crc`` (32) and ``crc_ok`` (1) are the specification's ``CRC`` and
 ``CRC_OK``, and its logic is the width mask, the feedback select, the
 bit-serial update and the check. Its settings are counted with the channel
-registers. The unit keeps its 5,604 um2 over its share, which the match
-tables cover.
+registers. The unit keeps its 5,604 um2 over its share.
 
 Match table
 ~~~~~~~~~~~
@@ -345,29 +364,34 @@ M1 makes the entries a register file. Each entry gets a clock gate enabled
 by a ring write to its number, and its 25 bits load the ring's write data
 directly.
 
-M2 registers the number of the first hitting entry with its hit flag,
-5 bits, in place of the 9-bit hit and target, and reads the target with a
-16-way mux after the choice between the three results. The results shrink
-from 27 to 15 registers, and each of the three trees carries 5 bits in
-place of 9. A target that a ring write changes after the compare is read new,
-which the two cycles that the specification allows after a table write
-cover.
+M2 would register the number of the first hitting entry with its hit flag,
+5 bits, in place of the 9-bit hit and target, and read the target with a
+16-way mux after the choice between the three results. The results would
+shrink from 27 to 15 registers, and each of the three trees would carry
+5 bits in place of 9. A target that a ring write changes after the compare
+is read new, which the two cycles that the specification allows after a
+table write cover. The choice between the results is made by IR decode and,
+in a receive and dispatch, by synchronizer stage 2, so the mux (four levels
+of ``sg13g2_mux2_1``) lands on the IR to ``A_ADDR`` and stage 2 to
+``A_ADDR`` paths and not only on the leg from the results. In synthesis
+these paths lose 0.55 and 0.48 ns (section Timing). M2 is taken only if a
+routed trial shows both paths of all four channels within the branch path's
+budget of the design plan, and it is not counted until then.
 
-M3 keeps one compare array, the one that looks a bit ahead. After a shift,
-``result_now`` takes the lookahead result that the shifted bit chose, which
-is the first hit for the new ``RX``. After ``RXCLR``, it takes the zero
-result of the cleared ``RX``, which that cycle's compare gives. In the
-first cycle after a table or mask write (by the ring or ``SET``) that does
-not directly follow a shift or an ``RXCLR``, the array compares
-``RX[15:1]`` in place of ``RX[14:0]`` and ``result_now`` takes the result
-for ``RX[0]``, while the lookahead results keep their last values. Two
-registers mark a pending write and the cycle after ``RXCLR``. A dispatch
-sees the old ``RX`` only in the cycle right after ``RXCLR``, and an old
-entry or mask only within two cycles of the write. For a ring write that is
-the specification's rule already. For ``SET`` of ``MATCH_MASK`` the
-specification gives no such window, and a dispatch right after a shift in
-the cycle after the ``SET`` would see the old mask. The rule for ring
-writes is therefore extended to ``SET``.
+M3, one compare array that looks a bit ahead in place of two, is not
+planned. After a table or mask write that array must compare ``RX`` as it
+stands for one cycle, and when that cycle ends in a shift the refresh is
+lost. A dispatch three cycles after the write then sees the old entry, and
+keeps seeing it until the next shift or write. Repeating the refresh after
+such a cycle leaves the old entry visible for three cycles, and a random
+compare with a reference model showed that this holds only while the writes
+come at least two cycles apart, which a ring write landing next to a ``SET``
+of ``MATCH_MASK`` does not keep. Within the specification as it stands the
+array would have to choose its operand by the shift of the same cycle, which
+puts the event select in front of the compare path, and without M2 the
+single array already takes that path to -0.20 ns in synthesis. M3 stays a
+candidate that needs a change to the specification and a review of its own
+(section Further candidates).
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -486,18 +510,39 @@ the beat. When the output still holds the previous beat, the even word
 waits in ``held_word``, as a frame word does now. With ``res_ready_i`` at 1
 a frame still takes the packer 4L + 7 cycles.
 
+Line rate
+~~~~~~~~~
+
+F1, F2 and P1 change the store queues, the position sender and the packer.
+The testbench's sustained workload triggers every 1,000 cycles and does not
+load them at the worst case of the design plan (section Rate at sixteen
+channels). Before any of them is taken into the RTL, a worst-case rate run
+of the testbench must pass on the changed RTL, with all sixteen channels
+running the SSI program at the reference model's shortest period of
+226 cycles, first with ``res_ready_i`` held at 1 and then with stalls on it.
+It passes when ``OVERFLOW`` stays 0 on every channel, no ``SEQ`` is skipped,
+and with ``res_ready_i`` at 1 every frame takes the packer 4L + 7 = 23
+cycles.
+
 Ring node
 ~~~~~~~~~
 
 The node holds the ring's output register (51), the pending request (53),
 the crossing's ring side (40, ``ring_rdata`` among them), its core side
 (88) and the core side's answer (47, ``core_rdata`` among them). The
-crossing's ``response_data`` (32) copies ``core_rdata``, which does not
-change between the end of one request and the next. R1 removes it, and
-``ring_rdata`` takes ``core_rdata`` when the acknowledge arrives. A core
-reset in between clears ``core_rdata``, and the answer is then an error
-response with 0, as ``response_error`` resets to 1. The top's ring node uses
-the same crossing and loses its 32 registers too.
+crossing's ``response_data`` (32) copies ``core_rdata``, which in the
+partition changes only when a request is taken or answered, and so holds
+from the end of one request to the next. R1 removes it in the partition,
+and ``ring_rdata`` takes ``core_rdata`` when the acknowledge arrives. A
+core reset in between clears ``core_rdata``, and the answer is then an
+error response with 0, as ``response_error`` resets to 1.
+
+The top's register block loads its ``core_rdata`` in every cycle from live
+registers (``TRIG_TS``, ``SNAP_*``, ``IRQ_STATUS``), and there the copy is
+what holds the answer still while the ring side samples it, as the
+crossing's timing exception assumes. The top's crossing therefore keeps
+``response_data``, and a parameter of ``enc_ring_cdc`` selects it for each
+level.
 
 Partition's own logic and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,20 +554,25 @@ starts), the snapshot (``last_pos`` and ``SNAP_POS``, 2 x 16 x 48, with
 ``SNAP_TS`` and ``SNAP_SEQ``), the merge (two-beat skid buffers,
 4 x 2 x 65, and the output), the interrupts (32) and the registers
 (``START_SEL`` 16 x 4 among 131) hold what the specification names. The top
-changes only by R1, and its cells then fill 65.2% of the strip.
+is not changed, and its cells fill 65.9% of the strip.
 
 Scan
 ~~~~
 
-T1 leaves the match tables' entries, 1,600 flops a partition, out of the
-scan chains as plain ``sg13g2_dfrbpq_1``, which saves 14.5 um2 each. They
-are written and read back over the ring, which tests them, and their clock
-gates are forced on in shift, where they take the ring's write data. The
-compare logic behind them is reached through capture cycles that write
-entries from the ring node's registers, which are on the chains. The chains
-on ``clk`` get about 230 flops shorter each. The scan flop swap of the flow
-and the floorplan check, which now wants every flop a scan flop
-(implementation notes, section Checks), take a list of these cells.
+T1 would leave the match tables' entries, 1,600 flops a partition, out of
+the scan chains as plain ``sg13g2_dfrbpq_1``, 14.5 um2 less each, and it is
+not counted. In shift the entries' clock gates are forced on by
+``scan_en``, and every entry takes the ring's write data
+(``core_wdata[24:0]``) at each shift edge, so after a load all 64 entries of
+a partition hold the same value. One capture edge writes at most one entry
+of a channel. With single-capture patterns every enabled entry then hits or
+none does, and stuck-at faults in the compares of entries 1 to 15, the
+first-hit trees and the target legs cannot be seen. T1 can be counted when
+a fault simulation of the match table, with patterns of at least two
+capture cycles that load the entries from the ring node's registers, shows
+its stuck-at coverage no lower than with the entries on the chains, and a
+scan shift simulation shows what the entries hold after a load. The flow
+has no tool for such patterns yet.
 
 Timing
 ~~~~~~
@@ -537,44 +587,56 @@ three seeds, in ns.
      - Trial synthesis
      - M1 to L1
      - With F2
+     - With F2 and M2
    * - branch path, ``ir`` to the program memory's ``A_ADDR``
      - +2.60
-     - +2.22
-     - +2.21
+     - +2.90
+     - +2.85
+     - +2.30
+   * - branch path, synchronizer stage 2 to ``A_ADDR``
+     - +3.33
+     - +3.73
+     - +3.78
+     - +3.30
    * - match result to ``A_ADDR``
      - +4.44
-     - +3.99
-     - +3.98
+     - +4.37
+     - +4.45
+     - +4.21
    * - frame buffer port B to ``u_packer.read_data``
+     - +0.64
      - +0.64
      - +0.64
      - +0.64
    * - ring node read, into ``u_ring.core_rdata``
      - +1.34
-     - +1.59
+     - +1.41
      - +1.68
+     - +1.85
    * - match compare, into the result registers
      - +0.22
-     - +1.27
-     - +1.15
+     - +0.26
+     - +0.38
+     - +2.96
 
-The branch path's logic changes only on the target leg of M2, which adds a
-16-way mux ahead of the jump select and takes 0.45 ns of the 4.44 ns of
-slack on that leg. The path's estimate moved from +2.60 to +2.22 ns, within
-the spread of up to 0.9 ns between seeds. Its worst path in each draw was 17
-to 19 gates deep in the trial synthesis and 19 to 23 with the changes,
-against the plan's 20 levels, which the trial placement has to check. The
-frame buffer's read path keeps its capture register at the pins and is
-unchanged. The ring read stays within its spread between seeds, and M3's
-operand select costs the match compare part of what M2 gave it. No change
-touches the synchronizer, the condition select or the number of stages
-between pin and branch, and none stalls a sequencer. The testbench, run on
-the copy with M1 to L1 and again with F2, passed all twelve runs with
-5 cycles from pin to branch, 100% line rate and 0 lost cycles.
+No planned change touches the branch path's logic, the synchronizer, the
+condition select or the number of stages between pin and branch, and none
+stalls a sequencer. The branch path's worst path in each draw was 17 to 19
+cells deep in the trial synthesis and 16 to 22 with M1 to L1. The count
+moves with the seed, and the slack grew. With M2 the path was 18 to 23
+cells deep, against the design plan's 20 levels. The frame buffer's read
+path keeps its capture register at the pins and is unchanged, and the ring
+read stays within its spread between seeds. The match compare keeps both
+arrays and about the trial synthesis' slack. One seed drew -0.24 ns before
+repair, and one seed of the unchanged RTL drew -0.07 ns, which its trial
+layout closed (+0.304 ns on its worst path). The trial placement of the
+changed RTL is to check the routed area against this plan, the tree of the
+gated banks and the branch paths of all four channels.
 
-The gated banks add 160 clock gates to a partition's tree. The
-estimate keeps the tree in proportion to the synthesized area, as release
-1.0 measured it, and the trial placement checks that too.
+The testbench, run on the copy with M1 to L1 and again with F2, passed all
+twelve runs each time, with 5 cycles from pin to branch and the sustained
+workload at 100% line rate with 0 lost cycles. The worst-case rate run of
+section Line rate has not been run.
 
 Total
 -----
@@ -593,73 +655,64 @@ Total
      - 0
      - -4,024
      - 32,495
-     - 35,279
-   * - M2 hit number registered, target read after
-     - match tables
-     - -48
-     - -788
-     - 10,743
-     - 12,359
-   * - M3 one compare array
-     - match tables
-     - +8
-     - -1,846
-     - 21,750
-     - 23,497
+     - 33,626
    * - C1 ring request registers drive the memory pins
      - channel registers
      - -164
-     - -28
-     - 7,009
-     - 9,987
+     - -113
+     - 7,960
+     - 11,031
    * - C2 settings in gated banks
      - channel registers
      - 0
-     - -1,570
-     - 12,254
-     - 13,304
+     - -1,216
+     - 8,228
+     - 8,515
    * - S1 sequencer banks gated
      - sequencers
      - 0
-     - -1,936
-     - 14,541
-     - 15,787
+     - -1,843
+     - 14,480
+     - 14,984
    * - F1 queue entries and held positions gated
      - frame buffer control
      - 0
-     - -1,632
-     - 13,477
-     - 14,631
-   * - R1 one read data register in the crossing
+     - -1,750
+     - 13,658
+     - 14,133
+   * - R1 one read data register in the partition's crossing
      - ring node
      - -32
-     - -135
-     - 2,719
-     - 3,416
+     - -179
+     - 3,470
+     - 4,136
    * - P1 beats paired in the output register
      - packer
      - -32
-     - -114
-     - 2,203
-     - 2,855
+     - -84
+     - 2,236
+     - 2,859
    * - L1 delay line emptied by a count
      - line units
      - +36
-     - -442
-     - 2,599
-     - 2,300
+     - -361
+     - 2,034
+     - 1,491
+   * - tree buffering of the 164 gated banks
+     - four units
+     -
+     -
+     -
+     - -1,561 (estimate)
    * - F2 positions sent from ``POS``, with a rule for programs
      - frame buffer control
      - -192
-     - -45
-     - 8,184
-     - 11,669
-   * - T1 match entries off the scan chains
-     - match tables
-     - 1,600 without scan
-     - 0
-     - 0
-     - 23,200
+     - -176
+     - 9,190
+     - 12,792
+
+F2's routed saving includes the tree buffering of the four gates that it
+removes.
 
 .. list-table::
    :header-rows: 1
@@ -673,24 +726,20 @@ Total
      - 781,221
      - 158,223 over
    * - M1 to L1, within the specification
-     - 133,415
-     - 647,806
-     - 24,808 over
+     - 89,214
+     - 692,007
+     - 69,009 over
    * - F2, a rule for programs
-     - 11,669
-     - 636,137
-     - 13,139 over
-   * - T1, a rule for the scan chains
-     - 23,200
-     - 612,937
-     - 10,061 under
+     - 12,792
+     - 679,215
+     - 56,217 over
 
-The changes within the specification close 84% of the gap. F2 and T1 each
-change a rule, the first the programs' and the second the test's, and both
-are needed. With all of them the partition is estimated at 612,937 um2, a
-core at 65.3%, about 5,830 registers and 28,700 synthesized cells. Per unit
-the plan lands far from the proportional shares, because the match tables
-give most.
+The changes within the specification close 56% of the gap, and F2 takes that
+to 64%. The partition is then estimated at 679,215 um2, a core at 69.8%,
+with 5,872 registers and about 31,500 synthesized cells, and it stays
+56,217 um2 over the budget. Per unit the match tables still give most, and
+each unit's planned saving below includes its part of the gates' tree
+buffering.
 
 .. list-table::
    :header-rows: 1
@@ -702,14 +751,14 @@ give most.
      - Against the share (um2)
    * - sequencers
      - 175,256
-     - 15,787
-     - 159,469
-     - 19,708 over
+     - 14,712
+     - 160,544
+     - 20,783 over
    * - line units
      - 65,190
-     - 2,300
-     - 62,890
-     - 10,903 over
+     - 1,491
+     - 63,699
+     - 11,712 over
    * - CRC units
      - 27,672
      - 0
@@ -717,29 +766,29 @@ give most.
      - 5,604 over
    * - match tables
      - 244,584
-     - 94,335
-     - 150,249
-     - 44,798 under
+     - 32,675
+     - 211,909
+     - 16,862 over
    * - channel registers
      - 94,042
-     - 23,291
-     - 70,751
-     - 4,244 under
+     - 19,428
+     - 74,614
+     - 381 under
    * - frame buffer control
      - 117,622
-     - 26,300
-     - 91,322
-     - 2,478 under
+     - 26,705
+     - 90,917
+     - 2,883 under
    * - packer
      - 24,060
-     - 2,855
-     - 21,205
-     - 2,018 over
+     - 2,859
+     - 21,201
+     - 2,014 over
    * - ring node
      - 27,357
-     - 3,416
-     - 23,941
-     - 2,125 over
+     - 4,136
+     - 23,221
+     - 1,405 over
    * - partition's own logic
      - 5,438
      - 0
@@ -747,18 +796,63 @@ give most.
      - 1,101 over
    * - partition
      - 781,221
-     - 168,284
-     - 612,937
-     - 10,061 under
+     - 102,006
+     - 679,215
+     - 56,217 over
 
-The figures in the After column become the units' shares for the next
-step, and the 10,061 um2 left is the partition's margin.
+Further candidates
+~~~~~~~~~~~~~~~~~~
 
-Two items are held back. Sharing the channel's read mux with the ``STORE``
-source mux (five of its nine sources are readable registers) saved
-4,928 um2 in synthesis, but it puts a select ahead of the ring read mux and
-cost that path 0.6 ns, and the ring read was the partition's thinnest path
-before release 1.0's closure. The layout gives each tied macro pin its own
-tie cell, 586 cells and 4,253 um2 in release 1.0 and about 700 at four
-channels. Shared tie cells would save about 5,000 um2, which the trial
-placement can show.
+The candidates below were measured or estimated on top of F2. Each needs
+more than the changes above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Unit
+     - Saving, routed (um2)
+     - Basis
+     - Needs
+   * - M2 hit number registered, target read after
+     - match tables
+     - 12,134
+     - synthesized, 10,935 um2 and 48 registers
+     - a routed trial with the ``ir`` to ``A_ADDR`` and stage 2 to ``A_ADDR``
+       paths of all four channels within the budget
+   * - M3 one compare array, its refresh repeated after a shift or ``RXCLR``
+     - match tables
+     - 27,621, or 36,703 with M2
+     - synthesized, 26,824 um2 and 8 registers more, or 34,810 um2 and 40
+       registers fewer with M2
+     - a change to the specification (a dispatch may see the old entry or mask
+       for three cycles after a ring write or a ``SET`` of ``MATCH_MASK``), a
+       design for writes in consecutive cycles, a review of its own, and M2,
+       without which the match compare stands at -0.20 ns
+   * - T1 match entries off the scan chains
+     - match tables
+     - 23,200
+     - arithmetic
+     - the fault simulation of section Scan
+   * - tie cells shared between macro pins
+     - partition
+     - about 5,000
+     - arithmetic, 698 tie cells of 5,066 um2 in run ``trial-16b``
+     - a layout step that shares them, and the trial placement
+   * - G1 packer's held word and output beat, ring node's pending request
+       gated
+     - packer, ring node
+     - 1,927
+     - synthesized, 1,863 um2
+     - a review and the testbench
+   * - ``STORE`` source mux shared with the read mux
+     - channel registers
+     - 2,151
+     - synthesized, 2,079 um2
+     - 0.68 ns of the ring read, the partition's thinnest routed path in run
+       ``trial-16b`` (+0.304 ns)
+
+Only together do they close the gap. M2 and M3, T1, shared tie cells and G1
+would bring the partition to about 612,400 um2, 10,600 um2 under the
+budget. Without T1 it stays about 12,600 um2 over, and without M3 about
+14,000 um2 over. The shared read mux is held back for the ring read.

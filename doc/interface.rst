@@ -656,13 +656,17 @@ Entry i hits when it is enabled and ``(RX[15:0] ^ VALUE_i) & MATCH_MASK`` is
 Results are computed a cycle ahead. A dispatch (``DISP``, ``BR`` COND 4, or
 ``WAIT`` with BR = 4) uses ``RX`` as it stands in its execute cycle, also in
 the cycle right after a shift, and ``WAIT`` with BR = 4 and RXB = 1 uses
-``RX`` after its own shift. Two rules follow from computing ahead:
+``RX`` after its own shift. Three rules follow from computing ahead:
 
 - In the cycle right after ``RXCLR``, a dispatch sees ``RX`` as it was before
   the clear.
 - After a ring write to the match table or ``MATCH_MASK`` takes effect, a
   dispatch in the next two cycles may see the old or the new entry. The order
   is free.
+- In the cycle right after a ``SET`` of ``MATCH_MASK`` (CFG 10), a dispatch
+  of any form, receive and dispatch included, still compares with the old
+  mask, and from the second cycle on with the new one. Programs must not
+  dispatch in that cycle. No other setting takes part in the compare.
 
 ``RX`` is shifted only at the end of a wait, and sample ticks are at least
 six cycles apart, so two shifts never come in consecutive cycles.

@@ -296,7 +296,7 @@ about 48,400 cells (release 1.0 grew from 29,253 to 34,374), close to the
 The recovery plan's variants were synthesized in the same way on a copy of
 the RTL outside the checkout, flat with three seeds each, since a seed
 moves the partition's area by up to 0.7% and the synthesized slack of a
-path by up to 0.9 ns. Their figures are in the area plan. The testbench
+path by up to 1.5 ns. Their figures are in the area plan. The testbench
 passed all twelve runs on the unchanged RTL, on the copy with the plan's
 changes M1 to L1 and on that copy with F2 added, each time with 5 cycles
 from pin to branch, 100% line rate and 0 lost cycles.
