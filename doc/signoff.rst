@@ -150,8 +150,10 @@ SRAMs compared at their pins and, at the top, ``enc_part`` as a black box
 compared at its pins. Both clocks are listed and ``scan_en`` is held at 0.
 With two clocks the check of glitches on clocks and resets is off, so
 crossings are judged only by the sign-off crossing check. At the top an x
-of the RTL may take any value, because two reads of the register block's
-twelve-entry tables (``start_sel`` and ``snap_pos``) can pass the end. The
+of the RTL may take any value, because with fewer than four channels a
+partition two reads of the register block's tables (``start_sel`` and
+``snap_pos``) can pass the end. With four channels the tables fill their
+address ranges. The
 partition's scan inputs are tied at the top because the stitched chains
 feed them from the top's own flops, which matters only while ``scan_en`` is
 high. Each proof runs in ``build/equiv/LEVEL/STAGE/`` with its inputs in

@@ -39,7 +39,7 @@ Test plan
      - ``latency``
      - 5 edges nominal, at most 6
    * - Four channels of a partition storing in lockstep at the burst limit
-     - ``burst`` on all twelve channels
+     - ``burst`` on all sixteen channels
      - ``burst.exp``, no overflow
    * - Region overflow, bad commit and rewind, sequence gaps
      - ``overflow``
@@ -382,9 +382,9 @@ turnaround), the cable and a few cycles of program overhead.
 Sustained workload
 ------------------
 
-All twelve channels run at once. Channel c runs the program of protocol
+All sixteen channels run at once. Channel c runs the program of protocol
 c mod 4 (0 ``biss``, 1 ``endat``, 2 ``ssi``, 3 ``async``) against an encoder
-of that protocol with a cable of Tc(c) = floor(123 x c / 11) cycles
+of that protocol with a cable of Tc(c) = floor(123 x c / 15) cycles
 (0 to 123). The testbench sets up the engine in this order:
 
 1. Release both resets, and write each channel's image into its instruction
@@ -437,7 +437,7 @@ says otherwise, ``res_ready_i`` is 1 and the other channels stay stopped.
    * - ``burst``
      - 0 to 15
      - ``LINECFG`` = 0x4 and ``START_SEL`` = 0x8 on every channel, one
-       trigger, so all twelve store in lockstep at the burst limit
+       trigger, so all sixteen store in lockstep at the burst limit
      - eight frames a channel, SEQ 0 to 7, and ``OVERFLOW`` = 0 in every
        channel
    * - ``overflow``
@@ -630,7 +630,7 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage of the RTL over all
-ten runs (twelve in release 1.1) and draws mutants of each level, which the
+twelve runs and draws mutants of each level, which the
 runs must catch
 (85% of 30 drawn anywhere, 70% of 20 drawn in control logic). CI runs both
 checks at both levels. A surviving mutant gets a directed test of the
