@@ -42,7 +42,7 @@ reference_options=()
 golden_x=free
 if [ "$level" = enc_top ]; then
   reference_options+=(--blackbox enc_part)
-  # reads past the end of the register block's twelve-entry tables are x in the RTL
+  # with fewer than four channels a partition, reads past the end of the register block's tables are x in the RTL
   golden_x=dont_care
 else
   for macro in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist; do
