@@ -335,20 +335,14 @@ as macros, and the top with ``enc_part`` as a black box.
 Partition floorplan
 -------------------
 
-The outline is set from the routed partition. The routed partition holds
-576,700 um2 of standard cells, fill excluded, besides the macros' 299,116
-um2. At the 66% target that needs
-
-   (576,700 + 299,116) / 0.66 = 1,327,000 um2
-
-of core, or 1,010 x 1,313 um at 1.3 times as tall as wide. The core is 2,116
-sites by 347 rows (1,015.68 x 1,311.66 um, 1,332,226 um2), which keeps about
-3,500 um2 for later RTL changes and the ECO, inside margins of 5.28 and
-7.56 um. A core of 2,108 sites left the partition at 66.02% after a change
-of the packer. The die is 1,026.24 x 1,326.78 um, with its corner on the
-origin. The routed partition stands at 65.7%. Of the 19,100 um2 that it gains
-after placement, the clock trees take about 14,000 and hold repair 6,000,
-while timing repair gives some back.
+The outline is the area plan's (Area plan for sixteen channels, section
+Outline), set by the two locked goals together: a core of 2,229 sites by
+364 rows (1,069.92 x 1,375.92 um, 1,472,124 um2) inside margins of 5.28 and
+7.56 um, and a die of 1,080.48 x 1,391.04 um with its corner on the origin.
+At 66% that core holds 622,998 um2 of routed standard cells beside the five
+macros' 348,604 um2. The RTL at four channels is not yet reduced in area,
+and its trial layout stands at 76.5% (run record Trial placement with
+sixteen channels).
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +383,11 @@ Top floorplan
 The top places the four partitions by master name and orders them by
 instance name, ``u_part0`` to ``u_part3`` from west to east, 30 um above the
 south edge with 30 um channels between them and along the west and east
-edges. A 30 um channel separates them from the strip, which is 110 um tall
-as planned. This gives a die of 4,255.20 x 1,496.88 um (6.37 mm2), and the
-top's routed cells fill 54% of the rows. Only the strip and
+edges. A 30 um channel separates them from the strip, which is 113.88 um
+tall, 28 rows, as the area plan derives. This gives a die of
+4,472.16 x 1,564.92 um (6,998,573 um2). The outline is a stage of its own
+(``flow/enc_top/outline.tcl``), from which the pin order is made before the
+floorplan places the pins. Only the strip and
 the band under the partitions keep rows: the band holds the buffers of the
 encoder ports, and the channels stay plain. The pins are placed from the
 top's pin order, which the integration notes give (section Pin order). Each
