@@ -521,3 +521,22 @@ all three:
 The flow reads the partition's worst setup path 44 ps above sign-off, more
 than the 25 ps aimed at, so the flow is optimistic there by that much. The
 top is timed by the partition's Liberty views, not flat.
+
+The sign-off command's layout and logic checks of the netlist were also run
+on the routed partition of ``trial-16b`` (``--only`` placement, macros,
+grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, size,
+equiv, rtl, structure, crossings and goals, 4 cores, 19 minutes). All 17
+pass:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 937 s
+   PASS  ir           2 of 2 items passed, 1060 s
+   PASS  drc          3 of 3 items passed, 1114 s
+   PASS  lvs          11 of 11 items passed, 1131 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: synth_cells=41214 die_area_um2=1.503e+06 core_area_um2=1.4721e+06 cell_area_um2=7.8006e+05 wire_length_um=2.7409e+06 power_mw=19.875
+
+The static drop is 0.024% (0.28 mV) with the supply fed at the 21
+TopMetal1 pins of each rail, against the partition's share of 2.0%. DRC and
+LVS treat the SRAMs as the kit's black boxes, and density was not checked.
