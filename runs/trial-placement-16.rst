@@ -540,3 +540,21 @@ pass:
 The static drop is 0.024% (0.28 mV) with the supply fed at the 21
 TopMetal1 pins of each rail, against the partition's share of 2.0%. DRC and
 LVS treat the SRAMs as the kit's black boxes, and density was not checked.
+
+The same checks were run on the routed top (4 cores, 21 minutes). Sixteen
+pass, DRC and LVS among them, with the partitions read as the black boxes
+that the partition's run passed. The goals check fails on the three bench
+figures, because the bench was not among the checks of this run, and its
+one layout goal passes (die 6,998,573 um2 of 7,000,000):
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 330 s
+   PASS  ir           2 of 2 items passed, 538 s
+   PASS  drc          3 of 3 items passed, 1233 s
+   ERROR goals        1 of 4 items passed, 0 s
+           error bench_line_rate_pct: this run measured no figure bench_line_rate_pct; ...
+
+The top's static drop is 0.034% (0.40 mV) with the supply at its TopMetal2
+pins, so both levels together drop 0.058%. The top's power on the workload
+is 100.1 mW, the four partitions included.

@@ -43,9 +43,8 @@ Open items of release 2.0:
   findings are in the [design review](doc/design_review.rst).
 - No whole sign-off run has been made on release 2.0. On the trial layout
   the partition passes every check of the sign-off command that was run
-  alone (layout, DRC, LVS, IR drop, timing), and the top passes its timing
-  checks. Flat timing, the timing views and the hand-off views were not
-  run.
+  alone (layout, DRC, LVS, IR drop, timing), and so does the top. Flat
+  timing, the timing views and the hand-off views were not run.
 
 Releases
 --------
@@ -83,13 +82,13 @@ the fast corner, with 5% OCV.
 | Partition utilization | 66% | 76.5% routed (open) | not applicable |
 | Whole outline | within 7 mm2 (goals: top at most 7,000,000 um2, partition at most 1,510,000 um2) | 1,080.48 x 1,391.04 um, 1,502,991 um2 | 4,472.16 x 1,564.92 um, 6,998,573 um2 |
 | Plain channels between partitions | at most 30 um | not applicable | 30.00 um (`make check-channels`) |
-| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.024% (sign-off's ir check, supply at every TopMetal1 pin) | not run |
+| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.024% (sign-off's ir check, supply at every TopMetal1 pin) | 0.034%; both levels together 0.058% |
 | Hold buffers | under 2% of cell area | 1.07% (`make check-hold`) | 0.75% |
 | Pin to first branch instruction | at most 6 cycles | 5 cycles (bench, `latency` run) | 5 cycles |
 | Line rate, all sixteen channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles (bench, `workload` run) | same run |
 | Restricted cell list at every netlist | no cell outside the list | pass (`make check-cells`) | pass |
 | Routing | no overflow, no router DRC violation | 0, 0 | 0, 0 |
-| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | not run |
+| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | clean, the partitions as black boxes |
 | Equivalence of the routed netlist with the RTL | proved | proved (`make equiv`) | proved |
 | Scan shift through every chain | every bit in place | 8 chains pass (`make check-scan`) | 8 chains through all four partitions pass |
 | Four-state runs | no unknown control output after reset | pass (`make bench-four-state`) | same runs |
