@@ -44,7 +44,9 @@ Open items of release 2.0:
 - No whole sign-off run has been made on release 2.0. On the trial layout
   the partition passes every check of the sign-off command that was run
   alone (layout, DRC, LVS, IR drop, timing), and so does the top. Flat
-  timing, the timing views and the hand-off views were not run.
+  timing across both levels and the check of the top's timing views against
+  it read whole sign-off runs and were not run. The hand-off views build
+  (`make handoff`) but have not been checked.
 
 Releases
 --------
