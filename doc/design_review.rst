@@ -452,27 +452,96 @@ testbench, to be answered by tests in a later release.
      - minor
      - ``WAIT`` with EVT = 4 (the received bit changed) taken as the
        default event, the sample tick or ``TIMER`` at 0 (a surviving mutant
-       of the event decoding).
-     - Open. Not yet traced; a run that waits on a changed bit while
-       neither the tick nor ``TIMER`` at 0 can end the wait would catch it.
-     - Mutant check of the partition, ``--seed 2``: survivor.
+       of the event decoding). It was drawn again at sixteen channels, as
+       the case item of EVT 4 stuck at 0 in local channel 0.
+     - Test added. No run waited on a changed bit before. With ``TIMER``
+       at 0 the changed wait ends at once, and ``enc_data_o`` is written
+       before the input pin changes.
+     - Sequencer run, change waits: every channel waits twice for a changed
+       bit while a sample tick and ``TIMER`` at 0 come first, and the next
+       instruction must write ``enc_data_o`` 4 edges after each change.
+       Mutant check of the partition, ``--seed 2``: caught.
    * - M8
      - minor
      - One bit of a frame-buffer region's occupancy stuck at 0 in the
-       check that accepts a store.
-     - Open. Not yet traced; the overflow run fills the region of one
-       channel only.
-     - Mutant check of the partition, ``--seed 2``: survivor.
+       check that accepts a store. At sixteen channels the draw is bit 2 of
+       local channel 2's occupancy in the check for a store into an open
+       frame (occupancy below 128).
+     - None for this bit. The occupancy counts the region's reserved words
+       and never exceeds 128, because each store and commit reserves words
+       only after the check has found them free (section Store queue, frame
+       buffer and frames). With bit 2 cleared the check differs only from
+       132 words up. Bit 7 at 128 words and bits 0 to 6 at 127 words can
+       change the outcome, and these are now tested on every channel.
+     - Frames run, full region: with ``res_ready_i`` held low every channel
+       fills its region once with a frame open and once with it closed at
+       127 words, and only the frame of 126 words may come out. Mutant check
+       of the partition, ``--seed 2``: survivor, no test possible at a port.
    * - M9
      - minor
-     - The second stage of a receive synchronizer, a match table's result
-       register and the ring node's core-side write flag are not reset
-       (three surviving mutants).
-     - Open. Not yet traced to the ports.
-     - Mutant check of the partition, ``--seed 2``: survivors.
+     - Three registers without their reset: the second stage of local
+       channel 1's receive synchronizer, the targets of local channel 0's
+       match entries, and the ring node's core-side write flag (three
+       surviving mutants).
+     - Test added for the targets, which a ring read shows after ``rst_n``
+       and which the specification clears (section Match table). None for
+       the other two. A channel's clock is gated off from ``rst_n`` until
+       its first ring access or start, the second synchronizer stage takes
+       the first stage's reset value at the first edge that the channel
+       gets, and the first instruction executes two edges later at the
+       earliest (section Sequencer timing). The write flag is loaded in the
+       cycle in which the core side takes a request, and every use of it is
+       qualified by that request, which ``rst_n`` clears.
+     - Control run, match entries after ``rst_n``: every entry must read 0.
+       Mutant check of the partition, ``--seed 2``: the targets caught, the
+       other two survivors, no test possible at a port.
    * - M10
      - minor
      - A match table's flag of a zero compare result is not reset (a
-       surviving mutant).
-     - Open. Not yet traced to the ports.
-     - Mutant check of the release 1.1 partition (sign-off draw): survivor.
+       surviving mutant). Not drawn at sixteen channels.
+     - None. The hit flags and targets of the match table's results, for
+       ``RX`` as it stands and one bit ahead, are loaded at every edge of
+       the channel's clock. After ``rst_n`` the channel gets at least two
+       edges before its first instruction, so every dispatch reads results
+       of the current entries and ``RX``.
+     - Mutant check of the release 1.1 partition (sign-off draw): survivor,
+       no test possible at a port.
+   * - M11
+     - minor
+     - One node of the Gray prefix parity of ``CTL POS`` stuck at 1 in
+       global channel 7. The position run gave each channel 22 of the 256
+       codes a round, and those of channel 7 did not show it.
+     - Test added. Every channel now decodes all 48 bits from Gray code,
+       with and without REV, on ``RX`` cleared (every node 0 and the result
+       0) and on the received bits.
+     - Position run. Mutant check of the top (sign-off draw): caught.
+   * - M12
+     - minor
+     - Bit 2 of the edge count that ``LINE`` CMD 3 loads inverted in global
+       channel 9, so a start on a falling bit makes the wrong number of
+       edges. Only the asynchronous channels started that way, with a
+       virtual clock.
+     - Test added. Every channel arms 3 periods, and its looped-back data
+       line falls.
+     - Sequencer run, start on a fall: the leading edge 3 edges after the
+       input pin falls, then 6 edges 8 cycles apart. Mutant check of the top
+       (sign-off draw): caught.
+   * - M13
+     - minor
+     - IMM[8] of ``COMMIT`` stuck at 1 at the frame buffer in global channel
+       7, so every good commit sends ``POS`` on ``pos_*``. No snapshot check
+       followed a commit of that channel without IMM[8].
+     - Test added. The last case of each position round commits without
+       IMM[8].
+     - Position run: ``SNAP_POS`` must keep the position of the case
+       before it on every channel. Mutant check of the top (sign-off draw):
+       caught.
+   * - M14
+     - minor
+     - ``LINE`` never writes ``enc_en_o`` in local channel 0 (the enable
+       write stuck at 0). No run checked ``enc_en_o`` after a write of 1 on
+       that channel.
+     - Test added.
+     - Sequencer run: every channel must show ``enc_en_o`` = 1 after the
+       change waits, and 0 with ``enc_data_o`` = 1 after the start on a
+       fall. Mutant check of the partition, ``--seed 2``: caught.

@@ -837,14 +837,14 @@
   endtask
 
   // entries left enabled by the last step must not hit after rst_n, and
-  // every entry reads back disabled
+  // every entry reads back disabled, with value and target 0
   task automatic control_match_reset();
     logic [31:0] value;
     fresh_core();
     for (int c = 0; c < CHANNELS; c++)
       for (int i = 0; i < 16; i++) begin
         ring.read(match_addr(c, i), value);
-        check(value[24] == 1'b0, $sformatf("match entry %0d of channel %0d reads %h after rst_n", i, c, value));
+        check(value == 32'd0, $sformatf("match entry %0d of channel %0d reads %h after rst_n", i, c, value));
       end
     for (int c = 0; c < CHANNELS; c++)
       results.forget(c);

@@ -279,6 +279,83 @@
     end
   endtask
 
+  // Every region filled to its last word with res_ready_i held low. A frame
+  // whose header and 127 words fill the region drops its 128th store, and a
+  // frame closed at 127 words leaves no room for the header and first word of
+  // the next. Both frames that lost a store are discarded by their commits,
+  // and only the frame of 126 words comes out once the stream is released.
+  task automatic frames_region_full();
+    logic [31:0] words[$];
+    int loop;
+
+    fresh_core();
+    words = '{ldi(4'd0, 16'd32)};
+    loop = words.size();
+    for (int k = 0; k < 4; k++)
+      words.push_back(store(S_IMM, 16'h00A1 + 16'(k)));
+    words.push_back(ldi(D_TIMER, 16'd12));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(djnz(0, loop));
+    words.push_back(commit(8'hA0));
+    words.push_back(ldi(D_TIMER, 16'd12));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(ldi(4'd0, 16'd31));
+    loop = words.size();
+    for (int k = 0; k < 4; k++)
+      words.push_back(store(S_IMM, 16'h00B1 + 16'(k)));
+    words.push_back(ldi(D_TIMER, 16'd12));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(djnz(0, loop));
+    words.push_back(store(S_IMM, 16'h00B5));
+    words.push_back(store(S_IMM, 16'h00B6));
+    words.push_back(commit(8'hB0));
+    words.push_back(ldi(D_TIMER, 16'd12));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(store(S_IMM, 16'h0BAD));
+    words.push_back(commit(8'hB1));
+    words.push_back(stop());
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_LINECFG), 32'h4);
+    for (int c = 0; c < CHANNELS; c++)
+      results.forget(c);
+    results.ready_mode = 2;
+    start_now(ALL_MASK);
+    cycles(1400);
+    wait_all_stopped(0, CHANNELS - 1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] status;
+      get_reg(c, REG_STATUS, status);
+      check(status[ST_OVERFLOW], $sformatf("full region: channel %0d OVERFLOW is not set", c));
+      ring.read_expect(reg_addr(c, REG_SEQ), 32'd3, $sformatf("full region: channel %0d SEQ", c));
+    end
+
+    // the packer reads a word every four cycles, so a partition drains its
+    // four regions in about 2,000 cycles
+    results.ready_mode = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit ok;
+      results.wait_frames(c, 1, 2500, ok);
+    end
+    cycles(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      frame_t frame;
+      int wrong;
+      if (results.frames[c].size() != 1) begin
+        fail($sformatf("full region: channel %0d delivered %0d frames, expected only SEQ 1", c, results.frames[c].size()));
+        continue;
+      end
+      frame = results.frames[c][0];
+      wrong = 0;
+      for (int i = 0; i < frame.words.size(); i++)
+        if (frame.words[i] != (i < 124 ? 32'h00B1 + 32'(i % 4) : 32'h00B5 + 32'(i - 124)))
+          wrong++;
+      check(frame.seq == 1 && frame.status == 8'hB0 && frame.length == 126 && wrong == 0,
+            $sformatf("full region: channel %0d frame SEQ %0d status %h length %0d with %0d words wrong", c, frame.seq,
+                      8'(frame.status), frame.length, wrong));
+    end
+    results.ready_mode = 1;
+  endtask
+
   task automatic test_frames();
     // also the last local channel, whose region ends the frame buffer
     frames_small(1);
@@ -288,5 +365,6 @@
     frames_stop_with_queue();
     frames_model_stop();
     frames_stop_sweep();
+    frames_region_full();
     frames_model_overflow();
   endtask

@@ -26,11 +26,16 @@
   endfunction
 
   // Every IMM[7:0] of CTL POS, twice over two rounds, on 64 received bits that
-  // differ per channel and round. The first case follows the last shift at
-  // once. Each case commits POS in the cycle after POS, then stores both halves
-  // in a frame of their own.
-  localparam int POSITION_CASES = 22;
-  localparam int POSITION_FIRST = 6;
+  // differ per channel and round. The first case of the sweep follows the last
+  // shift at once. Each case commits POS in the cycle after POS, then stores
+  // both halves in a frame of their own. On every channel two cases before the
+  // receive decode RX cleared from Gray code at full width (with and without
+  // REV), two after the sweep decode the received bits the same way, and the
+  // last commits without IMM[8], so the snapshot keeps the position before it.
+  localparam int POSITION_SWEEP = 22;
+  localparam int POSITION_CASES = POSITION_SWEEP + 5;
+  localparam int POSITION_CLEARED = 2;
+  localparam int POSITION_FIRST = 20;
   localparam int POSITION_STRIDE = 7;
 
   // A round takes 64 bits at 16 cycles, then every frame of a partition
@@ -46,30 +51,44 @@
   endfunction
 
   function automatic logic [7:0] position_code(input int channel, input int round, input int index);
-    return 8'(POSITION_CASES * channel + index + 128 * round);
+    if (index == POSITION_CASES - 1)
+      return 8'h30;
+    if (index < POSITION_CLEARED || index >= POSITION_CLEARED + POSITION_SWEEP)
+      return index % 2 == 0 ? 8'hB0 : 8'hF0;
+    return 8'(POSITION_SWEEP * channel + index - POSITION_CLEARED + 128 * round);
+  endfunction
+
+  // CTL POS of each case, the cases on RX cleared ahead of the receive
+  function automatic int position_address(input int index);
+    if (index < POSITION_CLEARED)
+      return 1 + POSITION_STRIDE * index;
+    return POSITION_FIRST + POSITION_STRIDE * (index - POSITION_CLEARED);
+  endfunction
+
+  function automatic void position_block(ref logic [31:0] words[$], input int index, input logic [7:0] code);
+    words.push_back(ctl(FN_POS, {8'd0, code}));
+    words.push_back(commit(8'(index), index != POSITION_CASES - 1));
+    words.push_back(store(S_POS_LOW));
+    words.push_back(store(S_POS_HIGH));
+    words.push_back(commit(8'h80 | 8'(index)));
+    words.push_back(ldi(D_TIMER, 16'd12));
+    words.push_back(wait_for(EV_TIMER));
   endfunction
 
   task automatic test_position();
     logic [31:0] words[$];
 
     fresh_channels(CFG_AUTO | CFG_IDLE_HIGH | CFG_SEDGE);
-    words = '{
-      ctl(FN_RXCLR),
-      line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 64),
-      ldi(4'd0, 16'd63),
-      wait_for(EV_TICK, BR_NEVER, 0, 1'b1),
-      djnz(0, 3),
-      wait_for(EV_TICK, BR_NEVER, 0, 1'b1)
-    };
-    for (int k = 0; k < POSITION_CASES; k++) begin
-      words.push_back(ctl(FN_POS));
-      words.push_back(commit(8'(k), 1'b1));
-      words.push_back(store(S_POS_LOW));
-      words.push_back(store(S_POS_HIGH));
-      words.push_back(commit(8'h80 | 8'(k)));
-      words.push_back(ldi(D_TIMER, 16'd12));
-      words.push_back(wait_for(EV_TIMER));
-    end
+    words = '{ctl(FN_RXCLR)};
+    for (int k = 0; k < POSITION_CLEARED; k++)
+      position_block(words, k, position_code(0, 0, k));
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 64));
+    words.push_back(ldi(4'd0, 16'd63));
+    words.push_back(wait_for(EV_TICK, BR_NEVER, 0, 1'b1));
+    words.push_back(djnz(0, words.size() - 1));
+    words.push_back(wait_for(EV_TICK, BR_NEVER, 0, 1'b1));
+    for (int k = POSITION_CLEARED; k < POSITION_CASES; k++)
+      position_block(words, k, k < POSITION_CLEARED + POSITION_SWEEP ? 8'd0 : position_code(0, 0, k));
     words.push_back(stop());
     load_broadcast(words);
     ring.write(broadcast_reg(REG_RATE), 32'h2000);
@@ -80,9 +99,8 @@
 
       // codes and received bits of the round
       for (int c = 0; c < CHANNELS; c++) begin
-        for (int k = 0; k < POSITION_CASES; k++)
-          ring.write(imem_addr(c, POSITION_FIRST + POSITION_STRIDE * k),
-                     ctl(FN_POS, {8'd0, position_code(c, round, k)}));
+        for (int k = POSITION_CLEARED; k < POSITION_CLEARED + POSITION_SWEEP; k++)
+          ring.write(imem_addr(c, position_address(k)), ctl(FN_POS, {8'd0, position_code(c, round, k)}));
         pattern_encoder(c, position_pattern(c, round), 64);
         results.forget(c);
       end
@@ -120,7 +138,7 @@
           frame_t sent;
           frame_t stored;
           code = position_code(c, round, k);
-          want = converted_position(rx, code);
+          want = converted_position(k < POSITION_CLEARED ? 64'd0 : rx, code);
           sent = results.frames[c][2 * k];
           stored = results.frames[c][2 * k + 1];
           if (sent.status != k || sent.length != 0 || stored.status != (8'h80 | k) || stored.length != 2 ||
@@ -136,12 +154,12 @@
         check(wrong == 0, $sformatf("position round %0d: channel %0d RX %h, %0d of %0d cases wrong, first %s", round,
                                     c, rx, wrong, POSITION_CASES, first));
 
-        // POS as the ring reads it, after the last case
-        last[c] = converted_position(rx, position_code(c, round, POSITION_CASES - 1));
+        // POS as the ring reads it after the last case, and the last position sent
         get_reg(c, REG_POS_LOW, low);
         get_reg(c, REG_POS_HIGH, high);
-        check(low == last[c][31:0] && high == {16'd0, last[c][47:32]},
-              $sformatf("position round %0d: channel %0d POS reads %h_%h, expected %h", round, c, high, low, last[c]));
+        check(low == rx[31:0] && high == {16'd0, rx[47:32]},
+              $sformatf("position round %0d: channel %0d POS reads %h_%h, expected %h", round, c, high, low, rx[47:0]));
+        last[c] = converted_position(rx, position_code(c, round, POSITION_CASES - 2));
       end
 
       ring.write(top_addr(TOP_SNAP_CTRL), 32'h100);

@@ -591,6 +591,112 @@
       ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
   endtask
 
+  // Waits for a changed bit on every channel, both ways. The cable holds
+  // each answer back 20 cycles, so a sample tick (DELAY 3) and TIMER at 0
+  // both come while the first wait is pending, and neither may end it. The
+  // instruction after the wait writes its port 4 edges after the input pin
+  // changes.
+  task automatic sequencer_change_waits();
+    logic [31:0] words[$];
+
+    words = '{
+      line(1'b1, 1'b1, 1'b1, 1'b0),
+      ldi(D_TIMER, 16'd0),
+      line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 2),
+      wait_for(EV_CHANGE),
+      data_out(1'b1),
+      wait_for(EV_CHANGE),
+      data_out(1'b0),
+      wait_for(EV_IDLE),
+      stop()
+    };
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_RATE), 32'h2000);
+    ring.write(broadcast_reg(REG_DELAY), 32'd3);
+    ring.write(broadcast_reg(REG_LINECFG), {16'd0, CFG_AUTO | CFG_IDLE_HIGH});
+    for (int c = 0; c < CHANNELS; c++) begin
+      encoder(c, MODE_TOGGLE, 20);
+      phase_ns[c] = 0.25 + 0.5 * c;
+      clear_events(c);
+    end
+    start_now(ALL_MASK);
+    cycles(150);
+    wait_all_stopped(0, CHANNELS - 1);
+
+    check(enc_en === ALL_MASK, $sformatf("change waits: enc_en_o is %h after LINE wrote EN = 1", enc_en));
+    for (int c = 0; c < CHANNELS; c++) begin
+      int first;
+      first = 0;
+      while (data_in_edges[c].size() > 0 && first < data_out_edges[c].size() &&
+             data_out_edges[c][first] <= data_in_edges[c][0])
+        first++;
+      if (data_in_edges[c].size() != 2 || data_out_edges[c].size() - first != 2) begin
+        fail($sformatf("change waits: channel %0d wrote enc_data_o %0d times after the first of %0d input changes, expected 2",
+                       c, data_out_edges[c].size() - first, data_in_edges[c].size()));
+        continue;
+      end
+      for (int k = 0; k < 2; k++)
+        check(data_out_edges[c][first + k] - data_in_edges[c][k] == 4,
+              $sformatf("change waits: channel %0d wrote enc_data_o %0d edges after input change %0d, expected 4", c,
+                        data_out_edges[c][first + k] - data_in_edges[c][k], k));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      encoder(c, MODE_QUIET);
+  endtask
+
+  // LINE CMD 3 on every channel: each data line loops back, and the program
+  // drops it after arming the generator. The leading edge comes 3 edges after
+  // the input pin falls, and 2N edges follow at RATE, on even channels from
+  // an idle level of 1.
+  task automatic sequencer_start_on_fall();
+    logic [31:0] words[$];
+
+    words = '{
+      line(1'b1, 1'b1, 1'b1, 1'b1),
+      ldi(D_TIMER, 16'd4),
+      wait_for(EV_TIMER),
+      line(1'b0, 1'b0, 1'b0, 1'b0, G_ON_FALL, 3),
+      data_out(1'b0),
+      wait_for(EV_IDLE),
+      line(1'b1, 1'b0, 1'b1, 1'b1),
+      stop()
+    };
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_RATE), 32'h2000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_reg(c, REG_LINECFG, {16'd0, CFG_AUTO | (c % 2 == 0 ? CFG_IDLE_HIGH : 16'h0)});
+      encoder(c, MODE_LOOPBACK);
+      phase_ns[c] = 0.25 + 0.5 * c;
+    end
+    cycles(4);
+    for (int c = 0; c < CHANNELS; c++)
+      clear_events(c);
+    start_now(ALL_MASK);
+    cycles(100);
+    wait_all_stopped(0, CHANNELS - 1);
+    check(enc_en === '0 && enc_data_out === ALL_MASK,
+          $sformatf("start on a fall: enc_en_o %h and enc_data_o %h after LINE wrote EN = 0 and DO = 1", enc_en, enc_data_out));
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      int fall;
+      fall = data_in_edges[c].size() - 2;
+      if (clk_out_edges[c].size() != 6 || fall < 0) begin
+        fail($sformatf("start on a fall: channel %0d made %0d clock edges after %0d input changes, expected 6",
+                       c, clk_out_edges[c].size(), data_in_edges[c].size()));
+        continue;
+      end
+      check(clk_out_edges[c][0] - data_in_edges[c][fall] == 3,
+            $sformatf("start on a fall: channel %0d made its leading edge %0d edges after the input fell, expected 3",
+                      c, clk_out_edges[c][0] - data_in_edges[c][fall]));
+      for (int k = 1; k < 6; k++)
+        check(clk_out_edges[c][k] - clk_out_edges[c][0] == 8 * k,
+              $sformatf("start on a fall: channel %0d clock edge %0d came %0d cycles after the leading edge, expected %0d",
+                        c, k, clk_out_edges[c][k] - clk_out_edges[c][0], 8 * k));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      encoder(c, MODE_QUIET);
+  endtask
+
   task automatic test_sequencer();
     sequencer_model_waits();
     sequencer_model_dispatch();
@@ -601,4 +707,6 @@
     sequencer_datapath();
     sequencer_transmit();
     sequencer_every_channel();
+    sequencer_change_waits();
+    sequencer_start_on_fall();
   endtask

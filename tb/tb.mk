@@ -62,17 +62,21 @@ bench-four-state: $(RTL_FILES) $(TB_FILES) $(TB_INCLUDES) $(TB_CELLS)
 		else echo "four-state $$run: FAIL ($$(tail -n 2 $$log | head -n 1))"; status=1; fi; \
 	done; exit $$status
 
-# the bench's own checks on inputs made to fail: each run must end in BENCH FAIL
+# the bench's own checks on inputs made to fail: each run must end in BENCH
+# FAIL, and its first error must contain the line of the case's .error file
 TB_BAD_CASES := $(wildcard tests/cases/tb/*.args)
 
 bench-bad: $(TB_BUILD)/obj/bench
 	@mkdir -p $(TB_BUILD)/bad
 	@status=0; for case in $(TB_BAD_CASES); do \
-		name=$$(basename $$case .args); log=$(TB_BUILD)/bad/$$name.log; \
+		name=$$(basename $$case .args); log=$(TB_BUILD)/bad/$$name.log; expected=$${case%.args}.error; \
 		case $$name in \
 			four_state_*) $(TB_FOUR_STATE) $$(cat $$case) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 ;; \
 			*) $(TB_BUILD)/obj/bench $$(cat $$case) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 ;; \
 		esac; \
-		if grep -q "^BENCH FAIL" $$log; then echo "$$name: caught ($$(grep -m 1 ERROR $$log | sed 's/^[0-9]* //'))"; \
-		else echo "$$name: NOT CAUGHT"; status=1; fi; \
+		first=$$(sed -n 's/^[0-9]* errors, first: //p' $$log | tail -n 1); \
+		if ! grep -q "^BENCH FAIL" $$log; then echo "$$name: NOT CAUGHT"; status=1; \
+		elif [ ! -s $$expected ]; then echo "$$name: caught, but $$expected names no error ($$first)"; status=1; \
+		elif printf '%s\n' "$$first" | grep -qF -- "$$(head -n 1 $$expected)"; then echo "$$name: caught ($$first)"; \
+		else echo "$$name: caught for another reason ($$first), expected $$(head -n 1 $$expected)"; status=1; fi; \
 	done; [ -n "$(TB_BAD_CASES)" ] && exit $$status
