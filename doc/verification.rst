@@ -288,7 +288,7 @@ program synchronizes to each start bit and needs no cable compensation.
 Positions and injected faults
 -----------------------------
 
-The encoder on channel c (0 to 11) counts its frames from 0, a frame being
+The encoder on channel c (0 to 15) counts its frames from 0, a frame being
 counted when it starts (a first falling edge, or a valid request). Frame f
 carries the position
 
@@ -402,6 +402,26 @@ of that protocol with a cable of Tc(c) = floor(123 x c / 15) cycles
 last trigger, and each channel must then have delivered exactly the frames
 of ``tests/cases/model/workload.exp``, eight per channel with SEQ 0 to 7.
 The lost cycles of a frame are (W3 - W0) - CYCLES, which must be 0.
+
+Each protocol program sets its own rate with its first instruction. The
+BiSS-C, EnDat 2.2 and SSI programs write ``RATE`` = 0x4189, which clocks the
+encoder at 16.0 Mbit/s. The asynchronous program writes 0x4000, eight
+cycles a bit (15.625 Mbit/s). The testbench checks every synchronous frame
+of the workload at ``enc_clk_o``: edge k must come
+ceil(k x 65536 / 0x4189) cycles after the frame's leading edge, and each
+channel makes 2N edges a frame for eight frames. The asynchronous encoders
+answer only requests sent at eight cycles a bit, and each must serve eight
+frames.
+
+After the frames have been compared, all sixteen channels are stopped and
+started together at ``RATE`` = 0x4189 for 256 periods. Each runs against a
+toggling encoder on its workload cable, with ``DELAY`` = Tc + 4, and the
+input phase of channel c is 0.25 + 0.5c ns. Every received bit decides a
+taken branch whose first instruction writes ``enc_data_o``. The run reports
+the worst count of clock edges from a change at ``enc_data_i`` to that
+write as ``pin_to_branch_cycles``, over 4,096 cases, and each case must be
+at most 6. It also reports ``line_rate_pct`` (channels that delivered all
+their frames unchanged) and ``lost_cycles``.
 
 Directed scenarios
 ------------------
