@@ -163,3 +163,62 @@ Weak or unchecked
   channels.
 - The 33 snapshot reads between triggers 3,000 cycles apart were not timed,
   though a trigger raised late fails the run.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's logic checks (lock, design, bench, mutants and
+coverage) were run at both levels on 4 cores, one level at a time, and the
+partition again with ``--seed 2``, before and after the testbench's new
+cases. Each run after drew the same mutants as its run before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lines, branches
+     - Mutants, all (bar 26 of 30)
+     - Mutants, control (bar 14 of 20)
+     - Wall time
+   * - ``enc_part``, before and after
+     - 99.77%, 99.04%
+     - 28, 28
+     - 20, 20
+     - 14 min 12 s, 13 min 45 s
+   * - ``enc_top``, before and after
+     - 99.82%, 99.21%
+     - 27, 28
+     - 17, 19
+     - 25 min 51 s, 19 min 55 s
+   * - ``enc_part --seed 2``, before and after
+     - 99.77%, 99.04%
+     - 27, 28
+     - 18, 19
+     - 14 min 2 s, 15 min 31 s
+
+Release 1.1's survivors M7 to M10 and four new ones (M11 to M14) were
+traced, and the design review gives each its test or its reason. M7, the
+match target of M9, and M11 to M14 are caught by new cases: waits on a
+changed bit and a start on a falling input on every channel, a region
+filled on every channel, match entries that must read 0 after reset,
+full-width Gray positions and a commit without IMM[8]. M8's drawn bit, two
+registers of M9 and M10 change nothing at a port, by the reasons traced
+through the RTL, though sign-off's proof did not finish on them. M1 to M5
+survive as before.
+
+The workload now also reports ``pin_to_branch_cycles`` from a second
+phase in which all sixteen channels restart together at 16 Mbit/s, 4,096
+cases against the bound of 6:
+
+.. code-block:: text
+
+   FIGURE lost_cycles 0
+   FIGURE line_rate_pct 100
+   FIGURE cycles 8100
+   workload pin to branch: 4096 cases at 16 Mbit/s
+   FIGURE pin_to_branch_cycles 5
+
+Every bad case of the testbench now names the error it must produce, and
+``make bench-bad`` fails on a case caught for another reason. The twelve
+runs take 21.3 s together (best of six on one core), against 20.6 s before
+the new cases.
