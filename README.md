@@ -68,7 +68,10 @@ that folder. Its figures and known limits are in its README at `a66ba35`.
 Targets and results
 -------------------
 
-Release 2.0 at commit `3084c5b` (run `trial-16b`), unless the row names another run.
+Release 2.0 at commit `3084c5b` (run `trial-16b`), unless the row names
+another run. The bench, coverage and mutant figures come from the logic
+checks of the sign-off command at commit `ba99560`
+([runs/sixteen-channels.rst](runs/sixteen-channels.rst)).
 The layout figures come from the routed trial layout (run `trial-16b`,
 [runs/trial-placement-16.rst](runs/trial-placement-16.rst)): timing from
 the sign-off command's slack, clocks and electrical checks run alone on it,
@@ -86,7 +89,7 @@ the fast corner, with 5% OCV.
 | Plain channels between partitions | at most 30 um | not applicable | 30.00 um (`make check-channels`) |
 | Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.024% (sign-off's ir check, supply at every TopMetal1 pin) | 0.034%; both levels together 0.058% |
 | Hold buffers | under 2% of cell area | 1.07% (`make check-hold`) | 0.75% |
-| Pin to first branch instruction | at most 6 cycles | 5 cycles (bench, `latency` run) | 5 cycles |
+| Pin to first branch instruction | at most 6 cycles | 5 cycles (bench, `latency` run, and 4,096 cases in the `workload` run with all sixteen channels at 16 Mbit/s) | same runs |
 | Line rate, all sixteen channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles (bench, `workload` run) | same run |
 | Restricted cell list at every netlist | no cell outside the list | pass (`make check-cells`) | pass |
 | Routing | no overflow, no router DRC violation | 0, 0 | 0, 0 |
@@ -94,6 +97,8 @@ the fast corner, with 5% OCV.
 | Equivalence of the routed netlist with the RTL | proved | proved (`make equiv`) | proved |
 | Scan shift through every chain | every bit in place | 8 chains pass (`make check-scan`) | 8 chains through all four partitions pass |
 | Four-state runs | no unknown control output after reset | pass (`make bench-four-state`) | same runs |
+| Coverage of the RTL by the bench (sign-off's coverage check) | 90% of lines and branches | 99.77% lines, 99.04% branches | 99.82% lines, 99.21% branches |
+| Mutants caught (sign-off's mutants check) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (28 and 19 with `--seed 2`) | 28 of 30, 19 of 20 |
 | Early sign-off runs | lock, sdc, constrained, exceptions | pass, SIGNOFF PARTIAL | pass, SIGNOFF PARTIAL |
 | Sign-off verdict | SIGNOFF PASS | no whole run; every layout, logic and timing check run alone passes | no whole run |
 
