@@ -170,6 +170,45 @@
     trig[k] = 1'b0;
   endtask
 
+  // clk cycles after which both clocks are back at the same phase, 0 if never
+  // within 1000 cycles
+  function automatic int common_period();
+    for (int n = 1; n <= 1000; n++) begin
+      real ring_count;
+      real error;
+      ring_count = n * clk_period / ring_period;
+      error = ring_count - $rtoi(ring_count + 0.5);
+      if (error < 1.0e-6 && error > -1.0e-6)
+        return n;
+    end
+    return 0;
+  endfunction
+
+  // the first edge at least lead cycles ahead at which both clocks have the
+  // phase that they had at edge reference
+  function automatic longint aligned_edge(input longint reference, input int period, input int lead);
+    longint first;
+    first = edge_count + lead;
+    return first + (period - (first - reference) % period) % period;
+  endfunction
+
+  // returns at the falling edge of clk in the cycle that begins at edge number
+  task automatic until_edge(input longint number);
+    if (edge_count >= number)
+      fail($sformatf("step planned for edge %0d began at edge %0d", number, edge_count));
+    while (edge_count < number)
+      @(negedge clk);
+  endtask
+
+  // trig_i[k] is sampled 1 at edge number + 1 (E0)
+  task automatic trigger_after(input int k, input longint number);
+    until_edge(number);
+    trig[k] = 1'b1;
+    repeat (4)
+      @(negedge clk);
+    trig[k] = 1'b0;
+  endtask
+
   // cycles between consecutive port events
   function automatic int distance(input longint events[$], input int from, input int to);
     if (to >= events.size() || from >= events.size())

@@ -697,7 +697,366 @@
       encoder(c, MODE_QUIET);
   endtask
 
+  // match table windows
+  localparam int WINDOW_CHANNEL = 1;
+  localparam int WINDOW_MASK_CHANNEL = 2;
+  localparam int WINDOW_BITS = 4;
+  localparam int WINDOW_TRAIN = 16;
+  localparam int WINDOW_MAIN = 8;
+  localparam int WINDOW_CALIBRATE = 32;
+  localparam int WINDOW_HIT = 40;
+  localparam int WINDOW_DELAY = 5;
+  localparam int WINDOW_UNBOUNDED = 1 << 30;
+
+  // bounds on the edge W at which a ring write takes effect, counted from the
+  // edge after which the write was sent, with the steps that set them
+  int window_low;
+  int window_high;
+  string window_low_step;
+  string window_high_step;
+
+  function automatic void window_reset();
+    window_low = -WINDOW_UNBOUNDED;
+    window_high = WINDOW_UNBOUNDED;
+    window_low_step = "";
+    window_high_step = "";
+  endfunction
+
+  function automatic void window_bound(input int lower, input int upper, input string step);
+    if (lower > window_low) begin
+      window_low = lower;
+      window_low_step = step;
+    end
+    if (upper < window_high) begin
+      window_high = upper;
+      window_high_step = step;
+    end
+  endfunction
+
+  // Dispatches in every cycle from first to last that all take the branch
+  // once the write is seen. The new value may be missed in cycles W and W + 1
+  // only, so a miss in cycle d needs W >= d - 1, and a taken branch in cycle
+  // d needs W <= d.
+  function automatic void window_train(input int first, input int last, input bit hit, input int taken,
+                                       input string step);
+    if (!hit)
+      window_bound(last - 1, WINDOW_UNBOUNDED, step);
+    else if (taken < first || taken > last)
+      fail($sformatf("%s: branch taken in cycle %0d, outside the dispatches of cycles %0d to %0d", step, taken,
+                     first, last));
+    else
+      window_bound(taken > first ? taken - 2 : -WINDOW_UNBOUNDED, taken, step);
+  endfunction
+
+  function automatic void window_check(input string what);
+    if (window_low > window_high)
+      fail($sformatf("%s: no edge of the write fits every step. %s needs it at or after %0d, %s at or before %0d",
+                     what, window_low_step, window_low, window_high_step, window_high));
+    else
+      $display("%s: the write takes effect at edge %0d to %0d after the send", what, window_low, window_high);
+  endfunction
+
+  // One step: the ring write leaves after edge base, and the trigger that
+  // starts the channel is raised after edge start. The branch target writes
+  // enc_data_o, so a taken dispatch in cycle d shows at edge d + 3. Cycles
+  // are returned counted from base.
+  task automatic window_step(input int channel, input int trigger, input logic [15:0] address,
+                             input logic [31:0] data, input longint base, input longint start,
+                             output logic [1:0] answer, output int answered, output bit hit, output int taken);
+    clear_events(channel);
+    fork
+      trigger_after(trigger, start);
+      begin
+        logic [31:0] response;
+        bit dropped;
+        until_edge(base);
+        ring.access(WRITE, address, data, answer, response, dropped);
+        answered = int'(edge_count - base);
+      end
+    join
+    wait_stopped(channel);
+    hit = data_out_edges[channel].size() > 0;
+    taken = hit ? int'(data_out_edges[channel][0] - base) - 3 : 0;
+    if (verbose)
+      $display("window step, channel %0d: trigger after edge %0d, answer %0d at edge %0d, branch taken %b in cycle %0d",
+               channel, int'(start - base), answer, answered, hit, taken);
+  endtask
+
+  // A ring write to entry 0 lands while the channel receives four bits and
+  // dispatches in the wait of the last bit and in each of the 16 cycles after
+  // it. The write sets the entry to RX after the last bit, which the old value
+  // (last step's RX) misses, so every one of these dispatches hits once the
+  // write is seen. From step to step the trigger moves the program by one
+  // cycle, so that the write lands at every offset from a bit period before
+  // the last shift to seven cycles after it.
+  // The write always leaves at the same phase of both clocks, so it takes
+  // effect at the same edge after the send in every step, and the bounds of
+  // all steps must meet. A first run that dispatches every third cycle around
+  // the write places that edge for the sweep.
+  task automatic sequencer_match_entry_window(output int guess);
+    logic [31:0] words[$];
+    logic [15:0] received[2];
+    logic [1:0] answer;
+    longint reference;
+    longint base;
+    int period;
+    int answered;
+    int taken;
+    int start_to_shift;
+    int shifts[$];
+    bit hit;
+    int c;
+
+    c = WINDOW_CHANNEL;
+    guess = 0;
+    period = common_period();
+    if (period == 0) begin
+      fail("match entry window: clk and ring_clk never return to the same phase");
+      return;
+    end
+    fresh_core();
+    reference = edge_count;
+
+    // programs
+    words = '{
+      ctl(FN_RXCLR),
+      line(1'b0, 1'b0, 1'b0, 1'b0, G_START, WINDOW_BITS),
+      ldi(4'd0, 16'(WINDOW_BITS - 1)),
+      wait_for(EV_TICK, BR_NEVER, 0, 1'b1),
+      djnz(0, WINDOW_MAIN + 3),
+      wait_for(EV_TICK, BR_DISPATCH, 0, 1'b1)
+    };
+    repeat (WINDOW_TRAIN)
+      words.push_back(dispatch());
+    words.push_back(wait_for(EV_IDLE));
+    words.push_back(stop());
+    load_program(c, words, WINDOW_MAIN);
+    words = '{ldi(4'd0, 16'd24), dispatch(), djnz(0, WINDOW_CALIBRATE + 1), stop()};
+    load_program(c, words, WINDOW_CALIBRATE);
+    words = '{data_out(1'b1), wait_for(EV_IDLE), data_out(1'b0), stop()};
+    load_program(c, words, WINDOW_HIT);
+    setup_line(c, 16'h4000, WINDOW_DELAY, CFG_AUTO | CFG_IDLE_HIGH | CFG_SEDGE);
+    set_reg(c, REG_MATCH_MASK, 32'hFFFF);
+    ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h9);
+    window_reset();
+
+    // dispatches in cycles -2, 1, 4 and so on, on RX 0 as rst_n left it
+    ring.write(imem_addr(c, 0), jump(WINDOW_CALIBRATE));
+    base = aligned_edge(reference, period, 24);
+    window_step(c, 1, match_addr(c, 0), match_entry(1'b1, WINDOW_HIT, 16'h0000), base, base - 10, answer, answered,
+                hit, taken);
+    if (!hit) begin
+      fail("match entry window: no dispatch saw the write in 72 cycles");
+      return;
+    end
+    window_bound(taken > -2 ? taken - 4 : -WINDOW_UNBOUNDED, taken, "the run with a dispatch every third cycle");
+    window_bound(1, answered, "the response");
+    guess = taken - 2;
+
+    // The trigger after edge o starts the program in cycle o + 5, and the tick
+    // of the last bit comes 37 cycles later by the line unit's timing. The
+    // first step measures it.
+    received = '{16'h000B, 16'h0006};
+    ring.write(imem_addr(c, 0), jump(WINDOW_MAIN));
+    start_to_shift = 42;
+    for (int k = -(8 + 3); k <= 7; k++) begin
+      logic [15:0] value;
+      int start;
+      int shift;
+      string step;
+      value = received[k % 2 == 0];
+      pattern_encoder(c, 64'(value), WINDOW_BITS);
+      start = guess - k - start_to_shift;
+      base = aligned_edge(reference, period, 24 + (start < 0 ? -start : 0));
+      window_step(c, 1, match_addr(c, 0), match_entry(1'b1, WINDOW_HIT, value), base, base + start, answer,
+                  answered, hit, taken);
+      if (answer != RESPONSE || clk_out_edges[c].size() != 2 * WINDOW_BITS) begin
+        fail($sformatf("match entry window: answer %0d to the write, %0d clock edges", answer,
+                       clk_out_edges[c].size()));
+        continue;
+      end
+      shift = int'(clk_out_edges[c][2 * WINDOW_BITS - 1] - base) + WINDOW_DELAY;
+      if (shifts.size() == 0)
+        start_to_shift = shift - start;
+      shifts.push_back(shift);
+      step = $sformatf("the run with the last shift in cycle %0d", shift);
+      window_train(shift, shift + WINDOW_TRAIN, hit, taken, step);
+      window_bound(1, answered, step);
+    end
+    window_check("match entry window");
+
+    // the bit period is 8 cycles at RATE 0x4000
+    if (window_low <= window_high)
+      for (int w = window_low; w <= window_high; w++)
+        for (int k = -8; k <= 5; k++) begin
+          bit found;
+          found = 1'b0;
+          foreach (shifts[i])
+            if (shifts[i] == w - k)
+              found = 1'b1;
+          check(found, $sformatf("match entry window: no run had the write %0d cycles after the last shift", k));
+        end
+    ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
+    encoder(c, MODE_QUIET);
+  endtask
+
+  // MATCH_MASK takes ring writes only while the channel is stopped, so here
+  // the trigger starts a train of dispatches at each distance from the write.
+  // A write that meets the running channel is refused and leaves the old mask.
+  // The start is taken at edge first - 1, so the channel runs from the cycle
+  // that begins there, or already in the cycle before. The write is made in
+  // cycle W - 1, so a refused write needs W >= first - 1 and a taken one
+  // W <= first - 1.
+  task automatic sequencer_match_mask_window(input int guess);
+    logic [31:0] words[$];
+    logic [1:0] answer;
+    longint reference;
+    longint base;
+    int period;
+    int answered;
+    int taken;
+    int refused;
+    int accepted;
+    bit hit;
+    int c;
+
+    c = WINDOW_MASK_CHANNEL;
+    period = common_period();
+    if (period == 0)
+      return;
+    reference = edge_count;
+    repeat (24)
+      words.push_back(dispatch());
+    words.push_back(stop());
+    load_program(c, words);
+    words = '{data_out(1'b1), data_out(1'b0), stop()};
+    load_program(c, words, WINDOW_HIT);
+    set_reg(c, REG_LINECFG, {16'd0, CFG_AUTO});
+    set_reg(c, REG_MATCH_MASK, 32'hFFFF);
+    ring.write(match_addr(c, 0), match_entry(1'b1, WINDOW_HIT, 16'h0100));
+    ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'hA);
+    window_reset();
+    refused = 0;
+    accepted = 0;
+
+    // RX is 0, so mask 0xFFFF misses entry 0 and 0x00FF hits it. The steps
+    // go on until five writes were taken.
+    for (int j = -3; j <= 12 && accepted < 5; j++) begin
+      int first;
+      string step;
+      first = guess + j;
+      base = aligned_edge(reference, period, 24 + (first < 0 ? -first : 0));
+      window_step(c, 2, reg_addr(c, REG_MATCH_MASK), 32'h00FF, base, base + first - 5, answer, answered, hit,
+                  taken);
+      step = $sformatf("the run with its first dispatch in cycle %0d", first);
+      if (answer == ERROR) begin
+        refused++;
+        check(!hit, $sformatf("match mask window: %s took the branch after its write was refused", step));
+        ring.read_expect(reg_addr(c, REG_MATCH_MASK), 32'hFFFF, "match mask window: MATCH_MASK after a refused write");
+        window_bound(first - 1, WINDOW_UNBOUNDED, step);
+      end else begin
+        accepted++;
+        window_train(first, first + 23, hit, taken, step);
+        window_bound(-WINDOW_UNBOUNDED, first - 1, step);
+        window_bound(1, answered, step);
+        set_reg(c, REG_MATCH_MASK, 32'hFFFF);
+      end
+    end
+    window_check("match mask window");
+    check(refused > 0 && accepted == 5, $sformatf("match mask window: %0d writes refused and %0d taken", refused,
+                                                  accepted));
+    ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
+  endtask
+
+  // SET of MATCH_MASK and a dispatch one or two cycles later, in each form,
+  // with entry 0 hitting under the new mask and not the old, and the other
+  // way round. The first dispatch compares with the old mask and the second
+  // with the new. The assembler refuses a dispatch in the cycle after the
+  // SET, so the program is written here. Channel c runs case c, patched into
+  // words 1 and 3 to 5, and stores 0xAA for a hit and 0xEE for a miss.
+  localparam int SET_COMMON = 7;
+  localparam int SET_HIT = 10;
+
+  function automatic logic [31:0] set_mask_dispatch(input int form);
+    case (form)
+      0: return dispatch();
+      1: return branch(C_MATCH, SET_HIT);
+      2: return wait_for(EV_NOW, BR_DISPATCH);
+      default: return wait_for(EV_NOW, BR_DISPATCH, 0, 1'b1);
+    endcase
+  endfunction
+
+  task automatic sequencer_set_mask_dispatch();
+    logic [31:0] words[$];
+    logic [15:0] masks[2];
+    string forms[4];
+
+    // with RX at 0 or 1, entry 0 (0x0100) misses under the first mask and hits under the second
+    masks = '{16'hFF00, 16'h00FE};
+    forms = '{"DISP", "BR on a hit", "WAIT with BR = 4", "WAIT with RXB = 1 and BR = 4"};
+    fresh_core();
+    words = '{
+      ctl(FN_RXCLR),
+      set(CF_MATCH_MASK, masks[0]),
+      ldi(4'd0, 16'hEE),
+      set(CF_MATCH_MASK, masks[1]),
+      set_mask_dispatch(0),
+      jump(SET_COMMON),
+      jump(SET_COMMON),
+      store(S_R10),
+      commit(8'h5A),
+      stop(),
+      ldi(4'd0, 16'hAA),
+      jump(SET_COMMON)
+    };
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_LINECFG), {16'd0, CFG_AUTO});
+    ring.write(broadcast_match(0), match_entry(1'b1, SET_HIT, 16'h0100));
+
+    for (int first = 0; first < 16; first += CHANNELS) begin
+      logic [15:0] started;
+      started = 16'd0;
+      for (int c = 0; c < CHANNELS && first + c < 16; c++) begin
+        int s;
+        logic [31:0] patch[4];
+        s = first + c;
+        patch[0] = set(CF_MATCH_MASK, masks[s / 8]);
+        patch[1] = set(CF_MATCH_MASK, masks[1 - s / 8]);
+        patch[2] = (s / 4) % 2 == 0 ? set_mask_dispatch(s % 4) : nop();
+        patch[3] = (s / 4) % 2 == 0 ? jump(SET_COMMON) : set_mask_dispatch(s % 4);
+        foreach (patch[i])
+          if (patch[i] != words[i == 0 ? 1 : i + 2])
+            ring.write(imem_addr(c, i == 0 ? 1 : i + 2), patch[i]);
+        results.forget(c);
+        started[c] = 1'b1;
+      end
+      start_now(started);
+      for (int c = 0; c < CHANNELS && first + c < 16; c++) begin
+        int s;
+        int distance;
+        bit new_hits;
+        bit ok;
+        logic [31:0] want;
+        s = first + c;
+        distance = 1 + (s / 4) % 2;
+        new_hits = s / 8 == 0;
+        want = (distance == 2) == new_hits ? 32'hAA : 32'hEE;
+        results.wait_frames(c, 1, 200, ok);
+        if (!ok || results.frames[c][0].length != 1)
+          fail($sformatf("SET of MATCH_MASK: channel %0d delivered no frame of one word", c));
+        else
+          check(results.frames[c][0].words[0] == want,
+                $sformatf("SET of MATCH_MASK, %s in cycle %0d after it, %s mask hits: channel %0d stored %h, expected %h",
+                          forms[s % 4], distance, new_hits ? "new" : "old", c, results.frames[c][0].words[0], want));
+      end
+      wait_all_stopped(0, CHANNELS - 1);
+      if (first + CHANNELS < 16)
+        load_broadcast(words);
+    end
+  endtask
+
   task automatic test_sequencer();
+    int guess;
     sequencer_model_waits();
     sequencer_model_dispatch();
     sequencer_timer_waits();
@@ -709,4 +1068,7 @@
     sequencer_every_channel();
     sequencer_change_waits();
     sequencer_start_on_fall();
+    sequencer_match_entry_window(guess);
+    sequencer_match_mask_window(guess);
+    sequencer_set_mask_dispatch();
   endtask
