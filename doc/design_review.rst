@@ -591,10 +591,11 @@ before its fix, and the plan was then changed as the fourth column says.
        RTL with M3 passed all twelve bench runs, so the bench does not
        show this case yet.
      - A simulation sweep on a copy with M3 showed the miss three cycles
-       after the write, and none on the current RTL. Still to be written:
-       a bench case that sweeps a match write over a bit period with a
-       dispatch 1 to 5 cycles later, and a bounded proof of the match
-       table against a first-hit reference.
+       after the write, and none on the current RTL. The sequencer run now
+       lands a match write at every offset across a bit period with
+       dispatches up to seven cycles after the shift, and fails on an RTL
+       copy whose refresh is late and can be lost. A bounded proof of the
+       match table against a first-hit reference is still to be written.
    * - A2
      - serious
      - R1 drops the crossing's response register and relies on
@@ -656,9 +657,10 @@ before its fix, and the plan was then changed as the fourth column says.
        the old mask and the new one applies from the second cycle, and that
        programs must not dispatch in that cycle. The model and the
        assembler already refuse such a dispatch.
-     - A simulation of the current RTL confirmed it for ``DISP``, ``WAIT``
-       with BR = 4 and receive and dispatch. A bench case with a dispatch
-       one and two cycles after the ``SET`` is still to be written.
+     - The sequencer run checks a dispatch one and two cycles after a
+       ``SET`` of ``MATCH_MASK`` on every channel, in four dispatch forms
+       with the mask changed both ways, and fails on RTL copies where the
+       ``SET`` takes effect a cycle early or late.
    * - A7
      - minor
      - The line rate of 100% rests on a workload triggered every 1,000

@@ -68,6 +68,27 @@ Test plan
        by the ring, on every channel
      - control run
      - frame SEQ and the ``SEQ`` register, one number per discarded frame
+   * - Match entry written by the ring at every offset across a bit period
+       of a running receive, with dispatches up to seven cycles after the
+       shift
+     - sequencer run, channel 1
+     - the two-cycle window of the match table: either entry in the two
+       cycles after the write, the new one from the third
+   * - ``MATCH_MASK`` written by the ring before a start, at each distance
+     - sequencer run, channel 2
+     - refused while the channel runs, the new mask once written
+   * - ``SET`` of ``MATCH_MASK`` with a dispatch one and two cycles later,
+       in each dispatch form and with the mask changed both ways
+     - sequencer run, every channel
+     - the old mask in the next cycle, then the new
+   * - Waits on a changed bit, a start armed on a falling input, and the
+       enable written by ``LINE``
+     - sequencer run, every channel
+     - the wait events, the clock generator's leading edge and the output
+       register
+   * - A region filled to its last word, and a frame closed at 127 words
+     - frames run, every channel, ``res_ready_i`` low
+     - the store's room check, ``OVERFLOW`` and the sequence gap
    * - ``TIMER`` held while a channel is stopped, with no ring access to it
        for three times the count
      - control run, ``TIMER`` = 600 before a ``STOP``, then a start by
