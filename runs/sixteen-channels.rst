@@ -222,3 +222,20 @@ Every bad case of the testbench now names the error it must produce, and
 ``make bench-bad`` fails on a case caught for another reason. The twelve
 runs take 21.3 s together (best of six on one core), against 20.6 s before
 the new cases.
+
+Match-table windows
+-------------------
+
+Three cases were added to the sequencer run for the area plan's review
+(findings A1 and A6): a ring write of a match entry at every offset across
+a bit period of a running receive, ``MATCH_MASK`` written before a start at
+each distance, and a ``SET`` of ``MATCH_MASK`` with a dispatch one and two
+cycles later. All pass on the RTL. Each was seen to fail on a copy of the
+RTL that breaks its rule: a refresh that is late and can be lost when its
+cycle ends in a shift, a ``SET`` that takes effect a cycle early or late,
+and a ring mask that reaches the compare only while the channel runs. A
+refresh that is late but never lost stays within the specification's
+two-cycle window, so no case at the ports can or should catch it. The
+sequencer run grew from 2.38 to 2.92 s and the twelve runs to 22.7 s. The
+partition's logic checks passed again (mutants 28 of 30 and 20 of 20,
+9 min 21 s on 6 cores).
