@@ -40,13 +40,29 @@ Open items of release 2.0:
 - Partition utilization 76.5% against 66% (`signoff/pending`). The RTL
   would route at about 778,000 um2 of cells where 66% of the core leaves
   623,000 um2. The area plan sets out the recovery, and its review's
-  findings are in the [design review](doc/design_review.rst).
+  findings are in the [design review](doc/design_review.rst). After the
+  review, the changes within the specification bring the partition to
+  about 679,000 um2, so about 56,000 um2 are still to be found among
+  candidates that need a routed trial, a specification change or a scan
+  coverage demonstration.
 - No whole sign-off run has been made on release 2.0. On the trial layout
   the partition passes every check of the sign-off command that was run
   alone (layout, DRC, LVS, IR drop, timing), and so does the top. Flat
   timing across both levels and the check of the top's timing views against
   it read whole sign-off runs and were not run. The hand-off views build
   (`make handoff`) but have not been checked.
+- The flow reads the partition's worst setup path 44 ps above sign-off,
+  against an aim of 25 ps.
+- Still to be written for the area plan's review: a bounded proof of the
+  match table, the worst-case line-rate run with all sixteen channels on
+  SSI (before any change to the queues, position sender or packer), and the
+  crossing assertion once the partition's response register is dropped.
+- Mutant survivors M1 to M5 as in release 1.0 (design review). M1's held
+  start could be shown at a port, but no test meets that cycle. M8, two of
+  M9's registers and M10 rest on reasons traced through the RTL, not on
+  proofs.
+- The testbench takes the channel count from the RTL package, so a wrong
+  `CHANNELS` would not show in it.
 
 Releases
 --------
