@@ -730,7 +730,7 @@ Store and commit
    commit that is not accepted sets ``OVERFLOW`` and marks the open frame
    bad, so the next commit discards it together with the words stored
    after it. A discarded frame shows as a gap in the sequence numbers. A good commit with IMM[8] = 1
-   puts ``POS`` as it stood in the commit's execute cycle on ``pos_*``.
+   sends ``POS`` on ``pos_*`` (section Positions).
 
 Burst limit
    A program may push at most four entries (stores and commits together)
@@ -788,10 +788,15 @@ Frame buffer access
 
 Positions
    ``pos_valid_o`` is 1 for one cycle per position, with the local channel
-   on ``pos_chan_o`` and the position on ``pos_data_o``. When several
-   channels commit in one cycle, each position is held and sent in turn, one
-   a cycle, lowest channel first. A newer position of a channel whose last
-   one is still held replaces it.
+   on ``pos_chan_o`` and the position on ``pos_data_o``. A good commit with
+   IMM[8] = 1 leaves a position waiting for its channel. Waiting positions
+   are sent one a cycle, lowest channel first, each within 16 cycles after
+   the commit's execute cycle, and a second such commit of a channel whose
+   position is still waiting sends one position. The position sent is
+   ``POS`` as it stands when it is sent. Programs must therefore not run
+   ``CTL POS`` in the 16 cycles after the execute cycle of a ``COMMIT`` with
+   IMM[8] = 1, and a program that keeps this rule sends ``POS`` as it stood
+   in the commit's execute cycle.
 
 Top units
 ---------

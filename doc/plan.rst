@@ -348,7 +348,7 @@ Top
      - keeps a sticky status bit and an enable per channel and drives
        ``irq_o`` from registers
 
-Positions travel on ``pos_*`` at commit time and do not wait for
+Positions travel on ``pos_*`` within 16 cycles of their commit and do not wait for
 ``res_ready_i``, so snapshots stay current while the DMA stalls. A frame
 interrupt is set only when the frame's last beat is accepted on the top's
 result port, so the data is with the DMA when software sees it.

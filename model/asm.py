@@ -8,6 +8,7 @@ RATE_MAX = 0x5556
 BURST_ENTRIES = 4
 BURST_WINDOW = 16
 STOP_TO_START = 4
+POSITION_WAIT = 16
 
 OP_CTL, OP_LINE, OP_WAIT, OP_BR, OP_DJNZ, OP_DISP, OP_LDI, OP_ADDI, OP_SET, OP_STORE = range(10)
 
@@ -411,6 +412,17 @@ def check_rules(image, by_address, fail):
                     if s["op"] == OP_LINE and s["cmd"] in (2, 3):
                         fail(line_of(step), f"clock start {cycle} cycles after a stop at address {address}, "
                                             f"at least {STOP_TO_START} needed")
+
+    # a sent position is read from POS up to 16 cycles after its commit
+    for address in executable:
+        d = decode(image[address])
+        if d["op"] == OP_CTL and d["func"] == CTL["commit"] and (d["imm"] >> 8) & 1:
+            for path in walk(image, address, POSITION_WAIT):
+                for cycle, step in path[1:]:
+                    s = decode(image[step])
+                    if s["op"] == OP_CTL and s["func"] == CTL["pos"]:
+                        fail(line_of(step), f"pos {cycle} cycles after a commit that sends POS at address "
+                                            f"{address}, inside the {POSITION_WAIT} cycles in which it is sent")
 
     # store burst limit
     for address in executable:

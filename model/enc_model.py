@@ -7,6 +7,8 @@ M64 = (1 << 64) - 1
 
 REGION_WORDS = 128
 QUEUE_ENTRIES = 4
+# a sent position is POS as it stands when its turn comes, up to this many cycles after the commit
+POSITION_WAIT = 16
 CHANNELS = 4
 PARTS = 4
 ALL_CHANNELS = CHANNELS * PARTS
@@ -150,6 +152,7 @@ class Channel:
         self.stamps = []
         self.sent = 0
         self.last_shift = None
+        self.position_commit = None
         self.first_cycle = 0
 
     def setting(self, name, value):
@@ -300,8 +303,13 @@ class Channel:
                 self.ts = tbase(cycle - 2)
                 self.stamps.append(cycle)
             elif func == 4:
+                if self.position_commit is not None and cycle - self.position_commit <= POSITION_WAIT:
+                    raise ModelError(f"channel {self.number}: CTL POS {cycle - self.position_commit} cycles "
+                                     f"after a COMMIT that sends POS (cycle {cycle})")
                 self.pos = position_value(self.rx, d["imm"])
             elif func == 5:
+                if (d["imm"] >> 8) & 1:
+                    self.position_commit = cycle
                 self.push_commit(cycle, d["imm"] & 0xFF, (d["imm"] >> 8) & 1)
             elif func == 6:
                 self.crc = self.settings["init"] & mask(crc_width(self.settings["width"]))

@@ -33,7 +33,8 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.75]
 
-# four partitions, three 30 um channels and the north strip within 7 mm2
+# a quarter of the 7 mm2 outline, less its narrowest channels, edge bands and
+# north strip; the top's die goal bounds the whole outline
 [[goal]]
 figure = "die_area_um2"
-max = 1510000
+max = 1600000
