@@ -41,8 +41,12 @@ proc repair_limits {args} {
   repair_design -case_ports {*}$args
 }
 
+# Buffers only: with inverters allowed, one tree behind a channel's clock gate
+# came out with an odd number of them on the branch to the program memory and
+# an even number on the branch to IR, which clocked the memory on the falling
+# edge (read path -2.43 ns).
 proc build_clock_trees {cluster_size max_skew} {
-  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none -no_inverters
 }
 
 proc rise_arrival {pin_name} {
