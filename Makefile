@@ -54,6 +54,9 @@ $(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/synth.v flow/%/setup.tcl flow/%
 		$(FLOW_LIBRARY) constraints/%.sdc
 	$(call run_stage,floorplan,1_floorplan)
 
+# the top's floorplan also reads its outline script and the pin order
+$(TOP)/1_floorplan.odb: flow/enc_top/outline.tcl flow/enc_top/pin_order.tsv
+
 # the top's outline and partitions without pins, from which the pin order is made
 $(FLOW_BUILD)/%/outline.odb: $(FLOW_BUILD)/%/synth.v flow/%/setup.tcl flow/%/outline.tcl \
 		$(FLOW_LIBRARY) constraints/%.sdc

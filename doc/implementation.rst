@@ -309,14 +309,14 @@ so 5.0 ns leaves the top 3 ns of margin and the partition 8.0 - 5.0 - 0.25 =
 1.0 ns. With 5.0 ns it had used almost all of the 8.0 ns crossing bound on
 its way into the ring node's address match in the ``ring_clk`` domain.
 
-South edge. The partitions stand 30 um above the south edge, and each
+South edge. The partitions stand 20.16 um above the south edge, and each
 encoder pin of the top lies straight under the partition pin that drives it.
-The top adds a port buffer and about 30 um of wire, taken as 0.4 ns, so the
+The top adds a port buffer and about 20 um of wire, taken as 0.4 ns, so the
 partition's output delay is 4.4 + 0.4 = 4.8 ns. The bound on ``enc_data_i``
 is 4.0 - 0.5 = 3.5 ns for the same reason.
 
 Ring. The ring leaves one partition on the east edge and enters the next on
-the west edge across a 30 um channel. With 13.0 ns on both sides, each
+the west edge straight across a 15.36 um channel. With 13.0 ns on both sides, each
 partition has 25.0 - 13.0 - 0.75 = 11.25 ns, and the two shares with the
 channel stay within the period. ``u_part0`` takes ``ring_in_*`` from the
 top's ports (10 ns) over about 500 um of the west channel, and ``u_part3``'s
@@ -381,11 +381,11 @@ Top floorplan
 -------------
 
 The top places the four partitions by master name and orders them by
-instance name, ``u_part0`` to ``u_part3`` from west to east, 30 um above the
-south edge with 30 um channels between them and along the west and east
-edges. A 30 um channel separates them from the strip, which is 113.88 um
-tall, 28 rows, as the area plan derives. This gives a die of
-4,472.16 x 1,564.92 um (6,998,573 um2). The outline is a stage of its own
+instance name, ``u_part0`` to ``u_part3`` from west to east, 20.16 um above
+the south edge, 19.2 um from the west and east edges and with 15.36 um
+channels between them, so that their pitch is a whole number of tracks. A
+15 um channel separates them from the strip of 25 rows, as the area plan
+derives. This gives a die of 4,471.68 x 1,564.92 um (6,997,821 um2). The outline is a stage of its own
 (``flow/enc_top/outline.tcl``), from which the pin order is made before the
 floorplan places the pins. Only the strip and
 the band under the partitions keep rows: the band holds the buffers of the
@@ -431,12 +431,13 @@ Power grid
    * - top
      - TopMetal1, vertical, in the strip and the band
      - 4.0 um
-     - 50.30 um
+     - 52.96 um
      - rails by via stacks
    * - top
-     - TopMetal1, a VDD and VSS pair in each channel, full height
-     - 4.0 um, 4.0 um apart
-     - 1,056.24 um
+     - TopMetal1, a VDD and VSS pair in each channel and side band, full
+       height
+     - 4.0 um, 2.0 um apart
+     - 1,112.16 um
      - rails, and the TopMetal2 straps to each other
    * - top
      - TopMetal2, horizontal, the top's supply pins
@@ -445,12 +446,14 @@ Power grid
      - the top's TopMetal1 straps and the partitions' TopMetal1 pins
 
 The top's TopMetal1 pitch is the partition pitch over 21, so that every
-channel falls midway between two strip straps, about 4.5 um clear of its
-own pair. Without the channel pairs the TopMetal2 straps would be joined to
+channel falls midway between two strip straps, about 6 um clear of its
+own pair. The core grid keeps 2 um from each partition, over the 1.64 um
+spacing of TopMetal1, so that the 10 um pair fits in a 15.36 um channel.
+Without the channel pairs the TopMetal2 straps would be joined to
 each other only through the partitions' pins, which sign-off does not count.
 No TopMetal2 strap is wider than 5 um, so the wide-line spacing rule of
 TopMetal2 (5 um beside a line wider than 5 um over 50 um) is never reached.
-VDD and VSS straps of one pitch stand 26 um apart.
+VDD and VSS straps of one pitch stand 26.48 um apart.
 
 Scan
 ----

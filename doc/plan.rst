@@ -531,10 +531,10 @@ Partition
 The macros' signal pins lie on one long edge (the south edge in the LEF
 view), so R90 turns them east and R270 west, toward the logic in the
 centre. Each column is 2 x 416.64 + 10 = 843.28 um tall in a core of
-1,069.92 x 1,375.92 um, so the frame buffer in the north-east corner
-leaves 1,375.92 - 843.28 - 219.77 = 312.87 um above the east column. With
+1,086.24 x 1,409.94 um, so the frame buffer in the north-east corner
+leaves 1,409.94 - 843.28 - 219.77 = 346.89 um above the east column. With
 20 um keep-outs beside the columns, the logic between them is
-1,069.92 - 2 x 118.78 - 2 x 20 = 792.36 um wide.
+1,086.24 - 2 x 118.78 - 2 x 20 = 808.68 um wide.
 
 Each channel's branch path stays beside its SRAM's pin edge and crosses no
 macro. The address pins lie near the middle of that edge, so IR and the
@@ -566,45 +566,52 @@ longer wires cost no cycle.
      - ``ring_out_*``, ``scan_out``
      - 59
 
-The north pins share the 349 um west of the frame buffer, about 2.1 um
-apart. The partition routes on Metal1 to Metal5 and TopMetal1.
+The north pins share the 366 um west of the frame buffer, about 2.2 um
+apart. Each ring or scan input on the west edge stands at the same height as
+its output on the east edge, 1.26 um apart, just below the frame buffer's
+keep-out, so that a hop between neighbouring partitions is a straight wire
+across the channel. The partition routes on Metal1 to Metal5 and TopMetal1.
 
 Top outline
 ~~~~~~~~~~~
 
-The partitions stand 30 um from the south, west and east edges, with plain
-30 um channels between them and between them and the strip. The Area plan
-for sixteen channels derives the outline from the two locked goals
-(section Outline): a die of 4,472.16 x 1,564.92 um (6,998,573 um2, 2.86 to
-1) with a strip of 28 rows, in which the top's routed cells, about
-311,000 um2 (estimate), stand at 66%. Three to one would need partitions
-1.22 times as tall as wide for the same area and would leave less room for
-the partition's cells, so the outline follows the partitions and the
-strip. The top's pin order (``flow/enc_top/pin_order.tsv``, made by
+The partitions stand 20.16 um above the south edge, 19.2 um from the west
+and east edges, with plain 15.36 um channels between them and a 15 um
+channel between them and the strip. Each band is as wide as what runs in it
+needs, and the Area plan for sixteen channels derives the outline from that
+and the two locked goals (section Outline): a die of 4,471.68 x 1,564.92 um
+(6,997,821 um2, 2.86 to 1) with a strip of 25 rows, in which the top's
+routed cells stand at about 74%. Three to one would need partitions 1.22
+times as tall as wide for the same area and would leave less room for the
+partition's cells, so the outline follows the partitions and the strip.
+The top's pin order (``flow/enc_top/pin_order.tsv``, made by
 ``make pin-order`` from the outline and the partition's abstract) places
 207 pins on the north edge and 104 on the south.
 
 .. list-table::
    :header-rows: 1
 
-   * - Channel
+   * - Band
      - Width
-     - Signals
-   * - west edge to ``u_part0``
-     - 30 um
-     - ``ring_in_*``, scan, 59
-   * - ``u_part3`` to east edge
-     - 30 um
-     - ``ring_out_*``, scan, 59
+     - What runs in it
+   * - south edge to the partitions
+     - 20.16 um
+     - two rows of encoder port buffers, the pins' jogs, ``trig_i`` and
+       ``tbase_i`` spread from their pins to the middle channel
+   * - west edge to ``u_part0``, ``u_part3`` to east edge
+     - 19.2 um
+     - ``ring_in_*`` or ``ring_out_*`` with scan, 59 wires down from the
+       strip, and a 10 um supply pair
    * - between ``u_part1`` and ``u_part2``
-     - 30 um
-     - ``trig_i``, ``tbase_i``, 40
-   * - between neighbouring partitions
-     - 30 um
-     - ring and scan, 59, crossing east to west
+     - 15.36 um
+     - ``trig_i`` and ``tbase_i``, 40 wires up to the strip, the ring and
+       scan hops straight across, and a 10 um supply pair
+   * - between the other neighbours
+     - 15.36 um
+     - the ring and scan hops straight across, and a 10 um supply pair
    * - partitions to strip
-     - 30 um
-     - partition north pins, 4 x 166
+     - 15 um
+     - the partitions' north pins, 4 x 166, entering the strip
 
 Over the partitions the top has only TopMetal2, which carries power, so
 all signals of the top run in the channels and the strip.

@@ -61,10 +61,22 @@ proc port_names {patterns} {
 set north [port_names {clk rst_n ring_clk ring_rst_n scan_en scan_mode part_id* start_i* tbase_i*
   res_* pos_* irq_o*}]
 set_io_pin_constraint -pin_names $north -region top:20-[expr {$fbuf_left - 20}]
-set_io_pin_constraint -pin_names [port_names {ring_in_* scan_in*}] \
-  -region left:[expr {$column_top + $macro_halo_y}]-[expr {$die_height - 20}]
-set_io_pin_constraint -pin_names [port_names {ring_out_* scan_out*}] \
-  -region right:[expr {$column_top + $macro_halo_y}]-[expr {$fbuf_bottom - $macro_halo_y}]
+
+# Each ring and scan input on the west edge faces its output on the east edge,
+# so that the hops between neighbouring partitions run straight across the
+# channels. They sit at the top of the height that both edges have free, below
+# the frame buffer, to keep the top's legs down the side bands short.
+set ring_pitch 1.26
+set ring_y [expr {floor(($fbuf_bottom - $macro_halo_y) / 0.42) * 0.42}]
+foreach input [lsort -dictionary [port_names {ring_in_* scan_in*}]] {
+  set output [string map {ring_in_ ring_out_ scan_in scan_out} $input]
+  place_pin -pin_name $input -layer $pin_layer_horizontal -location [list 0 $ring_y] -force_to_die_boundary
+  place_pin -pin_name $output -layer $pin_layer_horizontal -location [list $die_width $ring_y] -force_to_die_boundary
+  set ring_y [expr {$ring_y - $ring_pitch}]
+}
+if {$ring_y < $column_top + $macro_halo_y} {
+  error "ring pins reach below the west column's keep-out"
+}
 
 # encoder pins under their channels, west to east
 set south_left [expr {$core_left + $imem_width + $macro_halo_x}]

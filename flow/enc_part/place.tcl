@@ -10,6 +10,10 @@ keep_port_buffers
 buffer_ports
 repair_limits -slew_margin 30 -cap_margin 20
 
+# tie cells, shared along the macros' pin edges
+source $flow_dir/lib/ties.tcl
+share_macro_ties $tie_loads $tie_span
+
 # legal placement
 detailed_placement
 improve_placement

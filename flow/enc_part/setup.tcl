@@ -4,8 +4,8 @@ set imem_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set fbuf_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # outline, in sites of 0.48 um and rows of 3.78 um
-set core_sites 2229
-set core_rows 364
+set core_sites 2263
+set core_rows 373
 set core_margin_x 5.28
 set core_margin_y 7.56
 
@@ -20,9 +20,11 @@ set strap_width 4.0
 set strap_pitch 50.4
 # No strap may straddle an edge of the rotated SRAMs' Metal4 supply pins, which
 # end inside the macro, because a strap that covers a pin by less than a via
-# gets no via there (PDN-0110). From 25 um every strap keeps over 4 um clear of
-# those edges and inside the core.
-set strap_offset 25.0
+# gets no via there (PDN-0110). VDD and VSS straps alternate every 25.2 um, and
+# with the first centred 13.92 um into the core every strap keeps at least
+# 2 um clear of those edges on both columns, the most that any offset gives
+# at this core width.
+set strap_offset 13.92
 set fbuf_strap_width 2.0
 set fbuf_strap_pitch 21.0
 
@@ -39,6 +41,9 @@ set pin_layer_vertical Metal2
 # placement
 set target_utilization 66.0
 set place_density 0.70
+# A tie cell drives at most eight pins, the cells' fanout limit.
+set tie_loads 8
+set tie_span 50.0
 
 # scan chains: 0 to 6 on clk, 7 on ring_clk
 set scan_chains 8

@@ -15,7 +15,7 @@ set core_left [expr {[[$block getCoreArea] xMin] / 1000.0}]
 set first [[lindex $partitions 0] getBBox]
 set second [[lindex $partitions 1] getBBox]
 set partition_pitch [expr {([$second xMin] - [$first xMin]) / 1000.0}]
-set west_channel [expr {($core_left + [$first xMin] / 1000.0 - $partition_halo) / 2.0}]
+set west_channel [expr {($core_left + [$first xMin] / 1000.0 - $grid_halo) / 2.0}]
 set first_channel [expr {([$first xMax] + [$second xMin]) / 2000.0}]
 
 # strip and channels: Metal1 rails, TopMetal1 straps, TopMetal2 straps as the pins
@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # partitions: their TopMetal1 supply pins meet the TopMetal2 straps
 define_pdn_grid -name partition -macro -cells $partition_master -grid_over_pg_pins \
-  -halo [list $partition_halo $partition_halo]
+  -halo [list $grid_halo $grid_halo]
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen

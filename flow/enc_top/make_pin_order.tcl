@@ -92,8 +92,8 @@ set die_left [$die xMin]
 set die_width [$die dx]
 
 # south: encoder pins straight under the partition pins they serve
-# The 30 um channels put u_part1 and u_part3 half a track off the top's grid, so
-# their encoder pins take the next track east.
+# Each takes the track at or east of its partition pin, which lies on the
+# top's grid only while the partitions' pitch is a whole number of tracks.
 set channels [expr {[llength [bits enc_clk_o]] / [llength $partitions]}]
 foreach inst $partitions {
   set partition [lsearch $partitions $inst]

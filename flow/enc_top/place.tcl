@@ -13,7 +13,7 @@ set strip_bottom 0
 foreach inst [instances_of $partition_master] {
   set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
 }
-set strip_bottom [expr {$strip_bottom + round(($channel_width + $partition_halo) * [$block getDbUnitsPerMicron])}]
+set strip_bottom [expr {$strip_bottom + round(($north_channel + $partition_halo) * [$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set below_strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $strip_bottom]
 

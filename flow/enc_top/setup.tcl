@@ -3,9 +3,12 @@ set macro_masters {}
 set partition_master enc_part
 
 # outline
-set edge_margin 30.0
-set channel_width 30.0
-set strip_height 113.88
+# Each band is sized from what runs in it, in the implementation document.
+set south_margin 20.16
+set side_margin 19.2
+set channel_width 15.36
+set north_channel 15.0
+set strip_rows 25
 set core_margin 4.8
 
 # keep-out around each partition
@@ -15,7 +18,10 @@ set partition_halo 4.8
 set rail_width 0.44
 set tm1_strap_width 4.0
 set tm1_straps_per_partition 21
-set tm1_pair_spacing 4.0
+set tm1_pair_spacing 2.0
+# The core grid's straps keep 2 um from a partition, over the 1.64 um spacing of
+# TopMetal1, so that a 10 um supply pair fits in each 15.36 um channel.
+set grid_halo 2.0
 set tm2_strap_width 4.0
 set tm2_strap_pitch 60.0
 set tm2_strap_offset 10.0
@@ -31,7 +37,6 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # placement
-set target_utilization 66.0
 set place_density 0.70
 
 # scan chains: 0 to 6 on clk, 7 on ring_clk

@@ -1,6 +1,9 @@
 # The partitions' views say nothing of the gates behind their pins, so a diode is
 # placed beside every partition input and beside every gate that a partition
-# drives, before the nets are routed.
+# drives, before the nets are routed. A net that joins only partition pins is a
+# hop straight across a channel, a few square microns of Metal3 far below the
+# ratio limit, and gets none: its diode would be legalized into the strip, since
+# the channels have no rows, and pull the hop up the channel after it.
 proc place_block_diodes {master diode} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $diode]
@@ -9,6 +12,15 @@ proc place_block_diodes {master diode} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set hop [expr {[llength [$net getBTerms]] == 0}]
+      foreach other [$net getITerms] {
+        if {![[[$other getInst] getMaster] isBlock]} {
+          set hop 0
+        }
+      }
+      if {$hop} {
         continue
       }
       set places {}
