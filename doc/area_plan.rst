@@ -23,32 +23,52 @@ Outline
 Top
 ~~~
 
-The four partitions stand side by side 30 um above the south edge, with
-plain 30 um channels between them and 30 um margins at the west and east
-edges. The top's own logic fills a strip along the north edge above a
-30 um channel over the partitions. For partitions w wide and h tall the die
-is
+The four partitions stand side by side 20.16 um above the south edge and
+19.2 um from the west and east edges, with plain 15.36 um channels between
+them. The top's own logic fills a strip of 25 rows along the north edge,
+above a 15 um channel over the partitions. Each band is sized from what runs
+in it in the routed layout (run record Outline sized from its bands):
 
-   W = 30 + 4w + 3 x 30 + 30 = 4w + 150, rounded up to the 0.48 um site,
+.. list-table::
+   :header-rows: 1
 
-   H = 30 + h + 30 + strip, with the strip in whole 3.78 um rows.
+   * - Band
+     - Width
+     - Sized by
+   * - south edge to the partitions
+     - 20.16 um
+     - two rows of encoder port buffers below the partitions' 4.8 um keep-out
+   * - west and east edges
+     - 19.2 um
+     - 59 ring and scan legs on Metal2 and Metal4 (59 of 80 tracks) beside a
+       10 um supply pair, 2 um from the partition
+   * - channels between the partitions
+     - 15.36 um
+     - a 10 um supply pair with 2 um to each partition, the hops straight
+       across, and in the middle channel 40 wires of ``trig_i`` and
+       ``tbase_i`` (41 of 64 tracks); 32 tracks, so the partitions stay on
+       the top's grid
+   * - channel under the strip
+     - 15 um
+     - the partitions' 4 x 166 north pins entering the strip
+   * - strip
+     - 25 rows
+     - the top's routed cells, 309,072 um2, at 73.3% with no global route
+       overflow and the top's worst path at +0.58 ns
 
-The strip is sized from the top's cells. Routed, they come to about
-311,075 um2 (run record, section Growth to the routed layout). The strip's
-rows span the core, 4.8 um inside each edge. At W = 4,472.16 um they are
-4,462.56 um long, and at 66% the cells need
+For partitions w wide and h tall the die is
 
-   311,075 / (0.66 x 3.78 x 4,462.56) = 27.9, so 28 rows (105.84 um).
+   W = 2 x 19.2 + 4w + 3 x 15.36 = 4w + 84.48, rounded up to the 0.48 um site,
 
-The first row lies 0.48 um above the channel, on the row grid, and the core
-ends 7.56 um below the north edge. At the height that results, 1,564.92 um,
-a top of three to one would need 4,695 um of width and 7.35 mm2. Three to
-one fits within 7 mm2 only with partitions 1.22 times as tall as wide
-(1,108.32 x 1,353.24 um, top 4,583.52 x 1,527.12 um), which leaves
-2,100 um2 less for the partition's cells. Over partition shapes from 1.15
-to 1.40 the cell budget stays between 620,700 and 623,700 um2, because the
-two goals set it and not the shape. The partition therefore keeps its shape
-of about 1.3, and the top comes out 2.86 times as wide as tall.
+   H = 20.16 + h + 15, up to the next row, plus 25 rows of 3.78 um and the
+   7.56 um above them.
+
+Narrower bands were tried and failed. Side bands of 15 um left no room for a
+supply pair inside the core and clear of the partition, and with the
+partition's 4.8 um keep-out around its grid no pair fitted in a channel, so
+the south band's rails were cut off. The strip was not tried below 25 rows.
+Each 5 um of side band costs the partition about 2,200 um2 of cells, each
+strip row about 2,700 um2.
 
 Partition
 ~~~~~~~~~
@@ -56,9 +76,11 @@ Partition
 The die is the core with 5.28 um at the west and east edges and 7.56 um at
 the south and north edges for the pins, as in release 1.0
 (``flow/enc_part/setup.tcl``), which keeps the die on the site and row
-grid. The largest core that meets both goals, with the partition between
-1.25 and 1.35 times as tall as wide and the top's cells at most 66% of the
-strip, is 2,229 sites by 364 rows.
+grid. Within the top's goal, with the partition between 1.25 and 1.35 times
+as tall as wide and the top about 2.86 times as wide as tall, the largest
+core is 2,263 sites by 373 rows. A top of three to one would need
+partitions 1.22 times as tall as wide and would leave about 2,000 um2 less
+for cells.
 
 .. list-table::
    :header-rows: 1
@@ -68,34 +90,30 @@ strip, is 2,229 sites by 364 rows.
      - Height (um)
      - Area (um2)
      - Goal (um2)
-   * - partition core, 2,229 sites by 364 rows
-     - 1,069.92
-     - 1,375.92
-     - 1,472,124
+   * - partition core, 2,263 sites by 373 rows
+     - 1,086.24
+     - 1,409.94
+     - 1,531,533
      -
-   * - partition die, 1.287 times as tall as wide
-     - 1,080.48
-     - 1,391.04
-     - 1,502,991
-     - 1,510,000
+   * - partition die, 1.299 times as tall as wide
+     - 1,096.80
+     - 1,425.06
+     - 1,563,006
+     - 1,600,000
    * - top die, 2.86 times as wide as tall
-     - 4,472.16
+     - 4,471.68
      - 1,564.92
-     - 6,998,573
+     - 6,997,821
      - 7,000,000
-   * - strip, 28 rows
-     - 4,462.56
-     - 105.84
-     - 472,317
+   * - strip, 25 rows
+     - 4,462.08
+     - 94.50
+     - 421,667
      -
 
-The top's die is 1,427 um2 short of its goal, and one more row in the
-partition or the strip would break it. In the terms of the top's floorplan
-script the strip is 113.88 um from the channel over the partitions to the
-north edge. Release 1.0's 110 um would give it 27 rows, with the top's
-cells at 68.3%. A taller partition of 2,218 sites by 366 rows
-(1,075.20 x 1,398.60 um, 1.30) holds 517 um2 more of cells, but within the
-top's goal it leaves 28 strip rows with the top's cells at 66.2%.
+The top's die is 2,179 um2 short of its goal, and one more row in the
+partition or the strip would break it. The partition's goal of 1,600,000 um2
+is not reached, because the top's goal binds first.
 
 The macro areas come from the kit's LEF views.
 
@@ -117,16 +135,16 @@ The macro areas come from the kit's LEF views.
 
 At 66% the core holds
 
-   0.66 x 1,472,124 - 348,604 = 622,998 um2
+   0.66 x 1,531,533 - 348,604 = 662,208 um2
 
 of standard cells after routing, scan flops, clock tree, repair, hold and
 tie cells included. The macros fit as the floorplan places them. Each
 column of two memories, turned R90 on the west edge and R270 on the east,
 is 2 x 416.64 + 10 = 843.28 um tall, and the frame buffer in the north-east
-corner leaves 1,375.92 - 843.28 - 219.77 = 312.87 um above the east
+corner leaves 1,409.94 - 843.28 - 219.77 = 346.89 um above the east
 column. Between the columns, with 20 um keep-outs, the logic has
-1,069.92 - 2 x 118.78 - 2 x 20 = 792.36 um of width. The 166 north pins
-share the 349 um west of the frame buffer, 2.1 um apart.
+1,086.24 - 2 x 118.78 - 2 x 20 = 808.68 um of width. The 166 north pins
+share the 366 um west of the frame buffer, 2.2 um apart.
 
 Estimate and shares
 -------------------
@@ -135,10 +153,13 @@ The routed partition is estimated as its synthesized area, plus 14.5 um2
 for each register that becomes a scan flop, plus 8.57% of the synthesized
 area for the clock tree, repair, hold and tie cells, which is what release
 1.0 added between its synthesis and its routed layout (run record). For the
-trial synthesis that is 781,221 um2, 158,223 um2 over the budget.
+trial synthesis that is 781,221 um2, 119,013 um2 over the budget. The
+routed trial at this outline measured 776,064 um2 (run ``outline-16``), with
+the macros' tie cells already shared (4,239 um2 less than one tie cell a
+pin).
 
 Each unit's share of the budget is taken in proportion to its own estimate,
-79.75% of it, and every unit starts 25% over. The units are those of the run
+84.77% of it, and every unit starts 18% over. The units are those of the run
 record, whose figures come from a synthesis with the modules kept, scaled
 to the flat total.
 
@@ -155,65 +176,66 @@ to the flat total.
      - 1,272
      - 145,765
      - 175,256
-     - 139,761
-     - 35,495
+     - 148,557
+     - 26,699
    * - line units
      - 664
      - 51,647
      - 65,190
-     - 51,987
-     - 13,203
+     - 55,259
+     - 9,931
    * - CRC units
      - 132
      - 23,944
      - 27,672
-     - 22,068
-     - 5,604
+     - 23,456
+     - 4,216
    * - match tables
      - 1,716
      - 204,224
      - 244,584
-     - 195,047
-     - 49,537
+     - 207,324
+     - 37,260
    * - channel registers
      - 780
      - 76,904
      - 94,042
-     - 74,995
-     - 19,047
+     - 79,715
+     - 14,327
    * - frame buffer control
      - 1,105
      - 94,442
      - 117,622
-     - 93,800
-     - 23,822
+     - 99,703
+     - 17,919
    * - packer
      - 256
      - 18,914
      - 24,060
-     - 19,187
-     - 4,873
+     - 20,395
+     - 3,665
    * - ring node
      - 279
      - 21,670
      - 27,357
-     - 21,816
-     - 5,541
+     - 23,189
+     - 4,168
    * - partition's own logic
      - 52
      - 4,354
      - 5,438
-     - 4,337
-     - 1,101
+     - 4,610
+     - 828
    * - partition
      - 6,256
      - 641,864
      - 781,221
-     - 622,998
-     - 158,223
+     - 662,208
+     - 119,013
 
-The top's cells, 311,075 um2, fill its 28 strip rows to 65.9%, and the top
-has no gap. No change below reaches it.
+The top's routed cells, 309,072 um2, fill its 25 strip rows to 73.3%
+(run ``outline-16``), and the top has no utilization target. No change
+below reaches it.
 
 Recovery
 --------
@@ -554,7 +576,7 @@ starts), the snapshot (``last_pos`` and ``SNAP_POS``, 2 x 16 x 48, with
 ``SNAP_TS`` and ``SNAP_SEQ``), the merge (two-beat skid buffers,
 4 x 2 x 65, and the output), the interrupts (32) and the registers
 (``START_SEL`` 16 x 4 among 131) hold what the specification names. The top
-is not changed, and its cells fill 65.9% of the strip.
+is not changed, and its cells fill 73.3% of the strip.
 
 Scan
 ~~~~
