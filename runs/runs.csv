@@ -118,3 +118,7 @@ trial-16b,enc_top,global route,3084c5b,16919,,2885,300515,,0.809,0.000,0.126,0,,
 trial-16b,enc_top,detailed route,3084c5b,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
 trial-16b,enc_top,eco,3084c5b,16919,,2885,300515,,0.718,0.000,0.121,,0,,trial-placement-16.rst
 trial-16b,enc_top,final,3084c5b,16919,,2885,300515,57.2,0.718,0.000,0.121,,0,,trial-placement-16.rst
+outline-16,enc_part,placement,6453f8e,45343,,6256,750385,71.8,0.182,0.000,-0.657,,,,outline-16.rst
+outline-16,enc_part,final,6453f8e,47318,,6256,776064,73.4,0.251,0.000,0.120,0,0,,outline-16.rst
+outline-16,enc_top,placement,6453f8e,13848,,2885,276126,,0.499,0.000,0.294,,,,outline-16.rst
+outline-16,enc_top,final,6453f8e,18051,,2885,309072,73.3,0.583,0.000,0.133,0,0,,outline-16.rst
