@@ -2,14 +2,8 @@
 # SRAM margin and held mux nets as before routing; a round reroutes only what it
 # touched.
 proc routed_repair {} {
-  global hold_margin sram_hold_margin imem_master routed_setup_margin routed_limit_margin
-  set held {}
-  if {[info exists imem_master]} {
-    set held [address_mux_nets $imem_master A_ADDR* 2]
-  }
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
+  global hold_margin sram_hold_margin routed_setup_margin routed_limit_margin
+  set held [hold_address_mux]
   foreach mode {func shift} {
     read_constraints $mode
     extract_corners
@@ -18,9 +12,7 @@ proc routed_repair {} {
     }
     repair_routed $routed_setup_margin $hold_margin [corner_rules slow] [corner_rules fast] $routed_limit_margin
   }
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
+  release_address_mux $held
   read_constraints func
   if {[llength [sram_clock_pins]] > 0} {
     unset_clock_uncertainty -hold [sram_clock_pins]

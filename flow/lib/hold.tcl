@@ -58,16 +58,40 @@ proc register_driven {net} {
   return 0
 }
 
-proc repair_hold_both_modes {} {
-  global hold_margin sram_hold_margin imem_master
+# The mux's nets and the cells that drive them are held: holding the nets
+# alone kept new buffers out, but hold repair still turned a buffer at an
+# A_ADDR pin into a delay cell.
+proc hold_address_mux {} {
+  global imem_master
   set held {}
-  if {[info exists imem_master]} {
-    set held [address_mux_nets $imem_master A_ADDR* 2]
+  if {![info exists imem_master]} {
+    return $held
   }
-  foreach net $held {
-    $net setDoNotTouch 1
+  foreach net [address_mux_nets $imem_master A_ADDR* 2] {
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend held [$iterm getInst]
+      }
+    }
   }
-  puts "hold: [llength $held] nets of the next-address mux are held"
+  set held [lsort -unique $held]
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  puts "hold: [llength $held] nets and cells of the next-address mux are held"
+  return $held
+}
+
+proc release_address_mux {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+proc repair_hold_both_modes {} {
+  global hold_margin sram_hold_margin
+  set held [hold_address_mux]
   foreach mode {func shift} {
     read_constraints $mode
     if {[llength [sram_clock_pins]] > 0} {
@@ -79,9 +103,7 @@ proc repair_hold_both_modes {} {
     set sizing [expr {$mode eq "shift" ? "-skip_size_down" : ""}]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -warn_on_max_buffer_count {*}$sizing
   }
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
+  release_address_mux $held
   read_constraints func
   if {[llength [sram_clock_pins]] > 0} {
     unset_clock_uncertainty -hold [sram_clock_pins]

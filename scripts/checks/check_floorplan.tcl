@@ -417,6 +417,29 @@ if {$block_name eq "enc_part"} {
   }
 }
 
+# branch path: no hold delay after the next-address mux
+if {$block_name eq "enc_part"} {
+  set delayed {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $imem_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match A_ADDR* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+          lappend delayed "[[$driver getInst] getName] at [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  result [expr {[llength $delayed] == 0}] "branch path" \
+    "[llength $delayed] delay cells drive an instruction memory's address pins[expr {[llength $delayed] > 0 ? ": [join [lrange $delayed 0 3] {, }]" : ""}]"
+}
+
 # routing layers
 set layers [[ord::get_db_tech] getLayers]
 set routing {}
