@@ -154,6 +154,24 @@ extracted parasitics:
      - +1.029
 
 The result stream lost 1 ns to the fuller strip and stays the thinnest of
-these. Not run at this outline: the sign-off command's slack, electrical
-and layout checks, IR drop and the early runs; they come with the recovered
-RTL's layout.
+these. The sign-off command's slack check of both levels (``--only slack``)
+read setup +0.302 ns and hold +0.118 ns for the partition and +0.598 ns and
++0.108 ns for the top.
+
+Hold delay at the address pins
+------------------------------
+
+The routed partition had delay cells driving two address pins of channel 2's
+program memory (``rebuffer6937`` and ``rebuffer6938``, both
+``sg13g2_dlygate4sd3_1``). The design plan allows no hold cell after the
+next-address mux. Hold repair held the mux's nets, which kept new buffers
+out, but it still resized their drivers into delay cells. The drivers are
+now held with the nets, and the floorplan check fails on a delay cell at an
+address pin (a bad case shows it). With that, the rebuilt partition (run
+``outline-16b``, commit ``8510008``) has no such cell, 771,612 um2 of
+routed cells (73.1%), setup +0.382 ns and hold +0.115 ns in the flow, and
+the top +0.162 ns and +0.136 ns.
+
+Not run at this outline: the sign-off command's electrical and layout
+checks, IR drop and the early runs. They come with the recovered RTL's
+layout.

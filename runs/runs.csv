@@ -122,3 +122,5 @@ outline-16,enc_part,placement,6453f8e,45343,,6256,750385,71.8,0.182,0.000,-0.657
 outline-16,enc_part,final,6453f8e,47318,,6256,776064,73.4,0.251,0.000,0.120,0,0,,outline-16.rst
 outline-16,enc_top,placement,6453f8e,13848,,2885,276126,,0.499,0.000,0.294,,,,outline-16.rst
 outline-16,enc_top,final,6453f8e,18051,,2885,309072,73.3,0.583,0.000,0.133,0,0,,outline-16.rst
+outline-16b,enc_part,final,8510008,,,6256,771612,73.1,0.382,0.000,0.115,0,0,,outline-16.rst
+outline-16b,enc_top,final,8510008,,,2885,311590,,0.162,0.000,0.136,0,0,,outline-16.rst
