@@ -661,12 +661,17 @@ the cycle right after a shift, and ``WAIT`` with BR = 4 and RXB = 1 uses
 - In the cycle right after ``RXCLR``, a dispatch sees ``RX`` as it was before
   the clear.
 - After a ring write to the match table or ``MATCH_MASK`` takes effect, a
-  dispatch in the next two cycles may see the old or the new entry. The order
-  is free.
-- In the cycle right after a ``SET`` of ``MATCH_MASK`` (CFG 10), a dispatch
-  of any form, receive and dispatch included, still compares with the old
-  mask, and from the second cycle on with the new one. Programs must not
-  dispatch in that cycle. No other setting takes part in the compare.
+  dispatch in the next two cycles may see the old or the new entry, and a
+  hit that the old entry decides may give the new entry's target. The order
+  is free. From the third cycle on, every dispatch sees the new entry.
+- In the cycle right after a ``SET`` of ``MATCH_MASK`` (CFG 10), ``DISP``,
+  ``BR`` COND 4 and ``WAIT`` with BR = 4 and RXB = 0 compare with the old
+  mask, and a receive and dispatch with the old or the new one. A dispatch in
+  that cycle may also see an old entry in the third cycle after a ring
+  write, and after ``SET`` of ``MATCH_MASK`` in two consecutive cycles the
+  mask from before the first. From the second cycle on, every dispatch uses
+  the new mask. Programs must not dispatch in that cycle. No other setting
+  takes part in the compare.
 
 ``RX`` is shifted only at the end of a wait, and sample ticks are at least
 six cycles apart, so two shifts never come in consecutive cycles.
@@ -1173,7 +1178,8 @@ Requests meeting on one resource
    * - a ``SET`` and a ring write of the same setting
      - cannot meet, because the ring writes settings only while stopped
    * - a match-table write while the channel runs
-     - performed; a dispatch within two cycles may see either entry
+     - performed; a dispatch within two cycles may see either entry, or the
+       old entry's hit with the new target
    * - stores of all channels of a partition in one cycle
      - queued per channel and written round robin, none lost within the
        burst limit
