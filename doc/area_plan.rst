@@ -6,16 +6,17 @@ the 512 x 32 frame buffer beside the logic of four channels, the frame
 buffer control, the packer and the ring node. The outline is fixed by the
 locked goals (``signoff/enc_top.limits.toml`` and
 ``signoff/enc_part.limits.toml``), a top die of at most 7,000,000 um2 and a
-partition die of at most 1,510,000 um2, and the partition closes at 66%
-utilization, counted as standard cells and macros over the core. The trial
-synthesis of the RTL at sixteen channels (run record Trial synthesis at
-sixteen channels) puts the routed partition 25% above what
-that outline holds. The changes planned below keep every function, the line
-rate of all sixteen channels at 16 Mbit/s, the one-cycle branch path and the
-bound of six cycles from pin to branch. They bring the routed partition to
-about 679,200 um2, still 9% over what the outline holds. The rest needs
-changes to the specification, a scan coverage result or a routed trial
-(section Further candidates). The RTL is not changed here.
+partition die of at most 1,600,000 um2, by the width that each band around
+the partitions needs, and the partition closes at 66% utilization, counted
+as standard cells and macros over the core. The present RTL routes at
+73.1% in that outline (run ``outline-16b``). The changes below keep every
+function, the line rate of all sixteen channels at 16 Mbit/s, the one-cycle
+branch path and the bound of six cycles from pin to branch, and bring the
+routed partition to about 643,600 um2, 2.8% under what the outline holds at
+66% (section Total). Three of them come with rules in the interface
+specification: F2's rule for ``CTL POS`` after a commit that sends a
+position, and the dispatch rules after match-table and ``MATCH_MASK``
+writes that M2 and M3 need. The RTL is not changed here.
 
 Outline
 -------
@@ -346,8 +347,22 @@ stopped.
 L1 lets the line run and drops ticks of edges made before the start by an
 8-bit count of cycles since the start (``since_start`` and
 ``was_running``, 9 registers). Such edges reach the tap within ``DELAY``
-cycles of the start, and edges of the new run do not. The ticks are
-therefore the same.
+cycles of the start, and edges of the new run do not. The count must be
+cleared while the channel is stopped. As first written it was not, and a
+compare of the line unit against the present one gave a stale tick in the
+first instruction's cycle after a channel restart. With the count cleared
+the ticks are the same (30 seeds of the compare).
+
+A line unit that replays the generator's edges ``DELAY`` cycles later from a
+second accumulator and edge count, with one waiting start, in place of the
+128-bit line, was built and measured. It saves 11,970 um2 in synthesis
+(14,660 um2 in one routed run) and 372 registers, and matched the present
+unit over 30 million compared cycles. It needs two new program rules: two
+leading edges at least ``DELAY`` cycles apart, and no write of ``RATE``,
+``DELAY`` or ``LINECFG`` while an edge is in flight. The asynchronous
+program keeps the first only while ``DELAY`` stays under about 72 cycles,
+so the rule would take away the 1 us of cable delay that the requirements
+give every protocol. It is not taken.
 
 CRC unit
 ~~~~~~~~
@@ -386,34 +401,57 @@ M1 makes the entries a register file. Each entry gets a clock gate enabled
 by a ring write to its number, and its 25 bits load the ring's write data
 directly.
 
-M2 would register the number of the first hitting entry with its hit flag,
-5 bits, in place of the 9-bit hit and target, and read the target with a
-16-way mux after the choice between the three results. The results would
-shrink from 27 to 15 registers, and each of the three trees would carry
-5 bits in place of 9. A target that a ring write changes after the compare
-is read new, which the two cycles that the specification allows after a
-table write cover. The choice between the results is made by IR decode and,
-in a receive and dispatch, by synchronizer stage 2, so the mux (four levels
-of ``sg13g2_mux2_1``) lands on the IR to ``A_ADDR`` and stage 2 to
-``A_ADDR`` paths and not only on the leg from the results. In synthesis
-these paths lose 0.55 and 0.48 ns (section Timing). M2 is taken only if a
-routed trial shows both paths of all four channels within the branch path's
-budget of the design plan, and it is not counted until then.
+M2 registers the number of the first hitting entry with its hit flag,
+5 bits, in place of the 9-bit hit and target, and reads the target with a
+16-way mux after the choice between the three results. The results shrink
+from 27 to 15 registers, and each of the three trees carries 5 bits in
+place of 9. A target that a ring write changes after the compare is read
+new, so in the two cycles after a table write a hit that the old entry
+decides may give the new target, which the interface specification now
+allows (section Match table). The choice between the results is made by IR
+decode and, in a receive and dispatch, by synchronizer stage 2, so the mux
+(four levels of ``sg13g2_mux2_1``) lands on the IR to ``A_ADDR`` and
+stage 2 to ``A_ADDR`` paths. In synthesis these paths lose 0.55 and
+0.48 ns. A routed trial of the planned set with M2 (section Timing) put
+all eight paths of the four channels within the branch path's 6.8 ns, the
+worst at 6.21 ns and +1.10 ns, 13 to 20 logic cells deep. M2 is taken.
 
-M3, one compare array that looks a bit ahead in place of two, is not
-planned. After a table or mask write that array must compare ``RX`` as it
-stands for one cycle, and when that cycle ends in a shift the refresh is
-lost. A dispatch three cycles after the write then sees the old entry, and
-keeps seeing it until the next shift or write. Repeating the refresh after
-such a cycle leaves the old entry visible for three cycles, and a random
-compare with a reference model showed that this holds only while the writes
-come at least two cycles apart, which a ring write landing next to a ``SET``
-of ``MATCH_MASK`` does not keep. Within the specification as it stands the
-array would have to choose its operand by the shift of the same cycle, which
-puts the event select in front of the compare path, and without M2 the
-single array already takes that path to -0.20 ns in synthesis. M3 stays a
-candidate that needs a change to the specification and a review of its own
-(section Further candidates).
+M3 keeps one compare array that looks a bit ahead, in place of two, on top
+of M2. A ring write to the table or to ``MATCH_MASK`` marks the look-ahead
+results stale, and in a refresh cycle the array compares ``RX`` as it
+stands into ``result_now``. No refresh comes right after a shift, an
+``RXCLR`` or another refresh, or while a ``WAIT`` with RXB = 1 is in IR,
+whose shift reloads ``result_now``. The look-ahead results are then never
+more than two cycles old, and writes in consecutive cycles are each served.
+A ``SET`` of ``MATCH_MASK`` compares with the new mask from IR in its own
+cycle, and its result either waits a cycle in ``result_staged`` or the
+array looks ahead and refreshes next. The array's choice between looking
+ahead and refreshing comes from registers only (``rx_wait`` and
+``mask_set``, now registered in the sequencer), never from the shift of the
+same cycle, so the event select stays off the compare path. It costs 11
+registers a channel.
+
+After a write takes effect in cycle W, a dispatch sees the old entry in W,
+either entry in W + 1 and the new one from W + 2, within the two cycles
+that the specification allows. Only in the cycle right after a ``SET`` of
+``MATCH_MASK``, where programs must not dispatch, does it differ from the
+rule before it: a receive and dispatch may use either mask there, and a
+dispatch there may see an old entry three cycles after a ring write, which
+the interface specification now allows. The design rests on three rules
+that the specification already gives: no shifts in consecutive cycles, a
+receive wait ends only by a shift or a stop, and the ring writes
+``MATCH_MASK`` only while the channel is stopped.
+
+A random compare of the channel's sequencer and match table against a
+reference model of the rule ran 30 million cycles with 6.65 million
+dispatches and found none outside the rule. It met a ring write after a
+ring write 4.8 million times, a ring write and a ``SET`` of ``MATCH_MASK``
+in either order or in one cycle about 630,000 times each, a ring write in a
+shift cycle 804,000 times and one right after ``RXCLR`` 314,000 times. The
+earlier single array failed 11,419 times in 2 million cycles. M3 saves
+19,530 um2 in synthesis and takes the match compare from +2.96 to +0.99 ns
+(worst seed +0.55 ns). It is taken, and its layout is to show the compare
+path routed.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -516,8 +554,10 @@ of its commit. In place of the copy the specification then gives programs a
 rule, that no ``CTL POS`` runs in the 16 cycles after a ``COMMIT`` with
 IMM[8] = 1. In the microcode's programs the next ``CTL POS`` comes a whole
 frame after the ``COMMIT``, and the testbench passed with this change. The
-rule goes into the interface specification (section Store queue, frame
-buffer and frames), and the testbench is to check it.
+rule stands in the interface specification (section Store queue, frame
+buffer and frames, Positions), the assembler refuses a program that breaks
+it where it can follow the program's paths, the model stops on one, and
+the testbench checks it in every run.
 
 Packer
 ~~~~~~
@@ -532,14 +572,20 @@ the beat. When the output still holds the previous beat, the even word
 waits in ``held_word``, as a frame word does now. With ``res_ready_i`` at 1
 a frame still takes the packer 4L + 7 cycles.
 
+G1 puts the packer's held word and its output beat, and the ring node's
+pending request, behind clock gates of their own. It saves 1,547 um2 in
+synthesis, and the testbench caught each of three wrong enables (the held
+word never loaded, the low half never loaded, a request loaded while
+busy).
+
 Line rate
 ~~~~~~~~~
 
 F1, F2 and P1 change the store queues, the position sender and the packer.
 The testbench's sustained workload triggers every 1,000 cycles and does not
 load them at the worst case of the design plan (section Rate at sixteen
-channels). Before any of them is taken into the RTL, a worst-case rate run
-of the testbench must pass on the changed RTL, with all sixteen channels
+channels). The testbench therefore has a worst-case rate run, which must
+pass on the changed RTL, with all sixteen channels
 running the SSI program at the reference model's shortest period of
 226 cycles, first with ``res_ready_i`` held at 1 and then with stalls on it.
 It passes when ``OVERFLOW`` stays 0 on every channel, no ``SEQ`` is skipped,
@@ -600,7 +646,10 @@ Timing
 ~~~~~~
 
 The slack below is synthesis' estimate with ideal clocks, the mean of
-three seeds, in ns.
+three seeds, in ns. The columns M1 to L1, With F2 and With F2 and M2 were
+drawn from the copies of this plan's first version, which, as found later,
+also held M2 and M3, so they are not of the sets that they name. The last
+column is of a copy rebuilt change by change.
 
 .. list-table::
    :header-rows: 1
@@ -610,31 +659,37 @@ three seeds, in ns.
      - M1 to L1
      - With F2
      - With F2 and M2
+     - With F2, M2 and M3
    * - branch path, ``ir`` to the program memory's ``A_ADDR``
      - +2.60
      - +2.90
      - +2.85
      - +2.30
+     - +2.18
    * - branch path, synchronizer stage 2 to ``A_ADDR``
      - +3.33
      - +3.73
      - +3.78
      - +3.30
+     - +3.09
    * - match result to ``A_ADDR``
      - +4.44
      - +4.37
      - +4.45
      - +4.21
+     - +3.94
    * - frame buffer port B to ``u_packer.read_data``
      - +0.64
      - +0.64
      - +0.64
      - +0.64
+     - not read
    * - ring node read, into ``u_ring.core_rdata``
      - +1.34
      - +1.41
      - +1.68
      - +1.85
+     - not read
    * - match compare, into the result registers
      - +0.22
      - +0.26
@@ -643,22 +698,48 @@ three seeds, in ns.
 
 No planned change touches the branch path's logic, the synchronizer, the
 condition select or the number of stages between pin and branch, and none
-stalls a sequencer. The branch path's worst path in each draw was 17 to 19
-cells deep in the trial synthesis and 16 to 22 with M1 to L1. The count
-moves with the seed, and the slack grew. With M2 the path was 18 to 23
-cells deep, against the design plan's 20 levels. The frame buffer's read
-path keeps its capture register at the pins and is unchanged, and the ring
-read stays within its spread between seeds. The match compare keeps both
-arrays and about the trial synthesis' slack. One seed drew -0.24 ns before
-repair, and one seed of the unchanged RTL drew -0.07 ns, which its trial
-layout closed (+0.304 ns on its worst path). The trial placement of the
-changed RTL is to check the routed area against this plan, the tree of the
-gated banks and the branch paths of all four channels.
+stalls a sequencer. In synthesis the branch path's worst path in each draw
+was 17 to 19 cells deep in the trial synthesis, 16 to 22 with M1 to L1 and
+18 to 23 with M2, against the design plan's 20 levels. The frame buffer's
+read path keeps its capture register at the pins and is unchanged. With M3
+the match compare keeps +0.99 ns in synthesis (+0.55 ns in the worst seed),
+and its routed slack is still to be seen.
 
-The testbench, run on the copy with M1 to L1 and again with F2, passed all
-twelve runs each time, with 5 cycles from pin to branch and the sustained
-workload at 100% line rate with 0 lost cycles. The worst-case rate run of
-section Line rate has not been run.
+The planned set with M2 was taken through the layout flow in the outline of
+run ``trial-16b`` (one run). The branch paths at the slow corner, routed,
+with the hold cells that repair put in front of the next-address mux
+counted among the cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - ``ir`` to ``A_ADDR``: cells (logic), logic and wire, slack
+     - Stage 2 to ``A_ADDR``: cells (logic), logic and wire, slack
+   * - 0
+     - 21 (19), 6.13 ns, +1.56 ns
+     - 19 (17), 5.36 ns, +2.31 ns
+   * - 1
+     - 18 (15), 6.14 ns, +1.44 ns
+     - 16 (13), 5.42 ns, +2.27 ns
+   * - 2
+     - 19 (17), 6.11 ns, +1.48 ns
+     - 17 (15), 5.17 ns, +2.62 ns
+   * - 3
+     - 23 (20), 6.21 ns, +1.10 ns
+     - 21 (18), 5.53 ns, +1.75 ns
+
+All eight are within the design plan's 6.8 ns for logic and wire and its 20
+logic levels. The same run had a delay cell at one of channel 3's address
+pins, which the flow now prevents (run record Outline sized from its
+bands).
+
+Copies of the RTL with the planned set, with M2 and with M2 and G1 passed
+all twelve runs of the testbench, and so did the copy with M3 on top. The
+copies that the first version of this plan was tested with also held M2 and
+M3 and another form of R1, so the set was rebuilt from the RTL change by
+change and tested again. The worst-case rate run of section Line rate is
+now a run of the testbench.
 
 Total
 -----
@@ -734,7 +815,46 @@ Total
      - 12,792
 
 F2's routed saving includes the tree buffering of the four gates that it
-removes.
+removes. The rows below were added with the candidates' measurements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit
+     - Registers
+     - Saving (um2)
+     - Basis
+   * - M2 hit number registered, target read after
+     - match tables
+     - -48
+     - 8,188
+     - routed, the planned set with and without M2 (12,667 without the
+       clock tree, which moved by up to 6,800 um2 between runs)
+   * - G1 packer's held word and output beat, ring node's pending request
+       gated
+     - packer, ring node
+     - 0
+     - 1,601
+     - synthesized, 1,547 um2, plus 3.48%
+   * - M3 one look-ahead compare array
+     - match tables
+     - +44
+     - 19,460
+     - synthesized, 19,530 um2, as routed estimate
+   * - tie cells shared along the macros' pin edges
+     - partition
+     - 0
+     - 4,239
+     - routed, 698 tie cells to 114 (run ``outline-16``)
+
+The recovery set that the next part implements is M1, C1, C2, S1, F1, R1,
+P1 and L1 with its count cleared while stopped, F2 with its program rule,
+M2 and M3 with their rules for dispatches after table and mask writes, and
+G1. The shared tie cells are a layout step and are already in the flow.
+Its estimate starts from the measured routed partition of the present RTL
+at this outline and takes each change's measured or estimated routed
+saving:
 
 .. list-table::
    :header-rows: 1
@@ -742,91 +862,42 @@ removes.
    * - Step
      - Saving (um2)
      - Routed partition (um2)
-     - Against the budget of 622,998 um2
-   * - trial synthesis
+     - Against the budget of 662,208 um2
+   * - present RTL, tie cells shared (run ``outline-16b``, measured)
      -
-     - 781,221
-     - 158,223 over
-   * - M1 to L1, within the specification
-     - 89,214
-     - 692,007
-     - 69,009 over
-   * - F2, a rule for programs
-     - 12,792
-     - 679,215
-     - 56,217 over
+     - 771,612
+     - 109,404 over
+   * - M1 to L1 and F2 (measured, 775,259 um2 in run ``trial-16b`` to
+       676,526 um2 with the set)
+     - 98,733
+     - 672,879
+     - 10,671 over
+   * - M2 (measured)
+     - 8,188
+     - 664,691
+     - 2,483 over
+   * - G1 (synthesized)
+     - 1,601
+     - 663,090
+     - 882 over
+   * - M3 (synthesized)
+     - 19,460
+     - 643,630
+     - 18,578 under
 
-The changes within the specification close 56% of the gap, and F2 takes that
-to 64%. The partition is then estimated at 679,215 um2, a core at 69.8%,
-with 5,872 registers and about 31,500 synthesized cells, and it stays
-56,217 um2 over the budget. Per unit the match tables still give most, and
-each unit's planned saving below includes its part of the gates' tree
-buffering.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Estimate (um2)
-     - Planned saving (um2)
-     - After (um2)
-     - Against the share (um2)
-   * - sequencers
-     - 175,256
-     - 14,712
-     - 160,544
-     - 20,783 over
-   * - line units
-     - 65,190
-     - 1,491
-     - 63,699
-     - 11,712 over
-   * - CRC units
-     - 27,672
-     - 0
-     - 27,672
-     - 5,604 over
-   * - match tables
-     - 244,584
-     - 32,675
-     - 211,909
-     - 16,862 over
-   * - channel registers
-     - 94,042
-     - 19,428
-     - 74,614
-     - 381 under
-   * - frame buffer control
-     - 117,622
-     - 26,705
-     - 90,917
-     - 2,883 under
-   * - packer
-     - 24,060
-     - 2,859
-     - 21,201
-     - 2,014 over
-   * - ring node
-     - 27,357
-     - 4,136
-     - 23,221
-     - 1,405 over
-   * - partition's own logic
-     - 5,438
-     - 0
-     - 5,438
-     - 1,101 over
-   * - partition
-     - 781,221
-     - 102,006
-     - 679,215
-     - 56,217 over
+With the whole set the partition is estimated at 643,630 um2 of routed
+cells, a core at 64.8%, with about 5,870 registers, and 18,578 um2 (2.8% of
+the budget) in hand. Without M3 it would stay 882 um2 over, within the
+spread of a single routed run, so M3 is in the set. The first routed trial
+of the set measured 676,526 um2 against this plan's estimate of 679,215 um2
+for it, and its clock tree moved by up to 6,800 um2 between runs, which is
+the margin's main risk. The shares of the units are no longer tracked, as
+the set is decided.
 
 Further candidates
 ~~~~~~~~~~~~~~~~~~
 
-The candidates below were measured or estimated on top of F2. Each needs
-more than the changes above.
+These stay out of the set. Each would need more than the set's changes.
 
 .. list-table::
    :header-rows: 1
@@ -836,45 +907,20 @@ more than the changes above.
      - Saving, routed (um2)
      - Basis
      - Needs
-   * - M2 hit number registered, target read after
-     - match tables
-     - 12,134
-     - synthesized, 10,935 um2 and 48 registers
-     - a routed trial with the ``ir`` to ``A_ADDR`` and stage 2 to ``A_ADDR``
-       paths of all four channels within the budget
-   * - M3 one compare array, its refresh repeated after a shift or ``RXCLR``
-     - match tables
-     - 27,621, or 36,703 with M2
-     - synthesized, 26,824 um2 and 8 registers more, or 34,810 um2 and 40
-       registers fewer with M2
-     - a change to the specification (a dispatch may see the old entry or mask
-       for three cycles after a ring write or a ``SET`` of ``MATCH_MASK``), a
-       design for writes in consecutive cycles, a review of its own, and M2,
-       without which the match compare stands at -0.20 ns
    * - T1 match entries off the scan chains
      - match tables
      - 23,200
      - arithmetic
      - the fault simulation of section Scan
-   * - tie cells shared between macro pins
-     - partition
-     - about 5,000
-     - arithmetic, 698 tie cells of 5,066 um2 in run ``trial-16b``
-     - a layout step that shares them, and the trial placement
-   * - G1 packer's held word and output beat, ring node's pending request
-       gated
-     - packer, ring node
-     - 1,927
-     - synthesized, 1,863 um2
-     - a review and the testbench
+   * - line unit replaying the generator's edges
+     - line units
+     - 14,660
+     - one routed run, 11,970 um2 synthesized
+     - two program rules, one of which takes away long cable delays from the
+       asynchronous program (section Line unit)
    * - ``STORE`` source mux shared with the read mux
      - channel registers
      - 2,151
      - synthesized, 2,079 um2
      - 0.68 ns of the ring read, the partition's thinnest routed path in run
        ``trial-16b`` (+0.304 ns)
-
-Only together do they close the gap. M2 and M3, T1, shared tie cells and G1
-would bring the partition to about 612,400 um2, 10,600 um2 under the
-budget. Without T1 it stays about 12,600 um2 over, and without M3 about
-14,000 um2 over. The shared read mux is held back for the ring read.
