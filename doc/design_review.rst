@@ -677,3 +677,51 @@ After the fix the changes within the specification, with F2's program
 rule, bring the routed partition to 679,215 um2 against 622,998 um2, so
 56,217 um2 are still to be found among the further candidates of the area
 plan.
+
+Area recovery set
+-----------------
+
+Measuring the candidates of the area plan on rebuilt copies of the RTL found
+the faults below in the plan's first version. The plan was changed as the
+fourth column says.
+
+.. list-table:: Findings from the candidates' measurements
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - A8
+     - serious
+     - The copies on which the plan's bench results and its columns M1 to
+       L1, With F2 and With F2 and M2 were drawn also held M2 and M3 (and
+       the plan's copy another form of R1 and no F2), so the set as named
+       had never been run.
+     - The set was rebuilt change by change. The planned set, with M2, with
+       G1 and with M3 each pass all twelve runs, and the planned set and
+       M2 were routed.
+     - Area plan, sections Timing and Total; the routed runs of the planned
+       set and of M2.
+   * - A9
+     - serious
+     - L1's count of cycles since the start was not cleared while the
+       channel was stopped. A compare of the line unit against the present
+       one gave a stale tick in the first instruction's cycle after a
+       channel restart.
+     - The count is cleared while stopped (area plan, section Line unit);
+       with it the compare matched over 30 seeds.
+     - The bench's case of a generator restart within ``DELAY`` cycles of a
+       start, and a channel restarted while old edges are in the line.
+   * - A10
+     - serious
+     - Hold repair turned the buffers at two ``A_ADDR`` pins of channel 2's
+       program memory into delay cells, after the next-address mux, which
+       the design plan forbids. Holding the mux's nets kept new buffers out
+       but not the resizing of their drivers.
+     - The drivers are held with the nets during hold repair and the routed
+       repair.
+     - The floorplan check's branch path item, with a bad case that it
+       fails; run ``outline-16b`` has no such cell.
