@@ -218,6 +218,7 @@ clean-flow:
 
 # verification
 include model/model.mk
+include formal/formal.mk
 include tb/tb.mk
 
 # sign-off, whole or in part; each run has a folder of its own

@@ -431,9 +431,11 @@ ahead and refreshing comes from registers only (``rx_wait`` and
 same cycle, so the event select stays off the compare path. It costs 11
 registers a channel.
 
-After a write takes effect in cycle W, a dispatch sees the old entry in W,
-either entry in W + 1 and the new one from W + 2, within the two cycles
-that the specification allows. Only in the cycle right after a ``SET`` of
+After a write takes effect at the edge that ends cycle W, a dispatch sees
+either entry in W + 1 and W + 2 and the new one from W + 3 at the latest,
+within the two cycles that the specification allows. When the write comes
+in a shift cycle, a dispatch in W + 2 can still see the old entry, because
+``result_now`` then comes from the look-ahead of cycle W. Only in the cycle right after a ``SET`` of
 ``MATCH_MASK``, where programs must not dispatch, does it differ from the
 rule before it: a receive and dispatch may use either mask there, and a
 dispatch there may see an old entry three cycles after a ring write, which
@@ -695,6 +697,7 @@ column is of a copy rebuilt change by change.
      - +0.26
      - +0.38
      - +2.96
+     - +0.99
 
 No planned change touches the branch path's logic, the synchronizer, the
 condition select or the number of stages between pin and branch, and none
@@ -887,7 +890,14 @@ saving:
 
 With the whole set the partition is estimated at 643,630 um2 of routed
 cells, a core at 64.8%, with about 5,870 registers, and 18,578 um2 (2.8% of
-the budget) in hand. Without M3 it would stay 882 um2 over, within the
+the budget) in hand. A copy of the RTL with the whole set, which passes all
+twelve runs of the testbench as it stood before this part, was taken through
+the layout flow at this outline (run ``set-16``, one run): 647,842 um2 of
+routed cells, 65.1% of the core, 5,864 registers, no overflow and no router
+DRC violation, setup +0.233 ns and hold +0.110 ns in the flow. Its worst
+match compare is +0.829 ns, its branch paths +1.423 ns from ``ir`` and
++2.446 ns from synchronizer stage 2 (all four channels), and its worst path
+is the ring node's read (+0.233 ns). It leaves 14,366 um2 (2.2%) in hand. Without M3 it would stay 882 um2 over, within the
 spread of a single routed run, so M3 is in the set. The first routed trial
 of the set measured 676,526 um2 against this plan's estimate of 679,215 um2
 for it, and its clock tree moved by up to 6,800 um2 between runs, which is

@@ -725,3 +725,82 @@ fourth column says.
        repair.
      - The floorplan check's branch path item, with a bad case that it
        fails; run ``outline-16b`` has no such cell.
+
+The set, the specification's changes for it and the match table's new
+design (M3 on top of M2) were then read by a reviewer from a fresh context,
+who traced the design cycle by cycle on a copy of the RTL and on the model.
+The reviewer found the estimate of the set and M2's targets correct, and no
+dispatch of M3 outside the rules apart from A13. The findings below follow
+the earlier ones.
+
+.. list-table:: Findings on the recovery set
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - A11
+     - serious
+     - The copies of the set still had L1 without its clear. With
+       ``DELAY`` 8, a ring start runs ``line start 1`` and ``stop``; the
+       clock gate freezes the sample edge in the line with the count
+       saturated, and a ``start_i`` start 200 cycles later at a
+       ``wait tick br=always`` jumps in its first cycle, with no edge of
+       its own. All twelve runs of the bench as it stood passed.
+     - The count is held at 0 while the channel is stopped (area plan,
+       section Line unit); the copy of the set measured in run ``set-16``
+       has it.
+     - A bench case of this restart at every ``DELAY`` from 1 to 20.
+   * - A12
+     - serious
+     - The copies applied R1 in every ``enc_ring_cdc``, the top's too,
+       whose ``core_rdata`` is loaded in every cycle, so the torn
+       ``TRIG_TS`` read of A2 returns.
+     - The area plan keeps the top's copy of the answer behind a parameter
+       of ``enc_ring_cdc``; the recovery must add it.
+     - The bench's assertion that the ring side takes the answer that the
+       core side gave at the acknowledge, bound to every instance.
+   * - A13
+     - serious
+     - Two shifts can come in consecutive cycles, which the match table's
+       look-ahead (and M3) rests on: receive waits on other events can end
+       back to back, and a ``SET`` of ``DELAY`` moves the tap under edges in
+       flight, so that ticks come one cycle apart. With ``set delay 20``,
+       ``line start 8``, ``rxclr``, 18 ``nop``, ``set delay 13`` and two
+       ``wait tick rx``, the second a receive and dispatch, the ticks come
+       in consecutive cycles and the present RTL dispatches on 0x0001
+       where the rule gives 0x0003.
+     - The interface specification now makes both program rules (no wait
+       with RXB = 1 ending right after a shift, no ``SET`` of ``DELAY``
+       while an edge is in the delay line). The assembler refuses a shift
+       right after a shift where it can follow the program, and the model
+       stops on either.
+     - The bench fails any run in which a channel shifts in consecutive
+       cycles; the model's ``SET`` check.
+   * - A14
+     - minor
+     - The model kept its one-cycle views after ``SET`` of ``MATCH_MASK``
+       and ``RXCLR`` across a ring stop: it refused a legal dispatch at a
+       later start, and dispatched on ``RX`` from before a clear.
+     - A stop ends both views in the model.
+     - ``make model-check``, flags after stop (fails on the model before
+       the fix).
+   * - A15
+     - minor
+     - F2's rule was checked on straight paths only: the assembler's walk
+       ended at ``stop``, so with ``AUTO`` = 1 it accepted ``pos``,
+       ``commit 1 pos``, ``stop`` followed by a trigger start at a
+       ``pos``.
+     - The walk for the rule goes on from ``stop`` to address 0; the bench
+       checks the rule at run time across stops.
+     - Bad program ``bad_position_restart.asm``; the bench's rule check.
+   * - A16
+     - minor
+     - The area plan's timing table lacked a figure, and its text had M3
+       show a write's new entry from the second cycle, where a write in a
+       shift cycle can show the old one in the second.
+     - Both fixed.
+     - Documents built without error.

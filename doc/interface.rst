@@ -673,8 +673,12 @@ the cycle right after a shift, and ``WAIT`` with BR = 4 and RXB = 1 uses
   the new mask. Programs must not dispatch in that cycle. No other setting
   takes part in the compare.
 
-``RX`` is shifted only at the end of a wait, and sample ticks are at least
-six cycles apart, so two shifts never come in consecutive cycles.
+``RX`` is shifted only at the end of a wait with RXB = 1. Programs must not
+end such a wait in the cycle right after another shift, and must not change
+``DELAY`` by ``SET`` while an edge of the generator is in the delay line,
+from the start of the generator until ``DELAY`` cycles after it is idle.
+Sample ticks are then at least six cycles apart, and two shifts never come
+in consecutive cycles.
 
 Time stamps
 ~~~~~~~~~~~

@@ -335,12 +335,13 @@ class Assembler:
         return image
 
 
-def successors(word, address):
-    # (next address, cycles until it executes); a wait counts at its shortest, one cycle
+def successors(word, address, restart=False):
+    # (next address, cycles until it executes); a wait counts at its shortest, one cycle.
+    # With restart, a stop leads to address 0, where a trigger can start the channel again.
     d = decode(word)
     op, nxt = d["op"], (address + 1) % WORDS
     if op == OP_CTL and d["func"] == CTL["stop"]:
-        return []
+        return [(0, 1)] if restart else []
     if op == OP_WAIT:
         out = [(nxt, 1)]
         if d["br"] == 1:
@@ -417,7 +418,7 @@ def check_rules(image, by_address, fail):
     for address in executable:
         d = decode(image[address])
         if d["op"] == OP_CTL and d["func"] == CTL["commit"] and (d["imm"] >> 8) & 1:
-            for path in walk(image, address, POSITION_WAIT):
+            for path in walk(image, address, POSITION_WAIT, restart=True):
                 for cycle, step in path[1:]:
                     s = decode(image[step])
                     if s["op"] == OP_CTL and s["func"] == CTL["pos"]:
@@ -436,7 +437,7 @@ def check_rules(image, by_address, fail):
                                        f"(address@cycle: {route})")
 
 
-def walk(image, start, horizon):
+def walk(image, start, horizon, restart=False):
     # register and timer values loaded on the path are followed, so counted loops and
     # timer waits get their true length; sample ticks are at least six cycles apart
     results = []
@@ -470,7 +471,7 @@ def walk(image, start, horizon):
         new_timer = (done + 1, d["imm"]) if op == OP_LDI and d["dest"] == 4 else timer
 
         extended = False
-        for target, cost in successors(image[address], address):
+        for target, cost in successors(image[address], address, restart):
             if taken_only is not None and (cost == 2) != taken_only:
                 continue
             arrive = done + cost

@@ -292,6 +292,36 @@ def check_stop_by_instruction(programs):
     return failures
 
 
+def check_flags_after_stop():
+    # The one-cycle views after SET MATCH_MASK and RXCLR end with a ring stop,
+    # so a later start at a dispatch neither refuses it nor sees RX from before
+    # the clear.
+    failures = []
+    source = ["set mask 0xffff", "stop", "rxclr", "stop", "disp", "stop"]
+    image = asm.Assembler("flags after stop").assemble("".join(f"        {line}\n" for line in source))
+    channel = enc_model.Channel(0, image)
+    channel.match = [(1, 0x1234, 32)] + [(0, 0, 0)] * 15
+    channel.rx = 0x1234
+    cycle = 1
+    for first in (0, 2):
+        channel.stopping = False
+        channel.start(first, cycle)
+        channel.execute(cycle + 1, 0, False, False, True, False, lambda c: 0, {}, None)
+        channel.stop(cycle + 2)
+        channel.stopping = False
+        channel.start(4, cycle + 40)
+        try:
+            channel.execute(cycle + 41, 0, False, False, True, False, lambda c: 0, {}, None)
+        except enc_model.ModelError as error:
+            failures.append(f"after the instruction at {first} and a ring stop: {error}")
+        if channel.pc == 32 and first == 2:
+            failures.append(f"after the instruction at {first} and a ring stop: the dispatch saw RX "
+                            "from before the clear")
+        channel.running = False
+        cycle += 100
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="checks of the assembler, the reference model and its data")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/model"))
@@ -314,6 +344,7 @@ def main():
     checks.append(("cable margin", lambda: check_cable_margin(state["programs"])))
     checks.append(("pin to branch", lambda: check_latency(state["programs"])))
     checks.append(("stop by instruction", lambda: check_stop_by_instruction(state["programs"])))
+    checks.append(("flags after stop", check_flags_after_stop))
 
     failed = 0
     for name, check in checks:

@@ -354,7 +354,9 @@ class Channel:
                 elif br == 3:
                     taken = rxbit == 0
                 elif br == 4:
-                    hit = self.match_lookup(self.rx if d["rxb"] else old_rx_for_dispatch)
+                    # a receive and dispatch right after RXCLR shifts RX from before the clear
+                    seen = ((old_rx_for_dispatch << 1) | rxbit) & M64 if d["rxb"] else old_rx_for_dispatch
+                    hit = self.match_lookup(seen)
                     if hit is not None:
                         target, taken = hit, True
                 elif br == 5:
@@ -411,6 +413,9 @@ class Channel:
                     raise ModelError(f"channel {self.number}: RATE 0x{imm:04x} above 0x{asm.RATE_MAX:04x}")
                 s["rate"] = imm
             elif cfg == 1:
+                if self.gen_running or self.gen_armed or any(t > cycle for t in self.ticks):
+                    raise ModelError(f"channel {self.number}: SET DELAY while an edge is in the delay line "
+                                     f"(cycle {cycle})")
                 s["delay"] = imm & 0xFF
             elif cfg == 2:
                 s["linecfg"] = imm & 7
@@ -474,6 +479,8 @@ class Channel:
 
     def stop(self, cycle, system=None):
         self.running = False
+        self.rx_before_clear = None
+        self.mask_before_set = None
         self.stopping = True
         self.gen_running = False
         self.gen_armed = False
