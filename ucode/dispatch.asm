@@ -184,7 +184,22 @@ case18: ldi r3 18
         ldi r2 0
         jmp record
 
-case19: commit 5
+        ; a receive and dispatch right after rxclr shifts RX from before the clear
+case19: line do=1
+        nop
+        nop
+        wait now rx
+        line do=0
+        nop
+        nop
+        ldi r3 19
+        rxclr
+.allow rxclr-dispatch
+        wait now rx br=disp
+        ldi r2 0
+        jmp record
+
+case20: commit 5
         stop
 
 hit:    ldi r2 0xe
@@ -227,8 +242,10 @@ ladder16: djnz r3 ladder17
         jmp case17
 ladder17: djnz r3 ladder18
         jmp case18
-ladder18: nop
+ladder18: djnz r3 ladder19
         jmp case19
+ladder19: nop
+        jmp case20
 
         .org 0xf0
         ldi r2 0xa
