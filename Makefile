@@ -189,7 +189,7 @@ pin-order: $(TOP)/outline.odb
 # Floorplan and scan targets of both levels at a placed or routed stage, with
 # the open items of signoff/pending. Each bad case names on its first lines the
 # items that it must fail, and may bring its own pin order.
-FLOORPLAN_STAGE ?= 8_route
+FLOORPLAN_STAGE ?= final
 check-floorplan: $(PART)/$(FLOORPLAN_STAGE).odb $(TOP)/$(FLOORPLAN_STAGE).odb $(PART)/abstract/enc_part.lef
 	@status=0; \
 	for level in enc_part enc_top; do \
@@ -237,7 +237,11 @@ signoff-early: place
 # The landing checks, in three lanes: the logic checks of each level, and the
 # flow of both levels as far as release 2.0 goes, with the checks that read it.
 ci: model-check
-	@$(MAKE) --no-print-directory -j3 -Oline ci-logic-enc_part ci-logic-enc_top ci-layout
+	@$(MAKE) --no-print-directory -j4 -Oline ci-logic-enc_part ci-logic-enc_top ci-layout ci-proof
+
+# the match table's bounded proof, and its counterexamples on the bad copies
+ci-proof:
+	@$(MAKE) --no-print-directory -j1 proof-match proof-match-bad
 
 ci-logic-%:
 	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
@@ -285,7 +289,7 @@ pictures: $(PART)/final.png $(TOP)/final.png
 	convert $(PART)/final.png -resize 520x -colors 256 -set comment "made by make pictures from $(PART)/final.png" \
 		doc/images/enc_part_routed.png
 
-.PHONY: signoff-logic signoff-early ci ci-layout signoff release pictures
+.PHONY: signoff-logic signoff-early ci ci-layout ci-proof signoff release pictures
 
 # equivalence with the RTL
 include tools/equiv.mk
