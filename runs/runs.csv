@@ -124,3 +124,4 @@ outline-16,enc_top,placement,6453f8e,13848,,2885,276126,,0.499,0.000,0.294,,,,ou
 outline-16,enc_top,final,6453f8e,18051,,2885,309072,73.3,0.583,0.000,0.133,0,0,,outline-16.rst
 outline-16b,enc_part,final,8510008,,,6256,771612,73.1,0.382,0.000,0.115,0,0,,outline-16.rst
 outline-16b,enc_top,final,8510008,,,2885,311590,,0.162,0.000,0.136,0,0,,outline-16.rst
+set-16,enc_part,final,8510008,,,5864,647842,65.1,0.233,0.000,0.110,0,0,,recovery-candidates.rst
