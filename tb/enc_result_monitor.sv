@@ -9,9 +9,12 @@ module enc_result_monitor
   output logic        ready
 );
 
-  // ready policy: 0 always ready, 1 random, 2 held low
+  // ready policy: 0 always ready, 1 random, 2 held low, 3 runs as a DMA shows
+  // them, low for 1 to 8 cycles and high for 3 to 24 (75% on average)
   int ready_mode = 0;
   int ready_percent = 70;
+  int ready_run = 0;
+  bit ready_level = 1'b1;
   bit verbose = 1'b0;
 
   int errors = 0;
@@ -115,6 +118,14 @@ module enc_result_monitor
     case (ready_mode)
       0: ready <= 1'b1;
       1: ready <= ($urandom_range(99) < ready_percent);
+      3: begin
+        if (ready_run == 0) begin
+          ready_level = !ready_level;
+          ready_run = ready_level ? $urandom_range(24, 3) : $urandom_range(8, 1);
+        end
+        ready_run--;
+        ready <= ready_level;
+      end
       default: ready <= 1'b0;
     endcase
   end

@@ -123,6 +123,10 @@ module enc_tb;
   always @(posedge clk)
     edge_count = edge_count + 1;
 
+  // the same count for the checkers inside the design, stable at each rising edge
+  always @(negedge clk)
+    clock_edges = clock_edges + 1;
+
   // time base counts clk cycles
   always @(posedge clk)
     tbase <= tbase + 32'd1;
@@ -147,7 +151,7 @@ module enc_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + ring.errors + results.errors;
+    return errors + ring.errors + results.errors + checker_errors;
   endfunction
 
   // the earliest failure
@@ -160,8 +164,12 @@ module enc_tb;
       text = ring.first_error;
       at = ring.first_error_time;
     end
-    if (results.first_error != "" && (text == "" || results.first_error_time < at))
+    if (results.first_error != "" && (text == "" || results.first_error_time < at)) begin
       text = results.first_error;
+      at = results.first_error_time;
+    end
+    if (checker_first_error != "" && (text == "" || checker_first_time < at))
+      text = checker_first_error;
     return text;
   endfunction
 
@@ -262,6 +270,7 @@ module enc_tb;
   `include "enc_test_workload.svh"
   `include "enc_test_control.svh"
   `include "enc_test_position.svh"
+  `include "enc_test_rate.svh"
 
   // run. Each test has an initial block of its own, so that the simulator
   // builds each as a routine of its own rather than one routine holding every
@@ -271,6 +280,12 @@ module enc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
+
+    // a design of another size fails at time 0, before any test runs
+    #0;
+    if (checker_errors != 0)
+      finish_run();
+
     foreach (mode[c]) begin
       mode[c] = MODE_QUIET;
       cable_cycles[c] = 0;
@@ -294,7 +309,8 @@ module enc_tb;
       "workload",
       "control",
       "position",
-      "protocols": setup_done = 1'b1;
+      "protocols",
+      "rate": setup_done = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -386,6 +402,14 @@ module enc_tb;
     wait (setup_done);
     if (test_name == "protocols") begin
       test_protocols();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "rate") begin
+      test_rate();
       finish_run();
     end
   end

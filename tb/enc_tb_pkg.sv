@@ -1,8 +1,10 @@
 package enc_tb_pkg;
 
-  // the design's sizing
-  localparam int PART_CHANNELS = enc_pkg::CHANNELS;
-  localparam int CHANNELS = enc_pkg::ALL_CHANNELS;
+  // Sizing of release 2.0, stated here and not taken from the RTL package, so
+  // that the width check of enc_tb catches a design built with another count.
+  localparam int PARTS = 4;
+  localparam int PART_CHANNELS = 4;
+  localparam int CHANNELS = PARTS * PART_CHANNELS;
   localparam logic [15:0] ALL_MASK = 16'((1 << CHANNELS) - 1);
 
   // per-channel arrays of queues are sized to a power of two, because the

@@ -81,11 +81,11 @@
   endtask
 
   // image files hold a comment line and then one word a line
-  task automatic load_image(input int channel, input string path, output int length);
+  task automatic read_image(input string path, output logic [31:0] words[$]);
     logic [31:0] image[256];
-    logic [31:0] words[$];
     int file;
-    length = 0;
+    int length;
+    words.delete();
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s", path));
@@ -100,6 +100,12 @@
       length--;
     for (int i = 0; i < length; i++)
       words.push_back(image[i]);
+  endtask
+
+  task automatic load_image(input int channel, input string path, output int length);
+    logic [31:0] words[$];
+    read_image(path, words);
+    length = words.size();
     load_program(channel, words);
   endtask
 
