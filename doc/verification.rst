@@ -95,6 +95,83 @@ Test plan
        ``START_NOW`` and a wait on ``TIMER``
      - 599 cycles between the stamps, less at most 24 for the stop and the
        clock cycles after it
+   * - All sixteen channels on the SSI program at the model's shortest
+       period, started by one trigger, the design plan's worst case
+     - rate run, ``res_ready_i`` at 1, and again with the DMA stalling
+     - the encoders' positions and the model's stamps, ``OVERFLOW`` 0, no
+       ``SEQ`` skipped, 4L + 7 cycles a frame at each partition's result
+       port
+   * - The program rule for positions, and each position on ``pos_*``
+     - every run, checkers on each sequencer and partition
+     - no ``CTL POS`` in the 16 cycles after a ``COMMIT`` with IMM[8] = 1,
+       and ``POS`` as it stood at the commit within 16 cycles
+   * - The answer that the ring side of each crossing gives
+     - every run, a checker on each ``enc_ring_cdc``
+     - the core side's answer at ``core_done``
+   * - The channel count of the design
+     - every run, at time 0
+     - sixteen channels, four in each partition, at the ports
+   * - Every setting and match entry across each reset alone, written
+       with non-reset values before
+     - ring run, every channel: ``ring_rst_n``, then ``rst_n``, each
+       followed by a read of all eight settings and sixteen entries and a
+       dispatch
+     - kept through ``ring_rst_n`` and cleared by ``rst_n``; the dispatch
+       takes the kept entry under the kept mask, misses after ``rst_n``, and
+       an entry written after ``rst_n`` hits under the cleared mask
+   * - Program writes and reads of one channel while the other three
+       channels of its partition run, and a start of that channel beside a
+       program write at 32 offsets
+     - ring run, channel 9 written, channels 8, 10 and 11 running
+     - the neighbours' pins and frames exactly as in a run without the
+       access, their programs kept, the written words read back and run,
+       the start held at most three cycles or the write refused
+   * - ``rst_n`` at every cycle of a ring transfer, for a setting read, a
+       program read, a program write and a frame buffer read
+     - resets run, channel 13; the reset is held until the transfer is
+       answered, and an access is sent as it ends
+     - an error response with data 0, or the value from before the reset,
+       and no error response once an earlier reset gave a good answer; the
+       access at the end of the reset is answered, and the next one served
+       if it was refused
+   * - Scan shift with the clock gates forced on
+     - resets run: ``scan_mode`` and ``scan_en`` at 1 for 24 cycles of
+       50 ns with one capture cycle, then functional mode and both resets
+     - an assertion bound to every ``enc_clock_gate`` in the builds of
+       ``tb/tb.mk`` (sign-off's own build of the bench leaves the bind out):
+       while ``scan_en`` is 1 the gated clock follows the clock; traffic on
+       every channel after the resets
+   * - Ring reads of the frame buffer while the packer pairs beats
+     - frames run, channels 4 to 6 sending two frames of twelve words, the
+       start moved by one cycle in each of 24 steps, ``res_ready_i`` at 1,
+       at random and held at 0 for a while; channel 7's words read
+     - every read returns the stored word and every frame arrives whole
+   * - Settings written by the ring and by ``SET`` around a start and a
+       stop, and a ring stop across a row of ``SET`` instructions
+     - frames run, channel 14: the trigger swept cycle by cycle against a
+       ring write of each setting, three ``SET`` instructions in the first
+       cycles, then a CRC, a clock period and a sample tick that use them
+     - the write taken while the channel is stopped and refused while it
+       runs, each ``SET`` from its execute cycle, read back and used; the
+       row cut one ``SET`` earlier for each cycle that the stop comes
+       earlier
+   * - Sample ticks across a generator restart within ``DELAY`` cycles,
+       and across channel restarts with edges of the old run in the delay
+       line
+     - position run, every channel with its own ``DELAY`` (9 to 255) and
+       sample edge
+     - a tick for each sample edge at its edge plus D and at no other time,
+       one ``RX`` shift each; an edge of the old run gives no tick at any
+       other time
+   * - Hit and target of the match table in every cycle that can dispatch,
+       with ring writes, ``SET`` of ``MATCH_MASK``, shifts and ``RXCLR`` in
+       any order that the specification allows
+     - bounded proof of ``enc_match``, 33 cycles from reset
+       (``make proof-match``); ``make proof-match-bad`` must find a
+       counterexample on each broken copy in ``tests/cases/formal``
+     - the match rule with the windows after ``RXCLR``, a ring write and a
+       ``SET`` of ``MATCH_MASK`` (interface specification, section Match
+       table)
 
 Program images
 --------------
@@ -169,7 +246,14 @@ The assembler rejects a program that breaks a rule of the specification:
   three exceptions that follow values loaded on the path: a ``wait timer``
   after ``ldi timer`` lasts its count, a ``djnz`` loop after ``ldi`` runs its
   count, and two sample ticks are at least six cycles apart.
+- A ``pos`` within 16 cycles after a ``commit`` with ``pos`` on any path,
+  on which a ``stop`` leads to address 0, where a trigger can start the
+  channel again.
 - A branch to an address that holds no instruction.
+
+The model stops where a program breaks a rule that the assembler cannot
+follow: a shift right after a shift, a ``set delay`` while an edge is in the
+delay line, a ``pos`` within 16 cycles of a ``commit`` with ``pos``.
 
 Cycle conventions
 -----------------
@@ -444,6 +528,56 @@ write as ``pin_to_branch_cycles``, over 4,096 cases, and each case must be
 at most 6. It also reports ``line_rate_pct`` (channels that delivered all
 their frames unchanged) and ``lost_cycles``.
 
+Worst-case line rate
+--------------------
+
+The design plan (section Rate at sixteen channels) finds the worst case for
+the result path with all sixteen channels running ``ssi``, whose frames are
+the shortest. The reference model gives its shortest period, 226 cycles,
+when a trigger is already pending each time the program returns to its
+``wait trig``, and the rate run drives the engine the same way:
+
+1. Write ``ssi.hex`` into every channel by broadcast, ``DELAY`` = 5 on
+   every channel, an SSI encoder with no cable on every channel,
+   ``START_SEL[c]`` = 0x8 and ``IRQ_ENABLE`` = 0.
+2. Start every channel with a broadcast ``CTRL`` write of 0x0001.
+3. Raise ``trig_i[0]`` for four cycles in cycle n0, which starts the first
+   frame of all sixteen channels in the same cycle, and then every 8 cycles
+   until 24 cycles before the last frame's wait, so that each channel runs
+   exactly 64 frames, one every 226 cycles, in lockstep with the others.
+4. Read ``STATUS`` and ``SEQ`` of every channel once the last frame has
+   left.
+
+The run passes when every channel has delivered 64 frames with SEQ 0 to
+63, status 0x31 and four words, word 0 at n0 + 3 + 226 k, word 1 the
+binary position that the encoder sent for frame k, word 2 its Gray code,
+and word 3 206 cycles after word 0, as the model gives them. ``OVERFLOW``
+must read 0 and must never have been seen by the sequencer, ``SEQ`` must
+read 64, and each channel must have sent 64 positions on ``pos_*``. With
+``res_ready_i`` at 1 the four frames of a partition that one trigger
+starts follow each other through its packer. From the second on, the
+distance between the last beats of consecutive frames at the partition's
+``res_*`` port is the packer's time for the later frame, and it must be
+4L + 7 = 23 cycles. The first frame of each burst waits for its commit and
+is not measured, which leaves 768 frames measured. The merge holds the
+``res_ready_i`` of partitions 1 to 3 low while it sends another
+partition's frame, and the distance must still be 23 cycles.
+
+The stalled run (``stall=1``) repeats this with ``res_ready_i`` driven as
+a DMA does, low for 1 to 8 cycles and high for 3 to 24 cycles, chosen at
+random, so that 75% of the cycles take a beat. The interface specification
+promises no rate while the DMA stalls. It promises that a beat is held
+until it is taken, that frames leave whole and in ``SEQ`` order, and that a
+frame is lost only with ``OVERFLOW`` set and a gap in ``SEQ``, and the run
+checks these. It also holds the design to the area plan's condition of
+``OVERFLOW`` 0 and no ``SEQ`` skipped. The design plan's margin allows
+that. The packer is busy 92 of every 226 cycles and the top's ``res_*``
+carries 48 beats in 226 cycles, so a trigger's frames leave well within
+the period at 75%, and each channel's region holds 25 frames of five words
+besides. The runs print how late the last frame of a trigger leaves after
+its end stamp (``rate_delivery_cycles``): 116 cycles with ``res_ready_i``
+at 1 and 133 cycles stalled, against the period of 226.
+
 Directed scenarios
 ------------------
 
@@ -511,6 +645,58 @@ a miss, 0xA, 0xB or 0xC for a hit of entry 0, 1 or 2 through ``disp`` or a
 0x0003, so each case's outcome depends on the last two bits shifted, and a
 dispatch that used ``RX`` before the shift or the wrong look-ahead bit gives
 another outcome.
+
+Checkers inside the design
+--------------------------
+
+Four checkers are bound into the design from ``tb/enc_tb_checks.sv`` and
+run in every run. They reach inside the design, which the sign-off command
+does not allow in the bench that it builds, so that file is built by
+``tb/tb.mk`` alone and is not among the bench files of ``designs/*.json``.
+Each uses the ports of the module that it is bound to, and the sequencer's
+checker also reads ``ir_valid``, the only signal that tells an instruction
+in IR that executes from one that a taken branch discards. Cycles are
+counted on ``clk``, also for a channel whose own clock is gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound to
+     - Signals
+     - Rule
+   * - ``enc_top``, ``enc_part``
+     - the widths of ``irq_o``, ``enc_clk_o``, ``enc_data_i``, ``start_i``
+       and ``pos_chan_o``
+     - sixteen channels, four in each partition, as the testbench states
+       them. A design of another size ends the run at time 0.
+   * - ``enc_seq``
+     - ``clk``, ``rst_n``, ``ir``, ``ir_valid``, ``pos``, ``overflow``
+     - no ``CTL POS`` executes in the 16 cycles after the execute cycle of
+       a ``COMMIT`` with IMM[8] = 1. Each such commit is recorded with
+       ``POS`` as it stood in its execute cycle.
+   * - ``enc_part``
+     - ``part_id``, ``res_*``, ``pos_*``
+     - each position on ``pos_*`` matches a recorded commit of its channel,
+       with ``POS`` as it was then, in one of the 16 cycles after the
+       commit. A commit whose frame saw ``OVERFLOW`` may send none. A
+       commit in the cycle just before a position may be sent with it or
+       on its own.
+   * - ``enc_ring_cdc``, each of the five
+     - the clocks and resets, ``ring_req``, ``ring_done``, ``ring_error``,
+       ``ring_rdata``, ``core_req``, ``core_done``, ``core_error``,
+       ``core_rdata``
+     - when the ring side completes a request that the core side answered
+       (``core_done``), ``ring_rdata`` and ``ring_error`` equal
+       ``core_rdata`` and ``core_error`` of that cycle. An error with data
+       0 is also accepted while the core side is in reset or in the
+       4 ``ring_clk`` cycles after it, when the ring side answers by
+       itself.
+
+The bad case ``rate_pos_after_commit`` runs the rate run with
+``tests/cases/tb/rate_pos_after_commit.hex`` written into channel 6 over
+the ring. That image is ``ssi`` with ``pos 25 gray`` repeated in the cycle
+after the commit, which the assembler refuses, so it is assembled by hand.
+The run must end in ``BENCH FAIL`` on the program rule.
 
 Readings of the specification
 -----------------------------

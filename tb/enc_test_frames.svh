@@ -367,4 +367,470 @@
     frames_stop_sweep();
     frames_region_full();
     frames_model_overflow();
+    frames_ring_reads();
+    frames_settings_around_start();
+    frames_stop_across_sets();
+  endtask
+
+  // Ring reads of the frame buffer while the packer pairs beats. Channels 4
+  // to 6 send two frames of twelve words each, started by a trigger that
+  // moves by one cycle from step to step, while the ring reads words of
+  // channel 7's region back to back from the same phase of both clocks. The
+  // reads must return the stored words and every frame must arrive whole,
+  // with res_ready_i at 1, at random and held at 0 for a while.
+  localparam int PAIRING_FIRST = 4;
+  localparam int PAIRING_WORDS = 12;
+  localparam int PAIRING_STORED = 40;
+
+  function automatic logic [31:0] pairing_word(input int channel, input int index);
+    return {8'hC0 + 8'(channel), 8'h5A, 16'(index + 1)};
+  endfunction
+
+  task automatic frames_ring_reads();
+    logic [31:0] words[$];
+    longint reference;
+    int period;
+    int part;
+    int static_channel;
+    int reads;
+
+    fresh_core();
+    part = PAIRING_FIRST / PART_CHANNELS;
+    static_channel = PAIRING_FIRST + 3;
+
+    // the region read by the ring: one frame of 40 words
+    words = '{ldi(4'd1, 16'hC75A), ldi(4'd0, 16'd0), ldi(4'd2, 16'(PAIRING_STORED / 4))};
+    for (int k = 0; k < 4; k++) begin
+      words.push_back(addi(0, 16'd1));
+      words.push_back(store(S_R10));
+    end
+    words.push_back(ldi(D_TIMER, 16'd8));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(djnz(2, 3));
+    words.push_back(commit(8'h77));
+    words.push_back(stop());
+    load_program(static_channel, words);
+    results.forget(static_channel);
+    start_channel(static_channel);
+    wait_stopped(static_channel);
+    cycles(300);
+    for (int i = 0; i < PAIRING_STORED; i++)
+      ring.read_expect(fbuf_addr(part, 128 * (static_channel % PART_CHANNELS) + 1 + i),
+                       pairing_word(static_channel, i), "frame buffer word before the reads beside the packer");
+
+    // the senders: R1 names the channel, R0 counts the words
+    words = '{ldi(4'd1, 16'hC45A), ldi(4'd3, 16'd2)};
+    words.push_back(ldi(4'd0, 16'd0));
+    words.push_back(ldi(4'd2, 16'(PAIRING_WORDS / 4)));
+    for (int k = 0; k < 4; k++) begin
+      words.push_back(addi(0, 16'd1));
+      words.push_back(store(S_R10));
+    end
+    words.push_back(ldi(D_TIMER, 16'd8));
+    words.push_back(wait_for(EV_TIMER));
+    words.push_back(djnz(2, 4));
+    words.push_back(commit(8'h3C));
+    words.push_back(djnz(3, 3));
+    words.push_back(stop());
+    for (int c = PAIRING_FIRST; c < PAIRING_FIRST + 3; c++) begin
+      words[0] = ldi(4'd1, {8'hC0 + 8'(c), 8'h5A});
+      load_program(c, words);
+      set_reg(c, REG_LINECFG, {16'd0, CFG_AUTO});
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'hA);
+    end
+
+    period = common_period();
+    reference = edge_count;
+    reads = 0;
+    for (int policy = 0; policy < 3; policy++)
+      for (int offset = 0; offset < 8; offset++) begin
+        longint base;
+        string step;
+        step = $sformatf("ring reads beside the packer, %s, offset %0d",
+                         policy == 0 ? "res_ready_i at 1" : policy == 1 ? "res_ready_i at random" : "res_ready_i held at 0",
+                         offset);
+        for (int c = PAIRING_FIRST; c < PAIRING_FIRST + 3; c++)
+          results.forget(c);
+        results.ready_mode = policy == 0 ? 0 : policy == 1 ? 1 : 2;
+        base = aligned_edge(reference, period, 80);
+        fork
+          trigger_after(2, base - 64 + offset);
+          begin
+            until_edge(base);
+            while (edge_count < base + 420) begin
+              int word;
+              word = (reads * 7) % PAIRING_STORED;
+              ring.read_expect(fbuf_addr(part, 128 * (static_channel % PART_CHANNELS) + 1 + word),
+                               pairing_word(static_channel, word), step);
+              reads++;
+              if (policy == 2 && edge_count >= base + 160)
+                results.ready_mode = 0;
+            end
+          end
+        join
+        results.ready_mode = 0;
+        for (int c = PAIRING_FIRST; c < PAIRING_FIRST + 3; c++) begin
+          bit ok;
+          results.wait_frames(c, 2, 400, ok);
+          if (results.frames[c].size() != 2) begin
+            fail($sformatf("%s: channel %0d delivered %0d frames, expected 2", step, c, results.frames[c].size()));
+            continue;
+          end
+          for (int f = 0; f < results.frames[c].size(); f++) begin
+            frame_t frame;
+            int wrong;
+            frame = results.frames[c][f];
+            wrong = 0;
+            foreach (frame.words[i])
+              if (frame.words[i] != pairing_word(c, PAIRING_WORDS * f + i))
+                wrong++;
+            check(frame.length == PAIRING_WORDS && frame.status == 8'h3C && wrong == 0 &&
+                  (f == 0 || frame.seq == results.frames[c][0].seq + 1),
+                  $sformatf("%s: channel %0d frame %0d has SEQ %0d length %0d with %0d words wrong", step, c, f,
+                            frame.seq, frame.length, wrong));
+          end
+          wait_stopped(c);
+        end
+      end
+    $display("ring reads beside the packer: %0d reads in 24 steps", reads);
+    for (int c = PAIRING_FIRST; c < PAIRING_FIRST + 3; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
+    results.ready_mode = 1;
+  endtask
+
+  // Settings around a start and a stop. One channel is started by a trigger
+  // that moves by one cycle from step to step against a ring write of one
+  // setting, which leaves at the same phase of both clocks every time. The
+  // write is taken while the channel is stopped and refused while it runs.
+  // The program sets three other settings by SET in its first three cycles
+  // and then uses them: a CRC of one transmitted bit, one clock period and a
+  // wait for its sample tick. Every outcome is read back.
+  localparam logic [7:0] AROUND_SETTINGS[8] = '{REG_RATE, REG_DELAY, REG_LINECFG, REG_CRC_POLY, REG_CRC_INIT,
+                                                REG_CRC_XOR, REG_CRC_WIDTH, REG_MATCH_MASK};
+  localparam logic [31:0] AROUND_BITS[8] = '{32'hFFFF, 32'hFF, 32'h7, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                             32'h3F, 32'hFFFF};
+  localparam int AROUND_CHANNEL = 14;
+  localparam int AROUND_TRIGGER = 3;
+  localparam logic [31:0] AROUND_OLD[8] = '{32'h2AAA, 32'h7, 32'h5, 32'h04C1_1DB7, 32'hC3A5_0FF0, 32'h5A5A_A5A5,
+                                            32'hC, 32'h00FF};
+
+  // the setting that SET code cfg writes
+  function automatic int set_target(input int cfg);
+    return cfg < 3 ? cfg : cfg < 9 ? 3 + (cfg - 3) / 2 : cfg == 9 ? 6 : 7;
+  endfunction
+
+  function automatic void apply_set(ref logic [31:0] settings[8], input int cfg, input logic [15:0] imm);
+    int k;
+    k = set_target(cfg);
+    if (cfg >= 3 && cfg <= 8)
+      settings[k] = cfg % 2 == 1 ? {settings[k][31:16], imm} : {imm, settings[k][15:0]};
+    else
+      settings[k] = {16'd0, imm} & AROUND_BITS[k];
+  endfunction
+
+  function automatic logic [15:0] set_value(input int cfg, input int step);
+    case (cfg)
+      0: return 16'h1800 + 16'(16'h0233 * (step % 16));
+      1: return 16'(3 + step % 9);
+      2: return 16'(4 | (step % 4));
+      9: return 16'(1 + (step * 5) % 32);
+      default: return 16'(16'h1357 * (step + 3 * cfg + 1)) ^ 16'h8421;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] ring_value(input int k, input int step);
+    case (k)
+      0: return 32'h1000 + 32'h01F1 * 32'(step % 16);
+      1: return 32'(2 + (step * 3) % 13);
+      2: return 32'(4 | ((step + 1) % 4));
+      6: return 32'((step * 7) % 33);
+      7: return 32'(16'h0F0F ^ 16'(16'h0707 * step));
+      default: return 32'h9E37_79B9 * 32'(step + 1) ^ 32'(k << 28);
+    endcase
+  endfunction
+
+  // CRC of one transmitted 1 after CRCINIT, stored as (CRC ^ CRC_XOR) within the width
+  function automatic logic [31:0] around_crc(input logic [31:0] settings[8]);
+    int width;
+    logic [31:0] mask;
+    width = settings[6] == 0 ? 32 : int'(settings[6]);
+    mask = width == 32 ? 32'hFFFF_FFFF : (32'd1 << width) - 32'd1;
+    return (crc_step(settings[4] & mask, 1'b1, width, settings[3]) ^ settings[5]) & mask;
+  endfunction
+
+  function automatic void around_program(ref logic [31:0] words[$], input bit use_settings);
+    words = '{nop(), nop(), nop()};
+    if (use_settings) begin
+      words.push_back(ctl(FN_CRCINIT));
+      words.push_back(ldi(D_TX_HIGH, 16'h8000));
+      words.push_back(wait_for(EV_NOW, BR_NEVER, 0, 1'b0, 1'b1, 1'b1));
+      words.push_back(store(S_CRC));
+      words.push_back(commit(8'hC2));
+      words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 1));
+      words.push_back(wait_for(EV_TICK));
+      words.push_back(data_out(1'b0));
+      words.push_back(wait_for(EV_IDLE));
+      words.push_back(ldi(D_TIMER, 16'd24));
+      words.push_back(wait_for(EV_TIMER));
+    end
+    words.push_back(stop());
+  endfunction
+
+  // one step: three SETs in the first cycles, the ring write of setting k leaving after
+  // an edge aligned with reference, the trigger offset cycles after that edge
+  task automatic around_step(input int k, input int step, input longint reference, input int offset,
+                             input bit use_settings, output logic [1:0] answer);
+    logic [31:0] settings[8];
+    longint base;
+    logic [31:0] written;
+    logic [31:0] response;
+    int codes[3];
+    int found;
+    string what;
+    bit dropped;
+
+    what = $sformatf("%s, %s written by the ring, trigger %0d cycles after the send",
+                     use_settings ? "start" : "start and stop", k == 0 ? "RATE" : $sformatf("setting %h", AROUND_SETTINGS[k]),
+                     offset);
+    foreach (settings[i])
+      settings[i] = AROUND_OLD[i];
+    found = 0;
+    for (int i = 0; found < 3 && i < 11; i++) begin
+      int cfg;
+      bit used;
+      cfg = (3 * step + i) % 11;
+      used = set_target(cfg) == k;
+      for (int j = 0; j < found; j++)
+        if (set_target(codes[j]) == set_target(cfg))
+          used = 1'b1;
+      if (!used)
+        codes[found++] = cfg;
+    end
+    foreach (codes[i])
+      ring.write(imem_addr(AROUND_CHANNEL, i), set(4'(codes[i]), set_value(codes[i], step)));
+    written = ring_value(k, step);
+    base = aligned_edge(reference, common_period(), 30);
+    clear_events(AROUND_CHANNEL);
+    results.forget(AROUND_CHANNEL);
+    fork
+      begin
+        until_edge(base);
+        ring.access(WRITE, reg_addr(AROUND_CHANNEL, AROUND_SETTINGS[k]), written, answer, response, dropped);
+      end
+      trigger_after(AROUND_TRIGGER, base + offset);
+    join
+    wait_stopped(AROUND_CHANNEL);
+    if (verbose)
+      $display("%s: answer %0d, first data change at base + %0d", what, answer,
+               data_out_edges[AROUND_CHANNEL].size() > 0 ? data_out_edges[AROUND_CHANNEL][0] - base : -1);
+    check(!dropped && (answer == RESPONSE || answer == ERROR), $sformatf("%s: the write got no answer", what));
+    if (answer == RESPONSE)
+      settings[k] = written;
+    foreach (codes[i])
+      apply_set(settings, codes[i], set_value(codes[i], step));
+
+    // read back
+    ring.read_expect(reg_addr(AROUND_CHANNEL, AROUND_SETTINGS[k]), settings[k],
+                     $sformatf("%s: the %s write", what, answer == RESPONSE ? "answered" : "refused"));
+    foreach (codes[i])
+      ring.read_expect(reg_addr(AROUND_CHANNEL, AROUND_SETTINGS[set_target(codes[i])]), settings[set_target(codes[i])],
+                       $sformatf("%s: SET code %0d in cycle %0d of the run", what, codes[i], i));
+
+    // used: the stored CRC, the clock period, the sample tick and the idle level
+    if (use_settings) begin
+      bit ok;
+      results.wait_frames(AROUND_CHANNEL, 1, 100, ok);
+      if (!ok || results.frames[AROUND_CHANNEL][0].length != 1)
+        fail($sformatf("%s: no frame of one word", what));
+      else
+        check(results.frames[AROUND_CHANNEL][0].words[0] == around_crc(settings),
+              $sformatf("%s: stored CRC %h, expected %h", what, results.frames[AROUND_CHANNEL][0].words[0],
+                        around_crc(settings)));
+      // a change of the idle level after a SET is no generator edge
+      if (data_out_edges[AROUND_CHANNEL].size() != 2)
+        fail($sformatf("%s: enc_data_o changed %0d times, expected 2", what, data_out_edges[AROUND_CHANNEL].size()));
+      else begin
+        longint first;
+        longint edges[$];
+        longint sample;
+        int delay;
+        first = data_out_edges[AROUND_CHANNEL][0] - 6;
+        for (int i = 0; i < clk_out_edges[AROUND_CHANNEL].size(); i++)
+          if (clk_out_edges[AROUND_CHANNEL][i] > first + 6)
+            edges.push_back(clk_out_edges[AROUND_CHANNEL][i]);
+        delay = settings[1] == 0 ? 1 : settings[1] > 128 ? 128 : int'(settings[1]);
+        if (edges.size() != 2)
+          fail($sformatf("%s: %0d clock edges, expected 2", what, edges.size()));
+        else begin
+          sample = edges[settings[2][1] ? 1 : 0];
+          check(edges[0] == first + 9 &&
+                edges[1] - edges[0] == (longint'(65536) + longint'(settings[0]) - 1) / longint'(settings[0]),
+                $sformatf("%s: clock edges %0d and %0d cycles after the first instruction, RATE %h", what,
+                          edges[0] - first, edges[1] - first, settings[0]));
+          check(data_out_edges[AROUND_CHANNEL][1] == sample + delay + 2,
+                $sformatf("%s: the tick's write came %0d cycles after the sample edge, DELAY %0d and LINECFG %h", what,
+                          data_out_edges[AROUND_CHANNEL][1] - sample, settings[1], settings[2]));
+        end
+      end
+      check(enc_clk[AROUND_CHANNEL] === settings[2][0], $sformatf("%s: enc_clk_o idles at %b, LINECFG %h", what,
+                                                                  enc_clk[AROUND_CHANNEL], settings[2]));
+    end
+
+    // back to the old values
+    if (settings[k] != AROUND_OLD[k])
+      set_reg(AROUND_CHANNEL, AROUND_SETTINGS[k], AROUND_OLD[k]);
+    foreach (codes[i])
+      if (settings[set_target(codes[i])] != AROUND_OLD[set_target(codes[i])]) begin
+        set_reg(AROUND_CHANNEL, AROUND_SETTINGS[set_target(codes[i])], AROUND_OLD[set_target(codes[i])]);
+        settings[set_target(codes[i])] = AROUND_OLD[set_target(codes[i])];
+      end
+  endtask
+
+  task automatic frames_settings_around_start();
+    logic [31:0] words[$];
+    logic [1:0] answer;
+    longint reference;
+    int step;
+    int start_turn;
+    int stop_turn;
+    int phase;
+    int refused;
+    int taken;
+
+    fresh_channels(CFG_AUTO);
+    foreach (AROUND_OLD[k])
+      set_reg(AROUND_CHANNEL, AROUND_SETTINGS[k], AROUND_OLD[k]);
+    ring.write(top_addr(TOP_START_SEL + 13'(AROUND_CHANNEL)), 32'h8 | AROUND_TRIGGER);
+    words = '{data_out(1'b0), stop()};
+    load_program(AROUND_CHANNEL, words);
+    start_channel(AROUND_CHANNEL);
+    wait_stopped(AROUND_CHANNEL);
+    around_program(words, 1'b1);
+    load_program(AROUND_CHANNEL, words);
+    reference = edge_count;
+    step = 0;
+
+    // RATE at every offset, then each other setting around the offset where
+    // the answer turns. At the earlier offsets the trigger starts the channel
+    // before the write arrives, so the write finds it running.
+    start_turn = -1;
+    taken = 0;
+    for (int offset = 8; offset < 32; offset++) begin
+      around_step(0, step++, reference, offset, 1'b1, answer);
+      if (answer == ERROR)
+        check(taken == 0, $sformatf("settings around a start: the write was refused with the trigger %0d cycles after it, taken at an earlier trigger",
+                                    offset));
+      else if (taken++ == 0)
+        start_turn = offset;
+    end
+    $display("settings around a start: the write is taken from a trigger %0d cycles after the send", start_turn);
+    check(start_turn > 8, "settings around a start: the sweep did not reach both answers");
+    for (int k = 1; k < 8; k++)
+      for (int offset = start_turn - 1; offset <= start_turn + 1; offset++)
+        around_step(k, step++, reference, offset, 1'b1, answer);
+
+    // A program of three SETs and a STOP runs for a few cycles, and the write
+    // lands before, during and after it. It must be refused while the channel
+    // runs and taken once it is stopped. While the stop is being served either
+    // answer is accepted, as long as the setting agrees with it.
+    around_program(words, 1'b0);
+    for (int i = 3; i < words.size(); i++)
+      ring.write(imem_addr(AROUND_CHANNEL, i), words[i]);
+    refused = 0;
+    stop_turn = 0;
+    phase = 0;
+    for (int offset = start_turn - 12; offset <= start_turn; offset++) begin
+      around_step(0, step++, reference, offset, 1'b0, answer);
+      if (answer == ERROR) begin
+        check(phase < 2, $sformatf("settings around a stop: the write was refused with the trigger %0d cycles after it, taken at an earlier trigger",
+                                   offset));
+        if (phase == 0)
+          stop_turn = offset - 1;
+        phase = 1;
+        refused++;
+      end else if (phase == 1)
+        phase = 2;
+    end
+    $display("settings around a stop: the write is taken up to a trigger %0d cycles after the send, %0d refused",
+             stop_turn, refused);
+    check(phase == 2 && stop_turn >= start_turn - 12, "settings around a stop: the sweep did not reach every answer");
+    for (int k = 1; k < 8; k++)
+      for (int offset = stop_turn - 1; offset <= stop_turn + 1; offset++)
+        around_step(k, step++, reference, offset, 1'b0, answer);
+    ring.write(top_addr(TOP_START_SEL + 13'(AROUND_CHANNEL)), 32'h0);
+  endtask
+
+  // A ring stop landing at each cycle of a row of SETs, alternately of RATE
+  // and MATCH_MASK. The stop ends the row, so the two settings must show one
+  // prefix of it, one SET shorter for each cycle that the stop comes earlier.
+  localparam int ROW_LENGTH = 24;
+
+  task automatic frames_stop_across_sets();
+    logic [31:0] words[$];
+    longint reference;
+    int previous;
+    int shortened;
+
+    fresh_channels(CFG_AUTO);
+    for (int i = 0; i < ROW_LENGTH; i++)
+      words.push_back(i % 2 == 0 ? set(CF_RATE, 16'h1000 + 16'(i)) : set(CF_MATCH_MASK, 16'h2000 + 16'(i)));
+    words.push_back(wait_for(EV_TRIG));
+    words.push_back(stop());
+    load_program(AROUND_CHANNEL, words);
+    ring.write(top_addr(TOP_START_SEL + 13'(AROUND_CHANNEL)), 32'h8 | AROUND_TRIGGER);
+    reference = edge_count;
+    previous = -1;
+    shortened = 0;
+    for (int offset = -7; offset < 20; offset++) begin
+      logic [31:0] rate;
+      logic [31:0] mask;
+      logic [31:0] status;
+      logic [1:0] answer;
+      logic [31:0] response;
+      longint base;
+      bit dropped;
+      int executed;
+      set_reg(AROUND_CHANNEL, REG_RATE, 32'h0555);
+      set_reg(AROUND_CHANNEL, REG_MATCH_MASK, 32'h0AAA);
+      base = aligned_edge(reference, common_period(), 30);
+      fork
+        begin
+          until_edge(base);
+          ring.access(WRITE, reg_addr(AROUND_CHANNEL, REG_CTRL), 32'h2, answer, response, dropped);
+        end
+        trigger_after(AROUND_TRIGGER, base + offset);
+      join
+      cycles(ROW_LENGTH + 10);
+      get_reg(AROUND_CHANNEL, REG_STATUS, status);
+      if (status[ST_RUNNING])
+        stop_channel(AROUND_CHANNEL);
+      wait_stopped(AROUND_CHANNEL);
+      get_reg(AROUND_CHANNEL, REG_RATE, rate);
+      get_reg(AROUND_CHANNEL, REG_MATCH_MASK, mask);
+
+      // the prefix of the row that the two settings show
+      executed = -1;
+      for (int n = 0; n <= ROW_LENGTH; n++) begin
+        logic [31:0] want_rate;
+        logic [31:0] want_mask;
+        want_rate = n == 0 ? 32'h0555 : 32'h1000 + 32'((n - 1) / 2 * 2);
+        want_mask = n < 2 ? 32'h0AAA : 32'h2000 + 32'((n - 2) / 2 * 2 + 1);
+        if (rate == want_rate && mask == want_mask)
+          executed = n;
+      end
+      if (verbose)
+        $display("ring stop across SETs, trigger %0d cycles after the stop: RATE %h, MATCH_MASK %h", offset, rate, mask);
+      if (executed < 0)
+        fail($sformatf("ring stop across SETs, trigger %0d cycles after the stop: RATE %h and MATCH_MASK %h are no prefix of the row",
+                       offset, rate, mask));
+      else if (previous > 0 && previous < ROW_LENGTH && executed < ROW_LENGTH) begin
+        check(executed == previous - 1,
+              $sformatf("ring stop across SETs, trigger %0d cycles after the stop: %0d SETs ran, %0d with the trigger a cycle earlier",
+                        offset, executed, previous));
+        shortened++;
+      end
+      previous = executed;
+    end
+    check(shortened >= ROW_LENGTH - 4, $sformatf("ring stop across SETs: the stop cut the row at only %0d offsets", shortened));
+    ring.write(top_addr(TOP_START_SEL + 13'(AROUND_CHANNEL)), 32'h0);
   endtask

@@ -172,6 +172,7 @@
               $sformatf("position round %0d: SNAP_POS[%0d] is %h_%h, expected %h", round, c, high, low, last[c]));
       end
     end
+    position_delay_line();
   endtask
 
   // The protocol programs against their encoders, four frames a channel. Every
@@ -256,4 +257,180 @@
             $sformatf("protocols: SNAP_POS[%0d] is %h_%h, expected %h from the last good frame", c, high, low,
                       last[c]));
     end
+  endtask
+
+  // Sample ticks across generator restarts and channel restarts. Each tick
+  // ends a wait that shifts a 1 into RX and the next bit of TX out, which
+  // alternates, so every tick shows as a change of enc_data_o in the next
+  // cycle. Every channel has its own DELAY, and odd channels sample on the
+  // trailing edge.
+  localparam int TICK_RESTART = 128;
+  localparam int TICK_OLD_RUN = 64;
+  localparam int TICK_TRIGGER = 4;
+  localparam int TICK_WAITS = 12;
+  localparam int RESTART_DELAYS[16] = '{9, 10, 11, 12, 16, 23, 37, 50, 64, 90, 100, 120, 127, 128, 129, 255};
+
+  function automatic int tick_delay(input logic [31:0] value);
+    return value == 0 ? 1 : value > 128 ? 128 : int'(value);
+  endfunction
+
+  // ticks of the sample edges seen at enc_clk_o, which begins each run with its leading edge
+  function automatic void sample_ticks(input int channel, input int delay, ref longint ticks[$]);
+    ticks.delete();
+    for (int i = channel % 2; i < clk_out_edges[channel].size(); i += 2)
+      ticks.push_back(clk_out_edges[channel][i] + delay);
+  endfunction
+
+  // ticks seen after edge from, each one cycle ahead of its change of enc_data_o
+  function automatic void seen_ticks(input int channel, input longint from, ref longint ticks[$]);
+    ticks.delete();
+    for (int i = 0; i < data_out_edges[channel].size(); i++)
+      if (data_out_edges[channel][i] > from)
+        ticks.push_back(data_out_edges[channel][i] - 1);
+  endfunction
+
+  // RX holds a 1 for each shift
+  task automatic check_shifts(input int channel, input int count, input string what);
+    logic [31:0] low;
+    get_reg(channel, REG_RX_LOW, low);
+    check(low == (count >= 32 ? 32'hFFFF_FFFF : (32'd1 << count) - 32'd1),
+          $sformatf("%s: channel %0d RX %h after %0d ticks", what, channel, low, count));
+  endtask
+
+  function automatic void tick_waits(ref logic [31:0] words[$], input int count);
+    repeat (count)
+      words.push_back(wait_for(EV_TICK, BR_NEVER, 0, 1'b1, 1'b0, 1'b1));
+    words.push_back(stop());
+  endfunction
+
+  task automatic position_delay_line();
+    logic [31:0] words[$];
+
+    fresh_channels(CFG_AUTO);
+
+    // a restart within DELAY cycles of the first start: a run of one period,
+    // then one of three once the generator is idle, and every tick of both
+    words = '{ctl(FN_RXCLR), data_out(1'b0), ldi(D_TX_HIGH, 16'hAAAA), ldi(D_TX_LOW, 16'hAAAA)};
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 1));
+    words.push_back(wait_for(EV_IDLE));
+    words.push_back(line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 3));
+    tick_waits(words, 6);
+    load_broadcast(words, TICK_RESTART);
+
+    // the old run: eight periods, cut short on channel c by a STOP c cycles after the start
+    words = '{data_out(1'b0), line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 8)};
+    repeat (20)
+      words.push_back(nop());
+    words.push_back(stop());
+    load_broadcast(words, TICK_OLD_RUN);
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(imem_addr(c, TICK_OLD_RUN + 2 + c), stop());
+
+    // the new run, started by a trigger, only waits for ticks
+    words = '{ctl(FN_RXCLR), ldi(D_TX_HIGH, 16'hAAAA), ldi(D_TX_LOW, 16'hAAAA)};
+    tick_waits(words, TICK_WAITS);
+    load_broadcast(words);
+
+    ring.write(broadcast_reg(REG_RATE), 32'h5556);
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_reg(c, REG_LINECFG, {16'd0, CFG_AUTO | (c % 2 ? CFG_SEDGE : 16'd0) | (c % 4 >= 2 ? CFG_IDLE_HIGH : 16'd0)});
+      set_reg(c, REG_DELAY, RESTART_DELAYS[c]);
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h8 | TICK_TRIGGER);
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      clear_events(c);
+    start_all_at(TICK_RESTART);
+    cycles(350);
+    ring.write(broadcast_reg(REG_CTRL), 32'h2);
+    wait_all_stopped(0, CHANNELS - 1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint want[$];
+      longint seen[$];
+      int delay;
+      string what;
+      delay = tick_delay(RESTART_DELAYS[c]);
+      what = $sformatf("generator restart with DELAY %0d", RESTART_DELAYS[c]);
+      if (clk_out_edges[c].size() != 8) begin
+        fail($sformatf("%s: channel %0d made %0d clock edges, expected 8", what, c, clk_out_edges[c].size()));
+        continue;
+      end
+      check(clk_out_edges[c][2] - clk_out_edges[c][0] < delay,
+            $sformatf("%s: channel %0d restarted %0d cycles after its first start", what, c,
+                      clk_out_edges[c][2] - clk_out_edges[c][0]));
+      sample_ticks(c, delay, want);
+      seen_ticks(c, clk_out_edges[c][0], seen);
+      if (seen.size() != want.size())
+        fail($sformatf("%s: channel %0d saw %0d ticks, expected %0d", what, c, seen.size(), want.size()));
+      else
+        foreach (want[i])
+          check(seen[i] == want[i], $sformatf("%s: channel %0d tick %0d came %0d cycles after the first edge, expected %0d",
+                                              what, c, i, seen[i] - clk_out_edges[c][0], want[i] - clk_out_edges[c][0]));
+      check_shifts(c, seen.size(), what);
+    end
+
+    // The old run stops with edges in the delay line, and a trigger restarts
+    // the channel at word 0 within DELAY cycles of them. The specification
+    // gives no tick for an edge of an earlier run other than at its edge plus
+    // D, so a tick at any other time fails.
+    for (int pass = 0; pass < 2; pass++) begin
+      longint last;
+      longint restart;
+      string what;
+      what = pass == 0 ? "channel restart within DELAY of old edges" : "channel restart long after old edges";
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_reg(c, REG_DELAY, 32'(40 + 6 * c));
+        clear_events(c);
+      end
+
+      // a broadcast reaches the partitions one after the other, so the
+      // trigger waits for the last partition's old run
+      fork
+        start_all_at(TICK_OLD_RUN);
+        if (pass == 0) begin
+          last = 0;
+          for (int c = 0; c < CHANNELS; c++) begin
+            wait (clk_out_edges[c].size() > 0);
+            if (clk_out_edges[c][0] > last)
+              last = clk_out_edges[c][0];
+          end
+          restart = last + 44;
+          trigger_after(TICK_TRIGGER, restart);
+        end
+      join
+      if (pass == 1) begin
+        wait_all_stopped(0, CHANNELS - 1);
+        cycles(150);
+        restart = edge_count + 1;
+        trigger_after(TICK_TRIGGER, restart);
+      end
+      cycles(220);
+      ring.write(broadcast_reg(REG_CTRL), 32'h2);
+      wait_all_stopped(0, CHANNELS - 1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        longint old_ticks[$];
+        longint seen[$];
+        int kept;
+        sample_ticks(c, tick_delay(40 + 6 * c), old_ticks);
+        seen_ticks(c, restart, seen);
+        kept = 0;
+        foreach (seen[i]) begin
+          bit found;
+          found = 1'b0;
+          foreach (old_ticks[j])
+            if (old_ticks[j] == seen[i])
+              found = 1'b1;
+          if (found)
+            kept++;
+          else
+            fail($sformatf("%s: channel %0d ticked %0d cycles after the trigger, which no edge explains", what, c,
+                           seen[i] - restart));
+        end
+        if (kept > 0)
+          $display("%s: channel %0d kept %0d ticks of the old run", what, c, kept);
+        check_shifts(c, seen.size(), what);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
   endtask

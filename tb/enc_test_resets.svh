@@ -386,4 +386,220 @@
     resets_first_trigger();
     resets_across_handshake();
     resets_program_writes();
+    resets_across_transfer();
+    resets_scan_shift();
+  endtask
+
+  // rst_n asserted at each cycle of a ring transfer, for a setting read, a
+  // program read, a program write and a frame buffer read of one channel.
+  // The answer is an error response with data 0, or a good answer with the
+  // value from before the reset once the node has answered first, and never
+  // again an error once a good answer was seen at an earlier reset. Every
+  // value differs from the last answer of the node, so that a stale answer
+  // shows. The reset is held until the transfer has its answer. An access
+  // sent as it ends must be answered, and if it is refused the next one
+  // must be served.
+  localparam int TRANSFER_CHANNEL = 13;
+  localparam int TRANSFER_WORD = 77;
+  localparam int TRANSFER_LIMIT = 72;
+
+  task automatic resets_across_transfer();
+    string names[4];
+    logic [31:0] stored;
+    logic [15:0] fbuf_word;
+    longint reference;
+    int period;
+    int part;
+    bit ok;
+
+    names = '{"setting read", "program read", "program write", "frame buffer read"};
+    part = TRANSFER_CHANNEL / PART_CHANNELS;
+    fresh_core();
+    wait_stopped(TRANSFER_CHANNEL);
+
+    // one frame of one word gives a frame buffer word to read
+    begin
+      logic [31:0] words[$];
+      words = '{ldi(4'd0, 16'hBEEF), ldi(4'd1, 16'hF00D), store(S_R10), commit(8'h13), stop()};
+      load_program(TRANSFER_CHANNEL, words, 100);
+      results.forget(TRANSFER_CHANNEL);
+      start_channel(TRANSFER_CHANNEL, 100);
+      results.wait_frames(TRANSFER_CHANNEL, 1, 200, ok);
+      wait_stopped(TRANSFER_CHANNEL);
+      fbuf_word = 16'(128 * (TRANSFER_CHANNEL % PART_CHANNELS) + 1);
+      ring.read(fbuf_addr(part, fbuf_word), stored);
+      check(stored == 32'hF00D_BEEF, $sformatf("reset across a transfer: frame buffer word %0d holds %h", fbuf_word,
+                                               stored));
+    end
+
+    ring.write(imem_addr(TRANSFER_CHANNEL, TRANSFER_WORD + 2), 32'h0000_7E57);
+    period = common_period();
+    reference = edge_count;
+    for (int target = 0; target < 4; target++) begin
+      int good;
+      int refused;
+      int first_good;
+      int sent_at_end;
+      int served_at_end;
+      good = 0;
+      refused = 0;
+      first_good = -1;
+      sent_at_end = 0;
+      served_at_end = 0;
+      for (int offset = 0; offset < TRANSFER_LIMIT && good < 3; offset++) begin
+        logic [15:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [31:0] first_data;
+        logic [1:0] kind;
+        logic [1:0] first_kind;
+        longint base;
+        bit dropped;
+        bit first_dropped;
+        bit answered;
+        string step;
+
+        // values of this step
+        step = $sformatf("rst_n %0d cycles after a %s", offset, names[target]);
+        old_value = {8'hA0 + 8'(target), 8'(offset), 16'h1357};
+        new_value = {8'h50 + 8'(target), 8'(offset), 16'h2468};
+        case (target)
+          0: begin
+            address = reg_addr(TRANSFER_CHANNEL, REG_RATE);
+            set_reg(TRANSFER_CHANNEL, REG_RATE, {16'd0, old_value[15:0] ^ 16'(offset)});
+            expected = {16'd0, old_value[15:0] ^ 16'(offset)};
+          end
+          1: begin
+            address = imem_addr(TRANSFER_CHANNEL, TRANSFER_WORD);
+            ring.write(address, old_value);
+            expected = old_value;
+          end
+          2: begin
+            address = imem_addr(TRANSFER_CHANNEL, TRANSFER_WORD + 1);
+            ring.write(address, old_value);
+            expected = 32'd0;
+          end
+          default: begin
+            address = fbuf_addr(part, fbuf_word);
+            expected = stored;
+          end
+        endcase
+
+        base = aligned_edge(reference, period, 24);
+        answered = 1'b0;
+        fork
+          begin
+            until_edge(base);
+            ring.access(target == 2 ? WRITE : READ, address, new_value, kind, data, dropped);
+            answered = 1'b1;
+          end
+          begin
+            until_edge(base + offset);
+            rst_n = 1'b0;
+            #(reset_ns());
+            wait (answered);
+            rst_n = 1'b1;
+            ring.access(READ, imem_addr(TRANSFER_CHANNEL, TRANSFER_WORD + 2), 32'd0, first_kind, first_data,
+                        first_dropped);
+          end
+        join
+
+        // the transfer's own answer
+        if (dropped)
+          fail($sformatf("%s: the request got no response", step));
+        else if (kind == RESPONSE) begin
+          good++;
+          if (first_good < 0)
+            first_good = offset;
+          check(data == expected, $sformatf("%s: answered with %h, expected %h", step, data, expected));
+        end else begin
+          check(kind == ERROR, $sformatf("%s: answered with kind %0d", step, kind));
+          refused++;
+          check(first_good < 0, $sformatf("%s: error response after a good answer at %0d cycles", step, first_good));
+          good = 0;
+        end
+
+        // the access at the end of the reset is answered, and the next one served
+        check(!first_dropped && (first_kind == ERROR || first_kind == RESPONSE && first_data == 32'h0000_7E57),
+              $sformatf("%s: the access at the end of the reset got kind %0d with %h", step, first_kind, first_data));
+        if (first_kind == RESPONSE)
+          served_at_end++;
+        else
+          ring.read_expect(part_info_addr(part), {24'd0, 4'(PART_CHANNELS), 2'd0, 2'(part)},
+                           $sformatf("%s: the access after the one refused at the end of the reset", step));
+        sent_at_end++;
+        if (target == 2) begin
+          ring.read(address, data);
+          if (!dropped && kind == RESPONSE)
+            check(data == new_value, $sformatf("%s: answered write left %h", step, data));
+          else
+            check(data == old_value || data == new_value, $sformatf("%s: refused write left %h", step, data));
+        end
+      end
+      $display("rst_n across a %s: %0d error responses, good answers from %0d cycles, %0d of %0d accesses at the end of the reset served",
+               names[target], refused, first_good, served_at_end, sent_at_end);
+      check(refused > 0 && first_good > 0, $sformatf("rst_n across a %s: the sweep did not reach both answers",
+                                                     names[target]));
+    end
+  endtask
+
+  // Scan shift as a tester applies it: scan_mode, then scan_en, both clocks
+  // at the shift period, a capture cycle between two shifts, and back to
+  // functional mode. Every clock gate is checked while scan_en is 1, and the
+  // design must work again after both resets.
+  int clock_gates_checked = 0;
+
+  task automatic resets_scan_shift();
+    real functional_clk;
+    real functional_ring;
+    logic [31:0] value;
+
+    ring.expect_quiet(4, "before scan shift");
+    functional_clk = clk_period;
+    functional_ring = ring_period;
+    @(negedge clk);
+    scan_mode = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b1;
+    clk_period = 50.0;
+    ring_period = 50.0;
+    for (int k = 0; k < 24; k++) begin
+      @(negedge clk);
+      scan_in = 8'(k * 8'h9D) ^ {8{k[0]}};
+      if (k == 12)
+        scan_en = 1'b0;
+      else if (k == 13)
+        scan_en = 1'b1;
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    @(negedge clk);
+    scan_mode = 1'b0;
+    scan_in = 8'd0;
+    clk_period = functional_clk;
+    ring_period = functional_ring;
+    // Sign-off builds the bench without the bind, and a netlist has no
+    // enc_clock_gate, so there no gate is checked.
+    $display("scan shift: %0d clock gates checked", clock_gates_checked);
+    check(clock_gates_checked == 0 || clock_gates_checked >= CHANNELS,
+          $sformatf("scan shift: only %0d clock gates were checked", clock_gates_checked));
+
+    cycles(4);
+    both_resets(reset_ns());
+    ring_cycles(8);
+    ring.read_expect(top_addr(TOP_ID), ID_VALUE, "ID after scan shift and both resets");
+    for (int p = 0; p < 4; p++)
+      ring.read_expect(part_info_addr(p), {24'd0, 4'(PART_CHANNELS), 2'd0, 2'(p)}, "PART_INFO after scan shift");
+    for (int c = 0; c < CHANNELS; c++)
+      results.forget(c);
+    start_traffic();
+    cycles(400);
+    for (int c = 0; c < CHANNELS; c++)
+      check(results.frames[c].size() > 0 && results.frames[c][0].seq == 0,
+            $sformatf("after scan shift: channel %0d delivered no frame of SEQ 0", c));
+    check_traffic("after scan shift");
+    get_reg(0, REG_STATUS, value);
+    check(value[ST_RUNNING], $sformatf("after scan shift: channel 0 STATUS %h", value));
   endtask

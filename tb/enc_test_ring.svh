@@ -259,6 +259,8 @@
     ring_broadcast_running();
     ring_first_packet();
     start_around_access();
+    ring_reset_values();
+    ring_program_beside_neighbours();
     $display("ring: %0d transactions, %0d error responses", ring.transactions, ring.error_responses);
   endtask
 
@@ -337,4 +339,369 @@
     verify_program(channel, words);
     ring.read_expect(imem_addr(channel, 20), stored, "word 20 after the writes beside starts");
     ring.write(top_addr(TOP_START_SEL + 13'(channel)), 32'h0);
+  endtask
+
+  // Every setting and match entry of every channel across each reset alone.
+  // Settings are written per channel and entries by broadcast, each with one
+  // bit at 0, so that every bit of a register is 1 before the reset in most
+  // channels. ring_rst_n must keep them all and rst_n must clear them all.
+  localparam logic [7:0] RESET_SETTINGS[8] = '{REG_RATE, REG_DELAY, REG_LINECFG, REG_CRC_POLY, REG_CRC_INIT,
+                                               REG_CRC_XOR, REG_CRC_WIDTH, REG_MATCH_MASK};
+  localparam int RESET_WIDTHS[8] = '{16, 8, 3, 32, 32, 32, 6, 16};
+
+  // handlers of the dispatch program, entry j at RESET_HANDLERS + 2j
+  localparam int RESET_COMMON = 16;
+  localparam int RESET_MISS = 20;
+  localparam int RESET_HANDLERS = 8'hDF;
+
+  function automatic logic [31:0] reset_setting(input int channel, input int index);
+    logic [31:0] value;
+    value = RESET_WIDTHS[index] == 32 ? 32'hFFFF_FFFF : (32'd1 << RESET_WIDTHS[index]) - 32'd1;
+    return value ^ (32'd1 << ((channel + 5 * index) % RESET_WIDTHS[index]));
+  endfunction
+
+  // Entry j differs from all ones in bit j, and entry 15 is all ones. RX is
+  // all ones, so the one open bit of each channel's mask picks the lowest
+  // hit, or entry 15.
+  function automatic logic [31:0] reset_entry(input int entry);
+    return match_entry(1'b1, RESET_HANDLERS + 2 * entry, entry == 15 ? 16'hFFFF : 16'hFFFF ^ 16'(1 << entry));
+  endfunction
+
+  function automatic int reset_hit(input int channel);
+    logic [31:0] mask;
+    mask = reset_setting(channel, 7);
+    for (int j = 0; j < 15; j++)
+      if (!mask[j])
+        return j;
+    return 15;
+  endfunction
+
+  task automatic load_reset_dispatch();
+    logic [31:0] words[$];
+    words = '{
+      ctl(FN_RXCLR),
+      ldi(4'd1, 16'h005E),
+      ldi(4'd3, 16'd16),
+      wait_for(EV_NOW, BR_NEVER, 0, 1'b1),
+      djnz(3, 3),
+      nop(),
+      dispatch(RESET_MISS, 1'b1),
+      stop()
+    };
+    while (words.size() < RESET_COMMON)
+      words.push_back(stop());
+    words.push_back(store(S_R10));
+    words.push_back(commit(8'h5E));
+    words.push_back(stop());
+    while (words.size() < RESET_MISS)
+      words.push_back(stop());
+    words.push_back(ldi(4'd0, 16'hEE));
+    words.push_back(jump(RESET_COMMON));
+    load_broadcast(words);
+    for (int j = 0; j < 16; j++) begin
+      words = '{ldi(4'd0, 16'(j)), jump(RESET_COMMON)};
+      load_broadcast(words, RESET_HANDLERS + 2 * j);
+    end
+  endtask
+
+  // runs the dispatch program on every channel; hit gives each channel's entry, -1 a miss
+  task automatic run_reset_dispatch(input int hit[SLOTS], input string what);
+    for (int c = 0; c < CHANNELS; c++)
+      results.forget(c);
+    start_all_at(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit ok;
+      results.wait_frames(c, 1, 400, ok);
+      if (!ok || results.frames[c][0].length != 1)
+        fail($sformatf("%s: channel %0d delivered no frame of one word", what, c));
+      else
+        check(results.frames[c][0].words[0] == {16'h005E, hit[c] < 0 ? 16'hEE : 16'(hit[c])},
+              $sformatf("%s: channel %0d dispatch took the path of %h, expected entry %0d", what, c,
+                        results.frames[c][0].words[0][15:0], hit[c]));
+    end
+    wait_all_stopped(0, CHANNELS - 1);
+  endtask
+
+  task automatic check_reset_values(input bit kept, input string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (RESET_SETTINGS[k])
+        ring.read_expect(reg_addr(c, RESET_SETTINGS[k]), kept ? reset_setting(c, k) : 32'd0,
+                         $sformatf("%s: channel %0d setting %h", what, c, RESET_SETTINGS[k]));
+      for (int j = 0; j < 16; j++)
+        ring.read_expect(match_addr(c, j), kept ? reset_entry(j) : 32'd0,
+                         $sformatf("%s: channel %0d match entry %0d", what, c, j));
+    end
+  endtask
+
+  task automatic ring_reset_values();
+    int hit[SLOTS];
+
+    wait_all_stopped(0, CHANNELS - 1);
+    load_reset_dispatch();
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (RESET_SETTINGS[k])
+        set_reg(c, RESET_SETTINGS[k], reset_setting(c, k));
+    for (int j = 0; j < 16; j++)
+      ring.write(broadcast_match(j), reset_entry(j));
+
+    // ring_rst_n keeps settings and entries, and a dispatch sees them
+    ring_reset(reset_ns());
+    check_reset_values(1'b1, "after ring_rst_n alone");
+    for (int c = 0; c < CHANNELS; c++)
+      hit[c] = reset_hit(c);
+    run_reset_dispatch(hit, "dispatch after ring_rst_n alone");
+
+    // rst_n clears them; with every entry disabled a dispatch misses, and an
+    // entry written after the reset hits under the cleared mask
+    core_reset(reset_ns());
+    ring_cycles(8);
+    check_reset_values(1'b0, "after rst_n alone");
+    for (int c = 0; c < CHANNELS; c++)
+      hit[c] = -1;
+    run_reset_dispatch(hit, "dispatch after rst_n alone");
+    ring.write(broadcast_match(2), match_entry(1'b1, RESET_HANDLERS + 4, 16'h0000));
+    for (int c = 0; c < CHANNELS; c++)
+      hit[c] = 2;
+    run_reset_dispatch(hit, "dispatch under the mask cleared by rst_n");
+  endtask
+
+  // Program accesses to one channel while the other three channels of its
+  // partition run. The neighbours' pins and frames must be exactly those of
+  // a run with no access, their programs must be kept, and the written words
+  // must read back and run.
+  localparam int NEIGHBOUR_TARGET = 9;
+  localparam int NEIGHBOUR_LOOPS = 80;
+  localparam int NEIGHBOUR_RUN = 2400;
+
+  function automatic int neighbour(input int index);
+    int first;
+    first = PART_CHANNELS * (NEIGHBOUR_TARGET / PART_CHANNELS);
+    return first + index + (first + index >= NEIGHBOUR_TARGET);
+  endfunction
+
+  function automatic void neighbour_program(ref logic [31:0] words[$]);
+    words = '{
+      ldi(4'd0, 16'd0),
+      ldi(4'd1, 16'd0),
+      ldi(4'd2, 16'(NEIGHBOUR_LOOPS)),
+      ldi(4'd3, 16'd2),
+      data_out(1'b1),
+      addi(0, 16'h0001),
+      addi(1, 16'h0010),
+      store(S_R10),
+      addi(0, 16'h0100),
+      data_out(1'b0),
+      addi(1, 16'h1000),
+      djnz(3, 14),
+      commit(8'h77),
+      ldi(4'd3, 16'd2),
+      addi(0, 16'h0003),
+      ldi(D_TIMER, 16'd6),
+      wait_for(EV_TIMER),
+      addi(1, 16'h0300),
+      djnz(2, 4),
+      store(S_R10),
+      commit(8'h78),
+      stop()
+    };
+  endfunction
+
+  // the target's own program lies over the addresses that the neighbours run
+  function automatic void target_program(ref logic [31:0] words[$], output logic [31:0] stored);
+    logic [15:0] sum[2];
+    sum = '{16'h0F00, 16'h0009};
+    words = '{ldi(4'd0, sum[0]), ldi(4'd1, sum[1])};
+    for (int i = 0; i < 16; i++) begin
+      words.push_back(addi(i % 2, 16'(1 << i)));
+      sum[i % 2] += 16'(1 << i);
+    end
+    words.push_back(store(S_R10));
+    words.push_back(commit(8'h99));
+    words.push_back(stop());
+    stored = {sum[1], sum[0]};
+  endfunction
+
+  task automatic start_neighbours();
+    logic [15:0] started;
+    started = 16'd0;
+    for (int n = 0; n < 3; n++) begin
+      clear_events(neighbour(n));
+      results.forget(neighbour(n));
+      started[neighbour(n)] = 1'b1;
+    end
+    start_now(started);
+  endtask
+
+  // pin changes counted from the first, and the frames, of a whole run. The
+  // arrays have a fourth slot for the reason given with SLOTS.
+  task automatic neighbour_results(output longint edges[4][$], output frame_t frames[4][$]);
+    for (int n = 0; n < 3; n++) begin
+      bit ok;
+      int c;
+      c = neighbour(n);
+      wait_stopped(c);
+      results.wait_frames(c, NEIGHBOUR_LOOPS / 2 + 1, 400, ok);
+      edges[n].delete();
+      for (int i = 0; i < data_out_edges[c].size(); i++)
+        edges[n].push_back(data_out_edges[c][i] - data_out_edges[c][0]);
+      frames[n] = results.frames[c];
+    end
+  endtask
+
+  task automatic compare_neighbours(input longint edges[4][$], input frame_t frames[4][$],
+                                    input longint reference_edges[4][$], input frame_t reference_frames[4][$],
+                                    input string what);
+    for (int n = 0; n < 3; n++) begin
+      int wrong;
+      wrong = 0;
+      if (edges[n].size() != reference_edges[n].size() || edges[n].size() != 2 * NEIGHBOUR_LOOPS)
+        fail($sformatf("%s: channel %0d changed enc_data_o %0d times, %0d without the access", what, neighbour(n),
+                       edges[n].size(), reference_edges[n].size()));
+      else
+        for (int i = 0; i < edges[n].size(); i++)
+          if (edges[n][i] != reference_edges[n][i]) begin
+            if (wrong == 0)
+              fail($sformatf("%s: channel %0d pin change %0d came %0d cycles after the first, %0d without the access",
+                             what, neighbour(n), i, edges[n][i], reference_edges[n][i]));
+            wrong++;
+          end
+      if (frames[n].size() != reference_frames[n].size() || frames[n].size() != NEIGHBOUR_LOOPS / 2 + 1) begin
+        fail($sformatf("%s: channel %0d delivered %0d frames, %0d without the access", what, neighbour(n),
+                       frames[n].size(), reference_frames[n].size()));
+        continue;
+      end
+      for (int i = 0; i < frames[n].size(); i++) begin
+        frame_t got;
+        frame_t want;
+        bit same;
+        got = frames[n][i];
+        want = reference_frames[n][i];
+        same = got.status == want.status && got.length == want.length && got.words.size() == want.words.size() &&
+               (i == 0 || got.seq == frames[n][i - 1].seq + 1);
+        foreach (got.words[w])
+          if (same && got.words[w] != want.words[w])
+            same = 1'b0;
+        if (!same) begin
+          if (wrong == 0)
+            fail($sformatf("%s: channel %0d frame %0d has SEQ %0d status %h length %0d, first word %h, expected %h",
+                           what, neighbour(n), i, got.seq, 8'(got.status), got.length, got.words[0], want.words[0]));
+          wrong++;
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_program_beside_neighbours();
+    logic [31:0] words[$];
+    logic [31:0] target[$];
+    logic [31:0] stored;
+    longint reference_edges[4][$];
+    longint edges[4][$];
+    frame_t reference_frames[4][$];
+    frame_t frames[4][$];
+    logic [31:0] kept;
+    longint reference;
+    int period;
+    int first;
+    int refused;
+    bit ok;
+
+    first = PART_CHANNELS * (NEIGHBOUR_TARGET / PART_CHANNELS);
+    wait_all_stopped(first, first + PART_CHANNELS - 1);
+    neighbour_program(words);
+    for (int c = first; c < first + PART_CHANNELS; c++) begin
+      load_program(c, words);
+      set_reg(c, REG_LINECFG, {16'd0, CFG_AUTO});
+      encoder(c, MODE_QUIET);
+    end
+
+    // a run with no access, then one with every target word written and read back
+    start_neighbours();
+    cycles(NEIGHBOUR_RUN);
+    neighbour_results(reference_edges, reference_frames);
+    target_program(target, stored);
+    start_neighbours();
+    foreach (target[i]) begin
+      ring.write(imem_addr(NEIGHBOUR_TARGET, i), target[i]);
+      ring.read_expect(imem_addr(NEIGHBOUR_TARGET, i), target[i], $sformatf("target word %0d beside running neighbours", i));
+    end
+    cycles(NEIGHBOUR_RUN);
+    neighbour_results(edges, frames);
+    compare_neighbours(edges, frames, reference_edges, reference_frames, "program accesses beside running neighbours");
+    for (int n = 0; n < 3; n++)
+      verify_program(neighbour(n), words);
+
+    // the written words run
+    verify_program(NEIGHBOUR_TARGET, target);
+    results.forget(NEIGHBOUR_TARGET);
+    start_channel(NEIGHBOUR_TARGET);
+    results.wait_frames(NEIGHBOUR_TARGET, 1, 200, ok);
+    if (!ok || results.frames[NEIGHBOUR_TARGET][0].length != 1)
+      fail("the program written beside running neighbours delivered no frame of one word");
+    else
+      check(results.frames[NEIGHBOUR_TARGET][0].words[0] == stored && results.frames[NEIGHBOUR_TARGET][0].status == 8'h99,
+            $sformatf("the program written beside running neighbours stored %h, expected %h",
+                      results.frames[NEIGHBOUR_TARGET][0].words[0], stored));
+    wait_stopped(NEIGHBOUR_TARGET);
+
+    // A trigger start of the target at each offset beside a write to its
+    // program, while the neighbours run: the start is held or the write
+    // refused. The write leaves at the same phase of both clocks each time.
+    target = '{data_out(1'b1), ldi(D_TIMER, 16'd12), wait_for(EV_TIMER), data_out(1'b0), stop()};
+    load_program(NEIGHBOUR_TARGET, target);
+    set_reg(NEIGHBOUR_TARGET, REG_LINECFG, {16'd0, CFG_AUTO});
+    ring.write(top_addr(TOP_START_SEL + 13'(NEIGHBOUR_TARGET)), 32'h9);
+    kept = 32'h0;
+    ring.write(imem_addr(NEIGHBOUR_TARGET, 40), kept);
+    refused = 0;
+    reference = edge_count;
+    period = common_period();
+    for (int block = 0; block < 4; block++) begin
+      start_neighbours();
+      for (int step = 0; step < 8; step++) begin
+        logic [1:0] kind;
+        logic [31:0] data;
+        longint base;
+        bit dropped;
+        int offset;
+        int delay;
+        offset = 4 + 8 * block + step;
+        base = aligned_edge(reference, period, 24);
+        clear_events(NEIGHBOUR_TARGET);
+        fork
+          begin
+            until_edge(base);
+            ring.access(WRITE, imem_addr(NEIGHBOUR_TARGET, 40), {16'hBE51, 8'(offset), 8'h00}, kind, data, dropped);
+          end
+          trigger_after(1, base + offset);
+        join
+        cycles(30);
+        if (kind == ERROR)
+          refused++;
+        else if (kind == RESPONSE)
+          kept = {16'hBE51, 8'(offset), 8'h00};
+        check(kind == RESPONSE || kind == ERROR, "program write beside a start and running neighbours gave no response");
+        if (data_out_edges[NEIGHBOUR_TARGET].size() != 2)
+          fail($sformatf("start at offset %0d beside running neighbours: enc_data_o changed %0d times", offset,
+                         data_out_edges[NEIGHBOUR_TARGET].size()));
+        else begin
+          delay = int'(data_out_edges[NEIGHBOUR_TARGET][0] - (base + offset + 1));
+          if (verbose)
+            $display("start at offset %0d beside running neighbours: write answered %0d, first write at E0+%0d", offset,
+                     kind, delay);
+          check(delay >= 5 && delay <= 8,
+                $sformatf("start at offset %0d beside running neighbours: first instruction wrote at E0+%0d", offset,
+                          delay));
+        end
+        wait_stopped(NEIGHBOUR_TARGET);
+      end
+      neighbour_results(edges, frames);
+      compare_neighbours(edges, frames, reference_edges, reference_frames,
+                         $sformatf("starts beside program writes, block %0d", block));
+    end
+    $display("starts beside program writes with the neighbours running: %0d of 32 writes refused", refused);
+    check(refused > 0 && refused < 32, "the sweep beside running neighbours did not reach both sides of the start");
+    ring.read_expect(imem_addr(NEIGHBOUR_TARGET, 40), kept, "word 40 after the writes beside starts");
+    verify_program(NEIGHBOUR_TARGET, target);
+    ring.write(top_addr(TOP_START_SEL + 13'(NEIGHBOUR_TARGET)), 32'h0);
   endtask

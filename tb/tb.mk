@@ -6,7 +6,7 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 TB_FILES := tb/enc_tb_pkg.sv tb/enc_tb_config.sv tb/enc_ring_master.sv tb/enc_result_monitor.sv \
-	tb/enc_encoder.sv tb/enc_tb.sv
+	tb/enc_encoder.sv tb/enc_tb.sv tb/enc_tb_checks.sv tb/enc_clock_gate_check.sv
 TB_INCLUDES := $(wildcard tb/*.svh)
 TB_CELLS := tb/sg13g2_slgcp_1.sv
 
@@ -14,7 +14,7 @@ TB_CELLS := tb/sg13g2_slgcp_1.sv
 # the design's registers and memories from random values.
 TB_RUNS := test=smoke test=ring test=resets test=resets,verilator+rand+reset+2,verilator+seed+5 \
 	test=sequencer test=latency test=frames test=snapshot test=workload \
-	test=control,limit_us=4000 test=position test=protocols
+	test=control,limit_us=4000 test=position test=protocols test=rate test=rate,stall=1
 
 .PHONY: bench bench-build bench-four-state bench-bad
 
