@@ -237,11 +237,13 @@ signoff-early: place
 # The landing checks, in three lanes: the logic checks of each level, and the
 # flow of both levels as far as release 2.0 goes, with the checks that read it.
 ci: model-check
-	@$(MAKE) --no-print-directory -j4 -Oline ci-logic-enc_part ci-logic-enc_top ci-layout ci-proof
+	@$(MAKE) --no-print-directory -j4 -Oline ci-logic-enc_part ci-logic-enc_top ci-layout ci-checks
 
-# the match table's bounded proof, and its counterexamples on the bad copies
-ci-proof:
-	@$(MAKE) --no-print-directory -j1 proof-match proof-match-bad
+# The bench with its checkers inside the design, which sign-off's own build
+# leaves out, and its bad cases; the match table's bounded proof and its
+# counterexamples on the bad copies.
+ci-checks:
+	@$(MAKE) --no-print-directory -j1 bench bench-bad proof-match proof-match-bad TB_THREADS=2
 
 ci-logic-%:
 	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
@@ -252,7 +254,7 @@ ci-logic-%:
 # levels.
 ci-layout:
 	@$(MAKE) --no-print-directory -j1 final-part final-top check-routed equiv check-cells check-floorplan \
-		signoff-early THREADS=6
+		signoff-early THREADS=5
 
 # The whole sign-off: both levels from a clean checkout to GDS, the sign-off
 # command on the partition and then on the top around it, and the own checks.
@@ -289,7 +291,7 @@ pictures: $(PART)/final.png $(TOP)/final.png
 	convert $(PART)/final.png -resize 520x -colors 256 -set comment "made by make pictures from $(PART)/final.png" \
 		doc/images/enc_part_routed.png
 
-.PHONY: signoff-logic signoff-early ci ci-layout ci-proof signoff release pictures
+.PHONY: signoff-logic signoff-early ci ci-layout ci-checks signoff release pictures
 
 # equivalence with the RTL
 include tools/equiv.mk
