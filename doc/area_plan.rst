@@ -452,8 +452,12 @@ in either order or in one cycle about 630,000 times each, a ring write in a
 shift cycle 804,000 times and one right after ``RXCLR`` 314,000 times. The
 earlier single array failed 11,419 times in 2 million cycles. M3 saves
 19,530 um2 in synthesis and takes the match compare from +2.96 to +0.99 ns
-(worst seed +0.55 ns). It is taken, and its layout is to show the compare
-path routed.
+(worst seed +0.55 ns). It is taken. Routed with the whole set (run
+``set-16``), its worst compare has +0.829 ns. The bounded proof of the match
+table, with its ports adapted, fails on this design when ring accesses come
+two cycles apart (design review A17), which the crossing's handshake rules
+out. The recovery's match table must pass the proof with the specification's
+spacing of ring accesses as an assumption.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

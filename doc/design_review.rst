@@ -804,3 +804,34 @@ the earlier ones.
        shift cycle can show the old one in the second.
      - Both fixed.
      - Documents built without error.
+
+The bounded proof of the match table, run with its ports adapted on the
+set's copy of the match table, found one more fault:
+
+.. list-table:: Finding from the proof on the recovery set
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - A17
+     - serious
+     - With ring accesses two cycles apart, M3's pending refresh runs
+       against the mask from before a ring write of ``MATCH_MASK``: entry 9
+       is written, a receive wait holds the refresh, a ring stop comes with
+       the shift, the ring writes ``MATCH_MASK`` as ``start_i`` arrives, the
+       refresh runs on the old mask, and a ``DISP`` right after the first
+       instruction's ``SET`` of ``MATCH_MASK`` hits entry 9 where the new
+       mask makes it miss (proof step 8, and the same in a simulation of
+       the channel). The present RTL misses.
+     - The crossing's handshake keeps accesses that a partition performs
+       at least 16 cycles of ``clk`` apart, which the interface
+       specification now states (section Register ring, Transactions), so
+       the case cannot arise at the design's ports. The recovery's match
+       table must pass the bounded proof with that spacing as an
+       assumption and the property unchanged.
+     - ``make proof-match`` on the recovery's match table, with its ports
+       adapted.

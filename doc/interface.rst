@@ -881,6 +881,10 @@ Transactions
    first empty slot. A response carries the request's address, and for a
    read the data (0 in a write's response and in every error response).
    Packets that are not for a node pass it unchanged, one cycle later.
+   A node performs a request in the ``clk`` domain only after the
+   handshake of the one before it has ended on both sides, so two requests
+   that a partition performs reach its channels at least 16 cycles of
+   ``clk`` apart.
 
 Error responses
    A request is answered with an error response, and not performed, when it
