@@ -73,14 +73,19 @@ Test plan
        shift
      - sequencer run, channel 1
      - the two-cycle window of the match table: either entry in the two
-       cycles after the write, the new one from the third
+       cycles after the write, the new one from the third. The target
+       alternates from step to step, and a taken branch must reach the
+       new entry's target, because the old entry misses
    * - ``MATCH_MASK`` written by the ring before a start, at each distance
      - sequencer run, channel 2
      - refused while the channel runs, the new mask once written
    * - ``SET`` of ``MATCH_MASK`` with a dispatch one and two cycles later,
-       in each dispatch form and with the mask changed both ways
+       in each dispatch form and with the mask changed both ways, after one
+       ``SET`` and after two in consecutive cycles
      - sequencer run, every channel
-     - the old mask in the next cycle, then the new
+     - in the next cycle the old mask, or the one from before the first of
+       two ``SET`` instructions, and for a receive and dispatch also the
+       new one. The new mask from the second cycle
    * - Waits on a changed bit, a start armed on a falling input, and the
        enable written by ``LINE``
      - sequencer run, every channel
@@ -97,7 +102,8 @@ Test plan
        clock cycles after it
    * - All sixteen channels on the SSI program at the model's shortest
        period, started by one trigger, the design plan's worst case
-     - rate run, ``res_ready_i`` at 1, and again with the DMA stalling
+     - workload run, after the workload: ``res_ready_i`` at 1, and again
+       with the DMA stalling
      - the encoders' positions and the model's stamps, ``OVERFLOW`` 0, no
        ``SEQ`` skipped, 4L + 7 cycles a frame at each partition's result
        port
@@ -105,6 +111,9 @@ Test plan
      - every run, checkers on each sequencer and partition
      - no ``CTL POS`` in the 16 cycles after a ``COMMIT`` with IMM[8] = 1,
        and ``POS`` as it stood at the commit within 16 cycles
+   * - The program rule for shifts
+     - every run, a checker on each sequencer
+     - ``RX`` never shifts in two consecutive cycles
    * - The answer that the ring side of each crossing gives
      - every run, a checker on each ``enc_ring_cdc``
      - the core side's answer at ``core_done``
@@ -126,6 +135,12 @@ Test plan
      - the neighbours' pins and frames exactly as in a run without the
        access, their programs kept, the written words read back and run,
        the start held at most three cycles or the write refused
+   * - Ring reads of ``TRIG_TS[2]`` while a trigger reloads it
+     - ring run, the trigger on ``trig_i[2]`` moved by one cycle in each of
+       48 steps across the read
+     - the value from before the trigger or the trigger's stamp, some of
+       each, and the ring side's answer equal to the core side's (checker
+       on the top's ``enc_ring_cdc``)
    * - ``rst_n`` at every cycle of a ring transfer, for a setting read, a
        program read, a program write and a frame buffer read
      - resets run, channel 13; the reset is held until the transfer is
@@ -163,6 +178,13 @@ Test plan
      - a tick for each sample edge at its edge plus D and at no other time,
        one ``RX`` shift each; an edge of the old run gives no tick at any
        other time
+   * - A channel stopped with its sample edge in the delay line, then
+       started by a trigger 200 cycles later at a ``wait tick`` with
+       BR = 1 and no generator of its own
+     - position run, every channel, ``DELAY`` 1 to 20 with ``RATE``
+       0x4000, 0x2000 and 0x5556: a ring start of ``line start 1`` and
+       ``stop``
+     - the wait does not end
    * - Hit and target of the match table in every cycle that can dispatch,
        with ring writes, ``SET`` of ``MATCH_MASK``, shifts and ``RXCLR`` in
        any order that the specification allows
@@ -535,7 +557,9 @@ The design plan (section Rate at sixteen channels) finds the worst case for
 the result path with all sixteen channels running ``ssi``, whose frames are
 the shortest. The reference model gives its shortest period, 226 cycles,
 when a trigger is already pending each time the program returns to its
-``wait trig``, and the rate run drives the engine the same way:
+``wait trig``. The workload run drives the engine the same way in two
+passes after its own scenario, each from a pulse of ``rst_n`` so that
+``SEQ`` starts at 0:
 
 1. Write ``ssi.hex`` into every channel by broadcast, ``DELAY`` = 5 on
    every channel, an SSI encoder with no cable on every channel,
@@ -548,7 +572,7 @@ when a trigger is already pending each time the program returns to its
 4. Read ``STATUS`` and ``SEQ`` of every channel once the last frame has
    left.
 
-The run passes when every channel has delivered 64 frames with SEQ 0 to
+A pass succeeds when every channel has delivered 64 frames with SEQ 0 to
 63, status 0x31 and four words, word 0 at n0 + 3 + 226 k, word 1 the
 binary position that the encoder sent for frame k, word 2 its Gray code,
 and word 3 206 cycles after word 0, as the model gives them. ``OVERFLOW``
@@ -563,20 +587,28 @@ is not measured, which leaves 768 frames measured. The merge holds the
 ``res_ready_i`` of partitions 1 to 3 low while it sends another
 partition's frame, and the distance must still be 23 cycles.
 
-The stalled run (``stall=1``) repeats this with ``res_ready_i`` driven as
+The second pass repeats this with ``res_ready_i`` driven as
 a DMA does, low for 1 to 8 cycles and high for 3 to 24 cycles, chosen at
 random, so that 75% of the cycles take a beat. The interface specification
 promises no rate while the DMA stalls. It promises that a beat is held
 until it is taken, that frames leave whole and in ``SEQ`` order, and that a
-frame is lost only with ``OVERFLOW`` set and a gap in ``SEQ``, and the run
+frame is lost only with ``OVERFLOW`` set and a gap in ``SEQ``, and the pass
 checks these. It also holds the design to the area plan's condition of
 ``OVERFLOW`` 0 and no ``SEQ`` skipped. The design plan's margin allows
 that. The packer is busy 92 of every 226 cycles and the top's ``res_*``
 carries 48 beats in 226 cycles, so a trigger's frames leave well within
 the period at 75%, and each channel's region holds 25 frames of five words
-besides. The runs print how late the last frame of a trigger leaves after
-its end stamp (``rate_delivery_cycles``): 116 cycles with ``res_ready_i``
-at 1 and 133 cycles stalled, against the period of 226.
+besides. The passes print how late the last frame of a trigger leaves
+after its end stamp: 116 cycles with ``res_ready_i`` at 1
+(``rate_delivery_cycles``) and 134 to 140 cycles stalled
+(``rate_stalled_delivery_cycles``, whose stalls depend on the simulator's
+random numbers), against the period of 226.
+
+The checks on ``pos_*``, on the packers' cycles and on ``OVERFLOW`` as the
+sequencer sees it come from the checkers inside the design, so only the
+builds of ``tb/tb.mk`` make them. Sign-off's own build of the workload run
+checks the frames, ``SEQ`` and ``STATUS``. The passes also run alone as
+``test=rate`` and ``test=rate,stall=1``, which the bad cases use.
 
 Directed scenarios
 ------------------
@@ -670,10 +702,12 @@ counted on ``clk``, also for a channel whose own clock is gated.
      - sixteen channels, four in each partition, as the testbench states
        them. A design of another size ends the run at time 0.
    * - ``enc_seq``
-     - ``clk``, ``rst_n``, ``ir``, ``ir_valid``, ``pos``, ``overflow``
+     - ``clk``, ``rst_n``, ``ir``, ``ir_valid``, ``pos``, ``overflow``,
+       ``rx_shift``
      - no ``CTL POS`` executes in the 16 cycles after the execute cycle of
-       a ``COMMIT`` with IMM[8] = 1. Each such commit is recorded with
-       ``POS`` as it stood in its execute cycle.
+       a ``COMMIT`` with IMM[8] = 1, across a stop and a restart too. Each
+       such commit is recorded with ``POS`` as it stood in its execute
+       cycle. ``rx_shift`` is never 1 in two consecutive cycles.
    * - ``enc_part``
      - ``part_id``, ``res_*``, ``pos_*``
      - each position on ``pos_*`` matches a recorded commit of its channel,
@@ -692,11 +726,29 @@ counted on ``clk``, also for a channel whose own clock is gated.
        4 ``ring_clk`` cycles after it, when the ring side answers by
        itself.
 
-The bad case ``rate_pos_after_commit`` runs the rate run with
-``tests/cases/tb/rate_pos_after_commit.hex`` written into channel 6 over
-the ring. That image is ``ssi`` with ``pos 25 gray`` repeated in the cycle
-after the commit, which the assembler refuses, so it is assembled by hand.
-The run must end in ``BENCH FAIL`` on the program rule.
+Three bad cases run the first pass of the worst-case line rate alone
+(``test=rate``) with a hand-assembled image written into one channel over
+the ring. Each must end in ``BENCH FAIL`` on the rule named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Image
+     - Rule
+   * - ``rate_pos_after_commit``
+     - ``ssi`` with ``pos 25 gray`` repeated in the cycle after the commit,
+       which the assembler refuses
+     - positions
+   * - ``rate_pos_after_restart``
+     - ``set linecfg 4``, ``pos``, ``commit 1 pos`` and ``stop``, so a
+       trigger restarts the channel at ``pos`` 15 cycles after the commit
+     - positions
+   * - ``rate_shift_after_shift``
+     - ``set rate 0x4000``, then ``set delay 20``, ``line start 8``,
+       ``rxclr``, 18 ``nop``, ``set delay 13``, ``wait tick rx`` and
+       ``wait tick rx br=disp``, whose ticks come in consecutive cycles
+     - shifts
 
 Readings of the specification
 -----------------------------
@@ -736,12 +788,15 @@ A testbench difference on one of these points is reported, not adapted to.
    * - Region space
      - A frame's words are freed when its last beat is transferred.
    * - Consecutive shifts
-     - Two ``RX`` shifts in consecutive cycles (possible with EVT 0, 2, 3, 4
-       or 6) are refused by the assembler and the model, because the match
-       look-ahead assumes they never happen.
+     - Two ``RX`` shifts in consecutive cycles, which the specification
+       forbids programs, are refused by the assembler where it can follow
+       the program and stop the model; the testbench fails any run in which
+       a channel shifts in consecutive cycles.
    * - Dispatch after ``SET MATCH_MASK``
-     - Refused, because the specification gives the two-cycle rule only for
-       ring writes.
+     - Refused by the assembler and the model, because the specification
+       forbids programs to dispatch in that cycle. The testbench's window
+       cases still dispatch there and accept what the specification gives
+       for it.
    * - ``LINE`` start while the generator runs
      - Refused.
    * - CRCB without RXB or TXB

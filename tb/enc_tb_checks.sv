@@ -17,9 +17,10 @@ module enc_size_watch
 
 endmodule
 
-// The program rule for positions, and each commit that sends POS with POS as
-// it stood in the commit's execute cycle. Sampled at the channel's own gated
-// clock, which runs whenever the channel executes; cycles are counted on clk.
+// The program rules for positions and shifts, and each commit that sends POS
+// with POS as it stood in the commit's execute cycle. Sampled at the channel's
+// own gated clock, which runs whenever the channel executes; cycles are
+// counted on clk.
 module enc_seq_watch
   import enc_tb_pkg::*;
   import enc_tb_config::*;
@@ -29,7 +30,8 @@ module enc_seq_watch
   input logic [31:0] ir,
   input logic        ir_valid,
   input logic [47:0] pos,
-  input logic        overflow
+  input logic        overflow,
+  input logic        rx_shift
 );
 
   localparam int RULE_CYCLES = 16;
@@ -42,6 +44,8 @@ module enc_seq_watch
   longint sent_commit = -1;
   longint any_commit = -1;
   bit     rule_broken = 1'b0;
+  longint last_shift = -1;
+  bit     shift_rule_broken = 1'b0;
 
   // The partition and local channel of a sequencer, from its place in the
   // hierarchy: the digit after u_part, then the first number after that.
@@ -91,7 +95,16 @@ module enc_seq_watch
     if (rst_n !== 1'b1) begin
       sent_commit = -1;
       any_commit = now;
+      last_shift = -1;
     end else if (armed && channel >= 0) begin
+      if (rx_shift === 1'b1) begin
+        if (last_shift >= 0 && now - last_shift == 1 && !shift_rule_broken) begin
+          shift_rule_broken = 1'b1;
+          checker_fail($sformatf("channel %0d shifts RX in consecutive cycles, at edges %0d and %0d", channel,
+                                 last_shift, now));
+        end
+        last_shift = now;
+      end
       if (overflow === 1'b1) begin
         overflow_edge[channel] = now;
         overflow_cycles[channel]++;
@@ -372,7 +385,8 @@ bind enc_part enc_part_watch u_part_watch (
 );
 
 bind enc_seq enc_seq_watch u_rule_watch (
-  .clk(clk), .rst_n(rst_n), .ir(ir), .ir_valid(ir_valid), .pos(pos), .overflow(overflow)
+  .clk(clk), .rst_n(rst_n), .ir(ir), .ir_valid(ir_valid), .pos(pos), .overflow(overflow),
+  .rx_shift(rx_shift)
 );
 
 bind enc_ring_cdc enc_cdc_watch u_answer_watch (

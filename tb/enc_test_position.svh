@@ -75,6 +75,69 @@
     words.push_back(wait_for(EV_TIMER));
   endfunction
 
+  // A ring start runs LINE CMD 2 of one period and STOP, so the channel
+  // stops with its sample edge still in the delay line. 200 cycles later a
+  // trigger starts it at a tick wait that branches always, with no generator
+  // of its own, so the wait must not end. Slot s of the three passes takes
+  // DELAY 1 + s mod 20 and a RATE of 0x4000, 0x2000 or 0x5556.
+  localparam int STOPPED_RUN = 200;
+  localparam int STOPPED_JUMP = 210;
+  localparam int STOPPED_WAIT = 200;
+
+  task automatic position_stopped_edges();
+    logic [31:0] words[$];
+    logic [15:0] rates[3];
+
+    rates = '{16'h4000, 16'h2000, 16'h5556};
+    words = '{wait_for(EV_TICK, BR_ALWAYS, STOPPED_JUMP), stop()};
+    load_broadcast(words);
+    words = '{line(1'b0, 1'b0, 1'b0, 1'b0, G_START, 1), stop()};
+    load_broadcast(words, STOPPED_RUN);
+    words = '{data_out(1'b1), data_out(1'b0), stop()};
+    load_broadcast(words, STOPPED_JUMP);
+    ring.write(broadcast_reg(REG_LINECFG), {16'd0, CFG_AUTO});
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h8 | TICK_TRIGGER);
+
+    for (int pass = 0; pass < 3; pass++) begin
+      longint restart;
+      for (int c = 0; c < CHANNELS; c++) begin
+        int slot;
+        slot = CHANNELS * pass + c;
+        set_reg(c, REG_RATE, {16'd0, rates[slot / 20]});
+        set_reg(c, REG_DELAY, 32'(1 + slot % 20));
+        clear_events(c);
+      end
+      start_all_at(STOPPED_RUN);
+      restart = edge_count + STOPPED_WAIT;
+      trigger_after(TICK_TRIGGER, restart);
+      cycles(20);
+
+      // the trigger is sampled at edge restart + 1
+      for (int c = 0; c < CHANNELS; c++) begin
+        int slot;
+        slot = CHANNELS * pass + c;
+        check(clk_out_edges[c].size() > 0,
+              $sformatf("restart after a stop with an edge in the line: channel %0d made no clock edge", c));
+        check(data_out_edges[c].size() == 0,
+              $sformatf("restart after a stop with an edge in the line, DELAY %0d, RATE %h: channel %0d ended its tick wait, enc_data_o changed %0d edges after the trigger",
+                        1 + slot % 20, rates[slot / 20], c,
+                        data_out_edges[c].size() > 0 ? data_out_edges[c][0] - restart - 1 : 0));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [31:0] status;
+        get_reg(c, REG_STATUS, status);
+        if (data_out_edges[c].size() == 0)
+          check(status[ST_RUNNING], $sformatf("restart after a stop with an edge in the line: channel %0d is not running after the trigger (status %h)",
+                                              c, status));
+      end
+      ring.write(broadcast_reg(REG_CTRL), 32'h2);
+      wait_all_stopped(0, CHANNELS - 1);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
+  endtask
+
   task automatic test_position();
     logic [31:0] words[$];
 
@@ -173,6 +236,7 @@
       end
     end
     position_delay_line();
+    position_stopped_edges();
   endtask
 
   // The protocol programs against their encoders, four frames a channel. Every

@@ -21,7 +21,7 @@
     return 32'(position ^ (position >> 1));
   endfunction
 
-  task automatic rate_frames_right(input logic [31:0] first_stamp);
+  task automatic rate_frames_right(input logic [31:0] first_stamp, input bit checkers);
     for (int c = 0; c < CHANNELS; c++) begin
       int wrong;
       wrong = 0;
@@ -54,8 +54,10 @@
           wrong++;
         end
       end
-      check(positions_matched[c] == RATE_FRAMES,
-            $sformatf("rate: channel %0d sent %0d positions on pos_*, expected %0d", c, positions_matched[c], RATE_FRAMES));
+      if (checkers)
+        check(positions_matched[c] == RATE_FRAMES,
+              $sformatf("rate: channel %0d sent %0d positions on pos_*, expected %0d", c, positions_matched[c],
+                        RATE_FRAMES));
     end
   endtask
 
@@ -113,30 +115,37 @@
     return most;
   endfunction
 
-  // With stall=1 the DMA takes beats in runs, 75% of the cycles on average
-  // (results monitor, ready mode 3). +poke=IMAGE loads another program into
-  // channel +poke_channel=N after the SSI program.
-  task automatic test_rate();
+  // One pass of the worst case. With stall set the DMA takes beats in runs,
+  // 75% of the cycles on average (results monitor, ready mode 3), and the
+  // figures of the pass are named with _stalled. +poke=IMAGE loads another
+  // program into channel +poke_channel=N after the SSI program. The checkers
+  // inside the design exist only in the builds of tb.mk, so sign-off's own
+  // build checks the frames, SEQ and OVERFLOW alone.
+  task automatic rate_pass(input bit stall);
     logic [31:0] words[$];
     logic [31:0] first_stamp;
     logic [31:0] stamp;
     longint first;
     longint last_trigger;
     string poke;
+    string suffix;
     int poke_channel;
-    int stall;
     int length;
     int overflows;
     int delivered;
     int most;
     int measured;
     int held_back;
+    bit checkers;
 
-    stall = 0;
-    void'($value$plusargs("stall=%d", stall));
-    check(part_watchers == PARTS && sequencers_watched == CHANNELS,
-          $sformatf("rate: %0d partition and %0d sequencer watchers are built in, expected %0d and %0d", part_watchers,
-                    sequencers_watched, PARTS, CHANNELS));
+    suffix = stall ? "_stalled" : "";
+    checkers = part_watchers != 0 || sequencers_watched != 0;
+    if (checkers)
+      check(part_watchers == PARTS && sequencers_watched == CHANNELS,
+            $sformatf("rate: %0d partition and %0d sequencer watchers are built in, expected %0d and %0d",
+                      part_watchers, sequencers_watched, PARTS, CHANNELS));
+    else
+      $display("rate: no checkers inside the design in this build, so pos_* and the packers are not checked");
 
     // set-up
     read_image({cases_dir, "/ucode/ssi.hex"}, words);
@@ -156,12 +165,13 @@
     cycles(40);
     for (int c = 0; c < CHANNELS; c++) begin
       results.forget(c);
+      results.gap_count[c] = 0;
       positions_matched[c] = 0;
       overflow_cycles[c] = 0;
     end
     foreach (part_frames[p])
       part_frames[p].delete();
-    results.ready_mode = stall != 0 ? 3 : 0;
+    results.ready_mode = stall ? 3 : 0;
 
     // Triggers stop before the last frame's wait, so each channel runs
     // exactly RATE_FRAMES frames.
@@ -176,7 +186,7 @@
     cycles(200);
 
     // results
-    rate_frames_right(first_stamp);
+    rate_frames_right(first_stamp, checkers);
     overflows = 0;
     delivered = 0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -192,10 +202,10 @@
             $sformatf("rate: channel %0d showed OVERFLOW to its sequencer in %0d cycles", c, overflow_cycles[c]));
       check(seq == RATE_FRAMES, $sformatf("rate: channel %0d reads SEQ %0d, expected %0d", c, seq, RATE_FRAMES));
     end
-    $display("FIGURE rate_frames %0d", delivered);
-    $display("FIGURE rate_overflow_channels %0d", overflows);
-    $display("FIGURE rate_delivery_cycles %0d", rate_delivery_cycles());
-    if (stall == 0) begin
+    $display("FIGURE rate%s_frames %0d", suffix, delivered);
+    $display("FIGURE rate%s_overflow_channels %0d", suffix, overflows);
+    $display("FIGURE rate%s_delivery_cycles %0d", suffix, rate_delivery_cycles());
+    if (!stall && checkers) begin
       rate_packer_cycles(most, measured, held_back);
       $display("FIGURE rate_packer_cycles %0d", most);
       $display("FIGURE rate_frames_held_back %0d", held_back);
@@ -203,4 +213,11 @@
 
     ring.write(broadcast_reg(REG_CTRL), 32'h2);
     wait_all_stopped(0, CHANNELS - 1);
+  endtask
+
+  task automatic test_rate();
+    int stall;
+    stall = 0;
+    void'($value$plusargs("stall=%d", stall));
+    rate_pass(stall != 0);
   endtask

@@ -261,7 +261,51 @@
     start_around_access();
     ring_reset_values();
     ring_program_beside_neighbours();
+    ring_read_while_triggered();
     $display("ring: %0d transactions, %0d error responses", ring.transactions, ring.error_responses);
+  endtask
+
+  // Reads of TRIG_TS[2] with a trigger on trig_i[2] moved by one cycle in
+  // each step across the read, so that the register changes around the
+  // cycle of the answer. The read returns the value from before the trigger
+  // or the trigger's own stamp, and the checker of the top's crossing sees
+  // that the ring side carries the answer of the core side.
+  localparam int TRIGGER_READ_STEPS = 48;
+
+  task automatic ring_read_while_triggered();
+    int changed;
+    changed = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h0);
+    for (int k = 0; k < TRIGGER_READ_STEPS; k++) begin
+      logic [31:0] earlier;
+      logic [31:0] value;
+      logic [31:0] stamp;
+      longint at;
+      ring.read(top_addr(TOP_TRIG_TS + 13'd2), earlier);
+      cycles(3);
+      at = edge_count + 1 + k;
+      fork
+        ring.read(top_addr(TOP_TRIG_TS + 13'd2), value);
+        begin
+          until_edge(at);
+          trig[2] = 1'b1;
+          stamp = tbase;
+          repeat (4)
+            @(negedge clk);
+          trig[2] = 1'b0;
+        end
+      join
+      check(value == earlier || value == stamp,
+            $sformatf("TRIG_TS[2] read across a trigger %0d cycles after the request: %h, expected %h or %h", k,
+                      value, earlier, stamp));
+      if (value == stamp)
+        changed++;
+      cycles(4);
+    end
+    check(changed > 0 && changed < TRIGGER_READ_STEPS,
+          $sformatf("TRIG_TS[2] read across a trigger: %0d of %0d reads saw the new stamp", changed,
+                    TRIGGER_READ_STEPS));
   endtask
 
   // a start pulse in each cycle around a program write and a program read of

@@ -705,6 +705,7 @@
   localparam int WINDOW_MAIN = 8;
   localparam int WINDOW_CALIBRATE = 32;
   localparam int WINDOW_HIT = 40;
+  localparam int WINDOW_OTHER_HIT = 44;
   localparam int WINDOW_DELAY = 5;
   localparam int WINDOW_UNBOUNDED = 1 << 30;
 
@@ -786,7 +787,9 @@
   // dispatches in the wait of the last bit and in each of the 16 cycles after
   // it. The write sets the entry to RX after the last bit, which the old value
   // (last step's RX) misses, so every one of these dispatches hits once the
-  // write is seen. From step to step the trigger moves the program by one
+  // write is seen. The target alternates between two routines from step to
+  // step, which write enc_data_o twice and four times, and a taken branch
+  // must reach the new one, because the old entry decides a miss. From step to step the trigger moves the program by one
   // cycle, so that the write lands at every offset from a bit period before
   // the last shift to seven cycles after it.
   // The write always leaves at the same phase of both clocks, so it takes
@@ -835,6 +838,8 @@
     load_program(c, words, WINDOW_CALIBRATE);
     words = '{data_out(1'b1), wait_for(EV_IDLE), data_out(1'b0), stop()};
     load_program(c, words, WINDOW_HIT);
+    words = '{data_out(1'b1), data_out(1'b0), data_out(1'b1), wait_for(EV_IDLE), data_out(1'b0), stop()};
+    load_program(c, words, WINDOW_OTHER_HIT);
     setup_line(c, 16'h4000, WINDOW_DELAY, CFG_AUTO | CFG_IDLE_HIGH | CFG_SEDGE);
     set_reg(c, REG_MATCH_MASK, 32'hFFFF);
     ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h9);
@@ -861,15 +866,21 @@
     start_to_shift = 42;
     for (int k = -(8 + 3); k <= 7; k++) begin
       logic [15:0] value;
+      int target;
       int start;
       int shift;
       string step;
       value = received[k % 2 == 0];
+      target = k % 2 == 0 ? WINDOW_OTHER_HIT : WINDOW_HIT;
       pattern_encoder(c, 64'(value), WINDOW_BITS);
       start = guess - k - start_to_shift;
       base = aligned_edge(reference, period, 24 + (start < 0 ? -start : 0));
-      window_step(c, 1, match_addr(c, 0), match_entry(1'b1, WINDOW_HIT, value), base, base + start, answer,
+      window_step(c, 1, match_addr(c, 0), match_entry(1'b1, target, value), base, base + start, answer,
                   answered, hit, taken);
+      if (hit)
+        check(data_out_edges[c].size() == (target == WINDOW_HIT ? 2 : 4),
+              $sformatf("match entry window: the branch in cycle %0d wrote enc_data_o %0d times, the new target %0d writes it %0d times",
+                        taken, data_out_edges[c].size(), target, target == WINDOW_HIT ? 2 : 4));
       if (answer != RESPONSE || clk_out_edges[c].size() != 2 * WINDOW_BITS) begin
         fail($sformatf("match entry window: answer %0d to the write, %0d clock edges", answer,
                        clk_out_edges[c].size()));
@@ -970,12 +981,19 @@
 
   // SET of MATCH_MASK and a dispatch one or two cycles later, in each form,
   // with entry 0 hitting under the new mask and not the old, and the other
-  // way round. The first dispatch compares with the old mask and the second
-  // with the new. The assembler refuses a dispatch in the cycle after the
-  // SET, so the program is written here. Channel c runs case c, patched into
-  // words 1 and 3 to 5, and stores 0xAA for a hit and 0xEE for a miss.
+  // way round. In the cycle after the SET, DISP, BR on a hit and WAIT with
+  // BR = 4 compare with the old mask, and a receive and dispatch with either.
+  // From the second cycle every form uses the new mask. Cases 16 to 31 set
+  // the mask in two consecutive cycles, where the dispatch in the next cycle
+  // may also use the mask from before the first SET. That mask and the first
+  // SET's give the same outcome, and the second SET's the other one. The
+  // assembler refuses a dispatch in the cycle after the SET, so the programs
+  // are written here. Channel c runs case c of a group, patched into its
+  // words, and stores 0xAA for a hit and 0xEE for a miss.
   localparam int SET_COMMON = 7;
   localparam int SET_HIT = 10;
+  localparam int SET_TWICE = 12;
+  localparam int SET_CASES = 32;
 
   function automatic logic [31:0] set_mask_dispatch(input int form);
     case (form)
@@ -989,10 +1007,14 @@
   task automatic sequencer_set_mask_dispatch();
     logic [31:0] words[$];
     logic [15:0] masks[2];
+    logic [15:0] twice[2][3];
     string forms[4];
 
-    // with RX at 0 or 1, entry 0 (0x0100) misses under the first mask and hits under the second
+    // With RX at 0 or 1, entry 0 (0x0100) misses under FF00 and 0100 and
+    // hits under 00FE and 0000. Each row of twice holds the mask before the
+    // first SET and the masks of both SETs.
     masks = '{16'hFF00, 16'h00FE};
+    twice = '{'{16'hFF00, 16'h0100, 16'h00FE}, '{16'h00FE, 16'h0000, 16'hFF00}};
     forms = '{"DISP", "BR on a hit", "WAIT with BR = 4", "WAIT with RXB = 1 and BR = 4"};
     fresh_core();
     words = '{
@@ -1007,50 +1029,86 @@
       commit(8'h5A),
       stop(),
       ldi(4'd0, 16'hAA),
+      jump(SET_COMMON),
+      ctl(FN_RXCLR),
+      set(CF_MATCH_MASK, twice[0][0]),
+      ldi(4'd0, 16'hEE),
+      set(CF_MATCH_MASK, twice[0][1]),
+      set(CF_MATCH_MASK, twice[0][2]),
+      set_mask_dispatch(0),
+      jump(SET_COMMON),
       jump(SET_COMMON)
     };
     load_broadcast(words);
     ring.write(broadcast_reg(REG_LINECFG), {16'd0, CFG_AUTO});
     ring.write(broadcast_match(0), match_entry(1'b1, SET_HIT, 16'h0100));
 
-    for (int first = 0; first < 16; first += CHANNELS) begin
+    for (int first = 0; first < SET_CASES; first += CHANNELS) begin
       logic [15:0] started;
       started = 16'd0;
-      for (int c = 0; c < CHANNELS && first + c < 16; c++) begin
+      for (int c = 0; c < CHANNELS && first + c < SET_CASES; c++) begin
         int s;
-        logic [31:0] patch[4];
+        int t;
+        int form;
+        bit near;
+        int at[$];
+        logic [31:0] patch[$];
         s = first + c;
-        patch[0] = set(CF_MATCH_MASK, masks[s / 8]);
-        patch[1] = set(CF_MATCH_MASK, masks[1 - s / 8]);
-        patch[2] = (s / 4) % 2 == 0 ? set_mask_dispatch(s % 4) : nop();
-        patch[3] = (s / 4) % 2 == 0 ? jump(SET_COMMON) : set_mask_dispatch(s % 4);
+        t = s % 16;
+        form = t % 4;
+        near = (t / 4) % 2 == 0;
+        if (s < 16) begin
+          at = '{1, 3, 4, 5};
+          patch = '{set(CF_MATCH_MASK, masks[t / 8]), set(CF_MATCH_MASK, masks[1 - t / 8])};
+        end else begin
+          at = '{0, SET_TWICE + 1, SET_TWICE + 3, SET_TWICE + 4, SET_TWICE + 5, SET_TWICE + 6};
+          patch = '{jump(SET_TWICE), set(CF_MATCH_MASK, twice[t / 8][0]), set(CF_MATCH_MASK, twice[t / 8][1]),
+                    set(CF_MATCH_MASK, twice[t / 8][2])};
+        end
+        patch.push_back(near ? set_mask_dispatch(form) : nop());
+        patch.push_back(near ? jump(SET_COMMON) : set_mask_dispatch(form));
         foreach (patch[i])
-          if (patch[i] != words[i == 0 ? 1 : i + 2])
-            ring.write(imem_addr(c, i == 0 ? 1 : i + 2), patch[i]);
+          if (patch[i] != words[at[i]])
+            ring.write(imem_addr(c, at[i]), patch[i]);
         results.forget(c);
         started[c] = 1'b1;
       end
       start_now(started);
-      for (int c = 0; c < CHANNELS && first + c < 16; c++) begin
+      for (int c = 0; c < CHANNELS && first + c < SET_CASES; c++) begin
         int s;
+        int t;
+        int form;
         int distance;
         bit new_hits;
+        bit either;
         bit ok;
         logic [31:0] want;
+        logic [31:0] stored;
         s = first + c;
-        distance = 1 + (s / 4) % 2;
-        new_hits = s / 8 == 0;
+        t = s % 16;
+        form = t % 4;
+        distance = 1 + (t / 4) % 2;
+        new_hits = t / 8 == 0;
         want = (distance == 2) == new_hits ? 32'hAA : 32'hEE;
+        either = distance == 1 && form == 3;
         results.wait_frames(c, 1, 200, ok);
-        if (!ok || results.frames[c][0].length != 1)
+        if (!ok || results.frames[c][0].length != 1) begin
           fail($sformatf("SET of MATCH_MASK: channel %0d delivered no frame of one word", c));
+          continue;
+        end
+        stored = results.frames[c][0].words[0];
+        if (either)
+          check(stored == 32'hAA || stored == 32'hEE,
+                $sformatf("SET of MATCH_MASK, %s in cycle 1 after it: channel %0d stored %h", forms[form], c, stored));
+        else if (s < 16)
+          check(stored == want, $sformatf("SET of MATCH_MASK, %s in cycle %0d after it, %s mask hits: channel %0d stored %h, expected %h",
+                                          forms[form], distance, new_hits ? "new" : "old", c, stored, want));
         else
-          check(results.frames[c][0].words[0] == want,
-                $sformatf("SET of MATCH_MASK, %s in cycle %0d after it, %s mask hits: channel %0d stored %h, expected %h",
-                          forms[s % 4], distance, new_hits ? "new" : "old", c, results.frames[c][0].words[0], want));
+          check(stored == want, $sformatf("two SETs of MATCH_MASK, %s in cycle %0d after the second, which %s: channel %0d stored %h, expected %h",
+                                          forms[form], distance, new_hits ? "hits" : "miss", c, stored, want));
       end
       wait_all_stopped(0, CHANNELS - 1);
-      if (first + CHANNELS < 16)
+      if (first + CHANNELS < SET_CASES)
         load_broadcast(words);
     end
   endtask

@@ -202,4 +202,11 @@
 
     workload_pin_to_branch(worst);
     $display("FIGURE pin_to_branch_cycles %0d", worst);
+
+    // the worst-case line rate, with res_ready_i at 1 and then stalling,
+    // each from rst_n so that SEQ starts at 0
+    fresh_core();
+    rate_pass(1'b0);
+    fresh_core();
+    rate_pass(1'b1);
   endtask

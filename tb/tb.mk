@@ -14,7 +14,7 @@ TB_CELLS := tb/sg13g2_slgcp_1.sv
 # the design's registers and memories from random values.
 TB_RUNS := test=smoke test=ring test=resets test=resets,verilator+rand+reset+2,verilator+seed+5 \
 	test=sequencer test=latency test=frames test=snapshot test=workload \
-	test=control,limit_us=4000 test=position test=protocols test=rate test=rate,stall=1
+	test=control,limit_us=4000 test=position test=protocols
 
 .PHONY: bench bench-build bench-four-state bench-bad
 
