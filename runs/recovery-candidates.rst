@@ -156,3 +156,15 @@ against 18,578 um2 estimated. Its worst path is the ring node's read into
 top around it, equivalence, scan and the testbench's runs added since
 ``aa96b98``. The set copy also drops the top's copy of the crossing's
 answer, which the recovery must keep (design review A12).
+
+The bounded proof of the match table was run on the set's match table, with
+only its instance and the inputs of its new ports adapted (the property
+unchanged; the entries' clock gates turned into enables, which a separate
+check proved equal to a table with write enables). With ring accesses two
+cycles apart it fails at step 8 after 56 s (design review A17), and the
+same sequence fails in a simulation of the channel; a copy that shows a new
+entry a cycle late is caught at step 4. With the accesses at least 16
+cycles apart, as the crossing's handshake gives, it found no failure
+through step 16 and was stopped by its 45-minute limit in step 17 (a run
+with accesses three cycles apart likewise reached step 16 in 30 minutes).
+So the set's match table is not yet proved to the proof's depth of 33.

@@ -18,7 +18,7 @@ interrupt and ring logic in a strip to the north. The main line is release
 2.0, with four channels and five SRAMs in each partition, sixteen channels
 in all, for eight axes with a motor-side and a load-side encoder each.
 
-![Routed trial layout of the release 2.0 top, run trial-16b](doc/images/enc_top_routed.png)
+![Routed layout of the release 2.0 top in the outline sized from its bands, run outline-16b](doc/images/enc_top_routed.png)
 
 Test command: `make ci`
 
@@ -26,43 +26,61 @@ Status
 ------
 
 Release 2.0 is in development and is **not signed off**. Its RTL is
-release 1.1's with `CHANNELS` = 4, not yet reduced in area. The testbench
-passes at sixteen channels, both levels route in the outline that the locked
-goals allow, and the partition stands at 76.5% of its core against the 66%
-target, the gap that the [area plan](doc/area_plan.rst) is to close in the
-next step. The bring-up, the trial synthesis and the trial layout are
-recorded in [runs/sixteen-channels.rst](runs/sixteen-channels.rst),
-[runs/trial-synthesis-16.rst](runs/trial-synthesis-16.rst) and
-[runs/trial-placement-16.rst](runs/trial-placement-16.rst).
+release 1.1's with `CHANNELS` = 4, not yet reduced in area. The outline is
+now sized from what runs in each band around the partitions
+([runs/outline-16.rst](runs/outline-16.rst)): both levels route with no
+overflow and no router DRC violation, and the partition stands at 73.1% of
+its core against the 66% target. The [area plan](doc/area_plan.rst) ends
+with the recovery set that the next step implements; a copy of the RTL with
+the whole set routed at 65.1% in this outline
+([runs/recovery-candidates.rst](runs/recovery-candidates.rst)). The
+specification carries the rules that the set needs, each reviewed
+([design review](doc/design_review.rst), findings A8 to A17), and the
+testbench holds the checks that the set could break, to be locked before
+the first area change.
 
 Open items of release 2.0:
 
-- Partition utilization 76.5% against 66% (`signoff/pending`). The RTL
-  would route at about 778,000 um2 of cells where 66% of the core leaves
-  623,000 um2. The area plan sets out the recovery, and its review's
-  findings are in the [design review](doc/design_review.rst). After the
-  review, the changes within the specification bring the partition to
-  about 679,000 um2, so about 56,000 um2 are still to be found among
-  candidates that need a routed trial, a specification change or a scan
-  coverage demonstration.
-- No whole sign-off run has been made on release 2.0. On the trial layout
-  the partition passes every check of the sign-off command that was run
-  alone (layout, DRC, LVS, IR drop, timing), and so does the top. Flat
-  timing across both levels and the check of the top's timing views against
-  it read whole sign-off runs and were not run. The hand-off views build
-  (`make handoff`) but have not been checked.
-- The flow reads the partition's worst setup path 44 ps above sign-off,
-  against an aim of 25 ps.
-- Still to be written for the area plan's review: a bounded proof of the
-  match table, the worst-case line-rate run with all sixteen channels on
-  SSI (before any change to the queues, position sender or packer), and the
-  crossing assertion once the partition's response register is dropped.
+- Partition utilization 73.1% against 66% (`signoff/pending`), 771,612 um2
+  of routed cells where 66% of the core leaves 662,208 um2. The recovery set
+  is estimated at 643,630 um2; its trial copy routed at 647,842 um2
+  (65.1%). Its main risk is the clock tree, which moved by up to 6,800 um2
+  between runs of similar logic.
+- The recovery must keep the top's copy of the crossing's answer (finding
+  A12), clear L1's count while stopped (A9, A11), keep the address
+  pins' drivers free of hold cells (A10, now held by the flow and checked),
+  and pass the match table's bounded proof on its new match table with the
+  ring accesses 16 cycles apart (A17). Run on the set's copy with accesses
+  two cycles apart, the proof fails; with the specified spacing it had not
+  finished.
+- No whole sign-off run has been made on release 2.0. On the layout of this
+  outline the sign-off command's slack, clocks, electrical and IR checks
+  pass on the partition and its slack, clocks and electrical checks on the
+  top. DRC, LVS, flat timing and the views' check were not run at this
+  outline.
+- The flow reads the partition's worst setup path 81 ps below sign-off
+  (+0.382 against +0.463 ns), against an aim of 25 ps.
+- Sign-off's own build of the testbench may not reach inside the design,
+  so the checkers of the position rule, the crossing's answer, the channel
+  count, the clock gates in scan shift and shifts in consecutive cycles run
+  only in `make bench`, which CI runs beside the sign-off command.
+- Testbench weaknesses: the position checker reads a sequencer's channel
+  from its instance path and excuses commits of frames that saw
+  `OVERFLOW`; the crossing checker accepts an error answer with data 0
+  until four `ring_clk` cycles after a core reset; an L1 count that leaks
+  an old edge by up to four cycles cannot be seen at the ports; the
+  program-access sweeps assume the ring's latency stays within their
+  windows. Where the specification is silent (a second commit with
+  `pos` merged into a waiting send, old edges at a channel restart, the
+  first access after `ring_rst_n`), the bench accepts each reading.
 - Mutant survivors M1 to M5 as in release 1.0 (design review). M1's held
   start could be shown at a port, but no test meets that cycle. M8, two of
   M9's registers and M10 rest on reasons traced through the RTL, not on
   proofs.
-- The testbench takes the channel count from the RTL package, so a wrong
-  `CHANNELS` would not show in it.
+- Left out of the recovery set: the match entries off the scan chains (T1,
+  which needs a fault simulation) and the line unit that replays the
+  generator's edges (whose program rules would take away long cable delays
+  from the asynchronous program).
 
 Releases
 --------
@@ -84,39 +102,40 @@ that folder. Its figures and known limits are in its README at `a66ba35`.
 Targets and results
 -------------------
 
-Release 2.0 at commit `3084c5b` (run `trial-16b`), unless the row names
-another run. The bench, coverage and mutant figures come from the logic
-checks of the sign-off command at commit `ba99560`
-([runs/sixteen-channels.rst](runs/sixteen-channels.rst)).
-The layout figures come from the routed trial layout (run `trial-16b`,
-[runs/trial-placement-16.rst](runs/trial-placement-16.rst)): timing from
-the sign-off command's slack, clocks and electrical checks run alone on it,
-the rest from the project's own checks. No whole sign-off run has been made. Setup is at the slow corner (1.08 V, 125 C) and hold at
-the fast corner, with 5% OCV.
+Release 2.0 with the RTL not yet reduced in area, in the outline sized from
+its bands (run `outline-16b`, commit `8510008`,
+[runs/outline-16.rst](runs/outline-16.rst)), unless the row names another
+run. Timing, clocks, electrical limits and IR drop come from the sign-off
+command's checks of those names run alone on that layout; the rest from the
+project's own checks on it. The bench figures come from `make bench` at
+the commit whose testbench is to be locked, and coverage and mutants from
+the sign-off command's logic checks on that testbench
+([runs/bench-for-recovery.rst](runs/bench-for-recovery.rst)). No whole sign-off run has been made. Setup is at
+the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV.
 
 | Target | Specification | Partition (`enc_part`) | Top (`enc_top`) |
 |---|---|---|---|
-| Setup at 125 MHz, 0.25 ns uncertainty | slack at least 0 | +0.260 ns (sign-off's slack check; flow +0.304 ns) | +0.730 ns (sign-off's slack check, partitions by their views; flow +0.718 ns) |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.120 ns (sign-off's slack check) | +0.119 ns (sign-off's slack check) |
-| Scan shift at 20 MHz (`shift` mode) | slack at least 0 | setup +0.819 ns | setup +1.380 ns |
-| Clocks and electrical limits | sign-off's clocks and electrical checks | pass; skew 0.093 ns | pass; skew 0.164 ns |
-| Partition utilization | 66% | 76.5% routed (open) | not applicable |
-| Whole outline | within 7 mm2 (goals: top at most 7,000,000 um2, partition at most 1,510,000 um2) | 1,080.48 x 1,391.04 um, 1,502,991 um2 | 4,472.16 x 1,564.92 um, 6,998,573 um2 |
-| Plain channels between partitions | at most 30 um | not applicable | 30.00 um (`make check-channels`) |
-| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.024% (sign-off's ir check, supply at every TopMetal1 pin) | 0.034%; both levels together 0.058% |
-| Hold buffers | under 2% of cell area | 1.07% (`make check-hold`) | 0.75% |
+| Setup at 125 MHz, 0.25 ns uncertainty | slack at least 0 | +0.463 ns (sign-off's slack check; flow +0.382 ns) | +0.241 ns (sign-off's slack check, partitions by their views; flow +0.162 ns) |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.114 ns | +0.140 ns |
+| Scan shift at 20 MHz (`shift` mode) | slack at least 0 | setup +0.770 ns | setup +1.121 ns |
+| Clocks and electrical limits | sign-off's clocks and electrical checks | pass; skew 0.122 ns | pass; skew 0.397 ns |
+| Partition utilization | 66% | 73.1% routed (open); the recovery set's trial copy 65.1% (run `set-16`) | not applicable |
+| Whole outline | within 7 mm2 (goals: top at most 7,000,000 um2, partition at most 1,600,000 um2) | 1,096.80 x 1,425.06 um, 1,563,006 um2 | 4,471.68 x 1,564.92 um, 6,997,821 um2 |
+| Plain channels between partitions | at most 30 um | not applicable | 15.36 um (`make check-channels`) |
+| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.027% (sign-off's ir check, supply at every TopMetal1 pin) | 0.106% (sign-off's ir check, supply at every TopMetal2 pin); both levels together 0.133% |
+| Hold buffers | under 2% of cell area | 1.04% (`make check-hold`) | 0.58% |
 | Pin to first branch instruction | at most 6 cycles | 5 cycles (bench, `latency` run, and 4,096 cases in the `workload` run with all sixteen channels at 16 Mbit/s) | same runs |
-| Line rate, all sixteen channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles (bench, `workload` run) | same run |
+| Line rate, all sixteen channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles (bench, `workload` run); all sixteen on SSI at 226 cycles a frame, 1,024 frames, no overflow, 23 cycles a frame at each packer (`workload` run's rate phases, `res_ready_i` at 1 and stalling) | same runs |
 | Restricted cell list at every netlist | no cell outside the list | pass (`make check-cells`) | pass |
 | Routing | no overflow, no router DRC violation | 0, 0 | 0, 0 |
-| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | clean, the partitions as black boxes |
+| DRC and LVS (kit decks, no waiver) | clean | not run at this outline (clean in run `trial-16b`) | not run at this outline |
 | Equivalence of the routed netlist with the RTL | proved | proved (`make equiv`) | proved |
 | Scan shift through every chain | every bit in place | 8 chains pass (`make check-scan`) | 8 chains through all four partitions pass |
 | Four-state runs | no unknown control output after reset | pass (`make bench-four-state`) | same runs |
-| Coverage of the RTL by the bench (sign-off's coverage check) | 90% of lines and branches | 99.77% lines, 99.04% branches | 99.82% lines, 99.21% branches |
-| Mutants caught (sign-off's mutants check) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (28 and 19 with `--seed 2`) | 28 of 30, 19 of 20 |
-| Early sign-off runs | lock, sdc, constrained, exceptions | pass, SIGNOFF PARTIAL | pass, SIGNOFF PARTIAL |
-| Sign-off verdict | SIGNOFF PASS | no whole run; every layout, logic and timing check run alone passes | no whole run |
+| Match table against its rules | proved | bounded proof to 33 cycles passes (`make proof-match`, 196 s) | not applicable |
+| Coverage of the RTL by the bench (sign-off's coverage check) | 90% of lines and branches | 99.77% lines, 99.52% branches | 99.82% lines, 99.60% branches |
+| Mutants caught (sign-off's mutants check) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 |
+| Sign-off verdict | SIGNOFF PASS | no whole run | no whole run |
 
 Building
 --------
@@ -124,11 +143,12 @@ Building
 | Command | What it does |
 |---|---|
 | `make` | both levels to GDS and their hand-off views in `build/handoff/` (netlist, DEF, SPEF, SDC of each mode, LEF, Liberty per corner, GDS) |
-| `make ci` | the landing checks, in three lanes side by side: the model check; the sign-off command's lock, design, bench, mutant and coverage checks at each level; the flow to the final database of both levels, no router DRC violation or negative slack that `signoff/pending` does not list, equivalence of the last netlists with the RTL, the cell-list and floorplan checks, and the early sign-off runs of both placed levels |
+| `make ci` | the landing checks, in four lanes side by side: the model check; the sign-off command's lock, design, bench, mutant and coverage checks at each level; the flow to the final database of both levels, no router DRC violation or negative slack that `signoff/pending` does not list, equivalence of the last netlists with the RTL, the cell-list and floorplan checks, and the early sign-off runs of both placed levels; the bench with its checkers and bad cases, and the match table's bounded proof with its bad copies |
 | `make place`, `make route`, `make final` | the layout of both levels to placement, routing, or GDS |
 | `make pin-order` | the top's pin order, `flow/enc_top/pin_order.tsv`, from the top's outline and the partition's abstract |
 | `make bench`, `make bench-four-state`, `make bench-bad` | every testbench run in the simulator, the four-state runs, and the bench's bad cases |
 | `make equiv` | both levels' synthesized and latest layout netlists proved equal to the RTL |
+| `make proof-match`, `make proof-match-bad` | the bounded proof of the match table against the specification's rules, and its counterexamples on broken copies |
 | `make check-floorplan` | the floorplan and scan targets of both levels, with the open items of `signoff/pending` |
 | `make checks` | the project's own checks (routed stages, hold cells, channels, TopMetal2 spacing, IR drop of both levels, scan shift, flat timing with the clock arrivals, the top's timing views against flat timing, four-state runs), each seen to fail on its bad input; IR drop, flat timing and the views need whole sign-off runs |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on both levels, `make checks` and `make check-floorplan`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
