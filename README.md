@@ -54,10 +54,10 @@ Open items of release 2.0:
   two cycles apart, the proof fails; with the specified spacing it had not
   finished.
 - No whole sign-off run has been made on release 2.0. On the layout of this
-  outline the sign-off command's slack, clocks, electrical and IR checks
-  pass on the partition and its slack, clocks and electrical checks on the
-  top. DRC, LVS, flat timing and the views' check were not run at this
-  outline.
+  outline the sign-off command's slack, clocks, electrical, IR, DRC and LVS
+  checks pass on the partition, and its slack, clocks, electrical and IR
+  checks on the top. The top's DRC and LVS, flat timing and the views'
+  check were not run at this outline.
 - The flow reads the partition's worst setup path 81 ps below sign-off
   (+0.382 against +0.463 ns), against an aim of 25 ps.
 - Sign-off's own build of the testbench may not reach inside the design,
@@ -105,8 +105,8 @@ Targets and results
 Release 2.0 with the RTL not yet reduced in area, in the outline sized from
 its bands (run `outline-16b`, commit `8510008`,
 [runs/outline-16.rst](runs/outline-16.rst)), unless the row names another
-run. Timing, clocks, electrical limits and IR drop come from the sign-off
-command's checks of those names run alone on that layout; the rest from the
+run. Timing, clocks, electrical limits, IR drop, DRC and LVS come from the
+sign-off command's checks of those names run alone on that layout; the rest from the
 project's own checks on it. The bench figures come from `make bench` at
 the commit whose testbench is to be locked, and coverage and mutants from
 the sign-off command's logic checks on that testbench
@@ -128,7 +128,7 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV.
 | Line rate, all sixteen channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles (bench, `workload` run); all sixteen on SSI at 226 cycles a frame, 1,024 frames, no overflow, 23 cycles a frame at each packer (`workload` run's rate phases, `res_ready_i` at 1 and stalling) | same runs |
 | Restricted cell list at every netlist | no cell outside the list | pass (`make check-cells`) | pass |
 | Routing | no overflow, no router DRC violation | 0, 0 | 0, 0 |
-| DRC and LVS (kit decks, no waiver) | clean | not run at this outline (clean in run `trial-16b`) | not run at this outline |
+| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | not run at this outline (clean in run `trial-16b`) |
 | Equivalence of the routed netlist with the RTL | proved | proved (`make equiv`) | proved |
 | Scan shift through every chain | every bit in place | 8 chains pass (`make check-scan`) | 8 chains through all four partitions pass |
 | Four-state runs | no unknown control output after reset | pass (`make bench-four-state`) | same runs |
