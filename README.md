@@ -55,8 +55,7 @@ Open items of release 2.0:
   finished.
 - No whole sign-off run has been made on release 2.0. On the layout of this
   outline the sign-off command's slack, clocks, electrical, IR, DRC and LVS
-  checks pass on the partition, and its slack, clocks, electrical and IR
-  checks on the top. The top's DRC and LVS, flat timing and the views'
+  checks, each run alone, pass on both levels. Flat timing and the views'
   check were not run at this outline.
 - The flow reads the partition's worst setup path 81 ps below sign-off
   (+0.382 against +0.463 ns), against an aim of 25 ps.
@@ -128,7 +127,7 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV.
 | Line rate, all sixteen channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles (bench, `workload` run); all sixteen on SSI at 226 cycles a frame, 1,024 frames, no overflow, 23 cycles a frame at each packer (`workload` run's rate phases, `res_ready_i` at 1 and stalling) | same runs |
 | Restricted cell list at every netlist | no cell outside the list | pass (`make check-cells`) | pass |
 | Routing | no overflow, no router DRC violation | 0, 0 | 0, 0 |
-| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | not run at this outline (clean in run `trial-16b`) |
+| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | clean, the partitions as black boxes |
 | Equivalence of the routed netlist with the RTL | proved | proved (`make equiv`) | proved |
 | Scan shift through every chain | every bit in place | 8 chains pass (`make check-scan`) | 8 chains through all four partitions pass |
 | Four-state runs | no unknown control output after reset | pass (`make bench-four-state`) | same runs |
