@@ -118,11 +118,28 @@ With nominal wires at every corner the flow had read the routed partition
 +0.35 ns and the top +0.69 ns above sign-off at the slow corner, and set
 routed margins of 0.3 ns and 0.7 ns to cover it. The capacitance scale
 accounts for most of that and the cut resistance for the rest (the
-extraction record in ``runs/``). With each corner modelled, the flow's
-final reading lies within 25 ps of sign-off's on the partition in both
-modes and at the top in ``shift`` mode and on hold. At the top in ``func``
-mode one register read path reads 66 ps worse in the flow than in
-sign-off, because the two extraction engines differ on its long nets.
+extraction record in ``runs/``).
+
+The router's own engine, with each corner's rules, still reads about
+0.07 fF more for each pin of a net than sign-off's OpenRCX, which put the
+partition's worst setup 81 ps below sign-off's at run ``outline-16b`` and
+single register paths from 0.20 ns worse to 0.12 ns better. The stage
+reports after routing (route, eco and final) therefore time the layout on
+sign-off's own extraction: the stage writes a DEF, runs
+``flow/lib/extract.tcl`` on it in OpenROAD, reads each corner's file and
+then the mode's constraints. Every stage also times the inputs of a gate
+that carry one signal one by one, as sign-off's timer does, where the
+router's default had read hold on such paths up to 46 ps worse. On the
+databases of run ``outline-16b`` the final reading then agrees with
+sign-off's within 1 ps on the partition and 3 ps at the top (run record
+The flow's timing brought to sign-off's). The routed repair's own rounds
+still extract with the router's engine, since the repair takes no outside
+parasitics. Output ports read worse in the flow than in sign-off (6 to
+114 ps in the partition, up to 242 ps at the top), because the router
+times the budget's reference register as a capture clock with
+reconvergence credit. The top's ``shift`` setup on the ``enc_data_i``
+bound reads up to 3 ps kinder in the flow, which times both corners in one
+session.
 
 Cell list
 ---------

@@ -17,5 +17,10 @@ set ::clock_tree_built [tree_built $stage]
 read_constraints
 set_dont_use [read_cell_list]
 
+# Sign-off's timer takes no speed-up for gate inputs that switch together. At
+# run outline-16b the router's default read hold on such paths up to 46 ps
+# worse than sign-off in the partition and 53 ps at the top.
+time_inputs_singly
+
 source $flow_dir/$::env(BLOCK)/$stage.tcl
 save_stage $stage

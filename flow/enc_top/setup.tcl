@@ -56,11 +56,12 @@ set setup_margin 0.3
 # The strip's register read mux gathers bits from across the whole strip, and its
 # long wires read far slower routed than estimated, so they get repeaters by length.
 set max_wire_length 400
-# Flat timing across both levels is to keep 0.05 ns of hold, and the flow's
-# fast corner read up to 20 ps above sign-off's on this level.
+# Flat timing across both levels is to keep 0.05 ns of hold, and the router's
+# extraction read the fast corner up to 20 ps above sign-off's on this level.
 set hold_margin 0.07
-# Routed repair reads the slow corner as sign-off extracts it, so its margin is
-# the 0.10 ns aimed at with 0.05 ns in hand.
+# Routed repair extracts with the router's engine, which reads each path within
+# about 0.2 ns of sign-off's either way, so its margin is the 0.10 ns aimed at
+# with 0.05 ns in hand.
 set routed_setup_margin 0.15
 # The repair rounds extract the nets far from a limit quickly, about 2% off.
 set routed_limit_margin 5

@@ -20,11 +20,11 @@ proc routed_repair {} {
   extract_corners
 }
 
-# worst slack of each mode, from a fresh extraction
+# worst slack of each mode, on a fresh extraction of sign-off's
 proc report_modes {stage} {
+  extract_as_signoff
   foreach mode {shift func} {
-    read_constraints $mode
-    extract_corners
+    read_signoff_extraction $mode
     puts [format "timing %s: setup %.3f, hold %.3f" $mode [worst_slack -max] [worst_slack -min]]
     report_checks -path_delay min -group_path_count 5 -format end > [stage_path $stage]_hold_$mode.rpt
   }

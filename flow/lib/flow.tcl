@@ -99,7 +99,8 @@ proc read_wire_rc {} {
   set_extraction_rules_file -flow [corner_rules slow]
 }
 
-# Each loaded corner is extracted with its own rules. The constraints are then
+# Each loaded corner is extracted with the router's engine and its own rules,
+# for the routed repair and the flow's timing views. The constraints are then
 # read again, as sign-off reads them after the parasitics, because the port
 # budgets count from the mean clock arrival that the wires give.
 proc extract_corners {} {
@@ -116,6 +117,35 @@ proc extract_corners {} {
   if {[info exists ::SIGNOFF_MODE]} {
     read_constraints $::SIGNOFF_MODE
   }
+}
+
+# The stage reports after routing time the layout on sign-off's own
+# extraction, which extract.tcl runs in OpenROAD on a DEF of it. The router's
+# engine reads about 0.07 fF more for each pin of a net. On run outline-16b it
+# put the worst setup 81 ps (partition) and 78 ps (top) below sign-off's, and
+# the setup of single register paths from 0.20 ns worse to 0.12 ns better.
+proc extract_as_signoff {} {
+  global build_dir project_root
+  file mkdir $build_dir/rc
+  set def $build_dir/rc/reading.def
+  write_def $def
+  exec env QT_QPA_PLATFORM=offscreen DEF=$def SPEF_NAME=reading \
+    openroad -no_init -exit $project_root/flow/lib/extract.tcl > $build_dir/rc/reading.log 2>@1
+  file delete $def
+}
+
+# the last extraction of sign-off's, then the mode's constraints after it
+proc read_signoff_extraction {mode} {
+  global build_dir timing_corners
+  foreach corner $timing_corners {
+    set spef $build_dir/rc/reading_$corner.spef
+    if {[llength $timing_corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+  read_constraints $mode
 }
 
 # The technology and cell views are the flow platform's, which sign-off reads too;
