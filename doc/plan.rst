@@ -127,7 +127,9 @@ Match table
 
 The table has 16 entries of an enable, a 16-bit value and an 8-bit target,
 and one 16-bit mask, compared with ``RX[15:0]``. The lowest hitting entry
-gives the target.
+gives the target. The entries form a register file: each entry's 25 bits
+are clocked through a clock gate of their own, enabled by a ring write to
+that entry, and load the ring's write data with no hold leg.
 
 The compare does not fit in the branch cycle, so it is done a cycle ahead.
 Each cycle the table registers three results (first-hit target and hit
@@ -318,8 +320,11 @@ The ring node has its ring side on ``ring_clk`` and its core side on
 ``clk``, joined by a handshake with state on both sides. Each channel's
 registers are clocked through ``enc_clock_gate`` (``sg13g2_slgcp_1``),
 enabled while the channel runs, starts or stops and while the ring accesses
-it, and forced on by ``scan_en``. The instruction SRAM clocks, store queues,
-packer and ring node are not gated.
+it, and forced on by ``scan_en``. Banks of registers that one enable loads
+and that hold in every other cycle have clock gates of their own below the
+channel's, forced on by ``scan_en`` in the same way, as each unit's section
+states. The instruction SRAM clocks, store queues, packer and ring node are
+not gated.
 
 Top
 ---

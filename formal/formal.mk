@@ -22,8 +22,9 @@ proof-match-bad:
 	@rm -rf $(FORMAL_BUILD)/bad; mkdir -p $(FORMAL_BUILD)/bad
 	@status=0; for case in $(FORMAL_CASES); do \
 		name=$$(basename $$case .patch); copy=$(FORMAL_BUILD)/bad/$$name; log=$$copy/sby.log; \
-		mkdir -p $$copy/rtl $$copy/formal; \
-		cp rtl/enc_pkg.sv rtl/enc_match.sv $$copy/rtl/; cp formal/match.sby formal/match_check.sv $$copy/formal/; \
+		mkdir -p $$copy/rtl $$copy/tb $$copy/formal; \
+		cp rtl/enc_pkg.sv rtl/enc_match.sv rtl/enc_clock_gate.sv $$copy/rtl/; cp tb/sg13g2_slgcp_1.sv $$copy/tb/; \
+		cp formal/match.sby formal/match_check.sv $$copy/formal/; \
 		if ! patch -s -d $$copy -p1 < $$case > $$copy/patch.log 2>&1; then \
 			echo "$$name: FAIL, the patch does not apply to rtl/enc_match.sv"; status=1; continue; fi; \
 		(cd $$copy && $(FORMAL_RUN) -d work formal/match.sby) > $$log 2>&1; \

@@ -111,10 +111,12 @@ module match_check #(
   // a SET (set_mask) or a ring write (ring_mask) changes at the edge that ends
   // its cycle. rx is RX[15:0], cleared at the edge that ends RXCLR's cycle
   // (clear). rx_shift is the end of a WAIT with RXB = 1, which shifts rx_bit
-  // into RX, and use_arriving is high while such a WAIT is in IR.
+  // into RX, and use_arriving is high while such a WAIT is in IR. scan_en is
+  // 0 as in the functional mode (Clocks, resets and modes).
   enc_match dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write(write),
     .index(index),
     .wdata(wdata),

@@ -3,6 +3,7 @@ module enc_channel
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // starts and time base
   input  logic        start,
@@ -400,6 +401,7 @@ module enc_channel
   enc_match u_match (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write(match_req & reg_write & ~req_error),
     .index(offset[3:0]),
     .wdata(reg_wdata[24:0]),

@@ -3,6 +3,7 @@ module enc_match
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ring access, entry as {EN, TARGET, VALUE}
   input  logic        write,
@@ -39,16 +40,27 @@ module enc_match
   logic                           ahead;
   logic                           next_bit;
 
-  // entries
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable <= '0;
-      value <= '0;
-      dest <= '0;
-    end else if (write) begin
-      enable[index] <= wdata[24];
-      dest[index] <= wdata[23:16];
-      value[index] <= wdata[15:0];
+  // entries, each behind its own clock gate
+  for (genvar i = 0; i < MATCH_ENTRIES; i++) begin : gen_entry
+    logic entry_clk;
+
+    enc_clock_gate u_gate (
+      .clk(clk),
+      .enable(write && index == 4'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable[i] <= 1'b0;
+        dest[i] <= '0;
+        value[i] <= '0;
+      end else begin
+        enable[i] <= wdata[24];
+        dest[i] <= wdata[23:16];
+        value[i] <= wdata[15:0];
+      end
     end
   end
 

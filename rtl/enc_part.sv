@@ -161,6 +161,7 @@ module enc_part
     enc_channel u_channel (
       .clk(channel_clk[c]),
       .rst_n(clk_rst_n),
+      .scan_en(scan_en),
       .start(start[c]),
       .tbase(tbase),
       .enc_data_i(enc_data_i[c]),
