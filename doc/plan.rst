@@ -309,6 +309,12 @@ access from meeting on the SRAM pins in one cycle. The start delay that
 results is given in the interface specification (section Starts and
 triggers).
 
+A ring access drives the program memory's address, data and write enable
+from the ring node's request registers (``core_write``, ``core_addr`` and
+``core_wdata`` of the crossing), which hold from the request until the
+access is done. The four memories of a partition share them, and a channel
+keeps only the flag that its memory is being accessed.
+
 The registers that drive any SRAM pin have no asynchronous reset, so a reset
 asserted during a write cannot move an address or enable inside the macro's
 hold window. SRAM contents survive both resets.

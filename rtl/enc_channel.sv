@@ -193,10 +193,11 @@ module enc_channel
   // program access through the memory pins
   always_ff @(posedge clk) begin
     ring_access <= program_accept;
-    ring_write <= reg_write;
-    ring_addr <= offset;
-    ring_wdata <= reg_wdata;
   end
+
+  assign ring_write = reg_write;
+  assign ring_addr = offset;
+  assign ring_wdata = reg_wdata;
 
   enc_sram_sp256x32 u_imem (
     .clk(clk),

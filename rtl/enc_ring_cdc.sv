@@ -114,6 +114,15 @@ module enc_ring_cdc #(
     end
   end
 
+  // request fields drive memory pins in the partition, so they have no reset
+  always_ff @(posedge clk) begin
+    if (ring_ready && request_seen && !acknowledge && !core_busy) begin
+      core_write <= ring_write;
+      core_addr <= ring_addr;
+      core_wdata <= ring_wdata;
+    end
+  end
+
   // core side
   // The response error resets to 1, so that a response read just after a
   // core reset is never taken for a good one.
@@ -122,9 +131,6 @@ module enc_ring_cdc #(
       acknowledge <= 1'b0;
       core_busy <= 1'b0;
       core_req <= 1'b0;
-      core_write <= 1'b0;
-      core_addr <= '0;
-      core_wdata <= '0;
       response_error <= 1'b1;
       response_data <= '0;
     end else begin
@@ -137,9 +143,6 @@ module enc_ring_cdc #(
       if (ring_ready && request_seen && !acknowledge && !core_busy) begin
         core_req <= 1'b1;
         core_busy <= 1'b1;
-        core_write <= ring_write;
-        core_addr <= ring_addr;
-        core_wdata <= ring_wdata;
       end
 
       if (core_busy && core_done) begin
