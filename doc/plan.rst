@@ -53,6 +53,12 @@ Channel
 A channel (``enc_channel``) contains the sequencer ``enc_seq``, the line unit
 ``enc_line``, the CRC unit ``enc_crc`` and the match table ``enc_match``.
 
+The channel's settings stand in ten clock-gated banks: ``RATE``, ``DELAY``,
+the 16-bit halves of ``CRC_POLY``, ``CRC_INIT`` and ``CRC_XOR``,
+``CRC_WIDTH`` and ``MATCH_MASK``. A bank takes the ring's write data while
+the channel is stopped and the immediate of ``SET`` while it runs.
+``LINECFG`` is a plain register.
+
 Sequencer
 ~~~~~~~~~
 

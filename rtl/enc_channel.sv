@@ -228,44 +228,184 @@ module enc_channel
     end
   end
 
-  // settings, written by the ring while stopped and by SET while running
-  always_ff @(posedge clk or negedge rst_n) begin
+  // settings, written by the ring while stopped and by SET while running, one clock gate a bank
+  logic rate_clk;
+
+  enc_clock_gate u_rate_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_RATE)) | (set_exec & (ir[27:24] == CFG_RATE))),
+    .scan_en(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate <= '0;
+    end else begin
+      rate <= settings_write ? reg_wdata[15:0] : ir[15:0];
+    end
+  end
+
+  logic delay_clk;
+
+  enc_clock_gate u_delay_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_DELAY)) | (set_exec & (ir[27:24] == CFG_DELAY))),
+    .scan_en(scan_en),
+    .gated_clk(delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
       delay <= '0;
-      line_config <= '0;
-      crc_poly <= '0;
-      crc_init_value <= '0;
-      crc_xor <= '0;
+    end else begin
+      delay <= settings_write ? reg_wdata[7:0] : ir[7:0];
+    end
+  end
+
+  logic poly_low_clk;
+
+  enc_clock_gate u_poly_low_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_CRC_POLY)) | (set_exec & (ir[27:24] == CFG_POLY_LOW))),
+    .scan_en(scan_en),
+    .gated_clk(poly_low_clk)
+  );
+
+  always_ff @(posedge poly_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_poly[15:0] <= '0;
+    end else begin
+      crc_poly[15:0] <= settings_write ? reg_wdata[15:0] : ir[15:0];
+    end
+  end
+
+  logic poly_high_clk;
+
+  enc_clock_gate u_poly_high_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_CRC_POLY)) | (set_exec & (ir[27:24] == CFG_POLY_HIGH))),
+    .scan_en(scan_en),
+    .gated_clk(poly_high_clk)
+  );
+
+  always_ff @(posedge poly_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_poly[31:16] <= '0;
+    end else begin
+      crc_poly[31:16] <= settings_write ? reg_wdata[31:16] : ir[15:0];
+    end
+  end
+
+  logic init_low_clk;
+
+  enc_clock_gate u_init_low_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_CRC_INIT)) | (set_exec & (ir[27:24] == CFG_INIT_LOW))),
+    .scan_en(scan_en),
+    .gated_clk(init_low_clk)
+  );
+
+  always_ff @(posedge init_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_init_value[15:0] <= '0;
+    end else begin
+      crc_init_value[15:0] <= settings_write ? reg_wdata[15:0] : ir[15:0];
+    end
+  end
+
+  logic init_high_clk;
+
+  enc_clock_gate u_init_high_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_CRC_INIT)) | (set_exec & (ir[27:24] == CFG_INIT_HIGH))),
+    .scan_en(scan_en),
+    .gated_clk(init_high_clk)
+  );
+
+  always_ff @(posedge init_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_init_value[31:16] <= '0;
+    end else begin
+      crc_init_value[31:16] <= settings_write ? reg_wdata[31:16] : ir[15:0];
+    end
+  end
+
+  logic xor_low_clk;
+
+  enc_clock_gate u_xor_low_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_CRC_XOR)) | (set_exec & (ir[27:24] == CFG_XOR_LOW))),
+    .scan_en(scan_en),
+    .gated_clk(xor_low_clk)
+  );
+
+  always_ff @(posedge xor_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_xor[15:0] <= '0;
+    end else begin
+      crc_xor[15:0] <= settings_write ? reg_wdata[15:0] : ir[15:0];
+    end
+  end
+
+  logic xor_high_clk;
+
+  enc_clock_gate u_xor_high_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_CRC_XOR)) | (set_exec & (ir[27:24] == CFG_XOR_HIGH))),
+    .scan_en(scan_en),
+    .gated_clk(xor_high_clk)
+  );
+
+  always_ff @(posedge xor_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_xor[31:16] <= '0;
+    end else begin
+      crc_xor[31:16] <= settings_write ? reg_wdata[31:16] : ir[15:0];
+    end
+  end
+
+  logic width_clk;
+
+  enc_clock_gate u_width_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_CRC_WIDTH)) | (set_exec & (ir[27:24] == CFG_WIDTH))),
+    .scan_en(scan_en),
+    .gated_clk(width_clk)
+  );
+
+  always_ff @(posedge width_clk or negedge rst_n) begin
+    if (!rst_n) begin
       crc_width <= '0;
+    end else begin
+      crc_width <= settings_write ? reg_wdata[5:0] : ir[5:0];
+    end
+  end
+
+  logic mask_clk;
+
+  enc_clock_gate u_mask_gate (
+    .clk(clk),
+    .enable((settings_write & (offset == REG_MATCH_MASK)) | (set_exec & (ir[27:24] == CFG_MASK))),
+    .scan_en(scan_en),
+    .gated_clk(mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
       match_mask <= '0;
-    end else if (settings_write) begin
-      case (offset)
-        REG_RATE: rate <= reg_wdata[15:0];
-        REG_DELAY: delay <= reg_wdata[7:0];
-        REG_LINECFG: line_config <= reg_wdata[2:0];
-        REG_CRC_POLY: crc_poly <= reg_wdata;
-        REG_CRC_INIT: crc_init_value <= reg_wdata;
-        REG_CRC_XOR: crc_xor <= reg_wdata;
-        REG_CRC_WIDTH: crc_width <= reg_wdata[5:0];
-        REG_MATCH_MASK: match_mask <= reg_wdata[15:0];
-        default: ;
-      endcase
-    end else if (set_exec) begin
-      case (ir[27:24])
-        CFG_RATE: rate <= ir[15:0];
-        CFG_DELAY: delay <= ir[7:0];
-        CFG_LINECFG: line_config <= ir[2:0];
-        CFG_POLY_LOW: crc_poly[15:0] <= ir[15:0];
-        CFG_POLY_HIGH: crc_poly[31:16] <= ir[15:0];
-        CFG_INIT_LOW: crc_init_value[15:0] <= ir[15:0];
-        CFG_INIT_HIGH: crc_init_value[31:16] <= ir[15:0];
-        CFG_XOR_LOW: crc_xor[15:0] <= ir[15:0];
-        CFG_XOR_HIGH: crc_xor[31:16] <= ir[15:0];
-        CFG_WIDTH: crc_width <= ir[5:0];
-        CFG_MASK: match_mask <= ir[15:0];
-        default: ;
-      endcase
+    end else begin
+      match_mask <= settings_write ? reg_wdata[15:0] : ir[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_config <= '0;
+    end else if (settings_write & (offset == REG_LINECFG)) begin
+      line_config <= reg_wdata[2:0];
+    end else if (set_exec & (ir[27:24] == CFG_LINECFG)) begin
+      line_config <= ir[2:0];
     end
   end
 
