@@ -70,6 +70,12 @@ the instruction register IR with no logic in between, because the macro's
 clock-to-output takes most of the cycle (section Budgets). The instruction in
 IR executes.
 
+IR, each of ``R0`` to ``R3`` with its zero and one flags, ``TS``, ``POS``,
+``RX`` and each half of ``TX`` are clocked through a clock gate of their
+own, ten a channel, which the instruction that writes the register enables.
+IR's gate is enabled whenever IR loads, so IR keeps no logic before it.
+``TIMER`` changes in every cycle while it counts and is not gated.
+
 The next fetch address is chosen from four legs:
 
 - the branch target, when a jump or dispatch in IR is taken;

@@ -451,6 +451,7 @@ module enc_channel
   enc_seq u_seq (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .instr(instr),
     .fetch_addr(fetch_addr),
     .load_valid(load_valid),

@@ -3,6 +3,7 @@ module enc_seq
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // instruction memory
   input  logic [31:0]      instr,
@@ -219,9 +220,19 @@ module enc_seq
   // hold select is the only logic between the memory output and ir.
   always_ff @(posedge clk) begin
     last_addr <= fetch_addr;
-    if (!hold) begin
-      ir <= instr;
-    end
+  end
+
+  logic ir_clk;
+
+  enc_clock_gate u_ir_gate (
+    .clk(clk),
+    .enable(~hold),
+    .scan_en(scan_en),
+    .gated_clk(ir_clk)
+  );
+
+  always_ff @(posedge ir_clk) begin
+    ir <= instr;
   end
 
   // fetch state
@@ -254,18 +265,25 @@ module enc_seq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      r <= '0;
-      r_zero <= '1;
-      r_one <= '0;
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (r_write[n]) begin
-          r[n] <= r_value;
-          r_zero[n] <= (r_value == 16'd0);
-          r_one[n] <= (r_value == 16'd1);
-        end
+  for (genvar n = 0; n < 4; n++) begin : gen_r
+    logic r_clk;
+
+    enc_clock_gate u_gate (
+      .clk(clk),
+      .enable(r_write[n]),
+      .scan_en(scan_en),
+      .gated_clk(r_clk)
+    );
+
+    always_ff @(posedge r_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        r[n] <= '0;
+        r_zero[n] <= 1'b1;
+        r_one[n] <= 1'b0;
+      end else begin
+        r[n] <= r_value;
+        r_zero[n] <= (r_value == 16'd0);
+        r_one[n] <= (r_value == 16'd1);
       end
     end
   end
@@ -291,25 +309,60 @@ module enc_seq
   assign crc_update = wait_end & ir[23] & (ir[24] | ir[22]);
   assign crc_bit = ir[24] ? rx_bit : tx[31];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tx_high_clk;
+
+  enc_clock_gate u_tx_high_gate (
+    .clk(clk),
+    .enable((exec_ldi & (field == DEST_TX_HIGH)) | tx_shift),
+    .scan_en(scan_en),
+    .gated_clk(tx_high_clk)
+  );
+
+  logic tx_low_clk;
+
+  enc_clock_gate u_tx_low_gate (
+    .clk(clk),
+    .enable((exec_ldi & ((field == DEST_TX_HIGH) | (field == DEST_TX_LOW))) | tx_shift),
+    .scan_en(scan_en),
+    .gated_clk(tx_low_clk)
+  );
+
+  always_ff @(posedge tx_high_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx <= '0;
-    end else if (exec_ldi & (field == DEST_TX_HIGH)) begin
-      tx <= {imm, 16'd0};
-    end else if (exec_ldi & (field == DEST_TX_LOW)) begin
-      tx[15:0] <= imm;
+      tx[31:16] <= '0;
     end else if (tx_shift) begin
-      tx <= {tx[30:0], 1'b0};
+      tx[31:16] <= tx[30:15];
+    end else begin
+      tx[31:16] <= imm;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tx_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx[15:0] <= '0;
+    end else if (tx_shift) begin
+      tx[15:0] <= {tx[14:0], 1'b0};
+    end else if (field == DEST_TX_LOW) begin
+      tx[15:0] <= imm;
+    end else begin
+      tx[15:0] <= '0;
+    end
+  end
+
+  logic rx_clk;
+
+  enc_clock_gate u_rx_gate (
+    .clk(clk),
+    .enable(do_rxclr | rx_shift),
+    .scan_en(scan_en),
+    .gated_clk(rx_clk)
+  );
+
+  always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx <= '0;
-    end else if (do_rxclr) begin
-      rx <= '0;
-    end else if (rx_shift) begin
-      rx <= {rx[62:0], rx_bit};
+    end else begin
+      rx <= {rx[62:0], rx_bit} & {64{~do_rxclr}};
     end
   end
 
@@ -362,17 +415,37 @@ module enc_seq
 
   assign pos_value = imm[6] ? pos_reversed : (imm[7] ? pos_decoded : pos_kept);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ts_clk;
+
+  enc_clock_gate u_ts_gate (
+    .clk(clk),
+    .enable(do_stamp),
+    .scan_en(scan_en),
+    .gated_clk(ts_clk)
+  );
+
+  logic pos_clk;
+
+  enc_clock_gate u_pos_gate (
+    .clk(clk),
+    .enable(do_pos),
+    .scan_en(scan_en),
+    .gated_clk(pos_clk)
+  );
+
+  always_ff @(posedge ts_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts <= '0;
+    end else begin
+      ts <= tbase;
+    end
+  end
+
+  always_ff @(posedge pos_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pos <= '0;
     end else begin
-      if (do_stamp) begin
-        ts <= tbase;
-      end
-      if (do_pos) begin
-        pos <= pos_value;
-      end
+      pos <= pos_value;
     end
   end
 
