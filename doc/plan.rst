@@ -168,8 +168,9 @@ Frame buffer and store queues
 
 Port A of the 512 x 32 frame buffer writes and port B reads. Channel c owns
 words 128c to 128c+127 as a circular buffer of frames, so the four regions
-fill the macro. Each channel has a four-entry store queue, and the port A
-arbiter serves the queues round robin, one entry a cycle. A store does not
+fill the macro. Each channel has a four-entry store queue, whose entries are
+each clocked through a clock gate enabled by a push into that entry, and the
+port A arbiter serves the queues round robin, one entry a cycle. A store does not
 stall the sequencer.
 
 Port A sustains one word a cycle, which is one store every fourth cycle for
@@ -341,8 +342,7 @@ enabled while the channel runs, starts or stops and while the ring accesses
 it, and forced on by ``scan_en``. Banks of registers that one enable loads
 and that hold in every other cycle have clock gates of their own below the
 channel's, forced on by ``scan_en`` in the same way, as each unit's section
-states. The instruction SRAM clocks, store queues, packer and ring node are
-not gated.
+states. The instruction SRAM clocks, packer and ring node are not gated.
 
 Top
 ---
@@ -372,7 +372,8 @@ Top
        ``irq_o`` from registers
 
 Positions travel on ``pos_*`` within 16 cycles of their commit and do not wait for
-``res_ready_i``, so snapshots stay current while the DMA stalls. A frame
+``res_ready_i``. A position waits in the frame buffer control for its turn,
+held in a register that a clock gate loads at the commit, so snapshots stay current while the DMA stalls. A frame
 interrupt is set only when the frame's last beat is accepted on the top's
 result port, so the data is with the DMA when software sees it.
 

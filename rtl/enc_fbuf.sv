@@ -3,6 +3,7 @@ module enc_fbuf
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // store queue pushes from the channels
   input  logic [CHANNELS-1:0]            push_valid,
@@ -219,8 +220,6 @@ module enc_fbuf
   // queues and frame state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_kind <= '0;
-      entry_data <= '0;
       write_index <= '0;
       read_index <= '0;
       count <= '0;
@@ -249,8 +248,6 @@ module enc_fbuf
         // push, a discarded frame's commit carrying the words it frees
         if (accept[c]) begin
           write_index[c] <= write_index[c] + 1'b1;
-          entry_kind[c][write_index[c]] <= is_store[c] ? ENTRY_STORE : bad[c] ? ENTRY_BAD : ENTRY_GOOD;
-          entry_data[c][write_index[c]] <= is_store[c] ? push_data[c] : {seq[c], push_data[c][7:0], bad[c] ? length[c] + 8'd1 : length[c]};
         end
 
         if (is_store[c]) begin
@@ -319,6 +316,52 @@ module enc_fbuf
     end
   end
 
+  // queue entries and held positions, one clock gate each
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_store
+    logic [1:0]  kind_next;
+    logic [31:0] data_next;
+    logic        pos_clk;
+
+    assign kind_next = is_store[c] ? ENTRY_STORE : bad[c] ? ENTRY_BAD : ENTRY_GOOD;
+    assign data_next = is_store[c] ? push_data[c] : {seq[c], push_data[c][7:0], bad[c] ? length[c] + 8'd1 : length[c]};
+
+    for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+      logic entry_clk;
+
+      enc_clock_gate u_gate (
+        .clk(clk),
+        .enable(accept[c] && write_index[c] == 2'(k)),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_kind[c][k] <= '0;
+          entry_data[c][k] <= '0;
+        end else begin
+          entry_kind[c][k] <= kind_next;
+          entry_data[c][k] <= data_next;
+        end
+      end
+    end
+
+    enc_clock_gate u_pos_gate (
+      .clk(clk),
+      .enable(pos_new[c]),
+      .scan_en(scan_en),
+      .gated_clk(pos_clk)
+    );
+
+    always_ff @(posedge pos_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pos_hold[c] <= '0;
+      end else begin
+        pos_hold[c] <= push_pos[c];
+      end
+    end
+  end
+
   // position sender, lowest channel first
   always_comb begin
     pos_sent = '0;
@@ -337,7 +380,6 @@ module enc_fbuf
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pos_held <= '0;
-      pos_hold <= '0;
       pos_valid_o <= 1'b0;
       pos_chan_o <= '0;
       pos_data_o <= '0;
@@ -351,7 +393,6 @@ module enc_fbuf
       for (int c = 0; c < CHANNELS; c++) begin
         if (pos_new[c]) begin
           pos_held[c] <= 1'b1;
-          pos_hold[c] <= push_pos[c];
         end else if (pos_sent[c]) begin
           pos_held[c] <= 1'b0;
         end

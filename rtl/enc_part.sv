@@ -193,6 +193,7 @@ module enc_part
   enc_fbuf u_fbuf (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .scan_en(scan_en),
     .push_valid(push_valid),
     .push_kind(push_kind),
     .push_data(push_data),
