@@ -336,7 +336,11 @@ Ring node and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring node has its ring side on ``ring_clk`` and its core side on
-``clk``, joined by a handshake with state on both sides. Each channel's
+``clk``, joined by a handshake with state on both sides. In a partition the
+ring side takes a read's answer straight from the node's read register,
+which holds from the core's done until the node's next request, so the
+crossing keeps no copy of it. The top's crossing keeps its copy, because
+the top node's read data changes while the ring side takes it. Each channel's
 registers are clocked through ``enc_clock_gate`` (``sg13g2_slgcp_1``),
 enabled while the channel runs, starts or stops and while the ring accesses
 it, and forced on by ``scan_en``. Banks of registers that one enable loads

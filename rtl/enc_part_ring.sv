@@ -133,7 +133,8 @@ module enc_part_ring
   end
 
   enc_ring_cdc #(
-    .ADDR_BITS(14)
+    .ADDR_BITS(14),
+    .COPY_RESPONSE(1'b0)
   ) u_cdc (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),

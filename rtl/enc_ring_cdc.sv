@@ -1,5 +1,9 @@
 module enc_ring_cdc #(
-  parameter int ADDR_BITS = 13
+  parameter int ADDR_BITS = 13,
+  // 1: the crossing copies the core's read data at its done. 0: the core
+  // side holds its read data from its done until its next request, and the
+  // ring side takes it from there.
+  parameter bit COPY_RESPONSE = 1'b1
 ) (
   // ring side, request fields stable from ring_req until ring_done
   input  logic                 ring_clk,
@@ -132,7 +136,6 @@ module enc_ring_cdc #(
       core_busy <= 1'b0;
       core_req <= 1'b0;
       response_error <= 1'b1;
-      response_data <= '0;
     end else begin
       core_req <= 1'b0;
 
@@ -148,12 +151,26 @@ module enc_ring_cdc #(
       if (core_busy && core_done) begin
         core_busy <= 1'b0;
         response_error <= core_error;
-        response_data <= core_rdata;
         if (ring_ready && request_seen) begin
           acknowledge <= 1'b1;
         end
       end
     end
   end
+
+  // the answer's data
+  generate
+    if (COPY_RESPONSE) begin : g_copy
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          response_data <= '0;
+        end else if (core_busy && core_done) begin
+          response_data <= core_rdata;
+        end
+      end
+    end else begin : g_held
+      assign response_data = core_rdata;
+    end
+  endgenerate
 
 endmodule

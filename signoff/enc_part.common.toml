@@ -86,9 +86,9 @@ reason = "the request fields stay still from the request until its acknowledge, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_cdc.response_data", "u_ring.u_cdc.response_error"]
+from = ["u_ring.core_rdata", "u_ring.u_cdc.response_error"]
 to = ["u_ring.u_cdc.ring_rdata", "u_ring.u_cdc.ring_error"]
-reason = "the response stays still while the acknowledge is high, and ring_clk takes it only on the synchronized acknowledge"
+reason = "the node's read register and the response error stay still from the core's done until the node's next request, which comes only after ring_clk has taken them on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
