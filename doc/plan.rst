@@ -208,6 +208,10 @@ reading. A ring read of the frame buffer also uses port B, and waits one
 cycle when port A writes the same address, because the macro has no
 collision handling.
 
+The first payload word of a beat waits in the low half of the output
+register until its pair arrives, so the packer holds no separate word
+register for it.
+
 The packer keeps one port B read in flight. A read spends a cycle on the
 registered pins, a cycle in the macro and a cycle in the data register, and
 the next read is issued in the cycle after the word has been used, so reads

@@ -74,7 +74,6 @@ module enc_packer
 
   // even word waiting for its pair
   logic                                 low_valid;
-  logic [31:0]                          low_word;
 
   logic                                 port_free;
   logic                                 frame_free;
@@ -234,7 +233,7 @@ module enc_packer
   // res_ready_i off the data enables. Beats are at least three cycles
   // apart, so no throughput is lost.
   assign out_free = !res_valid_o;
-  assign to_low = word_valid && !word_header && !word_last && !low_valid;
+  assign to_low = word_valid && !word_header && !word_last && !low_valid && out_free;
   assign to_beat = word_valid && !to_low && out_free;
 
   always_comb begin
@@ -242,7 +241,7 @@ module enc_packer
       beat_data = {28'd0, global_chan, word};
       beat_last = word[7:0] == 8'd0;
     end else begin
-      beat_data = {low_valid ? word : 32'd0, low_valid ? low_word : word};
+      beat_data = {low_valid ? word : 32'd0, low_valid ? res_data_o[31:0] : word};
       beat_last = word_last;
     end
   end
@@ -252,7 +251,6 @@ module enc_packer
       held <= 1'b0;
       held_word <= '0;
       low_valid <= 1'b0;
-      low_word <= '0;
       res_data_o <= '0;
       res_valid_o <= 1'b0;
       res_last_o <= 1'b0;
@@ -264,7 +262,7 @@ module enc_packer
 
       if (to_low) begin
         low_valid <= 1'b1;
-        low_word <= word;
+        res_data_o[31:0] <= word;
       end else if (to_beat && !word_header) begin
         low_valid <= 1'b0;
       end
