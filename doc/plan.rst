@@ -121,7 +121,10 @@ launched the bit. The loop consists of 1 us of cable delay (125 cycles), the
 output register and the two synchronizer stages, so 125 + 3 = 128 cycles
 must be reachable, which needs an 8-bit delay. The delay line holds one bit
 per cycle of that span (128 registers), so edges already in it still give
-ticks after the generator stops.
+ticks after the generator stops. The line is never emptied. An 8-bit count
+of cycles since the start, held at 0 while the channel is stopped, drops
+the ticks of edges that were made before the start, which reach the tap
+within ``DELAY`` cycles of it.
 
 At 16 Mbit/s a bit lasts 62.5 ns, or 7.8 cycles. The pin-to-branch bound of
 six cycles therefore lets a program act on one bit before the next arrives,

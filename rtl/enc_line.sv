@@ -63,6 +63,7 @@ module enc_line
   logic        launch_edge;
   logic [DELAY_STAGES-1:0] edge_line;
   logic [6:0]  tap;
+  logic [7:0]  since_start;
 
   // received bit, reset to the idle level of the data line
   enc_sync #(
@@ -186,7 +187,7 @@ module enc_line
     if (!rst_n) begin
       edge_line <= '0;
     end else begin
-      edge_line <= {edge_line[DELAY_STAGES-2:0], sample_edge} & {DELAY_STAGES{running}};
+      edge_line <= {edge_line[DELAY_STAGES-2:0], sample_edge};
     end
   end
 
@@ -206,8 +207,22 @@ module enc_line
       tick <= 1'b0;
       launch <= 1'b0;
     end else begin
-      tick <= edge_line[tap];
+      tick <= edge_line[tap] & (since_start > {1'b0, tap});
       launch <= launch_edge;
+    end
+  end
+
+  // Edges made before the start reach the tap within DELAY cycles of it, and
+  // their ticks are dropped. The count stays at 0 while the channel is stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= '0;
+    end else begin
+      if (~running) begin
+        since_start <= '0;
+      end else if (~since_start[7]) begin
+        since_start <= since_start + 8'd1;
+      end
     end
   end
 
