@@ -383,8 +383,10 @@ Top
        ``irq_o`` from registers
 
 Positions travel on ``pos_*`` within 16 cycles of their commit and do not wait for
-``res_ready_i``. A position waits in the frame buffer control for its turn,
-held in a register that a clock gate loads at the commit, so snapshots stay current while the DMA stalls. A frame
+``res_ready_i``. A position is sent from the channel's own ``POS`` when its
+turn comes, one a cycle and lowest channel first, so programs must not run
+``CTL POS`` in the 16 cycles after a ``COMMIT`` that sends one (interface
+specification, section Store queue, frame buffer and frames), so snapshots stay current while the DMA stalls. A frame
 interrupt is set only when the frame's last beat is accepted on the top's
 result port, so the data is with the DMA when software sees it.
 

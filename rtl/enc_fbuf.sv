@@ -346,20 +346,7 @@ module enc_fbuf
       end
     end
 
-    enc_clock_gate u_pos_gate (
-      .clk(clk),
-      .enable(pos_new[c]),
-      .scan_en(scan_en),
-      .gated_clk(pos_clk)
-    );
-
-    always_ff @(posedge pos_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pos_hold[c] <= '0;
-      end else begin
-        pos_hold[c] <= push_pos[c];
-      end
-    end
+    assign pos_hold[c] = push_pos[c];
   end
 
   // position sender, lowest channel first
