@@ -382,12 +382,12 @@ Top
      - keeps a sticky status bit and an enable per channel and drives
        ``irq_o`` from registers
 
-Positions travel on ``pos_*`` within 16 cycles of their commit and do not wait for
-``res_ready_i``. A position is sent from the channel's own ``POS`` when its
-turn comes, one a cycle and lowest channel first, so programs must not run
-``CTL POS`` in the 16 cycles after a ``COMMIT`` that sends one (interface
-specification, section Store queue, frame buffer and frames), so snapshots stay current while the DMA stalls. A frame
-interrupt is set only when the frame's last beat is accepted on the top's
+Positions travel on ``pos_*`` within 16 cycles of their commit and do not
+wait for ``res_ready_i``, so snapshots stay current while the DMA stalls. A
+position is sent from the channel's own ``POS`` when its turn comes, one a
+cycle and lowest channel first, and programs must not run ``CTL POS`` in the
+16 cycles after a ``COMMIT`` that sends one (interface specification, section
+Store queue, frame buffer and frames). A frame interrupt is set only when the frame's last beat is accepted on the top's
 result port, so the data is with the DMA when software sees it.
 
 Each snapshot copy increments a snapshot sequence number. A 48-bit position
