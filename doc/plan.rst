@@ -147,13 +147,15 @@ are clocked through a clock gate of their own, enabled by a ring write to
 that entry, and load the ring's write data with no hold leg.
 
 The compare does not fit in the branch cycle, so it is done a cycle ahead.
-Each cycle the table registers three results (first-hit target and hit
-flag): one for ``RX`` as it stands, and one for ``RX`` shifted by one more
+Each cycle the table registers three results (the number of the first
+hitting entry and a hit flag): one for ``RX`` as it stands, and one for ``RX`` shifted by one more
 bit for each value of that bit. A fourth register records that ``RX`` was
 shifted at the last edge. A dispatch in the cycle after a shift selects the
 one-bit-ahead result by the bit that was shifted in. A receive-and-dispatch
-selects it by the bit arriving now. In the branch cycle only 2:1 selects and
-the target mux remain. Two shifts in consecutive cycles would need a
+selects it by the bit arriving now. In the branch cycle the 2:1 selects and
+a 16-way mux that reads the chosen entry's target remain, so a target that
+a ring write changes after the compare is read new, as the interface
+specification allows (section Match table). Two shifts in consecutive cycles would need a
 two-bit-ahead result, which cannot occur because sample ticks are at least
 six cycles apart.
 

@@ -29,12 +29,13 @@ module enc_match
   logic [MATCH_ENTRIES-1:0]       hits_now;
   logic [MATCH_ENTRIES-1:0]       hits_zero;
   logic [MATCH_ENTRIES-1:0]       hits_one;
-  logic [8:0]                     first_now;
-  logic [8:0]                     first_zero;
-  logic [8:0]                     first_one;
-  logic [8:0]                     result_now;
-  logic [8:0]                     result_zero;
-  logic [8:0]                     result_one;
+  logic [4:0]                     first_now;
+  logic [4:0]                     first_zero;
+  logic [4:0]                     first_one;
+  logic [4:0]                     result_now;
+  logic [4:0]                     result_zero;
+  logic [4:0]                     result_one;
+  logic [4:0]                     chosen;
   logic                           shifted;
   logic                           shifted_bit;
   logic                           ahead;
@@ -77,26 +78,23 @@ module enc_match
     end
   end
 
-  // the lowest hitting entry wins, found by a tree of pairs
-  function automatic logic [8:0] first_hit(
-    input logic [MATCH_ENTRIES-1:0]      hits,
-    input logic [MATCH_ENTRIES-1:0][7:0] targets
-  );
-    logic [MATCH_ENTRIES-1:0][8:0] node;
+  // the lowest hitting entry wins; its number is registered and the target read after
+  function automatic logic [4:0] first_hit(input logic [MATCH_ENTRIES-1:0] hits);
+    logic [MATCH_ENTRIES-1:0][4:0] node;
     for (int i = 0; i < MATCH_ENTRIES; i++) begin
-      node[i] = {hits[i], targets[i]};
+      node[i] = {hits[i], 4'(i)};
     end
     for (int span = 1; span < MATCH_ENTRIES; span = span * 2) begin
       for (int i = 0; i < MATCH_ENTRIES; i = i + 2 * span) begin
-        node[i] = node[i][8] ? node[i] : node[i + span];
+        node[i] = node[i][4] ? node[i] : node[i + span];
       end
     end
     return node[0];
   endfunction
 
-  assign first_now = first_hit(hits_now, dest);
-  assign first_zero = first_hit(hits_zero, dest);
-  assign first_one = first_hit(hits_one, dest);
+  assign first_now = first_hit(hits_now);
+  assign first_zero = first_hit(hits_zero);
+  assign first_one = first_hit(hits_one);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +117,8 @@ module enc_match
   // rx[0] after a shift to keep the compare fan-out off the branch path.
   assign ahead = use_arriving | shifted;
   assign next_bit = use_arriving ? rx_bit : shifted_bit;
-  assign hit = ahead ? (next_bit ? result_one[8] : result_zero[8]) : result_now[8];
-  assign target = ahead ? (next_bit ? result_one[7:0] : result_zero[7:0]) : result_now[7:0];
+  assign chosen = ahead ? (next_bit ? result_one : result_zero) : result_now;
+  assign hit = chosen[4];
+  assign target = dest[chosen[3:0]];
 
 endmodule
