@@ -147,10 +147,23 @@ are clocked through a clock gate of their own, enabled by a ring write to
 that entry, and load the ring's write data with no hold leg.
 
 The compare does not fit in the branch cycle, so it is done a cycle ahead.
-Each cycle the table registers three results (the number of the first
-hitting entry and a hit flag): one for ``RX`` as it stands, and one for ``RX`` shifted by one more
-bit for each value of that bit. A fourth register records that ``RX`` was
-shifted at the last edge. A dispatch in the cycle after a shift selects the
+One compare array looks one bit ahead, and each cycle the table registers
+its two results (the number of the first hitting entry and a hit flag), one
+for each value of the next bit. The result for ``RX`` as it stands is taken
+from them at a shift. A ring write to the table or to ``MATCH_MASK`` marks
+the results stale, and the array then compares ``RX`` as it stands in a
+refresh cycle, which never follows a shift, an ``RXCLR`` or another refresh
+and never comes while a receive wait is in IR. A ``SET`` of ``MATCH_MASK``
+compares with its new value in its own cycle, and a refresh in the cycle
+of a ring write of ``MATCH_MASK`` compares with the written value, since a
+``SET`` that follows can take the place of the refresh that the write asks
+for. The choice between looking
+ahead and refreshing comes from registers only (``rx_wait`` and
+``mask_set``, decoded in the sequencer as IR loads), so it stays off the
+compare path. Dispatches then follow the rules of the interface
+specification for the cycles after table and mask writes (section Match
+table), given that ring accesses reach a channel at least 16 cycles apart.
+A register records that ``RX`` was shifted at the last edge. A dispatch in the cycle after a shift selects the
 one-bit-ahead result by the bit that was shifted in. A receive-and-dispatch
 selects it by the bit arriving now. In the branch cycle the 2:1 selects and
 a 16-way mux that reads the chosen entry's target remain, so a target that

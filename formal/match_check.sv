@@ -1,5 +1,6 @@
 module match_check #(
-  parameter int WINDOW = 2
+  parameter int WINDOW = 2,
+  parameter int WRITTEN = 16
 ) (
   input logic        clk,
 
@@ -14,7 +15,10 @@ module match_check #(
   input logic        shift,
   input logic        received,
   input logic        clear,
-  input logic        arriving
+  input logic        arriving,
+
+  input logic        valid,
+  input logic        running
 );
 
   // A SET of MATCH_MASK shows the old mask in its first cycle and the new one
@@ -39,6 +43,14 @@ module match_check #(
   logic                               hit;
   logic [7:0]                         target;
 
+  logic                               ran;
+  logic                               stopping;
+  logic                               held;
+  logic                               other_instruction;
+  logic                               ring_stop;
+  logic [4:0]                         since_access;
+  logic                               stopped_since;
+
   // reset in the first cycle only
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -55,10 +67,69 @@ module match_check #(
       // an RXCLR and a SET each take an instruction of their own
       assume (!(shift && clear) && !(shift && set_mask) && !(clear && set_mask));
       // Requests meeting on one resource: a SET and a ring write of the same
-      // setting cannot meet. The ring writes MATCH_MASK only while the channel
-      // is stopped, but ring_mask is left free in every cycle, which is
-      // stricter than needed.
+      // setting cannot meet
       assume (!(set_mask && ring_mask));
+
+      // Sequencer (enc_seq): a shift ends a WAIT with RXB = 1 in a valid IR,
+      // and such a WAIT that does not end is kept in IR by its clock gate
+      assume (!shift || (valid && arriving));
+      assume (!held || arriving);
+      // Sequencer: SET and RXCLR are decoded from a valid IR
+      assume (!(set_mask || clear) || (valid && !arriving));
+      // Sequencer: ir_valid loads from fetch_valid, which follows running
+      assume (!valid || (running && ran));
+      // Starts and triggers, and Stop: a stopping channel takes no start,
+      // and a stop is served through the store queue in a later cycle
+      assume (!(stopping && running));
+      // Channel registers: the ring writes MATCH_MASK only while stopped,
+      // and enc_channel takes it from the entries' write data
+      assume (!(ring_mask && running));
+      assume (!ring_mask || mask_value == wdata[15:0]);
+
+      // Register ring, Transactions: requests that the partition performs
+      // reach the channel at least 16 cycles of clk apart. A stop in a cycle
+      // whose IR holds no STOP is a ring write to CTRL, seen a cycle later
+      // (ring_stop). Sequencer timing: a stopped channel's clock may be
+      // gated off right after an access, so the spacing holds in the
+      // channel's own cycles only while it runs from one access to the next.
+      assume (!(write && ring_mask));
+      assume (!(write || ring_mask) || since_access >= 5'd16 || stopped_since);
+      assume (!ring_stop || since_access >= 5'd17 || stopped_since);
+
+      // the ring addresses only the entries below WRITTEN, the others stay
+      // as reset
+      assume (int'(index) < WRITTEN);
+    end
+  end
+
+  assign ring_stop = ran && !running && other_instruction;
+
+  // sequencer state and ring accesses of the cycles before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ran <= 1'b0;
+      stopping <= 1'b0;
+      held <= 1'b0;
+      other_instruction <= 1'b0;
+      since_access <= 5'd31;
+      stopped_since <= 1'b0;
+    end else begin
+      ran <= running;
+      stopping <= ran && !running;
+      held <= valid && arriving && !shift;
+      other_instruction <= !valid || set_mask || clear || arriving;
+      if (write || ring_mask) begin
+        since_access <= 5'd1;
+        stopped_since <= !running;
+      end else if (ring_stop) begin
+        since_access <= 5'd2;
+        stopped_since <= 1'b1;
+      end else begin
+        stopped_since <= stopped_since || !running;
+        if (since_access != 5'd31) begin
+          since_access <= since_access + 5'd1;
+        end
+      end
     end
   end
 
@@ -112,7 +183,10 @@ module match_check #(
   // its cycle. rx is RX[15:0], cleared at the edge that ends RXCLR's cycle
   // (clear). rx_shift is the end of a WAIT with RXB = 1, which shifts rx_bit
   // into RX, and use_arriving is high while such a WAIT is in IR. scan_en is
-  // 0 as in the functional mode (Clocks, resets and modes).
+  // 0 as in the functional mode (Clocks, resets and modes). mask_write and
+  // mask_set mark the ring write and the SET, and set_value is the SET's
+  // IMM. rx_wait is high while a WAIT with RXB = 1 is in a valid IR (valid
+  // is the sequencer's ir_valid).
   enc_match dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -122,9 +196,14 @@ module match_check #(
     .wdata(wdata),
     .rdata(),
     .mask(masks[0]),
+    .mask_write(ring_mask),
+    .mask_set(set_mask),
+    .set_value(mask_value),
     .rx(rx),
     .rx_shift(shift),
     .rx_bit(received),
+    .rx_clear(clear),
+    .rx_wait(valid && arriving),
     .use_arriving(arriving),
     .hit(hit),
     .target(target)

@@ -63,6 +63,9 @@ module enc_channel
   logic             tx_bit;
   logic             rx_shift;
   logic             use_arriving;
+  logic             rx_clear;
+  logic             rx_wait;
+  logic             mask_set;
   logic             crc_init;
   logic             crc_update;
   logic             crc_bit;
@@ -480,6 +483,9 @@ module enc_channel
     .tx_bit(tx_bit),
     .rx_shift(rx_shift),
     .use_arriving(use_arriving),
+    .rx_clear(rx_clear),
+    .rx_wait(rx_wait),
+    .mask_set(mask_set),
     .crc_init(crc_init),
     .crc_update(crc_update),
     .crc_bit(crc_bit),
@@ -549,9 +555,14 @@ module enc_channel
     .wdata(reg_wdata[24:0]),
     .rdata(match_rdata),
     .mask(match_mask),
+    .mask_write(settings_write & (offset == REG_MATCH_MASK)),
+    .mask_set(mask_set),
+    .set_value(ir[15:0]),
     .rx(rx[15:0]),
     .rx_shift(rx_shift),
     .rx_bit(rx_bit),
+    .rx_clear(rx_clear),
+    .rx_wait(rx_wait),
     .use_arriving(use_arriving),
     .hit(match_hit),
     .target(match_target)

@@ -40,6 +40,9 @@ module enc_seq
   output logic             tx_bit,
   output logic             rx_shift,
   output logic             use_arriving,
+  output logic             rx_clear,
+  output logic             rx_wait,
+  output logic             mask_set,
   output logic             crc_init,
   output logic             crc_update,
   output logic             crc_bit,
@@ -208,6 +211,7 @@ module enc_seq
   assign flush = jump | skip_taken;
   assign use_match = match_hit & ((opcode == OP_DISP) | ((opcode == OP_WAIT) & (wait_branch == WBR_DISPATCH)));
   assign use_arriving = (opcode == OP_WAIT) & ir[24];
+  assign rx_clear = do_rxclr;
 
   // next fetch address, with the jump select last before the pins
   assign next_addr = hold ? last_addr : (last_addr + 8'd1);
@@ -251,6 +255,19 @@ module enc_seq
       if (fetch_valid & ~hold & ~flush & ~stop_any) begin
         pc <= last_addr;
       end
+    end
+  end
+
+  // A receive wait and a SET of MATCH_MASK in ir, decoded as ir loads. The
+  // match table's compare select takes them from these flops, because a
+  // decode of ir costs it about 1.4 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_wait <= 1'b0;
+      mask_set <= 1'b0;
+    end else begin
+      rx_wait <= ~stop_any & (hold ? rx_wait : (fetch_valid & ~flush & (instr[31:28] == OP_WAIT) & instr[24]));
+      mask_set <= ~stop_any & ~hold & fetch_valid & ~flush & (instr[31:28] == OP_SET) & (instr[27:24] == CFG_MASK);
     end
   end
 
