@@ -368,7 +368,9 @@ enabled while the channel runs, starts or stops and while the ring accesses
 it, and forced on by ``scan_en``. Banks of registers that one enable loads
 and that hold in every other cycle have clock gates of their own below the
 channel's, forced on by ``scan_en`` in the same way, as each unit's section
-states. The instruction SRAM clocks, packer and ring node are not gated.
+states. The instruction SRAM clocks are not gated. In the packer the
+held word and the output beat, and in the ring node the pending request's
+address and data, have gates of their own.
 
 Top
 ---

@@ -3,6 +3,7 @@ module enc_packer
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [1:0]                 part_id,
 
   // committed frames
@@ -249,31 +250,56 @@ module enc_packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
-      held_word <= '0;
       low_valid <= 1'b0;
-      res_data_o <= '0;
       res_valid_o <= 1'b0;
       res_last_o <= 1'b0;
     end else begin
       held <= word_valid && !to_low && !to_beat;
-      if (word_arrives) begin
-        held_word <= read_data;
-      end
 
       if (to_low) begin
         low_valid <= 1'b1;
-        res_data_o[31:0] <= word;
       end else if (to_beat && !word_header) begin
         low_valid <= 1'b0;
       end
 
       if (to_beat) begin
         res_valid_o <= 1'b1;
-        res_data_o <= beat_data;
         res_last_o <= beat_last;
       end else if (res_ready_i) begin
         res_valid_o <= 1'b0;
       end
+    end
+  end
+
+  logic held_clk;
+
+  enc_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(word_arrives),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= read_data;
+  end
+
+  logic beat_clk;
+
+  enc_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(to_beat | to_low),
+    .scan_en(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data_o <= '0;
+    end else if (to_low) begin
+      res_data_o[31:0] <= word;
+    end else begin
+      res_data_o <= beat_data;
     end
   end
 

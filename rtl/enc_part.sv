@@ -230,6 +230,7 @@ module enc_part
   enc_packer u_packer (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .scan_en(scan_en),
     .part_id(part_id),
     .frame_ready(frame_ready),
     .release_valid(release_valid),
@@ -251,6 +252,7 @@ module enc_part
 
   // ring node
   enc_part_ring u_ring (
+    .scan_en(scan_en),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_sync_rst_n),
     .clk(clk),

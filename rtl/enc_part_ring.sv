@@ -1,6 +1,7 @@
 module enc_part_ring
   import enc_pkg::*;
 (
+  input  logic                       scan_en,
   // synchronized resets of both domains
   input  logic                       ring_clk,
   input  logic                       ring_rst_n,
@@ -83,8 +84,6 @@ module enc_part_ring
       answered <= 1'b0;
       pending_broadcast <= 1'b0;
       pending_write <= 1'b0;
-      pending_addr <= '0;
-      pending_data <= '0;
     end else begin
       ring_out_valid <= 1'b0;
 
@@ -97,8 +96,6 @@ module enc_part_ring
         busy <= 1'b1;
         pending_broadcast <= broadcast;
         pending_write <= ring_in_kind == KIND_WRITE;
-        pending_addr <= ring_in_addr;
-        pending_data <= ring_in_data;
       end else if (ring_in_valid) begin
         ring_out_valid <= 1'b1;
         ring_out_kind <= ring_in_kind;
@@ -130,6 +127,20 @@ module enc_part_ring
         answered <= 1'b1;
       end
     end
+  end
+
+  logic pending_clk;
+
+  enc_clock_gate u_pending_gate (
+    .clk(ring_clk),
+    .enable(take && !busy),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_addr <= ring_in_addr;
+    pending_data <= ring_in_data;
   end
 
   enc_ring_cdc #(
