@@ -908,6 +908,116 @@ for it, and its clock tree moved by up to 6,800 um2 between runs, which is
 the margin's main risk. The shares of the units are no longer tracked, as
 the set is decided.
 
+Measured in the RTL
+~~~~~~~~~~~~~~~~~~~
+
+The set was put into the RTL one change a commit, in the order of the first
+table. Each commit was synthesized flat with the flow's script, library,
+cell list and constraints (one seed, so a change's figure carries the seed
+spread of up to 0.7% of the partition), and passed the twelve runs of the
+testbench with its bad cases, equivalence of both synthesized levels and
+the match table's proof (run record Area recovery in the RTL). The
+estimates are the synthesized savings of the trial copies (M2's is the mean
+of three seeds of the planned set with and without it). M3 as committed
+holds a select that compares a refresh in the cycle of a ring write of
+``MATCH_MASK`` with the written value (187 um2 of its figure), which the
+match table's proof asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Estimate, synthesized (um2)
+     - Measured, synthesized (um2)
+     - Registers, planned
+     - Registers, measured
+   * - M1
+     - ``3411218``
+     - 32,495
+     - 32,905
+     - 0
+     - 0
+   * - C1
+     - ``6733b05``
+     - 7,960
+     - 8,105
+     - -164
+     - -164
+   * - C2
+     - ``30c288d``
+     - 8,228
+     - 8,482
+     - 0
+     - 0
+   * - S1
+     - ``d3b5236``
+     - 14,480
+     - 13,630
+     - 0
+     - 0
+   * - F1
+     - ``4db481c``
+     - 13,658
+     - 14,117
+     - 0
+     - 0
+   * - R1
+     - ``781fd5c``
+     - 3,470
+     - 3,162
+     - -32
+     - -32
+   * - P1
+     - ``0d6f010``
+     - 2,236
+     - 2,844
+     - -32
+     - -32
+   * - L1
+     - ``7523830``
+     - 2,034
+     - 1,865
+     - +36
+     - +32
+   * - F2
+     - ``72e5b69``
+     - 9,190
+     - 9,089
+     - -192
+     - -192
+   * - M2
+     - ``9c45170``
+     - 10,935
+     - 11,245
+     - -48
+     - -48
+   * - M3
+     - ``72670e0``
+     - 19,530
+     - 18,725
+     - +44
+     - +44
+   * - G1
+     - ``3fe6998``
+     - 1,547
+     - 1,757
+     - 0
+     - 0
+   * - whole set
+     - 
+     - 125,763
+     - 125,927
+     - -388
+     - -392
+
+L1's count held at 0 while stopped needs no start flag, so it has 32
+registers where the plan counted 36. The synthesized partition went from
+636,022 to 510,095 um2 of cells and from 6,256 to 5,864 registers. Routed
+in the outline of run ``outline-16b`` (run ``recovery-16``), it has
+643,849 um2 of cells against the estimate of 643,630 um2, a core at 64.8%
+with 18,359 um2 (2.8% of the budget) in hand.
+
 Further candidates
 ~~~~~~~~~~~~~~~~~~
 
