@@ -759,8 +759,9 @@ the earlier ones.
      - The copies applied R1 in every ``enc_ring_cdc``, the top's too,
        whose ``core_rdata`` is loaded in every cycle, so the torn
        ``TRIG_TS`` read of A2 returns.
-     - The area plan keeps the top's copy of the answer behind a parameter
-       of ``enc_ring_cdc``; the recovery must add it.
+     - The top's crossing keeps its copy of the answer behind
+       ``COPY_RESPONSE`` of ``enc_ring_cdc`` (R1 as committed); only the
+       partition's crossing takes the node's read register.
      - The bench's assertion that the ring side takes the answer that the
        core side gave at the acknowledge, bound to every instance.
    * - A13
@@ -835,3 +836,56 @@ set's copy of the match table, found one more fault:
        assumption and the property unchanged.
      - ``make proof-match`` on the recovery's match table, with its ports
        adapted.
+
+The proof on the recovery's match table in the RTL, and the first whole
+sign-off run of release 2.0, found three more:
+
+.. list-table:: Findings from the recovery in the RTL and the first full pass
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - A18
+     - serious
+     - A17's spacing holds in cycles of ``clk``, but a stopped channel's
+       clock may stop right after an access, so the channel can see two
+       accesses in consecutive cycles of its own clock. The ring writes
+       entry 11 to a stopped channel, then ``MATCH_MASK`` as a start
+       arrives; the pending refresh runs on the old mask, the first
+       instruction's ``SET`` of ``MATCH_MASK`` takes the place of the
+       refresh that the mask write asked for, and a ``DISP`` right after
+       it hits entry 11 where the written mask makes it miss (proof step
+       5). The partition's gate stays open four cycles after an access, so
+       the case needs a gate timing that the specification does not give.
+     - A refresh in the cycle of a ring write of ``MATCH_MASK`` compares
+       with the written value (M3 as committed, 187 um2).
+     - ``make proof-match`` (two tasks, accesses to a stopped channel in
+       any later cycle), its bad copies, and the bench.
+   * - A19
+     - minor
+     - The gate-level runs of the bench with a random start fail the
+       burst case of the frames run at seed 3: channel 0's eighth frame
+       leaves 4 cycles after the case compares, 600 cycles after the
+       trigger, while ``res_ready_i`` is ready in 70% of cycles. The RTL
+       and every netlist, before the recovery too, fail the same way.
+     - None in the design: the specification promises no loss under the
+       burst limit, and no delivery time while the DMA stalls. The bench
+       is locked for release 2.0, so the run stays a listed miss.
+     - Sign-off's gate-level runs, ``signoff/pending``.
+   * - A20
+     - minor
+     - The scan shift case of the resets run fails on every routed
+       netlist: with the chains stitched, ``ring_out_valid`` carries chain
+       data while ``scan_en`` is high, and the ring master reports
+       responses that it did not ask for. After both resets the ring and
+       the channels work.
+     - The interface specification now says that outputs carry chain data
+       in ``shift`` and are valid after both resets (section Clocks,
+       resets and modes). The bench is locked for release 2.0, so the run
+       stays a listed miss.
+     - Sign-off's gate-level runs on the routed netlist,
+       ``signoff/pending``.
