@@ -5,7 +5,7 @@ PART_RUN ?= $(BUILD)/signoff/enc_part
 TOP_RUN ?= $(BUILD)/signoff/enc_top
 PART_LEF := $(PART)/abstract/enc_part.lef
 CHECK_CASES := tests/cases/checks
-FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+FLAT_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 
 .PHONY: checks checks-bad check-routed check-hold check-channels check-tm2 check-ir check-scan check-flat-timing \
 	check-views
@@ -41,7 +41,9 @@ check-scan:
 	python3 scripts/checks/check_scan_shift.py --simulator "$(SIMULATE_FOUR_STATE)" \
 		--part $(PART) --top $(TOP) --work $(CHECKS_BUILD)/scan
 
-# one session for each mode and corner, since a session holds one corner's libraries
+# One session for each mode and corner, since a session holds one corner's
+# libraries. The typical runs measure clock slew, and their slack is printed
+# without a verdict.
 check-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@printf '%s\n' $(FLAT_RUNS) | xargs -P 3 -I{} sh -c 'mode=$${1%%:*}; corner=$${1##*:}; \
@@ -52,8 +54,9 @@ check-flat-timing:
 	@status=0; for run in $(FLAT_RUNS); do \
 		log=$(CHECKS_BUILD)/flat/$$(echo $$run | tr : .).log; \
 		grep -E "^clock " $$log || true; \
-		if ! grep -E "^(pass|FAIL) flat" $$log; then echo "FAIL flat $$run: no result, see $$log"; status=1; fi; \
-		if grep -q "^FAIL flat" $$log; then status=1; fi; \
+		if ! grep -E "^(pass|FAIL|note) flat" $$log; then echo "FAIL flat $$run: no result, see $$log"; status=1; fi; \
+		if ! grep -E "^(pass|FAIL) clock slew" $$log; then echo "FAIL clock slew $$run: no result, see $$log"; status=1; fi; \
+		if grep -q "^FAIL" $$log; then status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; exit $$status
 
@@ -100,6 +103,9 @@ checks-bad:
 	check flat sh -c 'FLAT_TOP=$(CHECK_CASES)/flat_slow/enc_top FLAT_PART=$(CHECK_CASES)/flat_slow/enc_part \
 		FLAT_SDC=$(CHECK_CASES)/flat_slow/enc_top.sdc FLAT_PARTITIONS=1 FLAT_MODE=func FLAT_CORNER=slow \
 		sta -no_init -exit scripts/checks/flat_timing.tcl'; \
+	check clock-slew sh -c 'FLAT_TOP=$(CHECK_CASES)/flat_clock_slew/enc_top FLAT_PART=$(CHECK_CASES)/flat_clock_slew/enc_part \
+		FLAT_SDC=$(CHECK_CASES)/flat_clock_slew/enc_top.sdc FLAT_PARTITIONS=1 FLAT_MODE=func FLAT_CORNER=slow \
+		sta -no_init -exit scripts/checks/flat_timing.tcl | grep "^FAIL clock slew" && exit 1; exit 0'; \
 	mkdir -p $(CHECKS_BUILD)/views_bad; \
 	check views sh -c 'tclsh $(CHECK_CASES)/view_shift_arc.tcl $(VIEW_HANDOFF)/enc_top/enc_top_slow.lib \
 		$(CHECKS_BUILD)/views_bad/enc_top_slow.lib ring_out_valid 0.05 > /dev/null || exit 0; \

@@ -1,5 +1,5 @@
 # usage: sta -no_init -exit flat_timing.tcl, with FLAT_TOP, FLAT_PART (whole sign-off runs' folders),
-# FLAT_CORNER (slow or fast), FLAT_MODE (func or shift), FLAT_PARTITIONS and FLAT_SDC in the environment
+# FLAT_CORNER (slow, typ or fast), FLAT_MODE (func or shift), FLAT_PARTITIONS and FLAT_SDC in the environment
 set top_run $::env(FLAT_TOP)
 set part_run $::env(FLAT_PART)
 set corner $::env(FLAT_CORNER)
@@ -7,8 +7,8 @@ set mode $::env(FLAT_MODE)
 set partitions $::env(FLAT_PARTITIONS)
 set label "$mode $corner"
 
-proc fail {text} {
-  puts "FAIL flat $::label: $text"
+proc fail {text {check flat}} {
+  puts "FAIL $check $::label: $text"
   exit 1
 }
 
@@ -33,6 +33,9 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 if {$corner eq "slow"} {
   set cells sg13g2_stdcell_slow_1p08V_125C
   set macros slow_1p08V_125C
+} elseif {$corner eq "typ"} {
+  set cells sg13g2_stdcell_typ_1p20V_25C
+  set macros typ_1p20V_25C
 } elseif {$corner eq "fast"} {
   set cells sg13g2_stdcell_fast_1p32V_m40C
   set macros fast_1p32V_m55C
@@ -129,11 +132,87 @@ foreach {check limit} {setup max hold min} {
     continue
   }
   set slack_ns [expr {$slack * 1e9}]
-  set verdict [expr {$slack_ns >= 0 ? "pass" : "FAIL"}]
-  if {$slack_ns < 0} {
-    set status 1
+  if {$corner eq "typ"} {
+    puts [format "note flat %s %s: worst slack %.3f ns, not judged at the typical corner" $check $label $slack_ns]
+  } else {
+    set verdict [expr {$slack_ns >= 0 ? "pass" : "FAIL"}]
+    if {$slack_ns < 0} {
+      set status 1
+    }
+    puts [format "%s flat %s %s: worst slack %.3f ns" $verdict $check $label $slack_ns]
   }
-  puts [format "%s flat %s %s: worst slack %.3f ns" $verdict $check $label $slack_ns]
   report_checks -path_delay $limit -group_path_count 5 -format full_clock_expanded -digits 3
+}
+
+# Clock-path slew at every leaf pin of both trees, against the max_transition
+# that the timer takes from Liberty for the pin. Sign-off times each level
+# alone, so it never sees the slew that the top's tree gives a partition.
+set clock_pins [dict create]
+set measured [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin] || [get_property $pin is_hierarchical]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  foreach clock [get_property $pin clocks] {
+    dict lappend clock_pins [get_name $clock] $name
+  }
+  dict set measured $name {}
+}
+foreach clock [all_clocks] {
+  if {![dict exists $clock_pins [get_name $clock]]} {
+    fail "no clock pin on [get_name $clock]" "clock slew"
+  }
+}
+
+# slew, limit and slack of every pin that has a limit, one line each
+with_output_to_variable slew_report {report_check_types -max_slew -max_count 100000000 -digits 5 -no_line_splits}
+# scan rather than regexp, which read the line for every pin ten times slower
+foreach line [split $slew_report \n] {
+  if {[scan $line {%s %f %f %f (%[A-Z])%n} name limit slew slack verdict length] == 6
+      && $length == [string length $line] && $verdict in {MET VIOLATED}} {
+    if {[dict exists $measured $name]} {
+      dict set measured $name [list $slew $limit $slack]
+    }
+  } elseif {![regexp {^(max slew|Pin +Limit +Slew +Slack|-+|)$} $line]} {
+    fail "unparsed line in the slew report: $line" "clock slew"
+  }
+}
+dict for {name figures} $measured {
+  if {$figures eq ""} {
+    fail "no max_transition at clock pin $name" "clock slew"
+  }
+}
+
+foreach clock [lsort [dict keys $clock_pins]] {
+  set worst {}
+  set closest {}
+  foreach name [dict get $clock_pins $clock] {
+    lassign [dict get $measured $name] slew limit slack
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew $name]
+    }
+    if {$closest eq "" || $slack < [lindex $closest 0]} {
+      set closest [list $slack $limit $name]
+    }
+  }
+  puts [format "clock slew %s %s: worst %.3f ns at %s, %d pins, least margin %.3f ns to the %.3f ns max_transition at %s" \
+    $label $clock {*}$worst [llength [dict get $clock_pins $clock]] {*}$closest]
+}
+
+set over {}
+dict for {name figures} $measured {
+  if {[lindex $figures 2] < 0} {
+    lappend over [list [lindex $figures 2] $name {*}[lrange $figures 0 1]]
+  }
+}
+
+if {[llength $over] > 0} {
+  set status 1
+  lassign [lindex [lsort -real -index 0 $over] 0] slack name slew limit
+  puts [format "FAIL clock slew %s: %d of %d clock pins over their max_transition, worst %s at %.3f ns against %.3f ns" \
+    $label [llength $over] [dict size $measured] $name $slew $limit]
+} else {
+  puts "pass clock slew $label: [dict size $measured] clock pins within their max_transition"
 }
 exit $status

@@ -1,0 +1,2 @@
+create_clock -name clk -period 8.0 [get_ports clk]
+set_propagated_clock [get_clocks clk]
