@@ -626,6 +626,17 @@ its output on the east edge, 1.26 um apart, just below the frame buffer's
 keep-out, so that a hop between neighbouring partitions is a straight wire
 across the channel. The partition routes on Metal1 to Metal5 and TopMetal1.
 
+The recovered partition places at 63% of its core and routes at 64.8%
+(run ``recovery-16``). The placement density is kept at 0.70: the cells
+then spread over most of the area between the columns and leave the empty
+rows along the south edge and beside the frame buffer to the port buffers
+and the tree, and global routing ends with no overflow (858 gcell edges
+above the adjusted capacity, each with free tracks). The keep-outs stay at
+20 um beside the columns and 10 um above and below each memory, which holds
+the SRAMs' pin escapes and their hold buffers, and the supply grid stays as
+it was sized for the outline, since the drop at this density is far below
+its budget (section Power grid).
+
 Top outline
 ~~~~~~~~~~~
 
