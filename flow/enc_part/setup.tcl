@@ -10,6 +10,8 @@ set core_margin_x 5.28
 set core_margin_y 7.56
 
 # macros
+# The keep-outs hold the SRAMs' pin escapes and the hold buffers on their
+# inputs; the recovered partition (64.8% routed) needs no more.
 set macro_halo_x 20.0
 set macro_halo_y 10.0
 set imem_gap 10.0
@@ -40,6 +42,9 @@ set pin_layer_vertical Metal2
 
 # placement
 set target_utilization 66.0
+# The recovered partition places at 63% of the core, so at 0.70 the cells
+# spread over the area between the columns and leave the rows along the south
+# edge and beside the frame buffer to port buffers and the tree.
 set place_density 0.70
 # A tie cell drives at most eight pins, the cells' fanout limit.
 set tie_loads 8
