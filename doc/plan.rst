@@ -501,6 +501,15 @@ takes 196 us to load at 20 MHz (estimate). Chain 7 is about 5 x 160 = 800
 flops. Registers that the partition gives up in area recovery shorten the
 chains in proportion.
 
+RTL freeze
+----------
+
+The RTL of release 2.0 is frozen at commit ``3fe6998``, the last change of
+the area plan's recovery set. The first whole sign-off run found no miss
+that needs an RTL change (run record First full pass of release 2.0).
+Any later change of the RTL names its reason, a report, a review finding
+or a failing test, in its commit.
+
 Sizing
 ------
 

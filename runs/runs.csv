@@ -125,3 +125,17 @@ outline-16,enc_top,final,6453f8e,18051,,2885,309072,73.3,0.583,0.000,0.133,0,0,,
 outline-16b,enc_part,final,8510008,,,6256,771612,73.1,0.382,0.000,0.115,0,0,,outline-16.rst
 outline-16b,enc_top,final,8510008,,,2885,311590,,0.162,0.000,0.136,0,0,,outline-16.rst
 set-16,enc_part,final,8510008,,,5864,647842,65.1,0.233,0.000,0.110,0,0,,recovery-candidates.rst
+recovery-16,enc_part,final,3fe6998,34394,,5864,643849,64.8,0.266,0.000,0.108,0,0,,first-pass-2.0.rst
+recovery-16,enc_top,final,3fe6998,18025,,2885,308842,,0.294,0.000,0.131,0,0,,first-pass-2.0.rst
+recovery-M1,enc_part,synthesis,3411218,37210,,6256,603117,,,,,,,,recovery-rtl.rst
+recovery-C1,enc_part,synthesis,6733b05,37091,,6092,595012,,,,,,,,recovery-rtl.rst
+recovery-C2,enc_part,synthesis,30c288d,35855,,6092,586530,,,,,,,,recovery-rtl.rst
+recovery-S1,enc_part,synthesis,d3b5236,34096,,6092,572900,,,,,,,,recovery-rtl.rst
+recovery-F1,enc_part,synthesis,4db481c,32288,,6092,558783,,,,,,,,recovery-rtl.rst
+recovery-R1,enc_part,synthesis,781fd5c,32140,,6060,555621,,,,,,,,recovery-rtl.rst
+recovery-P1,enc_part,synthesis,0d6f010,32007,,6028,552777,,,,,,,,recovery-rtl.rst
+recovery-L1,enc_part,synthesis,7523830,31685,,6060,550912,,,,,,,,recovery-rtl.rst
+recovery-F2,enc_part,synthesis,72e5b69,31449,,5868,541823,,,,,,,,recovery-rtl.rst
+recovery-M2,enc_part,synthesis,9c45170,30626,,5820,530577,,,,,,,,recovery-rtl.rst
+recovery-M3,enc_part,synthesis,72670e0,29041,,5864,511852,,,,,,,,recovery-rtl.rst
+recovery-G1,enc_part,synthesis,3fe6998,28801,,5864,510095,,,,,,,,recovery-rtl.rst
