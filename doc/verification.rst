@@ -188,9 +188,12 @@ Test plan
    * - Hit and target of the match table in every cycle that can dispatch,
        with ring writes, ``SET`` of ``MATCH_MASK``, shifts and ``RXCLR`` in
        any order that the specification allows
-     - bounded proof of ``enc_match``, 33 cycles from reset
-       (``make proof-match``); ``make proof-match-bad`` must find a
-       counterexample on each broken copy in ``tests/cases/formal``
+     - bounded proof of ``enc_match`` in two tasks, all 16 entries to
+       step 11 and entries 0 and 1 to step 39, with ring accesses 16
+       cycles of ``clk`` apart while the channel runs and in any later
+       cycle once it is stopped (``make proof-match``);
+       ``make proof-match-bad`` must find a counterexample on each broken
+       copy in ``tests/cases/formal``
      - the match rule with the windows after ``RXCLR``, a ring write and a
        ``SET`` of ``MATCH_MASK`` (interface specification, section Match
        table)
