@@ -209,3 +209,19 @@ them elsewhere than the partition of run ``outline-16b``, from whose
 abstract the top's pin order was made. ``make pin-order`` made it again
 from the new abstract (commit ``01a43d5``), and the top was laid out again
 (run ``recovery-16b``) with the partition unchanged.
+
+The top laid out again (run ``recovery-16b``) passes the encoder pin item
+and every other floorplan item. Its sign-off run went side by side with the
+first one and lost its DRC decks to the memory limit in the same way; its
+other checks give setup +0.406 ns, hold +0.012 ns, ``shift`` setup
++0.801 ns, clock skew 0.547 ns and port skew 0.453 ns (clocks pass), IR drop
+0.070%, hold cells 0.65%, equivalence proved, and the same gatesim, lvs,
+levels and record items. Its tree came out with more skew than the first,
+and flat timing with the partitions of run ``recovery-16`` reads setup
++0.065 ns, so the encoder bound passes here, and hold -0.007 ns at the fast
+corner on reset removal into the partitions' ring nodes (``clk`` spread
+0.618 ns at the slow corner). IR drop of both levels together is 0.067% on
+VDD and 0.086% on VSS, every clock pin is within its slew limit, and the
+views differ from flat timing at ``ring_in`` setup by -0.209 ns (slow) and
+-0.073 ns (fast). These stand in ``signoff/pending``. Scan shift through the
+top's chains was run on ``recovery-16`` only.

@@ -139,3 +139,4 @@ recovery-F2,enc_part,synthesis,72e5b69,31449,,5868,541823,,,,,,,,recovery-rtl.rs
 recovery-M2,enc_part,synthesis,9c45170,30626,,5820,530577,,,,,,,,recovery-rtl.rst
 recovery-M3,enc_part,synthesis,72670e0,29041,,5864,511852,,,,,,,,recovery-rtl.rst
 recovery-G1,enc_part,synthesis,3fe6998,28801,,5864,510095,,,,,,,,recovery-rtl.rst
+recovery-16b,enc_top,final,01a43d5,18295,,2885,310021,,0.407,0.000,0.014,0,0,,first-pass-2.0.rst
