@@ -245,8 +245,13 @@ ci: model-check
 ci-checks:
 	@$(MAKE) --no-print-directory -j1 bench bench-bad proof-match proof-match-bad TB_THREADS=2
 
+# The lanes leave out the mutants, which the whole sign-off runs: with the
+# recovered RTL a bench run simulates five times longer than before (126 s
+# against 24 s for all runs), and the mutants alone took the lanes past 30
+# minutes.
+CI_LOGIC := lock,design,bench,coverage
 ci-logic-%:
-	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4
+	@$(MAKE) --no-print-directory -j1 signoff-logic-$* THREADS=4 SIGNOFF_LOGIC=$(CI_LOGIC)
 
 # The layout lane takes both levels through detailed routing to their final
 # databases, then the routed-stage gate, equivalence of the last netlists, the

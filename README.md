@@ -151,7 +151,7 @@ Building
 | Command | What it does |
 |---|---|
 | `make` | both levels to GDS and their hand-off views in `build/handoff/` (netlist, DEF, SPEF, SDC of each mode, LEF, Liberty per corner, GDS) |
-| `make ci` | the landing checks, in four lanes side by side: the model check; the sign-off command's lock, design, bench, mutant and coverage checks at each level; the flow to the final database of both levels, no router DRC violation or negative slack that `signoff/pending` does not list, equivalence of the last netlists with the RTL, the cell-list and floorplan checks, and the early sign-off runs of both placed levels; the bench with its checkers and bad cases, and the match table's bounded proof with its bad copies |
+| `make ci` | the landing checks, in four lanes side by side: the model check; the sign-off command's lock, design, bench and coverage checks at each level (the mutants run in `make signoff`); the flow to the final database of both levels, no router DRC violation or negative slack that `signoff/pending` does not list, equivalence of the last netlists with the RTL, the cell-list and floorplan checks, and the early sign-off runs of both placed levels; the bench with its checkers and bad cases, and the match table's bounded proof with its bad copies |
 | `make place`, `make route`, `make final` | the layout of both levels to placement, routing, or GDS |
 | `make pin-order` | the top's pin order, `flow/enc_top/pin_order.tsv`, from the top's outline and the partition's abstract |
 | `make bench`, `make bench-four-state`, `make bench-bad` | every testbench run in the simulator, the four-state runs, and the bench's bad cases |
