@@ -883,9 +883,11 @@ sign-off run of release 2.0, found three more:
        data while ``scan_en`` is high, and the ring master reports
        responses that it did not ask for. After both resets the ring and
        the channels work.
-     - The interface specification now says that outputs carry chain data
-       in ``shift`` and are valid after both resets (section Clocks,
-       resets and modes). The bench is locked for release 2.0, so the run
-       stays a listed miss.
-     - Sign-off's gate-level runs on the routed netlist,
-       ``signoff/pending``.
+     - ``ring_out_valid`` of each level is held at 0 while ``scan_mode``
+       is 1, so that a ring master sees no packet during a scan test (an
+       AND gate at each level's port, a change after the RTL freeze). The
+       other outputs still carry chain data in ``shift`` and are valid
+       after both resets (interface specification, section Clocks, resets
+       and modes).
+     - Sign-off's gate-level runs of the resets run on the routed
+       netlists of both levels.

@@ -86,10 +86,12 @@ Modes
    ``ring_clk``. At the top, chain k runs from ``scan_in[k]`` through the top's
    own chain k and through ``u_part0`` to ``u_part3`` to ``scan_out[k]``.
    In the RTL ``scan_out`` is 0. The chains are stitched in the layout.
-   In ``shift`` the output ports that registers drive (``ring_out_*``,
-   ``res_*``, ``pos_*``, ``irq_o`` and the encoder outputs) carry the chain
-   data of their registers, and a ring master and a DMA must ignore them. They
-   are valid again once both resets have been applied after the shift.
+   While ``scan_mode`` is 1, ``ring_out_valid`` of each level is held at 0.
+   The other output ports that registers drive (``ring_out_kind``,
+   ``ring_out_addr``, ``ring_out_data``, ``res_*``, ``pos_*``, ``irq_o`` and
+   the encoder outputs) carry the chain data of their registers in ``shift``,
+   and a DMA must ignore them. Every output is valid again once both resets
+   have been applied after the shift.
 
 Top ports
 ---------

@@ -510,6 +510,18 @@ that needs an RTL change (run record First full pass of release 2.0).
 Any later change of the RTL names its reason, a report, a review finding
 or a failing test, in its commit.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``ring_out_valid`` of each level held at 0 while ``scan_mode`` is 1
+     - the bench's resets run failed on every netlist with stitched chains,
+       because the node's output register carried chain data during the shift
+       and the ring master read it as responses with no request pending
+
 Sizing
 ------
 

@@ -94,6 +94,7 @@ module enc_part
   logic [FBUF_ABITS-1:0]       fbuf_read_addr;
   logic                        fbuf_read_done;
   logic [31:0]                 fbuf_read_data;
+  logic                        ring_node_valid;
 
   // resets
   enc_reset_sync u_clk_reset (
@@ -250,6 +251,10 @@ module enc_part
     .res_ready_i(res_ready_i)
   );
 
+  // In scan mode the chains run through the node's output registers, so the
+  // ring's valid leaves the partition held at 0 and the next node sees no packet.
+  assign ring_out_valid = ring_node_valid & ~scan_mode;
+
   // ring node
   enc_part_ring u_ring (
     .scan_en(scan_en),
@@ -262,7 +267,7 @@ module enc_part
     .ring_in_kind(ring_in_kind),
     .ring_in_addr(ring_in_addr),
     .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
+    .ring_out_valid(ring_node_valid),
     .ring_out_kind(ring_out_kind),
     .ring_out_addr(ring_out_addr),
     .ring_out_data(ring_out_data),

@@ -86,6 +86,7 @@ module enc_top
   logic core_done;
   logic core_error;
   logic [31:0] core_rdata;
+  logic ring_node_valid;
 
   // resets
   enc_reset_sync u_reset_sync (
@@ -248,6 +249,10 @@ module enc_top
   // the top's own scan chains are inserted ahead of u_part0 in the layout
   assign scan_out = scan_chain[PARTS];
 
+  // In scan mode the chains run through the node's output registers, so the
+  // ring's valid leaves the top held at 0 and the ring master sees no packet.
+  assign ring_out_valid = ring_node_valid & ~scan_mode;
+
   // top ring node
   enc_top_ring u_ring (
     .clk            (clk),
@@ -258,7 +263,7 @@ module enc_top
     .ring_in_kind   (ring_kind[PARTS]),
     .ring_in_addr   (ring_addr[PARTS]),
     .ring_in_data   (ring_data[PARTS]),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_node_valid),
     .ring_out_kind  (ring_out_kind),
     .ring_out_addr  (ring_out_addr),
     .ring_out_data  (ring_out_data),
