@@ -68,8 +68,10 @@ set_output_delay {*}$on_clk -max 4.8 $encoder_outputs
 set_output_delay {*}$on_clk -min 0.0 $encoder_outputs
 
 # enc_data_i has no clock and is sampled by a two-stage synchronizer.
-# The input delay on clk only gives the port a launch.
-set_input_delay {*}$on_clk 0.0 [get_ports enc_data_i*]
+# The input delay on clk only gives the port a launch. It names no reference
+# register, so that the bound below starts at the pin and does not count a
+# register's clock arrival.
+set_input_delay -clock clk 0.0 [get_ports enc_data_i*]
 # the bound replaces the setup check and keeps the pin-to-stage-1 delay within half a cycle
 set_max_delay 3.5 -from [get_ports enc_data_i*] -ignore_clock_latency
 # no hold check on an asynchronous input
