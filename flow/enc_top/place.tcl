@@ -20,6 +20,13 @@ set below_strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core 
 # global placement
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# The strip is legalized and improved while the blockage still stands. Lifted
+# before improve_placement, it let seven time-base input registers move 1450 um
+# down to their ports at the south edge, and the leaf that clocked them ran down
+# the middle channel and arrived 0.33 ns after the strip's other registers.
+detailed_placement
+improve_placement
 odb::dbBlockage_destroy $below_strip
 
 # ports and electrical limits
@@ -29,7 +36,6 @@ repair_limits -slew_margin 30 -cap_margin 20
 
 # legal placement
 detailed_placement
-improve_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing place
