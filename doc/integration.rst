@@ -8,82 +8,147 @@ interrupt controller and the ring master. Ports, registers and the reset
 rules are given in the interface specification. Structure, floorplan and
 budgets are given in the design plan.
 
-These notes describe release 1.1, the engine that ships, with twelve
-encoder channels, three in each partition. Release 2.0, with sixteen
-channels for eight axes with a motor-side and a load-side encoder each, is
-in development on the main line and has no hand-off views yet. Its ports
-widen from twelve to sixteen channels (``enc_*``, ``irq_o``), and the
-interface specification gives them.
+These notes describe release 2.0, with sixteen encoder channels, four in
+each partition, for eight axes with a motor-side and a load-side encoder
+each. Its RTL is frozen (design plan, section RTL freeze) and it is being
+closed, so it is not signed off yet. Its figures come from the first whole
+sign-off run of the frozen RTL, recorded in the run record First full pass
+of release 2.0: the partition from run ``recovery-16`` and the top from run
+``recovery-16b``, which laid the top out again around the same partition
+with a new pin order. Every figure names its run, and the release run
+replaces it. Release 1.1, with twelve channels, is still integrated by
+MCUs that ship it, and its notes are kept in section Release 1.1.
 
 Hand-over
 ---------
 
-Release 1.1 is built from its own commit, ``a66ba35``, by
-``make build-release-1.1``, which clones that commit into a folder outside
-the checkout, builds release 1.0 and the change there and compares the final
-netlists and DEFs with the release checksums. Its views are written into
-``build/handoff/release-1.1/enc_top/`` and
-``build/handoff/release-1.1/enc_part/`` of that folder, and release 1.0's
-into ``build/handoff/enc_top/`` and ``build/handoff/enc_part/``. Each folder
-holds its level's final DEF and a ``SHA256SUMS`` file that lists the views.
-
-Release 1.1 changes nothing at the pins. The ``enc_part`` GDS, netlist, DEF,
-SPEF and Liberty views are new, and so is the ``enc_top`` GDS, which merges
-the new partition into the released top. The ``enc_top`` netlist, DEF and
-SDC, both LEF abstracts, the pin order and the cell list equal release
-1.0's. The ``enc_top`` Liberty views differ in their timing, because they
-are written through the new partition's views, and because the views of
-both releases as built take sign-off's extraction (section Clock
-insertion delay). Software must read positions as binary integers once the
-release 1.1 microcode runs (Interface specification, section Position
-format); the MCU's own revision tells the two releases apart, since no
-register of the engine changed.
+``make`` builds both levels of release 2.0 to GDS and writes the hand-off
+views of each level into ``build/handoff/enc_top/`` and
+``build/handoff/enc_part/``. Each folder holds the files below and a
+``SHA256SUMS`` file that lists every one of them. The logs of the views'
+sessions (``func.log``, ``shift.log``) lie beside them and are not listed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Content
    * - GDS
-     - ``enc_top`` with the four partitions merged in, and ``enc_part``
+     - ``LEVEL.gds``
+     - ``enc_top`` with the four partitions and the SRAMs merged in, and
+       ``enc_part`` with its SRAMs
    * - LEF
-     - abstracts of ``enc_top`` and ``enc_part``: outline, pins, routing
-       obstructions and supply pins
+     - ``LEVEL.lef``
+     - abstract: outline, signal and supply pins, routing obstructions
    * - Liberty
-     - timing models of ``enc_top`` and ``enc_part`` at the kit's slow
-       (1.08 V, 125 C, max RC), typical (1.20 V, 25 C, nominal RC) and fast
-       (1.32 V, -40 C, min RC) corners, each written from the routed level
-       with that corner's parasitics as sign-off extracts them
-   * - Netlists
-     - routed Verilog netlists of ``enc_top`` and ``enc_part``
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at the kit's slow (1.08 V, 125 C, max RC), typical
+       (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, min RC) corners,
+       each written in a session of its own from the routed level with that
+       corner's parasitics as sign-off extracts them. Each model has both
+       clocks, ``clk`` and ``ring_clk``, with their insertion delay (section
+       Clock insertion delay).
+   * - Netlist
+     - ``LEVEL.v``
+     - routed Verilog netlist, with the scan chains stitched
+   * - DEF
+     - ``LEVEL.def``
+     - final placement and routing
    * - SPEF
-     - parasitics of both levels, one file for each corner, as sign-off
-       extracts them: the kit's nominal rules with capacitance scaled by
-       1.12 (slow, max RC), 1 (typical) and 0.88 (fast, min RC), and the
-       technology LEF's cut resistances
+     - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - parasitics of each corner as sign-off extracts them: the kit's
+       nominal rules with capacitance scaled by 1.12 (slow, max RC), 1
+       (typical) and 0.88 (fast, min RC), and the technology LEF's cut
+       resistances
    * - SDC
-     - constraints of ``enc_top`` for the ``func`` and ``shift`` modes
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's constraints as applied in each mode, with the clocks
+       propagated
+   * - Setup report
+     - ``LEVEL.func_slow_setup.rpt``
+     - worst setup slack of each path group in ``func`` at the slow corner
    * - Cell list
-     - ``allowed.txt`` and ``dont_use.txt`` as generated from the installed
-       kit, with ``make_cell_list.tcl``, which builds them, and
-       ``check_cells.tcl``, which checks a netlist or DEF against them
+     - ``allowed.txt``, ``dont_use.txt``, ``make_cell_list.tcl``,
+       ``check_cells.tcl``
+     - the restricted cell list as generated from the installed kit, the
+       script that builds it and the script that checks a netlist or DEF
+       against it
    * - Pin order
-     - ``enc_top_pin_order.tsv``, a copy of ``flow/enc_top/pin_order.tsv``:
-       the edge, order, layer and offset of every pin of ``enc_top``
-       (section Pin order)
+     - ``enc_top_pin_order.tsv`` (top only)
+     - a copy of ``flow/enc_top/pin_order.tsv``, the edge, order, layer and
+       offset of every pin of ``enc_top`` (section Pin order)
 
 The cell list only removes cells from the kit. The MCU top must be checked
-with the same script, because the engine's netlists hold no cell outside
-that list and the MCU is qualified only on it.
+with ``check_cells.tcl``, because the engine's netlists hold no cell outside
+that list and the MCU is qualified only on it. The scan chain order of each
+level is written by the layout into ``build/flow/LEVEL/scan_chains.tsv`` and
+is not part of the hand-off folders.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ports keep their names, and only those with a bit for each
+channel widen. Every other port of ``enc_top``, its budgets and its
+constraints are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release 1.1
+     - Release 2.0
+   * - ``enc_clk_o``, ``enc_en_o``, ``enc_data_o``, ``enc_data_i``
+     - 12 bits each, bits 3p to 3p+2 at ``u_part<p>``
+     - 16 bits each, bits 4p to 4p+3 at ``u_part<p>``
+   * - ``irq_o``
+     - 12 bits
+     - 16 bits
+   * - ``enc_part``: ``enc_*``, ``irq_o``, ``start_i``
+     - 3 bits each
+     - 4 bits each
+   * - every other port of both levels
+     - unchanged
+     - unchanged
+
+The outline grows from 4,255.20 x 1,496.88 um to 4,471.68 x 1,564.92 um
+(run ``recovery-16b``), so every pin and supply strap moves, and the pin
+order is new (section Pin order). In the registers, ``IRQ_STATUS``,
+``IRQ_ENABLE`` and ``START_NOW`` take 16 bits, ``START_SEL`` and
+``SNAP_POS`` cover sixteen channels, channel field 3 of a partition address
+is now a channel, and a broadcast writes four channels in each partition
+(Interface specification, sections Address map and Top registers). ``ID``
+is unchanged, so software tells the releases apart by ``PART_INFO``, which
+reads 0x40 + ``part_id`` in release 2.0 and 0x30 + ``part_id`` in release
+1.1.
+
+Open at hand-off
+~~~~~~~~~~~~~~~~
+
+These items of the first whole pass stand open until release 2.0 is
+signed off (run record First full pass of release 2.0):
+
+- The top's DRC was not decided, because its decks were stopped by the
+  machine's memory limit (runs ``recovery-16`` and ``recovery-16b``). The
+  top's LVS and levels checks wait for the partition's sign-off.
+- Flat timing across both levels misses setup by 0.249 ns at the slow
+  corner on the bound of ``enc_data_i`` (run ``recovery-16``, section Port
+  timing), and hold by 0.007 ns at the fast corner on reset removal into
+  the partitions' ring nodes (run ``recovery-16b``).
+- The top's timing views differ from flat timing at the ``ring_in`` setup
+  arcs by more than the check allows (section Timing views).
 
 Pin order
 ~~~~~~~~~
 
 Every pin of ``enc_top`` is placed from ``flow/enc_top/pin_order.tsv``,
-which has one row for each port bit. The file is generated by
+which has one row for each port bit and ships as
+``enc_top_pin_order.tsv``. The file is generated by
 ``flow/enc_top/make_pin_order.tcl`` (``make pin-order``) from the top's
-floorplan and the partition's abstract, and is edited only through the
-rules in that script.
+outline and the partition's abstract, and is edited only through the rules
+in that script. The order described here is that of commit ``01a43d5``,
+made from the partition of run ``recovery-16`` and used by run
+``recovery-16b``.
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +168,11 @@ rules in that script.
      - distance of the pin's centre from the die's south-west corner along
        the edge, in um
 
-All pins are on Metal2, on its 0.48 um track grid, and the pins of a group
-are 1.44 um (three tracks) apart. Each bus runs from bit 0 in the west to
-its highest bit in the east, and the groups follow the data flow.
+All 311 pins are on Metal2, on its 0.48 um track grid, 207 on the north
+edge and 104 on the south edge. No two pins are closer than 1.44 um (three
+tracks), and the pins of a group other than the encoder pins are exactly
+that far apart. Each bus runs from bit 0 in the west to its highest bit in
+the east, and the groups follow the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +182,14 @@ its highest bit in the east, and the groups follow the data flow.
      - Place
      - Offsets (um)
    * - south
-     - ``enc_en_o``, ``enc_data_o``, ``enc_data_i``, ``enc_clk_o``
-     - under the partition pin that each one serves
-     - 404.64 to 4,070.40
+     - the encoder pins of channels 0 to 15, four to a channel
+     - under the partition pin that each one serves (below)
+     - 232.32 to 4,297.44
    * - south
      - ``trig_i``, ``tbase_i``
      - centred on the channel between ``u_part1`` and ``u_part2``, through
        which they reach the strip
-     - 2,099.04 to 2,155.20
+     - 2,207.04 to 2,263.20
    * - north
      - ``ring_in_valid``, ``ring_in_kind``, ``ring_in_addr``, ``ring_in_data``
      - west end, from 40 um
@@ -131,26 +198,55 @@ its highest bit in the east, and the groups follow the data flow.
      - ``res_data_o``, ``res_valid_o``, ``res_last_o``, ``res_ready_i``,
        ``scan_in``
      - from the west end of the middle 1,400 um
-     - 1,428.00 to 1,534.56
+     - 1,536.00 to 1,642.56
    * - north
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
        ``scan_mode``
      - centred on the die's centre line
-     - 2,124.00 to 2,131.20
+     - 2,232.00 to 2,239.20
    * - north
      - ``scan_out``, ``irq_o``
      - up to the east end of the middle 1,400 um
-     - 2,799.84 to 2,827.20
+     - 2,902.56 to 2,935.68
    * - north
      - ``ring_out_valid``, ``ring_out_kind``, ``ring_out_addr``,
        ``ring_out_data``
      - from 400 um west of the east edge
-     - 3,855.36 to 3,927.36
+     - 4,071.84 to 4,143.84
 
-The encoder pins of a partition keep the order of its own pins. Those under
-``u_part1`` and ``u_part3`` lie 0.24 um east of the partition pins, because
-the 30 um channels place these two partitions half a track off the top's
-grid.
+Each encoder pin takes the Metal2 track at or east of the centre of the
+partition pin that it serves. The partition places each channel's four
+encoder pins within that channel's quarter of its south edge, local channel
+0 in the west quarter, and their order inside the quarter follows the
+partition's own pins, so it differs from channel to channel. The partitions
+stand 1,112.16 um apart, a whole number of tracks, so the pins of global
+channel 4p + c lie p x 1,112.16 um east of those of channel c. Orders 1 to
+32 are the pins of ``u_part0`` and ``u_part1``, 33 to 72 ``trig_i`` and
+``tbase_i``, and 73 to 104 the pins of ``u_part2`` and ``u_part3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Local channel c
+     - Pins of global channel c, west to east
+     - Offsets for ``u_part0`` (um)
+   * - 0
+     - ``enc_data_o``, ``enc_data_i``, ``enc_clk_o``, ``enc_en_o``
+     - 232.32 to 258.24
+   * - 1
+     - ``enc_clk_o``, ``enc_data_i``, ``enc_data_o``, ``enc_en_o``
+     - 366.24 to 370.56
+   * - 2
+     - ``enc_en_o``, ``enc_clk_o``, ``enc_data_o``, ``enc_data_i``
+     - 664.32 to 757.92
+   * - 3
+     - ``enc_data_i``, ``enc_data_o``, ``enc_en_o``, ``enc_clk_o``
+     - 897.60 to 960.96
+
+The encoder pins move with the partition's own pins whenever the partition
+is laid out again, and the pin order is then made again from its abstract.
+The MCU's I/O mux wiring must therefore be taken from the
+``enc_top_pin_order.tsv`` that ships with the build, not from this table.
 
 The floorplan stops when the file lacks a port of the design or names a
 port that the design does not have. ``make check-floorplan`` holds the
@@ -166,14 +262,54 @@ Assembly
 The partition is hardened once and placed four times, as ``u_part0`` to
 ``u_part3`` from west to east, all in the same orientation so that the ring
 and the scan chains run west to east through them. Each copy gets its ring
-node number from ``part_id``, tied to 0 to 3 at the top. Global channel c
-(0 to 11) is local channel c mod 3 of partition c / 3, rounded down, and its
-encoder pins lie on the south edge under that partition. The encoder ports
-and ``irq_o`` are 12 bits wide, one bit for each global channel.
+node number (``part_id`` + 1) from ``part_id``, tied to 0 to 3 at the top.
+Global channel c (0 to 15) is local channel c mod 4 of partition c / 4,
+rounded down, and its encoder pins lie on the south edge under that
+partition. Bit c of ``irq_o`` and of the four encoder ports belongs to
+global channel c.
+
+The partitions, 1,096.80 x 1,425.06 um each (run ``recovery-16``), stand
+20.16 um above the south edge and 19.2 um from the west and east edges,
+with plain 15.36 um channels between them. The top's own logic fills a
+strip of 25 rows along the north edge, above a 15 um channel over the
+partitions.
 
 Timing across the two levels is checked flat as well as per level. The
 engine obstructs every layer up to TopMetal2 over its whole outline, so the
 MCU routes nothing across it (section Routing obstructions).
+
+Program rules
+-------------
+
+Release 2.0 adds the program rules and the windows below, which the
+recovered channel logic rests on. Each is stated in full in the interface
+specification, in the section named. Programs written for release 1.1 must
+be checked against them before they run on release 2.0.
+
+1. ``CTL POS`` does not run in the 16 cycles after the execute cycle of a
+   ``COMMIT`` with IMM[8] = 1. The position sent on ``pos_*`` is ``POS`` as
+   it stands when it is sent, within those 16 cycles (section Store queue,
+   frame buffer and frames, Positions).
+2. A wait with RXB = 1 does not end in the cycle right after another shift,
+   so ``RX`` never shifts in two consecutive cycles (section Channel, Match
+   table).
+3. ``DELAY`` is not changed by ``SET`` while an edge of the generator is in
+   the delay line, from the start of the generator until ``DELAY`` cycles
+   after it is idle (section Channel, Match table).
+4. No dispatch runs in the cycle right after a ``SET`` of ``MATCH_MASK``.
+   From the second cycle on every dispatch uses the new mask (section
+   Channel, Match table).
+5. After a ring write to the match table or ``MATCH_MASK`` takes effect, a
+   dispatch in the next two cycles may see the old or the new entry, and a
+   hit that the old entry decides may give the new entry's target. From the
+   third cycle on every dispatch sees the new entry. Software that changes
+   a running channel's table must allow for this window (section Channel,
+   Match table).
+6. A node performs a request only after the handshake of the one before it
+   has ended on both sides, so two requests that a partition performs reach
+   its channels at least 16 ``clk`` cycles apart. The ring master sends one
+   request and waits for its response before it sends the next (section
+   Register ring, Transactions).
 
 Clocks and resets
 -----------------
@@ -231,58 +367,47 @@ software reads back what it wrote before such a reset.
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The MCU's clock tree balances its own registers against the insertion
-delay of each clock from the engine's pin to the engine's registers. The
-timing views state it as their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, indexed by the slew at the clock pin, so the
-MCU's timer adds its own driver's delay into the pin's capacitance and
-reads the arcs at the slew that the driver gives. The table gives both
-with ``sg13g2_buf_4`` driving the pin and without derates, since the MCU
-derates both sides of its tree alike, against flat timing of both levels
-with the same driver (the release's own check of the views, on the
-release 1.1 build). The range runs from the earliest to the latest
-register of the top and the four partitions, rising edge.
+The port budgets count from the mean arrival of each clock at the engine's
+registers, so the MCU's clock tree balances its own registers that talk to
+the engine against the insertion delay of each clock from the engine's pin
+to the engine's registers. The timing views state that delay as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, indexed by the
+slew at the clock pin. The MCU's timer adds its own driver's delay into the
+pin's capacitance and reads the arcs at the slew that the driver gives. The
+MCU derates both sides of its tree alike, so the arcs carry no derate.
+
+The release run states the views' insertion with ``sg13g2_buf_4`` driving
+the pin and without derates, against flat timing of both levels with the
+same driver, at the slow and the fast corner. Until then, flat timing gives
+the arrivals below at the slow corner, with ``sg13g2_buf_4`` at the pins and
+the constraints' 5% late derate, on the top of run ``recovery-16`` and the
+partitions of the same run.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Corner
-     - Timing view with the driver
-     - Flat timing, every register
+     - Top registers
+     - Partition registers
+     - Spread over both levels
    * - ``clk``
-     - slow, 1.08 V, 125 C, max RC
-     - 2.203 to 2.462 ns
-     - 2.200 to 2.459 ns
-   * - ``clk``
-     - fast, 1.32 V, -40 C, min RC
-     - 0.893 to 1.002 ns
-     - 0.892 to 1.000 ns
+     - 3.387 to 3.659 ns
+     - 3.302 to 3.522 ns
+     - 0.357 ns
    * - ``ring_clk``
-     - slow
-     - 1.287 to 1.335 ns
-     - 1.275 to 1.313 ns
-   * - ``ring_clk``
-     - fast
-     - 0.528 to 0.562 ns
-     - 0.518 to 0.546 ns
+     - 2.054 to 2.065 ns
+     - 2.055 to 2.154 ns
+     - 0.100 ns
 
-The notes of release 1.0 put the view of ``ring_clk`` 0.19 ns below flat
-timing at the slow corner. That comparison set the view's arc at 0 ns
-input slew against flat timing with the driver (0.196 ns at the pin's
-0.0825 pF) and the SDC's 5% derate (0.065 ns), less 31 ps of the view's own
-error. The views of release 1.0 also read up to 78 ps off sign-off's timing
-at the ports, because they were written from the router's extraction, with
-the router's timing of gates whose inputs switch together, and without the
-partitions' own minimum period. The views that ship now take sign-off's
-extraction and timing and the partition's minimum period, and agree with
-flat timing within 7 ps at every port of ``clk``. The ports of
-``ring_clk`` read up to 25 ps off at the slow corner and the view's late
-insertion 23 ps late, because both levels reach their first ``ring_clk``
-tree cell over a long port net, which a view can state only as pin
-capacitance. The cause, the measurement at every port and the fix are in
-``runs/view-accuracy.rst``. Flat timing is run at the slow and the fast
-corner only.
+The top laid out again in run ``recovery-16b`` spreads ``clk`` over
+0.618 ns at the slow corner, and sign-off reads its ``clk`` skew as
+0.547 ns and its port skew, the arrival at the registers on port paths
+against their mean, as 0.453 ns. Read
+the same way, release 1.1 placed ``clk`` at 2.310 to 2.582 ns (sign-off
+notes, section Results of release 1.1). The gated register banks of the
+recovered partition deepen its tree, and the top's tree is balanced to it,
+so the MCU's registers that talk to the engine must take ``clk`` about
+1 ns later than for release 1.1.
 
 Scan
 ----
@@ -315,6 +440,15 @@ and the chains in the design plan (section Scan).
      - 0
      - one pulse at the shift period
 
+While ``scan_mode`` is 1, ``ring_out_valid`` is held at 0, so the ring
+master sees no packet during a scan test. Every other output that a
+register drives carries the chain data of that register in ``shift``: the
+rest of ``ring_out_*``, ``res_*``, ``irq_o`` and the encoder outputs. The
+DMA must therefore ignore the engine's outputs while ``scan_mode`` is 1,
+and the I/O mux should keep the encoder outputs away from the pads, since
+``enc_clk_o`` and ``enc_en_o`` toggle with the chains. The outputs are
+valid again once both resets have been applied after the shift.
+
 A test runs as follows:
 
 1. ``rst_n`` and ``ring_rst_n`` are held high, and ``scan_mode`` is set
@@ -328,50 +462,37 @@ A test runs as follows:
 5. After the last pattern, ``scan_en`` and ``scan_mode`` return to 0 and
    the reset sequence is applied, because every register holds scan data.
 
-The chain lengths below are those of the release build
-(``build/flow/LEVEL/scan_chains.tsv``). Loading the longest chain takes
-3,022 x 50 ns = 151.1 us.
+The chain lengths below are those that the scan shift check traced through
+the routed levels of run ``recovery-16``. Loading the longest chain takes
+3,662 x 50 ns = 183.1 us.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Top's own flops
      - Flops in each partition
      - Whole chain
-   * - 0
+   * - 0 to 6
      - ``clk``
-     - 334
-     - 669
-     - 3,010
-   * - 1 to 5
-     - ``clk``
-     - 334
-     - 672
-     - 3,022
-   * - 6
-     - ``clk``
-     - 332
-     - 672
-     - 3,020
+     - 816 or 817
+     - 3,658 to 3,662
    * - 7
      - ``ring_clk``
-     - 125
      - 146
-     - 709
+     - 713, of which 129 in the top
 
 Port timing
 -----------
 
-The budgets are those of ``constraints/enc_top.sdc``. Each counts from the
-mean arrival of its clock at the engine's registers, so the MCU balances
-its registers that talk to the engine to the insertion delay above. The
-minimum delay of every timed port is 0 ns. The MCU must therefore not
-change an input before the clock edge that launches it, and its path from
-an engine output must cover the hold time of its capturing register by
-itself. Every input, the clocks included, is driven by ``sg13g2_buf_4``,
-and every output is loaded with 20 fF.
+The budgets are those of ``constraints/enc_top.sdc``, unchanged from
+release 1.1. Each counts from the mean arrival of its clock at the engine's
+registers, so the MCU balances its registers that talk to the engine to the
+insertion delay above. The minimum delay of every timed port is 0 ns. The
+MCU must therefore not change an input before the clock edge that launches
+it, and its path from an engine output must cover the hold time of its
+capturing register by itself. Every input, the clocks included, is driven
+by ``sg13g2_buf_4``, and every output is loaded with 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +581,59 @@ Inside the engine, the path from ``enc_data_i`` to the first synchronizer
 stage is bounded to 4.0 ns, and the paths from ``rst_n`` and ``ring_rst_n``
 to the flops that they reach to 8.0 ns in ``func`` and 20 ns in ``shift``.
 These bounds start at the pin, and none of these paths has a hold check.
+The constraints of release 2.0 still count the encoder bound from the clock
+arrival at a reference register. Flat timing of run ``recovery-16`` reads
+that arrival as about 3.4 ns and misses the bound by 0.249 ns at the slow
+corner, while each level alone passes and run ``recovery-16b`` passes with
++0.065 ns. The constraint is to be written to count from the pin, as the
+bound is stated here.
+
+Timing views
+------------
+
+``make check-views`` compares the top's timing view with flat timing of the
+routed netlists and sign-off's parasitics of both levels, at the slow and
+the fast corner, with a tolerance of 0.035 ns. Both sides read
+``constraints/enc_top.sdc`` in ``func`` mode, with every port delay counted
+from the clock edge at the port, ``sg13g2_buf_4`` on every input and 20 fF
+on every output. It compares the setup and hold slack of every port, and
+reports the worst difference in each port group (``ring_in``, ``ring_out``,
+``res``, ``irq``, ``trig``, ``tbase``, ``enc``, the resets and ``scan``).
+The slack is compared with the constraints' derates on both sides, because
+the views' checks hold those derates and their delay arcs do not. It also
+compares each clock's insertion delay, with the driver and without derates,
+and each clock's minimum period. A negative difference means that the view
+is pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slow corner
+     - Fast corner
+     - Every other port group, insertion and period
+   * - ``recovery-16``
+     - ``ring_in`` setup -0.231 ns at ``ring_in_addr[14]``
+     - ``ring_in`` setup -0.079 ns
+     - within 0.017 ns
+   * - ``recovery-16b``
+     - ``ring_in`` setup -0.209 ns at ``ring_in_addr[14]``
+     - ``ring_in`` setup -0.073 ns
+     - within the tolerance
+
+The ``ring_in`` difference is not yet traced. The view is pessimistic
+there, so an MCU that times the ring master against it keeps that much more
+margin than it needs. The ``ring_clk`` pins of both levels reach their first
+tree cell over a long port net, which a view can state only as pin
+capacitance. In the views of releases 1.0 and 1.1 this put the ports of
+``ring_clk`` up to 29 ps off flat timing at the slow corner, which the
+tolerance allows for (run record Timing views against flat timing).
+
+The views leave out the exceptions that name ``-through`` or ``-to``
+points, which makes them slightly pessimistic. The bounds on
+``enc_data_i``, ``rst_n`` and ``ring_rst_n`` that start at the pin are
+taken off on both sides of the comparison and timed as plain setup checks,
+as the view states them.
 
 Encoder I/O mux
 ---------------
@@ -482,9 +656,309 @@ Power
 -----
 
 The engine has one core supply (``VDD``) and ground (``VSS``). Its supply
-pins are horizontal TopMetal2 straps across the whole outline, which is
-4,255.20 x 1,496.88 um with its origin at the south-west corner. The
-figures below are read from ``enc_top.lef`` of the release build.
+pins are horizontal TopMetal2 straps, 4.0 um wide, the straps of each net
+at a pitch of 60 um and those of the two nets alternating. Every strap runs
+out to the west and east edges of the 4,471.68 x 1,564.92 um outline, whose
+origin is at the south-west corner. Below them, the top's TopMetal1 straps
+and the partitions' TopMetal1 supply pins join the straps through TopVia2.
+The centre lines and the number of straps are read from ``enc_top.lef`` of
+the release build, and the release run states them here.
+
+TopMetal2 is the top routing layer of SG13G2, so no layer lies above the
+pins and the MCU's grid cannot reach them through a via from above. Every
+layer below is obstructed over the outline, so it cannot reach them from
+below either. The MCU's grid meets the pins on TopMetal2 at the west and
+east edges. Its own ``VDD`` and ``VSS`` straps continue the engine's 4 um
+straps at the same height and width across those edges and drop through
+TopVia2 to the MCU's TopMetal1 outside the outline.
+
+Where an MCU TopMetal2 line wider than 5 um runs beside one of the engine's
+straps for over 50 um, the two must be 5 um apart (the kit's TM2.bR). No
+strap of the engine is wider than 5 um, so the rule does not arise inside
+it. A wide MCU line along the north or south edge keeps 5 um from the
+outermost strap, whose distance from the edge is read from the release
+build's ``enc_top.lef``.
+
+The static IR-drop limit of 3% per rail inside the engine is shared as 2.0%
+in a partition and 1.0% at the top, measured from the TopMetal2 pins, so
+the MCU's grid drop up to those pins is outside the engine's budget. The
+drops of the two levels add, because a partition's pins sit at the voltage
+of the top's grid above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rail
+     - Partition
+     - Top
+     - Both levels
+   * - ``recovery-16``
+     - ``VDD``
+     - 0.024%
+     - 0.050%
+     - 0.074%
+   * - ``recovery-16``
+     - ``VSS``
+     - 0.016%
+     - 0.061%
+     - 0.077%
+   * - ``recovery-16b``, partition of ``recovery-16``
+     - ``VDD``
+     - 0.024%
+     - not recorded
+     - 0.067%
+   * - ``recovery-16b``, partition of ``recovery-16``
+     - ``VSS``
+     - 0.016%
+     - not recorded
+     - 0.086%
+
+Sign-off reads the top's worst rail at 0.070% in run ``recovery-16b``. The
+static drop was computed with the supply fed at every pin shape.
+
+Routing obstructions
+--------------------
+
+``enc_top.lef`` obstructs every layer that the top uses over its whole
+outline, from (0, 0) to (4,471.68, 1,564.92) um, as the abstract of release
+1.1 did. The top uses Metal1 for its rails and Metal2 to TopMetal2 for its
+signals and grid, so all seven metal layers are obstructed. The MCU routes
+no signal and no supply across the engine, and it reaches the engine only
+at the signal pins on the north and south edges and at the supply pins.
+Signals between the MCU's logic north and south of the engine must go
+around its 4,472 um width.
+
+Metal density
+-------------
+
+Metal fill is not added at either level. It is left to the chip's fill
+step, and the kit's density rules were not run on the engine. For the
+chip's fill plan, ``make density`` measures each layer's density on the
+final GDS of both levels with ``scripts/checks/metal_density.py`` and
+writes the table to ``build/checks/density.txt``. It counts drawn shapes
+and fill less slits, as the kit's density deck does, with the layer numbers
+of the kit's layer map. The windows are 800 x 800 um at a step of 400 um
+from the south-west corner, with one more row and column flush with the
+north and east edges, as the deck places them. Neither GDS has a
+prBoundary shape, so the die is the layout extent.
+
+``make release`` runs the measurement, so release 2.0 has no density
+figures yet, and the release run states them here. In release 1.1 every
+metal layer was below the kit's global minimum and Metal2 to Metal5 below
+the window minimum in every window (section Release 1.1). The engine's
+timing views and parasitics were written without fill, so fill inside the
+outline adds capacitance that they do not contain.
+
+Not checked
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Metal density rules
+     - Metal fill is left to the chip, so the kit's density rules were not
+       run on either level. The measured densities are given in section
+       Metal density.
+   * - IR drop from the package bumps
+     - Static IR drop was computed with the supply fed at every pin of each
+       level, and the two levels' drops were added. The drop of the MCU's
+       grid and package up to the engine's pins is outside the engine's
+       budget and was not computed.
+   * - TM2.bR between the engine and the MCU
+     - The engine's spacing script reads only the engine's own TopMetal2
+       shapes. The MCU's lines beside the outline are checked in the MCU.
+   * - Timing views at the typical corner and in ``shift``
+     - ``make check-views`` compares the top's views in ``func`` at the
+       slow and the fast corner only.
+   * - The partition's views on their own
+     - The partition's views are compared only through the top's flat
+       timing.
+   * - The top's LEF abstract
+     - No check reads ``enc_top.lef``. It is written from the routed top,
+       and only the partition's abstract is read by the top's layout and
+       sign-off.
+   * - Pulse width checks of the views
+     - The views' pulse width checks were not compared with flat timing.
+   * - Flat timing at the typical corner
+     - ``make checks`` prints flat slack at the typical corner without a
+       verdict. Setup and hold across both levels are judged at the slow
+       and the fast corner, and the clock slew at every clock pin at all
+       three.
+   * - Reset crossings in ``shift``
+     - The sign-off command searches only ``func`` for crossings, so the
+       entries for the raw resets in ``shift`` are taken on their written
+       reason.
+   * - Glitches on clocks and resets in the equivalence proofs
+     - With two clocks this part of the proof is off. Crossings are judged
+       by the sign-off crossing check alone.
+   * - Scan capture
+     - Capture is not a timed mode. Only ``func`` and ``shift`` are timed.
+
+Release 1.1
+-----------
+
+Release 1.1 has twelve encoder channels, three in each partition, and is
+built from its own commit, ``a66ba35``, by ``make build-release-1.1``. The
+command clones that commit into a folder outside the checkout
+(``/var/cache/zilinar-release-1.1`` unless ``RELEASE_FOLDER`` says
+otherwise), builds release 1.0 and the change there and compares the final
+netlists and DEFs with the release checksums. Its views are written into
+``build/handoff/release-1.1/enc_top/`` and
+``build/handoff/release-1.1/enc_part/`` of that folder, and release 1.0's
+into ``build/handoff/enc_top/`` and ``build/handoff/enc_part/``. Each folder
+holds the views of the table in section Hand-over, its level's final DEF
+and a ``SHA256SUMS`` file that lists the views.
+
+Release 1.1 changes nothing at the pins of release 1.0. The ``enc_part``
+GDS, netlist, DEF, SPEF and Liberty views are new, and so is the
+``enc_top`` GDS, which merges the new partition into the released top. The
+``enc_top`` netlist, DEF and SDC, both LEF abstracts, the pin order and the
+cell list equal release 1.0's. The ``enc_top`` Liberty views differ in
+their timing, because they are written through the new partition's views
+and take sign-off's extraction. Software must read positions as binary
+integers once the release 1.1 microcode runs (Interface specification,
+section Position format). The MCU's own revision tells releases 1.0 and 1.1
+apart, since no register of the engine changed.
+
+The clocks, the reset sequence, the scan sequence, the port budgets and
+the encoder I/O mux of release 1.1 are those of the sections above, and its
+abstract obstructs all seven metal layers over its own outline in the same
+way. The program rules, the open items and the figures there are release
+2.0's. Release 1.1's own checks ran flat timing at the slow and the fast
+corner only and left the clock slew to the sign-off command, which reads it
+at the typical corner. Its views passed the check of section Timing views
+at both corners.
+
+Pins and assembly
+~~~~~~~~~~~~~~~~~
+
+Global channel c (0 to 11) is local channel c mod 3 of partition c / 3,
+rounded down, and the encoder ports and ``irq_o`` are 12 bits wide. The
+outline is 4,255.20 x 1,496.88 um, with 30 um channels between the
+partitions. All pins are on Metal2, 1.44 um apart in a group, and the
+groups lie as in release 2.0 at the offsets below. The encoder pins of a
+partition keep the order of its own pins. Those under ``u_part1`` and
+``u_part3`` lie 0.24 um east of the partition pins, because the 30 um
+channels place these two partitions half a track off the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Offsets (um)
+   * - south
+     - ``enc_en_o``, ``enc_data_o``, ``enc_data_i``, ``enc_clk_o``
+     - 404.64 to 4,070.40
+   * - south
+     - ``trig_i``, ``tbase_i``
+     - 2,099.04 to 2,155.20
+   * - north
+     - ``ring_in_*``
+     - 40.32 to 112.32
+   * - north
+     - ``res_data_o``, ``res_valid_o``, ``res_last_o``, ``res_ready_i``,
+       ``scan_in``
+     - 1,428.00 to 1,534.56
+   * - north
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``scan_mode``
+     - 2,124.00 to 2,131.20
+   * - north
+     - ``scan_out``, ``irq_o``
+     - 2,799.84 to 2,827.20
+   * - north
+     - ``ring_out_*``
+     - 3,855.36 to 3,927.36
+
+Clock insertion delay of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the views' insertion with ``sg13g2_buf_4`` driving the pin
+and without derates, against flat timing of both levels with the same
+driver, from the release's own check of the views on the release 1.1 build
+(run ``release-1.1``). The range runs from the earliest to the latest
+register of the top and the four partitions, rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Timing view with the driver
+     - Flat timing, every register
+   * - ``clk``
+     - slow, 1.08 V, 125 C, max RC
+     - 2.203 to 2.462 ns
+     - 2.200 to 2.459 ns
+   * - ``clk``
+     - fast, 1.32 V, -40 C, min RC
+     - 0.893 to 1.002 ns
+     - 0.892 to 1.000 ns
+   * - ``ring_clk``
+     - slow
+     - 1.287 to 1.335 ns
+     - 1.275 to 1.313 ns
+   * - ``ring_clk``
+     - fast
+     - 0.528 to 0.562 ns
+     - 0.518 to 0.546 ns
+
+The notes of release 1.0 put the view of ``ring_clk`` 0.19 ns below flat
+timing at the slow corner. That comparison set the view's arc at 0 ns
+input slew against flat timing with the driver and the 5% derate. The views
+of release 1.0 also read up to 78 ps off sign-off's timing at the ports,
+because they were written from the router's extraction. The views of both
+releases as built now take sign-off's extraction and timing and the
+partition's minimum period, and agree with flat timing within 7 ps at
+every port of ``clk``. The ports of ``ring_clk`` read up to 25 ps off at the
+slow corner and the view's late insertion 23 ps late (run record Timing
+views against flat timing).
+
+Scan chains of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain lengths are those of the release 1.1 build. Loading the longest
+chain takes 3,022 x 50 ns = 151.1 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top's own flops
+     - Flops in each partition
+     - Whole chain
+   * - 0
+     - ``clk``
+     - 334
+     - 669
+     - 3,010
+   * - 1 to 5
+     - ``clk``
+     - 334
+     - 672
+     - 3,022
+   * - 6
+     - ``clk``
+     - 332
+     - 672
+     - 3,020
+   * - 7
+     - ``ring_clk``
+     - 125
+     - 146
+     - 709
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are read from ``enc_top.lef`` of the release 1.1 build,
+with the origin at the south-west corner of the 4,255.20 x 1,496.88 um
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -521,61 +995,21 @@ figures below are read from ``enc_top.lef`` of the release build.
 ``VSS`` and ``VDD`` alternate every 30 um from the south, with 26 um between
 neighbouring 4 um straps. The narrow ``VDD`` strap at the south edge lies
 4.56 um below the first ``VSS`` strap and ends 4.80 um inside the west and
-east edges. The
-northernmost strap lies 7.32 um inside the north edge. Every 4 um strap
-runs out to the west and east edges.
+east edges. It is a strap of the engine's own grid, which sign-off's grid
+check finds connected, and the MCU does not join it. The northernmost strap
+lies 7.32 um inside the north edge and the southernmost 4 um strap 9.00 um
+inside the south edge, so a wide MCU line along either edge outside the
+outline keeps the 5 um of TM2.bR.
 
-TopMetal2 is the top routing layer of SG13G2, so no layer lies above the
-pins and the MCU's grid cannot reach them through a via from above. Every
-layer below is obstructed over the outline, so it cannot reach them from
-below either. The MCU's grid meets the pins on TopMetal2 at the west and
-east edges. Its own ``VDD`` and ``VSS`` straps continue the engine's 4 um
-straps at the same height and width across those edges and drop through
-TopVia2 to the MCU's TopMetal1 outside the outline. The narrow strap is not
-joined by the MCU, since it is a strap of the engine's own grid that the
-grid check of sign-off finds connected. The static IR drop was computed
-with the supply fed at every pin shape.
-
-Where an MCU TopMetal2 line wider than 5 um runs beside one of the engine's
-straps for over 50 um, the two must be 5 um apart (the kit's TM2.bR). A
-wide line along the north or south edge outside the outline keeps this
-spacing, because the outermost straps lie 7.32 um and 9.00 um inside those
-edges.
-
-The static IR-drop limit of 3% per rail inside the engine is shared as 2.0%
-in a partition and 1.0% at the top, measured from the TopMetal2 pins, so
-the MCU's grid drop up to those pins is outside the engine's budget.
-
-Routing obstructions
---------------------
-
-``enc_top.lef`` obstructs Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-and TopMetal2, each over the whole outline from (0, 0) to (4,255.20,
-1,496.88) um. The MCU routes no signal and no supply across the engine, and
-it reaches the engine only at the signal pins on the north and south edges
-and at the supply pins. Signals between the MCU's logic north and south of
-the engine must go around its 4,255 um width.
-
-Metal density
--------------
-
-Metal fill is not added at either level. It is left to the chip's fill
-step, and the kit's density rules were not run on the engine. For the
-chip's fill plan, ``make density`` measures each layer's density on the
-final GDS of both levels with ``scripts/checks/metal_density.py`` and
-writes the table to ``build/checks/density.txt``. It counts drawn shapes
-and fill less slits, as the kit's density deck does, with the layer numbers
-of the kit's layer map. The windows are 800 x 800 um at a step of 400 um
-from the south-west corner, with one more row and column flush with the
-north and east edges, as the deck places them. That gives 30 windows on
-``enc_top`` and 6 on ``enc_part``. Neither GDS has a prBoundary shape, so
-the die is the layout extent.
+Metal density of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the release 1.1 build (commit ``a66ba35``, run
-``release-1.1``, its density measurement). ``enc_top`` contains the four partitions. The limits are
-the kit's global rules (Mn.j and Mn.k, TMn.c and TMn.d) and its 800 um
-window rules (MnFil.h and MnFil.k), which cover Metal1 to Metal5 only. The via layers have no density rule in the
-kit's deck.
+``release-1.1``, its density measurement), with 30 windows on ``enc_top``
+and 6 on ``enc_part``. ``enc_top`` contains the four partitions. The limits
+are the kit's global rules (Mn.j and Mn.k, TMn.c and TMn.d) and its 800 um
+window rules (MnFil.h and MnFil.k), which cover Metal1 to Metal5 only. The
+via layers have no density rule in the kit's deck.
 
 .. list-table::
    :header-rows: 1
@@ -679,45 +1113,6 @@ kit's deck.
      - none
      - none
 
-Every metal layer of the engine is below the kit's global minimum, and
+Every metal layer of release 1.1 is below the kit's global minimum, and
 Metal2 to Metal5 are below the window minimum of 25% in every window. The
 chip's fill must therefore add metal over the engine on all seven layers.
-The engine's timing views and parasitics were written without fill, so
-fill inside the outline adds capacitance that they do not contain.
-
-Not checked
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Reason
-   * - Metal density rules
-     - Metal fill is left to the chip, so the kit's density rules were not
-       run on either level. The measured densities are given in section
-       Metal density.
-   * - IR drop from the package bumps
-     - Static IR drop was computed with the supply fed at every pin of each
-       level, and the two levels' drops were added. The drop of the MCU's
-       grid and package up to the engine's pins is outside the engine's
-       budget and was not computed.
-   * - TM2.bR between the engine and the MCU
-     - The engine's spacing script reads only the engine's own TopMetal2
-       shapes. The MCU's lines beside the outline are checked in the MCU.
-   * - Clock slew at the slow and fast corners
-     - The SDC sets no slew limit on clock paths. The sign-off command
-       reads the clock slew at every register at the typical corner only,
-       against its own limit of 150 ps.
-   * - Reset crossings in ``shift``
-     - The sign-off command searches only ``func`` for crossings, so the
-       entries for the raw resets in ``shift`` are taken on their written
-       reason.
-   * - Glitches on clocks and resets in the equivalence proofs
-     - With two clocks this part of the proof is off. Crossings are judged
-       by the sign-off crossing check alone.
-   * - Scan capture
-     - Capture is not a timed mode. Only ``func`` and ``shift`` are timed.
-   * - Flat timing at the typical corner
-     - ``make checks`` runs flat timing at the slow and the fast corner. The
-       typical corner is timed per level by the sign-off command.
