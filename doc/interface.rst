@@ -840,7 +840,9 @@ Result merge
    beat. After ``rst_n`` the search starts at partition 0. From the header
    beat to the last beat it takes beats of that partition only, and waits
    while its buffer is empty, so the beats of a frame are consecutive on
-   ``res_*``. A partition whose buffer is full sees its ``res_ready_i`` at 0
+   ``res_*``. A beat of that partition that arrives while its buffer is
+   empty is taken into the ``res_*`` registers at once if they are free,
+   without a cycle in the buffer. A partition whose buffer is full sees its ``res_ready_i`` at 0
    until the merge takes one of its beats. ``res_*`` is driven from
    registers and carries one beat a cycle while ``res_ready_i`` is 1.
 

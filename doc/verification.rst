@@ -602,8 +602,8 @@ that. The packer is busy 92 of every 226 cycles and the top's ``res_*``
 carries 48 beats in 226 cycles, so a trigger's frames leave well within
 the period at 75%, and each channel's region holds 25 frames of five words
 besides. The passes print how late the last frame of a trigger leaves
-after its end stamp: 116 cycles with ``res_ready_i`` at 1
-(``rate_delivery_cycles``) and 134 to 140 cycles stalled
+after its end stamp: 115 cycles with ``res_ready_i`` at 1
+(``rate_delivery_cycles``) and 133 cycles stalled
 (``rate_stalled_delivery_cycles``, whose stalls depend on the simulator's
 random numbers), against the period of 226.
 

@@ -24,11 +24,17 @@ module enc_merge
   logic [PARTS-1:0] write_slot;
   logic [PARTS-1:0] read_slot;
 
+  logic [PARTS-1:0] arrive;
   logic [PARTS-1:0] push;
   logic [PARTS-1:0] pop;
   logic [PARTS-1:0] head_valid;
   logic [PARTS-1:0][BEAT_BITS-1:0] head;
   logic [PARTS-1:0][1:0] full_next;
+
+  // owner's beats that pass an empty buffer
+  logic [PARTS-1:0] pass;
+  logic [PARTS-1:0] pass_take;
+  logic [PARTS-1:0][BEAT_BITS-1:0] source;
 
   // output stage and arbiter
   logic busy;
@@ -45,8 +51,21 @@ module enc_merge
     for (int p = 0; p < PARTS; p++) begin
       head_valid[p] = slot_full[p][read_slot[p]];
       head[p] = slot[p][read_slot[p]];
-      push[p] = in_valid[p] & in_ready[p];
+      arrive[p] = in_valid[p] & in_ready[p];
       pop[p] = load & grant[p] & head_valid[p];
+    end
+  end
+
+  // In the middle of a frame, a beat of the owner that finds its buffer empty
+  // goes straight to the output registers, which saves the cycle in the slot.
+  // The selects come from registers, and the slot is written anyway, so only
+  // the occupancy waits for res_ready.
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      pass[p] = busy & owner[p] & ~head_valid[p];
+      pass_take[p] = load & pass[p] & arrive[p];
+      push[p] = arrive[p] & ~pass_take[p];
+      source[p] = pass[p] ? {in_last[p], in_data[p]} : head[p];
     end
   end
 
@@ -69,8 +88,10 @@ module enc_merge
       in_ready <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
-        if (push[p]) begin
+        if (arrive[p]) begin
           slot[p][write_slot[p]] <= {in_last[p], in_data[p]};
+        end
+        if (push[p]) begin
           write_slot[p] <= ~write_slot[p];
         end
         if (pop[p]) begin
@@ -95,13 +116,13 @@ module enc_merge
   end
 
   assign grant = busy ? owner : pick;
-  assign take = |(grant & head_valid);
+  assign take = |(grant & (head_valid | (pass & arrive)));
   assign load = ~res_valid | res_ready;
 
   always_comb begin
     beat = '0;
     for (int p = 0; p < PARTS; p++) begin
-      beat = beat | ({BEAT_BITS{grant[p]}} & head[p]);
+      beat = beat | ({BEAT_BITS{grant[p]}} & source[p]);
     end
   end
 
