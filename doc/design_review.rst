@@ -872,10 +872,16 @@ sign-off run of release 2.0, found three more:
        leaves 4 cycles after the case compares, 600 cycles after the
        trigger, while ``res_ready_i`` is ready in 70% of cycles. The RTL
        and every netlist, before the recovery too, fail the same way.
-     - None in the design: the specification promises no loss under the
-       burst limit, and no delivery time while the DMA stalls. The bench
-       is locked for release 2.0, so the run stays a listed miss.
-     - Sign-off's gate-level runs, ``signoff/pending``.
+     - Measured at seed 3, 33 of the port's 59 idle cycles with
+       ``res_ready_i`` at 1 were beats of the owning partition that waited
+       a cycle in its empty skid buffer. Such a beat now goes straight to
+       the ``res_*`` registers (a change after the RTL freeze), and
+       channel 0's last beat leaves 5 to 7 cycles earlier at seeds 1 to 6,
+       2 cycles inside the compare at seed 3. The packers, at 19 cycles a
+       frame of three words, still supply less than the port takes at 70%,
+       so the case stays close at every seed.
+     - The frames run at seeds 1 to 6 on the RTL, and sign-off's
+       gate-level runs of both levels.
    * - A20
      - minor
      - The scan shift case of the resets run fails on every routed

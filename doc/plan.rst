@@ -521,6 +521,11 @@ Changes after the freeze:
      - the bench's resets run failed on every netlist with stitched chains,
        because the node's output register carried chain data during the shift
        and the ring master read it as responses with no request pending
+   * - a beat of the frame that the result merge passes skips its empty
+       skid buffer
+     - the bench's frames run failed at seed 3, channel 0's eighth frame of
+       the burst case leaving 4 cycles after the compare, with 33 idle
+       cycles at the port spent by beats waiting in an empty buffer
 
 Sizing
 ------
