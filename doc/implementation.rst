@@ -535,9 +535,12 @@ to the port buffers added after it. Left free, the placer had put the time
 base's input registers beside their ports under the middle channel, 1.3 mm
 from the strip, so that their outputs climbed the channel before reaching
 each partition and their clock leaf arrived 0.2 ns after the strip's
-median. Port buffers are added after it, then
-electrical repair with 30% slew and 20% capacitance margins, legal placement
-and a local improvement. Without the margins the top left a register
+median. The strip is legalized and improved while the blockage still
+stands, since a local improvement after it was lifted moved seven of those
+registers back to their ports and left the top's clock spread at 0.57 ns
+(run record Closure of release 2.0). Port buffers are added after that,
+then electrical repair with 30% slew and 20% capacitance margins and legal
+placement. Without the margins the top left a register
 driving 0.40 pF at a slew just inside the Liberty limit of 2.5 ns. Every
 port keeps its buffer through the later repairs, because sign-off asks for a
 buffer at every port that switches, and a repair on global routes had
@@ -745,7 +748,13 @@ to 78 ps away from sign-off's timing at the ports. The views that ship time
 the inputs of a gate one by one, since sign-off's timer does not speed up a
 gate whose inputs switch together, and the top's view takes each clock's
 minimum period from the partition's view where that is longer, because the
-model counts only the paths it sees at the top. The hand-off SPEF files are
+model counts only the paths it sees at the top. The top ties each
+partition's ``part_id`` to its number, and the ring decode compares the
+address with it, so the partition's view that ships is written again under
+each value of ``part_id``, and every arc that changes with it is kept once
+for each value under a ``when`` condition. The view of the free pins had
+taken the worst value at every arc, 0.21 ns slower than flat timing at
+``ring_in_addr[14]`` of ``u_part0``. The hand-off SPEF files are
 the same OpenRCX extraction. The LEF's gate area
 behind each input names no layer, because sign-off's antenna check counts it
 on every layer. With the layer named, the top's router left two nets into

@@ -329,7 +329,14 @@ The tolerance is set by the ``ring_clk`` pins of both levels. Each reaches
 its first tree cell over a long port net (39 fF of wire at the top, a
 0.093 pF pin on the partition), which a view can state only as pin
 capacitance, so the ports of ``ring_clk`` read up to 29 ps off flat timing
-at the slow corner. Every other port reads within 7 ps.
+at the slow corner. Every other port read within 7 ps in release 1.1. In
+release 2.0 the ``ring_in`` setup arcs of the slow view read up to 33 ps
+optimistic (run ``closure-2``). Besides the ``ring_clk`` pins, the timer
+that writes the views accounted for 23 ps of such a figure on the layout of
+run ``closure-1``: where a tie holds the other
+input of a cell, it times the cell's ``when`` arc, while sign-off's timer
+times the default arc, and the ring decode holds such a cell in
+``u_part0`` (run record Closure of release 2.0).
 
 Results of release 1.1
 ----------------------
