@@ -11,13 +11,13 @@ budgets are given in the design plan.
 These notes describe release 2.0, with sixteen encoder channels, four in
 each partition, for eight axes with a motor-side and a load-side encoder
 each. Its RTL is frozen (design plan, section RTL freeze) and it is being
-closed, so it is not signed off yet. Its figures come from the first whole
-sign-off run of the frozen RTL, recorded in the run record First full pass
-of release 2.0: the partition from run ``recovery-16`` and the top from run
-``recovery-16b``, which laid the top out again around the same partition
-with a new pin order. Every figure names its run, and the release run
-replaces it. Release 1.1, with twelve channels, is still integrated by
-MCUs that ship it, and its notes are kept in section Release 1.1.
+closed, so it is not signed off yet. Its figures come from run
+``closure-2``, the layout of commit ``c18bf8b``, recorded in the run record
+Closure of release 2.0. The whole sign-off run of the partition on that
+layout passed, and the top's gave @@TOP:verdict@@. Every figure names its
+run, and the release run replaces it. Release 1.1, with twelve channels, is
+still integrated by MCUs that ship it, and its notes are kept in section
+Release 1.1.
 
 Hand-over
 ---------
@@ -85,6 +85,11 @@ that list and the MCU is qualified only on it. The scan chain order of each
 level is written by the layout into ``build/flow/LEVEL/scan_chains.tsv`` and
 is not part of the hand-off folders.
 
+In run ``closure-2`` the partition's GDS passes sign-off's DRC and LVS,
+with its SRAMs checked as the kit's black boxes and the density rules not
+run (section Metal density). The top's GDS gives @@TOP:DRC of the top@@ in
+DRC and @@TOP:LVS of the top@@ in LVS.
+
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -112,7 +117,7 @@ constraints are those of release 1.1.
      - unchanged
 
 The outline grows from 4,255.20 x 1,496.88 um to 4,471.68 x 1,564.92 um
-(run ``recovery-16b``), so every pin and supply strap moves, and the pin
+(run ``closure-2``), so every pin and supply strap moves, and the pin
 order is new (section Pin order). In the registers, ``IRQ_STATUS``,
 ``IRQ_ENABLE`` and ``START_NOW`` take 16 bits, ``START_SEL`` and
 ``SNAP_POS`` cover sixteen channels, channel field 3 of a partition address
@@ -122,21 +127,42 @@ is unchanged, so software tells the releases apart by ``PART_INFO``, which
 reads 0x40 + ``part_id`` in release 2.0 and 0x30 + ``part_id`` in release
 1.1.
 
+Two changes after the RTL freeze are seen at the ports. ``ring_out_valid``
+is held at 0 while ``scan_mode`` is 1 (section Scan), and a beat that the
+result merge passes no longer waits a cycle in an empty skid buffer
+(section Result stream). Neither changes a budget or a handshake.
+
 Open at hand-off
 ~~~~~~~~~~~~~~~~
 
-These items of the first whole pass stand open until release 2.0 is
-signed off (run record First full pass of release 2.0):
+The items that the first whole pass left open are closed on the layout of
+run ``closure-2``, as the run record Closure of release 2.0 describes in
+the section named:
 
-- The top's DRC was not decided, because its decks were stopped by the
-  machine's memory limit (runs ``recovery-16`` and ``recovery-16b``). The
-  top's LVS and levels checks wait for the partition's sign-off.
-- Flat timing across both levels misses setup by 0.249 ns at the slow
-  corner on the bound of ``enc_data_i`` (run ``recovery-16``, section Port
-  timing), and hold by 0.007 ns at the fast corner on reset removal into
-  the partitions' ring nodes (run ``recovery-16b``).
-- The top's timing views differ from flat timing at the ``ring_in`` setup
-  arcs by more than the check allows (section Timing views).
+- Flat setup on the bound of ``enc_data_i`` passes, because the input delay
+  names no reference register (section Flat timing on the encoder inputs'
+  bound).
+- Flat hold at the fast corner passes, because the top's strip is legalized
+  and improved while the blockage below it stands, which keeps the
+  time-base registers in the strip (section The top's clock tree and flat
+  hold).
+- The views' ``ring_in`` setup arcs are within the tolerance, because the
+  partition's view keeps each arc that depends on ``part_id`` once for each
+  value (section Timing views against flat timing).
+- The resets run on netlists with stitched chains no longer reads chain
+  data as ring packets, because ``ring_out_valid`` is held at 0 in scan mode
+  (section Gate-level runs of the bench).
+- The frames run no longer misses its compare at seed 3, because a beat of
+  the frame being passed skips an empty skid buffer (section Gate-level runs
+  of the bench).
+- The top's DRC decks, which the machine's memory limit stopped, are run
+  with no other run beside them, and the top's LVS and levels checks have
+  the partition's passing run that they waited for (sections The top's DRC
+  and Sign-off runs).
+
+@@TOP@@ What stays open at hand-off is decided by the top's whole sign-off
+run of ``closure-2``: the top's DRC, LVS, levels and gate-level runs, its
+IR drop, skew and power.
 
 Pin order
 ~~~~~~~~~
@@ -146,9 +172,10 @@ which has one row for each port bit and ships as
 ``enc_top_pin_order.tsv``. The file is generated by
 ``flow/enc_top/make_pin_order.tcl`` (``make pin-order``) from the top's
 outline and the partition's abstract, and is edited only through the rules
-in that script. The order described here is that of commit ``01a43d5``,
-made from the partition of run ``recovery-16`` and used by run
-``recovery-16b``.
+in that script. The order described here is that of commit ``c18a8ab``,
+made from the abstract of the partition with the gated ``ring_out_valid``
+and used by runs ``closure-1`` and ``closure-2``, which share that
+partition's layout.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +211,7 @@ the east, and the groups follow the data flow.
    * - south
      - the encoder pins of channels 0 to 15, four to a channel
      - under the partition pin that each one serves (below)
-     - 232.32 to 4,297.44
+     - 350.40 to 4,285.92
    * - south
      - ``trig_i``, ``tbase_i``
      - centred on the channel between ``u_part1`` and ``u_part2``, through
@@ -231,17 +258,17 @@ channel 4p + c lie p x 1,112.16 um east of those of channel c. Orders 1 to
      - Pins of global channel c, west to east
      - Offsets for ``u_part0`` (um)
    * - 0
-     - ``enc_data_o``, ``enc_data_i``, ``enc_clk_o``, ``enc_en_o``
-     - 232.32 to 258.24
+     - ``enc_en_o``, ``enc_data_o``, ``enc_data_i``, ``enc_clk_o``
+     - 350.40 to 354.72
    * - 1
      - ``enc_clk_o``, ``enc_data_i``, ``enc_data_o``, ``enc_en_o``
      - 366.24 to 370.56
    * - 2
-     - ``enc_en_o``, ``enc_clk_o``, ``enc_data_o``, ``enc_data_i``
-     - 664.32 to 757.92
+     - ``enc_clk_o``, ``enc_data_i``, ``enc_en_o``, ``enc_data_o``
+     - 711.84 to 757.92
    * - 3
-     - ``enc_data_i``, ``enc_data_o``, ``enc_en_o``, ``enc_clk_o``
-     - 897.60 to 960.96
+     - ``enc_en_o``, ``enc_data_o``, ``enc_clk_o``, ``enc_data_i``
+     - 923.52 to 949.44
 
 The encoder pins move with the partition's own pins whenever the partition
 is laid out again, and the pin order is then made again from its abstract.
@@ -268,15 +295,20 @@ rounded down, and its encoder pins lie on the south edge under that
 partition. Bit c of ``irq_o`` and of the four encoder ports belongs to
 global channel c.
 
-The partitions, 1,096.80 x 1,425.06 um each (run ``recovery-16``), stand
-20.16 um above the south edge and 19.2 um from the west and east edges,
-with plain 15.36 um channels between them. The top's own logic fills a
-strip of 25 rows along the north edge, above a 15 um channel over the
-partitions.
+The partitions, 1,096.80 x 1,425.06 um each, stand 20.16 um above the
+south edge, 18.72 um from the west edge and 19.68 um from the east edge,
+with plain 15.36 um channels between them (run ``closure-2``). The top's
+own logic fills a strip of 25 rows along the north edge, above a 15 um
+channel over the partitions. Hold repair placed 575 cells in the partition
+and 168 in the top, 0.79% and 0.55% of each level's cell area.
 
-Timing across the two levels is checked flat as well as per level. The
-engine obstructs every layer up to TopMetal2 over its whole outline, so the
-MCU routes nothing across it (section Routing obstructions).
+Timing across the two levels is checked flat as well as per level. In run
+``closure-2`` flat timing of both levels passes in ``func`` and ``shift``
+at the slow and the fast corner. The worst setup slack in ``func`` is
++0.434 ns at the slow corner and the worst hold slack +0.118 ns at the fast
+corner, and every clock pin is within its slew limit at all three corners.
+The engine obstructs every layer up to TopMetal2 over its whole outline, so
+the MCU routes nothing across it (section Routing obstructions).
 
 Program rules
 -------------
@@ -376,12 +408,47 @@ slew at the clock pin. The MCU's timer adds its own driver's delay into the
 pin's capacitance and reads the arcs at the slew that the driver gives. The
 MCU derates both sides of its tree alike, so the arcs carry no derate.
 
-The release run states the views' insertion with ``sg13g2_buf_4`` driving
-the pin and without derates, against flat timing of both levels with the
-same driver, at the slow and the fast corner. Until then, flat timing gives
-the arrivals below at the slow corner, with ``sg13g2_buf_4`` at the pins and
-the constraints' 5% late derate, on the top of run ``recovery-16`` and the
-partitions of the same run.
+The table gives the insertion that the hand-off views of run ``closure-2``
+state, with ``sg13g2_buf_4`` driving the pin and without derates, from the
+earliest to the latest register of the top and the four partitions, rising
+edge. Flat timing of both levels with the same driver is given at the
+corners where the views are checked against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Timing view with the driver
+     - Flat timing, every register
+   * - ``clk``
+     - slow, 1.08 V, 125 C, max RC
+     - 2.963 to 3.271 ns
+     - 2.959 to 3.266 ns
+   * - ``clk``
+     - typical, 1.20 V, 25 C, nominal RC
+     - 1.822 to 2.021 ns
+     - not compared
+   * - ``clk``
+     - fast, 1.32 V, -40 C, min RC
+     - 1.181 to 1.325 ns
+     - 1.178 to 1.323 ns
+   * - ``ring_clk``
+     - slow
+     - 1.923 to 2.076 ns
+     - 1.923 to 2.066 ns
+   * - ``ring_clk``
+     - typical
+     - 1.183 to 1.286 ns
+     - not compared
+   * - ``ring_clk``
+     - fast
+     - 0.774 to 0.841 ns
+     - 0.769 to 0.835 ns
+
+With ``sg13g2_buf_4`` at the pins and the constraints' 5% late derate, flat
+timing of run ``closure-2`` places the registers of each level as below at
+the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -391,23 +458,21 @@ partitions of the same run.
      - Partition registers
      - Spread over both levels
    * - ``clk``
-     - 3.387 to 3.659 ns
-     - 3.302 to 3.522 ns
-     - 0.357 ns
+     - 3.193 to 3.429 ns
+     - 3.107 to 3.358 ns, 0.134 ns in each partition
+     - 0.323 ns
    * - ``ring_clk``
-     - 2.054 to 2.065 ns
-     - 2.055 to 2.154 ns
-     - 0.100 ns
+     - 2.019 to 2.029 ns
+     - 2.036 to 2.170 ns, 0.029 ns in each partition
+     - 0.151 ns
 
-The top laid out again in run ``recovery-16b`` spreads ``clk`` over
-0.618 ns at the slow corner, and sign-off reads its ``clk`` skew as
-0.547 ns and its port skew, the arrival at the registers on port paths
-against their mean, as 0.453 ns. Read
-the same way, release 1.1 placed ``clk`` at 2.310 to 2.582 ns (sign-off
-notes, section Results of release 1.1). The gated register banks of the
-recovered partition deepen its tree, and the top's tree is balanced to it,
-so the MCU's registers that talk to the engine must take ``clk`` about
-1 ns later than for release 1.1.
+Sign-off reads the top's ``clk`` skew as @@TOP:clk skew@@ and its port
+skew, the arrival at the registers on port paths against their mean, as
+@@TOP:port skew@@. Read the same way, release 1.1 placed ``clk`` at 2.310
+to 2.582 ns (sign-off notes, section Results of release 1.1). The gated
+register banks of the recovered partition deepen its tree, and the top's
+tree is balanced to it, so the MCU's registers that talk to the engine must
+take ``clk`` about 0.8 ns later than for release 1.1.
 
 Scan
 ----
@@ -440,14 +505,16 @@ and the chains in the design plan (section Scan).
      - 0
      - one pulse at the shift period
 
-While ``scan_mode`` is 1, ``ring_out_valid`` is held at 0, so the ring
-master sees no packet during a scan test. Every other output that a
-register drives carries the chain data of that register in ``shift``: the
-rest of ``ring_out_*``, ``res_*``, ``irq_o`` and the encoder outputs. The
-DMA must therefore ignore the engine's outputs while ``scan_mode`` is 1,
-and the I/O mux should keep the encoder outputs away from the pads, since
-``enc_clk_o`` and ``enc_en_o`` toggle with the chains. The outputs are
-valid again once both resets have been applied after the shift.
+While ``scan_mode`` is 1, ``ring_out_valid`` is held at 0 by an AND gate
+after the ring node's output register at each level, so neither the next
+node nor the ring master sees a packet during a scan test. Every other
+output that a register drives carries the chain data of that register in
+``shift``: the rest of ``ring_out_*``, ``res_*``, ``irq_o`` and the encoder
+outputs. The DMA must therefore ignore the engine's outputs while
+``scan_mode`` is 1, and the I/O mux should keep the encoder outputs away
+from the pads, since ``enc_clk_o`` and ``enc_en_o`` toggle with the chains.
+The outputs are valid again once both resets have been applied after the
+shift.
 
 A test runs as follows:
 
@@ -463,7 +530,7 @@ A test runs as follows:
    the reset sequence is applied, because every register holds scan data.
 
 The chain lengths below are those that the scan shift check traced through
-the routed levels of run ``recovery-16``. Loading the longest chain takes
+the routed levels of run ``closure-2``. Loading the longest chain takes
 3,662 x 50 ns = 183.1 us.
 
 .. list-table::
@@ -471,16 +538,29 @@ the routed levels of run ``recovery-16``. Loading the longest chain takes
 
    * - Chain
      - Clock
+     - Top's own flops
      - Flops in each partition
      - Whole chain
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - 816 or 817
-     - 3,658 to 3,662
+     - 394
+     - 816
+     - 3,658
+   * - 1 to 5
+     - ``clk``
+     - 394
+     - 817
+     - 3,662
+   * - 6
+     - ``clk``
+     - 392
+     - 817
+     - 3,660
    * - 7
      - ``ring_clk``
+     - 129
      - 146
-     - 713, of which 129 in the top
+     - 713
 
 Port timing
 -----------
@@ -581,12 +661,24 @@ Inside the engine, the path from ``enc_data_i`` to the first synchronizer
 stage is bounded to 4.0 ns, and the paths from ``rst_n`` and ``ring_rst_n``
 to the flops that they reach to 8.0 ns in ``func`` and 20 ns in ``shift``.
 These bounds start at the pin, and none of these paths has a hold check.
-The constraints of release 2.0 still count the encoder bound from the clock
-arrival at a reference register. Flat timing of run ``recovery-16`` reads
-that arrival as about 3.4 ns and misses the bound by 0.249 ns at the slow
-corner, while each level alone passes and run ``recovery-16b`` passes with
-+0.065 ns. The constraint is to be written to count from the pin, as the
-bound is stated here.
+The input delay of ``enc_data_i`` names no reference register, so the
+encoder bound does not count a register's clock arrival.
+
+Every output is driven by a register, except ``ring_out_valid``, which
+passes through the AND gate with ``scan_mode`` after its register at each
+level (section Scan).
+
+Result stream
+~~~~~~~~~~~~~
+
+``res_*`` carries one beat a cycle while ``res_ready_i`` is 1, and the beats
+of a frame are consecutive. The result merge passes whole frames from the
+four partitions' two-beat skid buffers to ``res_*``, round robin by frame.
+A beat of the partition being served that arrives while its buffer is empty
+goes straight into the ``res_*`` registers if they are free, without a
+cycle in the buffer, so a frame leaves with fewer idle cycles at the port.
+The handshake at the port is unchanged (Interface specification, section
+Top units).
 
 Timing views
 ------------
@@ -603,31 +695,38 @@ The slack is compared with the constraints' derates on both sides, because
 the views' checks hold those derates and their delay arcs do not. It also
 compares each clock's insertion delay, with the driver and without derates,
 and each clock's minimum period. A negative difference means that the view
-is pessimistic.
+is pessimistic. In run ``closure-2`` every group passes at both corners.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Slow corner
-     - Fast corner
+   * - Corner
+     - Worst group
      - Every other port group, insertion and period
-   * - ``recovery-16``
-     - ``ring_in`` setup -0.231 ns at ``ring_in_addr[14]``
-     - ``ring_in`` setup -0.079 ns
-     - within 0.017 ns
-   * - ``recovery-16b``
-     - ``ring_in`` setup -0.209 ns at ``ring_in_addr[14]``
-     - ``ring_in`` setup -0.073 ns
-     - within the tolerance
+   * - slow
+     - ``ring_in`` setup +0.033 ns at ``ring_in_addr[15]``
+     - within 0.021 ns (``enc`` setup at ``enc_clk_o[12]``)
+   * - fast
+     - ``ring_in`` setup +0.013 ns at ``ring_in_addr[15]``
+     - within 0.007 ns
 
-The ``ring_in`` difference is not yet traced. The view is pessimistic
-there, so an MCU that times the ring master against it keeps that much more
-margin than it needs. The ``ring_clk`` pins of both levels reach their first
-tree cell over a long port net, which a view can state only as pin
-capacitance. In the views of releases 1.0 and 1.1 this put the ports of
-``ring_clk`` up to 29 ps off flat timing at the slow corner, which the
-tolerance allows for (run record Timing views against flat timing).
+The top ties each partition's ``part_id``, which the ring decode compares
+with address bits 15 to 13. The partition's views keep each of the five
+arcs that change with ``part_id`` once for each value, under a ``when``
+condition that the top's timer resolves from the tie cells.
+
+The ``ring_in`` setup arcs of the slow view are 33 ps optimistic, 2 ps
+inside the tolerance, so an MCU that times the ring master against that
+view should leave 33 ps of setup slack at ``ring_in_*``. Of the 33 ps,
+23 ps come from the timer that writes the views. With ``part_id`` tied, it
+times the ``when`` arc of an XNOR in the decode whose other input the tie
+holds, where sign-off's timer times the cell's default arc, which is slower
+by that much at the next gate. The other 10 ps come from the ``ring_clk``
+pins of both levels. Each reaches its first tree cell over a long port net,
+which a view can state only as one lumped pin capacitance. In the views of
+releases 1.0 and 1.1 this put the ports of ``ring_clk`` up to 29 ps off
+flat timing at the slow corner, which the tolerance allows for (run record
+Timing views against flat timing).
 
 The views leave out the exceptions that name ``-through`` or ``-to``
 points, which makes them slightly pessimistic. The bounds on
@@ -693,29 +792,27 @@ of the top's grid above them.
      - Partition
      - Top
      - Both levels
-   * - ``recovery-16``
+   * - ``closure-2``
      - ``VDD``
-     - 0.024%
-     - 0.050%
-     - 0.074%
-   * - ``recovery-16``
+     - 0.0205%
+     - @@TOP:IR drop of the top, VDD@@
+     - @@TOP:IR drop of both levels, VDD@@
+   * - ``closure-2``
      - ``VSS``
-     - 0.016%
-     - 0.061%
-     - 0.077%
-   * - ``recovery-16b``, partition of ``recovery-16``
-     - ``VDD``
-     - 0.024%
-     - not recorded
-     - 0.067%
-   * - ``recovery-16b``, partition of ``recovery-16``
-     - ``VSS``
-     - 0.016%
-     - not recorded
-     - 0.086%
+     - 0.0404%
+     - @@TOP:IR drop of the top, VSS@@
+     - @@TOP:IR drop of both levels, VSS@@
 
-Sign-off reads the top's worst rail at 0.070% in run ``recovery-16b``. The
-static drop was computed with the supply fed at every pin shape.
+The top's sign-off run of ``closure-2`` reads its worst rail at
+@@TOP:IR drop of the top, worst rail@@. The static drop was computed with
+the supply fed at every pin shape.
+
+On the bench's workload run, with ``clk`` at 8 ns and ``ring_clk`` at
+25 ns, sign-off reads 15.01 mW for ``u_part0`` at the typical corner in run
+``closure-2``, of which 3.71 mW is in the clock tree and 3.18 mW in the
+SRAMs. The engine as a whole draws @@TOP:power of the engine@@ on the same
+run. The activity comes from a simulation without cell delays, so glitch
+power is left out of both.
 
 Routing obstructions
 --------------------

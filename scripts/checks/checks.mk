@@ -63,8 +63,10 @@ check-flat-timing:
 # The top's timing views against flat timing of both levels, one session a
 # corner. The ring_clk pins of both levels reach their first tree cell over a
 # long port net, which a view can state only as pin capacitance, so the ports
-# of ring_clk read up to 29 ps off flat timing at the slow corner and every
-# other port within 7 ps. The tolerance leaves 6 ps above that.
+# of ring_clk read up to 29 ps off flat timing at the slow corner in release
+# 1.1, and every other port within 7 ps. The tolerance left 6 ps above that.
+# Release 2.0's ring_in setup arcs read up to 33 ps off, since the timer that
+# writes the views also times a tied cell's when-arc in the ring decode.
 VIEW_CORNERS := slow fast
 VIEW_TOLERANCE := 0.035
 VIEW_HANDOFF ?= $(HANDOFF)
