@@ -140,3 +140,7 @@ recovery-M2,enc_part,synthesis,9c45170,30626,,5820,530577,,,,,,,,recovery-rtl.rs
 recovery-M3,enc_part,synthesis,72670e0,29041,,5864,511852,,,,,,,,recovery-rtl.rst
 recovery-G1,enc_part,synthesis,3fe6998,28801,,5864,510095,,,,,,,,recovery-rtl.rst
 recovery-16b,enc_top,final,01a43d5,18295,,2885,310021,,0.407,0.000,0.014,0,0,,first-pass-2.0.rst
+closure-1,enc_part,final,f2b0812,34367,,5864,644894,64.9,0.502,0.000,0.111,0,0,,closure-2.0.rst
+closure-1,enc_top,final,f2b0812,,,2885,,,0.482,0.000,0.123,0,0,,closure-2.0.rst
+closure-2,enc_part,final,c18bf8b,34367,,5864,644894,64.9,0.502,0.000,0.111,0,0,,closure-2.0.rst
+closure-2,enc_top,final,c18bf8b,18202,,2885,309903,,0.433,0.000,0.118,0,0,,closure-2.0.rst
