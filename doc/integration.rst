@@ -10,12 +10,12 @@ budgets are given in the design plan.
 
 These notes describe release 2.0, with sixteen encoder channels, four in
 each partition, for eight axes with a motor-side and a load-side encoder
-each. Its RTL is frozen (design plan, section RTL freeze) and it is being
-closed, so it is not signed off yet. Its figures come from run
+each. Its RTL is frozen (design plan, section RTL freeze), and both levels
+are signed off on its closure run. Its figures come from run
 ``closure-2``, the layout of commit ``c18bf8b``, recorded in the run record
 Closure of release 2.0. The whole sign-off run of the partition on that
-layout passed, and the top's gave @@TOP:verdict@@. Every figure names its
-run, and the release run replaces it. Release 1.1, with twelve channels, is
+layout gave SIGNOFF PASS, and so did the top's around it. Every figure
+names its run, and the release run replaces it. Release 1.1, with twelve channels, is
 still integrated by MCUs that ship it, and its notes are kept in section
 Release 1.1.
 
@@ -87,8 +87,9 @@ is not part of the hand-off folders.
 
 In run ``closure-2`` the partition's GDS passes sign-off's DRC and LVS,
 with its SRAMs checked as the kit's black boxes and the density rules not
-run (section Metal density). The top's GDS gives @@TOP:DRC of the top@@ in
-DRC and @@TOP:LVS of the top@@ in LVS.
+run (section Metal density). The top's GDS, with the partitions merged in,
+passes sign-off's DRC (862 rules, no marker) and LVS (35,266 instances,
+17,858 nets and 313 ports compared).
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,9 +161,11 @@ the section named:
   the partition's passing run that they waited for (sections The top's DRC
   and Sign-off runs).
 
-@@TOP@@ What stays open at hand-off is decided by the top's whole sign-off
-run of ``closure-2``: the top's DRC, LVS, levels and gate-level runs, its
-IR drop, skew and power.
+Nothing stays open at hand-off: both levels give SIGNOFF PASS in run
+``closure-2`` with an empty pending list, and every own check passes. The
+limits that remain are listed in the README (burst case margin at seed 3,
+the slow view's ``ring_in`` setup arcs 33 ps optimistic, mutants that the
+locked bench does not catch).
 
 Pin order
 ~~~~~~~~~
@@ -466,10 +469,10 @@ the slow corner.
      - 2.036 to 2.170 ns, 0.029 ns in each partition
      - 0.151 ns
 
-Sign-off reads the top's ``clk`` skew as @@TOP:clk skew@@ and its port
-skew, the arrival at the registers on port paths against their mean, as
-@@TOP:port skew@@. Read the same way, release 1.1 placed ``clk`` at 2.310
-to 2.582 ns (sign-off notes, section Results of release 1.1). The gated
+Sign-off reads the top's ``clk`` skew as 0.225 ns and its port skew, the
+arrival at the registers on port paths against their mean, as 0.109 ns
+(run ``closure-2``, slow corner, at most 0.5 ns). Read the same way,
+release 1.1 placed ``clk`` at 2.310 to 2.582 ns (sign-off notes, section Results of release 1.1). The gated
 register banks of the recovered partition deepen its tree, and the top's
 tree is balanced to it, so the MCU's registers that talk to the engine must
 take ``clk`` about 0.8 ns later than for release 1.1.
@@ -795,22 +798,22 @@ of the top's grid above them.
    * - ``closure-2``
      - ``VDD``
      - 0.0205%
-     - @@TOP:IR drop of the top, VDD@@
-     - @@TOP:IR drop of both levels, VDD@@
+     - 0.039%
+     - 0.059%
    * - ``closure-2``
      - ``VSS``
      - 0.0404%
-     - @@TOP:IR drop of the top, VSS@@
-     - @@TOP:IR drop of both levels, VSS@@
+     - 0.035%
+     - 0.075%
 
 The top's sign-off run of ``closure-2`` reads its worst rail at
-@@TOP:IR drop of the top, worst rail@@. The static drop was computed with
+0.039% (VDD, 0.47 mV, at a clock buffer of the strip). The static drop was computed with
 the supply fed at every pin shape.
 
 On the bench's workload run, with ``clk`` at 8 ns and ``ring_clk`` at
 25 ns, sign-off reads 15.01 mW for ``u_part0`` at the typical corner in run
 ``closure-2``, of which 3.71 mW is in the clock tree and 3.18 mW in the
-SRAMs. The engine as a whole draws @@TOP:power of the engine@@ on the same
+SRAMs. The engine as a whole draws 81.04 mW on the same
 run. The activity comes from a simulation without cell delays, so glitch
 power is left out of both.
 

@@ -18,57 +18,55 @@ interrupt and ring logic in a strip to the north. The main line is release
 2.0, with four channels and five SRAMs in each partition, sixteen channels
 in all, for eight axes with a motor-side and a load-side encoder each.
 
-![Routed layout of the release 2.0 top with the recovered partitions, run recovery-16b](doc/images/enc_top_routed.png)
+![Routed layout of the release 2.0 top with its four partitions, run closure-2](doc/images/enc_top_routed.png)
 
 Test command: `make ci`
 
 Status
 ------
 
-Release 2.0 is in development and is **not signed off**. Its RTL is frozen
-at commit `3fe6998`: release 1.1's engine with `CHANNELS` = 4 and the area
-plan's recovery set (M1, C1, C2, S1, F1, R1, P1, L1, F2, M2, M3, G1), put in
-one change a commit with the testbench locked
-([runs/recovery-rtl.rst](runs/recovery-rtl.rst)). The synthesized partition
-went from 636,022 to 510,095 um2 of cells, and the routed partition fills
-64.8% of its core against the 66% target. The first whole sign-off run of
-release 2.0 was made from a clean build
-([runs/first-pass-2.0.rst](runs/first-pass-2.0.rst)): the partition stands
-SIGNOFF OPEN (every check passes but the open gate-level runs and the
-record of release 1.1's figures), the top SIGNOFF FAIL on a DRC run that the
-machine's memory limit killed and on items that wait for the partition.
-No miss needs a change of the RTL. Later RTL changes need a reason from a
-report, a review finding or a failing test, named in the commit.
+Release 2.0 is closed on the sign-off command: run `closure-2` (layout of
+commit `c18bf8b`) gives SIGNOFF PASS at both levels with an empty pending list, and every own check passes
+([runs/closure-2.0.rst](runs/closure-2.0.rst)). It is not released yet:
+the release bars (`make release` from a clean checkout), the release
+checksums and `make build-release-2.0` are the next step.
 
-Open items of release 2.0 (`signoff/pending` gives each with its figure):
+The RTL was frozen at `3fe6998` with the area plan's recovery set
+([runs/recovery-rtl.rst](runs/recovery-rtl.rst)). Two changes followed,
+each for a failing test and named in its commit: `ring_out_valid` of each
+level is held at 0 while `scan_mode` is 1 (`f2b0812`), and a beat of the
+frame that the result merge passes skips its empty skid buffer
+(`c18bf8b`). The first whole pass
+([runs/first-pass-2.0.rst](runs/first-pass-2.0.rst)) left nine open rows.
+Each class was traced and mended at its cause: the two gate-level runs of
+the bench by those RTL changes, flat timing on the encoder inputs' bound by
+an input delay with no reference register, the top's tree and flat hold by
+improving the strip's placement inside its blockage, the timing views by
+arcs kept once for each `part_id` tie-off, and the top's DRC by a run with
+the machine's memory to itself. `signoff/pending` is empty.
 
-- Flat timing across both levels: in run `recovery-16` setup fails on the
-  encoder inputs' bound, -0.249 ns at the slow corner, because the bound
-  counts the reference register's clock arrival (3.4 ns flat) where the
-  integration notes state a bound from the pin; a launch with no reference
-  register passes the sign-off command's constraint checks on the partition
-  and is the planned fix. In run `recovery-16b`, whose top tree came out
-  with 0.547 ns of skew, setup passes and hold fails by 7 ps at the fast
-  corner on reset removal into the partitions' ring nodes; the top's own
-  hold is +0.012 ns.
-- The top's timing views differ from flat timing at the `ring_in` setup
-  arcs by -0.231 ns (slow) against a tolerance of 0.035 ns; not yet traced.
-- The top's DRC was killed by the machine's memory limit in the first pass
-  (two top runs side by side) and is to be run again alone; it was clean on
-  the layout of run `outline-16b`. The top's LVS and levels checks wait for
-  the partition's sign-off.
-- Gate-level runs: the frames run at seed 3 and the resets run on routed
-  netlists fail at both levels, on the layout before the recovery too,
-  because the locked bench expects a delivery time while the DMA stalls and
-  a quiet ring during scan shift, neither of which the specification
-  promises (design review A19, A20).
-- `runs/signoff.csv` still holds release 1.1's figures, to be recorded from
-  the signed-off run of release 2.0.
-- Mutant survivors: the partition keeps release 1.1's two; the top has four
-  new ones from the recovery (`ts` never reset, M3's `stale` held at 1 in
-  two forms, the `MATCH_MASK` decode of `mask_write` inverted), listed and
-  not traced. M1 to M5, M8, M9 and M10 of the design review keep their
-  reasons.
+Known limits and weaknesses of release 2.0:
+
+- The burst case of the bench's frames run passes with 2 cycles to spare
+  at seed 3 and 13 to 27 at seeds 1, 2, 4, 5 and 6: four packers at 19
+  cycles a frame of three words supply less than the port takes while the
+  DMA is ready in 70% of cycles (design review A19).
+- The slow timing view's `ring_in` setup arcs are 33 ps optimistic against
+  flat timing, 2 ps inside the check's tolerance. On the layout of run
+  `closure-1`, 23 ps of such a figure came from the timer that writes the
+  views, which times the `when` arc of a cell whose
+  other input a tie holds where sign-off's timer times the default arc,
+  and the rest from the `ring_clk` pins, which a view states as one lumped
+  capacitance.
+- Mutant survivors: the partition's two (`u_ring.pending_broadcast` never
+  reset, an instruction memory's enable held at 1) and seven at the top
+  (the merge's round robin with a head held valid, `ts` of a sequencer and
+  `remaining` of a packer never reset, the match table's `stale` term held
+  at 1 in two forms, the packer's release condition held at 1, the
+  `MATCH_MASK` decode of `mask_write` inverted), above the bars (28 of 30
+  and 20 of 20, 27 of 30 and 16 of 20). The bench is locked for release 2.0, so
+  no test was added for them. M1 to M5, M8, M9 and M10 of the design review
+  keep their reasons.
 - Sign-off's own build of the testbench may not reach inside the design,
   so the checkers of the position rule, the crossing's answer, the channel
   count, the clock gates in scan shift and shifts in consecutive cycles run
@@ -108,42 +106,43 @@ that folder. Its figures and known limits are in its README at `a66ba35`.
 Targets and results
 -------------------
 
-Release 2.0 with its RTL frozen at `3fe6998`, from the first whole sign-off
-run: the partition from run `recovery-16` and the top from run
-`recovery-16b` (the same partition, the top laid out again with its pin
-order made from the new partition, commit `01a43d5`), both recorded in
-[runs/first-pass-2.0.rst](runs/first-pass-2.0.rst). Timing, clocks,
-electrical limits, IR drop, DRC, LVS, coverage and mutants come from the
-sign-off command, the rest from the project's own checks on those layouts.
-Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner,
-with 5% OCV.
+Release 2.0 from its closure run `closure-2` (layout of commit `c18bf8b`),
+recorded in [runs/closure-2.0.rst](runs/closure-2.0.rst): both levels
+through the flow, the sign-off command whole on the partition and then on
+the top around it, `make checks` and `make check-floorplan`. Timing,
+clocks, electrical limits, IR drop, DRC, LVS, coverage, mutants and the
+gate-level runs come from the sign-off command, the rest from the
+project's own checks on that build. Setup is at the slow corner (1.08 V,
+125 C) and hold at the fast corner, with 5% OCV.
 
 | Target | Specification | Partition (`enc_part`) | Top (`enc_top`) |
 |---|---|---|---|
-| Setup at 125 MHz, 0.25 ns uncertainty | slack at least 0 | +0.267 ns (flow +0.266 ns) | +0.406 ns, partitions by their views (flow +0.407 ns) |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.108 ns | +0.012 ns |
-| Scan shift at 20 MHz (`shift` mode) | slack at least 0 | setup +0.704 ns | setup +0.801 ns |
-| Flat timing, four partitions in the top | slack at least 0 | run `recovery-16b`: setup +0.065 ns; hold -0.007 ns at the fast corner on reset removal into the partitions' ring nodes (open); run `recovery-16`: setup -0.249 ns on the encoder inputs' bound (open) | same runs |
-| Clock spread, strip and partitions (flat, slow) | within the skew target | 0.618 ns for `clk` in run `recovery-16b`, 0.357 ns in run `recovery-16` (release 1.1: 0.272 ns) | same runs |
-| Clock-path slew at every clock pin, each corner and mode | within each pin's limit | every clock pin passes in both runs, least margin 0.491 ns at an instruction memory's clock; worst slew 0.618 ns at a top tree buffer (`make check-flat-timing`) | same runs |
-| Clocks and electrical limits | sign-off's clocks and electrical checks | pass; skew 0.144 ns | pass; skew 0.547 ns, port skew 0.453 ns |
-| Partition utilization | 66% | 64.8% routed (643,849 um2 of cells) | not applicable |
+| Setup at 125 MHz, 0.25 ns uncertainty | slack at least 0 | +0.502 ns (flow +0.502 ns) | +0.434 ns, partitions by their views (flow +0.433 ns) |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.113 ns | +0.118 ns |
+| Scan shift at 20 MHz (`shift` mode) | slack at least 0 | setup +2.005 ns, hold +0.113 ns | setup +3.862 ns, hold +0.118 ns |
+| Flat timing, four partitions in the top | slack at least 0 | setup +0.434 ns at the slow corner, hold +0.118 ns at the fast, both modes (`make check-flat-timing`) | same run |
+| Clock spread, strip and partitions (flat, slow) | within the skew target | `clk` 0.323 ns over both levels, the top's own registers 0.236 ns (release 1.1: 0.272 ns); `ring_clk` 0.151 ns | same run |
+| Clock-path slew at every clock pin, each corner and mode | within each pin's limit | all 39,137 clock pins pass, least margin 0.343 ns at the fast corner (`make check-flat-timing`) | same run |
+| Clocks and electrical limits | sign-off's clocks and electrical checks | pass; skew 0.117 ns, port skew 0.047 ns | pass; skew 0.225 ns, port skew 0.109 ns |
+| Partition utilization | 66% | 64.9% routed (644,894 um2 of cells) | not applicable |
 | Whole outline | within 7 mm2 (goals: top at most 7,000,000 um2, partition at most 1,600,000 um2) | 1,096.80 x 1,425.06 um, 1,563,006 um2 | 4,471.68 x 1,564.92 um, 6,997,821 um2 |
 | Plain channels between partitions | at most 30 um | not applicable | 15.36 um (`make check-channels`) |
-| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | 0.024% | 0.070%; both levels together 0.067% VDD, 0.086% VSS |
-| Hold buffers | under 2% of cell area | 0.85% (`make check-hold`) | 0.65% |
+| Static IR drop per rail | 3% for both levels together (2.0% partition, 1.0% top) | VDD 0.021%, VSS 0.040% | VDD 0.039%, VSS 0.035%; both levels together 0.059% VDD, 0.075% VSS (`make check-ir`) |
+| Hold buffers | under 2% of cell area | 0.79% (`make check-hold`) | 0.55% |
 | Pin to first branch instruction | at most 6 cycles | 5 cycles (bench, `latency` and `workload` runs) | same runs |
 | Line rate, all sixteen channels at 16 Mbit/s | 100% of channels, no lost cycles | 100%, 0 lost cycles; 1,024 frames at the worst-case rate, no overflow | same runs |
 | Restricted cell list at every netlist | no cell outside the list | pass (`make check-cells`) | pass |
 | Routing | no overflow, no router DRC violation | 0, 0 | 0, 0 |
-| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | not decided: DRC killed by the memory limit, LVS waits for the partition (open) |
-| Equivalence of the routed netlist with the RTL | proved | proved (sign-off's equiv check) | proved |
-| Scan shift through every chain | every bit in place | 8 chains of 816 to 817 and 146 flops pass (`make check-scan`) | 8 chains through all four partitions pass (run `recovery-16`) |
+| DRC and LVS (kit decks, no waiver) | clean | clean (sign-off's drc and lvs checks) | clean, 862 rules; LVS of 35,266 instances with the partitions |
+| Equivalence of the routed netlist with the RTL | proved | proved (sign-off's equiv and rtl checks) | proved |
+| Gate-level runs of the bench | pass | 24 of 24 | 24 of 24 |
+| Scan shift through every chain | every bit in place | 8 chains of 816 to 817 and 146 flops pass (`make check-scan`) | 8 chains of 3,658 to 3,662 and 713 flops through all four partitions pass |
 | Match table against its rules | proved | bounded proof passes, 16 entries to step 11 and 2 entries to step 39 (`make proof-match`) | not applicable |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100%, 100% | 100%, 100% |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 27 of 30, 16 of 20 |
-| Timing views against flat timing | within 0.035 ns | not applicable | `ring_in` setup -0.209 ns (open), every other arc passes |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (gatesim, record) | SIGNOFF FAIL (drc killed by the memory limit, lvs and levels wait for the partition; gatesim, record open) |
+| Timing views against flat timing | within 0.035 ns | not applicable | pass at the slow and fast corners; worst `ring_in` setup +0.033 ns (slow) (`make check-views`) |
+| Power on the workload run (typical) | no target | 15.01 mW | 81.04 mW, partitions included |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Building
 --------
