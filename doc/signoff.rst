@@ -342,8 +342,9 @@ Results of release 1.1
 ----------------------
 
 Release 2.0 (sixteen channels) gives SIGNOFF PASS at both levels in its
-closure run ``closure-2`` (run record Closure of release 2.0), and its
-release run follows. The results below are release 1.1's and come from the release run ``release-1.1`` (a clean clone of commit
+closure run ``closure-2`` (run record Closure of release 2.0) and with the
+release bars in its release run ``release-2.0`` (run record Release 2.0).
+The results below are release 1.1's and come from the release run ``release-1.1`` (a clean clone of commit
 ``a66ba35`` and ``make release`` there: the build of release 1.0 and of the
 change, the whole sign-off of both release 1.1 levels with the release
 bars, the own checks, the floorplan check and the density measurement),

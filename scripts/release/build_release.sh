@@ -12,6 +12,7 @@ sums=$root/runs/release-$version.sha256
 case $version in
   1.0) commit=9e454ea; goal="final handoff" ;;
   1.1) commit=a66ba35; goal="final handoff eco" ;;
+  2.0) commit=6ac8520; goal="final handoff" ;;
   *) echo "FAIL no release $version"; exit 1 ;;
 esac
 [ -f "$sums" ] || { echo "FAIL $sums is missing"; exit 1; }

@@ -25,11 +25,15 @@ Test command: `make ci`
 Status
 ------
 
-Release 2.0 is closed on the sign-off command: run `closure-2` (layout of
-commit `c18bf8b`) gives SIGNOFF PASS at both levels with an empty pending list, and every own check passes
-([runs/closure-2.0.rst](runs/closure-2.0.rst)). It is not released yet:
-the release bars (`make release` from a clean checkout), the release
-checksums and `make build-release-2.0` are the next step.
+Release 2.0 is released at commit `6ac8520`. A clean clone of that commit
+built with `make release` (run `release-2.0`, 137 minutes) gives SIGNOFF
+PASS at both levels with the release bars, every own check and both
+floorplan checks pass, and `make build-release-2.0` rebuilds it with its
+release checksums ([runs/release-2.0.rst](runs/release-2.0.rst)). Its
+figures were recorded by the closure run `closure-2` (layout of commit
+`c18bf8b`), which gave SIGNOFF PASS at both levels with an empty pending
+list ([runs/closure-2.0.rst](runs/closure-2.0.rst)), and the release build
+reproduced that run's netlists and DEFs bit for bit.
 
 The RTL was frozen at `3fe6998` with the area plan's recovery set
 ([runs/recovery-rtl.rst](runs/recovery-rtl.rst)). Two changes followed,
@@ -91,6 +95,7 @@ Releases
 
 | Release | Commit | Channels | Build from a clean checkout | Verdict and record | Setup, hold (partition, top) | Partition utilization, die of the top |
 |---|---|---|---|---|---|---|
+| 2.0 | `6ac8520` | 16 (4 a partition) | `make build-release-2.0` | SIGNOFF PASS at both levels with the release bars ([runs/release-2.0.rst](runs/release-2.0.rst)); rebuilt with its release checksums | +0.502 ns, +0.434 ns; +0.113 ns, +0.118 ns | 64.9%, 6,997,821 um2 |
 | 1.1 | `a66ba35` | 12 (3 a partition) | `make build-release-1.1` | SIGNOFF PASS at both levels ([runs/release-1.1.rst](runs/release-1.1.rst)); rebuilt with its release checksums ([runs/rebuild-releases.rst](runs/rebuild-releases.rst)) | +0.278 ns, +0.844 ns; +0.111 ns, +0.086 ns | 67.8% (open against 66%), 6,369,524 um2 |
 | 1.0 | `9e454ea` | 12 (3 a partition) | `make build-release-1.0` | SIGNOFF PASS at both levels ([runs/release-1.0.rst](runs/release-1.0.rst)); rebuilt with its release checksums | +0.391 ns, +0.844 ns; +0.117 ns, +0.086 ns | 65.6%, 6,369,524 um2 |
 
@@ -102,12 +107,15 @@ checksums in `runs/release-VERSION.sha256`. Release 1.1 added the position
 format options of `CTL POS` as a functional change of release 1.0's routed
 partition, and its hand-off views are in `build/handoff/release-1.1/` of
 that folder. Its figures and known limits are in its README at `a66ba35`.
+All three releases were rebuilt with their checksums on the day of release
+2.0 (run record Release 2.0).
 
 Targets and results
 -------------------
 
 Release 2.0 from its closure run `closure-2` (layout of commit `c18bf8b`),
-recorded in [runs/closure-2.0.rst](runs/closure-2.0.rst): both levels
+recorded in [runs/closure-2.0.rst](runs/closure-2.0.rst), whose figures the
+release run `release-2.0` at `6ac8520` met again from a clean checkout: both levels
 through the flow, the sign-off command whole on the partition and then on
 the top around it, `make checks` and `make check-floorplan`. Timing,
 clocks, electrical limits, IR drop, DRC, LVS, coverage, mutants and the
@@ -161,7 +169,7 @@ Building
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on both levels, `make checks` and `make check-floorplan`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make density` |
 | `make density` | metal density of each layer on both levels' GDS, for the chip's fill plan |
-| `make build-release-1.0`, `make build-release-1.1` | a past release from its own commit, with its release checksums |
+| `make build-release-1.0`, `make build-release-1.1`, `make build-release-2.0` | a release from its own commit, with its release checksums |
 | `make pictures` | the pictures of the routed levels in `doc/images/` |
 
 Tools
