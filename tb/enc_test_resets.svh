@@ -388,6 +388,8 @@
     resets_program_writes();
     resets_across_transfer();
     resets_scan_shift();
+    resets_core_crossing();
+    resets_ring_crossing();
   endtask
 
   // rst_n asserted at each cycle of a ring transfer, for a setting read, a
@@ -602,4 +604,347 @@
     check_traffic("after scan shift");
     get_reg(0, REG_STATUS, value);
     check(value[ST_RUNNING], $sformatf("after scan shift: channel 0 STATUS %h", value));
+  endtask
+
+  // A reset clears the registers of a ring crossing at once in zero-delay
+  // simulation, while the reset tree clears them over a few hundred
+  // picoseconds. The reset is therefore asserted TREE_SKEW before an edge of
+  // the other clock, and every crossing register that the reset changed is
+  // forced to a mix of its old and reset value across that edge.
+  localparam real TREE_SKEW = 0.25;
+  int skew_forced = 0;
+
+`ifdef FUNCTIONAL
+  // held values, static because a force follows its right-hand side
+  logic        skew_error;
+  logic        skew_write;
+  logic [15:0] skew_addr;
+  logic [31:0] skew_data;
+  logic        skew_part_write;
+`endif
+
+  // rst_n with the response error flag of the node still old at the next
+  // ring_clk edge, and the response data already cleared
+  task automatic core_reset_skewed(input bit top_node);
+`ifdef FUNCTIONAL
+    logic error_before;
+    logic error_after;
+    error_before = top_node ? dut.u_ring.u_cdc.response_error : dut.u_part1.u_ring.u_cdc.response_error;
+`endif
+    rst_n = 1'b0;
+`ifdef FUNCTIONAL
+    #(0.01);
+    error_after = top_node ? dut.u_ring.u_cdc.response_error : dut.u_part1.u_ring.u_cdc.response_error;
+    if (error_after !== error_before) begin
+      skew_error = error_before;
+      if (top_node)
+        force dut.u_ring.u_cdc.response_error = skew_error;
+      else
+        force dut.u_part1.u_ring.u_cdc.response_error = skew_error;
+      skew_forced++;
+      @(posedge ring_clk);
+      #(0.05);
+      skew_error = error_after;
+      if (top_node)
+        release dut.u_ring.u_cdc.response_error;
+      else
+        release dut.u_part1.u_ring.u_cdc.response_error;
+    end
+`endif
+  endtask
+
+  // ring_rst_n with the write flags still old at the next clk edge. At the
+  // top node, bits 4 to 0 of the address and the data are still old and the
+  // higher address bits already cleared. The broadcast flag of u_part0 is
+  // already cleared.
+  task automatic ring_reset_skewed();
+`ifdef FUNCTIONAL
+    logic        write_before;
+    logic [15:0] addr_before;
+    logic [31:0] data_before;
+    logic        part_write_before;
+    logic        write_after;
+    logic [15:0] addr_after;
+    logic [31:0] data_after;
+    logic        part_write_after;
+    bit          forced[4];
+    write_before = dut.u_ring.pending_write;
+    addr_before = dut.u_ring.pending_addr;
+    data_before = dut.u_ring.pending_data;
+    part_write_before = dut.u_part0.u_ring.pending_write;
+`endif
+    ring_rst_n = 1'b0;
+`ifdef FUNCTIONAL
+    #(0.01);
+    write_after = dut.u_ring.pending_write;
+    addr_after = dut.u_ring.pending_addr;
+    data_after = dut.u_ring.pending_data;
+    part_write_after = dut.u_part0.u_ring.pending_write;
+    forced = '{write_after !== write_before, addr_after !== addr_before, data_after !== data_before,
+               part_write_after !== part_write_before};
+    skew_write = write_before;
+    skew_addr = (addr_before & 16'h001F) | (addr_after & ~16'h001F);
+    skew_data = data_before;
+    skew_part_write = part_write_before;
+    if (forced[0])
+      force dut.u_ring.pending_write = skew_write;
+    if (forced[1])
+      force dut.u_ring.pending_addr = skew_addr;
+    if (forced[2])
+      force dut.u_ring.pending_data = skew_data;
+    if (forced[3])
+      force dut.u_part0.u_ring.pending_write = skew_part_write;
+    if (forced.or()) begin
+      skew_forced++;
+      @(posedge clk);
+      #(0.05);
+      skew_write = write_after;
+      skew_addr = addr_after;
+      skew_data = data_after;
+      skew_part_write = part_write_after;
+      if (forced[0])
+        release dut.u_ring.pending_write;
+      if (forced[1])
+        release dut.u_ring.pending_addr;
+      if (forced[2])
+        release dut.u_ring.pending_data;
+      if (forced[3])
+        release dut.u_part0.u_ring.pending_write;
+    end
+`endif
+  endtask
+
+  localparam int CROSSING_LIMIT = 40;
+
+  // rst_n asserted TREE_SKEW before each ring_clk edge of a read of R0 of
+  // channel 5 and of the top's ID. The answer must be an error response or
+  // the right word. Each R0 value is new, and differs from the STATUS read
+  // before it. Edges are counted from the clk edge at which the read starts.
+
+  task automatic resets_core_crossing();
+    string names[2];
+    int period;
+    longint reference;
+    names = '{"R0 of channel 5", "ID"};
+
+    fresh_core();
+    period = common_period();
+    reference = edge_count;
+    for (int target = 0; target < 2; target++) begin
+      int good;
+      int in_row;
+      int refused;
+      int forced_before;
+      logic [15:0] address;
+      good = 0;
+      in_row = 0;
+      refused = 0;
+      forced_before = skew_forced;
+      address = target == 0 ? reg_addr(5, REG_R0) : top_addr(TOP_ID);
+      if (target == 0)
+        ring.write(imem_addr(5, 41), stop());
+      for (int offset = 0; offset < CROSSING_LIMIT && in_row < 3; offset++) begin
+        logic [31:0] expected;
+        logic [31:0] data;
+        logic [1:0] kind;
+        longint base;
+        bit dropped;
+        bit answered;
+
+        // a fresh R0
+        if (target == 0) begin
+          expected = {16'd0, 16'hA5C0 ^ 16'(offset * 16'h0111)};
+          ring.write(imem_addr(5, 40), ldi(4'd0, expected[15:0]));
+          start_channel(5, 40);
+          wait_stopped(5);
+        end else
+          expected = ID_VALUE;
+
+        base = aligned_edge(reference, period, 24);
+        answered = 1'b0;
+        fork
+          begin
+            until_edge(base);
+            ring.access(READ, address, 32'd0, kind, data, dropped);
+            answered = 1'b1;
+          end
+          begin
+            until_edge(base);
+            repeat (offset + 1)
+              @(posedge ring_clk);
+            #(ring_period - TREE_SKEW);
+            core_reset_skewed(target == 1);
+            #(reset_ns());
+            wait (answered);
+            rst_n = 1'b1;
+          end
+        join
+        ring_cycles(8);
+
+        if (verbose)
+          $display("rst_n before ring_clk edge %0d of a read of %s: dropped %0d kind %0d data %h", offset + 2,
+                   names[target], dropped, kind, data);
+        if (dropped)
+          fail($sformatf("rst_n before ring_clk edge %0d of a read of %s: no response", offset + 2, names[target]));
+        else if (kind == RESPONSE) begin
+          good++;
+          in_row++;
+          check(data == expected, $sformatf("rst_n before ring_clk edge %0d of a read of %s: response with %h, expected %h or an error response",
+                                            offset + 2, names[target], data, expected));
+        end else begin
+          refused++;
+          in_row = 0;
+        end
+      end
+      $display("rst_n before each ring_clk edge of a read of %s: %0d error responses, %0d responses, %0d forced",
+               names[target], refused, good, skew_forced - forced_before);
+      check(refused > 0 && in_row == 3, $sformatf("rst_n across a read of %s: the sweep did not reach both answers",
+                                                  names[target]));
+    end
+  endtask
+
+  // ring_rst_n asserted TREE_SKEW before each clk edge of a write of
+  // START_SEL[6] and START_SEL[4] with 0x0E, and of a broadcast of RATE. Each
+  // write must be done whole or not at all, and nothing else may change. Every
+  // channel is stopped, with AUTO set and a program at word 0 that raises its
+  // interrupt, so a start of any channel shows in IRQ_STATUS. A write to the
+  // top passes the four partitions before the top node takes it, so its sweep
+  // starts at clk edge 9, with the write still on the ring.
+  function automatic logic [31:0] start_sel_value(input int channel);
+    return 32'(channel / 2 + 1);
+  endfunction
+
+  task automatic resets_ring_crossing();
+    logic [31:0] words[$];
+    logic [31:0] value;
+    int period;
+    longint reference;
+
+    fresh_core();
+    words = '{ctl(FN_IRQ), stop()};
+    load_broadcast(words);
+    ring.write(broadcast_reg(REG_LINECFG), {16'd0, CFG_AUTO});
+    for (int c = 0; c < 8; c += 2)
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), start_sel_value(c));
+    period = common_period();
+    reference = edge_count;
+
+    for (int target = 0; target < 3; target++) begin
+      string what;
+      logic [15:0] address;
+      logic [31:0] irq_expected;
+      logic [31:0] irq_status;
+      int done;
+      int in_row;
+      int not_done;
+      int forced_before;
+      what = target == 0 ? "START_SEL[6]" : target == 1 ? "START_SEL[4]" : "a broadcast of RATE";
+      address = target == 0 ? top_addr(TOP_START_SEL + 13'd6) : target == 1 ? top_addr(TOP_START_SEL + 13'd4) :
+                broadcast_reg(REG_RATE);
+      irq_expected = target == 1 ? 32'h000E : 32'd0;
+      done = 0;
+      in_row = 0;
+      not_done = 0;
+      forced_before = skew_forced;
+      irq_status = ~irq_expected;
+      for (int offset = target < 2 ? 8 : 0; offset < CROSSING_LIMIT && in_row < 3; offset++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] data;
+        logic [1:0] kind;
+        logic [31:0] rates[16];
+        longint base;
+        bit dropped;
+        bit written;
+        bit whole;
+        string step;
+
+        // the old value, and the interrupts to keep
+        step = $sformatf("ring_rst_n before clk edge %0d of a write of %s", offset + 1, what);
+        old_value = target < 2 ? start_sel_value(target == 0 ? 6 : 4) : 32'h1200 + 32'(offset);
+        new_value = target < 2 ? 32'h0E : 32'h3400 + 32'(offset);
+        ring.write(address, old_value);
+        if (irq_status != irq_expected) begin
+          ring.write(top_addr(TOP_IRQ_STATUS), 32'(ALL_MASK));
+          if (irq_expected != 32'd0) begin
+            start_now(irq_expected[15:0]);
+            cycles(20);
+            wait_all_stopped(1, 3);
+          end
+        end
+
+        base = aligned_edge(reference, period, 24);
+        fork
+          begin
+            until_edge(base);
+            ring.access(WRITE, address, new_value, kind, data, dropped);
+          end
+          begin
+            until_edge(base + offset);
+            #(clk_period / 2.0 - TREE_SKEW);
+            ring_reset_skewed();
+            #(reset_ns());
+            ring_rst_n = 1'b1;
+          end
+        join
+        ring_cycles(8);
+
+        // read back
+        if (target < 2) begin
+          ring.read(address, value);
+          written = value == new_value;
+          whole = written;
+          check(value == old_value || written, $sformatf("%s: it holds %h, expected %h or %h", step, value, old_value,
+                                                         new_value));
+        end else begin
+          for (int c = 0; c < CHANNELS; c++)
+            get_reg(c, REG_RATE, rates[c]);
+          written = rates[0] == new_value;
+          whole = 1'b1;
+          for (int p = 0; p < PARTS; p++) begin
+            bit all_old;
+            bit all_new;
+            all_old = 1'b1;
+            all_new = 1'b1;
+            for (int c = PART_CHANNELS * p; c < PART_CHANNELS * (p + 1); c++) begin
+              all_old &= rates[c] == old_value;
+              all_new &= rates[c] == new_value;
+            end
+            whole &= all_new;
+            check(all_old || all_new, $sformatf("%s: u_part%0d holds RATE %h %h %h %h, expected all %h or all %h",
+                                                step, p, rates[PART_CHANNELS * p], rates[PART_CHANNELS * p + 1],
+                                                rates[PART_CHANNELS * p + 2], rates[PART_CHANNELS * p + 3],
+                                                old_value, new_value));
+          end
+        end
+        ring.read(top_addr(TOP_IRQ_STATUS), irq_status);
+        check(irq_status == irq_expected, $sformatf("%s: IRQ_STATUS %h, expected %h", step, irq_status, irq_expected));
+        if (!dropped)
+          check(kind == RESPONSE && whole, $sformatf("%s: answered with kind %0d, written whole %0d", step, kind,
+                                                     whole));
+
+        if (verbose)
+          $display("%s: dropped %0d kind %0d written %0d", step, dropped, kind, written);
+        if (written) begin
+          done++;
+          in_row++;
+        end else begin
+          not_done++;
+          in_row = 0;
+        end
+      end
+
+      // the registers that a wrong address could reach
+      if (target < 2)
+        ring.write(address, start_sel_value(target == 0 ? 6 : 4));
+      for (int c = 0; c < 8; c += 2)
+        ring.read_expect(top_addr(TOP_START_SEL + 13'(c)), start_sel_value(c),
+                         $sformatf("START_SEL[%0d] after the ring_rst_n sweep of %s", c, what));
+      $display("ring_rst_n before each clk edge of a write of %s: %0d written, %0d not written, %0d forced", what,
+               done, not_done, skew_forced - forced_before);
+      check(not_done > 0 && in_row == 3, $sformatf("ring_rst_n across a write of %s: the sweep did not reach both outcomes",
+                                                   what));
+    end
+    ring.read_expect(top_addr(TOP_IRQ_ENABLE), 32'd0, "IRQ_ENABLE after the ring_rst_n sweeps");
+    ring.read_expect(top_addr(TOP_SNAP_CTRL), 32'd0, "SNAP_CTRL after the ring_rst_n sweeps");
   endtask
