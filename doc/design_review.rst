@@ -227,18 +227,17 @@ traced through the RTL to every port.
      - Test or run
    * - M1
      - minor
-     - When ``ring_rst_n`` clears a ring node as its core side takes a
-       request, the core side sees the cleared request and reads program
-       word 0 of channel 0. The data is dropped, and a start of channel 0 in
-       that cycle is held for up to 3 ``clk`` cycles. With the node's
-       broadcast flag left unreset (a surviving mutant) the same read goes
-       to every channel of the partition.
-     - None. The read changes no state and the hold is inside a reset of
-       the ring. The behaviour is stated in the interface specification
-       (section Clocks, resets and modes).
-     - Mutant check of the partition: survivor. Under the mutant a start of
-       any channel of the partition in that cycle is held as well, which a
-       port could show, but no test meets that cycle yet.
+     - When ``ring_rst_n`` meets a request as the core side of a ring node
+       takes it, the core side could see part of the request cleared and
+       perform another request, such as a write to another register.
+     - The request's fields (write flag, broadcast flag, address, data)
+       have no reset and hold through ``ring_rst_n``, so the core side
+       performs the whole request or none of it. A start of a channel whose
+       program the request addresses is held for up to 3 ``clk`` cycles, as
+       for any ring access (section Clocks, resets and modes).
+     - Testbench: resets run, ``ring_rst_n`` swept over a ``clk`` cycle
+       around the request's capture with the reset's skew modelled, at the
+       top node and a partition node.
    * - M2
      - minor
      - An instruction SRAM held enabled in idle cycles (a surviving mutant)

@@ -82,8 +82,6 @@ module enc_part_ring
       busy <= 1'b0;
       issued <= 1'b0;
       answered <= 1'b0;
-      pending_broadcast <= 1'b0;
-      pending_write <= 1'b0;
     end else begin
       ring_out_valid <= 1'b0;
 
@@ -94,8 +92,6 @@ module enc_part_ring
         ring_out_data <= '0;
       end else if (take) begin
         busy <= 1'b1;
-        pending_broadcast <= broadcast;
-        pending_write <= ring_in_kind == KIND_WRITE;
       end else if (ring_in_valid) begin
         ring_out_valid <= 1'b1;
         ring_out_kind <= ring_in_kind;
@@ -129,6 +125,8 @@ module enc_part_ring
     end
   end
 
+  // The pending request has no reset. After a ring reset the core side can
+  // still take it for up to three clk edges, and must find it whole.
   logic pending_clk;
 
   enc_clock_gate u_pending_gate (
@@ -139,6 +137,8 @@ module enc_part_ring
   );
 
   always_ff @(posedge pending_clk) begin
+    pending_broadcast <= broadcast;
+    pending_write <= ring_in_kind == KIND_WRITE;
     pending_addr <= ring_in_addr;
     pending_data <= ring_in_data;
   end
@@ -212,7 +212,6 @@ module enc_part_ring
       fbuf_read_req <= 1'b0;
       core_done <= 1'b0;
       core_error <= 1'b0;
-      core_rdata <= '0;
     end else begin
       core_done <= 1'b0;
       reg_req <= reg_req_next;
@@ -221,13 +220,11 @@ module enc_part_ring
 
       if (core_req) begin
         core_error <= 1'b0;
-        core_rdata <= '0;
         issued_channels <= '0;
         if (to_channels) begin
           reg_pending <= targets;
         end else if (part_info) begin
           core_done <= 1'b1;
-          core_rdata <= {24'd0, 4'(CHANNELS), 2'd0, part_id};
         end else if (fbuf_space) begin
           fbuf_read_req <= 1'b1;
         end else begin
@@ -240,11 +237,6 @@ module enc_part_ring
       if ((reg_done & reg_error) != '0) begin
         core_error <= 1'b1;
       end
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (reg_done[c]) begin
-          core_rdata <= reg_rdata[c];
-        end
-      end
       if (reg_pending != '0 && remaining == '0) begin
         core_done <= 1'b1;
       end
@@ -252,9 +244,24 @@ module enc_part_ring
       // frame buffer read
       if (fbuf_read_done) begin
         fbuf_read_req <= 1'b0;
-        core_rdata <= fbuf_read_data;
         core_done <= 1'b1;
       end
+    end
+  end
+
+  // The read data has no reset, so that it holds through a core reset while
+  // the ring side may still take it. Its enables are low in reset.
+  always_ff @(posedge clk) begin
+    if (core_req) begin
+      core_rdata <= part_info ? {24'd0, 4'(CHANNELS), 2'd0, part_id} : '0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (reg_done[c]) begin
+        core_rdata <= reg_rdata[c];
+      end
+    end
+    if (fbuf_read_done) begin
+      core_rdata <= fbuf_read_data;
     end
   end
 

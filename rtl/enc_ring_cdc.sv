@@ -1,11 +1,12 @@
 module enc_ring_cdc #(
   parameter int ADDR_BITS = 13,
   // 1: the crossing copies the core's read data at its done. 0: the core
-  // side holds its read data from its done until its next request, and the
-  // ring side takes it from there.
+  // side holds its read data from its done until its next request, through
+  // its own reset too, and the ring side takes it from there.
   parameter bit COPY_RESPONSE = 1'b1
 ) (
-  // ring side, request fields stable from ring_req until ring_done
+  // ring side, request fields stable from ring_req until ring_done and
+  // through a ring reset
   input  logic                 ring_clk,
   input  logic                 ring_rst_n,
   input  logic                 ring_req,
@@ -90,8 +91,8 @@ module enc_ring_cdc #(
   // ring side
   assign ring_idle = !request && !acknowledge_seen;
 
-  // A core reset ends the request at once with an error, because the core
-  // side may have dropped it and its response registers are being cleared.
+  // A core reset ends the request with an error once core_ready falls,
+  // because the core side may have dropped it.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
@@ -128,14 +129,11 @@ module enc_ring_cdc #(
   end
 
   // core side
-  // The response error resets to 1, so that a response read just after a
-  // core reset is never taken for a good one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
       core_busy <= 1'b0;
       core_req <= 1'b0;
-      response_error <= 1'b1;
     end else begin
       core_req <= 1'b0;
 
@@ -150,7 +148,6 @@ module enc_ring_cdc #(
 
       if (core_busy && core_done) begin
         core_busy <= 1'b0;
-        response_error <= core_error;
         if (ring_ready && request_seen) begin
           acknowledge <= 1'b1;
         end
@@ -158,13 +155,18 @@ module enc_ring_cdc #(
     end
   end
 
-  // the answer's data
+  // The answer has no reset, so that a core reset leaves it whole for as long
+  // as the ring side can still take it, which ends when core_ready falls.
+  always_ff @(posedge clk) begin
+    if (core_busy && core_done) begin
+      response_error <= core_error;
+    end
+  end
+
   generate
     if (COPY_RESPONSE) begin : g_copy
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          response_data <= '0;
-        end else if (core_busy && core_done) begin
+      always_ff @(posedge clk) begin
+        if (core_busy && core_done) begin
           response_data <= core_rdata;
         end
       end

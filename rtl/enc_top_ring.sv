@@ -62,17 +62,11 @@ module enc_top_ring
       busy <= 1'b0;
       issued <= 1'b0;
       answered <= 1'b0;
-      pending_write <= 1'b0;
-      pending_addr <= '0;
-      pending_data <= '0;
     end else begin
       ring_out_valid <= 1'b0;
 
       if (claim && !busy) begin
         busy <= 1'b1;
-        pending_write <= ring_in_kind == KIND_WRITE;
-        pending_addr <= ring_in_addr;
-        pending_data <= ring_in_data;
       end else if (request) begin
         ring_out_valid <= 1'b1;
         ring_out_kind <= broadcast ? KIND_RESP : KIND_ERROR;
@@ -100,6 +94,16 @@ module enc_top_ring
         issued <= 1'b0;
         answered <= 1'b1;
       end
+    end
+  end
+
+  // The pending request has no reset. After a ring reset the core side can
+  // still take it for up to three clk edges, and must find it whole.
+  always_ff @(posedge ring_clk) begin
+    if (claim && !busy) begin
+      pending_write <= ring_in_kind == KIND_WRITE;
+      pending_addr <= ring_in_addr;
+      pending_data <= ring_in_data;
     end
   end
 

@@ -82,13 +82,13 @@ reason = "the ring node's four-phase handshake, and each side's out-of-reset fla
 scheme = "qualified"
 from = ["u_ring.pending_write", "u_ring.pending_addr", "u_ring.pending_broadcast", "u_ring.pending_data"]
 to = ["u_ring.u_cdc.core_write", "u_ring.u_cdc.core_addr", "u_ring.u_cdc.core_wdata"]
-reason = "the request fields stay still from the request until its acknowledge, and clk takes them only on the synchronized request"
+reason = "the request fields have no reset and stay still from the request until its acknowledge, through a ring reset too, and clk takes them only on the synchronized request while the synchronized ring_alive is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.core_rdata", "u_ring.u_cdc.response_error"]
 to = ["u_ring.u_cdc.ring_rdata", "u_ring.u_cdc.ring_error"]
-reason = "the node's read register and the response error stay still from the core's done until the node's next request, which comes only after ring_clk has taken them on the synchronized acknowledge"
+reason = "the node's read register and the response error have no reset and stay still from the core's done until the node's next request, through a core reset too, and ring_clk takes them only on the synchronized acknowledge while the synchronized core_alive is high"
 
 [[crossing]]
 scheme = "static"

@@ -73,13 +73,13 @@ reason = "the top node's four-phase handshake, and each side's out-of-reset flag
 scheme = "qualified"
 from = ["u_ring.pending_write", "u_ring.pending_addr", "u_ring.pending_data"]
 to = ["u_ring.u_cdc.core_write", "u_ring.u_cdc.core_addr", "u_ring.u_cdc.core_wdata"]
-reason = "the request fields stay still from the request until its acknowledge, and clk takes them only on the synchronized request"
+reason = "the request fields have no reset and stay still from the request until its acknowledge, through a ring reset too, and clk takes them only on the synchronized request while the synchronized ring_alive is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_cdc.response_data", "u_ring.u_cdc.response_error"]
 to = ["u_ring.u_cdc.ring_rdata", "u_ring.u_cdc.ring_error"]
-reason = "the response stays still while the acknowledge is high, and ring_clk takes it only on the synchronized acknowledge"
+reason = "the response has no reset and stays still from the core's done until the node's next request, through a core reset too, and ring_clk takes it only on the synchronized acknowledge while the synchronized core_alive is high"
 
 [[crossing]]
 scheme = "other"
