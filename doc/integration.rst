@@ -347,6 +347,9 @@ be checked against them before they run on release 2.0.
    its channels at least 16 ``clk`` cycles apart. The ring master sends one
    request and waits for its response before it sends the next (section
    Register ring, Transactions).
+7. ``IDLE`` and ``SEDGE`` are not changed by ``SET``, and the generator is
+   not started, while the generator is not idle (section Line unit, Clock
+   generator).
 
 Clocks and resets
 -----------------

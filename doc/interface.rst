@@ -62,13 +62,13 @@ Minimum reset length
 ``ring_rst_n`` alone
    Ring registers are cleared, so a packet on the ring is lost, and a node's
    pending request is dropped without a response. A request that the core
-   side had already taken may still be performed, so software reads back
-   what it wrote before the reset. The core side of each ring-to-core
+   side had already taken may still be performed, before any request after
+   the reset, so software reads back what it wrote before the reset. The core side of each ring-to-core
    handshake is cleared too. Channels keep running and frames keep flowing.
    When the reset meets a request as the core side takes it, the core side
-   reads program word 0 of the node's channel 0 and drops the data, and a
-   start of that channel in the same cycle is held for up to 3 ``clk``
-   cycles.
+   performs the whole request or none of it, and sends no response for it.
+   A start of a channel whose program the request addresses is then held
+   for up to 3 ``clk`` cycles.
 
 Accepting transfers after reset
    The ``clk`` domain is out of reset from the second ``clk`` edge after
@@ -236,7 +236,8 @@ Ring and scan enter on the west and leave on the east.
    * - ``irq_o``
      - out
      - 4
-     - one-cycle pulse per channel from the ``IRQ`` instruction
+     - one-cycle pulse per channel, in the cycle after the execute cycle of
+       ``IRQ``
 
 Every partition input except ``part_id``, ``enc_data_i`` and the clocks,
 resets and scan ports reaches a register in the cycle it is sampled.
@@ -344,7 +345,9 @@ Instruction encoding
 
 Bits 31 to 28 hold the opcode. Bits 7 to 0 hold the target address of every
 branching form. Unlisted opcodes and functions execute as ``NOP``. Fields not
-listed must be 0.
+listed must be 0. Values of DEST, CFG, SRC and BR that the tables do not list
+must not be used. CRCB without RXB or TXB leaves ``CRC``
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +624,9 @@ Clock generator
    made at the end of the first cycle in which the received bit is 0 after
    having been 1. An armed generator is not idle. Programs keep ``RATE`` at most 0x5556, so that a half
    period is at least three cycles, and leave at least three cycles between
-   a stop and the next start. 16 Mbit/s is ``RATE`` = 0x4189.
+   a stop and the next start. Programs must not change ``IDLE`` or
+   ``SEDGE`` by ``SET``, or start the generator, while it is not idle.
+   16 Mbit/s is ``RATE`` = 0x4189.
 
 Sample edges and the sample tick
    The sample edge is the leading edge when ``LINECFG.SEDGE`` = 0 and the
@@ -632,8 +637,9 @@ Sample edges and the sample tick
    the new bit is in the second synchronizer stage from edge E + 2. D up to
    128 covers 1 us of round-trip delay plus the output register and the
    synchronizer. Edges stay in the delay line after the generator stops, so
-   the last ticks come after it is idle. Virtual edges (VIRT = 1) give ticks
-   and launch edges as real ones do.
+   the last ticks come after it is idle. Edges made before a stop give no
+   tick or launch edge after the next start. Virtual edges (VIRT = 1) give
+   ticks and launch edges as real ones do.
 
 Transmit
    ``TXB`` drives ``enc_data_o`` from ``TX[31]`` at the end of the wait's
@@ -665,7 +671,7 @@ the cycle right after a shift, and ``WAIT`` with BR = 4 and RXB = 1 uses
 ``RX`` after its own shift. Three rules follow from computing ahead:
 
 - In the cycle right after ``RXCLR``, a dispatch sees ``RX`` as it was before
-  the clear.
+  the clear, and a receive and dispatch must not end in that cycle.
 - After a ring write to the match table or ``MATCH_MASK`` takes effect, a
   dispatch in the next two cycles may see the old or the new entry, and a
   hit that the old entry decides may give the new entry's target. The order
@@ -703,6 +709,9 @@ A start comes from a ``start_i`` pulse or from a ring write to ``CTRL``.
 - A ``start_i`` pulse on a running channel sets ``TRIG``. On a stopped
   channel with ``LINECFG.AUTO`` = 1, it starts the channel at address 0. On a
   stopped channel with ``AUTO`` = 0 it is ignored.
+- ``TRIG`` keeps its value across a stop and the next start. When
+  ``start_i`` sets ``TRIG`` at the edge at which a wait on ``TRIG`` clears
+  it, ``TRIG`` stays set.
 - Timing of a trigger start: when the top samples a rising edge of
   ``trig_i[k]`` at clock edge E0, ``TRIG_TS[k]`` takes the value of
   ``tbase_i`` sampled at E0, the start is taken at E3, and the first
@@ -820,16 +829,21 @@ Trigger unit
    ``trig_i`` is registered, and a rising edge on bit k (0 at one edge, 1 at
    the next) is a trigger event. Each event loads ``TRIG_TS[k]`` and sends a
    ``start_i`` pulse to each channel whose ``START_SEL`` names trigger k.
+   After ``rst_n``, ``trig_i`` counts as 1 until its first sample at the
+   third ``clk`` edge, so a trigger held high across the release is no
+   event.
 
 Snapshot unit
    The unit keeps the last position of each channel from ``pos_*``. On the
    trigger named by ``SNAP_CTRL``, or a ring write of 1 to ``SNAP_CTRL[8]``,
    it copies all sixteen positions into ``SNAP_POS`` at once, loads
    ``SNAP_TS`` with the time base as for ``TRIG_TS`` and increments
-   ``SNAP_SEQ``. A position arriving in the copy's cycle is not part of the
-   copy. Software reads ``SNAP_SEQ`` before and after the position words and
-   reads again if it changed, because a later copy can land between two
-   reads.
+   ``SNAP_SEQ``. A trigger's copy lands at E0 + 1 (section Starts and
+   triggers), with ``TRIG_TS``. A copy takes the positions that the unit
+   held before the edge at which it lands, and the unit holds a position
+   from the edge that ends its cycle on ``pos_*``. Software reads
+   ``SNAP_SEQ`` before and after the position words and reads again if it
+   changed, because a later copy can land between two reads.
 
 Result merge
    Each partition's result stream enters a two-beat skid buffer at the top.
@@ -849,8 +863,8 @@ Result merge
 Interrupt unit
    ``IRQ_STATUS[c]`` is set when the last beat of a frame of global channel
    c is transferred on the top's ``res_*`` port, or when partition p pulses
-   its ``irq_o`` bit k, with c = 4p + k. Writing 1 to a bit clears it; a set
-   in the same cycle wins. ``irq_o[c]`` is ``IRQ_STATUS[c] & IRQ_ENABLE[c]``,
+   its ``irq_o`` bit k, with c = 4p + k, at the edge that ends the pulse.
+   Writing 1 to a bit clears it; a set in the same cycle wins. ``irq_o[c]`` is ``IRQ_STATUS[c] & IRQ_ENABLE[c]``,
    from a register.
 
 Register ring
@@ -899,8 +913,8 @@ Error responses
    reaches its node while the node is still busy with an earlier request,
    when the node sees ``rst_n`` asserted, when its address is not mapped,
    when it writes a read-only register or the frame buffer, or when it
-   accesses a running, starting or stopping channel's program or a running
-   channel's settings. A request for node 5 or 6, and a broadcast read,
+   accesses a running, starting or stopping channel's program, or writes a
+   running channel's settings. A request for node 5 or 6, and a broadcast read,
    reach the top node unclaimed, and the top node answers them with an error
    response.
 
@@ -918,7 +932,11 @@ Broadcast
 Resets
    Only ``ring_rst_n`` clears a node's pending request. A node that sees
    ``rst_n`` asserted answers its pending request, and any new one, with an
-   error response.
+   error response. A request that the ``clk`` domain performed before
+   ``rst_n`` asserted may still be answered with an error response, or with
+   its data up to 3 ``ring_clk`` cycles after the assertion. A node
+   may refuse a request that it takes up to 3 ``ring_clk`` cycles after
+   ``rst_n`` rises.
 
 Address map
 ~~~~~~~~~~~
@@ -1033,7 +1051,9 @@ Channel registers
 ~~~~~~~~~~~~~~~~~
 
 Settings can be written by the ring only while the channel is stopped, and
-by ``SET`` at any time. All reset to 0.
+by ``SET`` at any time. All reset to 0. A stopping channel takes ring writes
+of its settings as a stopped one does. Bits that a table does not list read
+as 0, and writes ignore them.
 
 .. list-table::
    :header-rows: 1
@@ -1050,8 +1070,10 @@ by ``SET`` at any time. All reset to 0.
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear bit 1
-     - 0 running, 1 ``OVERFLOW``, 2 ``TRIG``, 3 frame open, 4 stopping,
-       5 ``CRC_OK``, 15 to 8 PC
+     - 0 running, 1 ``OVERFLOW`` (a set in the same cycle wins), 2
+       ``TRIG``, 3 frame open, 4 stopping, 5 ``CRC_OK``, 15 to 8 PC, which
+       is undefined while the channel is stopped and in a cycle whose
+       instruction is discarded
    * - 0x02
      - ``RATE``
      - read, write
@@ -1115,7 +1137,8 @@ to ``CTRL`` with RUN on a running channel is answered with an error response.
 Top registers
 ~~~~~~~~~~~~~
 
-Node 0, all resetting to 0 except ``ID``.
+Node 0, all resetting to 0 except ``ID``. Bits that a table does not list
+read as 0, and writes ignore them.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1154,8 @@ Node 0, all resetting to 0 except ``ID``.
    * - 0x001
      - ``SNAP_CTRL``
      - read, write
-     - 3 enable, 2 to 0 trigger; writing 1 to bit 8 takes a snapshot (reads 0)
+     - 3 enable, 2 to 0 trigger; writing 1 to bit 8 takes a snapshot, whose
+       copy lands before the write's response leaves the top node (reads 0)
    * - 0x002
      - ``SNAP_SEQ``
      - read
@@ -1151,7 +1175,8 @@ Node 0, all resetting to 0 except ``ID``.
    * - 0x006
      - ``START_NOW``
      - write
-     - bit c (15 to 0) sends a ``start_i`` pulse to channel c; reads as 0
+     - bit c (15 to 0) starts channel c as a ``start_i`` pulse does, before
+       the write's response leaves the top node; reads as 0
    * - 0x010 + k
      - ``TRIG_TS[k]``
      - read
@@ -1182,8 +1207,9 @@ Requests meeting on one resource
    * - a request at a busy node
      - error response, not performed
    * - a broadcast with one channel running
-     - the running channel refuses, the other channels are written, the
-       master gets one error response
+     - the running channel refuses, the other channels of its partition
+       and of the partitions before it on the ring are written, later
+       partitions write nothing, and the master gets one error response
    * - an unclaimed request
      - error response from the top node
    * - a ring access to a running channel's program

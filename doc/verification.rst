@@ -788,8 +788,6 @@ A testbench difference on one of these points is reported, not adapted to.
    * - Queue room
      - Counted at the start of the cycle. An entry written in the same cycle
        does not make room.
-   * - Region space
-     - A frame's words are freed when its last beat is transferred.
    * - Consecutive shifts
      - Two ``RX`` shifts in consecutive cycles, which the specification
        forbids programs, are refused by the assembler where it can follow
@@ -800,10 +798,6 @@ A testbench difference on one of these points is reported, not adapted to.
        forbids programs to dispatch in that cycle. The testbench's window
        cases still dispatch there and accept what the specification gives
        for it.
-   * - ``LINE`` start while the generator runs
-     - Refused.
-   * - CRCB without RXB or TXB
-     - No CRC update.
    * - Cable range
      - ``DELAY`` of at most 128 covers 1 us only when the encoder's own
        latency counts as part of the round trip, so the workload's longest
