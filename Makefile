@@ -19,7 +19,7 @@ FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/run_stage.tcl tools/layout.tcl
 
 .PHONY: all handoff cells check-cells synth-part synth-top place-part place-top place abstract-part \
 	clock-part clock-top route-part route-top route final-part final-top gds final \
-	check-floorplan pin-order clean-flow density pictures
+	check-floorplan pin-order supply-sources clean-flow density pictures
 
 # cell list
 cells: $(CELLS)/allowed.txt
@@ -185,6 +185,10 @@ pin-order: $(TOP)/outline.odb
 		$(OPENROAD) flow/enc_top/make_pin_order.tcl > $(TOP)/pin_order.log 2>&1 \
 		|| (tail -20 $(TOP)/pin_order.log; exit 1)
 	@tail -1 $(TOP)/pin_order.log
+
+# sign-off's supply sources of the top, at both ends of each TopMetal2 strap
+supply-sources: $(TOP)/final.def
+	python3 scripts/power/supply_sources.py $< signoff/enc_top.sources.toml
 
 # Floorplan and scan targets of both levels at a placed or routed stage, with
 # the open items of signoff/pending. Each bad case names on its first lines the

@@ -457,10 +457,15 @@ Power grid
      - 1,112.16 um
      - rails, and the TopMetal2 straps to each other
    * - top
-     - TopMetal2, horizontal, the top's supply pins
+     - TopMetal2, horizontal, the top's supply pins, south of the strip
      - 4.0 um
      - 60.0 um
      - the top's TopMetal1 straps and the partitions' TopMetal1 pins
+   * - top
+     - TopMetal2, horizontal, the top's supply pins, over the strip
+     - 4.0 um
+     - 20.0 um
+     - the top's TopMetal1 straps
 
 The top's TopMetal1 pitch is the partition pitch over 21, so that every
 channel falls midway between two strip straps, about 6 um clear of its
@@ -470,7 +475,16 @@ Without the channel pairs the TopMetal2 straps would be joined to
 each other only through the partitions' pins, which sign-off does not count.
 No TopMetal2 strap is wider than 5 um, so the wide-line spacing rule of
 TopMetal2 (5 um beside a line wider than 5 um over 50 um) is never reached.
-VDD and VSS straps of one pitch stand 26.48 um apart.
+VDD and VSS straps of one pitch stand 26.48 um apart south of the strip.
+
+The MCU feeds the TopMetal2 straps only at the west and east edges, so the
+drop along a strap peaks at mid-die, and it grows with the current that the
+strap carries. The strip's logic draws its current only through the straps
+over the strip, because the partitions take the TopMetal1 layer below the
+rest of the straps. The straps over the strip therefore stand at a 20 um
+pitch (five of each net), 6 um apart, which leaves one TopMetal2 track
+between them for the strip's signals. The first strip pair continues the
+60 um pattern.
 
 Scan
 ----

@@ -1,4 +1,4 @@
-include = ["signoff/enc_top.limits.toml", "signoff/enc_top.common.toml"]
+include = ["signoff/enc_top.limits.toml", "signoff/enc_top.common.toml", "signoff/enc_top.sources.toml"]
 design = "designs/enc_top.json"
 
 # the layout stage that sign-off reads; runs on an earlier stage name it with -D layout=STAGE

@@ -36,8 +36,16 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_p
   -offset [on_grid [expr {$tm1_first - $core_left}]]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_pair_spacing \
   -pitch $partition_pitch -offset [on_grid [expr {$west_channel - $core_left - ($pair_width - $tm1_strap_width) / 2.0}]]
+set core_bottom [expr {[[$block getCoreArea] yMin] / 1000.0}]
+set core_top [expr {[[$block getCoreArea] yMax] / 1000.0}]
+set strip_bottom [expr {[$first yMax] / 1000.0 + $north_channel}]
+set tm2_sets [expr {int(floor(($strip_bottom - $core_bottom - $tm2_strap_offset) / $tm2_strap_pitch))}]
+set tm2_strip_offset [expr {$tm2_strap_offset + $tm2_sets * $tm2_strap_pitch}]
+set tm2_strip_sets [expr {int(floor(($core_top - $core_bottom - $tm2_strip_offset - $tm2_strip_pitch / 2.0 - $tm2_strap_width) / $tm2_strip_pitch)) + 1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset $tm2_strap_offset \
-  -extend_to_boundary
+  -number_of_straps $tm2_sets -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strip_pitch -offset $tm2_strip_offset \
+  -number_of_straps $tm2_strip_sets -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -25,6 +25,10 @@ set grid_halo 2.0
 set tm2_strap_width 4.0
 set tm2_strap_pitch 60.0
 set tm2_strap_offset 10.0
+# The MCU feeds the straps only at the west and east edges, and the strip's
+# logic draws its current from the straps over the strip alone, so they stand
+# three times as dense there.
+set tm2_strip_pitch 20.0
 
 # routing
 set signal_layers Metal2-TopMetal2
