@@ -607,9 +607,10 @@ the crossing's ring side (40, ``ring_rdata`` among them), its core side
 crossing's ``response_data`` (32) copies ``core_rdata``, which in the
 partition changes only when a request is taken or answered, and so holds
 from the end of one request to the next. R1 removes it in the partition,
-and ``ring_rdata`` takes ``core_rdata`` when the acknowledge arrives. A
-core reset in between clears ``core_rdata``, and the answer is then an
-error response with 0, as ``response_error`` resets to 1.
+and ``ring_rdata`` takes ``core_rdata`` when the acknowledge arrives.
+``core_rdata`` and ``response_error`` have no reset, so a core reset in
+between leaves the answer whole until the ring side sees the reset through
+``core_ready``.
 
 The top's register block loads its ``core_rdata`` in every cycle from live
 registers (``TRIG_TS``, ``SNAP_*``, ``IRQ_STATUS``), and there the copy is
