@@ -370,6 +370,11 @@
     frames_ring_reads();
     frames_settings_around_start();
     frames_stop_across_sets();
+    frames_freed_words();
+    frames_merge_waiting(7);
+    frames_merge_waiting(6);
+    frames_merge_period(12, 329, 24);
+    frames_merge_period(32, 596, 8);
   endtask
 
   // Ring reads of the frame buffer while the packer pairs beats. Channels 4
@@ -833,4 +838,398 @@
     end
     check(shortened >= ROW_LENGTH - 4, $sformatf("ring stop across SETs: the stop cut the row at only %0d offsets", shortened));
     ring.write(top_addr(TOP_START_SEL + 13'(AROUND_CHANNEL)), 32'h0);
+  endtask
+
+  // frames of length words with a store every fourth cycle, which keeps the
+  // burst limit also across each commit. Word i of frame f is {tag, length x f + i + 1}.
+  localparam int PACED_WORDS = 11;
+
+  function automatic void paced_frames(ref logic [31:0] words[$], input int frames, input int length,
+                                       input logic [7:0] status, input logic [15:0] tag);
+    words = '{ldi(4'd1, tag), ldi(4'd0, 16'd0), ldi(4'd2, 16'(frames))};
+    words.push_back(ldi(4'd3, 16'(length)));
+    words.push_back(addi(0, 16'd1));
+    words.push_back(store(S_R10));
+    words.push_back(djnz(3, 4));
+    words.push_back(nop());
+    words.push_back(nop());
+    words.push_back(commit(status));
+    words.push_back(djnz(2, 3));
+  endfunction
+
+  function automatic logic [31:0] paced_word(input logic [15:0] tag, input int length, input int frame,
+                                             input int index);
+    return {tag, 16'(length * frame + index + 1)};
+  endfunction
+
+  function automatic string missing_text(input int first, input int last);
+    return first == last ? $sformatf("SEQ %0d missing", first) : $sformatf("SEQ %0d to %0d missing", first, last);
+  endfunction
+
+  // The frames of paced_frames that a channel delivered whole and in SEQ
+  // order. R0 counts on across a dropped store, so the words of SEQ k are
+  // known also after a gap.
+  function automatic int paced_matched(input int channel, input int frames, input int length,
+                                       input logic [7:0] status, input logic [15:0] tag, output string difference);
+    int matched;
+    int next;
+    matched = 0;
+    next = 0;
+    difference = "";
+    foreach (results.frames[channel][f]) begin
+      frame_t frame;
+      int wrong;
+      frame = results.frames[channel][f];
+      wrong = 0;
+      for (int i = 0; i < frame.words.size(); i++)
+        if (frame.words[i] !== paced_word(tag, length, frame.seq, i))
+          wrong++;
+      if (frame.seq < next || frame.seq >= frames) begin
+        if (difference == "")
+          difference = $sformatf("SEQ %0d came after SEQ %0d", frame.seq, next - 1);
+      end else if (frame.status != status || frame.length != length || wrong != 0) begin
+        if (difference == "")
+          difference = $sformatf("SEQ %0d has status %h length %0d with %0d words wrong", frame.seq, 8'(frame.status),
+                                 frame.length, wrong);
+      end else begin
+        if (frame.seq != next && difference == "")
+          difference = missing_text(next, frame.seq - 1);
+        matched++;
+      end
+      if (frame.seq >= next)
+        next = frame.seq + 1;
+    end
+    if (next < frames && difference == "")
+      difference = missing_text(next, frames - 1);
+    return matched;
+  endfunction
+
+  function automatic bit all_delivered(input int count);
+    for (int c = 0; c < CHANNELS; c++)
+      if (results.frames[c].size() < count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Freed words. Sixteen frames of seven words and their headers fill one
+  // region exactly while res_ready_i is 0. Once it is 1, a COMMIT of no words
+  // runs around the edge T at which the first frame's last beat leaves the
+  // partition. The frame's words stop counting at T, so the commit must be
+  // taken when it executes in the cycle that begins at T or later, and
+  // refused before. Each try starts from rst_n, so every try has the same
+  // timing.
+  localparam int FREED_CHANNEL = 5;
+  localparam int FREED_TRIGGER = 6;
+  localparam int FREED_FRAMES = 16;
+  localparam int FREED_WORDS = 7;
+  localparam logic [7:0] FREED_STATUS = 8'h5A;
+  localparam logic [7:0] FREED_LATE_STATUS = 8'h5C;
+  localparam logic [15:0] FREED_TAG = 16'hF7EE;
+  localparam int FREED_LATE_LEAD = 300;
+
+  // The commit's execute cycle begins at the edge where enc_data_o rises,
+  // because the LINE before it writes the output at the end of its own cycle.
+  // T is taken from the partition's port where the bench watches it. Without
+  // those watchers T is one edge before the beat's transfer on the top's
+  // port, since the merge takes a beat that finds the skid buffer empty into
+  // its res_* registers at once. Edges are counted from the release of
+  // res_ready_i.
+  task automatic freed_try(input int lead, output longint freed, output longint port_freed, output longint executed,
+                           output bit accepted);
+    logic [31:0] status;
+    logic [31:0] seq;
+    longint released;
+    string difference;
+    int part;
+    bit ok;
+
+    results.ready_mode = 2;
+    fresh_core();
+    results.forget(FREED_CHANNEL);
+    clear_events(FREED_CHANNEL);
+    part = FREED_CHANNEL / PART_CHANNELS;
+    part_frames[part].delete();
+    ring.write(top_addr(TOP_START_SEL + 13'(FREED_CHANNEL)), 32'h8 | FREED_TRIGGER);
+    start_channel(FREED_CHANNEL);
+    cycles(FREED_FRAMES * (4 * FREED_WORDS + 10));
+    get_reg(FREED_CHANNEL, REG_STATUS, status);
+    get_reg(FREED_CHANNEL, REG_SEQ, seq);
+    check(status[ST_RUNNING] && !status[ST_OVERFLOW] && status[15:8] == 8'(PACED_WORDS) && seq == FREED_FRAMES,
+          $sformatf("freed words: the full region was not reached, STATUS %h and SEQ %0d", status, seq));
+
+    // release and commit
+    released = edge_count + 40;
+    port_freed = -1;
+    fork
+      trigger_after(FREED_TRIGGER, released + lead);
+      begin
+        until_edge(released);
+        results.ready_mode = 0;
+        while (port_freed < 0 && edge_count < released + 400) begin
+          @(negedge clk);
+          if (res_valid === 1'b1 && res_ready === 1'b1 && res_last === 1'b1)
+            port_freed = edge_count - released;
+        end
+      end
+    join
+    results.wait_frames(FREED_CHANNEL, FREED_FRAMES, 1500, ok);
+    while (edge_count < released + lead + 100)
+      @(negedge clk);
+    cycles(100);
+    freed = port_freed;
+    if (part_watchers != 0) begin
+      longint offset;
+      @(posedge clk);
+      #1;
+      offset = edge_count - clock_edges;
+      if (part_frames[part].size() == 0 || part_frames[part][0].channel != FREED_CHANNEL)
+        fail("freed words: the first frame was not seen at the partition's result port");
+      else
+        freed = part_frames[part][0].last_edge + offset - released;
+    end
+
+    // outcome
+    executed = data_out_edges[FREED_CHANNEL].size() > 0 ? data_out_edges[FREED_CHANNEL][0] - released : -1;
+    accepted = results.frames[FREED_CHANNEL].size() > FREED_FRAMES;
+    get_reg(FREED_CHANNEL, REG_STATUS, status);
+    get_reg(FREED_CHANNEL, REG_SEQ, seq);
+    if (accepted) begin
+      frame_t frame;
+      frame = results.frames[FREED_CHANNEL][FREED_FRAMES];
+      check(frame.seq == FREED_FRAMES && frame.status == FREED_LATE_STATUS && frame.length == 0 &&
+            results.frames[FREED_CHANNEL].size() == FREED_FRAMES + 1 && !status[ST_OVERFLOW],
+            $sformatf("freed words: the commit sent SEQ %0d status %h length %0d with OVERFLOW %b", frame.seq,
+                      8'(frame.status), frame.length, status[ST_OVERFLOW]));
+    end else
+      check(status[ST_OVERFLOW], "freed words: the commit sent no frame and OVERFLOW is 0");
+    check(seq == FREED_FRAMES + 1, $sformatf("freed words: SEQ is %0d after the commit", seq));
+    check(paced_matched(FREED_CHANNEL, FREED_FRAMES, FREED_WORDS, FREED_STATUS, FREED_TAG, difference) == FREED_FRAMES,
+          $sformatf("freed words: the frames that fill the region did not arrive whole (%s)", difference));
+    check(freed > 0 && executed > 0, $sformatf("freed words: last beat at %0d and commit at %0d after the release",
+                                               freed, executed));
+  endtask
+
+  task automatic frames_freed_words();
+    logic [31:0] words[$];
+    longint freed;
+    longint port_freed;
+    longint executed;
+    longint planned;
+    longint latency;
+    string outcomes;
+    bit accepted;
+    int refused;
+    int taken;
+
+    paced_frames(words, FREED_FRAMES, FREED_WORDS, FREED_STATUS, FREED_TAG);
+    words.push_back(wait_for(EV_TRIG));
+    words.push_back(data_out(1'b1));
+    words.push_back(commit(FREED_LATE_STATUS));
+    words.push_back(data_out(1'b0));
+    words.push_back(stop());
+    load_program(FREED_CHANNEL, words);
+
+    // a late commit places the sweep
+    freed_try(FREED_LATE_LEAD, freed, port_freed, executed, accepted);
+    latency = executed - FREED_LATE_LEAD;
+    planned = freed;
+    check(accepted, $sformatf("freed words: a COMMIT at T + %0d was refused", executed - freed));
+    $display("freed words: the first frame's last beat leaves the partition %0d cycles after the release and the top %0d cycles after it, the commit runs %0d cycles after its trigger",
+             freed, port_freed + 1, latency);
+
+    refused = 0;
+    taken = 0;
+    outcomes = "";
+    for (int offset = -2; offset <= 2; offset++) begin
+      freed_try(int'(planned + offset - latency), freed, port_freed, executed, accepted);
+      outcomes = {outcomes, $sformatf(" T%s%0d %s", executed >= freed ? "+" : "-",
+                                      executed >= freed ? executed - freed : freed - executed,
+                                      accepted ? "accepted" : "refused")};
+      check(executed - freed == offset,
+            $sformatf("freed words: the COMMIT planned for T + %0d ran at T + %0d", offset, executed - freed));
+      if (executed >= freed)
+        check(accepted, $sformatf("freed words: a COMMIT of no words executing at T + %0d was refused (SEQ moved on, no frame, OVERFLOW set), expected accepted because the first frame's words stop counting at T, the edge at which its last beat leaves the partition",
+                                  executed - freed));
+      else
+        check(!accepted, $sformatf("freed words: a COMMIT of no words executing at T - %0d was accepted into a full region",
+                                   freed - executed));
+      if (accepted)
+        taken++;
+      else
+        refused++;
+    end
+    $display("freed words: commits at%s", outcomes);
+    check(refused > 0 && taken > 0, "freed words: the sweep did not reach both answers");
+    results.ready_mode = 1;
+  endtask
+
+  // Merge rate with frames waiting. Every channel commits eight frames while
+  // res_ready_i is 0, so the four partitions' packers then run in lockstep.
+  // Each partition must send a frame at least every 4L + 7 cycles at the
+  // top's port. A partition's frame may also wait for one frame of each other
+  // partition, so its first and last frames are allowed 20 cycles beyond.
+  localparam int MERGE_WAITING = 8;
+  localparam logic [7:0] MERGE_STATUS = 8'h4A;
+
+  task automatic frames_merge_waiting(input int length);
+    logic [31:0] words[$];
+    logic [15:0] tag;
+    string figures;
+    string difference;
+    longint released;
+    int frames;
+    int matched;
+
+    results.ready_mode = 2;
+    fresh_core();
+    tag = 16'hAA00 + 16'(length);
+    paced_frames(words, MERGE_WAITING, length, MERGE_STATUS, tag);
+    words.push_back(stop());
+    load_broadcast(words);
+    for (int c = 0; c < CHANNELS; c++)
+      results.forget(c);
+    ring.write(broadcast_reg(REG_CTRL), 32'h1);
+    cycles(MERGE_WAITING * (4 * length + 12));
+    wait_stopped(CHANNELS - 1);
+    results.ready_mode = 0;
+    released = edge_count;
+    while (!all_delivered(MERGE_WAITING) && edge_count < released + 2 * CHANNELS * MERGE_WAITING * packer_cycles(length))
+      @(negedge clk);
+    cycles(20);
+
+    // frames
+    matched = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      matched += paced_matched(c, MERGE_WAITING, length, MERGE_STATUS, tag, difference);
+      if (difference != "")
+        fail($sformatf("merge rate, %0d frames of %0d words waiting: channel %0d: %s", MERGE_WAITING, length, c,
+                       difference));
+    end
+
+    // cycles a frame at the top's port, by partition
+    frames = PART_CHANNELS * MERGE_WAITING;
+    figures = "";
+    for (int p = 0; p < PARTS; p++) begin
+      longint first;
+      longint last;
+      int count;
+      first = -1;
+      last = -1;
+      count = 0;
+      for (int c = PART_CHANNELS * p; c < PART_CHANNELS * (p + 1); c++)
+        foreach (results.frames[c][f]) begin
+          longint done;
+          done = results.frames[c][f].done_cycle;
+          if (first < 0 || done < first)
+            first = done;
+          if (done > last)
+            last = done;
+          count++;
+        end
+      if (count != frames) begin
+        fail($sformatf("merge rate, %0d frames of %0d words waiting: partition %0d sent %0d frames, expected %0d",
+                       MERGE_WAITING, length, p, count, frames));
+        continue;
+      end
+      figures = {figures, $sformatf(" %0.1f", real'(last - first) / real'(frames - 1))};
+      check(last - first <= (frames - 1) * packer_cycles(length) + 20,
+            $sformatf("merge rate, %0d frames of %0d words waiting: partition %0d sent a frame every %0.1f cycles at the top's port (%0d cycles for %0d frames), expected at most 4L + 7 = %0d",
+                      MERGE_WAITING, length, p, real'(last - first) / real'(frames - 1), last - first, frames,
+                      packer_cycles(length)));
+    end
+    $display("merge rate, %0d frames of %0d words waiting: cycles a frame by partition%s, 4L + 7 = %0d, %0d of %0d frames whole",
+             MERGE_WAITING, length, figures, packer_cycles(length), matched, CHANNELS * MERGE_WAITING);
+    results.ready_mode = 1;
+  endtask
+
+  // Merge rate at a protocol's frame period. All sixteen channels store a
+  // frame every period cycles in lockstep, started by one trigger. The sum of
+  // (4L + 7) / period over a partition's channels stays below 1, so no frame
+  // may be lost, and the last one must have left by the end of its period
+  // plus four frames of the packer.
+  localparam int MERGE_TRIGGER = 4;
+  localparam logic [15:0] MERGE_TAG = 16'hBB00;
+
+  task automatic frames_merge_period(input int length, input int period, input int count);
+    logic [31:0] words[$];
+    longint first;
+    string scenario;
+    string difference;
+    string first_difference;
+    longint deadline;
+    longint quiet;
+    int overflowed;
+    int delivered;
+    int late;
+    int seen;
+
+    scenario = $sformatf("merge rate, %0d words every %0d cycles (sum %0.2f)", length, period,
+                         real'(PART_CHANNELS * packer_cycles(length)) / real'(period));
+    results.ready_mode = 0;
+    fresh_core();
+
+    // R0 counts on across a dropped store, so the words of every frame are known
+    words = '{ldi(4'd1, MERGE_TAG), ldi(4'd0, 16'd0), wait_for(EV_TRIG), ldi(4'd3, 16'(length))};
+    words.push_back(addi(0, 16'd1));
+    words.push_back(store(S_R10));
+    words.push_back(djnz(3, 4));
+    words.push_back(nop());
+    words.push_back(nop());
+    words.push_back(commit(MERGE_STATUS));
+    words.push_back(jump(2));
+    load_broadcast(words);
+    for (int c = 0; c < CHANNELS; c++) begin
+      results.forget(c);
+      ring.write(top_addr(TOP_START_SEL + 13'(c)), 32'h8 | MERGE_TRIGGER);
+    end
+    ring.write(broadcast_reg(REG_CTRL), 32'h1);
+
+    // the last frame's period and its partition's four frames through the packer
+    first = edge_count + 40;
+    for (int f = 0; f < count; f++)
+      trigger_after(MERGE_TRIGGER, first + longint'(period) * f);
+    deadline = first + longint'(period) * count + PART_CHANNELS * packer_cycles(length) + 100;
+    while (!all_delivered(count) && edge_count < deadline)
+      @(negedge clk);
+    late = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      late -= results.frames[c].size();
+
+    // frames still waiting drain before the count
+    ring.write(broadcast_reg(REG_CTRL), 32'h2);
+    quiet = edge_count;
+    seen = 0;
+    while (edge_count < quiet + 200 && edge_count < deadline + 8000) begin
+      int now_seen;
+      @(negedge clk);
+      now_seen = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        now_seen += results.frames[c].size();
+      if (now_seen != seen)
+        quiet = edge_count;
+      seen = now_seen;
+    end
+    wait_stopped(CHANNELS - 1);
+
+    // every frame whole, in order and in time, and no overflow
+    overflowed = 0;
+    delivered = 0;
+    first_difference = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] status;
+      late += results.frames[c].size();
+      delivered += paced_matched(c, count, length, MERGE_STATUS, MERGE_TAG, difference);
+      get_reg(c, REG_STATUS, status);
+      if (status[ST_OVERFLOW])
+        overflowed++;
+      if (difference != "" && first_difference == "")
+        first_difference = $sformatf("channel %0d: %s", c, difference);
+    end
+    $display("%s: %0d channels overflowed, %0d of %0d frames lost, %0d late", scenario, overflowed,
+             CHANNELS * count - delivered, CHANNELS * count, late);
+    check(overflowed == 0 && delivered == CHANNELS * count && late == 0,
+          $sformatf("%s: %0d channels overflowed, %0d of %0d frames were lost and %0d came after the last frame's period and four packer frames, expected none (first, %s)",
+                    scenario, overflowed, CHANNELS * count - delivered, CHANNELS * count, late,
+                    first_difference == "" ? "every frame whole" : first_difference));
+    results.ready_mode = 1;
   endtask
