@@ -744,8 +744,8 @@ Store and commit
    region has room for the word (and for the header word if the frame is not
    open yet), counting words of frames not yet sent and words still queued.
    A frame's words count until its last beat has been transferred on the
-   partition's ``res_*`` port.
-   Otherwise the store is dropped, ``OVERFLOW`` is set and the open frame is
+   partition's ``res_*`` port, and a store or commit that executes in the
+   cycle that begins at that edge finds them free. Otherwise the store is dropped, ``OVERFLOW`` is set and the open frame is
    marked bad. A commit consumes the next ``SEQ`` value. It is accepted when
    the queue has room and the region has room for the header word, and then
    closes the frame. When it is served, a good frame's header is written and
@@ -782,6 +782,11 @@ Result stream
    frame from the first channel after the one just served, in the order 0,
    1, 2, 3, 0, that has a committed frame. After ``rst_n`` the search starts
    at channel 0. A channel's frames leave in ``SEQ`` order.
+
+   While ``res_ready_i`` is 1, frames sent back to back have their last
+   beats 4L + 7 cycles apart on the partition's ``res_*`` port, L being the
+   later frame's words, and the beats of a frame follow each other one
+   every second cycle. A frame that follows an idle port is not held back.
 
    Each frame is a header beat followed by the payload, two words a beat,
    word 2k in bits 31 to 0 and word 2k+1 in bits 63 to 32. An odd last word
@@ -856,9 +861,13 @@ Result merge
    while its buffer is empty, so the beats of a frame are consecutive on
    ``res_*``. A beat of that partition that arrives while its buffer is
    empty is taken into the ``res_*`` registers at once if they are free,
-   without a cycle in the buffer. A partition whose buffer is full sees its ``res_ready_i`` at 0
-   until the merge takes one of its beats. ``res_*`` is driven from
-   registers and carries one beat a cycle while ``res_ready_i`` is 1.
+   without a cycle in the buffer. A partition whose buffer is full sees its
+   ``res_ready_i`` at 0 until the merge takes one of its beats. ``res_*`` is
+   driven from registers and carries one beat a cycle while ``res_ready_i``
+   is 1. With ``res_ready_i`` at 1 and no ring read of the frame buffer
+   during the frame, a frame of L words holds ``res_*`` for at most L + 1
+   cycles from its header beat to its last beat (one cycle
+   when L = 0).
 
 Interrupt unit
    ``IRQ_STATUS[c]`` is set when the last beat of a frame of global channel
@@ -1236,9 +1245,9 @@ Requests meeting on one resource
      - the entries are written first, then the stop rewinds an open frame
    * - port A write and a ring read of the same frame-buffer word
      - the ring read waits one cycle
-   * - a ring read of the frame buffer while the packer's read is out
-     - the ring read waits until the packer's read has left the macro, at
-       most 3 cycles, and the packer starts no read while a ring read waits
+   * - a ring read of the frame buffer while the packer reads a frame
+     - the ring read takes port B ahead of the packer's next read, and the
+       packer issues no read while a ring read waits
    * - positions of several channels committed together
      - sent in turn, lowest channel first, one a cycle
    * - a snapshot copy and a new position in the same cycle

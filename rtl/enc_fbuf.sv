@@ -99,19 +99,31 @@ module enc_fbuf
   logic [CHANNELS-1:0]                   stop_served;
   logic [CHANNELS-1:0][7:0]              freed;
   logic [CHANNELS-1:0][7:0]              occupancy_base;
+  logic [CHANNELS-1:0]                   released;
+
+  // release of this cycle, by channel
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      released[c] = release_valid && release_chan == CHAN_BITS'(c);
+    end
+  end
 
   // push acceptance
   // A pop in the same cycle is not counted, which keeps the room check
   // on registers only and still never drops within the burst limit.
+  // occupancy takes a release one edge late, so the room is also found
+  // without the released words, and the release selects between the two
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       logic queue_room;
+      logic [7:0] occupancy_left;
       logic region_one;
       logic region_two;
 
       queue_room = count[c] != 3'(DEPTH);
-      region_one = occupancy[c] < 8'(REGION_WORDS);
-      region_two = occupancy[c] < 8'(REGION_WORDS - 1);
+      occupancy_left = occupancy[c] - release_words;
+      region_one = released[c] ? occupancy_left < 8'(REGION_WORDS) : occupancy[c] < 8'(REGION_WORDS);
+      region_two = released[c] ? occupancy_left < 8'(REGION_WORDS - 1) : occupancy[c] < 8'(REGION_WORDS - 1);
 
       is_store[c] = push_valid[c] && push_kind[c] == PUSH_STORE;
       is_commit[c] = push_valid[c] && push_kind[c] == PUSH_COMMIT;
@@ -203,7 +215,7 @@ module enc_fbuf
       if (stop_served[c] && frame_open[c]) begin
         freed[c] = length[c] + 8'd1;
       end
-      if (release_valid && release_chan == CHAN_BITS'(c)) begin
+      if (released[c]) begin
         freed[c] = freed[c] + release_words;
       end
       occupancy_base[c] = occupancy[c] - freed[c];
@@ -305,14 +317,15 @@ module enc_fbuf
 
         // a frame is counted a cycle after its header goes to the pins
         served_good[c] <= grant[c] && head_kind[c] == ENTRY_GOOD;
-        frames[c] <= frames[c] + 8'(served_good[c]) - 8'(release_valid && release_chan == CHAN_BITS'(c));
+        frames[c] <= frames[c] + 8'(served_good[c]) - 8'(released[c]);
       end
     end
   end
 
+  // a frame released in this cycle no longer counts
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      frame_ready[c] = frames[c] != 8'd0;
+      frame_ready[c] = frames[c] > 8'(released[c]);
     end
   end
 
