@@ -876,7 +876,7 @@
     matched = 0;
     next = 0;
     difference = "";
-    foreach (results.frames[channel][f]) begin
+    for (int f = 0; f < results.frames[channel].size(); f++) begin
       frame_t frame;
       int wrong;
       frame = results.frames[channel][f];
@@ -1117,7 +1117,7 @@
       last = -1;
       count = 0;
       for (int c = PART_CHANNELS * p; c < PART_CHANNELS * (p + 1); c++)
-        foreach (results.frames[c][f]) begin
+        for (int f = 0; f < results.frames[c].size(); f++) begin
           longint done;
           done = results.frames[c][f].done_cycle;
           if (first < 0 || done < first)
