@@ -614,103 +614,21 @@
   localparam real TREE_SKEW = 0.25;
   int skew_forced = 0;
 
-`ifdef FUNCTIONAL
-  // held values, static because a force follows its right-hand side
-  logic        skew_error;
-  logic        skew_write;
-  logic [15:0] skew_addr;
-  logic [31:0] skew_data;
-  logic        skew_part_write;
-`endif
-
-  // rst_n with the response error flag of the node still old at the next
-  // ring_clk edge, and the response data already cleared
+  // In the builds of tb.mk, enc_reset_skew asserts the reset and forces the
+  // mix. Sign-off's own build asserts the reset alone.
   task automatic core_reset_skewed(input bit top_node);
 `ifdef FUNCTIONAL
-    logic error_before;
-    logic error_after;
-    error_before = top_node ? dut.u_ring.u_cdc.response_error : dut.u_part1.u_ring.u_cdc.response_error;
-`endif
+    u_reset_skew.core_reset(top_node);
+`else
     rst_n = 1'b0;
-`ifdef FUNCTIONAL
-    #(0.01);
-    error_after = top_node ? dut.u_ring.u_cdc.response_error : dut.u_part1.u_ring.u_cdc.response_error;
-    if (error_after !== error_before) begin
-      skew_error = error_before;
-      if (top_node)
-        force dut.u_ring.u_cdc.response_error = skew_error;
-      else
-        force dut.u_part1.u_ring.u_cdc.response_error = skew_error;
-      skew_forced++;
-      @(posedge ring_clk);
-      #(0.05);
-      skew_error = error_after;
-      if (top_node)
-        release dut.u_ring.u_cdc.response_error;
-      else
-        release dut.u_part1.u_ring.u_cdc.response_error;
-    end
 `endif
   endtask
 
-  // ring_rst_n with the write flags still old at the next clk edge. At the
-  // top node, bits 4 to 0 of the address and the data are still old and the
-  // higher address bits already cleared. The broadcast flag of u_part0 is
-  // already cleared.
   task automatic ring_reset_skewed();
 `ifdef FUNCTIONAL
-    logic        write_before;
-    logic [15:0] addr_before;
-    logic [31:0] data_before;
-    logic        part_write_before;
-    logic        write_after;
-    logic [15:0] addr_after;
-    logic [31:0] data_after;
-    logic        part_write_after;
-    bit          forced[4];
-    write_before = dut.u_ring.pending_write;
-    addr_before = dut.u_ring.pending_addr;
-    data_before = dut.u_ring.pending_data;
-    part_write_before = dut.u_part0.u_ring.pending_write;
-`endif
+    u_reset_skew.ring_reset();
+`else
     ring_rst_n = 1'b0;
-`ifdef FUNCTIONAL
-    #(0.01);
-    write_after = dut.u_ring.pending_write;
-    addr_after = dut.u_ring.pending_addr;
-    data_after = dut.u_ring.pending_data;
-    part_write_after = dut.u_part0.u_ring.pending_write;
-    forced = '{write_after !== write_before, addr_after !== addr_before, data_after !== data_before,
-               part_write_after !== part_write_before};
-    skew_write = write_before;
-    skew_addr = (addr_before & 16'h001F) | (addr_after & ~16'h001F);
-    skew_data = data_before;
-    skew_part_write = part_write_before;
-    if (forced[0])
-      force dut.u_ring.pending_write = skew_write;
-    if (forced[1])
-      force dut.u_ring.pending_addr = skew_addr;
-    if (forced[2])
-      force dut.u_ring.pending_data = skew_data;
-    if (forced[3])
-      force dut.u_part0.u_ring.pending_write = skew_part_write;
-    if (forced.or()) begin
-      skew_forced++;
-      @(posedge clk);
-      #(0.05);
-      skew_write = write_after;
-      skew_addr = addr_after;
-      skew_data = data_after;
-      skew_part_write = part_write_after;
-      if (forced[0])
-        release dut.u_ring.pending_write;
-      if (forced[1])
-        release dut.u_ring.pending_addr;
-      if (forced[2])
-        release dut.u_ring.pending_data;
-      if (forced[3])
-        release dut.u_part0.u_ring.pending_write;
-    end
 `endif
   endtask
 

@@ -6,7 +6,7 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 TB_FILES := tb/enc_tb_pkg.sv tb/enc_tb_config.sv tb/enc_ring_master.sv tb/enc_result_monitor.sv \
-	tb/enc_encoder.sv tb/enc_tb.sv tb/enc_tb_checks.sv tb/enc_clock_gate_check.sv
+	tb/enc_encoder.sv tb/enc_tb.sv tb/enc_tb_checks.sv tb/enc_clock_gate_check.sv tb/enc_reset_skew.sv
 TB_INCLUDES := $(wildcard tb/*.svh)
 TB_CELLS := tb/sg13g2_slgcp_1.sv
 
