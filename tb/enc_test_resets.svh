@@ -614,22 +614,26 @@
   localparam real TREE_SKEW = 0.25;
   int skew_forced = 0;
 
-  // In the builds of tb.mk, enc_reset_skew asserts the reset and forces the
-  // mix. Sign-off's own build asserts the reset alone.
+  // In the builds of tb.mk, enc_reset_skew forces the mix for the case
+  // that skew_mode names when the reset falls.
+  localparam int SKEW_NONE = 0;
+  localparam int SKEW_TOP_RESPONSE = 1;
+  localparam int SKEW_PART_RESPONSE = 2;
+  localparam int SKEW_REQUEST = 3;
+  int skew_mode = SKEW_NONE;
+
   task automatic core_reset_skewed(input bit top_node);
-`ifdef FUNCTIONAL
-    u_reset_skew.core_reset(top_node);
-`else
+    skew_mode = top_node ? SKEW_TOP_RESPONSE : SKEW_PART_RESPONSE;
     rst_n = 1'b0;
-`endif
+    #(0.01);
+    skew_mode = SKEW_NONE;
   endtask
 
   task automatic ring_reset_skewed();
-`ifdef FUNCTIONAL
-    u_reset_skew.ring_reset();
-`else
+    skew_mode = SKEW_REQUEST;
     ring_rst_n = 1'b0;
-`endif
+    #(0.01);
+    skew_mode = SKEW_NONE;
   endtask
 
   localparam int CROSSING_LIMIT = 40;
