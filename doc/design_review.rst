@@ -896,3 +896,54 @@ sign-off run of release 2.0, found three more:
        and modes).
      - Sign-off's gate-level runs of the resets run on the routed
        netlists of both levels.
+   * - A21
+     - major
+     - A store or commit that executes in the cycle that begins at the
+       edge of a frame's last beat's transfer still counts that frame's
+       words, so with a full region a commit there is refused and sets
+       ``OVERFLOW``, against the rule that the words count until that
+       transfer.
+     - The frame buffer's room check also takes the packer's registered
+       release into account, and a released frame no longer counts as
+       ready in that cycle (a change after the RTL freeze). No path from
+       ``res_ready_i`` was added.
+     - Frames run: a commit of no words swept from two cycles before to
+       two cycles after that edge, with the region full.
+   * - A22
+     - major
+     - With frames of more than three beats the result merge, which holds
+       ``res_*`` from a frame's header beat to its last beat, waited on a
+       packer that supplied a payload beat every eight cycles, so the
+       partitions' frames were served one after another and channels
+       within the design plan's rule overflowed.
+     - The packer reads a frame at up to one read a cycle and holds the
+       header beat until its payload follows, so a frame of L words holds
+       ``res_*`` for at most L + 1 cycles. Frames sent back to back keep
+       the plan's 4L + 7 cycles (a change after the RTL freeze).
+     - Frames run: 8 committed frames of 7 and of 6 words on every
+       channel, and all sixteen channels at 12 words every 329 cycles and
+       32 words every 596 cycles. Rate run: 4L + 7 cycles a frame.
+   * - A23
+     - major
+     - A reset of one domain cleared registers of the ring crossing that
+       the other domain was sampling, so within the reset tree's skew the
+       ring side could take a normal response with a wrong word, and the
+       core side a write to another register.
+     - The crossing's sampled fields (response error and data, pending
+       write, broadcast, address and data) have no reset and hold through
+       their own domain's reset (a change after the RTL freeze).
+     - Resets run: each reset asserted before every edge of the other
+       clock, with the reset tree's skew forced in the bench's own build.
+       A short acknowledge pulse at the reset's assertion, which needs
+       three skews to line up, is not modelled (README, known limits).
+   * - A24
+     - minor
+     - On the repaired partition's routed netlist, the scan shift case of
+       the resets run fails: ``res_valid_o`` carries chain data while
+       ``scan_en`` is high, and the bench's result monitor reads beats that
+       were never sent.
+     - ``res_valid_o`` of each level is held at 0 while ``scan_mode`` is 1,
+       by an AND gate after its register, as ``ring_out_valid`` is since
+       A20 (a change after the RTL freeze).
+     - Sign-off's gate-level runs of the resets run on the routed netlists
+       of both levels.

@@ -86,10 +86,10 @@ Modes
    ``ring_clk``. At the top, chain k runs from ``scan_in[k]`` through the top's
    own chain k and through ``u_part0`` to ``u_part3`` to ``scan_out[k]``.
    In the RTL ``scan_out`` is 0. The chains are stitched in the layout.
-   While ``scan_mode`` is 1, ``ring_out_valid`` of each level is held at 0.
-   The other output ports that registers drive (``ring_out_kind``,
-   ``ring_out_addr``, ``ring_out_data``, ``res_*``, ``pos_*``, ``irq_o`` and
-   the encoder outputs) carry the chain data of their registers in ``shift``,
+   While ``scan_mode`` is 1, ``ring_out_valid`` and ``res_valid_o`` of each
+   level are held at 0. The other output ports that registers drive
+   (``ring_out_kind``, ``ring_out_addr``, ``ring_out_data``, ``res_data_o``,
+   ``res_last_o``, ``pos_*``, ``irq_o`` and the encoder outputs) carry the chain data of their registers in ``shift``,
    and a DMA must ignore them. Every output is valid again once both resets
    have been applied after the shift.
 

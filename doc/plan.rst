@@ -537,6 +537,24 @@ Changes after the freeze:
      - the bench's frames run failed at seed 3, channel 0's eighth frame of
        the burst case leaving 4 cycles after the compare, with 33 idle
        cycles at the port spent by beats waiting in an empty buffer
+   * - the ring crossing's sampled fields (response error and data, pending
+       write, broadcast, address and data) without a reset
+     - the bench's resets run, with the reset tree's skew forced, took
+       normal responses with wrong words and writes to other registers when
+       a reset of one domain met the other domain's capture
+   * - the frame buffer's room check counts a release in the cycle that
+       begins at the last beat's transfer
+     - the bench's frames run: a commit in that cycle was refused with the
+       region full
+   * - the packer reads a frame at up to one read a cycle, paced to 4L + 7
+       cycles back to back
+     - the bench's frames run: frames of more than three beats held the
+       top's port about eight cycles a beat, and channels within the rate
+       rule overflowed
+   * - ``res_valid_o`` of each level held at 0 while ``scan_mode`` is 1
+     - sign-off's gate-level runs of the resets run on the repaired
+       partition: the packer's output register carried chain data during
+       the shift, and the bench's result monitor read it as beats
 
 Sizing
 ------

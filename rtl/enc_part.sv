@@ -95,6 +95,7 @@ module enc_part
   logic                        fbuf_read_done;
   logic [31:0]                 fbuf_read_data;
   logic                        ring_node_valid;
+  logic                        packer_valid;
 
   // resets
   enc_reset_sync u_clk_reset (
@@ -246,14 +247,16 @@ module enc_part
     .ring_read_done(fbuf_read_done),
     .ring_read_data(fbuf_read_data),
     .res_data_o(res_data_o),
-    .res_valid_o(res_valid_o),
+    .res_valid_o(packer_valid),
     .res_last_o(res_last_o),
     .res_ready_i(res_ready_i)
   );
 
-  // In scan mode the chains run through the node's output registers, so the
-  // ring's valid leaves the partition held at 0 and the next node sees no packet.
+  // In scan mode the chains run through the output registers, so the ring's
+  // valid and the result stream's valid leave the partition held at 0, and the
+  // next node and the result merge see no packet or beat.
   assign ring_out_valid = ring_node_valid & ~scan_mode;
+  assign res_valid_o = packer_valid & ~scan_mode;
 
   // ring node
   enc_part_ring u_ring (

@@ -87,6 +87,7 @@ module enc_top
   logic core_error;
   logic [31:0] core_rdata;
   logic ring_node_valid;
+  logic merge_valid;
 
   // resets
   enc_reset_sync u_reset_sync (
@@ -249,9 +250,11 @@ module enc_top
   // the top's own scan chains are inserted ahead of u_part0 in the layout
   assign scan_out = scan_chain[PARTS];
 
-  // In scan mode the chains run through the node's output registers, so the
-  // ring's valid leaves the top held at 0 and the ring master sees no packet.
+  // In scan mode the chains run through the output registers, so the ring's
+  // valid and the result stream's valid leave the top held at 0, and the ring
+  // master and the DMA see no packet or beat.
   assign ring_out_valid = ring_node_valid & ~scan_mode;
+  assign res_valid_o = merge_valid & ~scan_mode;
 
   // top ring node
   enc_top_ring u_ring (
@@ -335,7 +338,7 @@ module enc_top
     .in_last   (part_res_last),
     .in_data   (part_res_data),
     .in_ready  (part_res_ready),
-    .res_valid (res_valid_o),
+    .res_valid (merge_valid),
     .res_last  (res_last_o),
     .res_data  (res_data_o),
     .res_chan  (res_chan),
@@ -345,7 +348,7 @@ module enc_top
   enc_irq u_irq (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .res_valid  (res_valid_o),
+    .res_valid  (merge_valid),
     .res_last   (res_last_o),
     .res_chan   (res_chan),
     .res_ready  (res_ready_i),
