@@ -865,9 +865,8 @@ Result merge
    ``res_ready_i`` at 0 until the merge takes one of its beats. ``res_*`` is
    driven from registers and carries one beat a cycle while ``res_ready_i``
    is 1. With ``res_ready_i`` at 1 and no ring read of the frame buffer
-   during the frame, a frame of L words holds ``res_*`` for at most L + 1
-   cycles from its header beat to its last beat (one cycle
-   when L = 0).
+   during the frame, the last beat of a frame of L words is transferred at
+   most L + 1 cycles after its header beat.
 
 Interrupt unit
    ``IRQ_STATUS[c]`` is set when the last beat of a frame of global channel

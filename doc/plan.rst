@@ -239,10 +239,10 @@ one frame's last beat to the next one's, while ``res_ready_i`` stays 1. The
 packer reads the next frame's header word at once, then holds its payload
 reads until they can end on that count, and issues them one a cycle. The
 header beat waits until the first payload read has reached the macro. A
-frame's beats therefore follow each other one every second cycle, and a
-frame of L words holds the top's ``res_*`` for at most L + 1 cycles (one
-cycle when L = 0) from its header beat to its last beat, unless a ring read
-of the frame buffer takes port B between its reads. A frame that
+frame's beats therefore follow each other one every second cycle, and the
+last beat of a frame of L words leaves the top's ``res_*`` at most L + 1
+cycles after its header beat, unless a ring read of the frame buffer takes
+port B between its reads. A frame that
 follows an idle time is not held back. The words are released at the edge
 at which the last beat is transferred, and the room check and the choice of
 the next frame count the release from the cycle that begins at that edge.
@@ -318,25 +318,28 @@ held at 1. A channel then sends 125 MHz / 226 = 553,000 frames a second.
      - 4 x 3 = 12 beats in 226 cycles, 6.6 million beats/s
      - 3 beats in 23 cycles, 16.3 million beats/s
      - 41%
-   * - the top's merge, at most L + 1 = 5 cycles of ``res_*`` a frame
-     - 16 x 5 = 80 cycles in 226 cycles
+   * - the top's merge, at most L + 2 = 6 cycles of ``res_*`` a frame
+     - 16 x 6 = 96 cycles in 226 cycles
      - 226 cycles
-     - 35%
+     - 42%
 
 The packer sets the limit. It spends 4 x 23 = 92 of every 226 cycles on
 its four channels, a margin of 226 / 92 = 2.46 at the worst case. The merge
 holds ``res_*`` for one partition from a frame's header beat to its last
-beat, at most L + 1 cycles for a frame of L words. When one trigger starts
+beat, at most L + 2 cycles for a frame of L words. When one trigger starts
 all sixteen channels, their frames commit together. Port A writes a
 partition's 16 entries in 16 cycles and the packer sends its four frames in
 4 x 23 = 92 cycles, so the last frame leaves the top about 105 cycles after
 its end stamp (rate run), long before the next ones. A program of any other
 shape keeps up while the sum of (4L + 7) / period over a partition's four
 channels, with L its words a frame and the period in cycles, stays below 1.
-The merge adds no limit of its own for any L from 0 to 127: because
-4(L + 1) < 4L + 7, each partition within that rule holds the top's port for
-less than a quarter of the cycles, so the four together hold it for less
-than all of them.
+The merge adds no limit of its own for any L from 0 to 127. While the
+port keeps up it has idle cycles. Once it falls behind, every partition's
+next frame waits for it with the header beat and the first payload beat in
+its skid buffer, and those two leave in consecutive cycles, so a frame then
+holds the port for at most L + 1 cycles. Because 4(L + 1) < 4L + 7, each
+partition within the rule then holds the port for less than a quarter of
+the cycles, so the four together hold it for less than all of them.
 
 The testbench's sustained workload triggers every 1,000 cycles with the
 four protocols mixed, so it does not run this worst case. The figures

@@ -1068,6 +1068,8 @@
   // Each partition must send a frame at least every 4L + 7 cycles at the
   // top's port. A partition's frame may also wait for one frame of each other
   // partition, so its first and last frames are allowed 20 cycles beyond.
+  // With res_ready_i at 1 a frame's last beat must leave the top at most
+  // L + 1 cycles after its header beat.
   localparam int MERGE_WAITING = 8;
   localparam logic [7:0] MERGE_STATUS = 8'h4A;
 
@@ -1079,6 +1081,9 @@
     longint released;
     int frames;
     int matched;
+    bit in_frame;
+    longint header_edge;
+    longint longest;
 
     results.ready_mode = 2;
     fresh_core();
@@ -1093,9 +1098,26 @@
     wait_stopped(CHANNELS - 1);
     results.ready_mode = 0;
     released = edge_count;
-    while (!all_delivered(MERGE_WAITING) && edge_count < released + 2 * CHANNELS * MERGE_WAITING * packer_cycles(length))
+    in_frame = 1'b0;
+    longest = 0;
+    while (!all_delivered(MERGE_WAITING) && edge_count < released + 2 * CHANNELS * MERGE_WAITING * packer_cycles(length)) begin
       @(negedge clk);
+      // a beat is transferred at the next edge
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        if (!in_frame) begin
+          header_edge = edge_count;
+          in_frame = res_last !== 1'b1;
+        end else if (res_last === 1'b1) begin
+          if (edge_count - header_edge > longest)
+            longest = edge_count - header_edge;
+          in_frame = 1'b0;
+        end
+      end
+    end
     cycles(20);
+    check(longest <= length + 1,
+          $sformatf("merge rate, %0d frames of %0d words waiting: a frame's last beat left the top %0d cycles after its header beat, expected at most L + 1 = %0d",
+                    MERGE_WAITING, length, longest, length + 1));
 
     // frames
     matched = 0;
@@ -1137,8 +1159,8 @@
                       MERGE_WAITING, length, p, real'(last - first) / real'(frames - 1), last - first, frames,
                       packer_cycles(length)));
     end
-    $display("merge rate, %0d frames of %0d words waiting: cycles a frame by partition%s, 4L + 7 = %0d, %0d of %0d frames whole",
-             MERGE_WAITING, length, figures, packer_cycles(length), matched, CHANNELS * MERGE_WAITING);
+    $display("merge rate, %0d frames of %0d words waiting: cycles a frame by partition%s, 4L + 7 = %0d, %0d of %0d frames whole, last beat at most %0d cycles after the header",
+             MERGE_WAITING, length, figures, packer_cycles(length), matched, CHANNELS * MERGE_WAITING, longest);
     results.ready_mode = 1;
   endtask
 
