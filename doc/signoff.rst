@@ -80,11 +80,13 @@ its own and passes the partition pins on.
    * - both
      - ``u_ring.pending_*`` to ``u_ring.u_cdc.core_*``
      - qualified
-     - taken on the synchronized request
+     - taken on the synchronized request; no reset, so still through a
+       ring reset
    * - both
      - ``u_ring.u_cdc.response_data``, ``response_error``
      - qualified
-     - taken on the synchronized acknowledge
+     - taken on the synchronized acknowledge; no reset, so still through a
+       core reset
    * - partition
      - ``part_id``
      - static
@@ -220,7 +222,8 @@ then ``make checks-bad``, which runs each on its bad input in
        each clock's insertion and minimum period, at the slow and fast
        corners
      - ``view_shift_arc.tcl``, which delays the outputs of
-       ``ring_out_valid`` in a copy of the slow view by 50 ps
+       ``ring_out_valid`` in a copy of the slow view by 50 ps, on which
+       the check must fail a ``ring_out`` setup or hold item
 
 The SDC sets no slew limit on clock paths, so the clock-pin slew
 measurement that such a limit calls for is not written. The sign-off
@@ -265,7 +268,11 @@ The script reads the item ``drop/NET`` of the ir check in each level's
 ``report.json`` and adds the two levels' drops on each rail. It fails if a
 report, the figure ``ir_drop_pct`` or a rail's drop is missing at either
 level. The budget is 2.0% in the partition and 1.0% at the top, so each
-level's own ir check holds its share and this script holds the sum.
+level's own ir check holds its share and this script holds the sum. The
+partition is fed over its supply pins. The top is fed at the sources of
+``signoff/enc_top.sources.toml``, both ends of each TopMetal2 strap, where
+the MCU's grid meets it (``make supply-sources`` writes the file from the
+top's DEF).
 
 Scan shift
 ~~~~~~~~~~

@@ -112,5 +112,5 @@ checks-bad:
 	check views sh -c 'tclsh $(CHECK_CASES)/view_shift_arc.tcl $(VIEW_HANDOFF)/enc_top/enc_top_slow.lib \
 		$(CHECKS_BUILD)/views_bad/enc_top_slow.lib ring_out_valid 0.05 > /dev/null || exit 0; \
 		VIEW_CORNER=slow VIEW_LIBERTY=$(CHECKS_BUILD)/views_bad/enc_top_slow.lib VIEW_WORK=$(CHECKS_BUILD)/views_bad \
-		$(VIEW_RUN) | grep "^FAIL view .* ring_out setup" && exit 1; exit 0'; \
+		$(VIEW_RUN) | grep -E "^FAIL view .* ring_out (setup|hold)" && exit 1; exit 0'; \
 	exit $$status
