@@ -896,6 +896,20 @@ sign-off run of release 2.0, found three more:
        and modes).
      - Sign-off's gate-level runs of the resets run on the routed
        netlists of both levels.
+
+A21 to A23 are defects of the release 2.0 RTL against the interface
+specification and the design plan, and A24 came from the gate-level runs of
+their repair (run record Repairs of release 2.0).
+
+.. list-table:: Repairs after release 2.0
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Case
+     - Fix, or reason for none
+     - Test or run
    * - A21
      - major
      - A store or commit that executes in the cycle that begins at the
@@ -917,11 +931,13 @@ sign-off run of release 2.0, found three more:
        partitions' frames were served one after another and channels
        within the design plan's rule overflowed.
      - The packer reads a frame at up to one read a cycle and holds the
-       header beat until its payload follows, so a frame of L words holds
-       ``res_*`` for at most L + 1 cycles. Frames sent back to back keep
+       header beat until its payload follows, so the last beat of a frame
+       of L words leaves ``res_*`` at most L + 1 cycles after its header.
+       Frames sent back to back keep
        the plan's 4L + 7 cycles (a change after the RTL freeze).
      - Frames run: 8 committed frames of 7 and of 6 words on every
-       channel, and all sixteen channels at 12 words every 329 cycles and
+       channel, with each frame's span at the port checked, and all
+       sixteen channels at 12 words every 329 cycles and
        32 words every 596 cycles. Rate run: 4L + 7 cycles a frame.
    * - A23
      - major

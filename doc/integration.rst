@@ -21,6 +21,12 @@ at both levels (run record Release 2.0). Every figure names its run. Release 1.1
 still integrated by MCUs that ship it, and its notes are kept in section
 Release 1.1.
 
+The main line adds three repairs of the RTL and a denser supply grid over
+the top's strip to release 2.0. They are laid out and signed off in run
+``repair-1`` (run record Repairs of release 2.0), and section Repairs after
+release 2.0 gives what they change for the MCU. Figures of the other
+sections are those of release 2.0 unless they name that run.
+
 Hand-over
 ---------
 
@@ -168,6 +174,39 @@ Nothing stays open at hand-off: both levels give SIGNOFF PASS in run
 limits that remain are listed in the README (burst case margin at seed 3,
 the slow view's ``ring_in`` setup arcs 33 ps optimistic, mutants that the
 locked bench does not catch).
+
+Repairs after release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The main line changes release 2.0 in these points, each stated in the
+interface specification:
+
+- A frame's words are free in the cycle that begins at the edge of its
+  last beat's transfer on the partition's ``res_*`` port, one cycle
+  earlier than in release 2.0 (section Store queue, frame buffer and
+  frames).
+- A partition sends a frame's beats one every second cycle, and frames
+  sent back to back still leave it 4L + 7 cycles apart. The last beat of a
+  frame of L words leaves the top's ``res_*`` at most L + 1 cycles after
+  its header beat, so the result merge adds no limit to the design plan's rate rule for any frame length
+  (sections Result stream and Result merge). The handshake at the port is
+  unchanged.
+- A ring read of a register whose node sees ``rst_n`` asserted is
+  answered with an error response or with the right word, and a write that
+  ``ring_rst_n`` meets is done whole or not at all (section Clocks, resets
+  and modes).
+- The top's TopMetal2 straps stand at a 20 um pitch over the strip, which
+  adds three straps of each net for the MCU's grid to meet at the west and
+  east edges (section Power).
+- ``res_valid_o`` of each level is held at 0 while ``scan_mode`` is 1, by
+  an AND gate after its register, as ``ring_out_valid`` is (section Scan).
+- The top's encoder pins follow the repaired partition's pins, so the pin
+  order is that of commit ``0574a5e`` (``flow/enc_top/pin_order.tsv``).
+
+The main line's hand-off views come from ``make`` at its commit, as in
+section Hand-over. Both levels give SIGNOFF PASS in run ``repair-1``
+with an empty pending list, and every own check passes (README, targets
+table).
 
 Pin order
 ~~~~~~~~~
@@ -515,10 +554,11 @@ and the chains in the design plan (section Scan).
 
 While ``scan_mode`` is 1, ``ring_out_valid`` is held at 0 by an AND gate
 after the ring node's output register at each level, so neither the next
-node nor the ring master sees a packet during a scan test. Every other
-output that a register drives carries the chain data of that register in
-``shift``: the rest of ``ring_out_*``, ``res_*``, ``irq_o`` and the encoder
-outputs. The DMA must therefore ignore the engine's outputs while
+node nor the ring master sees a packet during a scan test. On the main line
+``res_valid_o`` of each level is held at 0 the same way (section Repairs
+after release 2.0). Every other output that a register drives carries the
+chain data of that register in ``shift``: the rest of ``ring_out_*``, the
+rest of ``res_*``, ``irq_o`` and the encoder outputs. The DMA must therefore ignore the engine's outputs while
 ``scan_mode`` is 1, and the I/O mux should keep the encoder outputs away
 from the pads, since ``enc_clk_o`` and ``enc_en_o`` toggle with the chains.
 The outputs are valid again once both resets have been applied after the
@@ -672,9 +712,9 @@ These bounds start at the pin, and none of these paths has a hold check.
 The input delay of ``enc_data_i`` names no reference register, so the
 encoder bound does not count a register's clock arrival.
 
-Every output is driven by a register, except ``ring_out_valid``, which
-passes through the AND gate with ``scan_mode`` after its register at each
-level (section Scan).
+Every output is driven by a register, except ``ring_out_valid`` and, on
+the main line, ``res_valid_o``, which pass through an AND gate with
+``scan_mode`` after their register at each level (section Scan).
 
 Result stream
 ~~~~~~~~~~~~~
@@ -763,14 +803,18 @@ Power
 -----
 
 The engine has one core supply (``VDD``) and ground (``VSS``). Its supply
-pins are horizontal TopMetal2 straps, 4.0 um wide, the straps of each net
-at a pitch of 60 um and those of the two nets alternating. Every strap runs
-out to the west and east edges of the 4,471.68 x 1,564.92 um outline, whose
-origin is at the south-west corner. Below them, the top's TopMetal1 straps
-and the partitions' TopMetal1 supply pins join the straps through TopVia2.
-In the release run ``release-2.0`` the top has 79 ``VDD`` and 78 ``VSS``
-strap pins on TopMetal2, whose centre lines ``enc_top.lef`` of the release
-build gives.
+pins are horizontal TopMetal2 straps, 4.0 um wide, those of the two nets
+alternating. Up to y = 1,427.56 um the straps of each net stand at a pitch
+of 60 um, and over the strip, from y = 1,457.56 um, at a pitch of 20 um.
+Every strap runs out to the west and east edges of the 4,471.68 x
+1,564.92 um outline, whose origin is at the south-west corner. Below them,
+the top's TopMetal1 straps and the partitions' TopMetal1 supply pins join
+the straps through TopVia2. In run ``repair-1`` the top has 29 straps of
+each net, and ``enc_top.lef`` gives 88 ``VDD`` and 87 ``VSS`` pin shapes on
+TopMetal2 (each strap, a 2 um shape at each of its ends, and the narrow
+``VDD`` strap at the south edge), whose centre lines it states. In release
+2.0 the straps stood at the 60 um pitch over the strip too (26 of each
+net).
 
 TopMetal2 is the top routing layer of SG13G2, so no layer lies above the
 pins and the MCU's grid cannot reach them through a via from above. Every
@@ -784,12 +828,13 @@ Where an MCU TopMetal2 line wider than 5 um runs beside one of the engine's
 straps for over 50 um, the two must be 5 um apart (the kit's TM2.bR). No
 strap of the engine is wider than 5 um, so the rule does not arise inside
 it. A wide MCU line along the north or south edge keeps 5 um from the
-outermost strap, whose distance from the edge is read from the release
-build's ``enc_top.lef``.
+outermost strap, whose distance from the edge is read from the build's
+``enc_top.lef``.
 
 The static IR-drop limit of 3% per rail inside the engine is shared as 2.0%
-in a partition and 1.0% at the top, measured from the TopMetal2 pins, so
-the MCU's grid drop up to those pins is outside the engine's budget. The
+in a partition and 1.0% at the top, measured from the ends of the TopMetal2
+straps, so the MCU's grid drop up to those ends is outside the engine's
+budget. The
 drops of the two levels add, because a partition's pins sit at the voltage
 of the top's grid above them.
 
@@ -801,26 +846,28 @@ of the top's grid above them.
      - Partition
      - Top
      - Both levels
-   * - ``closure-2``
+   * - ``repair-1``
      - ``VDD``
-     - 0.0205%
-     - 0.039%
-     - 0.059%
-   * - ``closure-2``
+     - 0.020%
+     - 0.561%
+     - 0.582%
+   * - ``repair-1``
      - ``VSS``
-     - 0.0404%
-     - 0.035%
-     - 0.075%
+     - 0.028%
+     - 0.556%
+     - 0.584%
 
-The top's sign-off run of ``closure-2`` reads its worst rail at
-0.039% (VDD, 0.47 mV, at a clock buffer of the strip). The static drop was computed with
-the supply fed at every pin shape.
+The partition is fed over its TopMetal1 supply pins. The top is fed at
+both ends of each TopMetal2 strap, 2 um inside the west and east edges
+(``signoff/enc_top.sources.toml``, written from the top's DEF by ``make
+supply-sources``), where the MCU's grid meets it. The top's sign-off run of
+``repair-1`` reads its worst rail at 0.561% (``VDD``, 6.73 mV, in the strip
+at mid-die), where the drop along the straps from both edges peaks.
 
 On the bench's workload run, with ``clk`` at 8 ns and ``ring_clk`` at
-25 ns, sign-off reads 15.01 mW for ``u_part0`` at the typical corner in run
-``closure-2``, of which 3.71 mW is in the clock tree and 3.18 mW in the
-SRAMs. The engine as a whole draws 81.04 mW on the same
-run. The activity comes from a simulation without cell delays, so glitch
+25 ns, sign-off reads 15.02 mW for ``u_part0`` at the typical corner in run
+``repair-1``, of which 3.63 mW is in the clock tree and 3.17 mW in the
+SRAMs. The engine as a whole draws 80.93 mW on the same run. The activity comes from a simulation without cell delays, so glitch
 power is left out of both.
 
 Routing obstructions
@@ -873,10 +920,11 @@ Not checked
        run on either level. The measured densities are given in section
        Metal density.
    * - IR drop from the package bumps
-     - Static IR drop was computed with the supply fed at every pin of each
-       level, and the two levels' drops were added. The drop of the MCU's
-       grid and package up to the engine's pins is outside the engine's
-       budget and was not computed.
+     - Static IR drop was computed with the top fed at the ends of its
+       TopMetal2 straps and each partition over its pins, and the two
+       levels' drops were added. The drop of the MCU's grid and package up
+       to the straps' ends is outside the engine's budget and was not
+       computed.
    * - TM2.bR between the engine and the MCU
      - The engine's spacing script reads only the engine's own TopMetal2
        shapes. The MCU's lines beside the outline are checked in the MCU.

@@ -156,6 +156,28 @@ Test plan
        ``tb/tb.mk`` (sign-off's own build of the bench leaves the bind out):
        while ``scan_en`` is 1 the gated clock follows the clock; traffic on
        every channel after the resets
+   * - A commit of no words in the cycles around a frame's last beat on
+       the partition's port, with the region full
+     - frames run, channel 5: sixteen frames of 7 words committed while
+       ``res_ready_i`` is 0, the commit placed from T - 2 to T + 2
+     - refused before T and accepted from T on, T being the edge of the
+       transfer
+   * - Frames of more than three beats through the result merge
+     - frames run, all sixteen channels: 8 committed frames of 7 and of 6
+       words released at once, and 12 words every 329 cycles and 32 words
+       every 596 cycles from one trigger
+     - 4L + 7 cycles a frame at each partition, each frame's last beat at
+       most L + 1 cycles after its header at the top's port, and no
+       overflow, lost or late frame
+   * - A reset of one domain as the other takes the ring crossing's
+       request or response, with the reset tree's skew
+     - resets run: ``rst_n`` before each ``ring_clk`` edge of reads at
+       ``u_part1`` and the top, ``ring_rst_n`` before each ``clk`` edge of
+       writes at the top and of a broadcast; in the builds of
+       ``tb/tb.mk`` the crossing registers that the reset changes are
+       forced to a mix of old and reset values across the edge
+     - an error response or the right word; a write done whole or not at
+       all, and nothing else written
    * - Ring reads of the frame buffer while the packer pairs beats
      - frames run, channels 4 to 6 sending two frames of twelve words, the
        start moved by one cycle in each of 24 steps, ``res_ready_i`` at 1,

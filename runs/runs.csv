@@ -144,3 +144,5 @@ closure-1,enc_part,final,f2b0812,34367,,5864,644894,64.9,0.502,0.000,0.111,0,0,,
 closure-1,enc_top,final,f2b0812,,,2885,,,0.482,0.000,0.123,0,0,,closure-2.0.rst
 closure-2,enc_part,final,c18bf8b,34367,,5864,644894,64.9,0.502,0.000,0.111,0,0,,closure-2.0.rst
 closure-2,enc_top,final,c18bf8b,18202,,2885,309903,,0.433,0.000,0.118,0,0,,closure-2.0.rst
+repair-1,enc_part,final,408c402,34748,,5978,654441,65.5,0.521,0.000,0.087,0,0,,repairs-2.0.rst
+repair-1,enc_top,final,ece338a,18360,,2885,311217,,0.728,0.000,0.118,0,0,,repairs-2.0.rst

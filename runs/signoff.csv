@@ -3,25 +3,25 @@ enc_part,bench_cycles,8100
 enc_part,bench_line_rate_pct,100
 enc_part,bench_lost_cycles,0
 enc_part,bench_pin_to_branch_cycles,5
-enc_part,bench_rate_delivery_cycles,115
+enc_part,bench_rate_delivery_cycles,105
 enc_part,bench_rate_frames,1024
 enc_part,bench_rate_overflow_channels,0
-enc_part,bench_rate_stalled_delivery_cycles,131
+enc_part,bench_rate_stalled_delivery_cycles,124
 enc_part,bench_rate_stalled_frames,1024
 enc_part,bench_rate_stalled_overflow_channels,0
-enc_part,cell_area_um2,644894
+enc_part,cell_area_um2,654441
 enc_part,core_area_um2,1.53153e+06
 enc_part,die_area_um2,1.56301e+06
-enc_part,excepted_endpoints,11626
+enc_part,excepted_endpoints,11584
 enc_part,exceptions,10
-enc_part,hold_slack_ns,0.112714
+enc_part,hold_slack_ns,0.086645
 enc_part,max_delays_ns,31.5
 enc_part,period_ns,8
-enc_part,power_mw,15.0102
-enc_part,setup_slack_ns,0.501859
-enc_part,synth_cells,28749
-enc_part,timed_endpoints,35661
-enc_part,wire_length_um,2.44538e+06
+enc_part,power_mw,15.0155
+enc_part,setup_slack_ns,0.520521
+enc_part,synth_cells,29327
+enc_part,timed_endpoints,36088
+enc_part,wire_length_um,2.39025e+06
 enc_part_eco,bench_cycles,8100
 enc_part_eco,bench_line_rate_pct,100
 enc_part_eco,bench_lost_cycles,0
@@ -43,25 +43,25 @@ enc_top,bench_cycles,8100
 enc_top,bench_line_rate_pct,100
 enc_top,bench_lost_cycles,0
 enc_top,bench_pin_to_branch_cycles,5
-enc_top,bench_rate_delivery_cycles,115
+enc_top,bench_rate_delivery_cycles,105
 enc_top,bench_rate_frames,1024
 enc_top,bench_rate_overflow_channels,0
-enc_top,bench_rate_stalled_delivery_cycles,131
+enc_top,bench_rate_stalled_delivery_cycles,124
 enc_top,bench_rate_stalled_frames,1024
 enc_top,bench_rate_stalled_overflow_channels,0
-enc_top,cell_area_um2,309903
+enc_top,cell_area_um2,311217
 enc_top,core_area_um2,6.91533e+06
 enc_top,die_area_um2,6.99782e+06
-enc_top,excepted_endpoints,6182
+enc_top,excepted_endpoints,6050
 enc_top,exceptions,10
-enc_top,hold_slack_ns,0.117512
+enc_top,hold_slack_ns,0.118412
 enc_top,max_delays_ns,32
 enc_top,period_ns,8
-enc_top,power_mw,81.0368
-enc_top,setup_slack_ns,0.433796
-enc_top,synth_cells,11948
-enc_top,timed_endpoints,18485
-enc_top,wire_length_um,1.94071e+06
+enc_top,power_mw,80.931
+enc_top,setup_slack_ns,0.727955
+enc_top,synth_cells,11933
+enc_top,timed_endpoints,18352
+enc_top,wire_length_um,1.93573e+06
 enc_top_eco,bench_cycles,8100
 enc_top_eco,bench_line_rate_pct,100
 enc_top_eco,bench_lost_cycles,0
