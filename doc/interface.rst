@@ -786,7 +786,8 @@ Result stream
    While ``res_ready_i`` is 1, frames sent back to back have their last
    beats 4L + 7 cycles apart on the partition's ``res_*`` port, L being the
    later frame's words, and the beats of a frame follow each other one
-   every second cycle. A frame that follows an idle port is not held back.
+   every second cycle. A frame's last beat leaves no sooner than 4L + 7
+   cycles after the last beat of the partition's frame before it.
 
    Each frame is a header beat followed by the payload, two words a beat,
    word 2k in bits 31 to 0 and word 2k+1 in bits 63 to 32. An odd last word

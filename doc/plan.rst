@@ -242,8 +242,10 @@ header beat waits until the first payload read has reached the macro. A
 frame's beats therefore follow each other one every second cycle, and the
 last beat of a frame of L words leaves the top's ``res_*`` at most L + 1
 cycles after its header beat, unless a ring read of the frame buffer takes
-port B between its reads. A frame that
-follows an idle time is not held back. The words are released at the edge
+port B between its reads. The pacing counts from the previous frame's last
+beat whatever the port did since, so a frame's last beat leaves no sooner
+than 4L + 7 cycles after the last beat of the partition's frame before it,
+also when the port was idle in between. The words are released at the edge
 at which the last beat is transferred, and the room check and the choice of
 the next frame count the release from the cycle that begins at that edge.
 
@@ -331,8 +333,11 @@ all sixteen channels, their frames commit together. Port A writes a
 partition's 16 entries in 16 cycles and the packer sends its four frames in
 4 x 23 = 92 cycles, so the last frame leaves the top about 105 cycles after
 its end stamp (rate run), long before the next ones. A program of any other
-shape keeps up while the sum of (4L + 7) / period over a partition's four
+shape, with frames of at most 63 words so that two fit in a channel's
+region, keeps up while the sum of (4L + 7) / period over a partition's four
 channels, with L its words a frame and the period in cycles, stays below 1.
+With longer frames a frame's stores find room only once the frame before it
+has left, and a channel can overflow well below that sum.
 The merge adds no limit of its own for any L from 0 to 127. While the
 port keeps up it has idle cycles. Once it falls behind, every partition's
 next frame waits for it with the header beat and the first payload beat in
